@@ -1,0 +1,398 @@
+Interface specification
+=======================
+
+``rls_initiator`` takes AXI4 loads and stores, sends them as packets on the TX
+flit link, and returns read data and write responses from the RX flit link.
+This chapter gives everything that can be seen at its ports and registers.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Description
+   * - ``core_clk``
+     - in
+     - 680 ps; clocks every port but ``s_axil_*``
+   * - ``cfg_clk``
+     - in
+     - 1,360 ps, divided from ``core_clk`` outside the block; every rising
+       edge is aligned with a rising edge of ``core_clk``
+   * - ``core_rst_n``
+     - in
+     - active low, asynchronous assertion; resets the core domain
+   * - ``cfg_rst_n``
+     - in
+     - active low, asynchronous assertion; resets the AXI4-Lite slave only
+
+Both resets are released inside the block through a two-stage synchronizer.
+The first cycle in which a port accepts a transfer is the third rising edge of
+its clock after the reset input rises.
+
+AXI4 slave (``s_axi_``)
+-----------------------
+
+The port is an AXI4 slave with 512-bit data, a 48-bit address and an 8-bit ID.
+Only the signals below exist. AxLOCK, AxCACHE, AxPROT and AxQOS are not
+ports and are taken as normal, non-exclusive accesses.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Width
+     - Direction
+     - Notes
+   * - ``s_axi_awvalid``, ``s_axi_awready``
+     - 1, 1
+     - in, out
+     -
+   * - ``s_axi_awid``
+     - 8
+     - in
+     - the stream is selected by ID
+   * - ``s_axi_awaddr``
+     - 48
+     - in
+     - byte address
+   * - ``s_axi_awlen``
+     - 8
+     - in
+     - beats minus one
+   * - ``s_axi_awsize``
+     - 3
+     - in
+     - only 6 (64-byte beats) is served
+   * - ``s_axi_awburst``
+     - 2
+     - in
+     - only INCR (1) is served
+   * - ``s_axi_awuser``
+     - 1
+     - in
+     - fence bit
+   * - ``s_axi_wvalid``, ``s_axi_wready``
+     - 1, 1
+     - in, out
+     -
+   * - ``s_axi_wdata``, ``s_axi_wstrb``, ``s_axi_wlast``
+     - 512, 64, 1
+     - in
+     -
+   * - ``s_axi_bvalid``, ``s_axi_bready``
+     - 1, 1
+     - out, in
+     -
+   * - ``s_axi_bid``, ``s_axi_bresp``
+     - 8, 2
+     - out
+     -
+   * - ``s_axi_ar*``
+     - as AW
+     - in, out
+     - ``s_axi_aruser`` is the fence bit
+   * - ``s_axi_rvalid``, ``s_axi_rready``
+     - 1, 1
+     - out, in
+     -
+   * - ``s_axi_rid``, ``s_axi_rdata``, ``s_axi_rresp``, ``s_axi_rlast``
+     - 8, 512, 2, 1
+     - out
+     -
+
+Every ready output comes from a register and is low while ``core_rst_n`` is
+asserted and for the two cycles of its release.
+
+TX flit link (``tx_``)
+----------------------
+
+One flit leaves in each cycle with ``tx_valid`` high. A flit may leave only
+when the block holds a TX credit. The credit counter is zero after a core reset
+and counts one for each cycle with ``tx_credit`` high; the link layer returns
+its buffer depth after reset. A flit has a header slot and a data slot, each
+with its own valid bit, and ``tx_valid`` is their OR.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Width
+     - Meaning
+   * - ``tx_valid``
+     - 1
+     - a flit is present
+   * - ``tx_credit``
+     - 1
+     - input: one TX credit returned
+   * - ``tx_hdr_valid``
+     - 1
+     - the header slot holds a packet header
+   * - ``tx_hdr_type``
+     - 2
+     - 0 read request, 1 write; 2 and 3 are not sent
+   * - ``tx_hdr_node``
+     - 6
+     - destination node
+   * - ``tx_hdr_port``
+     - 2
+     - fabric port, from the window
+   * - ``tx_hdr_addr``
+     - 48
+     - remote byte address of the packet's first beat; bits 5 to 0 are zero
+   * - ``tx_hdr_beat``
+     - 2
+     - first beat of the packet within its 256-byte block
+   * - ``tx_hdr_count``
+     - 2
+     - beats in the packet minus one
+   * - ``tx_hdr_tag``
+     - 24
+     - transaction tag, echoed by the fabric
+   * - ``tx_data_valid``
+     - 1
+     - the data slot holds a write beat
+   * - ``tx_data``, ``tx_strb``
+     - 512, 64
+     - write beat and byte enables, as received on W
+   * - ``tx_data_last``
+     - 1
+     - last beat of the write packet
+
+A write packet's beats leave in consecutive flits, the first with the header.
+A read request header rides in any flit whose header slot is free, so a flit
+can carry a read header with a beat of another write packet.
+
+RX flit link (``rx_``)
+----------------------
+
+A flit arrives in each cycle with ``rx_valid`` high, and may only be sent when
+the link layer holds an RX credit. The block returns one credit a cycle on
+``rx_credit`` as it frees entries of its 8-entry RX queue. After each core reset
+it returns 8 credits, one a cycle, starting in the first cycle after the
+release. A flit has three slots with their own valid bits.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Width
+     - Meaning
+   * - ``rx_valid``
+     - 1
+     - a flit is present
+   * - ``rx_credit``
+     - 1
+     - output: one RX credit returned
+   * - ``rx_rd_valid``
+     - 1
+     - the read slot holds a read response beat
+   * - ``rx_rd_tag``
+     - 24
+     - transaction tag of the read packet
+   * - ``rx_rd_beat``
+     - 2
+     - beat offset within the 256-byte block (the same numbering as
+       ``tx_hdr_beat``)
+   * - ``rx_rd_error``
+     - 1
+     - the beat is in error; it is returned with SLVERR
+   * - ``rx_rd_data``
+     - 512
+     - read data
+   * - ``rx_ack_valid``
+     - 1
+     - the acknowledge slot holds a write acknowledge
+   * - ``rx_ack_tag``
+     - 24
+     - transaction tag of the write packet
+   * - ``rx_ack_error``
+     - 1
+     - the write failed; the burst's B carries SLVERR
+   * - ``rx_cr_valid``
+     - 1
+     - the credit slot returns one destination credit
+   * - ``rx_cr_node``
+     - 6
+     - the node whose credit returns
+
+Each response beat of a read packet arrives once, in any order with other
+beats and packets. Each write packet is acknowledged once.
+
+Transaction tag
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 7 to 0
+     - tag
+     - read or write tag, by header type
+   * - 14 to 8
+     - stream
+     - stream slot of the packet's ID
+   * - 19 to 15
+     - slot
+     - position in the stream's 32-packet arrival window (reads); zero for
+       writes
+   * - 23 to 20
+     - generation
+     - advances by one each time the tag is allocated
+
+A response whose generation differs from the tag's current one, or which
+arrives for a tag that is not outstanding, is dropped and counted in
+``DROPPED``.
+
+AXI4-Lite slave (``s_axil_``)
+-----------------------------
+
+A 32-bit AXI4-Lite slave with 12-bit addresses, clocked by ``cfg_clk``. Its
+ready outputs are low while either domain is in reset. It serves one
+transaction at a time, and takes a write first when AW and AR are both
+presented. A write's B response is sent after the register in the core domain
+holds the new value.
+
+Registers
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x000
+     - ``ID``
+     - RO
+     - 0x524C5301
+     -
+   * - 0x004
+     - ``CONTROL``
+     - RW
+     - 0
+     - bit 0 ``ENABLE``
+   * - 0x008
+     - ``STATUS``
+     - RO
+     - 1
+     - bit 0 ``DRAINING``, bit 1 ``RUNNING``
+   * - 0x00C
+     - ``DRAIN_CYCLES``
+     - RW
+     - 3000
+     - bits 15 to 0: core cycles of the drain
+   * - 0x010
+     - ``CREDIT_INIT``
+     - RW
+     - 16
+     - bits 5 to 0: credits of each destination pool
+   * - 0x014
+     - ``STREAMS``
+     - RO
+     - ``STREAMS``
+     - bits 6 to 0: stream slots
+   * - 0x018
+     - ``DROPPED``
+     - RO
+     - 0
+     - responses dropped, saturating at 0xFFFFFFFF
+   * - 0x020
+     - ``TIMEOUT_TICK``
+     - reserved
+     - 0
+     - completion-timeout revision
+   * - 0x024
+     - ``RD_TIMEOUTS``
+     - reserved
+     - 0
+     - completion-timeout revision
+   * - 0x028
+     - ``WR_TIMEOUTS``
+     - reserved
+     - 0
+     - completion-timeout revision
+   * - 0x100 + 0x20 w
+     - ``WIN_BASE_LO`` (w = 0 to 15)
+     - RW
+     - 0
+     - bits 31 to 8: base address bits 31 to 8
+   * - 0x104 + 0x20 w
+     - ``WIN_BASE_HI``
+     - RW
+     - 0
+     - bits 15 to 0: base address bits 47 to 32
+   * - 0x108 + 0x20 w
+     - ``WIN_SIZE_LO``
+     - RW
+     - 0
+     - bits 31 to 8: size bits 31 to 8
+   * - 0x10C + 0x20 w
+     - ``WIN_SIZE_HI``
+     - RW
+     - 0
+     - bits 15 to 0: size bits 47 to 32
+   * - 0x110 + 0x20 w
+     - ``WIN_CTRL``
+     - RW
+     - 0
+     - bit 0 ``VALID``; bits 11 to 8 ``GRANULE`` (log2 of bytes less 8, 0 to
+       12); bits 18 to 16 ``NODES`` (log2 of the node count, 0 to 6); bits 29
+       to 24 ``NODE_BASE``; bits 31 and 30 ``PORT``
+
+Reserved addresses read 0 and ignore writes, with OKAY. Addresses outside
+0x000 to 0x02F and 0x100 to 0x2FF return SLVERR. Fields not listed read 0.
+``core_rst_n`` resets every register; ``cfg_rst_n`` resets none.
+
+Address map
+-----------
+
+A burst is mapped by the lowest-numbered valid window that holds its first
+byte: ``BASE <= addr < BASE + SIZE``. With offset = addr - BASE, granule bits
+g = 8 + ``GRANULE`` and node bits n = ``NODES``:
+
+- node index = offset bits g + n - 1 to g; destination node =
+  (``NODE_BASE`` + node index) mod 64;
+- remote address = (offset >> (g + n)) << g, plus offset bits g - 1 to 0.
+
+A burst is split at every 256-byte boundary of its address into packets of up
+to four beats. Because the granule is at least 256 bytes, all beats of a packet
+go to one node.
+
+Error bursts
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Response
+   * - no valid window holds the first byte
+     - DECERR
+   * - the last byte lies outside the window that holds the first
+     - DECERR
+   * - AxSIZE other than 6, or AxBURST other than INCR
+     - SLVERR
+
+An error burst sends no flit and takes no credit. It keeps its place in its
+ID's order: a read returns AxLEN + 1 beats with the error response, zero data
+and RLAST on the last; a write consumes its W beats and returns one B with the
+error response. A read beat received with ``rx_rd_error`` returns SLVERR on
+that beat alone. A write acknowledged with ``rx_ack_error`` returns SLVERR on
+its burst's B.
+
+Start of operation
+------------------
+
+After ``core_rst_n`` is released, the block accepts requests at once but
+issues no packet until both of these hold: ``CONTROL.ENABLE`` is 1, and
+``DRAIN_CYCLES`` core cycles have passed since the release. Until then every
+RX response is dropped and counted. When both hold, every destination pool is
+loaded with ``CREDIT_INIT`` and ``STATUS.RUNNING`` rises. The fabric's longest
+packet lifetime is 2 us, which 3,000 cycles of 680 ps cover.

@@ -1,0 +1,336 @@
+Microarchitecture
+=================
+
+This chapter fixes the units of ``rls_initiator`` and every signal between
+them. Signals inside a unit are the unit's own. The port-level behaviour is in
+the interface specification, and the sizes in the package ``rls_pkg``.
+
+Conventions
+-----------
+
+Every unit runs on ``core_clk`` except ``cfg_slave``. A ``*_valid`` signal is a
+one-cycle event unless the table says it is a level, and an event is never
+back-pressured unless a ready or credit signal is listed with it. Outputs
+between units come from registers where the table marks them ``reg``.
+
+Each unit takes ``rst_n``, the output of its domain's ``reset_sync``, and
+registers it once more before use, so that the reset fan-out meets the
+period. Functional registers use this reset synchronously. Data registers that
+are always written before they are read carry no reset.
+
+Each unit takes ``test_enable`` (the ``scan_en`` port) for its clock gates.
+Large register groups (each stream slot, each queue entry, each wide pipeline
+stage, the configuration registers) are clocked through a ``clock_gate``
+instance whose enable is the group's write condition.
+
+``STREAMS`` is a parameter of every unit that holds per-stream state.
+
+Units and owners of state
+-------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Holds
+   * - ``axi_slave_port``
+     - AXI4 input registers, AR queue (8 bursts), AW register, W buffer (8
+       beats), R queue (6 beats), B queue (2 responses)
+   * - ``stream_table``
+     - ID per slot, busy count per slot (bursts accepted and not completed),
+       fence group, fence hold and write counts per slot
+   * - ``read_splitter``, ``write_splitter``
+     - one burst in progress each, window lookup result, packet address
+   * - ``issue_stage``
+     - destination credit pools (64), read and write free-tag bitmaps with two
+       ready tags each, generation per tag, per-stream read window occupancy
+       and next slot
+   * - ``tx_framer``
+     - TX flit register, TX link credit counter, write beat sequencing
+   * - ``rx_parser``
+     - RX flit queue (8), RX credit return, copy of each tag's generation
+   * - ``reassembly_buffer``
+     - 16 x ``sram_256x128``, RX write queue, bank channel registers, AND-OR
+       read chain
+   * - ``read_releaser``
+     - arrival bits (32 slots x 4 beats per stream), error bits (1,024), head
+       tag, shape and pointers per stream, 2 x ``sram_256x64`` read context,
+       ``sram_256x32`` read order links, round-robin grant, R queue credits
+   * - ``write_retire``
+     - acknowledged and error bits per write tag, head tag per stream,
+       2 x ``sram_256x34`` write context, ``sram_256x32`` write order links, B
+       queue credits
+   * - ``cfg_slave``
+     - AXI4-Lite channel registers (``cfg_clk``), register decode and read
+       multiplexer
+   * - ``cfg_registers``
+     - window table, control, drain counter, credit initial value, dropped
+       response counter
+
+Signals between units
+---------------------
+
+Issue events
+~~~~~~~~~~~~
+
+``issue_stage`` sends one event for each packet it issues, error bursts
+included, in the cycle after the packet wins arbitration (``reg``). At most one
+read and one write event occur in a cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Width
+     - To
+     - Meaning
+   * - ``rd_issue_valid``
+     - 1
+     - ``read_releaser``, ``rx_parser``
+     - a read packet took a tag
+   * - ``rd_issue_ttag``
+     - 24
+     - same
+     - transaction tag (``ttag_t``): tag, stream, arrival slot, generation
+   * - ``rd_issue_beat``
+     - 2
+     - ``read_releaser``
+     - first beat of the packet within its 256-byte block
+   * - ``rd_issue_count``
+     - 2
+     - ``read_releaser``
+     - beats in the packet minus one
+   * - ``rd_issue_last``
+     - 1
+     - ``read_releaser``
+     - last packet of the burst (its last beat carries RLAST)
+   * - ``rd_issue_error``
+     - 1
+     - ``read_releaser``
+     - error burst: no flit, arrived at issue
+   * - ``rd_issue_resp``
+     - 2
+     - ``read_releaser``
+     - response of an error burst (DECERR or SLVERR)
+   * - ``rd_issue_len``
+     - 8
+     - ``read_releaser``
+     - ARLEN of an error burst, which returns ARLEN + 1 error beats
+   * - ``rd_issue_id``
+     - 8
+     - ``read_releaser``
+     - requester ID (RID)
+   * - ``rd_issue_node``
+     - 6
+     - ``read_releaser``
+     - destination node, kept in the context for the error log
+   * - ``rd_issue_addr``
+     - 48
+     - ``read_releaser``
+     - remote address, kept in the context for the error log
+   * - ``wr_issue_valid``
+     - 1
+     - ``write_retire``, ``rx_parser``
+     - a write packet took a tag
+   * - ``wr_issue_ttag``
+     - 24
+     - same
+     - transaction tag; the slot field is zero
+   * - ``wr_issue_last``
+     - 1
+     - ``write_retire``
+     - last packet of the burst (B follows its acknowledge)
+   * - ``wr_issue_error``
+     - 1
+     - ``write_retire``
+     - error burst: acknowledged at issue
+   * - ``wr_issue_resp``
+     - 2
+     - ``write_retire``
+     - response of an error burst
+   * - ``wr_issue_id``
+     - 8
+     - ``write_retire``
+     - requester ID (BID)
+   * - ``wr_issue_group``
+     - 1
+     - ``write_retire``
+     - fence group of the burst, returned with ``wr_burst_done``
+   * - ``wr_issue_node``
+     - 6
+     - ``write_retire``
+     - destination node
+   * - ``wr_issue_packets``
+     - 5
+     - ``write_retire``
+     - packets in the burst
+
+Retirement events
+~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Width
+     - From
+     - To
+     - Meaning
+   * - ``rd_tag_free_valid``, ``rd_tag_free_tag``
+     - 1, 8
+     - ``read_releaser``
+     - ``issue_stage``
+     - a read tag's last beat has been read out and its link followed
+   * - ``rd_packet_done_valid``, ``rd_packet_done_stream``
+     - 1, 7
+     - ``read_releaser``
+     - ``issue_stage``
+     - a read packet left its stream's arrival window (one slot freed)
+   * - ``rd_burst_done_valid``, ``rd_burst_done_stream``
+     - 1, 7
+     - ``read_releaser``
+     - ``stream_table``
+     - the RLAST beat of a burst entered the R queue
+   * - ``wr_tag_free_valid``, ``wr_tag_free_tag``
+     - 1, 8
+     - ``write_retire``
+     - ``issue_stage``
+     - a write tag was walked in order
+   * - ``wr_burst_done_valid``, ``wr_burst_done_stream``, ``wr_burst_done_group``
+     - 1, 7, 1
+     - ``write_retire``
+     - ``stream_table``
+     - a B response entered the B queue
+
+Each of these is at most one event a cycle and is never back-pressured.
+
+Response paths
+~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Width
+     - From
+     - To
+     - Meaning
+   * - ``dest_credit_valid``, ``dest_credit_node``
+     - 1, 6
+     - ``rx_parser``
+     - ``issue_stage``
+     - one credit returned to a destination pool
+   * - ``ack_valid``, ``ack_tag``, ``ack_error``
+     - 1, 8, 1
+     - ``rx_parser``
+     - ``write_retire``
+     - a write acknowledge that passed the generation check
+   * - ``response_dropped``
+     - 1
+     - ``rx_parser``
+     - ``cfg_registers``
+     - a beat or acknowledge was dropped (drain or stale generation)
+   * - ``r_beat_valid``, ``r_beat_id``, ``r_beat_resp``, ``r_beat_last``
+     - 1, 8, 2, 1
+     - ``read_releaser``
+     - ``axi_slave_port``
+     - one R beat for the R queue
+   * - ``r_beat_data``
+     - 512
+     - ``reassembly_buffer``
+     - ``axi_slave_port``
+     - its data, in the same cycle; zero for an error beat that no bank
+       group read
+   * - ``r_credit``
+     - 1
+     - ``axi_slave_port``
+     - ``read_releaser``
+     - an R queue entry was freed; the releaser starts with 6 credits
+   * - ``b_valid``, ``b_id``, ``b_resp``
+     - 1, 8, 2
+     - ``write_retire``
+     - ``axi_slave_port``
+     - one B response for the B queue
+   * - ``b_credit``
+     - 1
+     - ``axi_slave_port``
+     - ``write_retire``
+     - a B queue entry was freed; the walker starts with 2 credits
+
+``rx_parser``, ``reassembly_buffer`` and ``read_releaser`` share the beat
+write, the read request and the arrival event among themselves; those signals
+are theirs to define.
+
+Configuration
+~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Width
+     - From
+     - To
+     - Meaning
+   * - ``win_valid``
+     - 16
+     - ``cfg_registers``
+     - splitters
+     - window enabled
+   * - ``win_base``, ``win_size``
+     - 16 x 40
+     - same
+     - same
+     - base and size, address bits 47 to 8
+   * - ``win_granule``
+     - 16 x 4
+     - same
+     - same
+     - log2 of the granule less 8 (0 to 12)
+   * - ``win_node_count``
+     - 16 x 3
+     - same
+     - same
+     - log2 of the node count (0 to 6)
+   * - ``win_node_base``, ``win_port``
+     - 16 x 6, 16 x 2
+     - same
+     - same
+     - first node of the set, fabric port
+   * - ``credit_init``
+     - 6
+     - ``cfg_registers``
+     - ``issue_stage``
+     - value loaded into every destination pool
+   * - ``pool_load``
+     - 1
+     - ``cfg_registers``
+     - ``issue_stage``
+     - event: load every pool from ``credit_init``; sent when the block
+       starts running
+   * - ``running``
+     - 1 (level)
+     - ``cfg_registers``
+     - ``axi_slave_port``, ``issue_stage``
+     - enable is set and the drain has ended; window lookup and issue wait
+       for it
+   * - ``draining``
+     - 1 (level)
+     - ``cfg_registers``
+     - ``rx_parser``
+     - responses are dropped
+
+Pipelines
+---------
+
+Request path, from the AR or AW handshake at the pins (cycle 0): stream lookup
+and window compare on the burst start (1), packet address, node index and
+remote address (2), issue with credit and tag (3), TX flit assembled (4), TX
+flit register drives ``tx_`` (5). The AR queue sits between cycles 1 and 2 and
+is bypassed when empty.
+
+Response path, from the RX flit register (cycle 0): parse and generation check,
+beat into its bank group's write queue (1), SRAM write and arrival bit (2, or
+3 when a read holds the group), per-stream ready (3), round-robin grant and
+read address (4), SRAM read (5), read data in the bank channel (6), AND-OR
+chain and R queue, which passes a beat straight to ``s_axi_r*`` when empty (7).
