@@ -365,27 +365,169 @@ A burst is split at every 256-byte boundary of its address into packets of up
 to four beats. Because the granule is at least 256 bytes, all beats of a packet
 go to one node.
 
-Error bursts
-------------
+Error responses
+---------------
+
+A burst is checked when it is looked up. If its form is not served it is
+refused with SLVERR, and otherwise, if it is not held by one window, with
+DECERR. Such an error burst sends no flit and takes no credit. The fabric can
+also report an error on a single read beat or write packet.
 
 .. list-table::
    :header-rows: 1
 
    * - Case
      - Response
-   * - no valid window holds the first byte
-     - DECERR
-   * - the last byte lies outside the window that holds the first
-     - DECERR
+     - Where it appears
    * - AxSIZE other than 6, or AxBURST other than INCR
      - SLVERR
+     - every beat of the read burst, or the write's B
+   * - the burst crosses a 4 KB boundary (AXI4 forbids it)
+     - SLVERR
+     - every beat of the read burst, or the write's B
+   * - no valid window holds the first byte
+     - DECERR
+     - every beat of the read burst, or the write's B
+   * - the last byte lies outside the window that holds the first
+     - DECERR
+     - every beat of the read burst, or the write's B
+   * - a read beat arrives with ``rx_rd_error``
+     - SLVERR
+     - that beat alone
+   * - a write packet is acknowledged with ``rx_ack_error``
+     - SLVERR
+     - the B of the burst that the packet belongs to
 
-An error burst sends no flit and takes no credit. It keeps its place in its
-ID's order: a read returns AxLEN + 1 beats with the error response, zero data
-and RLAST on the last; a write consumes its W beats and returns one B with the
-error response. A read beat received with ``rx_rd_error`` returns SLVERR on
-that beat alone. A write acknowledged with ``rx_ack_error`` returns SLVERR on
-its burst's B.
+A read error burst returns AxLEN + 1 beats with the error response, zero data and
+RLAST on the last. A write error burst consumes its AxLEN + 1 W beats and
+returns one B. The data of a beat returned with SLVERR because of
+``rx_rd_error`` is not specified.
+
+Ordering
+--------
+
+Responses of one ID
+~~~~~~~~~~~~~~~~~~~
+
+Read bursts of one ID return in the order of their AR handshakes, and the B
+responses of one ID in the order of their AW handshakes. Beats of different IDs
+can interleave, and where they do is free. B responses of different IDs are
+returned in any order. A read and a write of one ID are not ordered against
+each other unless a fence orders them.
+
+Requests to one address
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The block sends write packets in the order of their AW handshakes across every
+ID, and a write packet's beats in consecutive flits. It waits for no
+acknowledge before it sends the next write, and it sends a read without waiting
+for the writes before it. The order in which the fabric then applies packets
+to remote memory is the fabric's own. Therefore, for two requests to one
+address without a fence between them, the outcome is free:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Requests
+     - Outcome
+   * - a write, then a read of the same ID
+     - the read returns the data before or after the write
+   * - two writes of one ID
+     - the memory holds either write's data
+   * - a write and a read, or two writes, of different IDs
+     - either order, unless the master waits for the first response
+   * - a write, then a read or write of the same ID with the fence bit
+     - the second request is applied after the first, as below
+
+Fences
+~~~~~~
+
+A request with the fence bit (``s_axi_awuser`` or ``s_axi_aruser``) waits, and
+so does every later request of its ID, until every write of that ID accepted
+before the fenced request has been acknowledged. A write counts as acknowledged
+when its B response has been formed. It may still wait for ``s_axi_bready``.
+The fenced request itself waits, not only the requests after it. Fences wait
+on writes only, so a fenced request never waits for an earlier read.
+
+An AW and an AR of one ID accepted in the same cycle are ordered AW first. A
+fenced AR therefore waits for a write accepted in its own cycle, and an AR
+accepted in the same cycle as a fenced AW waits with it.
+
+Writes stay in AW order across every ID, because W beats follow AW order. A
+write held by a fence therefore holds the later writes of every other ID. A
+read held by a fence never stops the reads of other IDs, because the read
+splitter takes the oldest burst in the AR queue whose stream can proceed.
+
+Shared resources
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Resource
+     - When it runs out
+   * - destination credits, one a packet
+     - the packet waits at issue, and every later packet of its channel waits
+       behind it, whatever its ID or destination. The other channel goes on.
+       A read and a write that compete for the last credit of one
+       destination are served in either order
+   * - read tags (256) or write tags (256)
+     - packets of that channel wait at issue in their order. The other channel
+       goes on. A read tag is freed once its last beat has been read out
+       toward the R queue, so ``s_axi_rready`` held low holds read tags
+   * - a stream's arrival window (32 read packets)
+     - that ID's next read burst waits in the AR queue, and the read splitter
+       takes the oldest burst of another ID that can proceed
+   * - AR queue (8 bursts)
+     - ``s_axi_arready`` is low
+   * - W buffer (8 beats)
+     - ``s_axi_wready`` is low. W beats may arrive ahead of their AW
+   * - stream slots (``STREAMS``)
+     - see below
+
+A destination's credit is taken in the cycle the packet issues, and a credit
+returned in that cycle is added in the same cycle, so back-to-back packets to
+one destination see the updated count. No packet is sent without a credit.
+
+One allocator serves both channels. A burst holds its ID's stream slot from
+the cycle it is looked up until it completes, and a slot is freed only when its
+ID has no burst queued or outstanding and no fence hold. An AR and an AW of one
+new ID in the same cycle take one slot. When every slot is busy and a request
+with a new ID is looked up, both channels stop accepting, for every ID, until a
+slot frees. The busy IDs then drain, so the new ID never waits forever. When
+two new IDs wait, the order in which they get slots is free.
+
+An error burst takes one tag and one slot of its ID's arrival window like any
+packet, waits for them like any packet, and keeps its place in its ID's order.
+A read error burst returns all of its AxLEN + 1 beats (up to 256) from that one
+tag, and it can hold the R channel for all of them.
+
+Configuration while running
+---------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Write
+     - Effect
+   * - a window register
+     - bursts looked up after the write's B use the new value. A burst
+       accepted before the B may be mapped with the old or the new value, so
+       change a window only while no burst that it maps is queued
+   * - ``CREDIT_INIT``
+     - none until the pools are next loaded, after the next core reset
+   * - ``DRAIN_CYCLES``
+     - during the drain it moves the drain's end. The drain ends in the first
+       cycle whose count of cycles since the release reaches the register,
+       and once ended it stays ended until the next core reset
+   * - ``CONTROL.ENABLE`` to 0
+     - window lookup and issue stop. Packets in flight complete and their
+       responses are returned
+   * - ``CONTROL.ENABLE`` to 1 again
+     - lookup and issue resume, without loading the pools again
+
+AXI4-Lite transactions are served one at a time, so a read that follows a
+write's B returns the written value.
 
 Start of operation
 ------------------
@@ -396,3 +538,54 @@ issues no packet until both of these hold: ``CONTROL.ENABLE`` is 1, and
 RX response is dropped and counted. When both hold, every destination pool is
 loaded with ``CREDIT_INIT`` and ``STATUS.RUNNING`` rises. The fabric's longest
 packet lifetime is 2 us, which 3,000 cycles of 680 ps cover.
+
+To start the block, write the windows and ``CREDIT_INIT``, then set
+``CONTROL.ENABLE``. Requests accepted before that wait in the block's input
+queues, and once these are full the ready outputs stay low. Window lookup waits
+for ``STATUS.RUNNING``, so error bursts also get no response before it.
+
+Resets
+------
+
+Core reset alone
+~~~~~~~~~~~~~~~~
+
+While ``core_rst_n`` is asserted, every ready, valid and credit output of
+``s_axi_``, ``tx_`` and ``rx_`` is low, and the inputs of those ports are
+ignored. The crossbar port and the link layer are reset with the block. Every
+transaction in flight is abandoned: a read or write accepted before the reset
+gets no R or B response, and no flit of it is sent after the reset. Every tag,
+stream slot, credit, queue and register returns to its reset value, so
+``CONTROL.ENABLE`` is 0 and ``DROPPED`` is 0.
+
+The ports accept transfers again from the edge given under clocks and resets,
+and ``tx_credit`` is counted from that edge on. The block returns its 8 RX credits, one a cycle, from the first cycle after the
+release. The AXI4-Lite slave accepts a transfer no later than the third rising
+edge of ``cfg_clk`` after ``core_rst_n`` rises. An AXI4-Lite transaction
+accepted before or during the core reset completes after the core domain
+leaves reset, and a write may then land on the reset values. Read your
+configuration back after a core reset before you set ``CONTROL.ENABLE``.
+
+The drain after a core reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``STATUS.DRAINING`` is 1 from the reset until ``DRAIN_CYCLES`` core cycles
+after the release. Abandoned packets may still be in the fabric, and their
+responses may arrive during that time. Every read beat and every write
+acknowledge that arrives during the drain is dropped, and ``DROPPED`` advances
+by one for each (by two for a flit that carries both). A destination credit
+returned before the pools are loaded has no effect and is not counted. Because
+the drain outlasts the fabric's packet lifetime, no response to an abandoned
+packet arrives after it, and the pools are loaded with the remote buffers
+empty. A response that arrives outside the drain for a tag that
+is not outstanding, or with a stale generation, is dropped and counted in the
+same way.
+
+Configuration reset alone
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``cfg_rst_n`` resets only the AXI4-Lite slave. The registers keep their values,
+and traffic, the drain and the counters carry on. The slave's ready outputs are
+low during the reset and for the two cycles of its release. A transaction in flight when
+the reset is asserted gets no response. A write whose AW and W handshakes were
+both done may or may not have taken effect, so read the register back.
