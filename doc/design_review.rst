@@ -1,0 +1,185 @@
+Design review
+=============
+
+The plan was reviewed before design work against the requirements alone, by
+working concrete cases through it and recomputing its budgets. Findings O1 to
+O5 concern ordinary operation, L1 to L5 limits, errors and mode changes, and B1
+to B5 the budgets. C1 to C5 come from a second reading of the plan. Every fix
+below is in the plan, the interface specification or the chapter on the
+completion-timeout revision.
+
+No cover has run yet, so every cover in the table is planned. Testbench runs
+are named by their ``+test`` value, and run records are kept in ``runs/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 31 22
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - O1
+     - ID 1 reads 8 KB as two 4 KB bursts with IDs 2 to 16 queued behind. The
+       second burst fills a 16-packet window and waits a round trip in the
+       only read splitter with 240 tags idle, 11 GB/s against 94.
+     - serious
+     - An AR queue of 8 from which the splitter takes the oldest burst whose
+       stream can proceed, and 32-packet windows.
+     - ``workload`` with 8 KB reads of one ID and fenced reads among other
+       IDs at full rate, and ``fence``
+   * - O2
+     - An AW of ID 5 holds slot 3, and its W beats come 200 cycles later.
+       Slot 3 is freed when ID 5's read completes and goes to ID 9, and a
+       second AW of ID 5 takes another slot, so its B can overtake. An AR and
+       an AW of two new IDs in one cycle take one free slot.
+     - serious
+     - A burst counts against its slot from lookup, and one allocator serves
+       both channels.
+     - release pipeline model, ``write_gaps``, ``streams_full``
+   * - O3
+     - A 4:1 bank select at the west edge puts 2,048 read-data wires and 660 W
+       and header wires on the 2,625 M6 tracks that cross the macro rows.
+     - serious
+     - One RX bus past all channels, an AND-OR read-data chain through the
+       channels, and a corridor between the rows for W data and TX headers.
+     - global route of the first floorplan with no overflow
+   * - O4
+     - Beat 2 of tag 17 arrives with its error bit set, but the 512-bit
+       reassembly entry has no room for it, so RRESP reads OKAY.
+     - minor
+     - An error flag per tag and beat, set with the arrival bit.
+     - ``errors``
+   * - O5
+     - With AWLEN 3 and WVALID low for four cycles after two beats, a flit
+       leaves without beat 2, while the receiver binds beats by position.
+     - minor
+     - A write packet is issued only when all of its beats are buffered.
+     - ``write_gaps``
+   * - L1
+     - An idle link holds every RX credit, and a core reset that returns the
+       full depth doubles them. The pools reload while packets from before
+       the reset still fill remote buffers.
+     - serious
+     - The link layer is reset with the block. After a core reset nothing
+       issues for ``DRAIN_CYCLES`` (2.04 us), every response in that time is
+       dropped, and the pools load after it.
+     - ``core_reset``, message model
+   * - L2
+     - After a reset or an expiry, a late response meets its reused tag with a
+       matching single generation bit and is accepted, or a stale acknowledge
+       lifts a fence early.
+     - serious
+     - A 4-bit generation from the base on, the drain, and in-order freeing of
+       expired tags.
+     - ``stale``
+   * - L3
+     - Sixteen tags of one 4 KB read expire on one tick and are reissued while
+       the releaser still follows their links, so RLAST falls on the wrong
+       beat. A lost write link leaves a B missing and a fence stuck.
+     - serious
+     - Expiry poisons the tag and advances its generation, and the tag is
+       freed only after it retires in order.
+     - ``timeout_burst``, ``timeout_partial``, ``timeout_rready``,
+       ``timeout_fence``
+   * - L4
+     - With ``STREAMS`` at 16 and 16 IDs writing without pause, no slot ever
+       drains, and an AR of a 17th ID waits forever with everything behind it.
+     - serious
+     - While a new ID waits for a slot, both channels stop accepting.
+     - ``streams_full``, message model deadlock check
+   * - L5
+     - ID 3 reads 4 KB at a mapped address and then reads an unmapped one.
+       Without a tag, the DECERR beats either overtake the data or have no
+       path.
+     - serious
+     - An error burst takes one tag and its order link, sends no flit, takes
+       no credit and is marked arrived at issue. Its W beats are dropped.
+     - ``errors``
+   * - B1
+     - Two-um halos round eight columns and six macros leave about 12,300 um2
+       placeable for 12,000 um2 of cells.
+     - serious
+     - Keep-outs on pin sides only, abutting columns, and a free area that
+       counts every keep-out as macro.
+     - utilization script at the floorplan, with each band's density in the
+       run record
+   * - B2
+     - Only M6 crosses the macro rows. This is O3, found from the kit's layer
+       directions.
+     - serious
+     - As O3.
+     - as O3
+   * - B3
+     - M5 over the macros and M7 both run north and south and meet only at
+       the column ends, so 2.86 mA a macro rail drops about 60 mV (8.5%)
+       against 21 mV.
+     - serious
+     - M6 straps across the macro rows, joined to M5 and M7.
+     - sign-off static IR drop, each rail at most 3%
+   * - B4
+     - 61% x 1.08 = 65.9%, and 3-bit age counters on 512 tags with their
+       logic come to about 10%, 67.3%.
+     - serious
+     - At most 8.1% growth, aiming at 6% with two bits of state a tag, a trial
+       synthesis before the outline freeze, and the figure measured by a
+       project script.
+     - trial synthesis of the revision
+   * - B5
+     - ``s_axi_rready`` arrives 340 ps into the cycle, and five beats are in
+       flight from grant to output. A two-entry skid buffer loses beats, or
+       on credits gives 2/5 of the rate.
+     - serious
+     - The releaser runs on credits from a 6-entry R queue, the W buffer holds
+       8 beats, and every ready output comes from a register.
+     - ``rready`` with RREADY at random and no beat lost, and ``workload``
+       at full rate with RREADY high
+   * - C1
+     - In the timeout revision node 9 dies with all 16 of its credits out.
+       Its tags expire but no credit returns, so the next read packet to it
+       waits at issue forever, and the read splitter, which holds one burst
+       at a time, stops every read behind it.
+     - serious
+     - A packet waiting for a credit is aged too. On expiry its destination is
+       marked failed and its packets complete as local errors until software
+       clears the mark and reloads the pool.
+     - ``timeout_dead_node``
+   * - C2
+     - In the timeout revision tag 40 expires while its response is still in
+       the fabric. Freed at once, it is reallocated 16 times by one-beat error
+       bursts in about 0.1 us, and the late response matches its generation.
+     - serious
+     - A retired expired tag stays out of the free list until
+       ``DRAIN_CYCLES`` have passed since the last tag entered quarantine,
+       at least 2 us. The release pointer still advances at once.
+     - ``timeout_wrap``
+   * - C3
+     - The pools load from ``CREDIT_INIT``'s reset value at the end of the
+       drain, whatever software has done. Where remote buffers give each
+       initiator 8 entries, traffic queued before software can write
+       ``CREDIT_INIT`` overflows them.
+     - serious
+     - ``CONTROL.ENABLE`` resets to 0, and the pools load once per core reset
+       when the block starts running (enable set and drain ended).
+     - ``core_reset`` with ``CREDIT_INIT`` other than 16 written before
+       ``ENABLE``, and ``exhaustion``
+   * - C4
+     - A read error burst with AxSIZE 0 and AxLEN 255 takes one tag, whose
+       arrival slot holds four beat bits. The releaser returns 4 beats with
+       RLAST and the master waits for 252 more.
+     - serious
+     - The releaser repeats the error beat, without further arrival bits,
+       until AxLEN + 1 beats have left, with RLAST on the last.
+     - ``errors`` with a 256-beat read error burst followed by a read of the
+       same ID
+   * - C5
+     - The plan holds later requests behind a fence but does not say whether
+       the fenced request itself waits, nor how an AR and an AW of one ID in
+       one cycle are ordered. A fenced read can pass the write accepted with
+       it.
+     - minor
+     - The fenced request and every later request of its ID wait until every
+       earlier write of the ID has its B formed. In one cycle the AW comes
+       first.
+     - ``fence``, message model
