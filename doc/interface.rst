@@ -537,7 +537,10 @@ issues no packet until both of these hold: ``CONTROL.ENABLE`` is 1, and
 ``DRAIN_CYCLES`` core cycles have passed since the release. Until then every
 RX response is dropped and counted. When both hold, every destination pool is
 loaded with ``CREDIT_INIT`` and ``STATUS.RUNNING`` rises. The fabric's longest
-packet lifetime is 2 us, which 3,000 cycles of 680 ps cover.
+packet lifetime is 2 us, counted from a request flit leaving the block to the
+last response beat, acknowledge or destination credit that it causes arriving
+back; the fabric discards what it cannot deliver within that time. The reset
+value of ``DRAIN_CYCLES`` (3,000 cycles of 680 ps, 2.04 us) covers it.
 
 To start the block, write the windows and ``CREDIT_INIT``, then set
 ``CONTROL.ENABLE``. Requests accepted before that wait in the block's input

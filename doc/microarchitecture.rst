@@ -226,10 +226,11 @@ Response paths
      - ``write_retire``
      - a write acknowledge that passed the generation check
    * - ``response_dropped``
-     - 1
+     - 2
      - ``rx_parser``
      - ``cfg_registers``
-     - a beat or acknowledge was dropped (drain or stale generation)
+     - beats and acknowledges dropped in this cycle, 0 to 2 (drain, stale
+       generation, duplicate or unexpected)
    * - ``r_beat_valid``, ``r_beat_id``, ``r_beat_resp``, ``r_beat_last``
      - 1, 8, 2, 1
      - ``read_releaser``
