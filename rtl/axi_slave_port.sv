@@ -1,0 +1,460 @@
+// AXI4 slave port
+
+module axi_slave_port
+  import rls_pkg::*;
+#(
+  parameter int AR_MAP_W = 80
+) (
+  input  logic                                           clk,
+  input  logic                                           rst_n,
+  input  logic                                           test_enable,
+  input  logic                                           running,
+
+  // write address
+  input  logic                                           s_axi_awvalid,
+  output logic                                           s_axi_awready,
+  input  logic [ID_W-1:0]                                s_axi_awid,
+  input  logic [ADDR_W-1:0]                              s_axi_awaddr,
+  input  logic [LEN_W-1:0]                               s_axi_awlen,
+  input  logic [2:0]                                     s_axi_awsize,
+  input  logic [1:0]                                     s_axi_awburst,
+  input  logic                                           s_axi_awuser,
+
+  // write data
+  input  logic                                           s_axi_wvalid,
+  output logic                                           s_axi_wready,
+  input  logic [DATA_W-1:0]                              s_axi_wdata,
+  input  logic [STRB_W-1:0]                              s_axi_wstrb,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic                                           s_axi_wlast,
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  // write response
+  output logic                                           s_axi_bvalid,
+  input  logic                                           s_axi_bready,
+  output logic [ID_W-1:0]                                s_axi_bid,
+  output logic [1:0]                                     s_axi_bresp,
+
+  // read address
+  input  logic                                           s_axi_arvalid,
+  output logic                                           s_axi_arready,
+  input  logic [ID_W-1:0]                                s_axi_arid,
+  input  logic [ADDR_W-1:0]                              s_axi_araddr,
+  input  logic [LEN_W-1:0]                               s_axi_arlen,
+  input  logic [2:0]                                     s_axi_arsize,
+  input  logic [1:0]                                     s_axi_arburst,
+  input  logic                                           s_axi_aruser,
+
+  // read data
+  output logic                                           s_axi_rvalid,
+  input  logic                                           s_axi_rready,
+  output logic [ID_W-1:0]                                s_axi_rid,
+  output logic [DATA_W-1:0]                              s_axi_rdata,
+  output logic [1:0]                                     s_axi_rresp,
+  output logic                                           s_axi_rlast,
+
+  // read lookup
+  output logic                                           ar_lookup_valid,
+  output logic [ID_W-1:0]                                ar_lookup_id,
+  output logic [ADDR_W-1:0]                              ar_lookup_addr,
+  output logic [LEN_W-1:0]                               ar_lookup_len,
+  output logic [2:0]                                     ar_lookup_size,
+  output logic [1:0]                                     ar_lookup_burst,
+  output logic                                           ar_lookup_fence,
+  input  logic                                           ar_lookup_grant,
+  input  logic [STREAM_W-1:0]                            ar_lookup_slot,
+  input  logic                                           ar_lookup_group,
+  input  logic [AR_MAP_W-1:0]                            ar_map,
+
+  // AR queue
+  output logic [AR_QUEUE_DEPTH-1:0]                      ar_queue_valid,
+  output logic [AR_QUEUE_DEPTH-1:0][STREAM_W-1:0]        ar_queue_slot,
+  output logic [AR_QUEUE_DEPTH-1:0]                      ar_queue_group,
+  output logic [AR_QUEUE_DEPTH-1:0][AR_MAP_W-1:0]        ar_queue_map,
+  output logic [AR_QUEUE_DEPTH-1:0][AR_QUEUE_DEPTH-1:0]  ar_queue_older,
+  input  logic [AR_QUEUE_DEPTH-1:0]                      ar_queue_take,
+
+  // write lookup
+  output logic                                           aw_lookup_valid,
+  output logic [ID_W-1:0]                                aw_lookup_id,
+  output logic [ADDR_W-1:0]                              aw_lookup_addr,
+  output logic [LEN_W-1:0]                               aw_lookup_len,
+  output logic [2:0]                                     aw_lookup_size,
+  output logic [1:0]                                     aw_lookup_burst,
+  output logic                                           aw_lookup_fence,
+  input  logic                                           aw_lookup_grant,
+  input  logic                                           aw_space,
+
+  // W buffer
+  output logic                                           w_push,
+  output logic [DATA_W-1:0]                              w_head_data,
+  output logic [STRB_W-1:0]                              w_head_strb,
+  input  logic                                           w_pop,
+  input  logic                                           w_drop,
+
+  // R beats
+  input  logic                                           r_beat_valid,
+  input  logic [ID_W-1:0]                                r_beat_id,
+  input  logic [1:0]                                     r_beat_resp,
+  input  logic                                           r_beat_last,
+  input  logic [DATA_W-1:0]                              r_beat_data,
+  output logic                                           r_credit,
+
+  // B responses
+  input  logic                                           b_valid,
+  input  logic [ID_W-1:0]                                b_id,
+  input  logic [1:0]                                     b_resp,
+  output logic                                           b_credit
+);
+
+  localparam int AX_W = ID_W + ADDR_W + LEN_W + 3 + 2 + 1;
+  localparam int W_W = DATA_W + STRB_W;
+  localparam int R_W = ID_W + 2 + 1 + DATA_W;
+  localparam int R_BUFFER_DEPTH = R_QUEUE_DEPTH - 1;
+  localparam int W_INDEX_W = $clog2(W_BUFFER_DEPTH);
+  localparam int R_INDEX_W = $clog2(R_BUFFER_DEPTH);
+
+  // local reset
+  logic rst_q;
+
+  always_ff @(posedge clk) begin
+    rst_q <= ~rst_n;
+  end
+
+  // ------------------------------------------------------------------
+  // AR input register with skid entry
+
+  logic            ar_ready_q;
+  logic            ar_head_valid;
+  logic            ar_skid_valid;
+  logic [AX_W-1:0] ar_head;
+  logic [AX_W-1:0] ar_skid;
+  logic [AX_W-1:0] ar_pins;
+  logic            ar_accept;
+  logic            ar_pop;
+  logic            ar_head_write;
+  logic            ar_skid_write;
+  logic            ar_head_clk;
+  logic            ar_skid_clk;
+
+  assign s_axi_arready = ar_ready_q & rst_n;
+  assign ar_accept = s_axi_arvalid & s_axi_arready;
+  assign ar_pop = ar_lookup_grant;
+  assign ar_pins = {s_axi_arid, s_axi_araddr, s_axi_arlen, s_axi_arsize, s_axi_arburst, s_axi_aruser};
+  assign ar_head_write = (~ar_head_valid | ar_pop) & (ar_skid_valid | ar_accept);
+  assign ar_skid_write = ar_accept & ar_head_valid & ~ar_pop;
+
+  always_ff @(posedge clk) begin
+    if (rst_q) begin
+      ar_head_valid <= 1'b0;
+      ar_skid_valid <= 1'b0;
+    end else begin
+      ar_head_valid <= ar_skid_valid | (ar_head_valid & ~ar_pop) | ar_accept;
+      ar_skid_valid <= (ar_skid_valid & ~ar_pop) | ar_skid_write;
+    end
+  end
+
+  // ready follows the synchronizer output so that it rises with the local reset release
+  always_ff @(posedge clk) begin
+    ar_ready_q <= rst_n & ~((ar_skid_valid & ~ar_pop) | ar_skid_write);
+  end
+
+  clock_gate u_ar_head_gate (.clk(clk), .enable(ar_head_write), .test_enable(test_enable), .gated_clk(ar_head_clk));
+  clock_gate u_ar_skid_gate (.clk(clk), .enable(ar_skid_write), .test_enable(test_enable), .gated_clk(ar_skid_clk));
+
+  always_ff @(posedge ar_head_clk) begin
+    ar_head <= ar_skid_valid ? ar_skid : ar_pins;
+  end
+
+  always_ff @(posedge ar_skid_clk) begin
+    ar_skid <= ar_pins;
+  end
+
+  // ------------------------------------------------------------------
+  // AR queue
+
+  logic [AR_QUEUE_DEPTH-1:0] ar_free_first;
+  logic                      ar_queue_space;
+  logic [AR_QUEUE_DEPTH-1:0] ar_entry_write;
+
+  // find the lowest free entry
+  assign ar_free_first = ~ar_queue_valid & (ar_queue_valid + 1'b1);
+
+  assign ar_queue_space = ~&ar_queue_valid;
+  assign ar_lookup_valid = ar_head_valid & running & ar_queue_space;
+  assign {ar_lookup_id, ar_lookup_addr, ar_lookup_len, ar_lookup_size, ar_lookup_burst, ar_lookup_fence} = ar_head;
+  assign ar_entry_write = ar_lookup_grant ? ar_free_first : '0;
+
+  always_ff @(posedge clk) begin
+    if (rst_q) begin
+      ar_queue_valid <= '0;
+    end else begin
+      ar_queue_valid <= (ar_queue_valid & ~ar_queue_take) | ar_entry_write;
+    end
+  end
+
+  // age matrix: older[i][j] is set when entry j was written before entry i
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < AR_QUEUE_DEPTH; i++) begin
+      for (int j = 0; j < AR_QUEUE_DEPTH; j++) begin
+        if (ar_entry_write[i]) begin
+          ar_queue_older[i][j] <= ar_queue_valid[j] & ~ar_queue_take[j];
+        end else if (ar_entry_write[j]) begin
+          ar_queue_older[i][j] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  for (genvar i = 0; i < AR_QUEUE_DEPTH; i++) begin : g_ar_entry
+    logic entry_clk;
+
+    logic [STREAM_W-1:0] slot;
+    logic                group;
+    logic [AR_MAP_W-1:0] map;
+
+    clock_gate u_gate (.clk(clk), .enable(ar_entry_write[i]), .test_enable(test_enable), .gated_clk(entry_clk));
+
+    always_ff @(posedge entry_clk) begin
+      slot <= ar_lookup_slot;
+      group <= ar_lookup_group;
+      map <= ar_map;
+    end
+
+    assign ar_queue_slot[i] = slot;
+    assign ar_queue_group[i] = group;
+    assign ar_queue_map[i] = map;
+  end
+
+  // ------------------------------------------------------------------
+  // AW input register with skid entry
+
+  logic            aw_ready_q;
+  logic            aw_head_valid;
+  logic            aw_skid_valid;
+  logic [AX_W-1:0] aw_head;
+  logic [AX_W-1:0] aw_skid;
+  logic [AX_W-1:0] aw_pins;
+  logic            aw_accept;
+  logic            aw_pop;
+  logic            aw_head_write;
+  logic            aw_skid_write;
+  logic            aw_head_clk;
+  logic            aw_skid_clk;
+
+  assign s_axi_awready = aw_ready_q & rst_n;
+  assign aw_accept = s_axi_awvalid & s_axi_awready;
+  assign aw_pop = aw_lookup_grant;
+  assign aw_pins = {s_axi_awid, s_axi_awaddr, s_axi_awlen, s_axi_awsize, s_axi_awburst, s_axi_awuser};
+  assign aw_head_write = (~aw_head_valid | aw_pop) & (aw_skid_valid | aw_accept);
+  assign aw_skid_write = aw_accept & aw_head_valid & ~aw_pop;
+
+  always_ff @(posedge clk) begin
+    if (rst_q) begin
+      aw_head_valid <= 1'b0;
+      aw_skid_valid <= 1'b0;
+    end else begin
+      aw_head_valid <= aw_skid_valid | (aw_head_valid & ~aw_pop) | aw_accept;
+      aw_skid_valid <= (aw_skid_valid & ~aw_pop) | aw_skid_write;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    aw_ready_q <= rst_n & ~((aw_skid_valid & ~aw_pop) | aw_skid_write);
+  end
+
+  clock_gate u_aw_head_gate (.clk(clk), .enable(aw_head_write), .test_enable(test_enable), .gated_clk(aw_head_clk));
+  clock_gate u_aw_skid_gate (.clk(clk), .enable(aw_skid_write), .test_enable(test_enable), .gated_clk(aw_skid_clk));
+
+  always_ff @(posedge aw_head_clk) begin
+    aw_head <= aw_skid_valid ? aw_skid : aw_pins;
+  end
+
+  always_ff @(posedge aw_skid_clk) begin
+    aw_skid <= aw_pins;
+  end
+
+  assign aw_lookup_valid = aw_head_valid & running & aw_space;
+  assign {aw_lookup_id, aw_lookup_addr, aw_lookup_len, aw_lookup_size, aw_lookup_burst, aw_lookup_fence} = aw_head;
+
+  // ------------------------------------------------------------------
+  // W input register and W buffer
+
+  logic                 w_ready_q;
+  logic                 w_in_valid;
+  logic [W_W-1:0]       w_in;
+  logic                 w_accept;
+  logic                 w_in_clk;
+  logic [W_INDEX_W:0]   w_count;
+  logic [W_INDEX_W:0]   w_count_next;
+  logic [W_INDEX_W-1:0] w_write_ptr;
+  logic [W_INDEX_W-1:0] w_read_ptr;
+  logic                 w_remove;
+  logic [W_W-1:0]       w_entry [W_BUFFER_DEPTH];
+
+  assign s_axi_wready = w_ready_q & rst_n;
+  assign w_accept = s_axi_wvalid & s_axi_wready;
+  assign w_push = w_in_valid & (w_count != W_BUFFER_DEPTH[W_INDEX_W:0]);
+  assign w_remove = w_pop | w_drop;
+  assign w_count_next = w_count + {{W_INDEX_W{1'b0}}, w_push} - {{W_INDEX_W{1'b0}}, w_remove};
+
+  always_ff @(posedge clk) begin
+    if (rst_q) begin
+      w_in_valid <= 1'b0;
+      w_count <= '0;
+      w_write_ptr <= '0;
+      w_read_ptr <= '0;
+    end else begin
+      w_in_valid <= (w_in_valid & ~w_push) | w_accept;
+      w_count <= w_count_next;
+      w_write_ptr <= w_write_ptr + {{(W_INDEX_W-1){1'b0}}, w_push};
+      w_read_ptr <= w_read_ptr + {{(W_INDEX_W-1){1'b0}}, w_remove};
+    end
+  end
+
+  // take a beat only when the input register is sure to drain next cycle
+  always_ff @(posedge clk) begin
+    w_ready_q <= rst_n & ~(((w_in_valid & ~w_push) | w_accept) & (w_count_next == W_BUFFER_DEPTH[W_INDEX_W:0]));
+  end
+
+  clock_gate u_w_in_gate (.clk(clk), .enable(w_accept), .test_enable(test_enable), .gated_clk(w_in_clk));
+
+  always_ff @(posedge w_in_clk) begin
+    w_in <= {s_axi_wdata, s_axi_wstrb};
+  end
+
+  for (genvar i = 0; i < W_BUFFER_DEPTH; i++) begin : g_w_entry
+    logic entry_clk;
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (w_push & (w_write_ptr == i[W_INDEX_W-1:0])),
+      .test_enable (test_enable),
+      .gated_clk   (entry_clk)
+    );
+
+    logic [W_W-1:0] beat;
+
+    always_ff @(posedge entry_clk) begin
+      beat <= w_in;
+    end
+
+    assign w_entry[i] = beat;
+  end
+
+  assign {w_head_data, w_head_strb} = w_entry[w_read_ptr];
+
+  // ------------------------------------------------------------------
+  // R queue: output register and five entries behind it
+
+  logic                 r_head_valid;
+  logic [R_W-1:0]       r_head;
+  logic                 r_handshake;
+  logic                 r_head_write;
+  logic                 r_head_clk;
+  logic [R_INDEX_W:0]   r_count;
+  logic [R_INDEX_W-1:0] r_write_ptr;
+  logic [R_INDEX_W-1:0] r_read_ptr;
+  logic                 r_queued;
+  logic                 r_unload;
+  logic                 r_credit_q;
+  logic [R_W-1:0]       r_beat;
+  logic [R_W-1:0]       r_entry [R_BUFFER_DEPTH];
+
+  assign r_beat = {r_beat_id, r_beat_resp, r_beat_last, r_beat_data};
+  assign r_handshake = s_axi_rvalid & s_axi_rready;
+
+  // s_axi_rready arrives late, so it only steers the dequeue
+  assign r_head_write = (~r_head_valid | r_handshake) & ((r_count != '0) | r_beat_valid);
+  assign r_unload = r_head_write & (r_count != '0);
+  assign r_queued = r_beat_valid & ((r_head_valid & ~r_handshake) | (r_count != '0));
+
+  always_ff @(posedge clk) begin
+    if (rst_q) begin
+      r_head_valid <= 1'b0;
+      r_count <= '0;
+      r_write_ptr <= '0;
+      r_read_ptr <= '0;
+      r_credit_q <= 1'b0;
+    end else begin
+      r_head_valid <= (r_head_valid & ~r_handshake) | (r_count != '0) | r_beat_valid;
+      r_count <= r_count + {{R_INDEX_W{1'b0}}, r_queued} - {{R_INDEX_W{1'b0}}, r_unload};
+      if (r_queued) begin
+        r_write_ptr <= (r_write_ptr == R_INDEX_W'(R_BUFFER_DEPTH - 1)) ? '0 : r_write_ptr + 1'b1;
+      end
+      if (r_unload) begin
+        r_read_ptr <= (r_read_ptr == R_INDEX_W'(R_BUFFER_DEPTH - 1)) ? '0 : r_read_ptr + 1'b1;
+      end
+      r_credit_q <= r_handshake;
+    end
+  end
+
+  // write every arriving beat at the tail and advance only if it stays there
+  for (genvar i = 0; i < R_BUFFER_DEPTH; i++) begin : g_r_entry
+    logic entry_clk;
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (r_beat_valid & (r_write_ptr == i[R_INDEX_W-1:0])),
+      .test_enable (test_enable),
+      .gated_clk   (entry_clk)
+    );
+
+    logic [R_W-1:0] beat;
+
+    always_ff @(posedge entry_clk) begin
+      beat <= r_beat;
+    end
+
+    assign r_entry[i] = beat;
+  end
+
+  clock_gate u_r_head_gate (.clk(clk), .enable(r_head_write), .test_enable(test_enable), .gated_clk(r_head_clk));
+
+  always_ff @(posedge r_head_clk) begin
+    r_head <= (r_count != '0) ? r_entry[r_read_ptr] : r_beat;
+  end
+
+  assign s_axi_rvalid = r_head_valid & rst_n;
+  assign {s_axi_rid, s_axi_rresp, s_axi_rlast, s_axi_rdata} = r_head;
+  assign r_credit = r_credit_q & rst_n;
+
+  // ------------------------------------------------------------------
+  // B queue: output register and one entry behind it
+
+  logic            b_head_valid;
+  logic [ID_W+1:0] b_head;
+  logic            b_spare_valid;
+  logic [ID_W+1:0] b_spare;
+  logic            b_handshake;
+  logic            b_credit_q;
+
+  assign b_handshake = s_axi_bvalid & s_axi_bready;
+
+  always_ff @(posedge clk) begin
+    if (rst_q) begin
+      b_head_valid <= 1'b0;
+      b_spare_valid <= 1'b0;
+      b_credit_q <= 1'b0;
+    end else begin
+      b_head_valid <= (b_head_valid & ~b_handshake) | b_spare_valid | b_valid;
+      b_spare_valid <= b_valid & ((b_head_valid & ~b_handshake) | b_spare_valid)
+                     | (b_spare_valid & ~b_handshake);
+      b_credit_q <= b_handshake;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (~b_head_valid | b_handshake) begin
+      b_head <= b_spare_valid ? b_spare : {b_id, b_resp};
+    end
+    if (b_valid) begin
+      b_spare <= {b_id, b_resp};
+    end
+  end
+
+  assign s_axi_bvalid = b_head_valid & rst_n;
+  assign {s_axi_bid, s_axi_bresp} = b_head;
+  assign b_credit = b_credit_q & rst_n;
+
+endmodule

@@ -1,0 +1,344 @@
+// Write burst splitter
+
+module write_splitter
+  import rls_pkg::*;
+#(
+  parameter int STREAMS = 64
+) (
+  input  logic                                  clk,
+  input  logic                                  rst_n,
+  input  logic                                  test_enable,
+
+  // window table
+  input  logic [WINDOWS-1:0]                    win_valid,
+  input  logic [WINDOWS-1:0][ADDR_W-9:0]        win_base,
+  input  logic [WINDOWS-1:0][GRANULE_W-1:0]     win_granule,
+  input  logic [WINDOWS-1:0][NODE_COUNT_W-1:0]  win_node_count,
+  input  logic [WINDOWS-1:0][NODE_W-1:0]        win_node_base,
+  input  logic [WINDOWS-1:0][PORT_W-1:0]        win_port,
+  input  logic [WINDOWS-1:0][ADDR_W-8:0]        win_limit,
+
+  // lookup of the AW head
+  input  logic [ID_W-1:0]                       aw_lookup_id,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [ADDR_W-1:0]                     aw_lookup_addr,
+  /* verilator lint_on UNUSEDSIGNAL */
+  input  logic [LEN_W-1:0]                      aw_lookup_len,
+  input  logic [2:0]                            aw_lookup_size,
+  input  logic [1:0]                            aw_lookup_burst,
+  input  logic                                  aw_lookup_grant,
+  input  logic [STREAM_W-1:0]                   aw_lookup_slot,
+  input  logic                                  aw_lookup_group,
+  output logic                                  aw_space,
+
+  // W buffer
+  input  logic                                  w_push,
+  input  logic                                  w_pop,
+  output logic                                  w_drop,
+
+  // fence hold per slot and group
+  input  logic [2*STREAMS-1:0]                  stream_hold,
+
+  // packet to issue
+  output logic                                  wr_pkt_valid,
+  output logic [STREAM_W-1:0]                   wr_pkt_stream,
+  output logic [ID_W-1:0]                       wr_pkt_id,
+  output logic [NODE_W-1:0]                     wr_pkt_node,
+  output logic [PORT_W-1:0]                     wr_pkt_port,
+  output logic [ADDR_W-1:0]                     wr_pkt_addr,
+  output logic [BEAT_W-1:0]                     wr_pkt_beat,
+  output logic [BEAT_W-1:0]                     wr_pkt_count,
+  output logic                                  wr_pkt_last,
+  output logic                                  wr_pkt_error,
+  output logic [1:0]                            wr_pkt_resp,
+  output logic                                  wr_pkt_group,
+  output logic [4:0]                            wr_pkt_packets,
+  input  logic                                  wr_pkt_take
+);
+
+  localparam int HI_W = ADDR_W - 8;
+  localparam int HOLD_INDEX_W = $clog2(2 * STREAMS);
+  localparam int BEATS_W = $clog2(W_BUFFER_DEPTH) + 1;
+
+  typedef struct packed {
+    logic [STREAM_W-1:0]     stream;
+    logic                    group;
+    logic [ID_W-1:0]         id;
+    logic [LEN_W:0]          remaining;
+    logic [BEAT_W-1:0]       beat;
+    logic [HI_W-1:0]         offset;
+    logic [GRANULE_W-1:0]    granule;
+    logic [NODE_COUNT_W-1:0] nodes;
+    logic [NODE_W-1:0]       node_base;
+    logic [PORT_W-1:0]       port;
+    logic [1:0]              resp;
+    logic [4:0]              packets;
+  } burst_t;
+
+  typedef struct packed {
+    logic [STREAM_W-1:0] stream;
+    logic [ID_W-1:0]     id;
+    logic [NODE_W-1:0]   node;
+    logic [PORT_W-1:0]   port;
+    logic [ADDR_W-1:0]   addr;
+    logic [BEAT_W-1:0]   beat;
+    logic [BEAT_W-1:0]   count;
+    logic                last;
+    logic                error;
+    logic [1:0]          resp;
+    logic                group;
+    logic [4:0]          packets;
+  } packet_t;
+
+  // local reset
+  logic rst_q;
+
+  always_ff @(posedge clk) begin
+    rst_q <= ~rst_n;
+  end
+
+  // ------------------------------------------------------------------
+  // Window compare on the burst start (lookup cycle)
+
+  logic [HI_W:0]              start_hi;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [HI_W+2:0]            end_beat;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [HI_W:0]              end_hi;
+  logic [WINDOWS-1:0][HI_W:0] window_offset;
+  logic [WINDOWS-1:0]         start_in;
+  logic [WINDOWS-1:0]         end_in;
+  logic [WINDOWS-1:0]         window_first;
+  logic                       window_hit;
+  logic                       window_end_ok;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [LEN_W:0]             block_sum;
+  /* verilator lint_on UNUSEDSIGNAL */
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [LEN_W:0]             page_sum;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic                       bad_form;
+  burst_t                     arriving;
+
+  assign start_hi = {1'b0, aw_lookup_addr[ADDR_W-1:8]};
+  assign end_beat = {1'b0, aw_lookup_addr[ADDR_W-1:6]} + (HI_W+3)'(aw_lookup_len);
+  assign end_hi = end_beat[HI_W+2:2];
+
+  always_comb begin
+    for (int w = 0; w < WINDOWS; w++) begin
+      window_offset[w] = start_hi - {1'b0, win_base[w]};
+      start_in[w] = win_valid[w] & ~window_offset[w][HI_W] & (start_hi < win_limit[w]);
+      end_in[w] = end_hi < win_limit[w];
+    end
+  end
+
+  // lowest window wins
+  assign window_first = start_in & (~start_in + 1'b1);
+
+  assign window_hit = |start_in;
+  assign window_end_ok = |(window_first & end_in);
+  assign block_sum = {{(LEN_W-1){1'b0}}, aw_lookup_addr[7:6]} + {1'b0, aw_lookup_len};
+  assign page_sum = {3'b000, aw_lookup_addr[11:6]} + {1'b0, aw_lookup_len};
+
+  // a burst that crosses a 4 KB page breaks the AXI4 rules and is refused with SLVERR
+  assign bad_form = (aw_lookup_size != 3'd6) | (aw_lookup_burst != 2'b01) | (page_sum[LEN_W:6] != '0);
+
+  always_comb begin
+    arriving = '0;
+    arriving.stream = aw_lookup_slot;
+    arriving.group = aw_lookup_group;
+    arriving.id = aw_lookup_id;
+    arriving.remaining = {1'b0, aw_lookup_len} + 1'b1;
+    arriving.beat = aw_lookup_addr[7:6];
+    for (int w = 0; w < WINDOWS; w++) begin
+      if (window_first[w]) begin
+        arriving.offset = arriving.offset | window_offset[w][HI_W-1:0];
+        arriving.granule = arriving.granule | win_granule[w];
+        arriving.nodes = arriving.nodes | win_node_count[w];
+        arriving.node_base = arriving.node_base | win_node_base[w];
+        arriving.port = arriving.port | win_port[w];
+      end
+    end
+    if (bad_form) begin
+      arriving.resp = RESP_SLVERR;
+      arriving.packets = 5'd1;
+    end else if (!window_hit || !window_end_ok) begin
+      arriving.resp = RESP_DECERR;
+      arriving.packets = 5'd1;
+    end else begin
+      arriving.resp = RESP_OKAY;
+      arriving.packets = block_sum[6:2] + 5'd1;
+    end
+  end
+
+  // ------------------------------------------------------------------
+  // Burst in progress and one waiting behind it, in AW order
+
+  logic   burst_valid;
+  logic   next_valid;
+  burst_t burst;
+  burst_t next_burst;
+  logic   burst_write;
+  logic   next_write;
+  logic   burst_clk;
+  logic   next_clk;
+  logic   burst_done;
+  logic   emit;
+  logic   packet_last;
+  logic   dropping;
+  logic   held;
+
+  assign aw_space = ~next_valid;
+  assign burst_done = emit & packet_last;
+  assign next_write = aw_lookup_grant & burst_valid & ~burst_done;
+  assign burst_write = emit | w_drop | (aw_lookup_grant & ~burst_valid);
+
+  always_ff @(posedge clk) begin
+    if (rst_q) begin
+      burst_valid <= 1'b0;
+      next_valid <= 1'b0;
+    end else begin
+      burst_valid <= (burst_valid & ~burst_done) | next_valid | aw_lookup_grant;
+      next_valid <= (next_valid & ~burst_done) | next_write;
+    end
+  end
+
+  clock_gate u_burst_gate (.clk(clk), .enable(burst_write), .test_enable(test_enable), .gated_clk(burst_clk));
+  clock_gate u_next_gate (.clk(clk), .enable(next_write), .test_enable(test_enable), .gated_clk(next_clk));
+
+  always_ff @(posedge next_clk) begin
+    next_burst <= arriving;
+  end
+
+  // ------------------------------------------------------------------
+  // W beats in the buffer: available to claim, and claimed but not yet sent
+
+  logic [BEATS_W-1:0] beats_available;
+  logic [BEATS_W-1:0] beats_owed;
+  logic [BEATS_W-1:0] claimed;
+  logic [2:0]         span;
+  logic [2:0]         packet_beats;
+  logic               packet_error;
+  logic               pkt_space;
+
+  assign packet_error = burst.resp != RESP_OKAY;
+  assign span = 3'd4 - {1'b0, burst.beat};
+  assign packet_last = packet_error | (burst.remaining <= {{(LEN_W-2){1'b0}}, span});
+  assign packet_beats = packet_last ? burst.remaining[2:0] : span;
+  assign held = stream_hold[HOLD_INDEX_W'({burst.stream, burst.group})];
+
+  // an error burst drops its beats from the buffer head once every claimed beat has left
+  assign dropping = burst_valid & packet_error & (burst.remaining != '0);
+  assign w_drop = dropping & (beats_owed == '0) & (beats_available != '0);
+
+  assign emit = burst_valid & pkt_space & ~held
+              & (packet_error ? (burst.remaining == '0)
+                              : (beats_available >= BEATS_W'(packet_beats)));
+  assign claimed = (emit & ~packet_error) ? BEATS_W'(packet_beats) : '0;
+
+  always_ff @(posedge clk) begin
+    if (rst_q) begin
+      beats_available <= '0;
+      beats_owed <= '0;
+    end else begin
+      beats_available <= beats_available + BEATS_W'(w_push) - claimed - BEATS_W'(w_drop);
+      beats_owed <= beats_owed + claimed - BEATS_W'(w_pop);
+    end
+  end
+
+  always_ff @(posedge burst_clk) begin
+    if (!burst_valid || burst_done) begin
+      burst <= next_valid ? next_burst : arriving;
+    end else if (w_drop) begin
+      burst.remaining <= burst.remaining - 1'b1;
+    end else begin
+      burst.beat <= '0;
+      burst.offset <= burst.offset + 1'b1;
+      burst.remaining <= burst.remaining - {{(LEN_W-2){1'b0}}, packet_beats};
+    end
+  end
+
+  // ------------------------------------------------------------------
+  // Packet address, node and remote address
+
+  logic [NODE_W-1:0] node_mask;
+  logic [NODE_W-1:0] node_index;
+  logic [HI_W-1:0]   inner_mask;
+  logic [HI_W-1:0]   remote_hi;
+  packet_t           packet;
+
+  assign node_mask = ~(NODE_W'('1) << burst.nodes);
+  assign node_index = NODE_W'(burst.offset >> burst.granule) & node_mask;
+  assign inner_mask = ~(HI_W'('1) << burst.granule);
+  assign remote_hi = ((burst.offset >> burst.nodes) & ~inner_mask) | (burst.offset & inner_mask);
+
+  always_comb begin
+    packet = '0;
+    packet.stream = burst.stream;
+    packet.id = burst.id;
+    packet.last = packet_last;
+    packet.error = packet_error;
+    packet.resp = burst.resp;
+    packet.group = burst.group;
+    packet.packets = burst.packets;
+    if (!packet_error) begin
+      packet.node = burst.node_base + node_index;
+      packet.port = burst.port;
+      packet.addr = {remote_hi, burst.beat, 6'b000000};
+      packet.beat = burst.beat;
+      packet.count = BEAT_W'(packet_beats - 3'd1);
+    end
+  end
+
+  // ------------------------------------------------------------------
+  // Packet queue of two toward issue
+
+  logic    head_valid;
+  logic    tail_valid;
+  packet_t head;
+  packet_t tail;
+  logic    head_write;
+  logic    tail_write;
+  logic    head_clk;
+  logic    tail_clk;
+
+  assign pkt_space = ~tail_valid;
+  assign head_write = (~head_valid | wr_pkt_take) & (tail_valid | emit);
+  assign tail_write = emit & head_valid & ~wr_pkt_take;
+
+  always_ff @(posedge clk) begin
+    if (rst_q) begin
+      head_valid <= 1'b0;
+      tail_valid <= 1'b0;
+    end else begin
+      head_valid <= (head_valid & ~wr_pkt_take) | tail_valid | emit;
+      tail_valid <= (tail_valid & ~wr_pkt_take) | tail_write;
+    end
+  end
+
+  clock_gate u_head_gate (.clk(clk), .enable(head_write), .test_enable(test_enable), .gated_clk(head_clk));
+  clock_gate u_tail_gate (.clk(clk), .enable(tail_write), .test_enable(test_enable), .gated_clk(tail_clk));
+
+  always_ff @(posedge head_clk) begin
+    head <= tail_valid ? tail : packet;
+  end
+
+  always_ff @(posedge tail_clk) begin
+    tail <= packet;
+  end
+
+  assign wr_pkt_valid = head_valid;
+  assign wr_pkt_stream = head.stream;
+  assign wr_pkt_id = head.id;
+  assign wr_pkt_node = head.node;
+  assign wr_pkt_port = head.port;
+  assign wr_pkt_addr = head.addr;
+  assign wr_pkt_beat = head.beat;
+  assign wr_pkt_count = head.count;
+  assign wr_pkt_last = head.last;
+  assign wr_pkt_error = head.error;
+  assign wr_pkt_resp = head.resp;
+  assign wr_pkt_group = head.group;
+  assign wr_pkt_packets = head.packets;
+
+endmodule
