@@ -31,11 +31,24 @@
   "more_resets": [{"port": "cfg_rst_n", "active": "low", "sync": false}],
   "bench": {
     "top": "rls_initiator_tb",
-    "files": ["model/rls_model_pkg.sv", "tb/rls_initiator_tb.sv"],
+    "files": ["model/rls_model_pkg.sv", "tb/rls_tb_pkg.sv", "tb/rls_initiator_tb.sv"],
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=core_reset",
+      "+test=cfg_reset",
+      "+test=stale",
+      "+test=streams_full",
+      "+test=errors",
+      "+test=same_id",
+      "+test=write_gaps",
+      "+test=rready",
+      "+test=exhaustion",
+      "+test=latency",
+      "+test=fence"
+    ]
   },
   "spec": "doc/interface.rst",
   "model": "model/rls_model_pkg.sv",

@@ -1,0 +1,2429 @@
+// Top-level testbench of rls_initiator
+
+module rls_initiator_tb;
+
+  import rls_pkg::*;
+  import rls_model_pkg::*;
+  import rls_tb_pkg::*;
+
+  localparam int NEVER = 32'h7FFF_FFFF;
+
+  // address windows used by the runs
+  localparam bit [47:0] WIN0_BASE = 48'h0100_0000_0000;
+  localparam bit [47:0] WIN0_SIZE = 48'h0000_0100_0000;
+  localparam bit [47:0] WIN1_BASE = 48'h0200_0000_0000;
+  localparam bit [47:0] WIN1_SIZE = 48'h0000_0010_0000;
+  localparam bit [47:0] WIN2_BASE = 48'h0300_0000_0000;
+  localparam bit [47:0] WIN2_SIZE = 48'h0000_0000_1800;
+  localparam bit [47:0] WIN3_BASE = 48'h0400_0000_0000;
+  localparam bit [47:0] WIN3_SIZE = 48'h0000_0010_0000;
+  localparam bit [47:0] WIN4_BASE = 48'h0500_0000_0000;
+  localparam bit [47:0] WIN4_SIZE = 48'h0000_0100_0000;
+  localparam bit [47:0] UNMAPPED = 48'h0F00_0000_0000;
+  localparam int SLOW_NODE = 50;
+
+  // clocks and resets
+  real period_ns = 0.68;
+  logic core_clk = 1'b0;
+  logic cfg_clk = 1'b0;
+  logic core_rst_n = 1'b0;
+  logic cfg_rst_n = 1'b0;
+
+  // scan, held off
+  logic scan_en = 1'b0;
+  logic [31:0] scan_in = '0;
+  logic [31:0] scan_out;
+
+  // AXI4 slave
+  logic s_axi_awvalid = 1'b0;
+  logic s_axi_awready;
+  logic [ID_W-1:0] s_axi_awid = '0;
+  logic [ADDR_W-1:0] s_axi_awaddr = '0;
+  logic [LEN_W-1:0] s_axi_awlen = '0;
+  logic [2:0] s_axi_awsize = '0;
+  logic [1:0] s_axi_awburst = '0;
+  logic s_axi_awuser = 1'b0;
+  logic s_axi_wvalid = 1'b0;
+  logic s_axi_wready;
+  logic [DATA_W-1:0] s_axi_wdata = '0;
+  logic [STRB_W-1:0] s_axi_wstrb = '0;
+  logic s_axi_wlast = 1'b0;
+  logic s_axi_bvalid;
+  logic s_axi_bready = 1'b0;
+  logic [ID_W-1:0] s_axi_bid;
+  logic [1:0] s_axi_bresp;
+  logic s_axi_arvalid = 1'b0;
+  logic s_axi_arready;
+  logic [ID_W-1:0] s_axi_arid = '0;
+  logic [ADDR_W-1:0] s_axi_araddr = '0;
+  logic [LEN_W-1:0] s_axi_arlen = '0;
+  logic [2:0] s_axi_arsize = '0;
+  logic [1:0] s_axi_arburst = '0;
+  logic s_axi_aruser = 1'b0;
+  logic s_axi_rvalid;
+  logic s_axi_rready = 1'b0;
+  logic [ID_W-1:0] s_axi_rid;
+  logic [DATA_W-1:0] s_axi_rdata;
+  logic [1:0] s_axi_rresp;
+  logic s_axi_rlast;
+
+  // TX flit link
+  logic tx_valid;
+  logic tx_credit = 1'b0;
+  logic tx_hdr_valid;
+  logic [1:0] tx_hdr_type;
+  logic [NODE_W-1:0] tx_hdr_node;
+  logic [PORT_W-1:0] tx_hdr_port;
+  logic [ADDR_W-1:0] tx_hdr_addr;
+  logic [BEAT_W-1:0] tx_hdr_beat;
+  logic [BEAT_W-1:0] tx_hdr_count;
+  logic [TTAG_W-1:0] tx_hdr_tag;
+  logic tx_data_valid;
+  logic [DATA_W-1:0] tx_data;
+  logic [STRB_W-1:0] tx_strb;
+  logic tx_data_last;
+
+  // RX flit link
+  logic rx_valid = 1'b0;
+  logic rx_credit;
+  logic rx_rd_valid = 1'b0;
+  logic [TTAG_W-1:0] rx_rd_tag = '0;
+  logic [BEAT_W-1:0] rx_rd_beat = '0;
+  logic rx_rd_error = 1'b0;
+  logic [DATA_W-1:0] rx_rd_data = '0;
+  logic rx_ack_valid = 1'b0;
+  logic [TTAG_W-1:0] rx_ack_tag = '0;
+  logic rx_ack_error = 1'b0;
+  logic rx_cr_valid = 1'b0;
+  logic [NODE_W-1:0] rx_cr_node = '0;
+
+  // AXI4-Lite
+  logic s_axil_awvalid = 1'b0;
+  logic s_axil_awready;
+  logic [11:0] s_axil_awaddr = '0;
+  logic s_axil_wvalid = 1'b0;
+  logic s_axil_wready;
+  logic [31:0] s_axil_wdata = '0;
+  logic [3:0] s_axil_wstrb = '0;
+  logic s_axil_bvalid;
+  logic s_axil_bready = 1'b0;
+  logic [1:0] s_axil_bresp;
+  logic s_axil_arvalid = 1'b0;
+  logic s_axil_arready;
+  logic [11:0] s_axil_araddr = '0;
+  logic s_axil_rvalid;
+  logic s_axil_rready = 1'b0;
+  logic [31:0] s_axil_rdata;
+  logic [1:0] s_axil_rresp;
+
+  rls_initiator dut (
+    .core_clk       (core_clk),
+    .cfg_clk        (cfg_clk),
+    .core_rst_n     (core_rst_n),
+    .cfg_rst_n      (cfg_rst_n),
+    .scan_en        (scan_en),
+    .scan_in        (scan_in),
+    .scan_out       (scan_out),
+    .s_axi_awvalid  (s_axi_awvalid),
+    .s_axi_awready  (s_axi_awready),
+    .s_axi_awid     (s_axi_awid),
+    .s_axi_awaddr   (s_axi_awaddr),
+    .s_axi_awlen    (s_axi_awlen),
+    .s_axi_awsize   (s_axi_awsize),
+    .s_axi_awburst  (s_axi_awburst),
+    .s_axi_awuser   (s_axi_awuser),
+    .s_axi_wvalid   (s_axi_wvalid),
+    .s_axi_wready   (s_axi_wready),
+    .s_axi_wdata    (s_axi_wdata),
+    .s_axi_wstrb    (s_axi_wstrb),
+    .s_axi_wlast    (s_axi_wlast),
+    .s_axi_bvalid   (s_axi_bvalid),
+    .s_axi_bready   (s_axi_bready),
+    .s_axi_bid      (s_axi_bid),
+    .s_axi_bresp    (s_axi_bresp),
+    .s_axi_arvalid  (s_axi_arvalid),
+    .s_axi_arready  (s_axi_arready),
+    .s_axi_arid     (s_axi_arid),
+    .s_axi_araddr   (s_axi_araddr),
+    .s_axi_arlen    (s_axi_arlen),
+    .s_axi_arsize   (s_axi_arsize),
+    .s_axi_arburst  (s_axi_arburst),
+    .s_axi_aruser   (s_axi_aruser),
+    .s_axi_rvalid   (s_axi_rvalid),
+    .s_axi_rready   (s_axi_rready),
+    .s_axi_rid      (s_axi_rid),
+    .s_axi_rdata    (s_axi_rdata),
+    .s_axi_rresp    (s_axi_rresp),
+    .s_axi_rlast    (s_axi_rlast),
+    .tx_valid       (tx_valid),
+    .tx_credit      (tx_credit),
+    .tx_hdr_valid   (tx_hdr_valid),
+    .tx_hdr_type    (tx_hdr_type),
+    .tx_hdr_node    (tx_hdr_node),
+    .tx_hdr_port    (tx_hdr_port),
+    .tx_hdr_addr    (tx_hdr_addr),
+    .tx_hdr_beat    (tx_hdr_beat),
+    .tx_hdr_count   (tx_hdr_count),
+    .tx_hdr_tag     (tx_hdr_tag),
+    .tx_data_valid  (tx_data_valid),
+    .tx_data        (tx_data),
+    .tx_strb        (tx_strb),
+    .tx_data_last   (tx_data_last),
+    .rx_valid       (rx_valid),
+    .rx_credit      (rx_credit),
+    .rx_rd_valid    (rx_rd_valid),
+    .rx_rd_tag      (rx_rd_tag),
+    .rx_rd_beat     (rx_rd_beat),
+    .rx_rd_error    (rx_rd_error),
+    .rx_rd_data     (rx_rd_data),
+    .rx_ack_valid   (rx_ack_valid),
+    .rx_ack_tag     (rx_ack_tag),
+    .rx_ack_error   (rx_ack_error),
+    .rx_cr_valid    (rx_cr_valid),
+    .rx_cr_node     (rx_cr_node),
+    .s_axil_awvalid (s_axil_awvalid),
+    .s_axil_awready (s_axil_awready),
+    .s_axil_awaddr  (s_axil_awaddr),
+    .s_axil_wvalid  (s_axil_wvalid),
+    .s_axil_wready  (s_axil_wready),
+    .s_axil_wdata   (s_axil_wdata),
+    .s_axil_wstrb   (s_axil_wstrb),
+    .s_axil_bvalid  (s_axil_bvalid),
+    .s_axil_bready  (s_axil_bready),
+    .s_axil_bresp   (s_axil_bresp),
+    .s_axil_arvalid (s_axil_arvalid),
+    .s_axil_arready (s_axil_arready),
+    .s_axil_araddr  (s_axil_araddr),
+    .s_axil_rvalid  (s_axil_rvalid),
+    .s_axil_rready  (s_axil_rready),
+    .s_axil_rdata   (s_axil_rdata),
+    .s_axil_rresp   (s_axil_rresp)
+  );
+
+  // ------------------------------------------------------------------
+  // run state
+
+  string test_name = "workload";
+  int cycle = 0;
+  int errors = 0;
+  int watchdog_limit = 20000;
+  string waiting_for = "start";
+  event step_done;
+
+  // reset tracking
+  int core_reset_edges = 0;
+  int core_reset_grace = 4;
+  int rx_credits_after_release = 0;
+  int core_release_step = -NEVER;
+  int core_release_cfg_edge = -NEVER;
+  int cfg_reset_edges = 0;
+  int cfg_release_step = -NEVER;
+  int issue_allowed_step = NEVER;
+  int drain_setting = 3000;
+
+  // fabric settings, changed by the runs
+  int lat_min = 100;
+  int lat_max = 400;
+  int beat_jitter = 16;
+  int beat_spacing = 0;
+  int credit_lat_min = 20;
+  int credit_lat_max = 120;
+  int slow_credit_lat = 0;
+  int hold_until_step = 0;
+  int tx_return_delay = 2;
+  int pool_size = 16;
+
+  // master settings
+  int rready_percent = 100;
+  int bready_percent = 100;
+  int w_gap_percent = 0;
+  bit random_strobes = 0;
+  bit defer_model = 0;
+
+  // per-packet latency, error and injection rules, by AXI address
+  typedef struct {
+    bit is_write;
+    bit [47:0] low;
+    bit [47:0] high;
+    int latency;
+  } latency_rule_t;
+
+  typedef struct {
+    bit is_write;
+    bit [47:0] addr;
+  } error_rule_t;
+
+  localparam int INJECT_STALE = 0;
+  localparam int INJECT_DUPLICATE = 1;
+
+  typedef struct {
+    int kind;
+    bit is_write;
+    bit [47:0] addr;
+  } inject_rule_t;
+
+  latency_rule_t latency_rules [$];
+  error_rule_t error_rules [$];
+  inject_rule_t inject_rules [$];
+
+  // statistics
+  int expected_dropped = 0;
+  int injected_sent = 0;
+  int request_latency_max = 0;
+  int response_latency_max = 0;
+  int reads_in_fabric = 0;
+  int writes_in_fabric = 0;
+  int reads_in_fabric_max = 0;
+  int writes_in_fabric_max = 0;
+  int node_busy [64];
+  int node_busy_max [64];
+  int fence_checks = 0;
+  bit measuring = 0;
+  int measure_start = 0;
+  int measure_r_beats = 0;
+  int measure_w_beats = 0;
+  int r_beats_total = 0;
+  int w_beats_total = 0;
+  int burst_serial = 0;
+
+  // ------------------------------------------------------------------
+  // reporting
+
+  function automatic void note(string message);
+    $display("[%6d] %s: %s", cycle, test_name, message);
+  endfunction
+
+  function automatic void error(string message);
+    errors++;
+    if (errors <= 12)
+      $display("[%6d] ERROR %s: %s", cycle, test_name, message);
+  endfunction
+
+  function automatic void finish_run();
+    if (errors == 0 && model_error_count_ok()) begin
+      note($sformatf("done after %0d cycles", cycle));
+      $display("FIGURE cycles %0d", cycle);
+      $display("BENCH PASS");
+    end
+    else
+      $display("BENCH FAIL: %s, %0d errors", test_name, errors);
+    $finish;
+  endfunction
+
+  function automatic bit model_error_count_ok();
+    return rls_model_pkg::error_count == 0;
+  endfunction
+
+  // ------------------------------------------------------------------
+  // clocks: cfg_clk is core_clk divided by two with aligned rising edges
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    forever begin
+      #(period_ns * 0.5ns);
+      core_clk = 1'b1;
+      cfg_clk = ~cfg_clk;
+      #(period_ns * 0.5ns);
+      core_clk = 1'b0;
+    end
+  end
+
+  // ------------------------------------------------------------------
+  // AXI4 master state
+
+  tb_burst ar_queue [$];
+  tb_burst aw_queue [$];
+  tb_burst w_queue [$];
+  tb_burst ar_current;
+  tb_burst aw_current;
+  bit w_presenting = 0;
+  tb_burst rd_active [256][$];
+  tb_burst wr_active [256][$];
+  tb_burst read_open [$];
+  tb_burst write_open [$];
+  tb_burst fence_barrier [256][$];
+  int reads_outstanding = 0;
+  int writes_outstanding = 0;
+  int writes_open [256];
+
+  // model calls that wait for the windows
+  tb_burst deferred_burst [$];
+  int deferred_beat [$];
+
+  // stream slot bindings seen on TX
+  int fabric_pending [256];
+  int bind_stream [256];
+  bit bind_valid [256];
+  int stream_owner [128];
+
+  // ------------------------------------------------------------------
+  // fabric state
+
+  tb_response wheel [4096][$];
+  tb_response ready_beats [$];
+  tb_response ready_acks [$];
+  tb_response ready_credits [$];
+  tb_packet read_tags [256];
+  tb_packet write_tags [256];
+  bit [31:0] slot_busy [128];
+  tb_packet write_packet;
+  int tx_credits_held = 0;
+  int tx_credit_due [$];
+  int rx_credits = 0;
+  int abandoned_left = 0;
+
+  // ------------------------------------------------------------------
+  // helpers
+
+  function automatic bit chance(int percent);
+    return $urandom_range(0, 99) < percent;
+  endfunction
+
+  function automatic tb_burst make_burst(bit is_write, int id, bit [47:0] addr, int len, bit fence,
+                                         int size, int burst_type);
+    tb_burst b;
+
+    b = new();
+    b.serial = burst_serial++;
+    b.is_write = is_write;
+    b.id = id;
+    b.addr = addr;
+    b.len = len;
+    b.fence = fence;
+    b.size = size;
+    b.burst_type = burst_type;
+    b.present_step = cycle + 1;
+    return b;
+  endfunction
+
+  // queue a read burst on AR
+  function automatic tb_burst read_burst(int id, bit [47:0] addr, int len, bit fence = 0,
+                                         int size = 6, int burst_type = 1);
+    tb_burst b;
+
+    b = make_burst(0, id, addr, len, fence, size, burst_type);
+    ar_queue.push_back(b);
+    reads_outstanding++;
+    return b;
+  endfunction
+
+  // queue a write burst on AW with its W beats; a negative delay sends W first
+  function automatic tb_burst write_burst(int id, bit [47:0] addr, int len, bit fence = 0,
+                                          int size = 6, int burst_type = 1, int w_delay = 0);
+    tb_burst b;
+
+    b = make_burst(1, id, addr, len, fence, size, burst_type);
+    b.w_delay = w_delay;
+    if (w_delay < 0) begin
+      b.w_step = b.present_step;
+      b.present_step -= w_delay;
+    end
+    for (int i = 0; i <= len; i++) begin
+      b.wdata.push_back(random_beat());
+      b.wstrb.push_back(random_strobes ? {$urandom, $urandom} : '1);
+    end
+    aw_queue.push_back(b);
+    w_queue.push_back(b);
+    writes_outstanding++;
+    writes_open[id]++;
+    return b;
+  endfunction
+
+  function automatic bit quiet();
+    return reads_outstanding == 0 && writes_outstanding == 0;
+  endfunction
+
+  // ------------------------------------------------------------------
+  // per-cycle work, between rising edges
+
+  always @(negedge core_clk) begin
+    cycle++;
+    reset_step();
+    master_step();
+    fabric_tx_step();
+    fabric_rx_step();
+    if (cfg_clk)
+      lite_step();
+    if (cycle >= watchdog_limit) begin
+      error($sformatf("watchdog after %0d cycles, waiting for %s", cycle, waiting_for));
+      finish_run();
+    end
+    if (errors > 12)
+      finish_run();
+    -> step_done;
+  end
+
+  // ready and credit outputs stay low in reset and for two cycles of release
+  function automatic void reset_step();
+    bit core_quiet;
+    bit lite_quiet;
+
+    if (!core_rst_n)
+      core_reset_edges++;
+    if (!cfg_rst_n)
+      cfg_reset_edges++;
+    core_quiet = !core_rst_n ? core_reset_edges >= core_reset_grace : cycle <= core_release_step + 1;
+    lite_quiet = !cfg_rst_n ? cfg_reset_edges >= 2 : cycle <= cfg_release_step + 3;
+    lite_quiet |= !core_rst_n ? core_reset_edges >= 4 : cycle <= core_release_step + 1;
+    if (core_quiet && (s_axi_arready !== 1'b0 || s_axi_awready !== 1'b0 || s_axi_wready !== 1'b0 ||
+                       rx_credit !== 1'b0))
+      error($sformatf("core reset: arready %b awready %b wready %b rx_credit %b, expected all low",
+                      s_axi_arready, s_axi_awready, s_axi_wready, rx_credit));
+    if (!core_rst_n && core_reset_edges >= core_reset_grace &&
+        (s_axi_rvalid !== 1'b0 || s_axi_bvalid !== 1'b0 || tx_valid !== 1'b0))
+      error($sformatf("core reset: rvalid %b bvalid %b tx_valid %b, expected all low", s_axi_rvalid,
+                      s_axi_bvalid, tx_valid));
+
+    // the 8 RX credits come back one a cycle after the release
+    if (core_rst_n && cycle == core_release_step + 12 && rx_credits_after_release < RX_QUEUE_DEPTH)
+      error($sformatf("%0d RX credits returned in the 12 cycles after the release, expected %0d",
+                      rx_credits_after_release, RX_QUEUE_DEPTH));
+    if (cfg_clk && lite_quiet && (s_axil_awready !== 1'b0 || s_axil_wready !== 1'b0 ||
+                                  s_axil_arready !== 1'b0))
+      error($sformatf("reset: s_axil awready %b wready %b arready %b, expected all low",
+                      s_axil_awready, s_axil_wready, s_axil_arready));
+  endfunction
+
+  // ------------------------------------------------------------------
+  // AXI4 master
+
+  function automatic void master_step();
+    bit ar_fire;
+    bit aw_fire;
+    bit w_fire;
+    bit r_fire;
+    bit b_fire;
+    tb_burst b;
+
+    if (!core_rst_n) begin
+      s_axi_arvalid = 0;
+      s_axi_awvalid = 0;
+      s_axi_wvalid = 0;
+      s_axi_rready = 0;
+      s_axi_bready = 0;
+      return;
+    end
+
+    // response readies
+    s_axi_rready = chance(rready_percent);
+    s_axi_bready = chance(bready_percent);
+
+    // read address
+    if (ar_current == null && ready_to_present(ar_queue))
+      ar_current = ar_queue.pop_front();
+    s_axi_arvalid = ar_current != null;
+    if (ar_current != null) begin
+      s_axi_arid = ar_current.id[7:0];
+      s_axi_araddr = ar_current.addr;
+      s_axi_arlen = ar_current.len[7:0];
+      s_axi_arsize = ar_current.size[2:0];
+      s_axi_arburst = ar_current.burst_type[1:0];
+      s_axi_aruser = ar_current.fence;
+    end
+
+    // write address
+    if (aw_current == null && ready_to_present(aw_queue)) begin
+      aw_current = aw_queue.pop_front();
+      if (aw_current.w_step < 0)
+        aw_current.w_step = cycle + aw_current.w_delay;
+    end
+    s_axi_awvalid = aw_current != null;
+    if (aw_current != null) begin
+      s_axi_awid = aw_current.id[7:0];
+      s_axi_awaddr = aw_current.addr;
+      s_axi_awlen = aw_current.len[7:0];
+      s_axi_awsize = aw_current.size[2:0];
+      s_axi_awburst = aw_current.burst_type[1:0];
+      s_axi_awuser = aw_current.fence;
+    end
+
+    // write data, in AW order, never before its AW
+    if (!w_presenting && w_ready_to_present() && !chance(w_gap_percent))
+      w_presenting = 1;
+    s_axi_wvalid = w_presenting;
+    if (w_presenting) begin
+      b = w_queue[0];
+      s_axi_wdata = b.wdata[b.w_next];
+      s_axi_wstrb = b.wstrb[b.w_next];
+      s_axi_wlast = b.w_next == b.len;
+    end
+
+    // transfers at the coming edge
+    aw_fire = s_axi_awvalid && s_axi_awready === 1'b1;
+    ar_fire = s_axi_arvalid && s_axi_arready === 1'b1;
+    w_fire = s_axi_wvalid && s_axi_wready === 1'b1;
+    r_fire = s_axi_rready && s_axi_rvalid === 1'b1;
+    b_fire = s_axi_bready && s_axi_bvalid === 1'b1;
+
+    // an AW and an AR of one ID in the same cycle are ordered AW first
+    if (aw_fire) begin
+      accept_burst(aw_current);
+      aw_current = null;
+    end
+    if (ar_fire) begin
+      accept_burst(ar_current);
+      ar_current = null;
+    end
+    if (w_fire)
+      w_beat_done();
+    if (s_axi_bvalid === 1'b1)
+      b_present();
+    if (b_fire)
+      b_done();
+    if (r_fire)
+      r_done();
+  endfunction
+
+  // handles are tested apart from their queue's size, because && may not short-circuit
+  function automatic bit ready_to_present(tb_burst queue [$]);
+    if (queue.size() == 0)
+      return 0;
+    return queue[0].present_step <= cycle;
+  endfunction
+
+  function automatic bit w_ready_to_present();
+    if (w_queue.size() == 0)
+      return 0;
+    return w_queue[0].w_step >= 0 && w_queue[0].w_step <= cycle;
+  endfunction
+
+  function automatic void accept_burst(tb_burst b);
+    b.accept_step = cycle;
+    b.w_early = b.w_next;
+    if (b.is_write)
+      wr_active[b.id].push_back(b);
+    else
+      rd_active[b.id].push_back(b);
+
+    // a fence waits for every earlier write of its ID; later requests inherit it
+    if (b.fence) begin
+      fence_barrier[b.id].delete();
+      for (int i = 0; i < wr_active[b.id].size(); i++)
+        if (wr_active[b.id][i] != b && wr_active[b.id][i].response_step < 0)
+          fence_barrier[b.id].push_back(wr_active[b.id][i]);
+    end
+    for (int i = 0; i < fence_barrier[b.id].size(); i++)
+      if (fence_barrier[b.id][i].response_step < 0)
+        b.barrier.push_back(fence_barrier[b.id][i]);
+
+    if (defer_model) begin
+      deferred_burst.push_back(b);
+      deferred_beat.push_back(-1);
+    end
+    else
+      model_accept(b);
+  endfunction
+
+  // map the burst and tell the model
+  function automatic void model_accept(tb_burst b);
+    b.packets = map_burst(b.addr, b.len, b.size, b.burst_type);
+    b.error = b.packets[0].error;
+    if (b.is_write) begin
+      push_write(b.id, b.addr, b.len, b.size, b.burst_type);
+      for (int i = 0; i < b.w_early; i++)
+        check_model(push_w(b.wdata[i], b.wstrb[i]));
+    end
+    else
+      push_read(b.id, b.addr, b.len, b.size, b.burst_type);
+    if (b.error)
+      return;
+    b.unissued = b.packets.size();
+    b.acks_left = b.packets.size();
+    foreach (b.packets[p]) begin
+      b.issued.push_back(0);
+      b.fabric.push_back(null);
+    end
+    fabric_pending[b.id]++;
+    if (b.is_write)
+      write_open.push_back(b);
+    else
+      read_open.push_back(b);
+  endfunction
+
+  function automatic void model_flush();
+    tb_burst b;
+    int beat;
+
+    defer_model = 0;
+    while (deferred_burst.size() > 0) begin
+      b = deferred_burst.pop_front();
+      beat = deferred_beat.pop_front();
+      if (beat < 0)
+        model_accept(b);
+      else
+        check_model(push_w(b.wdata[beat], b.wstrb[beat]));
+    end
+  endfunction
+
+  function automatic void check_model(bit ok);
+    if (!ok)
+      error(rls_model_pkg::last_error);
+  endfunction
+
+  function automatic void w_beat_done();
+    tb_burst b;
+
+    b = w_queue[0];
+    w_presenting = 0;
+    if (measuring)
+      measure_w_beats++;
+    w_beats_total++;
+    // a beat ahead of its AW goes to the model with the AW
+    if (b.accept_step < 0)
+      b.w_next++;
+    else if (defer_model) begin
+      deferred_burst.push_back(b);
+      deferred_beat.push_back(b.w_next);
+      b.w_next++;
+    end
+    else begin
+      b.w_next++;
+      check_model(push_w(b.wdata[b.w_next - 1], b.wstrb[b.w_next - 1]));
+    end
+    if (b.w_next > b.len)
+      void'(w_queue.pop_front());
+  endfunction
+
+  function automatic void b_present();
+    int id;
+
+    id = int'(s_axi_bid);
+    if (wr_active[id].size() == 0)
+      return;
+    if (wr_active[id][0].b_present_step < 0)
+      wr_active[id][0].b_present_step = cycle;
+  endfunction
+
+  function automatic void b_done();
+    tb_burst b;
+    int id;
+
+    id = int'(s_axi_bid);
+    check_model(check_b(id, s_axi_bresp));
+    if (wr_active[id].size() == 0)
+      return;
+    b = wr_active[id].pop_front();
+    writes_open[id]--;
+    if (!b.error && b.acks_left > 0)
+      error($sformatf("B of ID %0d (burst at 0x%0h) before the fabric acknowledged %0d of its packets",
+                      id, b.addr, b.acks_left));
+    b.response_step = cycle;
+    writes_outstanding--;
+  endfunction
+
+  function automatic void r_done();
+    tb_burst b;
+    tb_packet packet;
+    int id;
+    int beat;
+    int offset;
+    int latency;
+
+    id = int'(s_axi_rid);
+    if (measuring)
+      measure_r_beats++;
+    r_beats_total++;
+    check_model(check_r(id, s_axi_rdata, s_axi_rresp, s_axi_rlast));
+    if (rd_active[id].size() == 0)
+      return;
+    b = rd_active[id][0];
+    beat = b.beats_done;
+
+    // the beat must have reached the block; measure its latency
+    if (!b.error) begin
+      foreach (b.packets[p])
+        if (beat >= b.packets[p].first && beat <= b.packets[p].last)
+          packet = b.fabric[p];
+      if (packet == null)
+        error($sformatf("R beat %0d of ID %0d before its packet left on TX", beat, id));
+      else begin
+        offset = beat - b.packets[packet.index].first;
+        if (packet.sent_step[offset] < 0)
+          error($sformatf("R beat %0d of ID %0d before its response beat arrived", beat, id));
+        else begin
+          latency = cycle - (packet.sent_step[offset] + 1);
+          if (latency > response_latency_max)
+            response_latency_max = latency;
+        end
+      end
+    end
+
+    b.beats_done++;
+    if (b.beats_done > b.len) begin
+      void'(rd_active[id].pop_front());
+      b.response_step = cycle;
+      reads_outstanding--;
+    end
+  endfunction
+
+  // ------------------------------------------------------------------
+  // fabric, TX side
+
+  function automatic void fabric_tx_step();
+    if (!core_rst_n) begin
+      tx_credit = 0;
+      return;
+    end
+
+    if (tx_valid === 1'b1) begin
+      if (tx_hdr_valid !== 1'b1 && tx_data_valid !== 1'b1)
+        error("tx_valid without a header or data slot");
+      if (tx_credits_held <= 0)
+        error("flit sent without a TX credit");
+      else
+        tx_credits_held--;
+      tx_credit_due.push_back(cycle + tx_return_delay);
+      if (tx_hdr_valid === 1'b1) begin
+        if (cycle < issue_allowed_step)
+          error($sformatf("packet issued before the block runs (allowed from cycle %0d)", issue_allowed_step));
+        if (tx_hdr_addr[5:0] != 0)
+          error($sformatf("header address 0x%0h is not beat aligned", tx_hdr_addr));
+        if (abandoned_left > 0)
+          error($sformatf("packet issued while %0d responses of abandoned packets are still in the fabric",
+                          abandoned_left));
+        case (tx_hdr_type)
+          HDR_READ: read_header();
+          HDR_WRITE: write_header();
+          default: error($sformatf("header type %0d", tx_hdr_type));
+        endcase
+      end
+      if (tx_data_valid === 1'b1)
+        write_beat();
+      else if (write_packet != null)
+        error("write packet beats not in consecutive flits");
+    end
+    else if (tx_hdr_valid === 1'b1 || tx_data_valid === 1'b1)
+      error("header or data slot valid without tx_valid");
+
+    // link layer buffer returns a credit per flit
+    tx_credit = 0;
+    if (tx_credit_due.size() > 0 && tx_credit_due[0] <= cycle) begin
+      void'(tx_credit_due.pop_front());
+      tx_credit = 1;
+      tx_credits_held++;
+    end
+  endfunction
+
+  // find the oldest unissued packet with this header
+  function automatic bit match_packet(bit is_write, output tb_burst found, output int index);
+    tb_burst b;
+    model_packet_t p;
+
+    found = null;
+    index = -1;
+
+    // writes leave in AW order, so only the next one can match
+    if (is_write && write_open.size() > 0) begin
+      b = write_open[0];
+      foreach (b.packets[k])
+        if (!b.issued[k]) begin
+          p = b.packets[k];
+          if (p.node == int'(tx_hdr_node) && p.port == int'(tx_hdr_port) && p.addr == tx_hdr_addr &&
+              p.beat == int'(tx_hdr_beat) && p.count == int'(tx_hdr_count)) begin
+            found = b;
+            index = k;
+            return 1;
+          end
+          error($sformatf("write packet node %0d addr 0x%0h out of AW order, expected node %0d addr 0x%0h of ID %0d",
+                          tx_hdr_node, tx_hdr_addr, p.node, p.addr, b.id));
+          break;
+        end
+    end
+    for (int i = 0; i < (is_write ? write_open.size() : read_open.size()); i++) begin
+      b = is_write ? write_open[i] : read_open[i];
+      foreach (b.packets[k]) begin
+        p = b.packets[k];
+        if (!b.issued[k] && p.node == int'(tx_hdr_node) && p.port == int'(tx_hdr_port) &&
+            p.addr == tx_hdr_addr && p.beat == int'(tx_hdr_beat) && p.count == int'(tx_hdr_count)) begin
+          found = b;
+          index = k;
+          return 1;
+        end
+      end
+    end
+    return 0;
+  endfunction
+
+  // common header bookkeeping: order, fences, stream slots, node buffers
+  function automatic void header_common(tb_burst b, int index, tb_packet packet);
+    int stream;
+    int latency;
+
+    b.issued[index] = 1;
+    b.fabric[index] = packet;
+    b.unissued--;
+    b.unfinished++;
+    if (b.unissued == 0) begin
+      if (b.is_write) begin
+        foreach (write_open[i])
+          if (write_open[i] == b) begin
+            write_open.delete(i);
+            break;
+          end
+      end
+      else begin
+        foreach (read_open[i])
+          if (read_open[i] == b) begin
+            read_open.delete(i);
+            break;
+          end
+      end
+    end
+
+    // request latency from the AR or AW handshake (cycle 0)
+    if (b.first_flit_step < 0) begin
+      b.first_flit_step = cycle;
+      latency = cycle - (b.accept_step + 1);
+      if (latency > request_latency_max)
+        request_latency_max = latency;
+    end
+
+    // a held request leaves only after every write before its fence was acknowledged
+    foreach (b.barrier[i]) begin
+      fence_checks++;
+      if (!b.barrier[i].error && (b.barrier[i].last_ack_step < 0 || b.barrier[i].last_ack_step + 1 >= cycle))
+        error($sformatf("ID %0d packet at 0x%0h left before the acknowledge of the write at 0x%0h ahead of its fence",
+                        b.id, b.addr + 48'(b.packets[index].first * 64), b.barrier[i].addr));
+    end
+
+    // one stream slot per busy ID, never shared
+    stream = int'(packet.ttag[14:8]);
+    if (bind_valid[b.id] && bind_stream[b.id] != stream)
+      error($sformatf("ID %0d moved from stream %0d to %0d while busy", b.id, bind_stream[b.id], stream));
+    if (stream_owner[stream] >= 0 && stream_owner[stream] != b.id)
+      error($sformatf("stream %0d used by ID %0d while ID %0d is busy on it", stream, b.id,
+                      stream_owner[stream]));
+    if (bind_valid[b.id] && stream_owner[bind_stream[b.id]] == b.id)
+      stream_owner[bind_stream[b.id]] = -1;
+    bind_valid[b.id] = 1;
+    bind_stream[b.id] = stream;
+    stream_owner[stream] = b.id;
+
+    // the destination buffer holds at most its pool
+    node_busy[packet.node]++;
+    if (node_busy[packet.node] > node_busy_max[packet.node])
+      node_busy_max[packet.node] = node_busy[packet.node];
+    if (node_busy[packet.node] > pool_size)
+      error($sformatf("node %0d holds %0d packets, its pool is %0d", packet.node, node_busy[packet.node],
+                      pool_size));
+  endfunction
+
+  function automatic int packet_latency(tb_burst b, int index, bit is_write);
+    bit [47:0] addr;
+
+    addr = b.addr + 48'(b.packets[index].first * 64);
+    foreach (latency_rules[i])
+      if (latency_rules[i].is_write == is_write && addr >= latency_rules[i].low && addr < latency_rules[i].high)
+        return latency_rules[i].latency;
+    return $urandom_range(lat_min, lat_max);
+  endfunction
+
+  function automatic bit injected(int kind, tb_burst b, int index, bit is_write);
+    bit [47:0] addr;
+
+    addr = b.addr + 48'(b.packets[index].first * 64);
+    foreach (inject_rules[i])
+      if (inject_rules[i].kind == kind && inject_rules[i].is_write == is_write &&
+          inject_rules[i].addr == addr)
+        return 1;
+    return 0;
+  endfunction
+
+  function automatic bit error_beat(bit is_write, bit [47:0] addr);
+    foreach (error_rules[i])
+      if (error_rules[i].is_write == is_write && error_rules[i].addr == addr)
+        return 1;
+    return 0;
+  endfunction
+
+  function automatic void schedule(tb_response response, int due);
+    if (hold_until_step > cycle && due < hold_until_step)
+      due = hold_until_step + $urandom_range(0, 200);
+    if (due <= cycle)
+      due = cycle + 1;
+    if (due > cycle + 4000)
+      due = cycle + 4000;
+    wheel[due % 4096].push_back(response);
+  endfunction
+
+  function automatic tb_response new_response(int kind, tb_packet packet, int beat);
+    tb_response response;
+
+    response = new();
+    response.kind = kind;
+    response.packet = packet;
+    response.ttag = packet.ttag;
+    response.beat = beat;
+    response.offset = packet.beat + beat;
+    response.node = packet.node;
+    if (kind == RESPONSE_BEAT) begin
+      response.error = packet.error[beat];
+      response.data = packet.data[beat];
+    end
+    else if (kind == RESPONSE_ACK)
+      response.error = packet.error[0];
+    return response;
+  endfunction
+
+  // an earlier allocation of the same tag, sent ahead of the live response
+  function automatic tb_response stale_copy(tb_response live);
+    tb_response copy;
+
+    copy = new();
+    copy.kind = live.kind;
+    copy.ttag = live.ttag;
+    copy.ttag[23:20] = live.ttag[23:20] - 4'd1;
+    copy.beat = live.beat;
+    copy.offset = live.offset;
+    copy.error = 0;
+    copy.data = ~live.data;
+    copy.droppable = 1;
+    return copy;
+  endfunction
+
+  function automatic void credit_return(tb_packet packet);
+    tb_response credit;
+    int latency;
+
+    credit = new();
+    credit.kind = RESPONSE_CREDIT;
+    credit.node = packet.node;
+    latency = packet.node == SLOW_NODE && slow_credit_lat > 0 ? slow_credit_lat
+                                                              : $urandom_range(credit_lat_min, credit_lat_max);
+    if (hold_until_step > cycle)
+      wheel[(cycle + latency) % 4096].push_back(credit);
+    else
+      schedule(credit, cycle + latency);
+  endfunction
+
+  function automatic void read_header();
+    tb_burst b;
+    tb_packet packet;
+    tb_response response;
+    int index;
+    int tag;
+    int stream;
+    int slot;
+    int latency;
+    bit [47:0] beat_addr;
+
+    tag = int'(tx_hdr_tag[7:0]);
+    stream = int'(tx_hdr_tag[14:8]);
+    slot = int'(tx_hdr_tag[19:15]);
+    if (read_tags[tag] != null)
+      error($sformatf("read tag %0d reused while its packet is outstanding", tag));
+    if (!match_packet(0, b, index)) begin
+      error($sformatf("read header node %0d port %0d addr 0x%0h beat %0d count %0d matches no request",
+                      tx_hdr_node, tx_hdr_port, tx_hdr_addr, tx_hdr_beat, tx_hdr_count));
+      return;
+    end
+    if (slot_busy[stream][slot])
+      error($sformatf("stream %0d arrival slot %0d reused while outstanding", stream, slot));
+    slot_busy[stream][slot] = 1;
+
+    packet = new();
+    packet.burst = b;
+    packet.index = index;
+    packet.is_write = 0;
+    packet.ttag = tx_hdr_tag;
+    packet.node = int'(tx_hdr_node);
+    packet.port = int'(tx_hdr_port);
+    packet.addr = tx_hdr_addr;
+    packet.beat = int'(tx_hdr_beat);
+    packet.count = int'(tx_hdr_count);
+    packet.header_step = cycle;
+    packet.responses_left = packet.count + 1;
+    for (int i = 0; i < 4; i++) begin
+      packet.sent_step[i] = -1;
+      packet.data[i] = 0;
+      packet.error[i] = 0;
+    end
+    for (int i = 0; i <= packet.count; i++) begin
+      packet.data[i] = mem_read(packet.node, packet.addr + 48'(i * 64));
+      beat_addr = b.addr + 48'((b.packets[index].first + i) * 64);
+      packet.error[i] = error_beat(0, beat_addr);
+    end
+    check_model(fabric_read(packet.node, packet.port, packet.addr, packet.beat, packet.count,
+                            packet.data, packet.error));
+    header_common(b, index, packet);
+    read_tags[tag] = packet;
+    reads_in_fabric++;
+    if (reads_in_fabric > reads_in_fabric_max)
+      reads_in_fabric_max = reads_in_fabric;
+
+    // beats return in any order
+    latency = packet_latency(b, index, 0);
+    for (int i = 0; i <= packet.count; i++) begin
+      response = new_response(RESPONSE_BEAT, packet, i);
+      schedule(response, cycle + latency + (beat_spacing > 0 ? i * beat_spacing : $urandom_range(0, beat_jitter)));
+      if (injected(INJECT_STALE, b, index, 0))
+        schedule(stale_copy(response), cycle + 10 + i);
+    end
+    credit_return(packet);
+  endfunction
+
+  function automatic void write_header();
+    tb_burst b;
+    tb_packet packet;
+    int index;
+    int tag;
+
+    tag = int'(tx_hdr_tag[7:0]);
+    if (write_packet != null)
+      error("write header before the last beat of the previous write packet");
+    if (tx_data_valid !== 1'b1)
+      error("write header without its first beat");
+    if (tx_hdr_tag[19:15] != 0)
+      error($sformatf("write header slot field %0d, expected zero", tx_hdr_tag[19:15]));
+    if (write_tags[tag] != null)
+      error($sformatf("write tag %0d reused while its packet is outstanding", tag));
+
+    packet = new();
+    packet.is_write = 1;
+    packet.ttag = tx_hdr_tag;
+    packet.node = int'(tx_hdr_node);
+    packet.port = int'(tx_hdr_port);
+    packet.addr = tx_hdr_addr;
+    packet.beat = int'(tx_hdr_beat);
+    packet.count = int'(tx_hdr_count);
+    packet.header_step = cycle;
+    packet.responses_left = 1;
+    for (int i = 0; i < 4; i++) begin
+      packet.sent_step[i] = -1;
+      packet.data[i] = 0;
+      packet.wstrb[i] = 0;
+      packet.error[i] = 0;
+    end
+    write_packet = packet;
+    if (!match_packet(1, b, index)) begin
+      error($sformatf("write header node %0d port %0d addr 0x%0h beat %0d count %0d matches no request",
+                      tx_hdr_node, tx_hdr_port, tx_hdr_addr, tx_hdr_beat, tx_hdr_count));
+      return;
+    end
+    packet.burst = b;
+    packet.index = index;
+    header_common(b, index, packet);
+    write_tags[tag] = packet;
+    writes_in_fabric++;
+    if (writes_in_fabric > writes_in_fabric_max)
+      writes_in_fabric_max = writes_in_fabric;
+  endfunction
+
+  function automatic void write_beat();
+    tb_packet packet;
+    tb_response response;
+    bit last;
+    bit [47:0] beat_addr;
+
+    packet = write_packet;
+    if (packet == null) begin
+      error("write beat outside a write packet");
+      return;
+    end
+    packet.data[packet.wbeats] = tx_data;
+    packet.wstrb[packet.wbeats] = tx_strb;
+    packet.wbeats++;
+    last = packet.wbeats == packet.count + 1;
+    if (tx_data_last !== last)
+      error($sformatf("tx_data_last %b on beat %0d of a %0d-beat write packet", tx_data_last,
+                      packet.wbeats - 1, packet.count + 1));
+    if (!last)
+      return;
+    write_packet = null;
+    if (packet.burst == null)
+      return;
+
+    // whole packet in: check, write remote memory, acknowledge later
+    for (int i = 0; i <= packet.count; i++) begin
+      beat_addr = packet.burst.addr + 48'((packet.burst.packets[packet.index].first + i) * 64);
+      packet.error[0] |= error_beat(1, beat_addr);
+    end
+    check_model(fabric_write(packet.node, packet.port, packet.addr, packet.beat, packet.count,
+                             packet.data, packet.wstrb, packet.error[0]));
+    response = new_response(RESPONSE_ACK, packet, 0);
+    schedule(response, cycle + packet_latency(packet.burst, packet.index, 1));
+    if (injected(INJECT_STALE, packet.burst, packet.index, 1))
+      schedule(stale_copy(response), cycle + 10);
+    credit_return(packet);
+  endfunction
+
+  // ------------------------------------------------------------------
+  // fabric, RX side
+
+  // any of the oldest few, so that responses overtake each other
+  function automatic tb_response take(int kind);
+    tb_response response;
+    int count;
+    int pick;
+
+    count = kind == RESPONSE_BEAT ? ready_beats.size() : ready_acks.size();
+    if (count == 0)
+      return null;
+    if (count > 16)
+      count = 16;
+    pick = $urandom_range(0, count - 1);
+    if (kind == RESPONSE_BEAT) begin
+      response = ready_beats[pick];
+      ready_beats.delete(pick);
+    end
+    else begin
+      response = ready_acks[pick];
+      ready_acks.delete(pick);
+    end
+    return response;
+  endfunction
+
+  function automatic void fabric_rx_step();
+    bit returned;
+
+    // a credit returned now is usable from the next cycle
+    returned = core_rst_n && rx_credit === 1'b1;
+    send_flit();
+    if (returned) begin
+      rx_credits++;
+      rx_credits_after_release++;
+      if (rx_credits > RX_QUEUE_DEPTH)
+        error($sformatf("the block returned %0d RX credits, its queue holds %0d", rx_credits,
+                        RX_QUEUE_DEPTH));
+    end
+  endfunction
+
+  function automatic void send_flit();
+    tb_response beat;
+    tb_response ack;
+    tb_response credit;
+    int slot;
+
+    // responses that fall due
+    slot = cycle % 4096;
+    for (int i = 0; i < wheel[slot].size(); i++)
+      case (wheel[slot][i].kind)
+        RESPONSE_BEAT: ready_beats.push_back(wheel[slot][i]);
+        RESPONSE_ACK: ready_acks.push_back(wheel[slot][i]);
+        default: ready_credits.push_back(wheel[slot][i]);
+      endcase
+    wheel[slot].delete();
+
+    rx_valid = 0;
+    rx_rd_valid = 0;
+    rx_ack_valid = 0;
+    rx_cr_valid = 0;
+    if (!core_rst_n || rx_credits == 0)
+      return;
+
+    // one flit: a beat, an acknowledge and a credit
+    beat = take(RESPONSE_BEAT);
+    ack = take(RESPONSE_ACK);
+    if (ready_credits.size() > 0)
+      credit = ready_credits.pop_front();
+    if (beat == null && ack == null && credit == null)
+      return;
+    rx_valid = 1;
+    rx_credits--;
+    if (beat != null) begin
+      rx_rd_valid = 1;
+      rx_rd_tag = beat.ttag;
+      rx_rd_beat = beat.offset[1:0];
+      rx_rd_error = beat.error;
+      rx_rd_data = beat.data;
+      response_sent(beat);
+    end
+    if (ack != null) begin
+      rx_ack_valid = 1;
+      rx_ack_tag = ack.ttag;
+      rx_ack_error = ack.error;
+      response_sent(ack);
+    end
+    if (credit != null) begin
+      rx_cr_valid = 1;
+      rx_cr_node = credit.node[5:0];
+      node_busy[credit.node]--;
+    end
+  endfunction
+
+  function automatic void response_sent(tb_response response);
+    tb_packet packet;
+    tb_burst b;
+    tb_response copy;
+
+    if (response.droppable) begin
+      expected_dropped++;
+      if (response.packet == null)
+        injected_sent++;
+    end
+    packet = response.packet;
+    if (packet == null)
+      return;
+    if (packet.abandoned) begin
+      abandoned_left--;
+      return;
+    end
+    packet.sent_step[response.beat] = cycle;
+    packet.responses_left--;
+    b = packet.burst;
+    if (response.kind == RESPONSE_ACK && b != null) begin
+      b.acks_left--;
+      if (b.acks_left == 0)
+        b.last_ack_step = cycle;
+    end
+    if (packet.responses_left > 0)
+      return;
+
+    // the packet left the fabric
+    if (packet.is_write) begin
+      write_tags[packet.ttag[7:0]] = null;
+      writes_in_fabric--;
+    end
+    else begin
+      read_tags[packet.ttag[7:0]] = null;
+      slot_busy[packet.ttag[14:8]][packet.ttag[19:15]] = 0;
+      reads_in_fabric--;
+    end
+    if (b == null)
+      return;
+    if (injected(INJECT_DUPLICATE, b, packet.index, packet.is_write)) begin
+      copy = new();
+      copy.kind = response.kind;
+      copy.ttag = response.ttag;
+      copy.beat = response.beat;
+      copy.offset = response.offset;
+      copy.error = 0;
+      copy.data = ~response.data;
+      copy.droppable = 1;
+      copy.node = response.node;
+      schedule(copy, cycle + 150);
+    end
+    b.unfinished--;
+    if (b.unissued == 0 && b.unfinished == 0) begin
+      fabric_pending[b.id]--;
+      if (fabric_pending[b.id] == 0) begin
+        bind_valid[b.id] = 0;
+        if (stream_owner[bind_stream[b.id]] == b.id)
+          stream_owner[bind_stream[b.id]] = -1;
+      end
+    end
+  endfunction
+
+  // ------------------------------------------------------------------
+  // core reset: the crossbar port and the link layer are reset with the block
+
+  function automatic void abandon_all();
+    ar_queue.delete();
+    aw_queue.delete();
+    w_queue.delete();
+    ar_current = null;
+    aw_current = null;
+    w_presenting = 0;
+    read_open.delete();
+    write_open.delete();
+    deferred_burst.delete();
+    deferred_beat.delete();
+    foreach (rd_active[id]) begin
+      rd_active[id].delete();
+      wr_active[id].delete();
+      fence_barrier[id].delete();
+      fabric_pending[id] = 0;
+      bind_valid[id] = 0;
+      writes_open[id] = 0;
+    end
+    foreach (stream_owner[s]) begin
+      stream_owner[s] = -1;
+      slot_busy[s] = 0;
+    end
+    reads_outstanding = 0;
+    writes_outstanding = 0;
+
+    // a partial write packet is lost with the link layer
+    if (write_packet != null) begin
+      if (write_packet.burst != null)
+        node_busy[write_packet.node]--;
+      write_tags[write_packet.ttag[7:0]] = null;
+      write_packet = null;
+    end
+
+    // responses in flight still arrive and must be dropped
+    foreach (read_tags[t]) begin
+      if (read_tags[t] != null)
+        abandon_packet(read_tags[t]);
+      if (write_tags[t] != null)
+        abandon_packet(write_tags[t]);
+      read_tags[t] = null;
+      write_tags[t] = null;
+    end
+    reads_in_fabric = 0;
+    writes_in_fabric = 0;
+    foreach (wheel[slot])
+      for (int i = 0; i < wheel[slot].size(); i++)
+        wheel[slot][i].droppable |= wheel[slot][i].kind != RESPONSE_CREDIT;
+    foreach (ready_beats[i])
+      ready_beats[i].droppable = 1;
+    foreach (ready_acks[i])
+      ready_acks[i].droppable = 1;
+
+    tx_credit_due.delete();
+    tx_credits_held = 0;
+    rx_credits = 0;
+    rx_credits_after_release = 0;
+    expected_dropped = 0;
+    issue_allowed_step = NEVER;
+    model_reset();
+  endfunction
+
+  function automatic void abandon_packet(tb_packet packet);
+    packet.abandoned = 1;
+    packet.burst = null;
+    abandoned_left += packet.responses_left;
+  endfunction
+
+  // ------------------------------------------------------------------
+  // AXI4-Lite master, stepped after each cfg_clk rising edge
+
+  bit lite_busy = 0;
+  bit lite_is_write = 0;
+  bit [11:0] lite_addr = 0;
+  bit [31:0] lite_wdata = 0;
+  bit [31:0] lite_rdata = 0;
+  bit [1:0] lite_resp = 0;
+  bit lite_aw_done = 0;
+  bit lite_w_done = 0;
+  bit lite_abandoned = 0;
+  int lite_present_step = 0;
+  int lite_accept_step = -1;
+
+  function automatic void lite_step();
+    if (!cfg_rst_n) begin
+      s_axil_awvalid = 0;
+      s_axil_wvalid = 0;
+      s_axil_arvalid = 0;
+      s_axil_bready = 0;
+      s_axil_rready = 0;
+      if (lite_busy) begin
+        lite_abandoned = 1;
+        lite_busy = 0;
+      end
+      return;
+    end
+    s_axil_awvalid = 0;
+    s_axil_wvalid = 0;
+    s_axil_arvalid = 0;
+    s_axil_bready = 0;
+    s_axil_rready = 0;
+    if (!lite_busy && (s_axil_rvalid === 1'b1 || s_axil_bvalid === 1'b1))
+      error($sformatf("AXI4-Lite rvalid %b bvalid %b with no access outstanding", s_axil_rvalid,
+                      s_axil_bvalid));
+    if (!lite_busy || cycle < lite_present_step)
+      return;
+
+    if (lite_is_write) begin
+      s_axil_awvalid = !lite_aw_done;
+      s_axil_awaddr = lite_addr;
+      s_axil_wvalid = !lite_w_done;
+      s_axil_wdata = lite_wdata;
+      s_axil_wstrb = 4'hF;
+      s_axil_bready = lite_aw_done && lite_w_done;
+      if (s_axil_bready && s_axil_bvalid === 1'b1) begin
+        lite_resp = s_axil_bresp;
+        lite_busy = 0;
+      end
+      if (s_axil_awvalid && s_axil_awready === 1'b1) begin
+        lite_aw_done = 1;
+        lite_accept_step = cycle;
+      end
+      if (s_axil_wvalid && s_axil_wready === 1'b1)
+        lite_w_done = 1;
+    end
+    else begin
+      s_axil_arvalid = !lite_aw_done;
+      s_axil_araddr = lite_addr;
+      s_axil_rready = lite_aw_done;
+      if (s_axil_rready && s_axil_rvalid === 1'b1) begin
+        lite_rdata = s_axil_rdata;
+        lite_resp = s_axil_rresp;
+        lite_busy = 0;
+      end
+      if (s_axil_arvalid && s_axil_arready === 1'b1) begin
+        lite_aw_done = 1;
+        lite_accept_step = cycle;
+      end
+    end
+  endfunction
+
+  task automatic lite_start(bit is_write, bit [11:0] addr, bit [31:0] data, int present_step = 0);
+    while (lite_busy)
+      @(step_done);
+    lite_is_write = is_write;
+    lite_addr = addr;
+    lite_wdata = data;
+    lite_aw_done = 0;
+    lite_w_done = 0;
+    lite_abandoned = 0;
+    lite_accept_step = -1;
+    lite_present_step = present_step;
+    lite_busy = 1;
+  endtask
+
+  task automatic lite_finish(output bit [31:0] data, output bit [1:0] resp);
+    string saved;
+
+    saved = waiting_for;
+    waiting_for = $sformatf("AXI4-Lite access to 0x%03h", lite_addr);
+    while (lite_busy)
+      @(step_done);
+    waiting_for = saved;
+    data = lite_rdata;
+    resp = lite_resp;
+  endtask
+
+  task automatic lite_write(bit [11:0] addr, bit [31:0] data);
+    bit [31:0] unused;
+    bit [31:0] expect_data;
+    bit [1:0] expect_resp;
+    bit [1:0] resp;
+
+    lite_start(1, addr, data);
+    lite_finish(unused, resp);
+    void'(reg_expected(addr, expect_data, expect_resp));
+    if (resp != expect_resp)
+      error($sformatf("AXI4-Lite write 0x%03h: resp %0d, expected %0d", addr, resp, expect_resp));
+    reg_write(addr, data);
+  endtask
+
+  task automatic lite_read(bit [11:0] addr, output bit [31:0] data);
+    bit [1:0] resp;
+    bit [31:0] expect_data;
+    bit [1:0] expect_resp;
+
+    lite_start(0, addr, 0);
+    lite_finish(data, resp);
+    if (!reg_expected(addr, expect_data, expect_resp)) begin
+      if (resp != 0)
+        error($sformatf("AXI4-Lite read 0x%03h: resp %0d", addr, resp));
+      return;
+    end
+    if (resp != expect_resp || data != expect_data)
+      error($sformatf("AXI4-Lite read 0x%03h: 0x%08h resp %0d, expected 0x%08h resp %0d", addr, data, resp,
+                      expect_data, expect_resp));
+  endtask
+
+  // ------------------------------------------------------------------
+  // run helpers
+
+  task automatic steps(int count);
+    repeat (count)
+      @(step_done);
+  endtask
+
+  task automatic wait_quiet(int limit, string what);
+    int start;
+
+    start = cycle;
+    waiting_for = what;
+    while (!quiet() && cycle - start < limit)
+      @(step_done);
+    if (!quiet())
+      error($sformatf("%s: %0d reads and %0d writes still open after %0d cycles", what, reads_outstanding,
+                      writes_outstanding, limit));
+    check_model(all_done());
+    waiting_for = "";
+  endtask
+
+  task automatic core_reset(int length);
+    core_rst_n = 0;
+    core_reset_edges = 0;
+    core_reset_grace = 1;
+    abandon_all();
+    steps(length);
+    core_rst_n = 1;
+    core_release_step = cycle;
+    core_release_cfg_edge = cfg_clk ? cycle + 2 : cycle + 1;
+    link_release();
+  endtask
+
+  // the link layer returns its buffer depth from the first accepting edge
+  function automatic void link_release();
+    for (int i = 0; i < 16; i++)
+      tx_credit_due.push_back(core_release_step + 2 + i);
+  endfunction
+
+  // both resets from power-on, released together after a cfg_clk edge
+  task automatic power_on();
+    core_reset_edges = 0;
+    cfg_reset_edges = 0;
+    steps(8);
+    while (!cfg_clk)
+      @(step_done);
+    core_rst_n = 1;
+    cfg_rst_n = 1;
+    core_release_step = cycle;
+    cfg_release_step = cycle;
+    link_release();
+    model_reset();
+  endtask
+
+  task automatic set_window(int w, bit [47:0] base, bit [47:0] size, int granule, int nodes, int node_base,
+                            int port);
+    bit [11:0] addr;
+
+    addr = 12'h100 + 12'(w * 32);
+    lite_write(addr, {base[31:8], 8'd0});
+    lite_write(addr + 12'h004, {16'd0, base[47:32]});
+    lite_write(addr + 12'h008, {size[31:8], 8'd0});
+    lite_write(addr + 12'h00C, {16'd0, size[47:32]});
+    lite_write(addr + 12'h010, {2'(port), 6'(node_base), 5'd0, 3'(nodes), 4'd0, 4'(granule), 7'd0, 1'b1});
+  endtask
+
+  task automatic standard_windows();
+    set_window(0, WIN0_BASE, WIN0_SIZE, 0, 4, 0, 1);
+    set_window(1, WIN1_BASE, WIN1_SIZE, 4, 2, 20, 2);
+    set_window(2, WIN2_BASE, WIN2_SIZE, 1, 0, 40, 3);
+  endtask
+
+  // set ENABLE and wait for RUNNING
+  task automatic enable(int credit_init = 16);
+    bit [31:0] status;
+    int start;
+
+    lite_write(REG_CREDIT_INIT, credit_init);
+    pool_size = credit_init;
+    issue_allowed_step = cycle + 1;
+    if (issue_allowed_step < core_release_step + drain_setting)
+      issue_allowed_step = core_release_step + drain_setting;
+    lite_write(REG_CONTROL, 1);
+    start = cycle;
+    waiting_for = "STATUS.RUNNING";
+    status = 0;
+    while (!status[1]) begin
+      lite_read(REG_STATUS, status);
+      if (cycle - start > drain_setting + 2000) begin
+        error($sformatf("STATUS 0x%0h: RUNNING not set %0d cycles after ENABLE", status, cycle - start));
+        return;
+      end
+    end
+    note($sformatf("running, STATUS 0x%0h", status));
+  endtask
+
+  // program the drain, windows and enable after a reset
+  task automatic bring_up(int drain = 40, int credit_init = 16);
+    bit [31:0] value;
+
+    waiting_for = "AXI4-Lite after reset";
+    lite_write(REG_DRAIN_CYCLES, drain);
+    drain_setting = drain;
+    lite_read(REG_ID, value);
+    standard_windows();
+    enable(credit_init);
+  endtask
+
+  function automatic void measure_begin();
+    measuring = 1;
+    measure_start = cycle;
+    measure_r_beats = 0;
+    measure_w_beats = 0;
+  endfunction
+
+  function automatic real gbps(int beats, int cycles);
+    return 64.0 * beats / (cycles * period_ns);
+  endfunction
+
+  // stop measuring and report both directions
+  function automatic void measure_end(string prefix, bit check_read, bit check_write);
+    int cycles;
+    real read_rate;
+    real write_rate;
+
+    measuring = 0;
+    cycles = cycle - measure_start;
+    read_rate = gbps(measure_r_beats, cycles);
+    write_rate = gbps(measure_w_beats, cycles);
+    note($sformatf("window of %0d cycles: %0d R beats, %0d W beats", cycles, measure_r_beats, measure_w_beats));
+    if (check_read) begin
+      $display("FIGURE %sread_gbps %0.2f", prefix, read_rate);
+      if (read_rate < 94.0)
+        error($sformatf("read rate %0.2f GB/s, goal 94.0", read_rate));
+    end
+    if (check_write) begin
+      $display("FIGURE %swrite_gbps %0.2f", prefix, write_rate);
+      if (write_rate < 94.0)
+        error($sformatf("write rate %0.2f GB/s, goal 94.0", write_rate));
+    end
+  endfunction
+
+  function automatic void clear_rules();
+    latency_rules.delete();
+    error_rules.delete();
+    inject_rules.delete();
+  endfunction
+
+  function automatic void add_latency(bit is_write, bit [47:0] low, bit [47:0] high, int latency);
+    latency_rule_t rule;
+
+    rule.is_write = is_write;
+    rule.low = low;
+    rule.high = high;
+    rule.latency = latency;
+    latency_rules.push_back(rule);
+  endfunction
+
+  function automatic void add_error(bit is_write, bit [47:0] addr);
+    error_rule_t rule;
+
+    rule.is_write = is_write;
+    rule.addr = addr;
+    error_rules.push_back(rule);
+  endfunction
+
+  function automatic void add_injection(int kind, bit is_write, bit [47:0] addr);
+    inject_rule_t rule;
+
+    rule.kind = kind;
+    rule.is_write = is_write;
+    rule.addr = addr;
+    inject_rules.push_back(rule);
+  endfunction
+
+  // read DROPPED and compare with what the fabric sent to be dropped
+  task automatic check_dropped();
+    bit [31:0] value;
+
+    steps(40);
+    lite_read(REG_DROPPED, value);
+    note($sformatf("DROPPED %0d, expected %0d", value, expected_dropped));
+    if (value != expected_dropped)
+      error($sformatf("DROPPED %0d, expected %0d", value, expected_dropped));
+  endtask
+
+  // ------------------------------------------------------------------
+  // traffic generators
+
+  bit feeding = 0;
+
+  // keep AR and AW busy with 4 KB bursts spread over IDs
+  task automatic feed_bulk(int first_id, int ids, bit reads, bit writes, int bytes = 4096);
+    int read_turn;
+    int write_turn;
+    int len;
+    bit [47:0] offset;
+
+    read_turn = 0;
+    write_turn = 0;
+    len = bytes / 64 - 1;
+    while (feeding) begin
+      if (reads && ar_queue.size() < 2) begin
+        offset = 48'(read_turn % ids) * 48'h4_0000 + 48'($urandom_range(0, 63)) * 48'h1000;
+        void'(read_burst(first_id + read_turn % ids, WIN0_BASE + offset, len));
+        read_turn++;
+      end
+      if (writes && aw_queue.size() < 2) begin
+        offset = 48'h80_0000 + 48'(write_turn % ids) * 48'h4_0000 + 48'($urandom_range(0, 63)) * 48'h1000;
+        void'(write_burst(first_id + write_turn % ids, WIN0_BASE + offset, len));
+        write_turn++;
+      end
+      @(step_done);
+    end
+  endtask
+
+  // ------------------------------------------------------------------
+  // runs
+
+  // sustained reads and writes from 24 IDs
+  task automatic run_workload();
+    watchdog_limit = 12000;
+    lat_min = 100;
+    lat_max = 600;
+    power_on();
+    bring_up();
+    note("traffic from 24 IDs, 4 KB bursts to 16 nodes");
+    feeding = 1;
+    fork
+      feed_bulk(64, 24, 1, 1);
+    join_none
+    steps(1500);
+    measure_begin();
+    steps(3000);
+    measure_end("", 1, 1);
+    feeding = 0;
+    wait_quiet(4000, "workload to finish");
+  endtask
+
+  // core reset alone in mid-traffic
+  task automatic run_core_reset();
+    tb_burst first_read;
+    tb_burst first_write;
+    bit [31:0] value;
+    bit [1:0] resp;
+
+    watchdog_limit = 9000;
+    lat_min = 100;
+    lat_max = 800;
+    power_on();
+    bring_up();
+    feeding = 1;
+    fork
+      feed_bulk(16, 8, 1, 1, 1024);
+    join_none
+    steps(600);
+    feeding = 0;
+    note($sformatf("core reset with %0d read and %0d write packets in the fabric", reads_in_fabric,
+                   writes_in_fabric));
+    lite_start(0, REG_ID, 0);
+    core_reset(6);
+
+    // an access in the first cycle the ports accept
+    defer_model = 1;
+    first_read = read_burst(80, WIN0_BASE + 48'h10_0000, 3);
+    first_read.present_step = core_release_step + 2;
+    first_write = write_burst(81, WIN0_BASE + 48'h90_0000, 3);
+    first_write.present_step = core_release_step + 2;
+    steps(3);
+    if (first_read.accept_step != core_release_step + 2 || first_write.accept_step != core_release_step + 2)
+      error($sformatf("AR accepted at cycle %0d, AW at %0d, expected both at %0d (third edge after release)",
+                      first_read.accept_step, first_write.accept_step, core_release_step + 2));
+
+    // the AXI4-Lite read presented in reset is taken by the third cfg_clk edge after it
+    lite_finish(value, resp);
+    if (value != ID_VALUE || resp != 0)
+      error($sformatf("ID read across the core reset gave 0x%08h resp %0d", value, resp));
+    if (lite_accept_step < 0 || lite_accept_step >= core_release_cfg_edge + 4)
+      error($sformatf("AXI4-Lite read accepted at cycle %0d, later than the third cfg_clk edge (cycle %0d)",
+                      lite_accept_step, core_release_cfg_edge + 4));
+    lite_read(REG_STATUS, value);
+    note($sformatf("STATUS 0x%0h during the drain", value));
+    if (value[1:0] != 2'b01)
+      error($sformatf("STATUS 0x%0h during the drain, expected DRAINING alone", value));
+
+    // programme the block during the drain
+    lite_write(REG_DRAIN_CYCLES, 1200);
+    drain_setting = 1200;
+    standard_windows();
+    model_flush();
+    enable();
+    if (abandoned_left > 0)
+      error($sformatf("%0d responses of abandoned packets still in the fabric", abandoned_left));
+    wait_quiet(3000, "accesses after the core reset");
+    if (expected_dropped == 0)
+      error("no response to an abandoned packet arrived after the reset");
+    check_dropped();
+
+    // normal traffic afterwards
+    feeding = 1;
+    fork
+      feed_bulk(16, 8, 1, 1, 1024);
+    join_none
+    steps(300);
+    feeding = 0;
+    wait_quiet(3000, "traffic after the core reset");
+  endtask
+
+  // cfg reset alone in mid-traffic
+  task automatic run_cfg_reset();
+    bit [31:0] value;
+    bit [1:0] resp;
+    bit [31:0] expect_data;
+    bit [1:0] expect_resp;
+    int beats_before;
+    int release_step;
+
+    watchdog_limit = 6000;
+    lat_min = 100;
+    lat_max = 300;
+    power_on();
+    bring_up();
+    feeding = 1;
+    fork
+      feed_bulk(32, 8, 1, 1, 1024);
+    join_none
+    steps(400);
+
+    // reset while an AXI4-Lite read is presented
+    lite_start(0, 12'h110, 0);
+    steps(1);
+    while (!cfg_clk)
+      @(step_done);
+    beats_before = r_beats_total + w_beats_total;
+    cfg_rst_n = 0;
+    cfg_reset_edges = 0;
+    note("cfg reset");
+    steps(10);
+    note(lite_abandoned ? "the AXI4-Lite read was cut by the reset" : "the AXI4-Lite read finished first");
+    cfg_rst_n = 1;
+    cfg_release_step = cycle;
+    release_step = cycle;
+
+    // an access in the first cycle after the reset, to another register than the one cut
+    lite_start(0, REG_CONTROL, 0, release_step + 4);
+    lite_finish(value, resp);
+    if (lite_accept_step != release_step + 4)
+      error($sformatf("AXI4-Lite read accepted at cycle %0d, expected %0d", lite_accept_step,
+                      release_step + 4));
+    void'(reg_expected(REG_CONTROL, expect_data, expect_resp));
+    if (resp != expect_resp || value != expect_data)
+      error($sformatf("CONTROL after the cfg reset: 0x%08h resp %0d, expected 0x%08h", value, resp,
+                      expect_data));
+    if (r_beats_total + w_beats_total == beats_before)
+      error("no AXI4 traffic moved across the cfg reset");
+    note($sformatf("%0d AXI4 beats moved across the cfg reset", r_beats_total + w_beats_total - beats_before));
+
+    // configuration kept
+    for (int a = 'h100; a < 'h114; a += 4) begin
+      lite_read(a[11:0], value);
+    end
+    lite_read(REG_CONTROL, value);
+    lite_read(REG_DRAIN_CYCLES, value);
+    steps(300);
+    feeding = 0;
+    wait_quiet(3000, "traffic after the cfg reset");
+    check_dropped();
+  endtask
+
+  // stale-generation and duplicated responses
+  task automatic run_stale();
+    bit [47:0] stale_read;
+    bit [47:0] duplicate_read;
+    bit [47:0] stale_write;
+    bit [47:0] duplicate_write;
+
+    watchdog_limit = 5000;
+    lat_min = 100;
+    lat_max = 300;
+    power_on();
+    bring_up();
+    stale_read = WIN0_BASE + 48'h70_1000;
+    duplicate_read = WIN0_BASE + 48'h70_2000;
+    stale_write = WIN0_BASE + 48'hF0_1000;
+    duplicate_write = WIN0_BASE + 48'hF0_2000;
+    add_latency(0, stale_read, stale_read + 256, 400);
+    add_latency(1, stale_write, stale_write + 256, 400);
+    add_injection(INJECT_STALE, 0, stale_read);
+    add_injection(INJECT_DUPLICATE, 0, duplicate_read);
+    add_injection(INJECT_STALE, 1, stale_write);
+    add_injection(INJECT_DUPLICATE, 1, duplicate_write);
+
+    note("stale and duplicated responses among live traffic");
+    void'(read_burst(1, stale_read, 3));
+    void'(read_burst(2, duplicate_read, 3));
+    void'(write_burst(3, stale_write, 3));
+    void'(write_burst(4, duplicate_write, 3));
+    feeding = 1;
+    fork
+      feed_bulk(48, 6, 1, 1, 1024);
+    join_none
+    steps(800);
+    feeding = 0;
+    wait_quiet(3000, "live traffic");
+    steps(200);
+    note($sformatf("%0d stale or duplicated responses sent", injected_sent));
+    if (injected_sent != 4 + 1 + 1 + 1)
+      error($sformatf("%0d injected responses sent, planned 7", injected_sent));
+    check_dropped();
+  endtask
+
+  // every stream slot busy, then a new ID
+  task automatic run_streams_full();
+    bit [31:0] value;
+    int streams_count;
+    int busy;
+    tb_burst newcomer;
+    int start;
+
+    watchdog_limit = 9000;
+    lat_min = 300;
+    lat_max = 500;
+    power_on();
+    bring_up();
+    lite_read(REG_STREAMS, value);
+    streams_count = int'(value[6:0]);
+    note($sformatf("STREAMS %0d", streams_count));
+    if (streams_count < 16 || streams_count > 80)
+      error($sformatf("STREAMS %0d outside 16 to 80", streams_count));
+
+    // each busy ID keeps two single-beat writes open
+    feeding = 1;
+    fork
+      while (feeding) begin
+        for (int id = 0; id < streams_count; id++)
+          if (writes_open[id] < 2)
+            void'(write_burst(id, WIN0_BASE + 48'(id) * 48'h1_0000 + 48'($urandom_range(0, 255)) * 48'h100, 0));
+        @(step_done);
+      end
+    join_none
+
+    // wait until every slot carries a busy ID
+    start = cycle;
+    waiting_for = "every stream slot busy";
+    do begin
+      @(step_done);
+      busy = 0;
+      for (int id = 0; id < streams_count; id++)
+        busy += bind_valid[id];
+    end while (busy < streams_count && cycle - start < 3000);
+    note($sformatf("%0d of %0d stream slots busy", busy, streams_count));
+    if (busy < streams_count)
+      error("the stream slots never all filled");
+
+    // a new ID must get a slot
+    newcomer = read_burst(200, WIN0_BASE + 48'hF0_0000, 3);
+    start = cycle;
+    waiting_for = "the new ID";
+    while (newcomer.response_step < 0 && cycle - start < 4000)
+      @(step_done);
+    if (newcomer.response_step < 0)
+      error("the new ID never completed while the stream slots were busy");
+    else
+      note($sformatf("new ID completed after %0d cycles", newcomer.response_step - start));
+    feeding = 0;
+    wait_quiet(3000, "busy IDs to drain");
+  endtask
+
+  // error bursts, error responses and their order within an ID
+  task automatic run_errors();
+    tb_burst b;
+    bit [31:0] value;
+    bit [31:0] expect_data;
+    bit [1:0] expect_resp;
+    bit [1:0] resp;
+    bit [47:0] written;
+
+    watchdog_limit = 7000;
+    lat_min = 100;
+    lat_max = 300;
+    power_on();
+    bring_up();
+
+    // mapped then unmapped, one ID, read and write
+    note("mapped burst followed by an unmapped one of the same ID");
+    add_latency(0, WIN0_BASE + 48'h4000, WIN0_BASE + 48'h5000, 500);
+    add_latency(1, WIN0_BASE + 48'h90_4000, WIN0_BASE + 48'h90_5000, 500);
+    void'(read_burst(3, WIN0_BASE + 48'h4000, 63));
+    void'(read_burst(3, UNMAPPED, 15));
+    written = WIN0_BASE + 48'h90_4000;
+    void'(write_burst(4, written, 63));
+    void'(write_burst(4, UNMAPPED + 48'h1000, 7));
+    void'(write_burst(4, WIN0_BASE + 48'h90_6000, 3));
+
+    // an error on one beat and an error acknowledge
+    note("error on one read beat and on one write acknowledge");
+    add_error(0, WIN0_BASE + 48'h8000 + 48'd6 * 64);
+    void'(read_burst(5, WIN0_BASE + 48'h8000, 15));
+    add_error(1, WIN0_BASE + 48'h90_8000 + 48'd5 * 64);
+    void'(write_burst(6, WIN0_BASE + 48'h90_8000, 15));
+
+    // forms the block does not serve
+    note("unsupported AxSIZE and AxBURST");
+    void'(read_burst(7, WIN0_BASE + 48'hA000, 3, 0, 5));
+    void'(write_burst(7, WIN0_BASE + 48'h90_A000, 1, 0, 5));
+    void'(read_burst(7, WIN0_BASE + 48'hB000, 3, 0, 6, 0));
+    void'(write_burst(7, WIN0_BASE + 48'h90_B000, 3, 0, 6, 2));
+
+    // long error bursts and a burst leaving its window
+    note("long read error bursts and bursts leaving their window");
+    void'(read_burst(8, UNMAPPED, 63));
+    void'(read_burst(9, WIN0_BASE + 48'hC000, 255, 0, 0));
+    void'(read_burst(10, WIN2_BASE + WIN2_SIZE - 48'h400, 23));
+    void'(write_burst(10, WIN2_BASE + WIN2_SIZE - 48'h100, 7));
+    void'(read_burst(10, WIN2_BASE, 15));
+
+    // AXI4 forbids a burst across a 4 KB boundary
+    note("bursts across a 4 KB boundary");
+    void'(read_burst(12, WIN0_BASE + 48'hDF00, 7));
+    void'(write_burst(12, WIN0_BASE + 48'h90_DF00, 7));
+    wait_quiet(4000, "error bursts");
+
+    // read back what the first write left in remote memory
+    note("read back through the block");
+    void'(read_burst(11, written, 63));
+    void'(read_burst(11, WIN0_BASE + 48'h90_8000, 15));
+    wait_quiet(2000, "read back");
+
+    // register map errors
+    void'(reg_expected(12'h030, expect_data, expect_resp));
+    lite_start(0, 12'h030, 0);
+    lite_finish(value, resp);
+    if (resp != expect_resp)
+      error($sformatf("read of 0x030 gave resp %0d, expected SLVERR", resp));
+    lite_read(REG_TIMEOUT_TICK, value);
+    lite_write(REG_ID, 0);
+    lite_read(REG_ID, value);
+    check_dropped();
+  endtask
+
+  // same-ID 8 KB reads and fenced reads among other IDs at full rate
+  task automatic run_same_id();
+    int turn;
+
+    watchdog_limit = 11000;
+    lat_min = 100;
+    lat_max = 600;
+    power_on();
+    bring_up();
+    note("8 KB reads as two bursts of one ID, and fenced reads");
+    feeding = 1;
+    fork
+      begin
+        turn = 0;
+        while (feeding) begin
+          if (ar_queue.size() < 2) begin
+            if (turn % 4 == 3)
+              fenced_pair(12 + (turn / 4) % 4);
+            else
+              same_id_pair(turn % 12);
+            turn++;
+          end
+          @(step_done);
+        end
+      end
+    join_none
+    steps(1500);
+    measure_begin();
+    steps(3000);
+    measure_end("same_id_", 1, 0);
+    feeding = 0;
+    wait_quiet(4000, "same-ID reads");
+    note($sformatf("%0d fenced packets checked against earlier writes", fence_checks));
+    if (fence_checks == 0)
+      error("no fenced packet waited for a write");
+  endtask
+
+  function automatic void same_id_pair(int id);
+    bit [47:0] base;
+
+    base = WIN0_BASE + 48'(id) * 48'h4_0000 + 48'($urandom_range(0, 31)) * 48'h2000;
+    void'(read_burst(id, base, 63));
+    void'(read_burst(id, base + 48'h1000, 63));
+  endfunction
+
+  // a write, then a fenced read of the same place
+  function automatic void fenced_pair(int id);
+    bit [47:0] base;
+
+    base = WIN0_BASE + 48'h80_0000 + 48'(id) * 48'h4_0000 + 48'($urandom_range(0, 63)) * 48'h1000;
+    void'(write_burst(id, base, 3));
+    void'(read_burst(id, base, 63, 1));
+  endfunction
+
+  // late and gappy W data, and new IDs in one cycle
+  task automatic run_write_gaps();
+    tb_burst late;
+    tb_burst other_write;
+    tb_burst reads [$];
+    tb_burst read_five;
+    tb_burst write_five;
+    tb_burst ar_new;
+    tb_burst aw_new;
+    int done_before;
+
+    watchdog_limit = 8000;
+    lat_min = 100;
+    lat_max = 300;
+    power_on();
+    bring_up();
+
+    // W beats 300 cycles after their AW while reads go on
+    note("W data 500 cycles after its AW");
+    late = write_burst(20, WIN0_BASE + 48'h90_0000, 15, 0, 6, 1, 500);
+    other_write = write_burst(22, WIN0_BASE + 48'h91_0000, 3);
+    for (int i = 0; i < 6; i++)
+      reads.push_back(read_burst(21 + i % 4, WIN0_BASE + 48'(i) * 48'h1000, 15));
+    waiting_for = "late W beats";
+    while (late.w_next == 0)
+      @(step_done);
+    done_before = 0;
+    foreach (reads[i])
+      done_before += reads[i].response_step >= 0;
+    note($sformatf("%0d of 6 reads completed before the late W data", done_before));
+    if (done_before < 6)
+      error("reads of other IDs waited for late W data");
+    wait_quiet(2000, "late writes");
+
+    // a slot must not be freed under a write still waiting for its data
+    note("read and late write of one ID, then a new ID");
+    read_five = read_burst(5, WIN0_BASE + 48'h2_0000, 3);
+    write_five = write_burst(5, WIN0_BASE + 48'h92_0000, 3, 0, 6, 1, 700);
+    write_five.present_step = read_five.present_step;
+    while (read_five.response_step < 0)
+      @(step_done);
+    void'(read_burst(9, WIN0_BASE + 48'h3_0000, 3));
+    wait_quiet(2000, "ID 5 and ID 9");
+
+    // AR and AW of new IDs in one cycle, then of one new ID
+    note("AR and AW of new IDs in the same cycle");
+    ar_new = read_burst(30, WIN0_BASE + 48'h4_0000, 7);
+    aw_new = write_burst(31, WIN0_BASE + 48'h93_0000, 7);
+    aw_new.present_step = ar_new.present_step;
+    wait_quiet(2000, "IDs 30 and 31");
+    if (ar_new.accept_step != aw_new.accept_step)
+      error($sformatf("AR accepted at %0d and AW at %0d, not in one cycle", ar_new.accept_step,
+                      aw_new.accept_step));
+    ar_new = read_burst(32, WIN0_BASE + 48'h5_0000, 7);
+    aw_new = write_burst(32, WIN0_BASE + 48'h94_0000, 7);
+    aw_new.present_step = ar_new.present_step;
+    wait_quiet(2000, "ID 32");
+    if (ar_new.accept_step != aw_new.accept_step)
+      error($sformatf("AR and AW of ID 32 accepted at %0d and %0d", ar_new.accept_step, aw_new.accept_step));
+
+    // W beats ahead of their AW
+    note("W beats 40 cycles ahead of their AW");
+    aw_new = write_burst(33, WIN0_BASE + 48'h95_0000, 3, 0, 6, 1, -40);
+    wait_quiet(2000, "W ahead of AW");
+    if (aw_new.w_early != 4)
+      error($sformatf("%0d of 4 W beats taken ahead of their AW", aw_new.w_early));
+
+    // random gaps in W with partial strobes
+    note("random W gaps with reads alongside");
+    w_gap_percent = 40;
+    random_strobes = 1;
+    feeding = 1;
+    fork
+      feed_bulk(64, 4, 1, 1, 2048);
+    join_none
+    steps(1200);
+    feeding = 0;
+    wait_quiet(3000, "gappy writes");
+  endtask
+
+  // RREADY at random, then held high at full rate
+  task automatic run_rready();
+    watchdog_limit = 9000;
+    lat_min = 100;
+    lat_max = 600;
+    power_on();
+    bring_up();
+    note("RREADY and BREADY at random");
+    rready_percent = 50;
+    bready_percent = 50;
+    feeding = 1;
+    fork
+      feed_bulk(0, 16, 1, 0);
+    join_none
+    steps(1500);
+    note("RREADY held high");
+    rready_percent = 100;
+    bready_percent = 100;
+    steps(600);
+    measure_begin();
+    steps(2500);
+    measure_end("rready_", 1, 0);
+    feeding = 0;
+    wait_quiet(3000, "reads");
+  endtask
+
+  // destination credits and tags run out
+  task automatic run_exhaustion();
+    int start;
+    int beats_before;
+    int ids;
+
+    watchdog_limit = 9000;
+    lat_min = 100;
+    lat_max = 300;
+    power_on();
+    waiting_for = "AXI4-Lite after reset";
+    lite_write(REG_DRAIN_CYCLES, 40);
+    drain_setting = 40;
+    standard_windows();
+    set_window(3, WIN3_BASE, WIN3_SIZE, 0, 0, SLOW_NODE, 0);
+    set_window(4, WIN4_BASE, WIN4_SIZE, 0, 6, 0, 1);
+    enable(12);
+
+    // one node returns credits slowly; the other channel goes on
+    slow_credit_lat = 300;
+    for (int phase = 0; phase < 2; phase++) begin
+      note($sformatf("%s to node %0d, which returns credits after 300 cycles; %s elsewhere",
+                     phase == 0 ? "writes" : "reads", SLOW_NODE, phase == 0 ? "reads" : "writes"));
+      node_busy_max[SLOW_NODE] = 0;
+      feeding = 1;
+      fork
+        feed_bulk(8, 8, phase == 0, phase == 1, 1024);
+      join_none
+      steps(300);
+      for (int id = 0; id < 4; id++)
+        if (phase == 0)
+          void'(write_burst(4 + id, WIN3_BASE + 48'h8_0000 + 48'(id) * 48'h1000, 15));
+        else
+          void'(read_burst(id, WIN3_BASE + 48'(id) * 48'h1000, 15));
+      steps(40);
+      beats_before = phase == 0 ? r_beats_total : w_beats_total;
+      steps(400);
+      beats_before = (phase == 0 ? r_beats_total : w_beats_total) - beats_before;
+      note($sformatf("node %0d peaked at %0d packets; %0d %s beats meanwhile", SLOW_NODE,
+                     node_busy_max[SLOW_NODE], beats_before, phase == 0 ? "R" : "W"));
+      if (node_busy_max[SLOW_NODE] != 12)
+        error($sformatf("node %0d peaked at %0d packets, expected its pool of 12", SLOW_NODE,
+                        node_busy_max[SLOW_NODE]));
+      if (beats_before < 200)
+        error($sformatf("only %0d beats of the other channel in 400 cycles while node %0d was out of credits",
+                        beats_before, SLOW_NODE));
+      feeding = 0;
+      wait_quiet(4000, "credit exhaustion");
+    end
+    slow_credit_lat = 0;
+
+    // responses held back until every tag is taken
+    note("responses held for 1,500 cycles, 300 reads and 300 writes");
+    reads_in_fabric_max = 0;
+    writes_in_fabric_max = 0;
+    hold_until_step = cycle + 1500;
+    ids = 16;
+    for (int i = 0; i < 300; i++) begin
+      void'(read_burst(16 + i % ids, WIN4_BASE + 48'(i) * 48'h100, 0));
+      void'(write_burst(32 + i % ids, WIN4_BASE + 48'h80_0000 + 48'(i) * 48'h100, 0));
+    end
+    start = cycle;
+    while (cycle < hold_until_step)
+      @(step_done);
+    note($sformatf("%0d read and %0d write packets outstanding at most", reads_in_fabric_max,
+                   writes_in_fabric_max));
+    if (reads_in_fabric_max != RD_TAGS || writes_in_fabric_max != WR_TAGS)
+      error($sformatf("outstanding packets peaked at %0d reads and %0d writes, expected %0d and %0d",
+                      reads_in_fabric_max, writes_in_fabric_max, RD_TAGS, WR_TAGS));
+    wait_quiet(3000, "tag exhaustion");
+  endtask
+
+  // fixed latencies on an idle block
+  task automatic run_latency();
+    tb_burst b;
+
+    watchdog_limit = 4000;
+    lat_min = 40;
+    lat_max = 40;
+    beat_jitter = 0;
+    power_on();
+    bring_up();
+    note("single requests on an idle block");
+    for (int i = 0; i < 4; i++) begin
+      b = read_burst(1, WIN0_BASE + 48'(i) * 48'h1100, 0);
+      wait_quiet(500, "idle read");
+      steps(20);
+      b = write_burst(2, WIN0_BASE + 48'h90_0000 + 48'(i) * 48'h1100, i == 3 ? 3 : 0);
+      wait_quiet(500, "idle write");
+      steps(20);
+    end
+
+    // beats spaced out so that each is at the head of its stream when it arrives
+    beat_spacing = 20;
+    b = read_burst(3, WIN0_BASE + 48'h8000, 3);
+    wait_quiet(500, "spaced beats");
+    $display("FIGURE request_latency_cycles %0d", request_latency_max);
+    $display("FIGURE response_latency_cycles %0d", response_latency_max);
+    if (request_latency_max > 8)
+      error($sformatf("request to flit took %0d cycles, bound 8", request_latency_max));
+    if (response_latency_max > 10)
+      error($sformatf("response beat to R took %0d cycles, bound 10", response_latency_max));
+  endtask
+
+  // fences wait for the B of earlier writes of their ID
+  task automatic run_fence();
+    tb_burst w1;
+    tb_burst w2;
+    tb_burst held;
+    tb_burst later;
+    tb_burst other;
+    tb_burst w3;
+    tb_burst fenced_write;
+    tb_burst same_aw;
+    tb_burst same_ar;
+    tb_burst free_fence;
+    int start;
+
+    watchdog_limit = 5000;
+    lat_min = 100;
+    lat_max = 200;
+    power_on();
+    bring_up();
+    add_latency(1, WIN0_BASE + 48'h90_0000, WIN0_BASE + 48'hA0_0000, 600);
+
+    note("fenced read behind slow writes of its ID");
+    w1 = write_burst(7, WIN0_BASE + 48'h90_0000, 3);
+    w2 = write_burst(7, WIN0_BASE + 48'h91_0000, 7);
+    held = read_burst(7, WIN0_BASE + 48'h90_0000, 3, 1);
+    held.present_step += 30;
+    later = read_burst(7, WIN0_BASE + 48'h1000, 3);
+    other = read_burst(8, WIN0_BASE + 48'h2000, 3);
+
+    note("fenced write behind a slow write of its ID");
+    w3 = write_burst(9, WIN0_BASE + 48'h92_0000, 3);
+    fenced_write = write_burst(9, WIN0_BASE + 48'h93_0000, 3, 1);
+    fenced_write.present_step += 30;
+
+    wait_quiet(3000, "fenced requests");
+    if (other.response_step < 0 || other.response_step > w1.response_step)
+      error("a read of another ID waited for the fence");
+    if (held.barrier.size() != 2 || later.barrier.size() != 2 || fenced_write.barrier.size() != 1)
+      error("fence barriers not formed as expected");
+
+    note("AW and fenced AR of one ID in the same cycle");
+    same_aw = write_burst(11, WIN0_BASE + 48'h94_0000, 3);
+    same_ar = read_burst(11, WIN0_BASE + 48'h94_0000, 3, 1);
+    same_ar.present_step = same_aw.present_step;
+    wait_quiet(2000, "same-cycle AW and AR");
+    if (same_ar.accept_step != same_aw.accept_step)
+      error($sformatf("AW accepted at %0d and AR at %0d, not in one cycle", same_aw.accept_step,
+                      same_ar.accept_step));
+    if (same_ar.barrier.size() != 1)
+      error("the fenced AR did not wait for the AW accepted with it");
+
+    note("AR and AW of one ID in the same cycle without a fence, and a fence with nothing to wait for");
+    same_aw = write_burst(12, WIN0_BASE + 48'h95_0000, 3);
+    same_ar = read_burst(12, WIN0_BASE + 48'h3000, 3);
+    same_ar.present_step = same_aw.present_step;
+    start = cycle;
+    free_fence = read_burst(13, WIN0_BASE + 48'h4000, 3, 1);
+    wait_quiet(2000, "unfenced same-cycle pair");
+    if (free_fence.first_flit_step - free_fence.accept_step > 20)
+      error($sformatf("a fence with no earlier write held its read for %0d cycles",
+                      free_fence.first_flit_step - free_fence.accept_step));
+    note($sformatf("%0d packet checks against fence barriers", fence_checks));
+    if (fence_checks < 4)
+      error("too few fenced packets were checked");
+  endtask
+
+  // ------------------------------------------------------------------
+  // main
+
+  initial begin
+    int seed;
+
+    foreach (stream_owner[s]) begin
+      stream_owner[s] = -1;
+      slot_busy[s] = 0;
+    end
+    foreach (node_busy[n]) begin
+      node_busy[n] = 0;
+      node_busy_max[n] = 0;
+    end
+    foreach (fabric_pending[id]) begin
+      fabric_pending[id] = 0;
+      bind_valid[id] = 0;
+      bind_stream[id] = 0;
+      writes_open[id] = 0;
+    end
+    foreach (read_tags[t]) begin
+      read_tags[t] = null;
+      write_tags[t] = null;
+    end
+    ar_current = null;
+    aw_current = null;
+    write_packet = null;
+    void'($value$plusargs("test=%s", test_name));
+    if ($value$plusargs("seed=%d", seed))
+      void'($urandom(seed));
+    note($sformatf("core_clk %0.3f ns, cfg_clk %0.3f ns", period_ns, 2 * period_ns));
+
+    case (test_name)
+      "workload": run_workload();
+      "core_reset": run_core_reset();
+      "cfg_reset": run_cfg_reset();
+      "stale": run_stale();
+      "streams_full": run_streams_full();
+      "errors": run_errors();
+      "same_id": run_same_id();
+      "write_gaps": run_write_gaps();
+      "rready": run_rready();
+      "exhaustion": run_exhaustion();
+      "latency": run_latency();
+      "fence": run_fence();
+      default: error($sformatf("unknown test %s", test_name));
+    endcase
+    finish_run();
+  end
+
+endmodule
