@@ -282,6 +282,15 @@ module rls_initiator_tb;
   int measure_start = 0;
   int measure_r_beats = 0;
   int measure_w_beats = 0;
+  int measure_r_idle = 0;
+  int measure_rx_starved = 0;
+  int measure_rx_no_credit = 0;
+  int measure_tx_no_credit = 0;
+  longint measure_reads_in_fabric = 0;
+  longint measure_rx_turnaround = 0;
+  int measure_rx_returns = 0;
+  int rx_flit_steps [$];
+  int rx_turnaround_min = NEVER;
   int r_beats_total = 0;
   int w_beats_total = 0;
   int burst_serial = 0;
@@ -342,6 +351,9 @@ module rls_initiator_tb;
   tb_burst read_open [$];
   tb_burst write_open [$];
   tb_burst fence_barrier [256][$];
+  bit [511:0] r_held_data [256][$];
+  bit [1:0] r_held_resp [256][$];
+  bit r_held_last [256][$];
   int reads_outstanding = 0;
   int writes_outstanding = 0;
   int writes_open [256];
@@ -711,6 +723,20 @@ module rls_initiator_tb;
     writes_outstanding--;
   endfunction
 
+  // R beats of an ID reach the model a whole packet at a time, because its
+  // scoreboard follows one packet at a time and R beats of IDs interleave
+  function automatic void hold_r(int id, bit [511:0] data, bit [1:0] resp, bit last);
+    r_held_data[id].push_back(data);
+    r_held_resp[id].push_back(resp);
+    r_held_last[id].push_back(last);
+  endfunction
+
+  function automatic void release_r(int id);
+    while (r_held_data[id].size() > 0)
+      check_model(check_r(id, r_held_data[id].pop_front(), r_held_resp[id].pop_front(),
+                          r_held_last[id].pop_front()));
+  endfunction
+
   function automatic void r_done();
     tb_burst b;
     tb_packet packet;
@@ -718,16 +744,24 @@ module rls_initiator_tb;
     int beat;
     int offset;
     int latency;
+    bit packet_end;
 
     id = int'(s_axi_rid);
     if (measuring)
       measure_r_beats++;
     r_beats_total++;
-    check_model(check_r(id, s_axi_rdata, s_axi_rresp, s_axi_rlast));
-    if (rd_active[id].size() == 0)
+    hold_r(id, s_axi_rdata, s_axi_rresp, s_axi_rlast);
+    if (rd_active[id].size() == 0) begin
+      release_r(id);
       return;
+    end
     b = rd_active[id][0];
     beat = b.beats_done;
+    packet_end = b.error || s_axi_rlast || beat >= b.len;
+    foreach (b.packets[p])
+      packet_end |= beat == b.packets[p].last;
+    if (packet_end)
+      release_r(id);
 
     // the beat must have reached the block; measure its latency
     if (!b.error) begin
@@ -1182,6 +1216,17 @@ module rls_initiator_tb;
     if (returned) begin
       rx_credits++;
       rx_credits_after_release++;
+
+      // credit turnaround, matching credits to flits in order once the first 8 are back
+      if (rx_credits_after_release > RX_QUEUE_DEPTH && rx_flit_steps.size() > 0) begin
+        if (measuring) begin
+          measure_rx_turnaround += cycle - rx_flit_steps[0];
+          measure_rx_returns++;
+        end
+        if (cycle - rx_flit_steps[0] < rx_turnaround_min)
+          rx_turnaround_min = cycle - rx_flit_steps[0];
+        void'(rx_flit_steps.pop_front());
+      end
       if (rx_credits > RX_QUEUE_DEPTH)
         error($sformatf("the block returned %0d RX credits, its queue holds %0d", rx_credits,
                         RX_QUEUE_DEPTH));
@@ -1208,6 +1253,15 @@ module rls_initiator_tb;
     rx_rd_valid = 0;
     rx_ack_valid = 0;
     rx_cr_valid = 0;
+
+    // where the read stream waits: on the fabric or on RX credits
+    if (measuring) begin
+      measure_rx_starved += ready_beats.size() == 0;
+      measure_rx_no_credit += ready_beats.size() > 0 && rx_credits == 0;
+      measure_tx_no_credit += tx_credits_held == 0;
+      measure_r_idle += s_axi_rvalid !== 1'b1;
+      measure_reads_in_fabric += reads_in_fabric;
+    end
     if (!core_rst_n || rx_credits == 0)
       return;
 
@@ -1220,6 +1274,7 @@ module rls_initiator_tb;
       return;
     rx_valid = 1;
     rx_credits--;
+    rx_flit_steps.push_back(cycle);
     if (beat != null) begin
       rx_rd_valid = 1;
       rx_rd_tag = beat.ttag;
@@ -1321,6 +1376,9 @@ module rls_initiator_tb;
     foreach (rd_active[id]) begin
       rd_active[id].delete();
       wr_active[id].delete();
+      r_held_data[id].delete();
+      r_held_resp[id].delete();
+      r_held_last[id].delete();
       fence_barrier[id].delete();
       fabric_pending[id] = 0;
       bind_valid[id] = 0;
@@ -1364,6 +1422,7 @@ module rls_initiator_tb;
     tx_credits_held = 0;
     rx_credits = 0;
     rx_credits_after_release = 0;
+    rx_flit_steps.delete();
     expected_dropped = 0;
     issue_allowed_step = NEVER;
     model_reset();
@@ -1523,6 +1582,8 @@ module rls_initiator_tb;
     if (!quiet())
       error($sformatf("%s: %0d reads and %0d writes still open after %0d cycles", what, reads_outstanding,
                       writes_outstanding, limit));
+    foreach (r_held_data[id])
+      release_r(id);
     check_model(all_done());
     waiting_for = "";
   endtask
@@ -1619,6 +1680,13 @@ module rls_initiator_tb;
     measure_start = cycle;
     measure_r_beats = 0;
     measure_w_beats = 0;
+    measure_r_idle = 0;
+    measure_rx_starved = 0;
+    measure_rx_no_credit = 0;
+    measure_tx_no_credit = 0;
+    measure_reads_in_fabric = 0;
+    measure_rx_turnaround = 0;
+    measure_rx_returns = 0;
   endfunction
 
   function automatic real gbps(int beats, int cycles);
@@ -1636,6 +1704,12 @@ module rls_initiator_tb;
     read_rate = gbps(measure_r_beats, cycles);
     write_rate = gbps(measure_w_beats, cycles);
     note($sformatf("window of %0d cycles: %0d R beats, %0d W beats", cycles, measure_r_beats, measure_w_beats));
+    note($sformatf("cycles without RVALID %0d, without a beat due in the fabric %0d, beats due but no RX credit %0d, no TX credit %0d; %0d read packets in the fabric on average",
+                   measure_r_idle, measure_rx_starved, measure_rx_no_credit, measure_tx_no_credit,
+                   int'(measure_reads_in_fabric / cycles)));
+    if (measure_rx_returns > 0)
+      note($sformatf("RX credit returned %0.1f cycles after its flit on average",
+                     real'(measure_rx_turnaround) / measure_rx_returns));
     if (check_read) begin
       $display("FIGURE %sread_gbps %0.2f", prefix, read_rate);
       if (read_rate < 94.0)
@@ -2304,6 +2378,7 @@ module rls_initiator_tb;
     wait_quiet(500, "spaced beats");
     $display("FIGURE request_latency_cycles %0d", request_latency_max);
     $display("FIGURE response_latency_cycles %0d", response_latency_max);
+    $display("FIGURE rx_credit_turnaround_cycles %0d", rx_turnaround_min);
     if (request_latency_max > 8)
       error($sformatf("request to flit took %0d cycles, bound 8", request_latency_max));
     if (response_latency_max > 10)
