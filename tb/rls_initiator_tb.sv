@@ -219,6 +219,8 @@ module rls_initiator_tb;
   int cfg_reset_edges = 0;
   int cfg_release_step = -NEVER;
   int issue_allowed_step = NEVER;
+  int pause_from = NEVER;
+  int pause_until = NEVER;
   int drain_setting = 3000;
 
   // fabric settings, changed by the runs
@@ -810,6 +812,8 @@ module rls_initiator_tb;
       if (tx_hdr_valid === 1'b1) begin
         if (cycle < issue_allowed_step)
           error($sformatf("packet issued before the block runs (allowed from cycle %0d)", issue_allowed_step));
+        if (cycle >= pause_from && cycle < pause_until)
+          error("packet issued while CONTROL.ENABLE is 0");
         if (tx_hdr_addr[5:0] != 0)
           error($sformatf("header address 0x%0h is not beat aligned", tx_hdr_addr));
         if (abandoned_left > 0)
@@ -2114,6 +2118,7 @@ module rls_initiator_tb;
     lite_finish(value, resp);
     if (resp != expect_resp)
       error($sformatf("read of 0x030 gave resp %0d, expected SLVERR", resp));
+    lite_write(REG_TIMEOUT_TICK, 5);
     lite_read(REG_TIMEOUT_TICK, value);
     lite_write(REG_ID, 0);
     lite_read(REG_ID, value);
@@ -2329,6 +2334,21 @@ module rls_initiator_tb;
       feeding = 0;
       wait_quiet(4000, "credit exhaustion");
     end
+
+    // issue stops without ENABLE and resumes without loading the pools again
+    note($sformatf("CONTROL.ENABLE cleared for 150 cycles while node %0d is out of credits", SLOW_NODE));
+    for (int id = 0; id < 4; id++)
+      void'(write_burst(4 + id, WIN3_BASE + 48'h8_0000 + 48'(id) * 48'h1000, 15));
+    waiting_for = "the slow node's pool to run out";
+    while (node_busy[SLOW_NODE] < 12)
+      @(step_done);
+    lite_write(REG_CONTROL, 0);
+    pause_from = cycle + 4;
+    pause_until = NEVER;
+    steps(150);
+    pause_until = cycle;
+    lite_write(REG_CONTROL, 1);
+    wait_quiet(4000, "writes after ENABLE is set again");
     slow_credit_lat = 0;
 
     // responses held back until every tag is taken
@@ -2350,6 +2370,7 @@ module rls_initiator_tb;
       error($sformatf("outstanding packets peaked at %0d reads and %0d writes, expected %0d and %0d",
                       reads_in_fabric_max, writes_in_fabric_max, RD_TAGS, WR_TAGS));
     wait_quiet(3000, "tag exhaustion");
+    check_dropped();
   endtask
 
   // fixed latencies on an idle block
