@@ -3,7 +3,7 @@
 module rls_initiator
   import rls_pkg::*;
 #(
-  parameter int STREAMS = 64
+  parameter int STREAMS = 16
 ) (
   // clocks and resets
   input  logic                 core_clk,
