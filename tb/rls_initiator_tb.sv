@@ -8,7 +8,7 @@ module rls_initiator_tb;
 
   localparam int NEVER = 32'h7FFF_FFFF;
 
-  // address windows used by the runs
+  // address windows
   localparam bit [47:0] WIN0_BASE = 48'h0100_0000_0000;
   localparam bit [47:0] WIN0_SIZE = 48'h0000_0100_0000;
   localparam bit [47:0] WIN1_BASE = 48'h0200_0000_0000;
@@ -29,7 +29,7 @@ module rls_initiator_tb;
   logic core_rst_n = 1'b0;
   logic cfg_rst_n = 1'b0;
 
-  // scan, held off
+  // scan
   logic scan_en = 1'b0;
   logic [31:0] scan_in = '0;
   logic [31:0] scan_out;
@@ -200,7 +200,6 @@ module rls_initiator_tb;
     .s_axil_rresp   (s_axil_rresp)
   );
 
-  // ------------------------------------------------------------------
   // run state
 
   string test_name = "workload";
@@ -216,6 +215,8 @@ module rls_initiator_tb;
   int rx_credits_after_release = 0;
   int core_release_step = -NEVER;
   int core_release_cfg_edge = -NEVER;
+  int arready_rise_step = -1;
+  int lite_ready_rise_step = -1;
   int cfg_reset_edges = 0;
   int cfg_release_step = -NEVER;
   int issue_allowed_step = NEVER;
@@ -223,7 +224,7 @@ module rls_initiator_tb;
   int pause_until = NEVER;
   int drain_setting = 3000;
 
-  // fabric settings, changed by the runs
+  // fabric settings
   int lat_min = 100;
   int lat_max = 400;
   int beat_jitter = 16;
@@ -234,6 +235,7 @@ module rls_initiator_tb;
   int hold_until_step = 0;
   int tx_return_delay = 2;
   int pool_size = 16;
+  int stream_slots = 16;
 
   // master settings
   int rready_percent = 100;
@@ -242,7 +244,7 @@ module rls_initiator_tb;
   bit random_strobes = 0;
   bit defer_model = 0;
 
-  // per-packet latency, error and injection rules, by AXI address
+  // per-packet rules by AXI address
   typedef struct {
     bit is_write;
     bit [47:0] low;
@@ -297,7 +299,6 @@ module rls_initiator_tb;
   int w_beats_total = 0;
   int burst_serial = 0;
 
-  // ------------------------------------------------------------------
   // reporting
 
   function automatic void note(string message);
@@ -325,8 +326,7 @@ module rls_initiator_tb;
     return rls_model_pkg::error_count == 0;
   endfunction
 
-  // ------------------------------------------------------------------
-  // clocks: cfg_clk is core_clk divided by two with aligned rising edges
+  // cfg_clk divides core_clk by two, rising edges aligned
 
   initial begin
     void'($value$plusargs("period_ns=%f", period_ns));
@@ -339,7 +339,6 @@ module rls_initiator_tb;
     end
   end
 
-  // ------------------------------------------------------------------
   // AXI4 master state
 
   tb_burst ar_queue [$];
@@ -360,17 +359,16 @@ module rls_initiator_tb;
   int writes_outstanding = 0;
   int writes_open [256];
 
-  // model calls that wait for the windows
+  // model calls waiting for windows
   tb_burst deferred_burst [$];
   int deferred_beat [$];
 
-  // stream slot bindings seen on TX
+  // stream slots seen on TX
   int fabric_pending [256];
   int bind_stream [256];
   bit bind_valid [256];
   int stream_owner [128];
 
-  // ------------------------------------------------------------------
   // fabric state
 
   tb_response wheel [4096][$];
@@ -386,7 +384,6 @@ module rls_initiator_tb;
   int rx_credits = 0;
   int abandoned_left = 0;
 
-  // ------------------------------------------------------------------
   // helpers
 
   function automatic bit chance(int percent);
@@ -410,7 +407,7 @@ module rls_initiator_tb;
     return b;
   endfunction
 
-  // queue a read burst on AR
+  // queue a read burst
   function automatic tb_burst read_burst(int id, bit [47:0] addr, int len, bit fence = 0,
                                          int size = 6, int burst_type = 1);
     tb_burst b;
@@ -421,7 +418,7 @@ module rls_initiator_tb;
     return b;
   endfunction
 
-  // queue a write burst on AW with its W beats; a negative delay sends W first
+  // queue a write burst and its W beats; a negative delay sends W first
   function automatic tb_burst write_burst(int id, bit [47:0] addr, int len, bit fence = 0,
                                           int size = 6, int burst_type = 1, int w_delay = 0);
     tb_burst b;
@@ -447,8 +444,7 @@ module rls_initiator_tb;
     return reads_outstanding == 0 && writes_outstanding == 0;
   endfunction
 
-  // ------------------------------------------------------------------
-  // per-cycle work, between rising edges
+  // step every port between rising edges
 
   always @(negedge core_clk) begin
     cycle++;
@@ -467,7 +463,7 @@ module rls_initiator_tb;
     -> step_done;
   end
 
-  // ready and credit outputs stay low in reset and for two cycles of release
+  // check outputs around resets
   function automatic void reset_step();
     bit core_quiet;
     bit lite_quiet;
@@ -488,7 +484,13 @@ module rls_initiator_tb;
       error($sformatf("core reset: rvalid %b bvalid %b tx_valid %b, expected all low", s_axi_rvalid,
                       s_axi_bvalid, tx_valid));
 
-    // the 8 RX credits come back one a cycle after the release
+    // note when the readies first rise after a release
+    if (core_rst_n && arready_rise_step < 0 && s_axi_arready === 1'b1)
+      arready_rise_step = cycle;
+    if (cfg_rst_n && cfg_clk && lite_ready_rise_step < 0 && s_axil_arready === 1'b1)
+      lite_ready_rise_step = cycle;
+
+    // check the RX credits after release
     if (core_rst_n && cycle == core_release_step + 12 && rx_credits_after_release < RX_QUEUE_DEPTH)
       error($sformatf("%0d RX credits returned in the 12 cycles after the release, expected %0d",
                       rx_credits_after_release, RX_QUEUE_DEPTH));
@@ -498,7 +500,6 @@ module rls_initiator_tb;
                       s_axil_awready, s_axil_wready, s_axil_arready));
   endfunction
 
-  // ------------------------------------------------------------------
   // AXI4 master
 
   function automatic void master_step();
@@ -518,11 +519,11 @@ module rls_initiator_tb;
       return;
     end
 
-    // response readies
+    // drive response readies
     s_axi_rready = chance(rready_percent);
     s_axi_bready = chance(bready_percent);
 
-    // read address
+    // drive AR
     if (ar_current == null && ready_to_present(ar_queue))
       ar_current = ar_queue.pop_front();
     s_axi_arvalid = ar_current != null;
@@ -535,7 +536,7 @@ module rls_initiator_tb;
       s_axi_aruser = ar_current.fence;
     end
 
-    // write address
+    // drive AW
     if (aw_current == null && ready_to_present(aw_queue)) begin
       aw_current = aw_queue.pop_front();
       if (aw_current.w_step < 0)
@@ -551,7 +552,7 @@ module rls_initiator_tb;
       s_axi_awuser = aw_current.fence;
     end
 
-    // write data, in AW order, never before its AW
+    // drive W in AW order
     if (!w_presenting && w_ready_to_present() && !chance(w_gap_percent))
       w_presenting = 1;
     s_axi_wvalid = w_presenting;
@@ -562,14 +563,14 @@ module rls_initiator_tb;
       s_axi_wlast = b.w_next == b.len;
     end
 
-    // transfers at the coming edge
+    // find transfers at the coming edge
     aw_fire = s_axi_awvalid && s_axi_awready === 1'b1;
     ar_fire = s_axi_arvalid && s_axi_arready === 1'b1;
     w_fire = s_axi_wvalid && s_axi_wready === 1'b1;
     r_fire = s_axi_rready && s_axi_rvalid === 1'b1;
     b_fire = s_axi_bready && s_axi_bvalid === 1'b1;
 
-    // an AW and an AR of one ID in the same cycle are ordered AW first
+    // take AW before AR of the same cycle
     if (aw_fire) begin
       accept_burst(aw_current);
       aw_current = null;
@@ -588,7 +589,8 @@ module rls_initiator_tb;
       r_done();
   endfunction
 
-  // handles are tested apart from their queue's size, because && may not short-circuit
+  // Test the size before touching an element, because Verilator may evaluate both
+  // sides of && and an empty queue yields a null handle.
   function automatic bit ready_to_present(tb_burst queue [$]);
     if (queue.size() == 0)
       return 0;
@@ -609,7 +611,7 @@ module rls_initiator_tb;
     else
       rd_active[b.id].push_back(b);
 
-    // a fence waits for every earlier write of its ID; later requests inherit it
+    // collect the writes ahead of a fence
     if (b.fence) begin
       fence_barrier[b.id].delete();
       for (int i = 0; i < wr_active[b.id].size(); i++)
@@ -682,7 +684,7 @@ module rls_initiator_tb;
     if (measuring)
       measure_w_beats++;
     w_beats_total++;
-    // a beat ahead of its AW goes to the model with the AW
+    // keep a beat ahead of its AW for the model
     if (b.accept_step < 0)
       b.w_next++;
     else if (defer_model) begin
@@ -725,8 +727,8 @@ module rls_initiator_tb;
     writes_outstanding--;
   endfunction
 
-  // R beats of an ID reach the model a whole packet at a time, because its
-  // scoreboard follows one packet at a time and R beats of IDs interleave
+  // Hold R beats per ID and pass them to the model a packet at a time. Its scoreboard
+  // follows one packet at a time, while R beats of different IDs interleave.
   function automatic void hold_r(int id, bit [511:0] data, bit [1:0] resp, bit last);
     r_held_data[id].push_back(data);
     r_held_resp[id].push_back(resp);
@@ -765,7 +767,7 @@ module rls_initiator_tb;
     if (packet_end)
       release_r(id);
 
-    // the beat must have reached the block; measure its latency
+    // check the beat arrived and measure it
     if (!b.error) begin
       foreach (b.packets[p])
         if (beat >= b.packets[p].first && beat <= b.packets[p].last)
@@ -792,7 +794,6 @@ module rls_initiator_tb;
     end
   endfunction
 
-  // ------------------------------------------------------------------
   // fabric, TX side
 
   function automatic void fabric_tx_step();
@@ -833,7 +834,7 @@ module rls_initiator_tb;
     else if (tx_hdr_valid === 1'b1 || tx_data_valid === 1'b1)
       error("header or data slot valid without tx_valid");
 
-    // link layer buffer returns a credit per flit
+    // return link credits
     tx_credit = 0;
     if (tx_credit_due.size() > 0 && tx_credit_due[0] <= cycle) begin
       void'(tx_credit_due.pop_front());
@@ -842,7 +843,7 @@ module rls_initiator_tb;
     end
   endfunction
 
-  // find the oldest unissued packet with this header
+  // match a header to the oldest unissued packet
   function automatic bit match_packet(bit is_write, output tb_burst found, output int index);
     tb_burst b;
     model_packet_t p;
@@ -850,7 +851,7 @@ module rls_initiator_tb;
     found = null;
     index = -1;
 
-    // writes leave in AW order, so only the next one can match
+    // expect writes in AW order
     if (is_write && write_open.size() > 0) begin
       b = write_open[0];
       foreach (b.packets[k])
@@ -882,7 +883,7 @@ module rls_initiator_tb;
     return 0;
   endfunction
 
-  // common header bookkeeping: order, fences, stream slots, node buffers
+  // check order, fences, stream slots and node buffers
   function automatic void header_common(tb_burst b, int index, tb_packet packet);
     int stream;
     int latency;
@@ -908,7 +909,7 @@ module rls_initiator_tb;
       end
     end
 
-    // request latency from the AR or AW handshake (cycle 0)
+    // measure the request latency
     if (b.first_flit_step < 0) begin
       b.first_flit_step = cycle;
       latency = cycle - (b.accept_step + 1);
@@ -916,7 +917,7 @@ module rls_initiator_tb;
         request_latency_max = latency;
     end
 
-    // a held request leaves only after every write before its fence was acknowledged
+    // check the fence barrier
     foreach (b.barrier[i]) begin
       fence_checks++;
       if (!b.barrier[i].error && (b.barrier[i].last_ack_step < 0 || b.barrier[i].last_ack_step + 1 >= cycle))
@@ -924,7 +925,7 @@ module rls_initiator_tb;
                         b.id, b.addr + 48'(b.packets[index].first * 64), b.barrier[i].addr));
     end
 
-    // one stream slot per busy ID, never shared
+    // check stream slots
     stream = int'(packet.ttag[14:8]);
     if (bind_valid[b.id] && bind_stream[b.id] != stream)
       error($sformatf("ID %0d moved from stream %0d to %0d while busy", b.id, bind_stream[b.id], stream));
@@ -937,7 +938,7 @@ module rls_initiator_tb;
     bind_stream[b.id] = stream;
     stream_owner[stream] = b.id;
 
-    // the destination buffer holds at most its pool
+    // check the node buffer
     node_busy[packet.node]++;
     if (node_busy[packet.node] > node_busy_max[packet.node])
       node_busy_max[packet.node] = node_busy[packet.node];
@@ -1003,7 +1004,7 @@ module rls_initiator_tb;
     return response;
   endfunction
 
-  // an earlier allocation of the same tag, sent ahead of the live response
+  // copy a response with the previous generation
   function automatic tb_response stale_copy(tb_response live);
     tb_response copy;
 
@@ -1089,7 +1090,7 @@ module rls_initiator_tb;
     if (reads_in_fabric > reads_in_fabric_max)
       reads_in_fabric_max = reads_in_fabric;
 
-    // beats return in any order
+    // schedule beats in any order
     latency = packet_latency(b, index, 0);
     for (int i = 0; i <= packet.count; i++) begin
       response = new_response(RESPONSE_BEAT, packet, i);
@@ -1171,7 +1172,7 @@ module rls_initiator_tb;
     if (packet.burst == null)
       return;
 
-    // whole packet in: check, write remote memory, acknowledge later
+    // check, write and acknowledge the packet
     for (int i = 0; i <= packet.count; i++) begin
       beat_addr = packet.burst.addr + 48'((packet.burst.packets[packet.index].first + i) * 64);
       packet.error[0] |= error_beat(1, beat_addr);
@@ -1185,10 +1186,9 @@ module rls_initiator_tb;
     credit_return(packet);
   endfunction
 
-  // ------------------------------------------------------------------
   // fabric, RX side
 
-  // any of the oldest few, so that responses overtake each other
+  // take one of the oldest few
   function automatic tb_response take(int kind);
     tb_response response;
     int count;
@@ -1214,14 +1214,14 @@ module rls_initiator_tb;
   function automatic void fabric_rx_step();
     bit returned;
 
-    // a credit returned now is usable from the next cycle
+    // count a returned credit from the next cycle
     returned = core_rst_n && rx_credit === 1'b1;
     send_flit();
     if (returned) begin
       rx_credits++;
       rx_credits_after_release++;
 
-      // credit turnaround, matching credits to flits in order once the first 8 are back
+      // measure the credit turnaround
       if (rx_credits_after_release > RX_QUEUE_DEPTH && rx_flit_steps.size() > 0) begin
         if (measuring) begin
           measure_rx_turnaround += cycle - rx_flit_steps[0];
@@ -1243,7 +1243,7 @@ module rls_initiator_tb;
     tb_response credit;
     int slot;
 
-    // responses that fall due
+    // collect responses due
     slot = cycle % 4096;
     for (int i = 0; i < wheel[slot].size(); i++)
       case (wheel[slot][i].kind)
@@ -1258,7 +1258,7 @@ module rls_initiator_tb;
     rx_ack_valid = 0;
     rx_cr_valid = 0;
 
-    // where the read stream waits: on the fabric or on RX credits
+    // count where the read stream waits
     if (measuring) begin
       measure_rx_starved += ready_beats.size() == 0;
       measure_rx_no_credit += ready_beats.size() > 0 && rx_credits == 0;
@@ -1269,7 +1269,7 @@ module rls_initiator_tb;
     if (!core_rst_n || rx_credits == 0)
       return;
 
-    // one flit: a beat, an acknowledge and a credit
+    // send a beat, an acknowledge and a credit
     beat = take(RESPONSE_BEAT);
     ack = take(RESPONSE_ACK);
     if (ready_credits.size() > 0)
@@ -1328,7 +1328,7 @@ module rls_initiator_tb;
     if (packet.responses_left > 0)
       return;
 
-    // the packet left the fabric
+    // retire the packet
     if (packet.is_write) begin
       write_tags[packet.ttag[7:0]] = null;
       writes_in_fabric--;
@@ -1363,8 +1363,7 @@ module rls_initiator_tb;
     end
   endfunction
 
-  // ------------------------------------------------------------------
-  // core reset: the crossbar port and the link layer are reset with the block
+  // reset the crossbar port and the link layer with the block
 
   function automatic void abandon_all();
     ar_queue.delete();
@@ -1395,7 +1394,7 @@ module rls_initiator_tb;
     reads_outstanding = 0;
     writes_outstanding = 0;
 
-    // a partial write packet is lost with the link layer
+    // drop a partial write packet
     if (write_packet != null) begin
       if (write_packet.burst != null)
         node_busy[write_packet.node]--;
@@ -1403,7 +1402,7 @@ module rls_initiator_tb;
       write_packet = null;
     end
 
-    // responses in flight still arrive and must be dropped
+    // mark responses in flight as dropped
     foreach (read_tags[t]) begin
       if (read_tags[t] != null)
         abandon_packet(read_tags[t]);
@@ -1438,8 +1437,7 @@ module rls_initiator_tb;
     abandoned_left += packet.responses_left;
   endfunction
 
-  // ------------------------------------------------------------------
-  // AXI4-Lite master, stepped after each cfg_clk rising edge
+  // AXI4-Lite master
 
   bit lite_busy = 0;
   bit lite_is_write = 0;
@@ -1568,7 +1566,6 @@ module rls_initiator_tb;
                       expect_data, expect_resp));
   endtask
 
-  // ------------------------------------------------------------------
   // run helpers
 
   task automatic steps(int count);
@@ -1601,16 +1598,17 @@ module rls_initiator_tb;
     core_rst_n = 1;
     core_release_step = cycle;
     core_release_cfg_edge = cfg_clk ? cycle + 2 : cycle + 1;
+    arready_rise_step = -1;
     link_release();
   endtask
 
-  // the link layer returns its buffer depth from the first accepting edge
+  // return the link buffer depth
   function automatic void link_release();
     for (int i = 0; i < 16; i++)
       tx_credit_due.push_back(core_release_step + 2 + i);
   endfunction
 
-  // both resets from power-on, released together after a cfg_clk edge
+  // release both resets after a cfg_clk edge
   task automatic power_on();
     core_reset_edges = 0;
     cfg_reset_edges = 0;
@@ -1667,7 +1665,20 @@ module rls_initiator_tb;
     note($sformatf("running, STATUS 0x%0h", status));
   endtask
 
-  // program the drain, windows and enable after a reset
+  // learn the stream slots, which the model takes from here
+  task automatic read_streams();
+    bit [31:0] value;
+    bit [1:0] resp;
+
+    lite_start(0, REG_STREAMS, 0);
+    lite_finish(value, resp);
+    stream_slots = int'(value[6:0]);
+    if (resp != 0 || value[31:7] != 0 || stream_slots < 16 || stream_slots > 80)
+      error($sformatf("STREAMS 0x%08h resp %0d, expected 16 to 80", value, resp));
+    rls_model_pkg::streams = stream_slots;
+  endtask
+
+  // program and start the block
   task automatic bring_up(int drain = 40, int credit_init = 16);
     bit [31:0] value;
 
@@ -1675,6 +1686,7 @@ module rls_initiator_tb;
     lite_write(REG_DRAIN_CYCLES, drain);
     drain_setting = drain;
     lite_read(REG_ID, value);
+    read_streams();
     standard_windows();
     enable(credit_init);
   endtask
@@ -1697,7 +1709,7 @@ module rls_initiator_tb;
     return 64.0 * beats / (cycles * period_ns);
   endfunction
 
-  // stop measuring and report both directions
+  // report the measured rates
   function automatic void measure_end(string prefix, bit check_read, bit check_write);
     int cycles;
     real read_rate;
@@ -1759,7 +1771,7 @@ module rls_initiator_tb;
     inject_rules.push_back(rule);
   endfunction
 
-  // read DROPPED and compare with what the fabric sent to be dropped
+  // compare DROPPED with the responses sent to be dropped
   task automatic check_dropped();
     bit [31:0] value;
 
@@ -1770,12 +1782,11 @@ module rls_initiator_tb;
       error($sformatf("DROPPED %0d, expected %0d", value, expected_dropped));
   endtask
 
-  // ------------------------------------------------------------------
   // traffic generators
 
   bit feeding = 0;
 
-  // keep AR and AW busy with 4 KB bursts spread over IDs
+  // keep AR and AW busy
   task automatic feed_bulk(int first_id, int ids, bit reads, bit writes, int bytes = 4096);
     int read_turn;
     int write_turn;
@@ -1800,20 +1811,22 @@ module rls_initiator_tb;
     end
   endtask
 
-  // ------------------------------------------------------------------
   // runs
 
-  // sustained reads and writes from 24 IDs
+  // sustained workload
   task automatic run_workload();
+    int ids;
+
     watchdog_limit = 12000;
     lat_min = 100;
     lat_max = 600;
     power_on();
     bring_up();
-    note("traffic from 24 IDs, 4 KB bursts to 16 nodes");
+    ids = stream_slots < 24 ? stream_slots : 24;
+    note($sformatf("traffic from %0d IDs, 4 KB bursts to 16 nodes", ids));
     feeding = 1;
     fork
-      feed_bulk(64, 24, 1, 1);
+      feed_bulk(64, ids, 1, 1);
     join_none
     steps(1500);
     measure_begin();
@@ -1823,7 +1836,7 @@ module rls_initiator_tb;
     wait_quiet(4000, "workload to finish");
   endtask
 
-  // core reset alone in mid-traffic
+  // core reset in mid-traffic
   task automatic run_core_reset();
     tb_burst first_read;
     tb_burst first_write;
@@ -1846,7 +1859,7 @@ module rls_initiator_tb;
     lite_start(0, REG_ID, 0);
     core_reset(6);
 
-    // an access in the first cycle the ports accept
+    // present an access at the first accepting edge
     defer_model = 1;
     first_read = read_burst(80, WIN0_BASE + 48'h10_0000, 3);
     first_read.present_step = core_release_step + 2;
@@ -1854,10 +1867,11 @@ module rls_initiator_tb;
     first_write.present_step = core_release_step + 2;
     steps(3);
     if (first_read.accept_step != core_release_step + 2 || first_write.accept_step != core_release_step + 2)
-      error($sformatf("AR accepted at cycle %0d, AW at %0d, expected both at %0d (third edge after release)",
-                      first_read.accept_step, first_write.accept_step, core_release_step + 2));
+      error($sformatf("released at cycle %0d, ARREADY first high in cycle %0d, AR accepted at %0d and AW at %0d, expected both at %0d (third edge after release)",
+                      core_release_step, arready_rise_step, first_read.accept_step, first_write.accept_step,
+                      core_release_step + 2));
 
-    // the AXI4-Lite read presented in reset is taken by the third cfg_clk edge after it
+    // finish the AXI4-Lite read presented in reset
     lite_finish(value, resp);
     if (value != ID_VALUE || resp != 0)
       error($sformatf("ID read across the core reset gave 0x%08h resp %0d", value, resp));
@@ -1869,7 +1883,7 @@ module rls_initiator_tb;
     if (value[1:0] != 2'b01)
       error($sformatf("STATUS 0x%0h during the drain, expected DRAINING alone", value));
 
-    // programme the block during the drain
+    // program the block during the drain
     lite_write(REG_DRAIN_CYCLES, 1200);
     drain_setting = 1200;
     standard_windows();
@@ -1882,7 +1896,7 @@ module rls_initiator_tb;
       error("no response to an abandoned packet arrived after the reset");
     check_dropped();
 
-    // normal traffic afterwards
+    // run traffic again
     feeding = 1;
     fork
       feed_bulk(16, 8, 1, 1, 1024);
@@ -1892,7 +1906,7 @@ module rls_initiator_tb;
     wait_quiet(3000, "traffic after the core reset");
   endtask
 
-  // cfg reset alone in mid-traffic
+  // cfg reset in mid-traffic
   task automatic run_cfg_reset();
     bit [31:0] value;
     bit [1:0] resp;
@@ -1912,7 +1926,7 @@ module rls_initiator_tb;
     join_none
     steps(400);
 
-    // reset while an AXI4-Lite read is presented
+    // reset during an AXI4-Lite read
     lite_start(0, 12'h110, 0);
     steps(1);
     while (!cfg_clk)
@@ -1926,13 +1940,14 @@ module rls_initiator_tb;
     cfg_rst_n = 1;
     cfg_release_step = cycle;
     release_step = cycle;
+    lite_ready_rise_step = -1;
 
-    // an access in the first cycle after the reset, to another register than the one cut
+    // read another register at the first accepting edge
     lite_start(0, REG_CONTROL, 0, release_step + 4);
     lite_finish(value, resp);
     if (lite_accept_step != release_step + 4)
-      error($sformatf("AXI4-Lite read accepted at cycle %0d, expected %0d", lite_accept_step,
-                      release_step + 4));
+      error($sformatf("released at cycle %0d, s_axil_arready first high in cycle %0d, read accepted at %0d, expected %0d",
+                      release_step, lite_ready_rise_step, lite_accept_step, release_step + 4));
     void'(reg_expected(REG_CONTROL, expect_data, expect_resp));
     if (resp != expect_resp || value != expect_data)
       error($sformatf("CONTROL after the cfg reset: 0x%08h resp %0d, expected 0x%08h", value, resp,
@@ -1941,7 +1956,7 @@ module rls_initiator_tb;
       error("no AXI4 traffic moved across the cfg reset");
     note($sformatf("%0d AXI4 beats moved across the cfg reset", r_beats_total + w_beats_total - beats_before));
 
-    // configuration kept
+    // check the configuration kept
     for (int a = 'h100; a < 'h114; a += 4) begin
       lite_read(a[11:0], value);
     end
@@ -1953,7 +1968,7 @@ module rls_initiator_tb;
     check_dropped();
   endtask
 
-  // stale-generation and duplicated responses
+  // stale and duplicated responses
   task automatic run_stale();
     bit [47:0] stale_read;
     bit [47:0] duplicate_read;
@@ -1995,7 +2010,7 @@ module rls_initiator_tb;
     check_dropped();
   endtask
 
-  // every stream slot busy, then a new ID
+  // full stream table
   task automatic run_streams_full();
     bit [31:0] value;
     int streams_count;
@@ -2008,13 +2023,10 @@ module rls_initiator_tb;
     lat_max = 500;
     power_on();
     bring_up();
-    lite_read(REG_STREAMS, value);
-    streams_count = int'(value[6:0]);
+    streams_count = stream_slots;
     note($sformatf("STREAMS %0d", streams_count));
-    if (streams_count < 16 || streams_count > 80)
-      error($sformatf("STREAMS %0d outside 16 to 80", streams_count));
 
-    // each busy ID keeps two single-beat writes open
+    // keep two writes open per ID
     feeding = 1;
     fork
       while (feeding) begin
@@ -2025,7 +2037,7 @@ module rls_initiator_tb;
       end
     join_none
 
-    // wait until every slot carries a busy ID
+    // wait for every slot
     start = cycle;
     waiting_for = "every stream slot busy";
     do begin
@@ -2038,7 +2050,7 @@ module rls_initiator_tb;
     if (busy < streams_count)
       error("the stream slots never all filled");
 
-    // a new ID must get a slot
+    // add a new ID
     newcomer = read_burst(200, WIN0_BASE + 48'hF0_0000, 3);
     start = cycle;
     waiting_for = "the new ID";
@@ -2052,7 +2064,7 @@ module rls_initiator_tb;
     wait_quiet(3000, "busy IDs to drain");
   endtask
 
-  // error bursts, error responses and their order within an ID
+  // error bursts and error responses
   task automatic run_errors();
     tb_burst b;
     bit [31:0] value;
@@ -2067,7 +2079,7 @@ module rls_initiator_tb;
     power_on();
     bring_up();
 
-    // mapped then unmapped, one ID, read and write
+    // send mapped then unmapped bursts
     note("mapped burst followed by an unmapped one of the same ID");
     add_latency(0, WIN0_BASE + 48'h4000, WIN0_BASE + 48'h5000, 500);
     add_latency(1, WIN0_BASE + 48'h90_4000, WIN0_BASE + 48'h90_5000, 500);
@@ -2078,21 +2090,21 @@ module rls_initiator_tb;
     void'(write_burst(4, UNMAPPED + 48'h1000, 7));
     void'(write_burst(4, WIN0_BASE + 48'h90_6000, 3));
 
-    // an error on one beat and an error acknowledge
+    // inject beat and acknowledge errors
     note("error on one read beat and on one write acknowledge");
     add_error(0, WIN0_BASE + 48'h8000 + 48'd6 * 64);
     void'(read_burst(5, WIN0_BASE + 48'h8000, 15));
     add_error(1, WIN0_BASE + 48'h90_8000 + 48'd5 * 64);
     void'(write_burst(6, WIN0_BASE + 48'h90_8000, 15));
 
-    // forms the block does not serve
+    // send unsupported forms
     note("unsupported AxSIZE and AxBURST");
     void'(read_burst(7, WIN0_BASE + 48'hA000, 3, 0, 5));
     void'(write_burst(7, WIN0_BASE + 48'h90_A000, 1, 0, 5));
     void'(read_burst(7, WIN0_BASE + 48'hB000, 3, 0, 6, 0));
     void'(write_burst(7, WIN0_BASE + 48'h90_B000, 3, 0, 6, 2));
 
-    // long error bursts and a burst leaving its window
+    // send long and window-leaving bursts
     note("long read error bursts and bursts leaving their window");
     void'(read_burst(8, UNMAPPED, 63));
     void'(read_burst(9, WIN0_BASE + 48'hC000, 255, 0, 0));
@@ -2100,19 +2112,19 @@ module rls_initiator_tb;
     void'(write_burst(10, WIN2_BASE + WIN2_SIZE - 48'h100, 7));
     void'(read_burst(10, WIN2_BASE, 15));
 
-    // AXI4 forbids a burst across a 4 KB boundary
+    // cross a 4 KB boundary
     note("bursts across a 4 KB boundary");
     void'(read_burst(12, WIN0_BASE + 48'hDF00, 7));
     void'(write_burst(12, WIN0_BASE + 48'h90_DF00, 7));
     wait_quiet(4000, "error bursts");
 
-    // read back what the first write left in remote memory
+    // read back the writes
     note("read back through the block");
     void'(read_burst(11, written, 63));
     void'(read_burst(11, WIN0_BASE + 48'h90_8000, 15));
     wait_quiet(2000, "read back");
 
-    // register map errors
+    // check register map errors
     void'(reg_expected(12'h030, expect_data, expect_resp));
     lite_start(0, 12'h030, 0);
     lite_finish(value, resp);
@@ -2125,7 +2137,7 @@ module rls_initiator_tb;
     check_dropped();
   endtask
 
-  // same-ID 8 KB reads and fenced reads among other IDs at full rate
+  // same-ID and fenced reads at full rate
   task automatic run_same_id();
     int turn;
 
@@ -2170,7 +2182,7 @@ module rls_initiator_tb;
     void'(read_burst(id, base + 48'h1000, 63));
   endfunction
 
-  // a write, then a fenced read of the same place
+  // write, then read back behind a fence
   function automatic void fenced_pair(int id);
     bit [47:0] base;
 
@@ -2179,7 +2191,7 @@ module rls_initiator_tb;
     void'(read_burst(id, base, 63, 1));
   endfunction
 
-  // late and gappy W data, and new IDs in one cycle
+  // late and gappy W data
   task automatic run_write_gaps();
     tb_burst late;
     tb_burst other_write;
@@ -2196,7 +2208,7 @@ module rls_initiator_tb;
     power_on();
     bring_up();
 
-    // W beats 300 cycles after their AW while reads go on
+    // send W data late
     note("W data 500 cycles after its AW");
     late = write_burst(20, WIN0_BASE + 48'h90_0000, 15, 0, 6, 1, 500);
     other_write = write_burst(22, WIN0_BASE + 48'h91_0000, 3);
@@ -2213,7 +2225,7 @@ module rls_initiator_tb;
       error("reads of other IDs waited for late W data");
     wait_quiet(2000, "late writes");
 
-    // a slot must not be freed under a write still waiting for its data
+    // keep a slot under a waiting write
     note("read and late write of one ID, then a new ID");
     read_five = read_burst(5, WIN0_BASE + 48'h2_0000, 3);
     write_five = write_burst(5, WIN0_BASE + 48'h92_0000, 3, 0, 6, 1, 700);
@@ -2223,7 +2235,7 @@ module rls_initiator_tb;
     void'(read_burst(9, WIN0_BASE + 48'h3_0000, 3));
     wait_quiet(2000, "ID 5 and ID 9");
 
-    // AR and AW of new IDs in one cycle, then of one new ID
+    // present new IDs in one cycle
     note("AR and AW of new IDs in the same cycle");
     ar_new = read_burst(30, WIN0_BASE + 48'h4_0000, 7);
     aw_new = write_burst(31, WIN0_BASE + 48'h93_0000, 7);
@@ -2239,14 +2251,14 @@ module rls_initiator_tb;
     if (ar_new.accept_step != aw_new.accept_step)
       error($sformatf("AR and AW of ID 32 accepted at %0d and %0d", ar_new.accept_step, aw_new.accept_step));
 
-    // W beats ahead of their AW
+    // send W ahead of AW
     note("W beats 40 cycles ahead of their AW");
     aw_new = write_burst(33, WIN0_BASE + 48'h95_0000, 3, 0, 6, 1, -40);
     wait_quiet(2000, "W ahead of AW");
     if (aw_new.w_early != 4)
       error($sformatf("%0d of 4 W beats taken ahead of their AW", aw_new.w_early));
 
-    // random gaps in W with partial strobes
+    // add random W gaps
     note("random W gaps with reads alongside");
     w_gap_percent = 40;
     random_strobes = 1;
@@ -2259,7 +2271,7 @@ module rls_initiator_tb;
     wait_quiet(3000, "gappy writes");
   endtask
 
-  // RREADY at random, then held high at full rate
+  // random RREADY, then full rate
   task automatic run_rready();
     watchdog_limit = 9000;
     lat_min = 100;
@@ -2285,11 +2297,10 @@ module rls_initiator_tb;
     wait_quiet(3000, "reads");
   endtask
 
-  // destination credits and tags run out
+  // credit and tag exhaustion
   task automatic run_exhaustion();
     int start;
     int beats_before;
-    int ids;
 
     watchdog_limit = 9000;
     lat_min = 100;
@@ -2301,9 +2312,10 @@ module rls_initiator_tb;
     standard_windows();
     set_window(3, WIN3_BASE, WIN3_SIZE, 0, 0, SLOW_NODE, 0);
     set_window(4, WIN4_BASE, WIN4_SIZE, 0, 6, 0, 1);
+    read_streams();
     enable(12);
 
-    // one node returns credits slowly; the other channel goes on
+    // starve one node, one channel at a time
     slow_credit_lat = 300;
     for (int phase = 0; phase < 2; phase++) begin
       note($sformatf("%s to node %0d, which returns credits after 300 cycles; %s elsewhere",
@@ -2335,7 +2347,7 @@ module rls_initiator_tb;
       wait_quiet(4000, "credit exhaustion");
     end
 
-    // issue stops without ENABLE and resumes without loading the pools again
+    // clear ENABLE while the node is starved
     note($sformatf("CONTROL.ENABLE cleared for 150 cycles while node %0d is out of credits", SLOW_NODE));
     for (int id = 0; id < 4; id++)
       void'(write_burst(4 + id, WIN3_BASE + 48'h8_0000 + 48'(id) * 48'h1000, 15));
@@ -2351,15 +2363,14 @@ module rls_initiator_tb;
     wait_quiet(4000, "writes after ENABLE is set again");
     slow_credit_lat = 0;
 
-    // responses held back until every tag is taken
+    // hold responses until the tags run out
     note("responses held for 1,500 cycles, 300 reads and 300 writes");
     reads_in_fabric_max = 0;
     writes_in_fabric_max = 0;
     hold_until_step = cycle + 1500;
-    ids = 16;
     for (int i = 0; i < 300; i++) begin
-      void'(read_burst(16 + i % ids, WIN4_BASE + 48'(i) * 48'h100, 0));
-      void'(write_burst(32 + i % ids, WIN4_BASE + 48'h80_0000 + 48'(i) * 48'h100, 0));
+      void'(read_burst(16 + i % 12, WIN4_BASE + 48'(i) * 48'h100, 0));
+      void'(write_burst(32 + i % 4, WIN4_BASE + 48'h80_0000 + 48'(i) * 48'h100, 0));
     end
     start = cycle;
     while (cycle < hold_until_step)
@@ -2373,7 +2384,7 @@ module rls_initiator_tb;
     check_dropped();
   endtask
 
-  // fixed latencies on an idle block
+  // fixed latencies
   task automatic run_latency();
     tb_burst b;
 
@@ -2393,7 +2404,7 @@ module rls_initiator_tb;
       steps(20);
     end
 
-    // beats spaced out so that each is at the head of its stream when it arrives
+    // space beats so each heads its stream
     beat_spacing = 20;
     b = read_burst(3, WIN0_BASE + 48'h8000, 3);
     wait_quiet(500, "spaced beats");
@@ -2406,7 +2417,7 @@ module rls_initiator_tb;
       error($sformatf("response beat to R took %0d cycles, bound 10", response_latency_max));
   endtask
 
-  // fences wait for the B of earlier writes of their ID
+  // fences
   task automatic run_fence();
     tb_burst w1;
     tb_burst w2;
@@ -2472,7 +2483,6 @@ module rls_initiator_tb;
       error("too few fenced packets were checked");
   endtask
 
-  // ------------------------------------------------------------------
   // main
 
   initial begin
