@@ -58,7 +58,6 @@ module read_releaser
 
   // order link word, one per read tag
   typedef struct packed {
-    logic [10:0]       spare;
     logic [LEN_W-1:0]  len;
     logic              error;
     logic [BEAT_W-1:0] count;
@@ -68,7 +67,6 @@ module read_releaser
 
   // read context, low macro
   typedef struct packed {
-    logic [32:0]         spare;
     logic [LEN_W-1:0]    len;
     logic [1:0]          resp;
     logic                error;
@@ -81,7 +79,6 @@ module read_releaser
 
   // read context, high macro
   typedef struct packed {
-    logic [9:0]        spare;
     logic [ADDR_W-1:0] addr;
     logic [NODE_W-1:0] node;
   } context_log_t;
@@ -92,6 +89,16 @@ module read_releaser
     logic            last;
     logic [1:0]      resp;
   } beat_context_t;
+
+  // bit s is set when any bit below s is set, in log2(STREAMS) levels
+  function automatic logic [STREAMS-1:0] below(input logic [STREAMS-1:0] bits);
+    logic [STREAMS-1:0] seen;
+    seen = bits << 1;
+    for (int step = 1; step < STREAMS; step = step * 2) begin
+      seen = seen | (seen << step);
+    end
+    return seen;
+  endfunction
 
   logic reset_n;
 
@@ -115,7 +122,6 @@ module read_releaser
   end
 
   assign issue_link = '{
-    spare: '0,
     len: rd_issue_len,
     error: rd_issue_error,
     count: rd_issue_count,
@@ -124,7 +130,6 @@ module read_releaser
   };
 
   assign issue_context = '{
-    spare: '0,
     len: rd_issue_len,
     resp: rd_issue_resp,
     error: rd_issue_error,
@@ -136,7 +141,6 @@ module read_releaser
   };
 
   assign issue_log = '{
-    spare: '0,
     addr: rd_issue_addr,
     node: rd_issue_node
   };
@@ -162,11 +166,9 @@ module read_releaser
 
   // grant
   logic [STREAMS-1:0]   last_grant;
-  logic [STREAM_W-1:0]  rr_pointer;
+  logic [STREAMS-1:0]   priority_mask;
   logic [STREAMS-1:0]   request;
-  logic [STREAMS-1:0]   higher;
-  logic [2*STREAMS-1:0] candidates;
-  logic [2*STREAMS-1:0] first;
+  logic [STREAMS-1:0]   request_after;
   logic [STREAMS-1:0]   pick;
   logic [STREAMS-1:0]   grant;
   logic                 arbiter_enable;
@@ -235,7 +237,9 @@ module read_releaser
   logic                link_macro_write;
   logic [TAG_W-1:0]    link_macro_addr;
   link_t               link_macro_wdata;
-  link_t               link_macro_rdata;
+  // verilator lint_off UNUSEDSIGNAL
+  logic [31:0]         link_macro_rdata;
+  // verilator lint_on UNUSEDSIGNAL
   logic                link_forward_hit;
   link_t               link_forward;
   logic                link_pending;
@@ -247,9 +251,7 @@ module read_releaser
   logic                link_load_hit;
   link_t               link_load_forward;
   link_t               link_data;
-  // verilator lint_off UNUSEDSIGNAL
   link_t               link_word;
-  // verilator lint_on UNUSEDSIGNAL
 
   // context port
   logic                context_read;
@@ -257,7 +259,6 @@ module read_releaser
   logic [1:0]          context_count_next;
   logic [TAG_W-1:0]    context_buffer_addr [2];
   context_t            context_buffer_data [2];
-  context_log_t        context_buffer_log [2];
   logic                context_pop;
   logic                context_direct;
   logic                context_push;
@@ -265,10 +266,10 @@ module read_releaser
   logic                context_macro_write;
   logic [TAG_W-1:0]    context_macro_addr;
   context_t            context_macro_wdata;
-  context_log_t        context_log_wdata;
   // verilator lint_off UNUSEDSIGNAL
-  context_t            context_macro_rdata;
-  context_log_t        context_log_rdata;
+  logic [63:0]         context_macro_rdata;
+  logic [63:0]         context_log_rdata;
+  context_t            context_word;
   // verilator lint_on UNUSEDSIGNAL
   logic                context_forward_hit;
   beat_context_t       context_forward;
@@ -372,8 +373,8 @@ module read_releaser
 
     // head and window pointers
     assign idle[s] = !head_valid[s] && !follow_pending[s];
-    assign done = grant[s] && grant_ends;
-    assign advance = grant[s] && !grant_ends;
+    assign done = grant[s] && ready_ends[s];
+    assign advance = grant[s] && !ready_ends[s];
     assign link_hit = link_load_valid && link_load_stream == STREAM_W'(s);
     assign event_load = issue_hit[s] && (idle[s] || (done && ahead[s] == '0));
     assign event_behind = issue_hit[s] && !event_load;
@@ -411,7 +412,7 @@ module read_releaser
         head_error[s] <= link_word.error;
         head_left[s] <= link_word.len;
       end else if (advance) begin
-        head_beat[s] <= head_beat[s] + grant_more[BEAT_W-1:0] + 1'b1;
+        head_beat[s] <= head_beat[s] + ready_more[s] + 1'b1;
       end
       if (issue_hit[s]) begin
         tail_tag[s] <= issue.tag;
@@ -419,18 +420,10 @@ module read_releaser
     end
   end
 
-  // round-robin over ready streams
+  // round-robin over ready streams, the streams after the last grant first
   assign request = ready & ~last_grant;
-
-  assign higher[0] = 1'b0;
-
-  for (genvar s = 1; s < STREAMS; s++) begin : g_higher
-    assign higher[s] = STREAM_W'(s) > rr_pointer;
-  end
-
-  assign candidates = {request, request & higher};
-  assign first = candidates & ~(candidates - 1'b1);
-  assign pick = first[2*STREAMS-1:STREAMS] | first[STREAMS-1:0];
+  assign request_after = request & priority_mask;
+  assign pick = request_after != '0 ? request_after & ~below(request_after) : request & ~below(request);
 
   assign arbiter_enable = !run_valid && credit_ok && !context_block && !follow_block;
   assign grant_valid = arbiter_enable && request != '0;
@@ -467,11 +460,11 @@ module read_releaser
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       last_grant <= '0;
-      rr_pointer <= '0;
+      priority_mask <= '0;
     end else begin
       last_grant <= grant;
       if (grant_valid) begin
-        rr_pointer <= grant_stream;
+        priority_mask <= below(pick);
       end
     end
   end
@@ -633,7 +626,7 @@ module read_releaser
     .enable (link_macro_enable),
     .write  (link_macro_write),
     .addr   (link_macro_addr),
-    .wdata  (link_macro_wdata),
+    .wdata  ({(32 - $bits(link_t))'(0), link_macro_wdata}),
     .rdata  (link_macro_rdata)
   );
 
@@ -655,7 +648,7 @@ module read_releaser
       link_pending_forward <= link_forward;
     end
     if (link_pending) begin
-      link_data <= link_macro_rdata;
+      link_data <= link_macro_rdata[$bits(link_t)-1:0];
       link_load_stream <= link_pending_stream;
       link_load_hit <= link_pending_hit;
       link_load_forward <= link_pending_forward;
@@ -677,7 +670,6 @@ module read_releaser
   assign context_macro_write = context_pop || context_direct;
   assign context_macro_addr = context_read ? release_tag : (context_pop ? context_buffer_addr[0] : issue.tag);
   assign context_macro_wdata = context_pop ? context_buffer_data[0] : issue_context;
-  assign context_log_wdata = context_pop ? context_buffer_log[0] : issue_log;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -691,17 +683,14 @@ module read_releaser
     if (context_pop) begin
       context_buffer_addr[0] <= context_buffer_addr[1];
       context_buffer_data[0] <= context_buffer_data[1];
-      context_buffer_log[0] <= context_buffer_log[1];
     end
     if (context_push) begin
       if (context_count - 2'(context_pop) == 2'd0) begin
         context_buffer_addr[0] <= issue.tag;
         context_buffer_data[0] <= issue_context;
-        context_buffer_log[0] <= issue_log;
       end else begin
         context_buffer_addr[1] <= issue.tag;
         context_buffer_data[1] <= issue_context;
-        context_buffer_log[1] <= issue_log;
       end
     end
   end
@@ -731,38 +720,52 @@ module read_releaser
     .enable (context_read || context_macro_write),
     .write  (context_macro_write),
     .addr   (context_macro_addr),
-    .wdata  (context_macro_wdata),
+    .wdata  ({(64 - $bits(context_t))'(0), context_macro_wdata}),
     .rdata  (context_macro_rdata)
   );
 
-  // destination and address, kept for the error log
+  assign context_word = context_macro_rdata[$bits(context_t)-1:0];
+
+  // The log macro is written straight from the issue event and never read
+  // here, so it needs no write buffer.
   sram_256x64 u_context_log_ram (
     .clk    (clk),
-    .enable (context_macro_write),
-    .write  (context_macro_write),
-    .addr   (context_macro_addr),
-    .wdata  (context_log_wdata),
+    .enable (rd_issue_valid),
+    .write  (rd_issue_valid),
+    .addr   (issue.tag),
+    .wdata  ({(64 - $bits(context_log_t))'(0), issue_log}),
     .rdata  (context_log_rdata)
   );
 
   // beat error flags, written with the arrival bit
+  logic [GROUP_TAGS-1:0] arrival_low;
+
+  always_comb begin
+    for (int i = 0; i < GROUP_TAGS; i++) begin
+      arrival_low[i] = arrival_tag[3:0] == 4'(i);
+    end
+  end
+
   for (genvar g = 0; g < TAG_GROUPS; g++) begin : g_error_group
     logic error_clk;
+    logic group_hit;
+
+    assign group_hit = arrival_valid && arrival_tag[TAG_W-1:4] == 4'(g);
 
     clock_gate u_error_gate (
       .clk         (clk),
-      .enable      (arrival_valid && arrival_tag[TAG_W-1:4] == 4'(g)),
+      .enable      (group_hit),
       .test_enable (test_enable),
       .gated_clk   (error_clk)
     );
 
     for (genvar i = 0; i < GROUP_TAGS; i++) begin : g_tag
-      localparam logic [TAG_W-1:0] TAG = TAG_W'(g * GROUP_TAGS + i);
+      localparam int TAG = g * GROUP_TAGS + i;
 
       logic [BEATS-1:0] flags;
 
       always_ff @(posedge error_clk) begin
-        if (arrival_valid && arrival_tag == TAG) begin
+        if (group_hit && arrival_low[i]) begin
           flags[arrival_offset] <= arrival_error;
         end
       end
@@ -799,9 +802,9 @@ module read_releaser
   always_ff @(posedge clk) begin
     if (fetch_context) begin
       beat_context_data <= '{
-        id: context_macro_rdata.id,
-        last: context_macro_rdata.last,
-        resp: context_macro_rdata.resp
+        id: context_word.id,
+        last: context_word.last,
+        resp: context_word.resp
       };
       beat_context_hit <= fetch_hit;
       beat_context_forward <= fetch_forward;

@@ -9,7 +9,8 @@ module reassembly_buffer
 
   // read beats from the RX parser
   input  logic                beat_valid,
-  output logic                beat_ready,
+  input  logic                beat_pass,
+  output logic [BEATS-1:0]    beat_ready,
   input  logic [TAG_W-1:0]    beat_tag,
   input  logic [BEAT_W-1:0]   beat_offset,
   input  logic [STREAM_W-1:0] beat_stream,
@@ -36,6 +37,24 @@ module reassembly_buffer
 
   localparam int MACRO_W = 128;
   localparam int MACROS = DATA_W / MACRO_W;
+  localparam int EVENTS = 4;
+  localparam int EVENT_PTR_W = $clog2(EVENTS);
+
+  typedef struct packed {
+    logic [TAG_W-1:0]    tag;
+    logic [STREAM_W-1:0] stream;
+    logic [SLOT_W-1:0]   slot;
+    logic                error;
+    logic [DATA_W-1:0]   data;
+  } write_entry_t;
+
+  typedef struct packed {
+    logic [TAG_W-1:0]    tag;
+    logic [BEAT_W-1:0]   offset;
+    logic [STREAM_W-1:0] stream;
+    logic [SLOT_W-1:0]   slot;
+    logic                error;
+  } arrival_t;
 
   logic reset_n;
 
@@ -43,63 +62,34 @@ module reassembly_buffer
     reset_n <= rst_n;
   end
 
-  // write queue, one beat in order
-  logic                queue_valid;
-  logic [TAG_W-1:0]    queue_tag;
-  logic [BEAT_W-1:0]   queue_offset;
-  logic [STREAM_W-1:0] queue_stream;
-  logic [SLOT_W-1:0]   queue_slot;
-  logic                queue_error;
-  logic [DATA_W-1:0]   queue_data;
-  logic queue_load;
-  logic write_fire;
-  logic queue_clk;
+  write_entry_t beat_entry;
 
-  // a read in the beat's bank group takes the cycle
-  assign write_fire = queue_valid && !(bank_read_valid && bank_read_offset == queue_offset);
-  assign beat_ready = !queue_valid || write_fire;
-  assign queue_load = beat_valid && beat_ready;
+  assign beat_entry = '{
+    tag: beat_tag,
+    stream: beat_stream,
+    slot: beat_slot,
+    error: beat_error,
+    data: beat_data
+  };
 
-  always_ff @(posedge clk) begin
-    if (!reset_n) begin
-      queue_valid <= 1'b0;
-    end else begin
-      queue_valid <= queue_load || (queue_valid && !write_fire);
-    end
-  end
-
-  clock_gate u_queue_gate (
-    .clk         (clk),
-    .enable      (queue_load),
-    .test_enable (test_enable),
-    .gated_clk   (queue_clk)
-  );
-
-  always_ff @(posedge queue_clk) begin
-    queue_tag <= beat_tag;
-    queue_offset <= beat_offset;
-    queue_stream <= beat_stream;
-    queue_slot <= beat_slot;
-    queue_error <= beat_error;
-    queue_data <= beat_data;
-  end
-
-  // arrival event once the beat is written
-  assign arrival_valid = write_fire;
-  assign arrival_tag = queue_tag;
-  assign arrival_offset = queue_offset;
-  assign arrival_stream = queue_stream;
-  assign arrival_slot = queue_slot;
-  assign arrival_error = queue_error;
-
-  // bank groups, one per beat offset
+  // bank groups, one per beat offset, each with a two-entry write queue
+  logic [BEATS-1:0] write_fire;
+  arrival_t         written [BEATS];
   logic [DATA_W-1:0] read_chain [BEATS+1];
 
   assign read_chain[0] = '0;
 
   for (genvar g = 0; g < BEATS; g++) begin : g_bank
+    write_entry_t      first;
+    write_entry_t      second;
+    logic              first_valid;
+    logic              second_valid;
+    logic              push;
+    logic              push_second;
+    logic              first_load;
+    logic              first_clk;
+    logic              second_clk;
     logic              read_hit;
-    logic              write_hit;
     logic              macro_enable;
     logic [TAG_W-1:0]  macro_addr;
     logic [DATA_W-1:0] macro_rdata;
@@ -108,18 +98,68 @@ module reassembly_buffer
     logic [DATA_W-1:0] data;
     logic              data_clk;
 
+    // a read in the group takes the cycle, and the write waits
     assign read_hit = bank_read_valid && bank_read_offset == BEAT_W'(g);
-    assign write_hit = write_fire && queue_offset == BEAT_W'(g);
-    assign macro_enable = read_hit || write_hit;
-    assign macro_addr = read_hit ? bank_read_tag : queue_tag;
+    assign write_fire[g] = first_valid && !read_hit;
+
+    // The parser pushes only while the second entry is free. A beat that
+    // failed its check is loaded into a free entry but never marked valid.
+    assign push = beat_valid && beat_offset == BEAT_W'(g);
+    assign push_second = first_valid && !write_fire[g];
+    assign first_load = (write_fire[g] && second_valid) || (push && !push_second);
+    assign beat_ready[g] = !second_valid;
+
+    always_ff @(posedge clk) begin
+      if (!reset_n) begin
+        first_valid <= 1'b0;
+        second_valid <= 1'b0;
+      end else begin
+        first_valid <= second_valid || push_second || (push && beat_pass);
+        second_valid <= (second_valid && !write_fire[g]) || (push && push_second && beat_pass);
+      end
+    end
+
+    clock_gate u_first_gate (
+      .clk         (clk),
+      .enable      (first_load),
+      .test_enable (test_enable),
+      .gated_clk   (first_clk)
+    );
+
+    clock_gate u_second_gate (
+      .clk         (clk),
+      .enable      (push && push_second),
+      .test_enable (test_enable),
+      .gated_clk   (second_clk)
+    );
+
+    always_ff @(posedge first_clk) begin
+      first <= second_valid ? second : beat_entry;
+    end
+
+    always_ff @(posedge second_clk) begin
+      second <= beat_entry;
+    end
+
+    assign written[g] = '{
+      tag: first.tag,
+      offset: BEAT_W'(g),
+      stream: first.stream,
+      slot: first.slot,
+      error: first.error
+    };
+
+    // four macros of 128 bits form the beat
+    assign macro_enable = read_hit || write_fire[g];
+    assign macro_addr = read_hit ? bank_read_tag : first.tag;
 
     for (genvar m = 0; m < MACROS; m++) begin : g_macro
       sram_256x128 u_ram (
         .clk    (clk),
         .enable (macro_enable),
-        .write  (write_hit),
+        .write  (write_fire[g]),
         .addr   (macro_addr),
-        .wdata  (queue_data[m*MACRO_W +: MACRO_W]),
+        .wdata  (first.data[m*MACRO_W +: MACRO_W]),
         .rdata  (macro_rdata[m*MACRO_W +: MACRO_W])
       );
     end
@@ -150,5 +190,76 @@ module reassembly_buffer
   end
 
   assign r_beat_data = read_chain[BEATS];
+
+  // Arrival events leave one a cycle once the beat is in its macros. Beats
+  // enter the groups at most one a cycle and only a group that is read holds
+  // its write, so no more than four events are ever waiting.
+  logic [BEAT_W-1:0]      rank [BEATS];
+  logic [EVENT_PTR_W:0]   fire_count;
+  arrival_t               event_entry [EVENTS];
+  logic [EVENT_PTR_W-1:0] event_write_ptr;
+  logic [EVENT_PTR_W-1:0] event_read_ptr;
+  logic [EVENT_PTR_W:0]   event_count;
+  logic                   event_pop;
+
+  always_comb begin
+    fire_count = '0;
+    for (int g = 0; g < BEATS; g++) begin
+      rank[g] = fire_count[BEAT_W-1:0];
+      fire_count = fire_count + (EVENT_PTR_W + 1)'(write_fire[g]);
+    end
+  end
+
+  assign event_pop = event_count != '0;
+
+  for (genvar e = 0; e < EVENTS; e++) begin : g_event
+    logic [EVENT_PTR_W-1:0] position;
+    logic [BEATS-1:0]       hit;
+    logic                   event_clk;
+    arrival_t               record;
+    arrival_t               stored;
+
+    assign position = EVENT_PTR_W'(e) - event_write_ptr;
+
+    always_comb begin
+      record = '0;
+      for (int g = 0; g < BEATS; g++) begin
+        hit[g] = write_fire[g] && rank[g] == position;
+        record = record | (written[g] & {$bits(arrival_t){hit[g]}});
+      end
+    end
+
+    clock_gate u_event_gate (
+      .clk         (clk),
+      .enable      (hit != '0),
+      .test_enable (test_enable),
+      .gated_clk   (event_clk)
+    );
+
+    always_ff @(posedge event_clk) begin
+      stored <= record;
+    end
+
+    assign event_entry[e] = stored;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      event_write_ptr <= '0;
+      event_read_ptr <= '0;
+      event_count <= '0;
+    end else begin
+      event_write_ptr <= event_write_ptr + fire_count[EVENT_PTR_W-1:0];
+      event_read_ptr <= event_read_ptr + EVENT_PTR_W'(event_pop);
+      event_count <= event_count + fire_count - (EVENT_PTR_W + 1)'(event_pop);
+    end
+  end
+
+  assign arrival_valid = event_pop;
+  assign arrival_tag = event_entry[event_read_ptr].tag;
+  assign arrival_offset = event_entry[event_read_ptr].offset;
+  assign arrival_stream = event_entry[event_read_ptr].stream;
+  assign arrival_slot = event_entry[event_read_ptr].slot;
+  assign arrival_error = event_entry[event_read_ptr].error;
 
 endmodule

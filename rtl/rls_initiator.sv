@@ -274,7 +274,8 @@ module rls_initiator
   logic [TAG_W-1:0]                   ack_tag;
   logic                               ack_error;
   logic                               beat_valid;
-  logic                               beat_ready;
+  logic                               beat_pass;
+  logic [BEATS-1:0]                   beat_ready;
   logic [TAG_W-1:0]                   beat_tag;
   logic [BEAT_W-1:0]                  beat_offset;
   logic [STREAM_W-1:0]                beat_stream;
@@ -672,6 +673,7 @@ module rls_initiator
     .ack_error         (ack_error),
     .response_dropped  (response_dropped),
     .beat_valid        (beat_valid),
+    .beat_pass         (beat_pass),
     .beat_ready        (beat_ready),
     .beat_tag          (beat_tag),
     .beat_offset       (beat_offset),
@@ -687,6 +689,7 @@ module rls_initiator
     .rst_n            (core_rst_sync_n),
     .test_enable      (scan_en),
     .beat_valid       (beat_valid),
+    .beat_pass        (beat_pass),
     .beat_ready       (beat_ready),
     .beat_tag         (beat_tag),
     .beat_offset      (beat_offset),

@@ -44,9 +44,10 @@ module rx_parser
 
   output logic [1:0]          response_dropped,
 
-  // read beats to the reassembly buffer
+  // read beats to the bank group write queues
   output logic                beat_valid,
-  input  logic                beat_ready,
+  output logic                beat_pass,
+  input  logic [BEATS-1:0]    beat_ready,
   output logic [TAG_W-1:0]    beat_tag,
   output logic [BEAT_W-1:0]   beat_offset,
   output logic [STREAM_W-1:0] beat_stream,
@@ -55,19 +56,22 @@ module rx_parser
   output logic [DATA_W-1:0]   beat_data
 );
 
-  localparam int QUEUE_PTR_W = $clog2(RX_QUEUE_DEPTH);
+  localparam int STORE_DEPTH = RX_QUEUE_DEPTH - 1;
+  localparam int STORE_PTR_W = $clog2(STORE_DEPTH);
   localparam int GROUP_TAGS = 16;
   localparam int TAG_GROUPS = RD_TAGS / GROUP_TAGS;
 
+  // the acknowledge needs only its tag and generation
   typedef struct packed {
-    logic               rd_valid;
-    logic [TTAG_W-1:0]  rd_tag;
-    logic [BEAT_W-1:0]  rd_beat;
-    logic               rd_error;
-    logic [DATA_W-1:0]  rd_data;
-    logic               ack_valid;
-    logic [TTAG_W-1:0]  ack_tag;
-    logic               ack_error;
+    logic              rd_valid;
+    logic [TTAG_W-1:0] rd_tag;
+    logic [BEAT_W-1:0] rd_beat;
+    logic              rd_error;
+    logic [DATA_W-1:0] rd_data;
+    logic              ack_valid;
+    logic [GEN_W-1:0]  ack_gen;
+    logic [TAG_W-1:0]  ack_tag;
+    logic              ack_error;
   } rx_entry_t;
 
   logic reset_n;
@@ -76,62 +80,68 @@ module rx_parser
     reset_n <= rst_n;
   end
 
-  // flit register at the east edge
-  logic        flit_valid;
-  logic        flit_cr_valid;
-  logic [NODE_W-1:0] flit_cr_node;
-  rx_entry_t   flit;
-  logic        flit_clk;
+  // verilator lint_off UNUSEDSIGNAL
+  ttag_t rx_ack;
+  // verilator lint_on UNUSEDSIGNAL
+  rx_entry_t flit;
+  logic flit_valid;
 
-  clock_gate u_flit_gate (
-    .clk         (clk),
-    .enable      (rx_valid),
-    .test_enable (test_enable),
-    .gated_clk   (flit_clk)
-  );
+  assign rx_ack = rx_ack_tag;
+  assign flit_valid = rx_valid && reset_n;
 
+  assign flit = '{
+    rd_valid: rx_rd_valid,
+    rd_tag: rx_rd_tag,
+    rd_beat: rx_rd_beat,
+    rd_error: rx_rd_error,
+    rd_data: rx_rd_data,
+    ack_valid: rx_ack_valid,
+    ack_gen: rx_ack.gen,
+    ack_tag: rx_ack.tag,
+    ack_error: rx_ack_error
+  };
+
+  // destination credits bypass the queue
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      flit_valid <= 1'b0;
-      flit_cr_valid <= 1'b0;
+      dest_credit_valid <= 1'b0;
     end else begin
-      flit_valid <= rx_valid;
-      flit_cr_valid <= rx_valid & rx_cr_valid;
+      dest_credit_valid <= rx_valid && rx_cr_valid;
     end
   end
 
-  always_ff @(posedge flit_clk) begin
-    flit.rd_valid <= rx_rd_valid;
-    flit.rd_tag <= rx_rd_tag;
-    flit.rd_beat <= rx_rd_beat;
-    flit.rd_error <= rx_rd_error;
-    flit.rd_data <= rx_rd_data;
-    flit.ack_valid <= rx_ack_valid;
-    flit.ack_tag <= rx_ack_tag;
-    flit.ack_error <= rx_ack_error;
-    flit_cr_node <= rx_cr_node;
+  always_ff @(posedge clk) begin
+    if (rx_valid && rx_cr_valid) begin
+      dest_credit_node <= rx_cr_node;
+    end
   end
 
-  // destination credits bypass the queue
-  assign dest_credit_valid = flit_cr_valid;
-  assign dest_credit_node = flit_cr_node;
-
-  // RX queue
-  rx_entry_t queue [RX_QUEUE_DEPTH];
-  logic [QUEUE_PTR_W-1:0] write_ptr;
-  logic [QUEUE_PTR_W-1:0] read_ptr;
-  logic [QUEUE_PTR_W:0]   queue_count;
+  // RX queue: a head register and the entries behind it, written from the pins
   rx_entry_t head;
-  logic head_present;
+  logic head_valid;
+  logic head_load;
+  logic head_clk;
   logic dequeue;
+  rx_entry_t store [STORE_DEPTH];
+  logic [STORE_PTR_W-1:0] write_ptr;
+  logic [STORE_PTR_W-1:0] read_ptr;
+  logic [STORE_PTR_W:0]   store_count;
+  logic store_empty;
+  logic store_push;
+  logic store_pop;
 
-  for (genvar e = 0; e < RX_QUEUE_DEPTH; e++) begin : g_entry
+  assign store_empty = store_count == '0;
+  assign head_load = !head_valid || dequeue;
+  assign store_pop = head_load && !store_empty;
+  assign store_push = flit_valid && !(head_load && store_empty);
+
+  for (genvar e = 0; e < STORE_DEPTH; e++) begin : g_entry
     logic entry_clk;
     rx_entry_t entry;
 
     clock_gate u_entry_gate (
       .clk         (clk),
-      .enable      (flit_valid && write_ptr == QUEUE_PTR_W'(e)),
+      .enable      (store_push && write_ptr == STORE_PTR_W'(e)),
       .test_enable (test_enable),
       .gated_clk   (entry_clk)
     );
@@ -140,56 +150,80 @@ module rx_parser
       entry <= flit;
     end
 
-    assign queue[e] = entry;
+    assign store[e] = entry;
   end
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       write_ptr <= '0;
       read_ptr <= '0;
-      queue_count <= '0;
+      store_count <= '0;
+      head_valid <= 1'b0;
     end else begin
-      if (flit_valid) begin
-        write_ptr <= write_ptr + 1'b1;
+      if (store_push) begin
+        write_ptr <= write_ptr == STORE_PTR_W'(STORE_DEPTH - 1) ? '0 : write_ptr + 1'b1;
       end
-      if (dequeue) begin
-        read_ptr <= read_ptr + 1'b1;
+      if (store_pop) begin
+        read_ptr <= read_ptr == STORE_PTR_W'(STORE_DEPTH - 1) ? '0 : read_ptr + 1'b1;
       end
-      queue_count <= queue_count + {{QUEUE_PTR_W{1'b0}}, flit_valid} - {{QUEUE_PTR_W{1'b0}}, dequeue};
+      store_count <= store_count + (STORE_PTR_W + 1)'(store_push) - (STORE_PTR_W + 1)'(store_pop);
+      head_valid <= !head_load || !store_empty || flit_valid;
     end
   end
 
-  assign head = queue[read_ptr];
-  assign head_present = queue_count != '0;
+  clock_gate u_head_gate (
+    .clk         (clk),
+    .enable      (head_load && (!store_empty || flit_valid)),
+    .test_enable (test_enable),
+    .gated_clk   (head_clk)
+  );
 
-  // hold the flit until its read beat can enter the write queue
-  assign dequeue = head_present && (!head.rd_valid || beat_ready);
+  always_ff @(posedge head_clk) begin
+    head <= store_empty ? flit : store[read_ptr];
+  end
 
-  // tag state copies
-  logic [GEN_W-1:0] read_gen [RD_TAGS];
-  logic [BEATS-1:0] read_expect [RD_TAGS];
-  logic [GEN_W-1:0] write_gen [WR_TAGS];
-  logic [WR_TAGS-1:0] write_expect;
+  // leave the queue when the beat's bank group has room
+  assign dequeue = head_valid && (!head.rd_valid || beat_ready[head.rd_beat]);
 
+  // RX credit as the entry leaves, the full queue depth after reset
+  logic [STORE_PTR_W:0] credit_owed;
+  logic credit_send;
+
+  assign credit_send = dequeue || credit_owed != '0;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      credit_owed <= (STORE_PTR_W + 1)'(RX_QUEUE_DEPTH);
+      rx_credit <= 1'b0;
+    end else begin
+      credit_owed <= credit_owed - (STORE_PTR_W + 1)'(!dequeue && credit_owed != '0);
+      rx_credit <= credit_send;
+    end
+  end
+
+  // tag decodes
   ttag_t head_rd;
   // verilator lint_off UNUSEDSIGNAL
   ttag_t rd_issue;
   ttag_t wr_issue;
-  ttag_t head_ack;
   // verilator lint_on UNUSEDSIGNAL
-  logic [BEATS-1:0] issue_mask;
-  logic [BEATS-1:0] head_beat_bit;
-  logic rd_pass;
-  logic ack_pass;
-  logic beat_take;
-  logic ack_take;
+  logic [TAG_GROUPS-1:0] rd_issue_high;
+  logic [GROUP_TAGS-1:0] rd_issue_low;
+  logic [TAG_GROUPS-1:0] wr_issue_high;
+  logic [GROUP_TAGS-1:0] wr_issue_low;
+  logic [TAG_GROUPS-1:0] clear_high;
+  logic [GROUP_TAGS-1:0] clear_low;
+  logic [TAG_GROUPS-1:0] ack_high;
+  logic [GROUP_TAGS-1:0] ack_low;
 
   assign rd_issue = rd_issue_ttag;
   assign wr_issue = wr_issue_ttag;
   assign head_rd = head.rd_tag;
-  assign head_ack = head.ack_tag;
 
   // beats expected from an issued packet
+  logic [BEATS-1:0] issue_mask;
+  logic [BEATS-1:0] head_beat_bit;
+
   always_comb begin
     for (int b = 0; b < BEATS; b++) begin
       issue_mask[b] = !rd_issue_error
@@ -199,48 +233,87 @@ module rx_parser
     end
   end
 
+  // A passed beat clears its expected bit one cycle later, so a copy of it
+  // that is checked in that cycle is caught by the compare with the clear.
+  logic             clear_valid;
+  logic [TAG_W-1:0] clear_tag;
+  logic [BEATS-1:0] clear_beat;
+
   // check generation and expected beat
+  logic [GEN_W-1:0] read_gen [RD_TAGS];
+  logic [BEATS-1:0] read_expect [RD_TAGS];
+  logic [GEN_W-1:0] write_gen [WR_TAGS];
+  logic [WR_TAGS-1:0] write_expect;
+  logic rd_pass;
+  logic ack_pass;
+  logic beat_take;
+  logic ack_take;
+
   assign rd_pass = head.rd_valid
                    && !draining
                    && read_gen[head_rd.tag] == head_rd.gen
-                   && (read_expect[head_rd.tag] & head_beat_bit) != '0;
+                   && (read_expect[head_rd.tag] & head_beat_bit) != '0
+                   && !(clear_valid && clear_tag == head_rd.tag && clear_beat == head_beat_bit);
   assign ack_pass = head.ack_valid
                     && !draining
-                    && write_gen[head_ack.tag] == head_ack.gen
-                    && write_expect[head_ack.tag];
+                    && write_gen[head.ack_tag] == head.ack_gen
+                    && write_expect[head.ack_tag]
+                    && !(ack_valid && ack_tag == head.ack_tag);
 
   assign beat_take = dequeue && rd_pass;
   assign ack_take = dequeue && ack_pass;
 
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      clear_valid <= 1'b0;
+    end else begin
+      clear_valid <= beat_take;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (beat_take) begin
+      clear_tag <= head_rd.tag;
+      clear_beat <= head_beat_bit;
+    end
+  end
+
+  always_comb begin
+    for (int i = 0; i < TAG_GROUPS; i++) begin
+      rd_issue_high[i] = rd_issue_valid && rd_issue.tag[TAG_W-1:4] == 4'(i);
+      wr_issue_high[i] = wr_issue_valid && wr_issue.tag[TAG_W-1:4] == 4'(i);
+      clear_high[i] = clear_valid && clear_tag[TAG_W-1:4] == 4'(i);
+      ack_high[i] = ack_valid && ack_tag[TAG_W-1:4] == 4'(i);
+    end
+    for (int i = 0; i < GROUP_TAGS; i++) begin
+      rd_issue_low[i] = rd_issue.tag[3:0] == 4'(i);
+      wr_issue_low[i] = wr_issue.tag[3:0] == 4'(i);
+      clear_low[i] = clear_tag[3:0] == 4'(i);
+      ack_low[i] = ack_tag[3:0] == 4'(i);
+    end
+  end
+
+  // per-tag generation and expected beats, updated from registered events
   for (genvar g = 0; g < TAG_GROUPS; g++) begin : g_tag_group
     logic read_clk;
     logic write_clk;
-    logic read_enable;
-    logic write_enable;
-
-    assign read_enable = !reset_n
-                         || (rd_issue_valid && rd_issue.tag[TAG_W-1:4] == 4'(g))
-                         || (beat_take && head_rd.tag[TAG_W-1:4] == 4'(g));
-    assign write_enable = !reset_n
-                          || (wr_issue_valid && wr_issue.tag[TAG_W-1:4] == 4'(g))
-                          || (ack_take && head_ack.tag[TAG_W-1:4] == 4'(g));
 
     clock_gate u_read_gate (
       .clk         (clk),
-      .enable      (read_enable),
+      .enable      (!reset_n || rd_issue_high[g] || clear_high[g]),
       .test_enable (test_enable),
       .gated_clk   (read_clk)
     );
 
     clock_gate u_write_gate (
       .clk         (clk),
-      .enable      (write_enable),
+      .enable      (!reset_n || wr_issue_high[g] || ack_high[g]),
       .test_enable (test_enable),
       .gated_clk   (write_clk)
     );
 
     for (genvar i = 0; i < GROUP_TAGS; i++) begin : g_tag
-      localparam logic [TAG_W-1:0] TAG = TAG_W'(g * GROUP_TAGS + i);
+      localparam int TAG = g * GROUP_TAGS + i;
 
       logic [GEN_W-1:0] tag_read_gen;
       logic [BEATS-1:0] tag_read_expect;
@@ -250,21 +323,21 @@ module rx_parser
       always_ff @(posedge read_clk) begin
         if (!reset_n) begin
           tag_read_expect <= '0;
-        end else if (rd_issue_valid && rd_issue.tag == TAG) begin
+        end else if (rd_issue_high[g] && rd_issue_low[i]) begin
           tag_read_gen <= rd_issue.gen;
           tag_read_expect <= issue_mask;
-        end else if (beat_take && head_rd.tag == TAG) begin
-          tag_read_expect <= tag_read_expect & ~head_beat_bit;
+        end else if (clear_high[g] && clear_low[i]) begin
+          tag_read_expect <= tag_read_expect & ~clear_beat;
         end
       end
 
       always_ff @(posedge write_clk) begin
         if (!reset_n) begin
           tag_write_expect <= 1'b0;
-        end else if (wr_issue_valid && wr_issue.tag == TAG) begin
+        end else if (wr_issue_high[g] && wr_issue_low[i]) begin
           tag_write_gen <= wr_issue.gen;
           tag_write_expect <= !wr_issue_error;
-        end else if (ack_take && head_ack.tag == TAG) begin
+        end else if (ack_high[g] && ack_low[i]) begin
           tag_write_expect <= 1'b0;
         end
       end
@@ -276,8 +349,9 @@ module rx_parser
     end
   end
 
-  // read beat to the write queue
-  assign beat_valid = head_present && rd_pass;
+  // read beat to its bank group; the check result follows as beat_pass
+  assign beat_valid = dequeue && head.rd_valid;
+  assign beat_pass = rd_pass;
   assign beat_tag = head_rd.tag;
   assign beat_offset = head.rd_beat;
   assign beat_stream = head_rd.stream;
@@ -299,24 +373,8 @@ module rx_parser
 
   always_ff @(posedge clk) begin
     if (ack_take) begin
-      ack_tag <= head_ack.tag;
+      ack_tag <= head.ack_tag;
       ack_error <= head.ack_error;
-    end
-  end
-
-  // RX credit return, the full queue depth after reset
-  logic [QUEUE_PTR_W:0] credit_owed;
-  logic credit_send;
-
-  assign credit_send = credit_owed != '0;
-
-  always_ff @(posedge clk) begin
-    if (!reset_n) begin
-      credit_owed <= (QUEUE_PTR_W + 1)'(RX_QUEUE_DEPTH);
-      rx_credit <= 1'b0;
-    end else begin
-      credit_owed <= credit_owed - {{QUEUE_PTR_W{1'b0}}, credit_send} + {{QUEUE_PTR_W{1'b0}}, dequeue};
-      rx_credit <= credit_send;
     end
   end
 
