@@ -28,9 +28,12 @@ Clocks and resets
      - in
      - active low, asynchronous assertion; resets the AXI4-Lite slave only
 
-Both resets are released inside the block through a two-stage synchronizer.
-The first cycle in which a port accepts a transfer is the third rising edge of
-its clock after the reset input rises.
+Both resets are released inside the block through a two-stage synchronizer,
+and each unit registers its reset once more. The ready outputs and
+``rx_credit`` are low while the reset is asserted. The first edge at which a
+port can accept a transfer is the fourth rising edge of its clock after the
+reset input rises, and a transfer presented from the first cycle after the
+release is accepted at that edge if the port has room.
 
 AXI4 slave (``s_axi_``)
 -----------------------
@@ -562,9 +565,10 @@ stream slot, credit, queue and register returns to its reset value, so
 ``CONTROL.ENABLE`` is 0 and ``DROPPED`` is 0.
 
 The ports accept transfers again from the edge given under clocks and resets,
-and ``tx_credit`` is counted from that edge on. The block returns its 8 RX credits, one a cycle, from the first cycle after the
-release. The AXI4-Lite slave accepts a transfer no later than the third rising
-edge of ``cfg_clk`` after ``core_rst_n`` rises. An AXI4-Lite transaction
+and ``tx_credit`` is counted from that edge on. The block returns its 8 RX
+credits, one a cycle, starting at that edge. The AXI4-Lite slave accepts a
+transfer no later than the fourth rising edge of ``cfg_clk`` after
+``core_rst_n`` rises. An AXI4-Lite transaction
 accepted before or during the core reset completes after the core domain
 leaves reset, and a write may then land on the reset values. Read your
 configuration back after a core reset before you set ``CONTROL.ENABLE``.
