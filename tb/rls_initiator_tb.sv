@@ -472,8 +472,8 @@ module rls_initiator_tb;
       core_reset_edges++;
     if (!cfg_rst_n)
       cfg_reset_edges++;
-    core_quiet = !core_rst_n ? core_reset_edges >= core_reset_grace : cycle <= core_release_step + 1;
-    lite_quiet = !cfg_rst_n ? cfg_reset_edges >= 2 : cycle <= cfg_release_step + 3;
+    core_quiet = !core_rst_n ? core_reset_edges >= core_reset_grace : cycle <= core_release_step + 2;
+    lite_quiet = !cfg_rst_n ? cfg_reset_edges >= 2 : cycle <= cfg_release_step + 4;
     lite_quiet |= !core_rst_n ? core_reset_edges >= 4 : cycle <= core_release_step + 1;
     if (core_quiet && (s_axi_arready !== 1'b0 || s_axi_awready !== 1'b0 || s_axi_wready !== 1'b0 ||
                        rx_credit !== 1'b0))
@@ -1602,10 +1602,10 @@ module rls_initiator_tb;
     link_release();
   endtask
 
-  // return the link buffer depth
+  // return the link buffer depth from the fourth edge after release
   function automatic void link_release();
     for (int i = 0; i < 16; i++)
-      tx_credit_due.push_back(core_release_step + 2 + i);
+      tx_credit_due.push_back(core_release_step + 3 + i);
   endfunction
 
   // release both resets after a cfg_clk edge
@@ -1862,22 +1862,22 @@ module rls_initiator_tb;
     // present an access at the first accepting edge
     defer_model = 1;
     first_read = read_burst(80, WIN0_BASE + 48'h10_0000, 3);
-    first_read.present_step = core_release_step + 2;
+    first_read.present_step = core_release_step + 1;
     first_write = write_burst(81, WIN0_BASE + 48'h90_0000, 3);
-    first_write.present_step = core_release_step + 2;
-    steps(3);
-    if (first_read.accept_step != core_release_step + 2 || first_write.accept_step != core_release_step + 2)
-      error($sformatf("released at cycle %0d, ARREADY first high in cycle %0d, AR accepted at %0d and AW at %0d, expected both at %0d (third edge after release)",
+    first_write.present_step = core_release_step + 1;
+    steps(4);
+    if (first_read.accept_step != core_release_step + 3 || first_write.accept_step != core_release_step + 3)
+      error($sformatf("released at cycle %0d, ARREADY first high in cycle %0d, AR accepted at %0d and AW at %0d, expected both at %0d (fourth edge after release)",
                       core_release_step, arready_rise_step, first_read.accept_step, first_write.accept_step,
-                      core_release_step + 2));
+                      core_release_step + 3));
 
     // finish the AXI4-Lite read presented in reset
     lite_finish(value, resp);
     if (value != ID_VALUE || resp != 0)
       error($sformatf("ID read across the core reset gave 0x%08h resp %0d", value, resp));
-    if (lite_accept_step < 0 || lite_accept_step >= core_release_cfg_edge + 4)
-      error($sformatf("AXI4-Lite read accepted at cycle %0d, later than the third cfg_clk edge (cycle %0d)",
-                      lite_accept_step, core_release_cfg_edge + 4));
+    if (lite_accept_step < 0 || lite_accept_step >= core_release_cfg_edge + 6)
+      error($sformatf("AXI4-Lite read accepted at cycle %0d, later than the fourth cfg_clk edge (cycle %0d)",
+                      lite_accept_step, core_release_cfg_edge + 6));
     lite_read(REG_STATUS, value);
     note($sformatf("STATUS 0x%0h during the drain", value));
     if (value[1:0] != 2'b01)
@@ -1943,11 +1943,11 @@ module rls_initiator_tb;
     lite_ready_rise_step = -1;
 
     // read another register at the first accepting edge
-    lite_start(0, REG_CONTROL, 0, release_step + 4);
+    lite_start(0, REG_CONTROL, 0, release_step + 2);
     lite_finish(value, resp);
-    if (lite_accept_step != release_step + 4)
+    if (lite_accept_step != release_step + 6)
       error($sformatf("released at cycle %0d, s_axil_arready first high in cycle %0d, read accepted at %0d, expected %0d",
-                      release_step, lite_ready_rise_step, lite_accept_step, release_step + 4));
+                      release_step, lite_ready_rise_step, lite_accept_step, release_step + 6));
     void'(reg_expected(REG_CONTROL, expect_data, expect_resp));
     if (resp != expect_resp || value != expect_data)
       error($sformatf("CONTROL after the cfg reset: 0x%08h resp %0d, expected 0x%08h", value, resp,
