@@ -928,7 +928,9 @@ module rls_initiator_tb;
     // check stream slots
     stream = int'(packet.ttag[14:8]);
     if (bind_valid[b.id] && bind_stream[b.id] != stream)
-      error($sformatf("ID %0d moved from stream %0d to %0d while busy", b.id, bind_stream[b.id], stream));
+      error($sformatf("ID %0d moved from stream %0d to %0d while busy with %0d reads and %0d writes open, %0d of them not yet through the fabric",
+                      b.id, bind_stream[b.id], stream, rd_active[b.id].size(), wr_active[b.id].size(),
+                      fabric_pending[b.id]));
     if (stream_owner[stream] >= 0 && stream_owner[stream] != b.id)
       error($sformatf("stream %0d used by ID %0d while ID %0d is busy on it", stream, b.id,
                       stream_owner[stream]));
@@ -2486,8 +2488,6 @@ module rls_initiator_tb;
   // main
 
   initial begin
-    int seed;
-
     foreach (stream_owner[s]) begin
       stream_owner[s] = -1;
       slot_busy[s] = 0;
@@ -2510,8 +2510,6 @@ module rls_initiator_tb;
     aw_current = null;
     write_packet = null;
     void'($value$plusargs("test=%s", test_name));
-    if ($value$plusargs("seed=%d", seed))
-      void'($urandom(seed));
     note($sformatf("core_clk %0.3f ns, cfg_clk %0.3f ns", period_ns, 2 * period_ns));
 
     case (test_name)
