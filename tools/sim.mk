@@ -31,7 +31,7 @@ $(SIM_BIN): $(SIM_CELLS) $(SIM_RTL) $(SIM_BENCH) $(SIM_DESIGN)
 # not counting the simulator's own report, whose lines start with a dash
 $(addprefix sim-,$(SIM_RUNS)): sim-%: $(SIM_BIN)
 	@echo "sim: run $*"
-	@$(SIM_BIN) +test=$* +seed=$(SIM_SEED) +period_ns=$(SIM_PERIOD_NS) > $(SIM_BUILD)/$*.log 2>&1; \
+	@$(SIM_BIN) +verilator+seed+$(SIM_SEED) +test=$* +period_ns=$(SIM_PERIOD_NS) > $(SIM_BUILD)/$*.log 2>&1; \
 	  grep -E 'ERROR|FIGURE|BENCH' $(SIM_BUILD)/$*.log | head -20; \
 	  grep -v '^- ' $(SIM_BUILD)/$*.log | tail -1 | grep -qx 'BENCH PASS'
 
