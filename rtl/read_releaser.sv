@@ -30,10 +30,9 @@ module read_releaser
   input  logic [SLOT_W-1:0]   arrival_slot,
   input  logic                arrival_error,
 
-  // reads of the reassembly buffer
-  output logic                bank_read_valid,
+  // reads of the reassembly buffer, one bank group at a time
+  output logic [BEATS-1:0]    bank_read_group,
   output logic [TAG_W-1:0]    bank_read_tag,
-  output logic [BEAT_W-1:0]   bank_read_offset,
 
   // R beats
   output logic                r_beat_valid,
@@ -165,7 +164,6 @@ module read_releaser
   logic [1:0]         ready_more [STREAMS];
 
   // grant
-  logic [STREAMS-1:0]   last_grant;
   logic [STREAMS-1:0]   priority_mask;
   logic [STREAMS-1:0]   request;
   logic [STREAMS-1:0]   request_after;
@@ -197,7 +195,7 @@ module read_releaser
 
   // release stage
   logic                release_valid;
-  logic                release_read;
+  logic [BEATS-1:0]    release_group;
   logic [STREAM_W-1:0] release_stream;
   logic [TAG_W-1:0]    release_tag;
   logic [BEAT_W-1:0]   release_beat;
@@ -361,11 +359,13 @@ module read_releaser
                       && (present[2] || span < 2'd2)
                       && (present[3] || span != 2'd3);
 
+    // A granted stream is not ready in the next cycle, because its ready bit
+    // was computed from the head before the grant.
     always_ff @(posedge clk) begin
       if (!reset_n) begin
         ready[s] <= 1'b0;
       end else begin
-        ready[s] <= head_valid[s] && (head_error[s] || present[0]);
+        ready[s] <= head_valid[s] && (head_error[s] || present[0]) && !grant[s];
       end
       ready_ends[s] <= head_error[s] || complete;
       ready_more[s] <= head_error[s] ? 2'd0 : 2'(present[1]) + 2'(present[2]) + 2'(present[3]);
@@ -421,7 +421,7 @@ module read_releaser
   end
 
   // round-robin over ready streams, the streams after the last grant first
-  assign request = ready & ~last_grant;
+  assign request = ready;
   assign request_after = request & priority_mask;
   assign pick = request_after != '0 ? request_after & ~below(request_after) : request & ~below(request);
 
@@ -459,10 +459,8 @@ module read_releaser
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      last_grant <= '0;
       priority_mask <= '0;
     end else begin
-      last_grant <= grant;
       if (grant_valid) begin
         priority_mask <= below(pick);
       end
@@ -478,7 +476,7 @@ module read_releaser
     if (!reset_n) begin
       run_valid <= 1'b0;
       release_valid <= 1'b0;
-      release_read <= 1'b0;
+      release_group <= '0;
       release_first <= 1'b0;
     end else begin
       if (grant_valid) begin
@@ -487,7 +485,10 @@ module read_releaser
         run_valid <= run_left != '0;
       end
       release_valid <= emit;
-      release_read <= (grant_valid && !grant_error) || (run_continue && !run_zero);
+      for (int b = 0; b < BEATS; b++) begin
+        release_group[b] <= (grant_valid && !grant_error && grant_beat == BEAT_W'(b))
+                            || (run_continue && !run_zero && run_beat == BEAT_W'(b));
+      end
       release_first <= grant_valid;
     end
   end
@@ -516,9 +517,8 @@ module read_releaser
     end
   end
 
-  assign bank_read_valid = release_read;
+  assign bank_read_group = release_group;
   assign bank_read_tag = release_tag;
-  assign bank_read_offset = release_beat;
 
   // every beat from grant to the R queue holds a credit
   always_ff @(posedge clk) begin
@@ -664,8 +664,10 @@ module read_releaser
   assign context_push = rd_issue_valid && !context_direct;
   assign context_count_next = context_count + 2'(context_push) - 2'(context_pop);
 
-  // a grant reads the context next cycle, which must find room for a write
-  assign context_block = context_count_next == 2'd2;
+  // A grant reads the context next cycle, which must find room for a write.
+  // The buffer is never full in a cycle with a context read, because that
+  // read's grant saw this block.
+  assign context_block = rd_issue_valid && (context_count == 2'd2 || (context_count == 2'd1 && context_read));
 
   assign context_macro_write = context_pop || context_direct;
   assign context_macro_addr = context_read ? release_tag : (context_pop ? context_buffer_addr[0] : issue.tag);

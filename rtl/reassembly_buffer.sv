@@ -27,9 +27,8 @@ module reassembly_buffer
   output logic                arrival_error,
 
   // reads from the releaser
-  input  logic                bank_read_valid,
+  input  logic [BEATS-1:0]    bank_read_group,
   input  logic [TAG_W-1:0]    bank_read_tag,
-  input  logic [BEAT_W-1:0]   bank_read_offset,
 
   // read data to the R queue
   output logic [DATA_W-1:0]   r_beat_data
@@ -37,7 +36,7 @@ module reassembly_buffer
 
   localparam int MACRO_W = 128;
   localparam int MACROS = DATA_W / MACRO_W;
-  localparam int EVENTS = 4;
+  localparam int EVENTS = 5;
   localparam int EVENT_PTR_W = $clog2(EVENTS);
 
   typedef struct packed {
@@ -74,6 +73,7 @@ module reassembly_buffer
 
   // bank groups, one per beat offset, each with a two-entry write queue
   logic [BEATS-1:0] write_fire;
+  logic [BEATS-1:0] written_valid;
   arrival_t         written [BEATS];
   logic [DATA_W-1:0] read_chain [BEATS+1];
 
@@ -99,7 +99,7 @@ module reassembly_buffer
     logic              data_clk;
 
     // a read in the group takes the cycle, and the write waits
-    assign read_hit = bank_read_valid && bank_read_offset == BEAT_W'(g);
+    assign read_hit = bank_read_group[g];
     assign write_fire[g] = first_valid && !read_hit;
 
     // The parser pushes only while the second entry is free. A beat that
@@ -141,13 +141,37 @@ module reassembly_buffer
       second <= beat_entry;
     end
 
-    assign written[g] = '{
-      tag: first.tag,
-      offset: BEAT_W'(g),
-      stream: first.stream,
-      slot: first.slot,
-      error: first.error
-    };
+    // hold each written beat's event for a cycle before the arrival queue,
+    // so that the read decision does not reach the queue's insert logic
+    arrival_t written_event;
+    logic     written_clk;
+
+    clock_gate u_written_gate (
+      .clk         (clk),
+      .enable      (write_fire[g]),
+      .test_enable (test_enable),
+      .gated_clk   (written_clk)
+    );
+
+    always_ff @(posedge written_clk) begin
+      written_event <= '{
+        tag: first.tag,
+        offset: BEAT_W'(g),
+        stream: first.stream,
+        slot: first.slot,
+        error: first.error
+      };
+    end
+
+    always_ff @(posedge clk) begin
+      if (!reset_n) begin
+        written_valid[g] <= 1'b0;
+      end else begin
+        written_valid[g] <= write_fire[g];
+      end
+    end
+
+    assign written[g] = written_event;
 
     // four macros of 128 bits form the beat
     assign macro_enable = read_hit || write_fire[g];
@@ -191,47 +215,51 @@ module reassembly_buffer
 
   assign r_beat_data = read_chain[BEATS];
 
-  // Arrival events leave one a cycle once the beat is in its macros. Beats
-  // enter the groups at most one a cycle and only a group that is read holds
-  // its write, so no more than four events are ever waiting.
+  // Arrival events leave one a cycle from entry 0 after the beat is in its
+  // macros. Beats enter the groups at most one a cycle and only a group that
+  // is read holds its write, so no more than five events are ever waiting.
   logic [BEAT_W-1:0]      rank [BEATS];
   logic [EVENT_PTR_W:0]   fire_count;
-  arrival_t               event_entry [EVENTS];
-  logic [EVENT_PTR_W-1:0] event_write_ptr;
-  logic [EVENT_PTR_W-1:0] event_read_ptr;
+  arrival_t               event_entry [EVENTS+1];
+  logic [EVENTS:0]        event_valid;
   logic [EVENT_PTR_W:0]   event_count;
-  logic                   event_pop;
+  logic [EVENT_PTR_W:0]   event_kept;
 
   always_comb begin
     fire_count = '0;
     for (int g = 0; g < BEATS; g++) begin
       rank[g] = fire_count[BEAT_W-1:0];
-      fire_count = fire_count + (EVENT_PTR_W + 1)'(write_fire[g]);
+      fire_count = fire_count + (EVENT_PTR_W + 1)'(written_valid[g]);
     end
   end
 
-  assign event_pop = event_count != '0;
+  // events behind entry 0 move up a place each cycle
+  assign event_kept = event_count - (EVENT_PTR_W + 1)'(event_valid[0]);
+  assign event_entry[EVENTS] = '0;
+  assign event_valid[EVENTS] = 1'b0;
 
   for (genvar e = 0; e < EVENTS; e++) begin : g_event
-    logic [EVENT_PTR_W-1:0] position;
-    logic [BEATS-1:0]       hit;
-    logic                   event_clk;
-    arrival_t               record;
-    arrival_t               stored;
+    logic [EVENT_PTR_W:0] position;
+    logic [BEATS-1:0]     hit;
+    logic                 shift;
+    logic                 event_clk;
+    arrival_t             record;
+    arrival_t             stored;
 
-    assign position = EVENT_PTR_W'(e) - event_write_ptr;
+    assign position = (EVENT_PTR_W + 1)'(e) - event_kept;
+    assign shift = event_valid[e+1];
 
     always_comb begin
-      record = '0;
+      record = event_entry[e+1] & {$bits(arrival_t){shift}};
       for (int g = 0; g < BEATS; g++) begin
-        hit[g] = write_fire[g] && rank[g] == position;
+        hit[g] = written_valid[g] && (EVENT_PTR_W + 1)'(rank[g]) == position;
         record = record | (written[g] & {$bits(arrival_t){hit[g]}});
       end
     end
 
     clock_gate u_event_gate (
       .clk         (clk),
-      .enable      (hit != '0),
+      .enable      (shift || hit != '0),
       .test_enable (test_enable),
       .gated_clk   (event_clk)
     );
@@ -241,25 +269,22 @@ module reassembly_buffer
     end
 
     assign event_entry[e] = stored;
+    assign event_valid[e] = event_count > (EVENT_PTR_W + 1)'(e);
   end
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      event_write_ptr <= '0;
-      event_read_ptr <= '0;
       event_count <= '0;
     end else begin
-      event_write_ptr <= event_write_ptr + fire_count[EVENT_PTR_W-1:0];
-      event_read_ptr <= event_read_ptr + EVENT_PTR_W'(event_pop);
-      event_count <= event_count + fire_count - (EVENT_PTR_W + 1)'(event_pop);
+      event_count <= event_kept + fire_count;
     end
   end
 
-  assign arrival_valid = event_pop;
-  assign arrival_tag = event_entry[event_read_ptr].tag;
-  assign arrival_offset = event_entry[event_read_ptr].offset;
-  assign arrival_stream = event_entry[event_read_ptr].stream;
-  assign arrival_slot = event_entry[event_read_ptr].slot;
-  assign arrival_error = event_entry[event_read_ptr].error;
+  assign arrival_valid = event_valid[0];
+  assign arrival_tag = event_entry[0].tag;
+  assign arrival_offset = event_entry[0].offset;
+  assign arrival_stream = event_entry[0].stream;
+  assign arrival_slot = event_entry[0].slot;
+  assign arrival_error = event_entry[0].error;
 
 endmodule

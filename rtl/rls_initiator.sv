@@ -288,9 +288,8 @@ module rls_initiator
   logic [STREAM_W-1:0]                arrival_stream;
   logic [SLOT_W-1:0]                  arrival_slot;
   logic                               arrival_error;
-  logic                               bank_read_valid;
+  logic [BEATS-1:0]                   bank_read_group;
   logic [TAG_W-1:0]                   bank_read_tag;
-  logic [BEAT_W-1:0]                  bank_read_offset;
   logic                               r_beat_valid;
   logic [ID_W-1:0]                    r_beat_id;
   logic [1:0]                         r_beat_resp;
@@ -703,9 +702,8 @@ module rls_initiator
     .arrival_stream   (arrival_stream),
     .arrival_slot     (arrival_slot),
     .arrival_error    (arrival_error),
-    .bank_read_valid  (bank_read_valid),
+    .bank_read_group  (bank_read_group),
     .bank_read_tag    (bank_read_tag),
-    .bank_read_offset (bank_read_offset),
     .r_beat_data      (r_beat_data)
   );
 
@@ -733,9 +731,8 @@ module rls_initiator
     .arrival_stream        (arrival_stream),
     .arrival_slot          (arrival_slot),
     .arrival_error         (arrival_error),
-    .bank_read_valid       (bank_read_valid),
+    .bank_read_group       (bank_read_group),
     .bank_read_tag         (bank_read_tag),
-    .bank_read_offset      (bank_read_offset),
     .r_beat_valid          (r_beat_valid),
     .r_beat_id             (r_beat_id),
     .r_beat_resp           (r_beat_resp),

@@ -126,11 +126,13 @@ module rx_parser
   logic [STORE_PTR_W-1:0] write_ptr;
   logic [STORE_PTR_W-1:0] read_ptr;
   logic [STORE_PTR_W:0]   store_count;
+  logic [STORE_PTR_W:0]   store_count_next;
+  logic [STORE_PTR_W-1:0] read_ptr_next;
+  logic [STORE_DEPTH-1:0] store_head;
   logic store_empty;
   logic store_push;
   logic store_pop;
-
-  assign store_empty = store_count == '0;
+  rx_entry_t store_out;
   assign head_load = !head_valid || dequeue;
   assign store_pop = head_load && !store_empty;
   assign store_push = flit_valid && !(head_load && store_empty);
@@ -153,21 +155,38 @@ module rx_parser
     assign store[e] = entry;
   end
 
+  assign store_count_next = store_count + (STORE_PTR_W + 1)'(store_push) - (STORE_PTR_W + 1)'(store_pop);
+  assign read_ptr_next = !store_pop ? read_ptr
+                         : read_ptr == STORE_PTR_W'(STORE_DEPTH - 1) ? '0 : read_ptr + 1'b1;
+
+  // The head's source is kept one-hot in registers, because it selects
+  // every bit of the wide entry.
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       write_ptr <= '0;
       read_ptr <= '0;
       store_count <= '0;
+      store_empty <= 1'b1;
+      store_head <= '0;
       head_valid <= 1'b0;
     end else begin
       if (store_push) begin
         write_ptr <= write_ptr == STORE_PTR_W'(STORE_DEPTH - 1) ? '0 : write_ptr + 1'b1;
       end
-      if (store_pop) begin
-        read_ptr <= read_ptr == STORE_PTR_W'(STORE_DEPTH - 1) ? '0 : read_ptr + 1'b1;
+      read_ptr <= read_ptr_next;
+      store_count <= store_count_next;
+      store_empty <= store_count_next == '0;
+      for (int e = 0; e < STORE_DEPTH; e++) begin
+        store_head[e] <= store_count_next != '0 && read_ptr_next == STORE_PTR_W'(e);
       end
-      store_count <= store_count + (STORE_PTR_W + 1)'(store_push) - (STORE_PTR_W + 1)'(store_pop);
       head_valid <= !head_load || !store_empty || flit_valid;
+    end
+  end
+
+  always_comb begin
+    store_out = '0;
+    for (int e = 0; e < STORE_DEPTH; e++) begin
+      store_out = store_out | (store[e] & {$bits(rx_entry_t){store_head[e]}});
     end
   end
 
@@ -179,7 +198,7 @@ module rx_parser
   );
 
   always_ff @(posedge head_clk) begin
-    head <= store_empty ? flit : store[read_ptr];
+    head <= store_empty ? flit : store_out;
   end
 
   // leave the queue when the beat's bank group has room
@@ -207,22 +226,16 @@ module rx_parser
   ttag_t rd_issue;
   ttag_t wr_issue;
   // verilator lint_on UNUSEDSIGNAL
-  logic [TAG_GROUPS-1:0] rd_issue_high;
-  logic [GROUP_TAGS-1:0] rd_issue_low;
-  logic [TAG_GROUPS-1:0] wr_issue_high;
-  logic [GROUP_TAGS-1:0] wr_issue_low;
-  logic [TAG_GROUPS-1:0] clear_high;
-  logic [GROUP_TAGS-1:0] clear_low;
-  logic [TAG_GROUPS-1:0] ack_high;
-  logic [GROUP_TAGS-1:0] ack_low;
+  logic [BEATS-1:0] issue_mask;
+  logic [BEATS-1:0] head_beat_bit;
+  logic [TAG_GROUPS-1:0] head_rd_high;
+  logic [GROUP_TAGS-1:0] head_rd_low;
+  logic [TAG_GROUPS-1:0] head_ack_high;
+  logic [GROUP_TAGS-1:0] head_ack_low;
 
   assign rd_issue = rd_issue_ttag;
   assign wr_issue = wr_issue_ttag;
   assign head_rd = head.rd_tag;
-
-  // beats expected from an issued packet
-  logic [BEATS-1:0] issue_mask;
-  logic [BEATS-1:0] head_beat_bit;
 
   always_comb begin
     for (int b = 0; b < BEATS; b++) begin
@@ -231,13 +244,66 @@ module rx_parser
                       && 3'(b) <= {1'b0, rd_issue_beat} + {1'b0, rd_issue_count};
       head_beat_bit[b] = head.rd_beat == BEAT_W'(b);
     end
+    for (int i = 0; i < TAG_GROUPS; i++) begin
+      head_rd_high[i] = head_rd.tag[TAG_W-1:4] == 4'(i);
+      head_ack_high[i] = head.ack_tag[TAG_W-1:4] == 4'(i);
+    end
+    for (int i = 0; i < GROUP_TAGS; i++) begin
+      head_rd_low[i] = head_rd.tag[3:0] == 4'(i);
+      head_ack_low[i] = head.ack_tag[3:0] == 4'(i);
+    end
   end
 
-  // A passed beat clears its expected bit one cycle later, so a copy of it
-  // that is checked in that cycle is caught by the compare with the clear.
-  logic             clear_valid;
-  logic [TAG_W-1:0] clear_tag;
-  logic [BEATS-1:0] clear_beat;
+  // Issue events update the tag state one cycle after they arrive, decoded
+  // in a register, so that the update meets the period. No response to the
+  // packet can reach the RX queue that early.
+  logic [TAG_GROUPS-1:0] rd_issue_high;
+  logic [GROUP_TAGS-1:0] rd_issue_low;
+  logic [GEN_W-1:0]      rd_issue_gen;
+  logic [BEATS-1:0]      rd_issue_mask;
+  logic [TAG_GROUPS-1:0] wr_issue_high;
+  logic [GROUP_TAGS-1:0] wr_issue_low;
+  logic [GEN_W-1:0]      wr_issue_gen;
+  logic                  wr_issue_expect;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      rd_issue_high <= '0;
+      wr_issue_high <= '0;
+    end else begin
+      for (int i = 0; i < TAG_GROUPS; i++) begin
+        rd_issue_high[i] <= rd_issue_valid && rd_issue.tag[TAG_W-1:4] == 4'(i);
+        wr_issue_high[i] <= wr_issue_valid && wr_issue.tag[TAG_W-1:4] == 4'(i);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rd_issue_valid) begin
+      for (int i = 0; i < GROUP_TAGS; i++) begin
+        rd_issue_low[i] <= rd_issue.tag[3:0] == 4'(i);
+      end
+      rd_issue_gen <= rd_issue.gen;
+      rd_issue_mask <= issue_mask;
+    end
+    if (wr_issue_valid) begin
+      for (int i = 0; i < GROUP_TAGS; i++) begin
+        wr_issue_low[i] <= wr_issue.tag[3:0] == 4'(i);
+      end
+      wr_issue_gen <= wr_issue.gen;
+      wr_issue_expect <= !wr_issue_error;
+    end
+  end
+
+  // A passed beat or acknowledge clears its expected bit one cycle later, so
+  // a copy of it that is checked in that cycle is caught by a compare.
+  logic                  clear_valid;
+  logic [TAG_W-1:0]      clear_tag;
+  logic [BEATS-1:0]      clear_beat;
+  logic [TAG_GROUPS-1:0] clear_high;
+  logic [GROUP_TAGS-1:0] clear_low;
+  logic [TAG_GROUPS-1:0] ack_high;
+  logic [GROUP_TAGS-1:0] ack_low;
 
   // check generation and expected beat
   logic [GEN_W-1:0] read_gen [RD_TAGS];
@@ -272,42 +338,33 @@ module rx_parser
   end
 
   always_ff @(posedge clk) begin
-    if (beat_take) begin
+    if (dequeue && head.rd_valid) begin
       clear_tag <= head_rd.tag;
       clear_beat <= head_beat_bit;
+      clear_high <= head_rd_high;
+      clear_low <= head_rd_low;
+    end
+    if (dequeue && head.ack_valid) begin
+      ack_high <= head_ack_high;
+      ack_low <= head_ack_low;
     end
   end
 
-  always_comb begin
-    for (int i = 0; i < TAG_GROUPS; i++) begin
-      rd_issue_high[i] = rd_issue_valid && rd_issue.tag[TAG_W-1:4] == 4'(i);
-      wr_issue_high[i] = wr_issue_valid && wr_issue.tag[TAG_W-1:4] == 4'(i);
-      clear_high[i] = clear_valid && clear_tag[TAG_W-1:4] == 4'(i);
-      ack_high[i] = ack_valid && ack_tag[TAG_W-1:4] == 4'(i);
-    end
-    for (int i = 0; i < GROUP_TAGS; i++) begin
-      rd_issue_low[i] = rd_issue.tag[3:0] == 4'(i);
-      wr_issue_low[i] = wr_issue.tag[3:0] == 4'(i);
-      clear_low[i] = clear_tag[3:0] == 4'(i);
-      ack_low[i] = ack_tag[3:0] == 4'(i);
-    end
-  end
-
-  // per-tag generation and expected beats, updated from registered events
+  // per-tag generation and expected beats
   for (genvar g = 0; g < TAG_GROUPS; g++) begin : g_tag_group
     logic read_clk;
     logic write_clk;
 
     clock_gate u_read_gate (
       .clk         (clk),
-      .enable      (!reset_n || rd_issue_high[g] || clear_high[g]),
+      .enable      (!reset_n || rd_issue_high[g] || (clear_valid && clear_high[g])),
       .test_enable (test_enable),
       .gated_clk   (read_clk)
     );
 
     clock_gate u_write_gate (
       .clk         (clk),
-      .enable      (!reset_n || wr_issue_high[g] || ack_high[g]),
+      .enable      (!reset_n || wr_issue_high[g] || (ack_valid && ack_high[g])),
       .test_enable (test_enable),
       .gated_clk   (write_clk)
     );
@@ -324,9 +381,9 @@ module rx_parser
         if (!reset_n) begin
           tag_read_expect <= '0;
         end else if (rd_issue_high[g] && rd_issue_low[i]) begin
-          tag_read_gen <= rd_issue.gen;
-          tag_read_expect <= issue_mask;
-        end else if (clear_high[g] && clear_low[i]) begin
+          tag_read_gen <= rd_issue_gen;
+          tag_read_expect <= rd_issue_mask;
+        end else if (clear_valid && clear_high[g] && clear_low[i]) begin
           tag_read_expect <= tag_read_expect & ~clear_beat;
         end
       end
@@ -335,9 +392,9 @@ module rx_parser
         if (!reset_n) begin
           tag_write_expect <= 1'b0;
         end else if (wr_issue_high[g] && wr_issue_low[i]) begin
-          tag_write_gen <= wr_issue.gen;
-          tag_write_expect <= !wr_issue_error;
-        end else if (ack_high[g] && ack_low[i]) begin
+          tag_write_gen <= wr_issue_gen;
+          tag_write_expect <= wr_issue_expect;
+        end else if (ack_valid && ack_high[g] && ack_low[i]) begin
           tag_write_expect <= 1'b0;
         end
       end
@@ -359,20 +416,26 @@ module rx_parser
   assign beat_error = head.rd_error;
   assign beat_data = head.rd_data;
 
-  // acknowledges and drop count
+  // acknowledges, and the drop count a cycle after the check
+  logic beat_checked;
+  logic ack_checked;
+
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       ack_valid <= 1'b0;
+      beat_checked <= 1'b0;
+      ack_checked <= 1'b0;
       response_dropped <= 2'd0;
     end else begin
       ack_valid <= ack_take;
-      response_dropped <= {1'b0, dequeue && head.rd_valid && !rd_pass}
-                          + {1'b0, dequeue && head.ack_valid && !ack_pass};
+      beat_checked <= dequeue && head.rd_valid;
+      ack_checked <= dequeue && head.ack_valid;
+      response_dropped <= {1'b0, beat_checked && !clear_valid} + {1'b0, ack_checked && !ack_valid};
     end
   end
 
   always_ff @(posedge clk) begin
-    if (ack_take) begin
+    if (dequeue && head.ack_valid) begin
       ack_tag <= head.ack_tag;
       ack_error <= head.ack_error;
     end
