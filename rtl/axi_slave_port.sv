@@ -62,8 +62,11 @@ module axi_slave_port
   output logic [1:0]                                     ar_lookup_burst,
   output logic                                           ar_lookup_fence,
   input  logic                                           ar_lookup_grant,
-  input  logic [STREAM_W-1:0]                            ar_lookup_slot,
-  input  logic                                           ar_lookup_group,
+
+  // mapped burst for the AR queue
+  input  logic                                           ar_map_valid,
+  input  logic [STREAM_W-1:0]                            ar_map_slot,
+  input  logic                                           ar_map_group,
   input  logic [AR_MAP_W-1:0]                            ar_map,
 
   // AR queue
@@ -174,16 +177,29 @@ module axi_slave_port
   // AR queue
 
   logic [AR_QUEUE_DEPTH-1:0] ar_free_first;
-  logic                      ar_queue_space;
   logic [AR_QUEUE_DEPTH-1:0] ar_entry_write;
+  logic [3:0]                ar_queue_count;
+  logic                      ar_room;
 
   // find the lowest free entry
   assign ar_free_first = ~ar_queue_valid & (ar_queue_valid + 1'b1);
 
-  assign ar_queue_space = ~&ar_queue_valid;
-  assign ar_lookup_valid = ar_head_valid & running & ar_queue_space;
+  // count the entries in a register so that the room test needs no adder
+  always_ff @(posedge clk) begin
+    if (rst_q) begin
+      ar_queue_count <= '0;
+    end else begin
+      ar_queue_count <= ar_queue_count + 4'(ar_map_valid) - 4'(|ar_queue_take);
+    end
+  end
+
+  // a granted lookup is written one cycle later, after its map stage, so keep room for the one in it
+  assign ar_room = (ar_queue_count < 4'(AR_QUEUE_DEPTH - 1))
+                 | ((ar_queue_count == 4'(AR_QUEUE_DEPTH - 1)) & ~ar_map_valid);
+
+  assign ar_lookup_valid = ar_head_valid & running & ar_room;
   assign {ar_lookup_id, ar_lookup_addr, ar_lookup_len, ar_lookup_size, ar_lookup_burst, ar_lookup_fence} = ar_head;
-  assign ar_entry_write = ar_lookup_grant ? ar_free_first : '0;
+  assign ar_entry_write = ar_map_valid ? ar_free_first : '0;
 
   always_ff @(posedge clk) begin
     if (rst_q) begin
@@ -216,8 +232,8 @@ module axi_slave_port
     clock_gate u_gate (.clk(clk), .enable(ar_entry_write[i]), .test_enable(test_enable), .gated_clk(entry_clk));
 
     always_ff @(posedge entry_clk) begin
-      slot <= ar_lookup_slot;
-      group <= ar_lookup_group;
+      slot <= ar_map_slot;
+      group <= ar_map_group;
       map <= ar_map;
     end
 
@@ -278,19 +294,31 @@ module axi_slave_port
   assign {aw_lookup_id, aw_lookup_addr, aw_lookup_len, aw_lookup_size, aw_lookup_burst, aw_lookup_fence} = aw_head;
 
   // ------------------------------------------------------------------
-  // W input register and W buffer
+  // W input register and W buffer: seven entries at the west edge and the
+  // head register, which is placed midway to the TX flit register
 
-  logic                 w_ready_q;
-  logic                 w_in_valid;
-  logic [W_W-1:0]       w_in;
-  logic                 w_accept;
-  logic                 w_in_clk;
-  logic [W_INDEX_W:0]   w_count;
-  logic [W_INDEX_W:0]   w_count_next;
-  logic [W_INDEX_W-1:0] w_write_ptr;
-  logic [W_INDEX_W-1:0] w_read_ptr;
-  logic                 w_remove;
-  logic [W_W-1:0]       w_entry [W_BUFFER_DEPTH];
+  localparam int W_ARRAY_DEPTH = W_BUFFER_DEPTH - 1;
+  localparam int W_ARRAY_INDEX_W = $clog2(W_ARRAY_DEPTH);
+
+  logic                       w_ready_q;
+  logic                       w_in_valid;
+  logic [W_W-1:0]             w_in;
+  logic                       w_accept;
+  logic                       w_in_clk;
+  logic [W_INDEX_W:0]         w_count;
+  logic [W_INDEX_W:0]         w_count_next;
+  logic [W_ARRAY_INDEX_W:0]   w_array_count;
+  logic [W_ARRAY_INDEX_W-1:0] w_write_ptr;
+  logic [W_ARRAY_INDEX_W-1:0] w_read_ptr;
+  logic                       w_remove;
+  logic                       w_head_valid;
+  logic                       w_head_remove;
+  logic                       w_array_discard;
+  logic                       w_head_load;
+  logic                       w_array_read;
+  logic                       w_head_clk;
+  logic [W_W-1:0]             w_head;
+  logic [W_W-1:0]             w_entry [W_ARRAY_DEPTH];
 
   assign s_axi_wready = w_ready_q & rst_n;
   assign w_accept = s_axi_wvalid & s_axi_wready;
@@ -298,17 +326,32 @@ module axi_slave_port
   assign w_remove = w_pop | w_drop;
   assign w_count_next = w_count + {{W_INDEX_W{1'b0}}, w_push} - {{W_INDEX_W{1'b0}}, w_remove};
 
+  // A drop can come before a pushed beat has reached the head register; it then discards the oldest
+  // array entry instead.
+  assign w_head_remove = w_remove & w_head_valid;
+  assign w_array_discard = w_remove & ~w_head_valid;
+  assign w_head_load = (~w_head_valid | w_head_remove) & (w_array_count != '0) & ~w_array_discard;
+  assign w_array_read = w_head_load | w_array_discard;
+
   always_ff @(posedge clk) begin
     if (rst_q) begin
       w_in_valid <= 1'b0;
       w_count <= '0;
+      w_array_count <= '0;
       w_write_ptr <= '0;
       w_read_ptr <= '0;
+      w_head_valid <= 1'b0;
     end else begin
       w_in_valid <= (w_in_valid & ~w_push) | w_accept;
       w_count <= w_count_next;
-      w_write_ptr <= w_write_ptr + {{(W_INDEX_W-1){1'b0}}, w_push};
-      w_read_ptr <= w_read_ptr + {{(W_INDEX_W-1){1'b0}}, w_remove};
+      w_array_count <= w_array_count + (W_ARRAY_INDEX_W+1)'(w_push) - (W_ARRAY_INDEX_W+1)'(w_array_read);
+      if (w_push) begin
+        w_write_ptr <= (w_write_ptr == W_ARRAY_INDEX_W'(W_ARRAY_DEPTH - 1)) ? '0 : w_write_ptr + 1'b1;
+      end
+      if (w_array_read) begin
+        w_read_ptr <= (w_read_ptr == W_ARRAY_INDEX_W'(W_ARRAY_DEPTH - 1)) ? '0 : w_read_ptr + 1'b1;
+      end
+      w_head_valid <= (w_head_valid & ~w_head_remove) | w_head_load;
     end
   end
 
@@ -323,12 +366,12 @@ module axi_slave_port
     w_in <= {s_axi_wdata, s_axi_wstrb};
   end
 
-  for (genvar i = 0; i < W_BUFFER_DEPTH; i++) begin : g_w_entry
+  for (genvar i = 0; i < W_ARRAY_DEPTH; i++) begin : g_w_entry
     logic entry_clk;
 
     clock_gate u_gate (
       .clk         (clk),
-      .enable      (w_push & (w_write_ptr == i[W_INDEX_W-1:0])),
+      .enable      (w_push & (w_write_ptr == i[W_ARRAY_INDEX_W-1:0])),
       .test_enable (test_enable),
       .gated_clk   (entry_clk)
     );
@@ -342,7 +385,13 @@ module axi_slave_port
     assign w_entry[i] = beat;
   end
 
-  assign {w_head_data, w_head_strb} = w_entry[w_read_ptr];
+  clock_gate u_w_head_gate (.clk(clk), .enable(w_head_load), .test_enable(test_enable), .gated_clk(w_head_clk));
+
+  always_ff @(posedge w_head_clk) begin
+    w_head <= w_entry[w_read_ptr];
+  end
+
+  assign {w_head_data, w_head_strb} = w_head;
 
   // ------------------------------------------------------------------
   // R queue: output register and five entries behind it
@@ -364,10 +413,32 @@ module axi_slave_port
   assign r_beat = {r_beat_id, r_beat_resp, r_beat_last, r_beat_data};
   assign r_handshake = s_axi_rvalid & s_axi_rready;
 
-  // s_axi_rready arrives late, so it only steers the dequeue
-  assign r_head_write = (~r_head_valid | r_handshake) & ((r_count != '0) | r_beat_valid);
-  assign r_unload = r_head_write & (r_count != '0);
-  assign r_queued = r_beat_valid & ((r_head_valid & ~r_handshake) | (r_count != '0));
+  // s_axi_rready arrives late, so every update below is formed for both outcomes of the handshake and
+  // the handshake only selects
+  logic                 r_stored;
+  logic                 r_head_write_held;
+  logic                 r_head_write_taken;
+  logic                 r_queued_held;
+  logic                 r_queued_taken;
+  logic                 r_unload_held;
+  logic [R_INDEX_W:0]   r_count_held;
+  logic [R_INDEX_W:0]   r_count_taken;
+  logic [R_INDEX_W-1:0] r_write_ptr_next;
+  logic [R_INDEX_W-1:0] r_read_ptr_next;
+
+  assign r_stored = r_count != '0;
+  assign r_head_write_held = ~r_head_valid & (r_stored | r_beat_valid);
+  assign r_head_write_taken = r_stored | r_beat_valid;
+  assign r_head_write = r_handshake ? r_head_write_taken : r_head_write_held;
+  assign r_queued_held = r_beat_valid & (r_head_valid | r_stored);
+  assign r_queued_taken = r_beat_valid & r_stored;
+  assign r_unload_held = r_head_write_held & r_stored;
+  assign r_queued = r_handshake ? r_queued_taken : r_queued_held;
+  assign r_unload = r_handshake ? r_stored : r_unload_held;
+  assign r_count_held = r_count + {{R_INDEX_W{1'b0}}, r_queued_held} - {{R_INDEX_W{1'b0}}, r_unload_held};
+  assign r_count_taken = r_count + {{R_INDEX_W{1'b0}}, r_queued_taken} - {{R_INDEX_W{1'b0}}, r_stored};
+  assign r_write_ptr_next = (r_write_ptr == R_INDEX_W'(R_BUFFER_DEPTH - 1)) ? '0 : r_write_ptr + 1'b1;
+  assign r_read_ptr_next = (r_read_ptr == R_INDEX_W'(R_BUFFER_DEPTH - 1)) ? '0 : r_read_ptr + 1'b1;
 
   always_ff @(posedge clk) begin
     if (rst_q) begin
@@ -377,13 +448,13 @@ module axi_slave_port
       r_read_ptr <= '0;
       r_credit_q <= 1'b0;
     end else begin
-      r_head_valid <= (r_head_valid & ~r_handshake) | (r_count != '0) | r_beat_valid;
-      r_count <= r_count + {{R_INDEX_W{1'b0}}, r_queued} - {{R_INDEX_W{1'b0}}, r_unload};
+      r_head_valid <= (r_head_valid & ~r_handshake) | r_stored | r_beat_valid;
+      r_count <= r_handshake ? r_count_taken : r_count_held;
       if (r_queued) begin
-        r_write_ptr <= (r_write_ptr == R_INDEX_W'(R_BUFFER_DEPTH - 1)) ? '0 : r_write_ptr + 1'b1;
+        r_write_ptr <= r_write_ptr_next;
       end
       if (r_unload) begin
-        r_read_ptr <= (r_read_ptr == R_INDEX_W'(R_BUFFER_DEPTH - 1)) ? '0 : r_read_ptr + 1'b1;
+        r_read_ptr <= r_read_ptr_next;
       end
       r_credit_q <= r_handshake;
     end
@@ -412,7 +483,7 @@ module axi_slave_port
   clock_gate u_r_head_gate (.clk(clk), .enable(r_head_write), .test_enable(test_enable), .gated_clk(r_head_clk));
 
   always_ff @(posedge r_head_clk) begin
-    r_head <= (r_count != '0) ? r_entry[r_read_ptr] : r_beat;
+    r_head <= r_stored ? r_entry[r_read_ptr] : r_beat;
   end
 
   assign s_axi_rvalid = r_head_valid & rst_n;

@@ -190,12 +190,13 @@ module issue_stage
     // refill the two ready tags from registered state only
     assign claim = found_any & ~ready_valid[1];
 
+    // clear the claimed bit from the one-hot pick, without encoding it first
     always_ff @(posedge clk) begin
       if (rst_q) begin
         free_map <= '1;
       end else begin
         for (int i = 0; i < TAGS; i++) begin
-          if (claim && found_tag == TAG_W'(i)) begin
+          if (claim && search_group == GROUP_W'(i / GROUP_SIZE) && bit_first[i % GROUP_SIZE]) begin
             free_map[i] <= 1'b0;
           end else if (tag_returned[t] && tag_returned_tag[t] == TAG_W'(i)) begin
             free_map[i] <= 1'b1;
@@ -230,13 +231,34 @@ module issue_stage
     // generation per tag, advanced at each allocation
     assign tag_generation[t] = generation[ready_tag[0]] + 1'b1;
 
+    // Write the advanced generation one cycle after the allocation. The tag cannot be allocated again
+    // before it is freed, which takes far longer.
+    logic                 advance_valid;
+    logic [TAG_W-1:0]     advance_tag;
+    logic [GEN_W-1:0]     advance_generation;
+
+    always_ff @(posedge clk) begin
+      if (rst_q) begin
+        advance_valid <= 1'b0;
+      end else begin
+        advance_valid <= tag_allocate[t];
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (tag_allocate[t]) begin
+        advance_tag <= ready_tag[0];
+        advance_generation <= tag_generation[t];
+      end
+    end
+
     for (genvar g = 0; g < TAGS / GEN_GROUP; g++) begin : g_generation
       logic                  group_clk;
       logic [GEN_GROUP-1:0][GEN_W-1:0] value;
 
       clock_gate u_gate (
         .clk         (clk),
-        .enable      (rst_q | (tag_allocate[t] & (ready_tag[0][TAG_W-1:4] == g[TAG_W-5:0]))),
+        .enable      (rst_q | (advance_valid & (advance_tag[TAG_W-1:4] == g[TAG_W-5:0]))),
         .test_enable (test_enable),
         .gated_clk   (group_clk)
       );
@@ -245,8 +267,8 @@ module issue_stage
         for (int i = 0; i < GEN_GROUP; i++) begin
           if (rst_q) begin
             value[i] <= '0;
-          end else if (tag_allocate[t] && ready_tag[0] == TAG_W'(g * GEN_GROUP + i)) begin
-            value[i] <= tag_generation[t];
+          end else if (advance_valid && advance_tag[3:0] == 4'(i)) begin
+            value[i] <= advance_generation;
           end
         end
       end
@@ -263,31 +285,34 @@ module issue_stage
   logic [NODES-1:0][DEST_CREDIT_W-1:0] pool;
   logic [NODES-1:0]                    pool_nonzero;
   logic                                credit_take;
-  logic [NODE_W-1:0]                   credit_node;
   logic                                grant_rd;
   logic                                grant_wr;
 
   assign credit_take = (grant_rd & ~rd_pkt_error) | (grant_wr & ~wr_pkt_error);
-  assign credit_node = grant_rd ? rd_pkt_node : wr_pkt_node;
 
-  // read, test, decrement and refill in one cycle so back-to-back packets see the new count
+  // Read, test, decrement and refill in one cycle so back-to-back packets see the new count. The refilled
+  // count and its decrement are formed ahead, so the late grant only selects between them.
   always_ff @(posedge clk) begin
     if (rst_q) begin
       pool <= '0;
       pool_nonzero <= '0;
     end else begin
       for (int d = 0; d < NODES; d++) begin
-        logic [DEST_CREDIT_W-1:0] count;
+        logic [DEST_CREDIT_W-1:0] refilled;
+        logic [DEST_CREDIT_W-1:0] taken;
+        logic                     take;
 
+        refilled = pool[d] + DEST_CREDIT_W'(dest_credit_valid & (dest_credit_node == NODE_W'(d)));
+        taken = refilled - 1'b1;
+        take = (grant_rd & ~rd_pkt_error & (rd_pkt_node == NODE_W'(d)))
+             | (grant_wr & ~wr_pkt_error & (wr_pkt_node == NODE_W'(d)));
         if (pool_load) begin
-          count = credit_init;
+          pool[d] <= credit_init;
+          pool_nonzero[d] <= credit_init != '0;
         end else begin
-          count = pool[d]
-                + DEST_CREDIT_W'(dest_credit_valid & (dest_credit_node == NODE_W'(d)))
-                - DEST_CREDIT_W'(credit_take & (credit_node == NODE_W'(d)));
+          pool[d] <= take ? taken : refilled;
+          pool_nonzero[d] <= take ? (taken != '0) : (refilled != '0);
         end
-        pool[d] <= count;
-        pool_nonzero[d] <= count != '0;
       end
     end
   end
@@ -341,14 +366,19 @@ module issue_stage
 
     logic [SLOT_W:0]   used;
     logic [SLOT_W-1:0] slot;
+    logic [SLOT_W:0]   used_added;
+    logic [SLOT_W:0]   used_kept;
 
     // a burst reserves all of its packets when the read splitter takes it
+    assign used_added = done ? used + (SLOT_W+1)'(rd_reserve_packets) - 1'b1 : used + (SLOT_W+1)'(rd_reserve_packets);
+    assign used_kept = done ? used - 1'b1 : used;
+
     always_ff @(posedge window_clk) begin
       if (rst_q) begin
         used <= '0;
         slot <= '0;
       end else begin
-        used <= used + (reserve ? (SLOT_W+1)'(rd_reserve_packets) : '0) - (SLOT_W+1)'(done);
+        used <= reserve ? used_added : used_kept;
         slot <= slot + SLOT_W'(issue);
       end
     end

@@ -28,6 +28,14 @@ module read_splitter
   input  logic [LEN_W-1:0]                               ar_lookup_len,
   input  logic [2:0]                                     ar_lookup_size,
   input  logic [1:0]                                     ar_lookup_burst,
+  input  logic                                           ar_lookup_grant,
+  input  logic [STREAM_W-1:0]                            ar_lookup_slot,
+  input  logic                                           ar_lookup_group,
+
+  // mapped burst, written into the AR queue one cycle after its lookup
+  output logic                                           ar_map_valid,
+  output logic [STREAM_W-1:0]                            ar_map_slot,
+  output logic                                           ar_map_group,
   output logic [AR_MAP_W-1:0]                            ar_map,
 
   // AR queue
@@ -62,7 +70,9 @@ module read_splitter
 );
 
   localparam int HI_W = ADDR_W - 8;
+  localparam int LIMIT_LOW_W = HI_W / 2;
   localparam int HOLD_INDEX_W = $clog2(2 * STREAMS);
+  localparam int STREAM_INDEX_W = $clog2(STREAMS);
 
   typedef struct packed {
     logic [ID_W-1:0]         id;
@@ -99,44 +109,61 @@ module read_splitter
   end
 
   // ------------------------------------------------------------------
-  // Window compare on the burst start (lookup cycle)
+  // Window limits, shared with the write splitter
 
-  // keep each window's end in a register so the compare needs no adder
+  // Add base and size in two halves over two cycles. A window is written well before the B of its
+  // configuration write, and bursts looked up after that B see the new limit.
+  logic [WINDOWS-1:0][LIMIT_LOW_W-1:0] limit_low;
+  logic [WINDOWS-1:0]                  limit_carry;
+
   always_ff @(posedge clk) begin
     for (int w = 0; w < WINDOWS; w++) begin
-      win_limit[w] <= {1'b0, win_base[w]} + {1'b0, win_size[w]};
+      {limit_carry[w], limit_low[w]} <= {1'b0, win_base[w][LIMIT_LOW_W-1:0]} + {1'b0, win_size[w][LIMIT_LOW_W-1:0]};
+      win_limit[w][LIMIT_LOW_W-1:0] <= limit_low[w];
+      win_limit[w][HI_W:LIMIT_LOW_W] <= {1'b0, win_base[w][HI_W-1:LIMIT_LOW_W]}
+                                      + {1'b0, win_size[w][HI_W-1:LIMIT_LOW_W]}
+                                      + (HI_W-LIMIT_LOW_W+1)'(limit_carry[w]);
     end
   end
 
-  logic [HI_W:0]                 start_hi;
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic [HI_W+2:0]               end_beat;
-  /* verilator lint_on UNUSEDSIGNAL */
-  logic [HI_W:0]                 end_hi;
-  logic [WINDOWS-1:0][HI_W:0]    window_offset;
-  logic [WINDOWS-1:0]            start_in;
-  logic [WINDOWS-1:0]            end_in;
-  logic [WINDOWS-1:0]            window_first;
-  logic                          window_hit;
-  logic                          window_end_ok;
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic [LEN_W:0]                block_sum;
-  /* verilator lint_on UNUSEDSIGNAL */
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic [LEN_W:0]                page_sum;
-  /* verilator lint_on UNUSEDSIGNAL */
-  logic                          bad_form;
-  burst_map_t                    lookup_map;
+  // ------------------------------------------------------------------
+  // Window compare on the burst start (lookup cycle)
 
-  assign start_hi = {1'b0, ar_lookup_addr[ADDR_W-1:8]};
-  assign end_beat = {1'b0, ar_lookup_addr[ADDR_W-1:6]} + (HI_W+3)'(ar_lookup_len);
-  assign end_hi = end_beat[HI_W+2:2];
+  logic [HI_W-1:0]      start_hi;
+  logic [5:0]           page_beat;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [LEN_W:0]       page_sum;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [3:0]           end_block;
+  logic [WINDOWS-1:0]   start_in;
+  logic [WINDOWS-1:0]   end_in;
+  logic [WINDOWS-1:0]   window_first;
+  logic                 window_hit;
+  logic                 window_end_ok;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [LEN_W:0]       block_sum;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic                 bad_form;
+  logic [1:0]           lookup_resp;
+  logic [4:0]           lookup_packets;
+
+  assign start_hi = ar_lookup_addr[ADDR_W-1:8];
+  assign page_beat = ar_lookup_addr[11:6];
+
+  // a legal burst stays in its 4 KB page, so its last block differs from the first only in bits 3:0
+  assign page_sum = {3'b000, page_beat} + {1'b0, ar_lookup_len};
+  assign end_block = page_sum[5:2];
 
   always_comb begin
     for (int w = 0; w < WINDOWS; w++) begin
-      window_offset[w] = start_hi - {1'b0, win_base[w]};
-      start_in[w] = win_valid[w] & ~window_offset[w][HI_W] & (start_hi < win_limit[w]);
-      end_in[w] = end_hi < win_limit[w];
+      logic high_below;
+      logic high_equal;
+
+      high_below = {1'b0, start_hi[HI_W-1:4]} < win_limit[w][HI_W:4];
+      high_equal = {1'b0, start_hi[HI_W-1:4]} == win_limit[w][HI_W:4];
+      start_in[w] = win_valid[w] & (start_hi >= win_base[w])
+                  & (high_below | (high_equal & (start_hi[3:0] < win_limit[w][3:0])));
+      end_in[w] = high_below | (high_equal & (end_block < win_limit[w][3:0]));
     end
   end
 
@@ -145,82 +172,160 @@ module read_splitter
 
   assign window_hit = |start_in;
   assign window_end_ok = |(window_first & end_in);
-
-  // beats of the burst counted from its first 256-byte block and its first 4 KB page
   assign block_sum = {{(LEN_W-1){1'b0}}, ar_lookup_addr[7:6]} + {1'b0, ar_lookup_len};
-  assign page_sum = {3'b000, ar_lookup_addr[11:6]} + {1'b0, ar_lookup_len};
 
   // a burst that crosses a 4 KB page breaks the AXI4 rules and is refused with SLVERR
   assign bad_form = (ar_lookup_size != 3'd6) | (ar_lookup_burst != 2'b01) | (page_sum[LEN_W:6] != '0);
 
   always_comb begin
-    lookup_map = '0;
-    lookup_map.id = ar_lookup_id;
-    lookup_map.len = ar_lookup_len;
-    lookup_map.beat = ar_lookup_addr[7:6];
-    for (int w = 0; w < WINDOWS; w++) begin
-      if (window_first[w]) begin
-        lookup_map.offset = lookup_map.offset | window_offset[w][HI_W-1:0];
-        lookup_map.granule = lookup_map.granule | win_granule[w];
-        lookup_map.nodes = lookup_map.nodes | win_node_count[w];
-        lookup_map.node_base = lookup_map.node_base | win_node_base[w];
-        lookup_map.port = lookup_map.port | win_port[w];
-      end
-    end
     if (bad_form) begin
-      lookup_map.resp = RESP_SLVERR;
-      lookup_map.packets = 5'd1;
+      lookup_resp = RESP_SLVERR;
+      lookup_packets = 5'd1;
     end else if (!window_hit || !window_end_ok) begin
-      lookup_map.resp = RESP_DECERR;
-      lookup_map.packets = 5'd1;
+      lookup_resp = RESP_DECERR;
+      lookup_packets = 5'd1;
     end else begin
-      lookup_map.resp = RESP_OKAY;
-      lookup_map.packets = block_sum[6:2] + 5'd1;
+      lookup_resp = RESP_OKAY;
+      lookup_packets = block_sum[6:2] + 5'd1;
     end
   end
 
-  assign ar_map = lookup_map;
+  // ------------------------------------------------------------------
+  // Map stage: window fields and offset of the chosen window
+
+  logic                  map_clk;
+  logic [ID_W-1:0]       map_id;
+  logic [LEN_W-1:0]      map_len;
+  logic [BEAT_W-1:0]     map_beat;
+  logic [HI_W-1:0]       map_start;
+  logic [WINDOWS-1:0]    map_window;
+  logic [1:0]            map_resp;
+  logic [4:0]            map_packets;
+  burst_map_t            mapped;
+
+  always_ff @(posedge clk) begin
+    if (rst_q) begin
+      ar_map_valid <= 1'b0;
+    end else begin
+      ar_map_valid <= ar_lookup_grant;
+    end
+  end
+
+  clock_gate u_map_gate (.clk(clk), .enable(ar_lookup_grant), .test_enable(test_enable), .gated_clk(map_clk));
+
+  always_ff @(posedge map_clk) begin
+    ar_map_slot <= ar_lookup_slot;
+    ar_map_group <= ar_lookup_group;
+    map_id <= ar_lookup_id;
+    map_len <= ar_lookup_len;
+    map_beat <= ar_lookup_addr[7:6];
+    map_start <= start_hi;
+    map_window <= window_first;
+    map_resp <= lookup_resp;
+    map_packets <= lookup_packets;
+  end
+
+  always_comb begin
+    logic [HI_W-1:0] base;
+
+    base = '0;
+    mapped = '0;
+    mapped.id = map_id;
+    mapped.len = map_len;
+    mapped.beat = map_beat;
+    mapped.resp = map_resp;
+    mapped.packets = map_packets;
+    for (int w = 0; w < WINDOWS; w++) begin
+      if (map_window[w]) begin
+        base = base | win_base[w];
+        mapped.granule = mapped.granule | win_granule[w];
+        mapped.nodes = mapped.nodes | win_node_count[w];
+        mapped.node_base = mapped.node_base | win_node_base[w];
+        mapped.port = mapped.port | win_port[w];
+      end
+    end
+    mapped.offset = map_start - base;
+  end
+
+  assign ar_map = mapped;
 
   // ------------------------------------------------------------------
-  // AR queue choice: oldest burst whose stream can proceed
+  // AR queue readiness, registered: window space and no fence hold
 
-  logic                      burst_valid;
-  /* verilator lint_off UNUSEDSIGNAL */
-  burst_map_t                burst;
-  /* verilator lint_on UNUSEDSIGNAL */
-  logic [STREAM_W-1:0]       burst_stream;
-  logic [LEN_W:0]            burst_remaining;
-  logic                      burst_clk;
-  logic                      select_enable;
-  logic                      emit;
-  logic                      packet_last;
-  logic [AR_QUEUE_DEPTH-1:0] eligible;
-  logic [AR_QUEUE_DEPTH-1:0] take;
+  logic [AR_QUEUE_DEPTH-1:0] ready;
+  logic [AR_QUEUE_DEPTH-1:0] ready_next;
+  logic [AR_QUEUE_DEPTH-1:0] free_first;
+  logic                      map_ready;
   burst_map_t                entry_map [AR_QUEUE_DEPTH];
+
+  // the mapped burst goes into the lowest free entry, behind every valid one
+  assign free_first = ~ar_queue_valid & (ar_queue_valid + 1'b1);
+
+  // window space counts the reservation that is not yet in the occupancy
+  always_comb begin
+    logic [SLOT_W:0] used;
+    logic [4:0]      pending;
+    logic            room;
+    logic            held;
+    logic            behind_any;
+
+    used = rd_window_used[STREAM_INDEX_W'(ar_map_slot)];
+    pending = (rd_reserve_valid && rd_reserve_stream == ar_map_slot) ? rd_reserve_packets : 5'd0;
+    room = ({1'b0, used} + {2'b00, pending} + {2'b00, map_packets}) <= 7'(SLOTS);
+    held = stream_hold[HOLD_INDEX_W'({ar_map_slot, ar_map_group})];
+    behind_any = 1'b0;
+    for (int j = 0; j < AR_QUEUE_DEPTH; j++) begin
+      behind_any = behind_any | (ar_queue_valid[j] & (ar_queue_slot[j] == ar_map_slot));
+    end
+    map_ready = room & ~held & ~behind_any;
+  end
 
   always_comb begin
     for (int i = 0; i < AR_QUEUE_DEPTH; i++) begin
       logic [SLOT_W:0] used;
+      logic [4:0]      pending;
       logic            room;
       logic            held;
       logic            behind_own_stream;
-      logic            just_reserved;
 
       entry_map[i] = ar_queue_map[i];
-      used = rd_window_used[ar_queue_slot[i]];
-      room = ({1'b0, used} + {2'b00, entry_map[i].packets}) <= 7'(SLOTS);
+      used = rd_window_used[STREAM_INDEX_W'(ar_queue_slot[i])];
+      pending = (rd_reserve_valid && rd_reserve_stream == ar_queue_slot[i]) ? rd_reserve_packets : 5'd0;
+      room = ({1'b0, used} + {2'b00, pending} + {2'b00, entry_map[i].packets}) <= 7'(SLOTS);
       held = stream_hold[HOLD_INDEX_W'({ar_queue_slot[i], ar_queue_group[i]})];
       behind_own_stream = 1'b0;
       for (int j = 0; j < AR_QUEUE_DEPTH; j++) begin
         behind_own_stream = behind_own_stream
                           | (ar_queue_valid[j] & ar_queue_older[i][j] & (ar_queue_slot[j] == ar_queue_slot[i]));
       end
-
-      // the reservation made last cycle is not yet in the occupancy
-      just_reserved = rd_reserve_valid & (rd_reserve_stream == ar_queue_slot[i]);
-      eligible[i] = ar_queue_valid[i] & room & ~held & ~behind_own_stream & ~just_reserved;
+      if (ar_map_valid && free_first[i]) begin
+        ready_next[i] = map_ready;
+      end else begin
+        ready_next[i] = ar_queue_valid[i] & room & ~held & ~behind_own_stream;
+      end
     end
   end
+
+  always_ff @(posedge clk) begin
+    if (rst_q) begin
+      ready <= '0;
+    end else begin
+      ready <= ready_next;
+    end
+  end
+
+  // ------------------------------------------------------------------
+  // AR queue choice: oldest ready burst
+
+  logic                      burst_valid;
+  logic                      select_enable;
+  logic                      emit;
+  logic                      packet_last;
+  logic [AR_QUEUE_DEPTH-1:0] eligible;
+  logic [AR_QUEUE_DEPTH-1:0] take;
+
+  // an entry taken last cycle still shows its ready bit
+  assign eligible = ready & ar_queue_valid;
 
   always_comb begin
     for (int i = 0; i < AR_QUEUE_DEPTH; i++) begin
@@ -235,8 +340,14 @@ module read_splitter
   // Burst in progress
 
   logic                  load;
+  logic                  burst_clk;
   burst_map_t            chosen_map;
   logic [STREAM_W-1:0]   chosen_stream;
+  /* verilator lint_off UNUSEDSIGNAL */
+  burst_map_t            burst;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [STREAM_W-1:0]   burst_stream;
+  logic [LEN_W-1:0]      burst_left;
   logic [2:0]            span;
   logic [2:0]            packet_beats;
   logic                  packet_error;
@@ -273,25 +384,26 @@ module read_splitter
 
   clock_gate u_burst_gate (.clk(clk), .enable(load | emit), .test_enable(test_enable), .gated_clk(burst_clk));
 
+  // burst_left counts the beats still to send, less one
   always_ff @(posedge burst_clk) begin
     if (load) begin
       burst <= chosen_map;
       burst_stream <= chosen_stream;
-      burst_remaining <= {1'b0, chosen_map.len} + 1'b1;
+      burst_left <= chosen_map.len;
       rd_reserve_stream <= chosen_stream;
       rd_reserve_packets <= chosen_map.packets;
     end else begin
       burst.beat <= '0;
       burst.offset <= burst.offset + 1'b1;
-      burst_remaining <= burst_remaining - {{(LEN_W-2){1'b0}}, packet_beats};
+      burst_left <= burst_left - LEN_W'(span);
     end
   end
 
   // packet shape
   assign packet_error = burst.resp != RESP_OKAY;
   assign span = 3'd4 - {1'b0, burst.beat};
-  assign packet_last = packet_error | (burst_remaining <= {{(LEN_W-2){1'b0}}, span});
-  assign packet_beats = packet_last ? burst_remaining[2:0] : span;
+  assign packet_last = packet_error | (burst_left < LEN_W'(span));
+  assign packet_beats = packet_last ? {1'b0, burst_left[1:0]} + 3'd1 : span;
 
   // node index and remote address: the index bits above the granule are taken out of the offset
   assign node_mask = ~(NODE_W'('1) << burst.nodes);

@@ -162,6 +162,9 @@ module rls_initiator
   logic                                   ar_lookup_grant;
   logic [STREAM_W-1:0]                    ar_lookup_slot;
   logic                                   ar_lookup_group;
+  logic                                   ar_map_valid;
+  logic [STREAM_W-1:0]                    ar_map_slot;
+  logic                                   ar_map_group;
   logic [AR_MAP_W-1:0]                    ar_map;
   logic [AR_QUEUE_DEPTH-1:0]              ar_queue_valid;
   logic [AR_QUEUE_DEPTH-1:0][STREAM_W-1:0] ar_queue_slot;
@@ -371,8 +374,9 @@ module rls_initiator
     .ar_lookup_burst  (ar_lookup_burst),
     .ar_lookup_fence  (ar_lookup_fence),
     .ar_lookup_grant  (ar_lookup_grant),
-    .ar_lookup_slot   (ar_lookup_slot),
-    .ar_lookup_group  (ar_lookup_group),
+    .ar_map_valid     (ar_map_valid),
+    .ar_map_slot      (ar_map_slot),
+    .ar_map_group     (ar_map_group),
     .ar_map           (ar_map),
     .ar_queue_valid   (ar_queue_valid),
     .ar_queue_slot    (ar_queue_slot),
@@ -454,6 +458,12 @@ module rls_initiator
     .ar_lookup_len      (ar_lookup_len),
     .ar_lookup_size     (ar_lookup_size),
     .ar_lookup_burst    (ar_lookup_burst),
+    .ar_lookup_grant    (ar_lookup_grant),
+    .ar_lookup_slot     (ar_lookup_slot),
+    .ar_lookup_group    (ar_lookup_group),
+    .ar_map_valid       (ar_map_valid),
+    .ar_map_slot        (ar_map_slot),
+    .ar_map_group       (ar_map_group),
     .ar_map             (ar_map),
     .ar_queue_valid     (ar_queue_valid),
     .ar_queue_slot      (ar_queue_slot),

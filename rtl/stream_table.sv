@@ -36,8 +36,10 @@ module stream_table
   output logic [2*STREAMS-1:0]  stream_hold
 );
 
-  // bursts per stream stay below 512: 256 write tags, 32 read packets, 8 queued reads and the pipeline
-  localparam int COUNT_W = 9;
+  // Bursts per stream and channel stay below 512: 256 tags, 8 queued reads and the bursts in the pipeline.
+  // The arrival window does not bound the reads, because it frees a slot before the RLAST beat is queued.
+  localparam int READS_W = 9;
+  localparam int WRITES_W = 9;
 
   // local reset
   logic rst_q;
@@ -49,7 +51,7 @@ module stream_table
   // slot state
   logic [STREAMS-1:0]               slot_valid;
   logic [STREAMS-1:0][ID_W-1:0]     slot_id;
-  logic [STREAMS-1:0][COUNT_W-1:0]  slot_busy;
+  logic [STREAMS-1:0]               slot_idle;
   logic [STREAMS-1:0]               slot_group;
   logic [STREAMS-1:0][1:0]          slot_hold;
 
@@ -147,20 +149,17 @@ module stream_table
     logic               slot_enable;
     logic               slot_clk;
     logic [1:0]         hold_set;
-    logic [COUNT_W-1:0] busy_base;
 
     assign ar_select = ar_lookup_grant & ar_slot_vector[s];
     assign aw_select = aw_lookup_grant & aw_slot_vector[s];
     assign allocate = (ar_select | aw_select) & ~slot_valid[s];
     assign rd_done = rd_burst_done_valid & (rd_burst_done_stream == STREAM_W'(s));
     assign wr_done = wr_burst_done_valid & (wr_burst_done_stream == STREAM_W'(s));
-    assign release_slot = slot_valid[s] & (slot_busy[s] == '0) & ~hold_vector[s]
-                        & ~ar_hit_vector[s] & ~aw_hit_vector[s];
+    assign release_slot = slot_valid[s] & slot_idle[s] & ~hold_vector[s] & ~ar_hit_vector[s] & ~aw_hit_vector[s];
     assign hold_set[0] = (aw_select & aw_lookup_fence & ~aw_lookup_group)
                        | (ar_select & ar_lookup_fence & ~ar_lookup_group);
     assign hold_set[1] = (aw_select & aw_lookup_fence & aw_lookup_group)
                        | (ar_select & ar_lookup_fence & ar_lookup_group);
-    assign busy_base = allocate ? '0 : slot_busy[s];
     assign slot_enable = rst_q | ar_select | aw_select | rd_done | wr_done | hold_vector[s];
 
     always_ff @(posedge clk) begin
@@ -175,26 +174,38 @@ module stream_table
 
     clock_gate u_gate (.clk(clk), .enable(slot_enable), .test_enable(test_enable), .gated_clk(slot_clk));
 
-    logic [ID_W-1:0]         id;
-    logic [COUNT_W-1:0]      busy;
-    logic                    group;
-    logic [1:0][COUNT_W-1:0] writes;
-    logic [1:0]              hold;
+    logic [ID_W-1:0]          id;
+    logic [READS_W-1:0]       reads;
+    logic [READS_W-1:0]       reads_left;
+    logic                     group;
+    logic [1:0][WRITES_W-1:0] writes;
+    logic [1:0][WRITES_W-1:0] writes_left;
+    logic [1:0]               write_select;
+    logic [1:0]               hold;
 
+    // A free slot takes the ID of the lookup that would allocate it; it is read only once the slot is valid.
     always_ff @(posedge slot_clk) begin
-      if (allocate) begin
-        id <= aw_select ? aw_lookup_id : ar_lookup_id;
+      if (!slot_valid[s]) begin
+        id <= aw_new ? aw_lookup_id : ar_lookup_id;
       end
+    end
+
+    // the completions are known early, so each count is formed for both outcomes of the late grant
+    assign reads_left = rd_done ? reads - 1'b1 : reads;
+
+    for (genvar g = 0; g < 2; g++) begin : g_group
+      assign writes_left[g] = (wr_done & (wr_burst_done_group == g[0])) ? writes[g] - 1'b1 : writes[g];
+      assign write_select[g] = aw_select & (aw_lookup_group == g[0]);
     end
 
     always_ff @(posedge slot_clk) begin
       if (rst_q) begin
-        busy <= '0;
+        reads <= '0;
         group <= 1'b0;
         writes <= '0;
         hold <= '0;
       end else begin
-        busy <= busy_base + COUNT_W'(ar_select) + COUNT_W'(aw_select) - COUNT_W'(rd_done) - COUNT_W'(wr_done);
+        reads <= ar_select ? reads_left + 1'b1 : reads_left;
         if (aw_select) begin
           group <= aw_lookup_group;
         end
@@ -202,16 +213,14 @@ module stream_table
           group <= ar_lookup_group;
         end
         for (int g = 0; g < 2; g++) begin
-          writes[g] <= writes[g]
-                     + COUNT_W'(aw_select & (aw_lookup_group == g[0]))
-                     - COUNT_W'(wr_done & (wr_burst_done_group == g[0]));
+          writes[g] <= write_select[g] ? writes_left[g] + 1'b1 : writes_left[g];
           hold[g] <= hold_set[g] | (hold[g] & (writes[~g[0]] != '0));
         end
       end
     end
 
     assign slot_id[s] = id;
-    assign slot_busy[s] = busy;
+    assign slot_idle[s] = (reads == '0) & (writes[0] == '0) & (writes[1] == '0);
     assign slot_group[s] = group;
     assign slot_hold[s] = hold;
 

@@ -100,35 +100,41 @@ module write_splitter
   // ------------------------------------------------------------------
   // Window compare on the burst start (lookup cycle)
 
-  logic [HI_W:0]              start_hi;
+  logic [HI_W-1:0]    start_hi;
+  logic [5:0]         page_beat;
   /* verilator lint_off UNUSEDSIGNAL */
-  logic [HI_W+2:0]            end_beat;
+  logic [LEN_W:0]     page_sum;
   /* verilator lint_on UNUSEDSIGNAL */
-  logic [HI_W:0]              end_hi;
-  logic [WINDOWS-1:0][HI_W:0] window_offset;
-  logic [WINDOWS-1:0]         start_in;
-  logic [WINDOWS-1:0]         end_in;
-  logic [WINDOWS-1:0]         window_first;
-  logic                       window_hit;
-  logic                       window_end_ok;
+  logic [3:0]         end_block;
+  logic [WINDOWS-1:0] start_in;
+  logic [WINDOWS-1:0] end_in;
+  logic [WINDOWS-1:0] window_first;
+  logic               window_hit;
+  logic               window_end_ok;
   /* verilator lint_off UNUSEDSIGNAL */
-  logic [LEN_W:0]             block_sum;
+  logic [LEN_W:0]     block_sum;
   /* verilator lint_on UNUSEDSIGNAL */
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic [LEN_W:0]             page_sum;
-  /* verilator lint_on UNUSEDSIGNAL */
-  logic                       bad_form;
-  burst_t                     arriving;
+  logic               bad_form;
+  logic [1:0]         lookup_resp;
+  logic [4:0]         lookup_packets;
 
-  assign start_hi = {1'b0, aw_lookup_addr[ADDR_W-1:8]};
-  assign end_beat = {1'b0, aw_lookup_addr[ADDR_W-1:6]} + (HI_W+3)'(aw_lookup_len);
-  assign end_hi = end_beat[HI_W+2:2];
+  assign start_hi = aw_lookup_addr[ADDR_W-1:8];
+  assign page_beat = aw_lookup_addr[11:6];
+
+  // a legal burst stays in its 4 KB page, so its last block differs from the first only in bits 3:0
+  assign page_sum = {3'b000, page_beat} + {1'b0, aw_lookup_len};
+  assign end_block = page_sum[5:2];
 
   always_comb begin
     for (int w = 0; w < WINDOWS; w++) begin
-      window_offset[w] = start_hi - {1'b0, win_base[w]};
-      start_in[w] = win_valid[w] & ~window_offset[w][HI_W] & (start_hi < win_limit[w]);
-      end_in[w] = end_hi < win_limit[w];
+      logic high_below;
+      logic high_equal;
+
+      high_below = {1'b0, start_hi[HI_W-1:4]} < win_limit[w][HI_W:4];
+      high_equal = {1'b0, start_hi[HI_W-1:4]} == win_limit[w][HI_W:4];
+      start_in[w] = win_valid[w] & (start_hi >= win_base[w])
+                  & (high_below | (high_equal & (start_hi[3:0] < win_limit[w][3:0])));
+      end_in[w] = high_below | (high_equal & (end_block < win_limit[w][3:0]));
     end
   end
 
@@ -138,37 +144,76 @@ module write_splitter
   assign window_hit = |start_in;
   assign window_end_ok = |(window_first & end_in);
   assign block_sum = {{(LEN_W-1){1'b0}}, aw_lookup_addr[7:6]} + {1'b0, aw_lookup_len};
-  assign page_sum = {3'b000, aw_lookup_addr[11:6]} + {1'b0, aw_lookup_len};
 
   // a burst that crosses a 4 KB page breaks the AXI4 rules and is refused with SLVERR
   assign bad_form = (aw_lookup_size != 3'd6) | (aw_lookup_burst != 2'b01) | (page_sum[LEN_W:6] != '0);
 
   always_comb begin
+    if (bad_form) begin
+      lookup_resp = RESP_SLVERR;
+      lookup_packets = 5'd1;
+    end else if (!window_hit || !window_end_ok) begin
+      lookup_resp = RESP_DECERR;
+      lookup_packets = 5'd1;
+    end else begin
+      lookup_resp = RESP_OKAY;
+      lookup_packets = block_sum[6:2] + 5'd1;
+    end
+  end
+
+  // ------------------------------------------------------------------
+  // Map stage: window fields and offset of the chosen window
+
+  logic                map_valid;
+  logic                map_clk;
+  logic [STREAM_W-1:0] map_stream;
+  logic                map_group;
+  logic [ID_W-1:0]     map_id;
+  logic [LEN_W-1:0]    map_len;
+  logic [BEAT_W-1:0]   map_beat;
+  logic [HI_W-1:0]     map_start;
+  logic [WINDOWS-1:0]  map_window;
+  logic [1:0]          map_resp;
+  logic [4:0]          map_packets;
+  logic                map_move;
+  burst_t              arriving;
+
+  clock_gate u_map_gate (.clk(clk), .enable(aw_lookup_grant), .test_enable(test_enable), .gated_clk(map_clk));
+
+  always_ff @(posedge map_clk) begin
+    map_stream <= aw_lookup_slot;
+    map_group <= aw_lookup_group;
+    map_id <= aw_lookup_id;
+    map_len <= aw_lookup_len;
+    map_beat <= aw_lookup_addr[7:6];
+    map_start <= start_hi;
+    map_window <= window_first;
+    map_resp <= lookup_resp;
+    map_packets <= lookup_packets;
+  end
+
+  always_comb begin
+    logic [HI_W-1:0] base;
+
+    base = '0;
     arriving = '0;
-    arriving.stream = aw_lookup_slot;
-    arriving.group = aw_lookup_group;
-    arriving.id = aw_lookup_id;
-    arriving.remaining = {1'b0, aw_lookup_len} + 1'b1;
-    arriving.beat = aw_lookup_addr[7:6];
+    arriving.stream = map_stream;
+    arriving.group = map_group;
+    arriving.id = map_id;
+    arriving.remaining = {1'b0, map_len} + 1'b1;
+    arriving.beat = map_beat;
+    arriving.resp = map_resp;
+    arriving.packets = map_packets;
     for (int w = 0; w < WINDOWS; w++) begin
-      if (window_first[w]) begin
-        arriving.offset = arriving.offset | window_offset[w][HI_W-1:0];
+      if (map_window[w]) begin
+        base = base | win_base[w];
         arriving.granule = arriving.granule | win_granule[w];
         arriving.nodes = arriving.nodes | win_node_count[w];
         arriving.node_base = arriving.node_base | win_node_base[w];
         arriving.port = arriving.port | win_port[w];
       end
     end
-    if (bad_form) begin
-      arriving.resp = RESP_SLVERR;
-      arriving.packets = 5'd1;
-    end else if (!window_hit || !window_end_ok) begin
-      arriving.resp = RESP_DECERR;
-      arriving.packets = 5'd1;
-    end else begin
-      arriving.resp = RESP_OKAY;
-      arriving.packets = block_sum[6:2] + 5'd1;
-    end
+    arriving.offset = map_start - base;
   end
 
   // ------------------------------------------------------------------
@@ -178,6 +223,7 @@ module write_splitter
   logic   next_valid;
   burst_t burst;
   burst_t next_burst;
+  logic   burst_free;
   logic   burst_write;
   logic   next_write;
   logic   burst_clk;
@@ -188,18 +234,23 @@ module write_splitter
   logic   dropping;
   logic   held;
 
-  assign aw_space = ~next_valid;
+  // the map stage always moves on while the next register is empty
+  assign aw_space = ~map_valid | ~next_valid;
   assign burst_done = emit & packet_last;
-  assign next_write = aw_lookup_grant & burst_valid & ~burst_done;
-  assign burst_write = emit | w_drop | (aw_lookup_grant & ~burst_valid);
+  assign burst_free = ~burst_valid | burst_done;
+  assign map_move = map_valid & (~next_valid | burst_free);
+  assign next_write = map_move & (next_valid | ~burst_free);
+  assign burst_write = emit | w_drop | (~burst_valid & (next_valid | map_valid));
 
   always_ff @(posedge clk) begin
     if (rst_q) begin
+      map_valid <= 1'b0;
       burst_valid <= 1'b0;
       next_valid <= 1'b0;
     end else begin
-      burst_valid <= (burst_valid & ~burst_done) | next_valid | aw_lookup_grant;
-      next_valid <= (next_valid & ~burst_done) | next_write;
+      map_valid <= (map_valid & ~map_move) | aw_lookup_grant;
+      burst_valid <= (burst_valid & ~burst_done) | next_valid | map_valid;
+      next_valid <= (next_valid & ~burst_free) | next_write;
     end
   end
 
@@ -247,7 +298,7 @@ module write_splitter
   end
 
   always_ff @(posedge burst_clk) begin
-    if (!burst_valid || burst_done) begin
+    if (burst_free) begin
       burst <= next_valid ? next_burst : arriving;
     end else if (w_drop) begin
       burst.remaining <= burst.remaining - 1'b1;
