@@ -53,6 +53,12 @@ module axi_slave_port
   output logic [1:0]                                     s_axi_rresp,
   output logic                                           s_axi_rlast,
 
+  // requests held ahead of lookup, head and skid
+  output logic [1:0]                                     ar_held_valid,
+  output logic [1:0][ID_W-1:0]                           ar_held_id,
+  output logic [1:0]                                     aw_held_valid,
+  output logic [1:0][ID_W-1:0]                           aw_held_id,
+
   // read lookup
   output logic                                           ar_lookup_valid,
   output logic [ID_W-1:0]                                ar_lookup_id,
@@ -198,6 +204,8 @@ module axi_slave_port
                  | ((ar_queue_count == 4'(AR_QUEUE_DEPTH - 1)) & ~ar_map_valid);
 
   assign ar_lookup_valid = ar_head_valid & running & ar_room;
+  assign ar_held_valid = {ar_skid_valid, ar_head_valid};
+  assign ar_held_id = {ar_skid[AX_W-1 -: ID_W], ar_head[AX_W-1 -: ID_W]};
   assign {ar_lookup_id, ar_lookup_addr, ar_lookup_len, ar_lookup_size, ar_lookup_burst, ar_lookup_fence} = ar_head;
   assign ar_entry_write = ar_map_valid ? ar_free_first : '0;
 
@@ -291,6 +299,8 @@ module axi_slave_port
   end
 
   assign aw_lookup_valid = aw_head_valid & running & aw_space;
+  assign aw_held_valid = {aw_skid_valid, aw_head_valid};
+  assign aw_held_id = {aw_skid[AX_W-1 -: ID_W], aw_head[AX_W-1 -: ID_W]};
   assign {aw_lookup_id, aw_lookup_addr, aw_lookup_len, aw_lookup_size, aw_lookup_burst, aw_lookup_fence} = aw_head;
 
   // ------------------------------------------------------------------

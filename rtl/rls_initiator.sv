@@ -152,6 +152,10 @@ module rls_initiator
 
   // AXI4 lookups and queues
   localparam int AR_MAP_W = 80;
+  logic [1:0]                             ar_held_valid;
+  logic [1:0][ID_W-1:0]                   ar_held_id;
+  logic [1:0]                             aw_held_valid;
+  logic [1:0][ID_W-1:0]                   aw_held_id;
   logic                                   ar_lookup_valid;
   logic [ID_W-1:0]                        ar_lookup_id;
   logic [ADDR_W-1:0]                      ar_lookup_addr;
@@ -366,6 +370,10 @@ module rls_initiator
     .s_axi_rdata      (s_axi_rdata),
     .s_axi_rresp      (s_axi_rresp),
     .s_axi_rlast      (s_axi_rlast),
+    .ar_held_valid    (ar_held_valid),
+    .ar_held_id       (ar_held_id),
+    .aw_held_valid    (aw_held_valid),
+    .aw_held_id       (aw_held_id),
     .ar_lookup_valid  (ar_lookup_valid),
     .ar_lookup_id     (ar_lookup_id),
     .ar_lookup_addr   (ar_lookup_addr),
@@ -417,6 +425,10 @@ module rls_initiator
     .clk                  (core_clk),
     .rst_n                (core_rst_sync_n),
     .test_enable          (scan_en),
+    .ar_held_valid        (ar_held_valid),
+    .ar_held_id           (ar_held_id),
+    .aw_held_valid        (aw_held_valid),
+    .aw_held_id           (aw_held_id),
     .ar_lookup_valid      (ar_lookup_valid),
     .ar_lookup_id         (ar_lookup_id),
     .ar_lookup_fence      (ar_lookup_fence),

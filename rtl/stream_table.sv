@@ -9,6 +9,12 @@ module stream_table
   input  logic                  rst_n,
   input  logic                  test_enable,
 
+  // requests accepted at the pins and not yet looked up
+  input  logic [1:0]            ar_held_valid,
+  input  logic [1:0][ID_W-1:0]  ar_held_id,
+  input  logic [1:0]            aw_held_valid,
+  input  logic [1:0][ID_W-1:0]  aw_held_id,
+
   // read lookup
   input  logic                  ar_lookup_valid,
   input  logic [ID_W-1:0]       ar_lookup_id,
@@ -95,6 +101,19 @@ module stream_table
   logic               aw_group_now;
   logic               ar_group_base;
 
+  // keep the slot of an ID whose request waits ahead of lookup
+  logic [STREAMS-1:0] held_vector;
+
+  always_comb begin
+    for (int s = 0; s < STREAMS; s++) begin
+      held_vector[s] = 1'b0;
+      for (int h = 0; h < 2; h++) begin
+        held_vector[s] = held_vector[s] | (ar_held_valid[h] & (slot_id[s] == ar_held_id[h]));
+        held_vector[s] = held_vector[s] | (aw_held_valid[h] & (slot_id[s] == aw_held_id[h]));
+      end
+    end
+  end
+
   assign ar_hit = |ar_hit_vector;
   assign aw_hit = |aw_hit_vector;
   assign ar_new = ar_lookup_valid & ~ar_hit;
@@ -155,7 +174,7 @@ module stream_table
     assign allocate = (ar_select | aw_select) & ~slot_valid[s];
     assign rd_done = rd_burst_done_valid & (rd_burst_done_stream == STREAM_W'(s));
     assign wr_done = wr_burst_done_valid & (wr_burst_done_stream == STREAM_W'(s));
-    assign release_slot = slot_valid[s] & slot_idle[s] & ~hold_vector[s] & ~ar_hit_vector[s] & ~aw_hit_vector[s];
+    assign release_slot = slot_valid[s] & slot_idle[s] & ~hold_vector[s] & ~held_vector[s];
     assign hold_set[0] = (aw_select & aw_lookup_fence & ~aw_lookup_group)
                        | (ar_select & ar_lookup_fence & ~ar_lookup_group);
     assign hold_set[1] = (aw_select & aw_lookup_fence & aw_lookup_group)
