@@ -230,8 +230,10 @@ package rls_model_pkg;
     packet.last = len;
     packet.count = len;
 
-    // check the burst form
-    if (size != 6 || burst != 1) begin
+    // check the burst form, and that it stays within one 4 KB page as AXI4 requires
+    start = {1'b0, addr[47:6], 6'd0};
+    last_byte = start + 49'(len) * 49'd64 + 49'd63;
+    if (size != 6 || burst != 1 || start[48:12] != last_byte[48:12]) begin
       packet.error = 1;
       packet.resp = SLVERR;
       packets.push_back(packet);
@@ -245,8 +247,6 @@ package rls_model_pkg;
       if (hit < 0 && windows[w].valid && addr >= windows[w].base && {1'b0, addr} < limit)
         hit = w;
     end
-    start = {1'b0, addr[47:6], 6'd0};
-    last_byte = start + 49'(len) * 49'd64 + 49'd63;
     if (hit >= 0)
       limit = {1'b0, windows[hit].base} + {1'b0, windows[hit].size};
     if (hit < 0 || last_byte >= limit) begin

@@ -292,7 +292,7 @@ module rls_model_test;
     push_write(8, 48'h1_0FFF_FFC0, 1, 6, 1);
     expect_result(push_w(pattern(1), 64'hFF), 1, "W beat of an error burst");
     expect_result(push_w(pattern(2), 64'hFF), 1, "W beat of an error burst");
-    expect_result(check_b(8, DECERR), 1, "B of an error burst");
+    expect_result(check_b(8, SLVERR), 1, "B of an error burst across 4 KB");
     push_write(8, 48'h1_0000_0000, 0, 5, 1);
     expect_result(check_b(8, DECERR), 0, "B of a SLVERR burst given DECERR");
     expect_result(all_done(), 1, "all done");
