@@ -146,7 +146,7 @@ module axi_slave_port
   logic            ar_head_clk;
   logic            ar_skid_clk;
 
-  assign s_axi_arready = ar_ready_q & rst_n;
+  assign s_axi_arready = ar_ready_q;
   assign ar_accept = s_axi_arvalid & s_axi_arready;
   assign ar_pop = ar_lookup_grant;
   assign ar_pins = {s_axi_arid, s_axi_araddr, s_axi_arlen, s_axi_arsize, s_axi_arburst, s_axi_aruser};
@@ -266,7 +266,7 @@ module axi_slave_port
   logic            aw_head_clk;
   logic            aw_skid_clk;
 
-  assign s_axi_awready = aw_ready_q & rst_n;
+  assign s_axi_awready = aw_ready_q;
   assign aw_accept = s_axi_awvalid & s_axi_awready;
   assign aw_pop = aw_lookup_grant;
   assign aw_pins = {s_axi_awid, s_axi_awaddr, s_axi_awlen, s_axi_awsize, s_axi_awburst, s_axi_awuser};
@@ -330,7 +330,7 @@ module axi_slave_port
   logic [W_W-1:0]             w_head;
   logic [W_W-1:0]             w_entry [W_ARRAY_DEPTH];
 
-  assign s_axi_wready = w_ready_q & rst_n;
+  assign s_axi_wready = w_ready_q;
   assign w_accept = s_axi_wvalid & s_axi_wready;
   assign w_push = w_in_valid & (w_count != W_BUFFER_DEPTH[W_INDEX_W:0]);
   assign w_remove = w_pop | w_drop;
@@ -496,7 +496,7 @@ module axi_slave_port
     r_head <= r_stored ? r_entry[r_read_ptr] : r_beat;
   end
 
-  assign s_axi_rvalid = r_head_valid & rst_n;
+  assign s_axi_rvalid = r_head_valid;
   assign {s_axi_rid, s_axi_rresp, s_axi_rlast, s_axi_rdata} = r_head;
   assign r_credit = r_credit_q & rst_n;
 
@@ -534,7 +534,7 @@ module axi_slave_port
     end
   end
 
-  assign s_axi_bvalid = b_head_valid & rst_n;
+  assign s_axi_bvalid = b_head_valid;
   assign {s_axi_bid, s_axi_bresp} = b_head;
   assign b_credit = b_credit_q & rst_n;
 

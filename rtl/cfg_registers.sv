@@ -41,6 +41,23 @@ module cfg_registers
 
   localparam int WIN_ADDR_W = ADDR_W - 8;
 
+  // Register the request from the configuration clock before decoding it. The cfg side holds it stable until the
+  // acknowledge, so the decode runs between two core registers.
+  logic        request_valid;
+  logic        request_write;
+  logic [9:0]  request_addr;
+  logic [31:0] request_wdata;
+  logic [3:0]  request_wstrb;
+
+  always_ff @(posedge clk) begin
+    request_valid <= cfg_req;
+    request_write <= cfg_req_write;
+    request_addr <= cfg_req_addr;
+    request_wdata <= cfg_req_wdata;
+    request_wstrb <= cfg_req_wstrb;
+  end
+
+
   logic reset_n;
 
   // re-register the reset
@@ -52,15 +69,15 @@ module cfg_registers
   logic take;
   logic take_write;
 
-  assign take = cfg_req && !cfg_ack && reset_n;
-  assign take_write = take && cfg_req_write;
+  assign take = request_valid && !cfg_ack && reset_n;
+  assign take_write = take && request_write;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       cfg_ack <= 1'b0;
     end else if (take) begin
       cfg_ack <= 1'b1;
-    end else if (!cfg_req) begin
+    end else if (!request_valid) begin
       cfg_ack <= 1'b0;
     end
   end
@@ -74,13 +91,13 @@ module cfg_registers
   logic [WINDOW_W-1:0]  window_index;
   logic [2:0]           window_field;
 
-  assign byte_mask = {{8{cfg_req_wstrb[3]}}, {8{cfg_req_wstrb[2]}}, {8{cfg_req_wstrb[1]}}, {8{cfg_req_wstrb[0]}}};
-  assign select_control = cfg_req_addr == REG_CONTROL[11:2];
-  assign select_drain = cfg_req_addr == REG_DRAIN_CYCLES[11:2];
-  assign select_credit = cfg_req_addr == REG_CREDIT_INIT[11:2];
-  assign select_window = cfg_req_addr[9:8] == 2'b00 && (cfg_req_addr[7:6] == 2'b01 || cfg_req_addr[7:6] == 2'b10);
-  assign window_index = {cfg_req_addr[7], cfg_req_addr[5:3]};
-  assign window_field = cfg_req_addr[2:0];
+  assign byte_mask = {{8{request_wstrb[3]}}, {8{request_wstrb[2]}}, {8{request_wstrb[1]}}, {8{request_wstrb[0]}}};
+  assign select_control = request_addr == REG_CONTROL[11:2];
+  assign select_drain = request_addr == REG_DRAIN_CYCLES[11:2];
+  assign select_credit = request_addr == REG_CREDIT_INIT[11:2];
+  assign select_window = request_addr[9:8] == 2'b00 && (request_addr[7:6] == 2'b01 || request_addr[7:6] == 2'b10);
+  assign window_index = {request_addr[7], request_addr[5:3]};
+  assign window_field = request_addr[2:0];
 
   // merge the written bytes into a register word
   function automatic logic [31:0] merge(input logic [31:0] old_word, input logic [31:0] new_word, input logic [31:0] mask);
@@ -110,9 +127,9 @@ module cfg_registers
   logic [31:0]                           window_control_word;
   /* verilator lint_on UNUSEDSIGNAL */
 
-  assign control_word = merge({31'd0, cfg_enable}, cfg_req_wdata, byte_mask);
-  assign drain_word = merge({16'd0, cfg_drain_cycles}, cfg_req_wdata, byte_mask);
-  assign credit_word = merge({26'd0, credit_init}, cfg_req_wdata, byte_mask);
+  assign control_word = merge({31'd0, cfg_enable}, request_wdata, byte_mask);
+  assign drain_word = merge({16'd0, cfg_drain_cycles}, request_wdata, byte_mask);
+  assign credit_word = merge({26'd0, credit_init}, request_wdata, byte_mask);
 
   always_ff @(posedge config_clk) begin
     if (!reset_n) begin
@@ -137,7 +154,7 @@ module cfg_registers
     window_control_word = '0;
     for (int w = 0; w < WINDOWS; w++) begin
       if (window_index == WINDOW_W'(w)) begin
-        window_control_word = merge({port[w], node_base[w], 5'd0, node_count[w], 4'd0, granule[w], 7'd0, win_valid[w]}, cfg_req_wdata, byte_mask);
+        window_control_word = merge({port[w], node_base[w], 5'd0, node_count[w], 4'd0, granule[w], 7'd0, win_valid[w]}, request_wdata, byte_mask);
       end
     end
   end
@@ -159,10 +176,10 @@ module cfg_registers
     logic [PORT_W-1:0]       port_q;
 
     assign write_here = take_write && select_window && window_index == WINDOW_W'(w);
-    assign base_low_word = merge({base_q[23:0], 8'd0}, cfg_req_wdata, byte_mask);
-    assign base_high_word = merge({16'd0, base_q[WIN_ADDR_W-1:24]}, cfg_req_wdata, byte_mask);
-    assign size_low_word = merge({size_q[23:0], 8'd0}, cfg_req_wdata, byte_mask);
-    assign size_high_word = merge({16'd0, size_q[WIN_ADDR_W-1:24]}, cfg_req_wdata, byte_mask);
+    assign base_low_word = merge({base_q[23:0], 8'd0}, request_wdata, byte_mask);
+    assign base_high_word = merge({16'd0, base_q[WIN_ADDR_W-1:24]}, request_wdata, byte_mask);
+    assign size_low_word = merge({size_q[23:0], 8'd0}, request_wdata, byte_mask);
+    assign size_high_word = merge({16'd0, size_q[WIN_ADDR_W-1:24]}, request_wdata, byte_mask);
 
     always_ff @(posedge config_clk) begin
       if (!reset_n) begin

@@ -117,6 +117,23 @@ module rls_initiator
     .sync_rst_n (core_rst_sync_n)
   );
 
+  // Give each port edge its own synchronizer for the handshake gating, so that its output stays local to the
+  // edge and away from the units' reset tree.
+  logic west_rst_sync_n;
+  logic east_rst_sync_n;
+
+  reset_sync u_west_reset (
+    .clk        (core_clk),
+    .rst_n      (core_rst_n),
+    .sync_rst_n (west_rst_sync_n)
+  );
+
+  reset_sync u_east_reset (
+    .clk        (core_clk),
+    .rst_n      (core_rst_n),
+    .sync_rst_n (east_rst_sync_n)
+  );
+
   reset_sync u_cfg_reset (
     .clk        (cfg_clk),
     .rst_n      (cfg_rst_n),
@@ -321,15 +338,15 @@ module rls_initiator
 
   // Gate handshake outputs with the synchronizer, whose output falls as the reset input does, so that no port
   // takes or offers a transfer in the cycles before the units see their re-registered reset.
-  assign s_axi_awready = port_awready & core_rst_sync_n;
-  assign s_axi_wready = port_wready & core_rst_sync_n;
-  assign s_axi_arready = port_arready & core_rst_sync_n;
-  assign s_axi_rvalid = port_rvalid & core_rst_sync_n;
-  assign s_axi_bvalid = port_bvalid & core_rst_sync_n;
-  assign tx_valid = port_tx_valid & core_rst_sync_n;
-  assign tx_hdr_valid = port_tx_hdr_valid & core_rst_sync_n;
-  assign tx_data_valid = port_tx_data_valid & core_rst_sync_n;
-  assign rx_credit = port_rx_credit & core_rst_sync_n;
+  assign s_axi_awready = port_awready & west_rst_sync_n;
+  assign s_axi_wready = port_wready & west_rst_sync_n;
+  assign s_axi_arready = port_arready & west_rst_sync_n;
+  assign s_axi_rvalid = port_rvalid & west_rst_sync_n;
+  assign s_axi_bvalid = port_bvalid & west_rst_sync_n;
+  assign tx_valid = port_tx_valid & east_rst_sync_n;
+  assign tx_hdr_valid = port_tx_hdr_valid & east_rst_sync_n;
+  assign tx_data_valid = port_tx_data_valid & east_rst_sync_n;
+  assign rx_credit = port_rx_credit & east_rst_sync_n;
 
   // AXI4 slave port
   axi_slave_port #(

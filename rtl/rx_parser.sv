@@ -75,9 +75,13 @@ module rx_parser
   } rx_entry_t;
 
   logic reset_n;
+  logic accept_n;
 
+  // Keep a separate copy of the reset for the flit input, so that the queue's push logic does not wait on the
+  // reset's fan-out.
   always_ff @(posedge clk) begin
     reset_n <= rst_n;
+    accept_n <= rst_n;
   end
 
   // verilator lint_off UNUSEDSIGNAL
@@ -87,7 +91,7 @@ module rx_parser
   logic flit_valid;
 
   assign rx_ack = rx_ack_tag;
-  assign flit_valid = rx_valid && reset_n;
+  assign flit_valid = rx_valid && accept_n;
 
   assign flit = '{
     rd_valid: rx_rd_valid,

@@ -216,9 +216,9 @@ module tx_framer
     tx_data_last <= data_last;
   end
 
-  assign tx_hdr_valid = hdr_valid_q & rst_n;
-  assign tx_data_valid = data_valid_q & rst_n;
-  assign tx_valid = valid_q & rst_n;
+  assign tx_hdr_valid = hdr_valid_q;
+  assign tx_data_valid = data_valid_q;
+  assign tx_valid = valid_q;
   assign tx_hdr_node = header_q.node;
   assign tx_hdr_port = header_q.port;
   assign tx_hdr_addr = header_q.addr;
