@@ -290,6 +290,8 @@ module rls_initiator_tb;
   int measure_rx_starved = 0;
   int measure_rx_no_credit = 0;
   int measure_tx_no_credit = 0;
+  int measure_ar_waiting = 0;
+  int measure_ar_empty = 0;
   longint measure_reads_in_fabric = 0;
   longint measure_rx_turnaround = 0;
   int measure_rx_returns = 0;
@@ -566,6 +568,10 @@ module rls_initiator_tb;
     // find transfers at the coming edge
     aw_fire = s_axi_awvalid && s_axi_awready === 1'b1;
     ar_fire = s_axi_arvalid && s_axi_arready === 1'b1;
+    if (measuring) begin
+      measure_ar_waiting += s_axi_arvalid && !ar_fire;
+      measure_ar_empty += !s_axi_arvalid;
+    end
     w_fire = s_axi_wvalid && s_axi_wready === 1'b1;
     r_fire = s_axi_rready && s_axi_rvalid === 1'b1;
     b_fire = s_axi_bready && s_axi_bvalid === 1'b1;
@@ -581,8 +587,6 @@ module rls_initiator_tb;
     end
     if (w_fire)
       w_beat_done();
-    if (s_axi_bvalid === 1'b1)
-      b_present();
     if (b_fire)
       b_done();
     if (r_fire)
@@ -698,16 +702,6 @@ module rls_initiator_tb;
     end
     if (b.w_next > b.len)
       void'(w_queue.pop_front());
-  endfunction
-
-  function automatic void b_present();
-    int id;
-
-    id = int'(s_axi_bid);
-    if (wr_active[id].size() == 0)
-      return;
-    if (wr_active[id][0].b_present_step < 0)
-      wr_active[id][0].b_present_step = cycle;
   endfunction
 
   function automatic void b_done();
@@ -1072,7 +1066,6 @@ module rls_initiator_tb;
     packet.addr = tx_hdr_addr;
     packet.beat = int'(tx_hdr_beat);
     packet.count = int'(tx_hdr_count);
-    packet.header_step = cycle;
     packet.responses_left = packet.count + 1;
     for (int i = 0; i < 4; i++) begin
       packet.sent_step[i] = -1;
@@ -1127,7 +1120,6 @@ module rls_initiator_tb;
     packet.addr = tx_hdr_addr;
     packet.beat = int'(tx_hdr_beat);
     packet.count = int'(tx_hdr_count);
-    packet.header_step = cycle;
     packet.responses_left = 1;
     for (int i = 0; i < 4; i++) begin
       packet.sent_step[i] = -1;
@@ -1702,6 +1694,8 @@ module rls_initiator_tb;
     measure_rx_starved = 0;
     measure_rx_no_credit = 0;
     measure_tx_no_credit = 0;
+    measure_ar_waiting = 0;
+    measure_ar_empty = 0;
     measure_reads_in_fabric = 0;
     measure_rx_turnaround = 0;
     measure_rx_returns = 0;
@@ -1725,6 +1719,8 @@ module rls_initiator_tb;
     note($sformatf("cycles without RVALID %0d, without a beat due in the fabric %0d, beats due but no RX credit %0d, no TX credit %0d; %0d read packets in the fabric on average",
                    measure_r_idle, measure_rx_starved, measure_rx_no_credit, measure_tx_no_credit,
                    int'(measure_reads_in_fabric / cycles)));
+    note($sformatf("AR presented and not taken in %0d cycles, not presented in %0d", measure_ar_waiting,
+                   measure_ar_empty));
     if (measure_rx_returns > 0)
       note($sformatf("RX credit returned %0.1f cycles after its flit on average",
                      real'(measure_rx_turnaround) / measure_rx_returns));
