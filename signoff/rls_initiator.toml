@@ -10,6 +10,19 @@ synth = "build/flow/results/asap7/rls_initiator/base/1_synth.v"
 odb = "build/flow/results/asap7/rls_initiator/base/6_final.odb"
 gds = "build/flow/results/asap7/rls_initiator/base/6_final.gds"
 
+# the kit's SRAM macros
+[[macro]]
+name = "fakeram_256x128"
+
+[[macro]]
+name = "fakeram_256x64"
+
+[[macro]]
+name = "fakeram7_256x34"
+
+[[macro]]
+name = "fakeram7_256x32"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
