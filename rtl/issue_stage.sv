@@ -21,6 +21,7 @@ module issue_stage
   input  logic [STREAM_W-1:0]            rd_pkt_stream,
   input  logic [ID_W-1:0]                rd_pkt_id,
   input  logic [NODE_W-1:0]              rd_pkt_node,
+  input  logic [NODES-1:0]               rd_pkt_node_select,
   input  logic [PORT_W-1:0]              rd_pkt_port,
   input  logic [ADDR_W-1:0]              rd_pkt_addr,
   input  logic [BEAT_W-1:0]              rd_pkt_beat,
@@ -36,6 +37,7 @@ module issue_stage
   input  logic [STREAM_W-1:0]            wr_pkt_stream,
   input  logic [ID_W-1:0]                wr_pkt_id,
   input  logic [NODE_W-1:0]              wr_pkt_node,
+  input  logic [NODES-1:0]               wr_pkt_node_select,
   input  logic [PORT_W-1:0]              wr_pkt_port,
   input  logic [ADDR_W-1:0]              wr_pkt_addr,
   input  logic [BEAT_W-1:0]              wr_pkt_beat,
@@ -291,7 +293,8 @@ module issue_stage
   assign credit_take = (grant_rd & ~rd_pkt_error) | (grant_wr & ~wr_pkt_error);
 
   // Read, test, decrement and refill in one cycle so back-to-back packets see the new count. The refilled
-  // count and its decrement are formed ahead, so the late grant only selects between them.
+  // count and its decrement are formed ahead, so the late grant only selects between them. The splitters
+  // send the destination one-hot, and all zero for an error packet, which takes no credit.
   always_ff @(posedge clk) begin
     if (rst_q) begin
       pool <= '0;
@@ -304,8 +307,7 @@ module issue_stage
 
         refilled = pool[d] + DEST_CREDIT_W'(dest_credit_valid & (dest_credit_node == NODE_W'(d)));
         taken = refilled - 1'b1;
-        take = (grant_rd & ~rd_pkt_error & (rd_pkt_node == NODE_W'(d)))
-             | (grant_wr & ~wr_pkt_error & (wr_pkt_node == NODE_W'(d)));
+        take = (grant_rd & rd_pkt_node_select[d]) | (grant_wr & wr_pkt_node_select[d]);
         if (pool_load) begin
           pool[d] <= credit_init;
           pool_nonzero[d] <= credit_init != '0;
@@ -325,9 +327,9 @@ module issue_stage
   logic prefer_read;
 
   assign rd_can = rd_pkt_valid & running & tag_ready[0]
-                & (rd_pkt_error | (pool_nonzero[rd_pkt_node] & frame_rd_ready));
+                & (rd_pkt_error | (|(pool_nonzero & rd_pkt_node_select) & frame_rd_ready));
   assign wr_can = wr_pkt_valid & running & tag_ready[1]
-                & (wr_pkt_error | (pool_nonzero[wr_pkt_node] & frame_wr_ready));
+                & (wr_pkt_error | (|(pool_nonzero & wr_pkt_node_select) & frame_wr_ready));
   assign grant_rd = rd_can & (~wr_can | prefer_read);
   assign grant_wr = wr_can & ~grant_rd;
   assign rd_pkt_take = grant_rd;

@@ -658,7 +658,8 @@ module read_releaser
   assign link_word = link_load_hit ? link_load_forward : link_data;
 
   // context port, read first, writes wait in two entries
-  assign context_read = release_valid && release_first;
+  // a first beat is always a valid one
+  assign context_read = release_first;
   assign context_pop = !context_read && context_count != 2'd0;
   assign context_direct = !context_read && context_count == 2'd0 && rd_issue_valid;
   assign context_push = rd_issue_valid && !context_direct;

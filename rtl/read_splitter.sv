@@ -58,6 +58,7 @@ module read_splitter
   output logic [STREAM_W-1:0]                            rd_pkt_stream,
   output logic [ID_W-1:0]                                rd_pkt_id,
   output logic [NODE_W-1:0]                              rd_pkt_node,
+  output logic [NODES-1:0]                               rd_pkt_node_select,
   output logic [PORT_W-1:0]                              rd_pkt_port,
   output logic [ADDR_W-1:0]                              rd_pkt_addr,
   output logic [BEAT_W-1:0]                              rd_pkt_beat,
@@ -70,7 +71,7 @@ module read_splitter
 );
 
   localparam int HI_W = ADDR_W - 8;
-  localparam int LIMIT_LOW_W = HI_W / 2;
+  localparam int LIMIT_PART_W = 14;
   localparam int HOLD_INDEX_W = $clog2(2 * STREAMS);
   localparam int STREAM_INDEX_W = $clog2(STREAMS);
 
@@ -82,6 +83,8 @@ module read_splitter
     logic [GRANULE_W-1:0]    granule;
     logic [NODE_COUNT_W-1:0] nodes;
     logic [NODE_W-1:0]       node_base;
+    logic [NODE_W-1:0]       node_index;
+    logic [NODE_W-1:0]       node;
     logic [PORT_W-1:0]       port;
     logic [1:0]              resp;
     logic [4:0]              packets;
@@ -90,6 +93,7 @@ module read_splitter
   typedef struct packed {
     logic [STREAM_W-1:0] stream;
     logic [ID_W-1:0]     id;
+    logic [NODES-1:0]    node_select;
     logic [NODE_W-1:0]   node;
     logic [PORT_W-1:0]   port;
     logic [ADDR_W-1:0]   addr;
@@ -111,18 +115,28 @@ module read_splitter
   // ------------------------------------------------------------------
   // Window limits, shared with the write splitter
 
-  // Add base and size in two halves over two cycles. A window is written well before the B of its
-  // configuration write, and bursts looked up after that B see the new limit.
-  logic [WINDOWS-1:0][LIMIT_LOW_W-1:0] limit_low;
-  logic [WINDOWS-1:0]                  limit_carry;
+  // Add base and size in two cycles: the low and middle thirds first, then the top third with the carries. A
+  // window is written well before the B of its configuration write, and bursts looked up after that B see the
+  // new limit.
+  logic [WINDOWS-1:0][LIMIT_PART_W-1:0] limit_low;
+  logic [WINDOWS-1:0][LIMIT_PART_W-1:0] limit_middle;
+  logic [WINDOWS-1:0]                   limit_low_carry;
+  logic [WINDOWS-1:0]                   limit_middle_carry;
 
   always_ff @(posedge clk) begin
     for (int w = 0; w < WINDOWS; w++) begin
-      {limit_carry[w], limit_low[w]} <= {1'b0, win_base[w][LIMIT_LOW_W-1:0]} + {1'b0, win_size[w][LIMIT_LOW_W-1:0]};
-      win_limit[w][LIMIT_LOW_W-1:0] <= limit_low[w];
-      win_limit[w][HI_W:LIMIT_LOW_W] <= {1'b0, win_base[w][HI_W-1:LIMIT_LOW_W]}
-                                      + {1'b0, win_size[w][HI_W-1:LIMIT_LOW_W]}
-                                      + (HI_W-LIMIT_LOW_W+1)'(limit_carry[w]);
+      logic top_carry;
+
+      {limit_low_carry[w], limit_low[w]} <= {1'b0, win_base[w][LIMIT_PART_W-1:0]}
+                                          + {1'b0, win_size[w][LIMIT_PART_W-1:0]};
+      {limit_middle_carry[w], limit_middle[w]} <= {1'b0, win_base[w][2*LIMIT_PART_W-1:LIMIT_PART_W]}
+                                                + {1'b0, win_size[w][2*LIMIT_PART_W-1:LIMIT_PART_W]};
+      top_carry = limit_middle_carry[w] | (limit_low_carry[w] & (&limit_middle[w]));
+      win_limit[w][LIMIT_PART_W-1:0] <= limit_low[w];
+      win_limit[w][2*LIMIT_PART_W-1:LIMIT_PART_W] <= limit_middle[w] + LIMIT_PART_W'(limit_low_carry[w]);
+      win_limit[w][HI_W:2*LIMIT_PART_W] <= {1'b0, win_base[w][HI_W-1:2*LIMIT_PART_W]}
+                                         + {1'b0, win_size[w][HI_W-1:2*LIMIT_PART_W]}
+                                         + (HI_W-2*LIMIT_PART_W+1)'(top_carry);
     end
   end
 
@@ -138,14 +152,10 @@ module read_splitter
   logic [WINDOWS-1:0]   start_in;
   logic [WINDOWS-1:0]   end_in;
   logic [WINDOWS-1:0]   window_first;
-  logic                 window_hit;
-  logic                 window_end_ok;
   /* verilator lint_off UNUSEDSIGNAL */
   logic [LEN_W:0]       block_sum;
   /* verilator lint_on UNUSEDSIGNAL */
   logic                 bad_form;
-  logic [1:0]           lookup_resp;
-  logic [4:0]           lookup_packets;
 
   assign start_hi = ar_lookup_addr[ADDR_W-1:8];
   assign page_beat = ar_lookup_addr[11:6];
@@ -170,25 +180,10 @@ module read_splitter
   // lowest window wins
   assign window_first = start_in & (~start_in + 1'b1);
 
-  assign window_hit = |start_in;
-  assign window_end_ok = |(window_first & end_in);
   assign block_sum = {{(LEN_W-1){1'b0}}, ar_lookup_addr[7:6]} + {1'b0, ar_lookup_len};
 
   // a burst that crosses a 4 KB page breaks the AXI4 rules and is refused with SLVERR
   assign bad_form = (ar_lookup_size != 3'd6) | (ar_lookup_burst != 2'b01) | (page_sum[LEN_W:6] != '0);
-
-  always_comb begin
-    if (bad_form) begin
-      lookup_resp = RESP_SLVERR;
-      lookup_packets = 5'd1;
-    end else if (!window_hit || !window_end_ok) begin
-      lookup_resp = RESP_DECERR;
-      lookup_packets = 5'd1;
-    end else begin
-      lookup_resp = RESP_OKAY;
-      lookup_packets = block_sum[6:2] + 5'd1;
-    end
-  end
 
   // ------------------------------------------------------------------
   // Map stage: window fields and offset of the chosen window
@@ -199,6 +194,9 @@ module read_splitter
   logic [BEAT_W-1:0]     map_beat;
   logic [HI_W-1:0]       map_start;
   logic [WINDOWS-1:0]    map_window;
+  logic [WINDOWS-1:0]    map_end_in;
+  logic                  map_bad;
+  logic [4:0]            map_block_packets;
   logic [1:0]            map_resp;
   logic [4:0]            map_packets;
   burst_map_t            mapped;
@@ -221,12 +219,29 @@ module read_splitter
     map_beat <= ar_lookup_addr[7:6];
     map_start <= start_hi;
     map_window <= window_first;
-    map_resp <= lookup_resp;
-    map_packets <= lookup_packets;
+    map_end_in <= end_in;
+    map_bad <= bad_form;
+    map_block_packets <= block_sum[6:2] + 5'd1;
+  end
+
+  // Decide the response here rather than at lookup. The end test needs the chosen window, which comes late
+  // out of the compare.
+  always_comb begin
+    if (map_bad) begin
+      map_resp = RESP_SLVERR;
+      map_packets = 5'd1;
+    end else if (!(|(map_window & map_end_in))) begin
+      map_resp = RESP_DECERR;
+      map_packets = 5'd1;
+    end else begin
+      map_resp = RESP_OKAY;
+      map_packets = map_block_packets;
+    end
   end
 
   always_comb begin
-    logic [HI_W-1:0] base;
+    logic [HI_W-1:0]   base;
+    logic [NODE_W-1:0] mask;
 
     base = '0;
     mapped = '0;
@@ -245,6 +260,11 @@ module read_splitter
       end
     end
     mapped.offset = map_start - base;
+
+    // first packet's node, so that the burst stage only steps it
+    mask = ~(NODE_W'('1) << mapped.nodes);
+    mapped.node_index = NODE_W'(mapped.offset >> mapped.granule) & mask;
+    mapped.node = mapped.node_base + mapped.node_index;
   end
 
   assign ar_map = mapped;
@@ -310,7 +330,7 @@ module read_splitter
     if (rst_q) begin
       ready <= '0;
     end else begin
-      ready <= ready_next;
+      ready <= ready_next & ~ar_queue_take;
     end
   end
 
@@ -324,8 +344,8 @@ module read_splitter
   logic [AR_QUEUE_DEPTH-1:0] eligible;
   logic [AR_QUEUE_DEPTH-1:0] take;
 
-  // an entry taken last cycle still shows its ready bit
-  assign eligible = ready & ar_queue_valid;
+  // a ready bit implies a valid entry, because the take clears it
+  assign eligible = ready;
 
   always_comb begin
     for (int i = 0; i < AR_QUEUE_DEPTH; i++) begin
@@ -352,7 +372,10 @@ module read_splitter
   logic [2:0]            packet_beats;
   logic                  packet_error;
   logic [NODE_W-1:0]     node_mask;
-  logic [NODE_W-1:0]     node_index;
+  logic                  granule_end;
+  logic [NODE_W-1:0]     node_index_next;
+  logic [NODE_W-1:0]     node_next;
+  logic [NODES-1:0]      node_select;
   logic [HI_W-1:0]       inner_mask;
   logic [HI_W-1:0]       remote_hi;
   packet_t               packet;
@@ -395,6 +418,8 @@ module read_splitter
     end else begin
       burst.beat <= '0;
       burst.offset <= burst.offset + 1'b1;
+      burst.node_index <= node_index_next;
+      burst.node <= node_next;
       burst_left <= burst_left - LEN_W'(span);
     end
   end
@@ -405,11 +430,20 @@ module read_splitter
   assign packet_last = packet_error | (burst_left < LEN_W'(span));
   assign packet_beats = packet_last ? {1'b0, burst_left[1:0]} + 3'd1 : span;
 
-  // node index and remote address: the index bits above the granule are taken out of the offset
+  // step the node when the next packet starts a new granule
   assign node_mask = ~(NODE_W'('1) << burst.nodes);
-  assign node_index = NODE_W'(burst.offset >> burst.granule) & node_mask;
   assign inner_mask = ~(HI_W'('1) << burst.granule);
+  assign granule_end = (burst.offset & inner_mask) == inner_mask;
+  assign node_index_next = granule_end ? (burst.node_index + 1'b1) & node_mask : burst.node_index;
+  assign node_next = burst.node_base + node_index_next;
+
+  // remote address: the index bits above the granule are taken out of the offset
   assign remote_hi = ((burst.offset >> burst.nodes) & ~inner_mask) | (burst.offset & inner_mask);
+
+  always_comb begin
+    node_select = '0;
+    node_select[burst.node] = 1'b1;
+  end
 
   always_comb begin
     packet = '0;
@@ -420,7 +454,8 @@ module read_splitter
     packet.resp = burst.resp;
     packet.len = burst.len;
     if (!packet_error) begin
-      packet.node = burst.node_base + node_index;
+      packet.node_select = node_select;
+      packet.node = burst.node;
       packet.port = burst.port;
       packet.addr = {remote_hi, burst.beat, 6'b000000};
       packet.beat = burst.beat;
@@ -469,6 +504,7 @@ module read_splitter
   assign rd_pkt_stream = head.stream;
   assign rd_pkt_id = head.id;
   assign rd_pkt_node = head.node;
+  assign rd_pkt_node_select = head.node_select;
   assign rd_pkt_port = head.port;
   assign rd_pkt_addr = head.addr;
   assign rd_pkt_beat = head.beat;

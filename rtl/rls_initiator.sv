@@ -168,7 +168,7 @@ module rls_initiator
   logic [31:0]                        cfg_dropped;
 
   // AXI4 lookups and queues
-  localparam int AR_MAP_W = 80;
+  localparam int AR_MAP_W = 92;
   logic [1:0]                             ar_held_valid;
   logic [1:0][ID_W-1:0]                   ar_held_id;
   logic [1:0]                             aw_held_valid;
@@ -220,6 +220,7 @@ module rls_initiator
   logic [STREAM_W-1:0]                rd_pkt_stream;
   logic [ID_W-1:0]                    rd_pkt_id;
   logic [NODE_W-1:0]                  rd_pkt_node;
+  logic [NODES-1:0]                   rd_pkt_node_select;
   logic [PORT_W-1:0]                  rd_pkt_port;
   logic [ADDR_W-1:0]                  rd_pkt_addr;
   logic [BEAT_W-1:0]                  rd_pkt_beat;
@@ -233,6 +234,7 @@ module rls_initiator
   logic [STREAM_W-1:0]                wr_pkt_stream;
   logic [ID_W-1:0]                    wr_pkt_id;
   logic [NODE_W-1:0]                  wr_pkt_node;
+  logic [NODES-1:0]                   wr_pkt_node_select;
   logic [PORT_W-1:0]                  wr_pkt_port;
   logic [ADDR_W-1:0]                  wr_pkt_addr;
   logic [BEAT_W-1:0]                  wr_pkt_beat;
@@ -509,6 +511,7 @@ module rls_initiator
     .rd_pkt_stream      (rd_pkt_stream),
     .rd_pkt_id          (rd_pkt_id),
     .rd_pkt_node        (rd_pkt_node),
+    .rd_pkt_node_select (rd_pkt_node_select),
     .rd_pkt_port        (rd_pkt_port),
     .rd_pkt_addr        (rd_pkt_addr),
     .rd_pkt_beat        (rd_pkt_beat),
@@ -551,6 +554,7 @@ module rls_initiator
     .wr_pkt_stream   (wr_pkt_stream),
     .wr_pkt_id       (wr_pkt_id),
     .wr_pkt_node     (wr_pkt_node),
+    .wr_pkt_node_select (wr_pkt_node_select),
     .wr_pkt_port     (wr_pkt_port),
     .wr_pkt_addr     (wr_pkt_addr),
     .wr_pkt_beat     (wr_pkt_beat),
@@ -579,6 +583,7 @@ module rls_initiator
     .rd_pkt_stream         (rd_pkt_stream),
     .rd_pkt_id             (rd_pkt_id),
     .rd_pkt_node           (rd_pkt_node),
+    .rd_pkt_node_select    (rd_pkt_node_select),
     .rd_pkt_port           (rd_pkt_port),
     .rd_pkt_addr           (rd_pkt_addr),
     .rd_pkt_beat           (rd_pkt_beat),
@@ -592,6 +597,7 @@ module rls_initiator
     .wr_pkt_stream         (wr_pkt_stream),
     .wr_pkt_id             (wr_pkt_id),
     .wr_pkt_node           (wr_pkt_node),
+    .wr_pkt_node_select    (wr_pkt_node_select),
     .wr_pkt_port           (wr_pkt_port),
     .wr_pkt_addr           (wr_pkt_addr),
     .wr_pkt_beat           (wr_pkt_beat),

@@ -44,6 +44,7 @@ module write_splitter
   output logic [STREAM_W-1:0]                   wr_pkt_stream,
   output logic [ID_W-1:0]                       wr_pkt_id,
   output logic [NODE_W-1:0]                     wr_pkt_node,
+  output logic [NODES-1:0]                      wr_pkt_node_select,
   output logic [PORT_W-1:0]                     wr_pkt_port,
   output logic [ADDR_W-1:0]                     wr_pkt_addr,
   output logic [BEAT_W-1:0]                     wr_pkt_beat,
@@ -70,6 +71,8 @@ module write_splitter
     logic [GRANULE_W-1:0]    granule;
     logic [NODE_COUNT_W-1:0] nodes;
     logic [NODE_W-1:0]       node_base;
+    logic [NODE_W-1:0]       node_index;
+    logic [NODE_W-1:0]       node;
     logic [PORT_W-1:0]       port;
     logic [1:0]              resp;
     logic [4:0]              packets;
@@ -78,6 +81,7 @@ module write_splitter
   typedef struct packed {
     logic [STREAM_W-1:0] stream;
     logic [ID_W-1:0]     id;
+    logic [NODES-1:0]    node_select;
     logic [NODE_W-1:0]   node;
     logic [PORT_W-1:0]   port;
     logic [ADDR_W-1:0]   addr;
@@ -109,14 +113,10 @@ module write_splitter
   logic [WINDOWS-1:0] start_in;
   logic [WINDOWS-1:0] end_in;
   logic [WINDOWS-1:0] window_first;
-  logic               window_hit;
-  logic               window_end_ok;
   /* verilator lint_off UNUSEDSIGNAL */
   logic [LEN_W:0]     block_sum;
   /* verilator lint_on UNUSEDSIGNAL */
   logic               bad_form;
-  logic [1:0]         lookup_resp;
-  logic [4:0]         lookup_packets;
 
   assign start_hi = aw_lookup_addr[ADDR_W-1:8];
   assign page_beat = aw_lookup_addr[11:6];
@@ -141,25 +141,10 @@ module write_splitter
   // lowest window wins
   assign window_first = start_in & (~start_in + 1'b1);
 
-  assign window_hit = |start_in;
-  assign window_end_ok = |(window_first & end_in);
   assign block_sum = {{(LEN_W-1){1'b0}}, aw_lookup_addr[7:6]} + {1'b0, aw_lookup_len};
 
   // a burst that crosses a 4 KB page breaks the AXI4 rules and is refused with SLVERR
   assign bad_form = (aw_lookup_size != 3'd6) | (aw_lookup_burst != 2'b01) | (page_sum[LEN_W:6] != '0);
-
-  always_comb begin
-    if (bad_form) begin
-      lookup_resp = RESP_SLVERR;
-      lookup_packets = 5'd1;
-    end else if (!window_hit || !window_end_ok) begin
-      lookup_resp = RESP_DECERR;
-      lookup_packets = 5'd1;
-    end else begin
-      lookup_resp = RESP_OKAY;
-      lookup_packets = block_sum[6:2] + 5'd1;
-    end
-  end
 
   // ------------------------------------------------------------------
   // Map stage: window fields and offset of the chosen window
@@ -173,6 +158,9 @@ module write_splitter
   logic [BEAT_W-1:0]   map_beat;
   logic [HI_W-1:0]     map_start;
   logic [WINDOWS-1:0]  map_window;
+  logic [WINDOWS-1:0]  map_end_in;
+  logic                map_bad;
+  logic [4:0]          map_block_packets;
   logic [1:0]          map_resp;
   logic [4:0]          map_packets;
   logic                map_move;
@@ -188,12 +176,29 @@ module write_splitter
     map_beat <= aw_lookup_addr[7:6];
     map_start <= start_hi;
     map_window <= window_first;
-    map_resp <= lookup_resp;
-    map_packets <= lookup_packets;
+    map_end_in <= end_in;
+    map_bad <= bad_form;
+    map_block_packets <= block_sum[6:2] + 5'd1;
+  end
+
+  // Decide the response here rather than at lookup. The end test needs the chosen window, which comes late
+  // out of the compare.
+  always_comb begin
+    if (map_bad) begin
+      map_resp = RESP_SLVERR;
+      map_packets = 5'd1;
+    end else if (!(|(map_window & map_end_in))) begin
+      map_resp = RESP_DECERR;
+      map_packets = 5'd1;
+    end else begin
+      map_resp = RESP_OKAY;
+      map_packets = map_block_packets;
+    end
   end
 
   always_comb begin
-    logic [HI_W-1:0] base;
+    logic [HI_W-1:0]   base;
+    logic [NODE_W-1:0] mask;
 
     base = '0;
     arriving = '0;
@@ -214,6 +219,11 @@ module write_splitter
       end
     end
     arriving.offset = map_start - base;
+
+    // first packet's node, so that the burst stage only steps it
+    mask = ~(NODE_W'('1) << arriving.nodes);
+    arriving.node_index = NODE_W'(arriving.offset >> arriving.granule) & mask;
+    arriving.node = arriving.node_base + arriving.node_index;
   end
 
   // ------------------------------------------------------------------
@@ -305,6 +315,8 @@ module write_splitter
     end else begin
       burst.beat <= '0;
       burst.offset <= burst.offset + 1'b1;
+      burst.node_index <= node_index_next;
+      burst.node <= node_next;
       burst.remaining <= burst.remaining - {{(LEN_W-2){1'b0}}, packet_beats};
     end
   end
@@ -313,15 +325,28 @@ module write_splitter
   // Packet address, node and remote address
 
   logic [NODE_W-1:0] node_mask;
-  logic [NODE_W-1:0] node_index;
   logic [HI_W-1:0]   inner_mask;
+  logic              granule_end;
+  logic [NODE_W-1:0] node_index_next;
+  logic [NODE_W-1:0] node_next;
+  logic [NODES-1:0]  node_select;
   logic [HI_W-1:0]   remote_hi;
   packet_t           packet;
 
+  // step the node when the next packet starts a new granule
   assign node_mask = ~(NODE_W'('1) << burst.nodes);
-  assign node_index = NODE_W'(burst.offset >> burst.granule) & node_mask;
   assign inner_mask = ~(HI_W'('1) << burst.granule);
+  assign granule_end = (burst.offset & inner_mask) == inner_mask;
+  assign node_index_next = granule_end ? (burst.node_index + 1'b1) & node_mask : burst.node_index;
+  assign node_next = burst.node_base + node_index_next;
+
+  // remote address: the index bits above the granule are taken out of the offset
   assign remote_hi = ((burst.offset >> burst.nodes) & ~inner_mask) | (burst.offset & inner_mask);
+
+  always_comb begin
+    node_select = '0;
+    node_select[burst.node] = 1'b1;
+  end
 
   always_comb begin
     packet = '0;
@@ -333,7 +358,8 @@ module write_splitter
     packet.group = burst.group;
     packet.packets = burst.packets;
     if (!packet_error) begin
-      packet.node = burst.node_base + node_index;
+      packet.node_select = node_select;
+      packet.node = burst.node;
       packet.port = burst.port;
       packet.addr = {remote_hi, burst.beat, 6'b000000};
       packet.beat = burst.beat;
@@ -382,6 +408,7 @@ module write_splitter
   assign wr_pkt_stream = head.stream;
   assign wr_pkt_id = head.id;
   assign wr_pkt_node = head.node;
+  assign wr_pkt_node_select = head.node_select;
   assign wr_pkt_port = head.port;
   assign wr_pkt_addr = head.addr;
   assign wr_pkt_beat = head.beat;
