@@ -162,6 +162,9 @@ module read_releaser
   logic [STREAMS-1:0] ready;
   logic [STREAMS-1:0] ready_ends;
   logic [1:0]         ready_more [STREAMS];
+  logic [LEN_W-1:0]   stream_more [STREAMS];
+  logic [LEN_W-1:0]   stream_run_left [STREAMS];
+  logic [STREAMS-1:0] stream_more_any;
 
   // grant
   logic [STREAMS-1:0]   priority_mask;
@@ -176,11 +179,10 @@ module read_releaser
   logic [BEAT_W-1:0]    grant_beat;
   logic [SLOT_W-1:0]    grant_slot;
   logic                 grant_error;
-  logic [LEN_W-1:0]     grant_left;
-  logic [1:0]           grant_extra;
   logic                 grant_ends;
   logic                 grant_ahead;
-  logic [LEN_W-1:0]     grant_more;
+  logic [LEN_W-1:0]     grant_run_left;
+  logic                 grant_more_any;
 
   // run of beats after a grant
   logic                run_valid;
@@ -371,6 +373,11 @@ module read_releaser
       ready_more[s] <= head_error[s] ? 2'd0 : 2'(present[1]) + 2'(present[2]) + 2'(present[3]);
     end
 
+    // run length after a grant, formed per stream ahead of the pick
+    assign stream_more[s] = head_error[s] ? head_left[s] : LEN_W'(ready_more[s]);
+    assign stream_run_left[s] = stream_more[s] - 1'b1;
+    assign stream_more_any[s] = stream_more[s] != '0;
+
     // head and window pointers
     assign idle[s] = !head_valid[s] && !follow_pending[s];
     assign done = grant[s] && ready_ends[s];
@@ -436,26 +443,24 @@ module read_releaser
     grant_beat = '0;
     grant_slot = '0;
     grant_error = 1'b0;
-    grant_left = '0;
-    grant_extra = '0;
     grant_ends = 1'b0;
     grant_ahead = 1'b0;
+    grant_run_left = '0;
     for (int s = 0; s < STREAMS; s++) begin
       if (pick[s]) begin
+        grant_run_left = grant_run_left | stream_run_left[s];
         grant_stream = grant_stream | STREAM_W'(s);
         grant_tag = grant_tag | head_tag[s];
         grant_beat = grant_beat | head_beat[s];
         grant_slot = grant_slot | head_slot[s];
         grant_error = grant_error | head_error[s];
-        grant_left = grant_left | head_left[s];
-        grant_extra = grant_extra | ready_more[s];
         grant_ends = grant_ends | ready_ends[s];
         grant_ahead = grant_ahead | (ahead[s] != '0);
       end
     end
   end
 
-  assign grant_more = grant_error ? grant_left : LEN_W'(grant_extra);
+  assign grant_more_any = |(pick & stream_more_any);
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -480,7 +485,7 @@ module read_releaser
       release_first <= 1'b0;
     end else begin
       if (grant_valid) begin
-        run_valid <= grant_more != '0;
+        run_valid <= grant_more_any;
       end else if (run_continue) begin
         run_valid <= run_left != '0;
       end
@@ -498,14 +503,14 @@ module read_releaser
       run_stream <= grant_stream;
       run_tag <= grant_tag;
       run_beat <= grant_beat + 1'b1;
-      run_left <= grant_more - 1'b1;
+      run_left <= grant_run_left;
       run_zero <= grant_error;
       run_ends <= grant_ends;
       release_stream <= grant_stream;
       release_tag <= grant_tag;
       release_beat <= grant_beat;
       release_zero <= grant_error;
-      release_end <= grant_ends && grant_more == '0;
+      release_end <= grant_ends && !grant_more_any;
     end else if (run_continue) begin
       run_beat <= run_beat + 1'b1;
       run_left <= run_left - 1'b1;

@@ -61,7 +61,8 @@ module stream_table
   logic [STREAMS-1:0]               slot_group;
   logic [STREAMS-1:0][1:0]          slot_hold;
 
-  // match both IDs against every slot
+  // Match both IDs against every slot. The lookup valid comes late and is applied only with the grant and the
+  // new-ID test.
   logic [STREAMS-1:0] ar_hit_vector;
   logic [STREAMS-1:0] aw_hit_vector;
   logic [STREAMS-1:0] hold_vector;
@@ -69,8 +70,8 @@ module stream_table
 
   always_comb begin
     for (int s = 0; s < STREAMS; s++) begin
-      ar_hit_vector[s] = ar_lookup_valid & slot_valid[s] & (slot_id[s] == ar_lookup_id);
-      aw_hit_vector[s] = aw_lookup_valid & slot_valid[s] & (slot_id[s] == aw_lookup_id);
+      ar_hit_vector[s] = slot_valid[s] & (slot_id[s] == ar_lookup_id);
+      aw_hit_vector[s] = slot_valid[s] & (slot_id[s] == aw_lookup_id);
       hold_vector[s] = |slot_hold[s];
       group_vector[s] = slot_group[s];
     end
