@@ -106,8 +106,8 @@ ports and are taken as normal, non-exclusive accesses.
      - out
      -
 
-Every ready output comes from a register and is low while ``core_rst_n`` is
-asserted and for the two cycles of its release.
+Every ready output comes from a register. It is low while ``core_rst_n`` is
+asserted and rises no earlier than the fourth rising edge after the release.
 
 TX flit link (``tx_``)
 ----------------------
@@ -174,8 +174,8 @@ RX flit link (``rx_``)
 A flit arrives in each cycle with ``rx_valid`` high, and may only be sent when
 the link layer holds an RX credit. The block returns one credit a cycle on
 ``rx_credit`` as it frees entries of its 8-entry RX queue. After each core reset
-it returns 8 credits, one a cycle, starting in the first cycle after the
-release. A flit has three slots with their own valid bits.
+it returns 8 credits, one a cycle, all within 12 cycles of the release. A
+flit has three slots with their own valid bits.
 
 .. list-table::
    :header-rows: 1
@@ -321,6 +321,22 @@ Registers
      - reserved
      - 0
      - completion-timeout revision
+   * - 0x030
+     - ``ERR_LOG``
+     - RO, W1C
+     - 0
+     - bit 0 ``VALID`` (write 1 to clear); bits 13 to 8 ``NODE``; bits 23
+       to 16 ``TAG``
+   * - 0x034
+     - ``ERR_ADDR_LO``
+     - RO
+     - 0
+     - remote address bits 31 to 0 of the logged packet
+   * - 0x038
+     - ``ERR_ADDR_HI``
+     - RO
+     - 0
+     - bits 15 to 0: remote address bits 47 to 32
    * - 0x100 + 0x20 w
      - ``WIN_BASE_LO`` (w = 0 to 15)
      - RW
@@ -350,7 +366,13 @@ Registers
        to 24 ``NODE_BASE``; bits 31 and 30 ``PORT``
 
 Reserved addresses read 0 and ignore writes, with OKAY. Addresses outside
-0x000 to 0x02F and 0x100 to 0x2FF return SLVERR. Fields not listed read 0.
+0x000 to 0x03F and 0x100 to 0x2FF return SLVERR. Fields not listed read 0.
+
+The error log holds the first read packet, since ``ERR_LOG.VALID`` was last
+cleared, that returned a beat with ``rx_rd_error``: its destination node, its
+read tag and its remote address, as sent in its header. Later errors are not
+logged until software clears ``VALID``. Error bursts, which never reach the
+fabric, are not logged.
 ``core_rst_n`` resets every register; ``cfg_rst_n`` resets none.
 
 Address map
@@ -593,6 +615,7 @@ Configuration reset alone
 
 ``cfg_rst_n`` resets only the AXI4-Lite slave. The registers keep their values,
 and traffic, the drain and the counters carry on. The slave's ready outputs are
-low during the reset and for the two cycles of its release. A transaction in flight when
+low during the reset and until the fourth rising edge of ``cfg_clk`` after the
+release. A transaction in flight when
 the reset is asserted gets no response. A write whose AW and W handshakes were
 both done may or may not have taken effect, so read the register back.

@@ -6,7 +6,7 @@
 //                                    scoreboard emptied, remote memory kept
 //   reg_write(address, data)         the same AXI4-Lite write as the block gets
 //   reg_expected(address, data, resp) value and response a read should give;
-//                                    returns 0 for STATUS and DROPPED
+//                                    returns 0 for STATUS, DROPPED and the error log
 //   map_burst(addr, len, size, burst) the packets of a burst, in order
 //
 //   mem_read(node, addr)             one 64-byte beat of remote memory
@@ -178,7 +178,7 @@ package rls_model_pkg;
 
     data = 0;
     resp = OKAY;
-    if (address > 12'h02F && address < 12'h100 || address > 12'h2FF) begin
+    if (address > 12'h03F && address < 12'h100 || address > 12'h2FF) begin
       resp = SLVERR;
       return 1;
     end
@@ -190,6 +190,9 @@ package rls_model_pkg;
       12'h010: data = {26'd0, credit_init};
       12'h014: data = 32'(streams);
       12'h018: return 0;
+      12'h030: return 0;
+      12'h034: return 0;
+      12'h038: return 0;
       default: ;
     endcase
     if (address < 12'h100)

@@ -18,6 +18,12 @@ module cfg_registers
   // dropped responses
   input  logic [1:0]                        response_dropped,
 
+  // read error log
+  input  logic                              error_log_valid,
+  input  logic [TAG_W-1:0]                  error_log_tag,
+  input  logic [NODE_W-1:0]                 error_log_node,
+  input  logic [ADDR_W-1:0]                 error_log_addr,
+
   // window table
   output logic [WINDOWS-1:0]                win_valid,
   output logic [WINDOWS*(ADDR_W-8)-1:0]     win_base,
@@ -36,7 +42,11 @@ module cfg_registers
   // read back
   output logic                              cfg_enable,
   output logic [15:0]                       cfg_drain_cycles,
-  output logic [31:0]                       cfg_dropped
+  output logic [31:0]                       cfg_dropped,
+  output logic                              cfg_error_valid,
+  output logic [TAG_W-1:0]                  cfg_error_tag,
+  output logic [NODE_W-1:0]                 cfg_error_node,
+  output logic [ADDR_W-1:0]                 cfg_error_addr
 );
 
   localparam int WIN_ADDR_W = ADDR_W - 8;
@@ -85,6 +95,7 @@ module cfg_registers
   // write decode
   logic [31:0]          byte_mask;
   logic                 select_control;
+  logic                 select_error;
   logic                 select_drain;
   logic                 select_credit;
   logic                 select_window;
@@ -93,6 +104,7 @@ module cfg_registers
 
   assign byte_mask = {{8{request_wstrb[3]}}, {8{request_wstrb[2]}}, {8{request_wstrb[1]}}, {8{request_wstrb[0]}}};
   assign select_control = request_addr == REG_CONTROL[11:2];
+  assign select_error = request_addr == REG_ERR_LOG[11:2];
   assign select_drain = request_addr == REG_DRAIN_CYCLES[11:2];
   assign select_credit = request_addr == REG_CREDIT_INIT[11:2];
   assign select_window = request_addr[9:8] == 2'b00 && (request_addr[7:6] == 2'b01 || request_addr[7:6] == 2'b10);
@@ -291,6 +303,43 @@ module cfg_registers
       cfg_dropped <= '1;
     end else begin
       cfg_dropped <= dropped_sum[31:0];
+    end
+  end
+
+  // read error log: hold the first error until software clears it
+  logic error_clk;
+  logic error_clear;
+  logic error_capture;
+
+  assign error_clear = take_write && select_error && request_wstrb[0] && request_wdata[0];
+  assign error_capture = error_log_valid && !cfg_error_valid;
+
+  clock_gate u_error_gate (
+    .clk         (clk),
+    .enable      (error_capture || error_clear || !reset_n),
+    .test_enable (test_enable),
+    .gated_clk   (error_clk)
+  );
+
+  always_ff @(posedge error_clk) begin
+    if (!reset_n) begin
+      cfg_error_valid <= 1'b0;
+    end else if (error_clear) begin
+      cfg_error_valid <= 1'b0;
+    end else if (error_capture) begin
+      cfg_error_valid <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge error_clk) begin
+    if (!reset_n) begin
+      cfg_error_tag <= '0;
+      cfg_error_node <= '0;
+      cfg_error_addr <= '0;
+    end else if (error_capture && !error_clear) begin
+      cfg_error_tag <= error_log_tag;
+      cfg_error_node <= error_log_node;
+      cfg_error_addr <= error_log_addr;
     end
   end
 

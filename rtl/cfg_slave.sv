@@ -48,6 +48,10 @@ module cfg_slave
   input  logic [15:0]                       cfg_drain_cycles,
   input  logic [DEST_CREDIT_W-1:0]          credit_init,
   input  logic [31:0]                       cfg_dropped,
+  input  logic                              cfg_error_valid,
+  input  logic [TAG_W-1:0]                  cfg_error_tag,
+  input  logic [NODE_W-1:0]                 cfg_error_node,
+  input  logic [ADDR_W-1:0]                 cfg_error_addr,
   input  logic [WINDOWS-1:0]                win_valid,
   input  logic [WINDOWS*(ADDR_W-8)-1:0]     win_base,
   input  logic [WINDOWS*(ADDR_W-8)-1:0]     win_size,
@@ -176,7 +180,7 @@ module cfg_slave
   logic [WINDOW_W-1:0]  window_index;
 
   assign select_window = cfg_req_addr[9:8] == 2'b00 && (cfg_req_addr[7:6] == 2'b01 || cfg_req_addr[7:6] == 2'b10);
-  assign legal = cfg_req_addr < 10'(12'h030 >> 2) || select_window;
+  assign legal = cfg_req_addr < 10'(12'h040 >> 2) || select_window;
   assign window_index = {cfg_req_addr[7], cfg_req_addr[5:3]};
 
   // read multiplexer
@@ -214,6 +218,9 @@ module cfg_slave
         REG_CREDIT_INIT: read_word = {26'd0, credit_init};
         REG_STREAMS: read_word = 32'(STREAMS);
         REG_DROPPED: read_word = cfg_dropped;
+        REG_ERR_LOG: read_word = {8'd0, cfg_error_tag, 2'd0, cfg_error_node, 7'd0, cfg_error_valid};
+        REG_ERR_ADDR_LO: read_word = cfg_error_addr[31:0];
+        REG_ERR_ADDR_HI: read_word = {16'd0, cfg_error_addr[ADDR_W-1:32]};
         default: read_word = '0;
       endcase
     end

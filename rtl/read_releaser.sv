@@ -47,7 +47,13 @@ module read_releaser
   output logic                rd_packet_done_valid,
   output logic [STREAM_W-1:0] rd_packet_done_stream,
   output logic                rd_burst_done_valid,
-  output logic [STREAM_W-1:0] rd_burst_done_stream
+  output logic [STREAM_W-1:0] rd_burst_done_stream,
+
+  // error log: a beat that the fabric returned with its error bit
+  output logic                error_log_valid,
+  output logic [TAG_W-1:0]    error_log_tag,
+  output logic [NODE_W-1:0]   error_log_node,
+  output logic [ADDR_W-1:0]   error_log_addr
 );
 
   localparam int WINDOW_BITS = SLOTS * BEATS;
@@ -259,6 +265,14 @@ module read_releaser
   logic [1:0]          context_count_next;
   logic [TAG_W-1:0]    context_buffer_addr [2];
   context_t            context_buffer_data [2];
+  context_log_t        context_buffer_log [2];
+  context_log_t        context_log_forward;
+  context_log_t        fetch_log_forward;
+  context_log_t        beat_log_data;
+  context_log_t        beat_log_forward;
+  context_log_t        beat_log;
+  logic [TAG_W-1:0]    fetch_tag;
+  logic [TAG_W-1:0]    out_tag;
   logic                context_pop;
   logic                context_direct;
   logic                context_push;
@@ -691,20 +705,24 @@ module read_releaser
     if (context_pop) begin
       context_buffer_addr[0] <= context_buffer_addr[1];
       context_buffer_data[0] <= context_buffer_data[1];
+      context_buffer_log[0] <= context_buffer_log[1];
     end
     if (context_push) begin
       if (context_count - 2'(context_pop) == 2'd0) begin
         context_buffer_addr[0] <= issue.tag;
         context_buffer_data[0] <= issue_context;
+        context_buffer_log[0] <= issue_log;
       end else begin
         context_buffer_addr[1] <= issue.tag;
         context_buffer_data[1] <= issue_context;
+        context_buffer_log[1] <= issue_log;
       end
     end
   end
 
   always_comb begin
     context_forward_hit = 1'b0;
+    context_log_forward = context_buffer_log[0];
     context_forward = '{
       id: context_buffer_data[0].id,
       last: context_buffer_data[0].last,
@@ -715,6 +733,7 @@ module read_releaser
     end
     if (context_count == 2'd2 && context_buffer_addr[1] == release_tag) begin
       context_forward_hit = 1'b1;
+      context_log_forward = context_buffer_log[1];
       context_forward = '{
         id: context_buffer_data[1].id,
         last: context_buffer_data[1].last,
@@ -734,14 +753,13 @@ module read_releaser
 
   assign context_word = context_macro_rdata[$bits(context_t)-1:0];
 
-  // The log macro is written straight from the issue event and never read
-  // here, so it needs no write buffer.
+  // the log half shares the context port, read with every context read
   sram_256x64 u_context_log_ram (
     .clk    (clk),
-    .enable (rd_issue_valid),
-    .write  (rd_issue_valid),
-    .addr   (issue.tag),
-    .wdata  ({(64 - $bits(context_log_t))'(0), issue_log}),
+    .enable (context_read || context_macro_write),
+    .write  (context_macro_write),
+    .addr   (context_macro_addr),
+    .wdata  ({(64 - $bits(context_log_t))'(0), context_pop ? context_buffer_log[0] : issue_log}),
     .rdata  (context_log_rdata)
   );
 
@@ -799,10 +817,12 @@ module read_releaser
       fetch_zero <= release_zero;
       fetch_end <= release_end;
       fetch_error <= beat_error[release_tag][release_beat];
+      fetch_tag <= release_tag;
     end
     if (context_read) begin
       fetch_hit <= context_forward_hit;
       fetch_forward <= context_forward;
+      fetch_log_forward <= context_log_forward;
     end
   end
 
@@ -816,8 +836,12 @@ module read_releaser
       };
       beat_context_hit <= fetch_hit;
       beat_context_forward <= fetch_forward;
+      beat_log_data <= context_log_rdata[$bits(context_log_t)-1:0];
+      beat_log_forward <= fetch_log_forward;
     end
   end
+
+  assign beat_log = beat_context_hit ? beat_log_forward : beat_log_data;
 
   assign beat_context = beat_context_hit ? beat_context_forward : beat_context_data;
 
@@ -836,6 +860,7 @@ module read_releaser
       out_zero <= fetch_zero;
       out_end <= fetch_end;
       out_error <= fetch_error;
+      out_tag <= fetch_tag;
     end
   end
 
@@ -845,5 +870,11 @@ module read_releaser
   assign r_beat_last = out_end && beat_context.last;
   assign rd_burst_done_valid = out_valid && out_end && beat_context.last;
   assign rd_burst_done_stream = out_stream;
+
+  // log a beat that the fabric returned in error; error bursts have no node or address
+  assign error_log_valid = out_valid && !out_zero && out_error;
+  assign error_log_tag = out_tag;
+  assign error_log_node = beat_log.node;
+  assign error_log_addr = beat_log.addr;
 
 endmodule

@@ -166,6 +166,14 @@ module rls_initiator
   logic                               cfg_enable;
   logic [15:0]                        cfg_drain_cycles;
   logic [31:0]                        cfg_dropped;
+  logic                               error_log_valid;
+  logic [TAG_W-1:0]                   error_log_tag;
+  logic [NODE_W-1:0]                  error_log_node;
+  logic [ADDR_W-1:0]                  error_log_addr;
+  logic                               cfg_error_valid;
+  logic [TAG_W-1:0]                   cfg_error_tag;
+  logic [NODE_W-1:0]                  cfg_error_node;
+  logic [ADDR_W-1:0]                  cfg_error_addr;
 
   // AXI4 lookups and queues
   localparam int AR_MAP_W = 92;
@@ -788,7 +796,11 @@ module rls_initiator
     .rd_packet_done_valid  (rd_packet_done_valid),
     .rd_packet_done_stream (rd_packet_done_stream),
     .rd_burst_done_valid   (rd_burst_done_valid),
-    .rd_burst_done_stream  (rd_burst_done_stream)
+    .rd_burst_done_stream  (rd_burst_done_stream),
+    .error_log_valid       (error_log_valid),
+    .error_log_tag         (error_log_tag),
+    .error_log_node        (error_log_node),
+    .error_log_addr        (error_log_addr)
   );
 
   // write retirement
@@ -833,6 +845,10 @@ module rls_initiator
     .cfg_req_wstrb    (cfg_req_wstrb),
     .cfg_ack          (cfg_ack),
     .response_dropped (response_dropped),
+    .error_log_valid  (error_log_valid),
+    .error_log_tag    (error_log_tag),
+    .error_log_node   (error_log_node),
+    .error_log_addr   (error_log_addr),
     .win_valid        (win_valid),
     .win_base         (win_base),
     .win_size         (win_size),
@@ -846,7 +862,11 @@ module rls_initiator
     .draining         (draining),
     .cfg_enable       (cfg_enable),
     .cfg_drain_cycles (cfg_drain_cycles),
-    .cfg_dropped      (cfg_dropped)
+    .cfg_dropped      (cfg_dropped),
+    .cfg_error_valid  (cfg_error_valid),
+    .cfg_error_tag    (cfg_error_tag),
+    .cfg_error_node   (cfg_error_node),
+    .cfg_error_addr   (cfg_error_addr)
   );
 
   // AXI4-Lite slave
@@ -886,6 +906,10 @@ module rls_initiator
     .cfg_drain_cycles (cfg_drain_cycles),
     .credit_init      (credit_init),
     .cfg_dropped      (cfg_dropped),
+    .cfg_error_valid  (cfg_error_valid),
+    .cfg_error_tag    (cfg_error_tag),
+    .cfg_error_node   (cfg_error_node),
+    .cfg_error_addr   (cfg_error_addr),
     .win_valid        (win_valid),
     .win_base         (win_base),
     .win_size         (win_size),

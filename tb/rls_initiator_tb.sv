@@ -2070,6 +2070,7 @@ module rls_initiator_tb;
     bit [1:0] expect_resp;
     bit [1:0] resp;
     bit [47:0] written;
+    model_packet_list_t logged;
 
     watchdog_limit = 7000;
     lat_min = 100;
@@ -2122,12 +2123,29 @@ module rls_initiator_tb;
     void'(read_burst(11, WIN0_BASE + 48'h90_8000, 15));
     wait_quiet(2000, "read back");
 
+    // check the error log against the packet that carried the error beat
+    note("error log");
+    logged = map_burst(WIN0_BASE + 48'h8000, 15, 6, 1);
+    lite_read(REG_ERR_LOG, value);
+    if (value[0] !== 1'b1 || value[13:8] !== 6'(logged[1].node))
+      error($sformatf("ERR_LOG 0x%08h, expected VALID and node %0d", value, logged[1].node));
+    lite_read(REG_ERR_ADDR_LO, value);
+    if (value !== logged[1].addr[31:0])
+      error($sformatf("ERR_ADDR_LO 0x%08h, expected 0x%08h", value, logged[1].addr[31:0]));
+    lite_read(REG_ERR_ADDR_HI, value);
+    if (value !== {16'd0, logged[1].addr[47:32]})
+      error($sformatf("ERR_ADDR_HI 0x%08h, expected 0x%08h", value, logged[1].addr[47:32]));
+    lite_write(REG_ERR_LOG, 1);
+    lite_read(REG_ERR_LOG, value);
+    if (value[0] !== 1'b0)
+      error($sformatf("ERR_LOG 0x%08h after clearing VALID", value));
+
     // check register map errors
-    void'(reg_expected(12'h030, expect_data, expect_resp));
-    lite_start(0, 12'h030, 0);
+    void'(reg_expected(12'h040, expect_data, expect_resp));
+    lite_start(0, 12'h040, 0);
     lite_finish(value, resp);
-    if (resp != expect_resp)
-      error($sformatf("read of 0x030 gave resp %0d, expected SLVERR", resp));
+    if (resp != expect_resp || resp != 2'b10)
+      error($sformatf("read of 0x040 gave resp %0d, expected SLVERR", resp));
     lite_write(REG_TIMEOUT_TICK, 5);
     lite_read(REG_TIMEOUT_TICK, value);
     lite_write(REG_ID, 0);
