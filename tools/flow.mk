@@ -1,0 +1,102 @@
+# Flow targets: synthesis, floorplan, placement, global route and their checks
+
+PROJECT_ROOT ?= $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+FLOW_BUILD ?= $(PROJECT_ROOT)/build/flow
+FLOW_THREADS ?= 8
+FLOW_HOME ?= /opt/orfs/flow
+export PROJECT_ROOT FLOW_BUILD FLOW_HOME
+
+GATESYN ?= gatesyn
+LAYPNR ?= $(shell command -v laypnr)
+OPENROAD ?= $(shell command -v openroad)
+SIGNOFF ?= signoff
+
+DESIGN_JSON = $(PROJECT_ROOT)/designs/rls_initiator.json
+RTL_FILES ?= $(addprefix $(PROJECT_ROOT)/,$(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON)))
+FUNC_SDC = $(PROJECT_ROOT)/constraints/func.sdc
+FLOW_FILES = $(addprefix $(PROJECT_ROOT)/flow/,config.mk outline.tcl macros.tcl pins.tcl pdn.tcl \
+  scan_swap.tcl scan_stitch.tcl post_cts.tcl) $(PROJECT_ROOT)/constraints/func.sdc
+
+STAMPS = $(FLOW_BUILD)/stamps
+SYNTH_DIR = $(FLOW_BUILD)/synth
+SYNTH_NETLIST = $(SYNTH_DIR)/rls_initiator.v
+ORFS_HOME = $(FLOW_BUILD)
+RESULTS = $(ORFS_HOME)/results/asap7/rls_initiator/base
+PLACED_DEF = $(FLOW_BUILD)/rls_initiator_placed.def
+export OPENROAD
+GRT_DEF = $(FLOW_BUILD)/rls_initiator_grt.def
+export RECORDS = $(FLOW_BUILD)/records
+
+# The platform sets DONT_USE_CELLS itself, so the flop without a scan twin is
+# barred on the command line.
+ORFS = mkdir -p $(ORFS_HOME) && $(MAKE) --no-print-directory -C $(ORFS_HOME) \
+  -f $(FLOW_HOME)/Makefile -f $(PROJECT_ROOT)/tools/orfs_steps.mk \
+  DESIGN_CONFIG=$(PROJECT_ROOT)/flow/config.mk WORK_HOME=$(ORFS_HOME) \
+  OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(FLOW_THREADS) \
+  DONT_USE_CELLS='*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*' \
+  -o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
+
+# Write the checksum of files $(2) to stamp $(1) if it changed. A stage then
+# reruns when the content of its inputs changes, not when their dates do.
+define stamp
+	@mkdir -p $(dir $(1))
+	@sha256sum $(2) | sha256sum > $(1).new
+	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); echo "stamp: $(notdir $(1)) changed"; fi
+endef
+
+.PHONY: synth floorplan place grt early check-floorplan check-floorplan-bad FORCE
+
+$(STAMPS)/synth.sum: FORCE
+	$(call stamp,$@,$(RTL_FILES) $(PROJECT_ROOT)/tools/synth.tcl $(FUNC_SDC))
+
+$(STAMPS)/layout.sum: FORCE
+	$(call stamp,$@,$(FLOW_FILES))
+
+# synthesis
+synth: $(SYNTH_NETLIST)
+$(SYNTH_NETLIST): $(STAMPS)/synth.sum
+	@mkdir -p $(SYNTH_DIR)
+	@echo "synth: $(words $(RTL_FILES)) RTL files on $(FLOW_THREADS) threads"
+	$(GATESYN) $(PROJECT_ROOT)/tools/synth.tcl $(SYNTH_DIR) $(FLOW_THREADS) $(FUNC_SDC) $(RTL_FILES) \
+	  > $(SYNTH_DIR)/synth.log 2>&1 || (tail -30 $(SYNTH_DIR)/synth.log; exit 1)
+	@grep -E '^(cells|registers|area|worst slack|total negative)|FLOW-04[0-2]' $(SYNTH_DIR)/synth.log
+	@awk -f $(PROJECT_ROOT)/tools/vt_share.awk $(SYNTH_DIR)/cells.rpt | tee $(SYNTH_DIR)/vt_share.txt
+
+# floorplan: outline from the synthesized area, macros, grid and scan flops
+floorplan: $(RESULTS)/2_floorplan.odb
+$(RESULTS)/2_floorplan.odb: $(SYNTH_NETLIST) $(STAMPS)/layout.sum
+	mkdir -p $(RESULTS)
+	cp $(SYNTH_NETLIST) $(RESULTS)/1_2_yosys.v
+	cp $(FUNC_SDC) $(RESULTS)/1_2_yosys.sdc
+	cp $(SYNTH_NETLIST) $(RESULTS)/1_synth.v
+	$(ORFS) OUTLINE_NETLIST=$(SYNTH_NETLIST) do-outline
+	$(ORFS) do-1_synth do-floorplan
+
+# placement, with the chains stitched after the first global placement
+place: $(PLACED_DEF)
+$(PLACED_DEF): $(RESULTS)/2_floorplan.odb
+	$(ORFS) do-place
+	$(ORFS) PLACED_DEF=$(PLACED_DEF) STAGE_DB=3_place.odb do-write-def
+	$(ORFS) STAGE_DB=3_place.odb STAGE=place do-stage-report
+	$(ORFS) CHECK_DEF=$(PLACED_DEF) IMAGE_FILE=$(FLOW_BUILD)/rls_initiator_placed.png OPENROAD=$(OPENROAD) do-picture
+
+# clock tree and global route
+grt: $(GRT_DEF)
+$(GRT_DEF): $(PLACED_DEF)
+	$(ORFS) do-cts do-grt
+	$(ORFS) PLACED_DEF=$(GRT_DEF) STAGE_DB=5_1_grt.odb do-write-def
+	$(ORFS) STAGE_DB=5_1_grt.odb STAGE=grt do-stage-report
+
+# floorplan and scan targets on the placed design
+check-floorplan: $(PLACED_DEF)
+	$(ORFS) CHECK_DEF=$(PLACED_DEF) OPENROAD=$(OPENROAD) do-check-floorplan
+
+# the same check on a copy with one AXI4 pin moved to the north edge, which must fail
+check-floorplan-bad: $(PLACED_DEF)
+	python3 $(PROJECT_ROOT)/scripts/move_pin_north.py $(PLACED_DEF) $(FLOW_BUILD)/bad_pin.def s_axi_awvalid
+	! $(ORFS) CHECK_DEF=$(FLOW_BUILD)/bad_pin.def OPENROAD=$(OPENROAD) do-check-floorplan
+	@echo "check-floorplan-bad: the check failed on the moved pin, as it must"
+
+# sign-off's constraint and tap checks on the placed design
+early: $(PLACED_DEF)
+	cd $(PROJECT_ROOT) && $(SIGNOFF) run signoff/rls_initiator.toml --early $(PLACED_DEF) --out $(FLOW_BUILD)/early
