@@ -1,0 +1,66 @@
+# OpenROAD-flow-scripts settings for rls_initiator
+
+export DESIGN_NAME = rls_initiator
+export DESIGN_NICKNAME = rls_initiator
+export PLATFORM = asap7
+
+# libraries: LVT leads and SLVT serves where timing needs it; SS for setup, FF for hold
+export ASAP7_USE_VT = LVT SLVT
+export CORNER = WC
+export SRAM_MASTERS = fakeram_256x128 fakeram_256x64 fakeram7_256x34 fakeram7_256x32
+export ADDITIONAL_LEFS = $(foreach name,$(SRAM_MASTERS),$(PLATFORM_DIR)/lef/$(name).lef)
+export ADDITIONAL_LIBS = $(foreach name,$(SRAM_MASTERS),$(PLATFORM_DIR)/lib/NLDM/$(name).lib)
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# netlist and constraints
+export SYNTH_NETLIST_FILES = $(FLOW_BUILD)/synth/rls_initiator.v
+export SDC_FILE = $(PROJECT_ROOT)/constraints/func.sdc
+export MODE_SDC = $(PROJECT_ROOT)/constraints/func.sdc
+
+# outline, from the synthesized area
+export FREE_AREA_UTILIZATION = 0.61
+export OUTLINE_ASPECT = 1.4
+export OUTLINE_ASPECT_MIN = 1.3
+export CORRIDOR_MIN = 12
+export CORRIDOR_MAX = 20
+export CORE_MARGIN = 2.16
+export OUTLINE_FILE = $(FLOW_BUILD)/outline.mk
+-include $(OUTLINE_FILE)
+
+# macros: keep-outs only on pin sides, so rows reach every pinless side
+export MACRO_PLACEMENT_TCL = $(PROJECT_ROOT)/flow/macros.tcl
+export MACRO_KEEPOUT = 2.0
+export BANK_CHANNEL_WIDTH = 10.8
+export EAST_BAND_SHARE = 0.3
+export BANK_PATTERN = *reassembly*
+export READ_CONTEXT_PATTERN = *read_releaser*
+export WRITE_CONTEXT_PATTERN = *write_retire*
+export MACRO_ROWS_HALO_X = 0
+export MACRO_ROWS_HALO_Y = 0
+export MACRO_PLACE_HALO = 0 0
+
+# power grid, pins and routing layers
+export PDN_TCL = $(PROJECT_ROOT)/flow/pdn.tcl
+export PRE_IO_PLACEMENT_TCL = $(PROJECT_ROOT)/flow/pins.tcl
+export PLACE_PINS_ARGS = -exclude top:*
+export IO_PLACER_H = M4 M6
+export IO_PLACER_V = M5
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# scan: swap after the floorplan, stitch after the first global placement
+export POST_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/scan_swap.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_ROOT)/flow/scan_stitch.tcl
+export SCAN_CHAINS = 32
+export SCAN_BAND_HEIGHT = 10.8
+export SCAN_OUT_BUFFER = BUFx2_ASAP7_75t_L
+export SCAN_CHAIN_FILE = $(RESULTS_DIR)/scan_chains.tsv
+
+# placement
+export PLACE_DENSITY = 0.70
+
+# clock tree: the constraints are read again once the tree is built
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(PROJECT_ROOT)/flow/post_cts.tcl
