@@ -273,6 +273,10 @@ module rls_initiator_tb;
   // statistics
   int expected_dropped = 0;
   int injected_sent = 0;
+  int duplicates_left = 0;
+  int duplicates_planned = 0;
+  bit [3:0] duplicated_beats [256];
+  bit duplicated_acks [256];
   int request_latency_max = 0;
   int response_latency_max = 0;
   int reads_in_fabric = 0;
@@ -366,6 +370,11 @@ module rls_initiator_tb;
   int deferred_beat [$];
 
   // stream slots seen on TX
+  int stream_reads [128];
+  bit stream_fenced [128];
+  bit stream_write_error [128];
+  int stream_writes [128];
+  int stream_writes_peak [128];
   int fabric_pending [256];
   int bind_stream [256];
   bit bind_valid [256];
@@ -379,6 +388,9 @@ module rls_initiator_tb;
   tb_response ready_credits [$];
   tb_packet read_tags [256];
   tb_packet write_tags [256];
+  bit generation_seen [2][256];
+  bit [3:0] generation_last [2][256];
+  int tag_uses [2][256];
   bit [31:0] slot_busy [128];
   tb_packet write_packet;
   int tx_credits_held = 0;
@@ -717,6 +729,11 @@ module rls_initiator_tb;
     if (!b.error && b.acks_left > 0)
       error($sformatf("B of ID %0d (burst at 0x%0h) before the fabric acknowledged %0d of its packets",
                       id, b.addr, b.acks_left));
+    if (!b.error)
+      foreach (b.fabric[p]) begin
+        stream_writes[b.fabric[p].ttag[14:8]]--;
+        duplicate_ack(b.fabric[p]);
+      end
     b.response_step = cycle;
     writes_outstanding--;
   endfunction
@@ -777,6 +794,8 @@ module rls_initiator_tb;
           if (latency > response_latency_max)
             response_latency_max = latency;
         end
+        if (beat == b.packets[packet.index].last)
+          duplicate_read(packet);
       end
     end
 
@@ -912,6 +931,8 @@ module rls_initiator_tb;
     end
 
     // check the fence barrier
+    if (b.fence)
+      stream_fenced[int'(packet.ttag[14:8])] = 1;
     foreach (b.barrier[i]) begin
       fence_checks++;
       if (!b.barrier[i].error && (b.barrier[i].last_ack_step < 0 || b.barrier[i].last_ack_step + 1 >= cycle))
@@ -1016,6 +1037,45 @@ module rls_initiator_tb;
     return copy;
   endfunction
 
+  // Send each response of a finished packet once more. The packet's R beats or its
+  // burst's B are already out, so the tag is free or carries a newer generation.
+  function automatic void duplicate_read(tb_packet packet);
+    tb_response copy;
+
+    if (duplicates_left <= 0)
+      return;
+    for (int i = 0; i <= packet.count; i++) begin
+      copy = new();
+      copy.kind = RESPONSE_BEAT;
+      copy.ttag = packet.ttag;
+      copy.beat = i;
+      copy.offset = packet.beat + i;
+      copy.error = 0;
+      copy.data = ~packet.data[i];
+      copy.droppable = 1;
+      schedule(copy, cycle + $urandom_range(2, 60));
+      duplicated_beats[packet.ttag[7:0]][copy.offset] = 1;
+      duplicates_planned++;
+      duplicates_left--;
+    end
+  endfunction
+
+  function automatic void duplicate_ack(tb_packet packet);
+    tb_response copy;
+
+    if (duplicates_left <= 0 || packet == null)
+      return;
+    copy = new();
+    copy.kind = RESPONSE_ACK;
+    copy.ttag = packet.ttag;
+    copy.error = 0;
+    copy.droppable = 1;
+    schedule(copy, cycle + $urandom_range(2, 60));
+    duplicated_acks[packet.ttag[7:0]] = 1;
+    duplicates_planned++;
+    duplicates_left--;
+  endfunction
+
   function automatic void credit_return(tb_packet packet);
     tb_response credit;
     int latency;
@@ -1029,6 +1089,48 @@ module rls_initiator_tb;
       wheel[(cycle + latency) % 4096].push_back(credit);
     else
       schedule(credit, cycle + latency);
+  endfunction
+
+  // each allocation of a tag advances its generation by one
+  function automatic void check_generation(bit is_write, int tag, bit [3:0] generation);
+    string kind;
+
+    kind = "read";
+    if (is_write)
+      kind = "write";
+    if (generation_seen[is_write][tag] && generation != generation_last[is_write][tag] + 4'd1)
+      error($sformatf("%s tag %0d sent with generation %0d after %0d", kind, tag, generation,
+                      generation_last[is_write][tag]));
+    generation_seen[is_write][tag] = 1;
+    generation_last[is_write][tag] = generation;
+    tag_uses[is_write][tag]++;
+  endfunction
+
+  function automatic void clear_tag_history();
+    foreach (tag_uses[kind, tag]) begin
+      generation_seen[kind][tag] = 0;
+      tag_uses[kind][tag] = 0;
+    end
+    foreach (stream_reads[s]) begin
+      stream_reads[s] = 0;
+      stream_writes[s] = 0;
+    end
+  endfunction
+
+  // report how far the run spread over tags and stream slots
+  function automatic void report_spread();
+    int reused [2];
+    int least;
+
+    reused = '{0, 0};
+    foreach (tag_uses[kind, tag])
+      reused[kind] += tag_uses[kind][tag] >= 2;
+    least = NEVER;
+    for (int s = 0; s < stream_slots; s++)
+      if (stream_reads[s] < least)
+        least = stream_reads[s];
+    note($sformatf("tags allocated twice or more: %0d read, %0d write; fewest read packets on a stream slot %0d",
+                   reused[0], reused[1], least));
   endfunction
 
   function automatic void read_header();
@@ -1047,6 +1149,8 @@ module rls_initiator_tb;
     slot = int'(tx_hdr_tag[19:15]);
     if (read_tags[tag] != null)
       error($sformatf("read tag %0d reused while its packet is outstanding", tag));
+    check_generation(0, tag, tx_hdr_tag[23:20]);
+    stream_reads[stream]++;
     if (!match_packet(0, b, index)) begin
       error($sformatf("read header node %0d port %0d addr 0x%0h beat %0d count %0d matches no request",
                       tx_hdr_node, tx_hdr_port, tx_hdr_addr, tx_hdr_beat, tx_hdr_count));
@@ -1101,6 +1205,7 @@ module rls_initiator_tb;
     tb_packet packet;
     int index;
     int tag;
+    int stream;
 
     tag = int'(tx_hdr_tag[7:0]);
     if (write_packet != null)
@@ -1111,6 +1216,11 @@ module rls_initiator_tb;
       error($sformatf("write header slot field %0d, expected zero", tx_hdr_tag[19:15]));
     if (write_tags[tag] != null)
       error($sformatf("write tag %0d reused while its packet is outstanding", tag));
+    check_generation(1, tag, tx_hdr_tag[23:20]);
+    stream = int'(tx_hdr_tag[14:8]);
+    stream_writes[stream]++;
+    if (stream_writes[stream] > stream_writes_peak[stream])
+      stream_writes_peak[stream] = stream_writes[stream];
 
     packet = new();
     packet.is_write = 1;
@@ -1171,6 +1281,8 @@ module rls_initiator_tb;
       beat_addr = packet.burst.addr + 48'((packet.burst.packets[packet.index].first + i) * 64);
       packet.error[0] |= error_beat(1, beat_addr);
     end
+    if (packet.error[0] && packet.index < packet.burst.packets.size() - 1)
+      stream_write_error[int'(packet.ttag[14:8])] = 1;
     check_model(fabric_write(packet.node, packet.port, packet.addr, packet.beat, packet.count,
                              packet.data, packet.wstrb, packet.error[0]));
     response = new_response(RESPONSE_ACK, packet, 0);
@@ -1422,6 +1534,7 @@ module rls_initiator_tb;
     rx_flit_steps.delete();
     expected_dropped = 0;
     issue_allowed_step = NEVER;
+    clear_tag_history();
     model_reset();
   endfunction
 
@@ -1973,7 +2086,7 @@ module rls_initiator_tb;
     bit [47:0] stale_write;
     bit [47:0] duplicate_write;
 
-    watchdog_limit = 5000;
+    watchdog_limit = 12000;
     lat_min = 100;
     lat_max = 300;
     power_on();
@@ -2001,11 +2114,54 @@ module rls_initiator_tb;
     steps(800);
     feeding = 0;
     wait_quiet(3000, "live traffic");
+
+    // fill every tag twice, the first time with duplicates
+    for (int round = 0; round < 2; round++)
+      every_tag(round == 0);
     steps(200);
-    note($sformatf("%0d stale or duplicated responses sent", injected_sent));
-    if (injected_sent != 4 + 1 + 1 + 1)
-      error($sformatf("%0d injected responses sent, planned 7", injected_sent));
+    note($sformatf("%0d stale or duplicated responses sent, %0d of them duplicates of finished packets",
+                   injected_sent, duplicates_planned));
+    if (injected_sent != 4 + 1 + 1 + 1 + duplicates_planned)
+      error($sformatf("%0d injected responses sent, planned %0d", injected_sent, 7 + duplicates_planned));
     check_dropped();
+  endtask
+
+  // Hold the responses until all 256 read and write tags are out, then return them.
+  // Read packets are four beats, so the duplicates reach every tag and beat offset.
+  task automatic every_tag(bit duplicates);
+    int missing_beats;
+    int missing_acks;
+
+    if (duplicates)
+      note("256 read and 256 write packets with responses held, each response sent again after its R or B");
+    else
+      note("256 read and 256 write packets with responses held");
+    reads_in_fabric_max = 0;
+    writes_in_fabric_max = 0;
+    duplicates_left = duplicates ? 2 * RD_TAGS * 4 : 0;
+    hold_until_step = cycle + 700;
+    for (int i = 0; i < 64; i++)
+      void'(read_burst(16 + i % 16, WIN0_BASE + 48'h30_0000 + 48'(i) * 48'h400, 15));
+    for (int i = 0; i < 256; i++)
+      void'(write_burst(16 + i % 16, WIN0_BASE + 48'hB0_0000 + 48'(i) * 48'h100, 0));
+    wait_quiet(4000, "held responses");
+    duplicates_left = 0;
+    if (reads_in_fabric_max != RD_TAGS || writes_in_fabric_max != WR_TAGS)
+      error($sformatf("outstanding packets peaked at %0d reads and %0d writes, expected %0d and %0d",
+                      reads_in_fabric_max, writes_in_fabric_max, RD_TAGS, WR_TAGS));
+    if (!duplicates)
+      return;
+
+    missing_beats = 0;
+    missing_acks = 0;
+    foreach (duplicated_beats[tag]) begin
+      missing_beats += 4 - $countones(duplicated_beats[tag]);
+      missing_acks += !duplicated_acks[tag];
+    end
+    note($sformatf("duplicates sent for all but %0d read tag beats and %0d write tags", missing_beats,
+                   missing_acks));
+    if (missing_beats > 0 || missing_acks > 0)
+      error("the duplicates did not reach every tag");
   endtask
 
   // full stream table
@@ -2016,7 +2172,7 @@ module rls_initiator_tb;
     tb_burst newcomer;
     int start;
 
-    watchdog_limit = 9000;
+    watchdog_limit = 14000;
     lat_min = 300;
     lat_max = 500;
     power_on();
@@ -2060,6 +2216,57 @@ module rls_initiator_tb;
       note($sformatf("new ID completed after %0d cycles", newcomer.response_step - start));
     feeding = 0;
     wait_quiet(3000, "busy IDs to drain");
+    deep_writes();
+  endtask
+
+  // Take each stream slot in turn with an ID that keeps more than 128 write bursts
+  // outstanding, then sends a fenced read that waits for all of them. Each ID keeps
+  // its slot afterwards with two reads always open, so the next ID takes the next slot.
+  task automatic deep_writes();
+    bit [47:0] base;
+    tb_burst round [$];
+    tb_burst keepers [$];
+    bit keeping;
+    int shallow;
+
+    note($sformatf("140 single-beat writes outstanding on one ID, for each of the %0d stream slots in turn",
+                   stream_slots));
+    base = WIN0_BASE + 48'h40_0000;
+    add_latency(1, base, base + 48'h40_0000, 160);
+    keeping = 1;
+    fork
+      while (keeping) begin
+        for (int i = 0; i < keepers.size(); i++)
+          if (keepers[i].response_step >= 0)
+            keepers[i] = read_burst(keepers[i].id, WIN0_BASE + 48'h20_0000 + 48'(keepers[i].id) * 48'h1000 +
+                                    48'($urandom_range(0, 63)) * 48'h40, 0);
+        @(step_done);
+      end
+    join_none
+
+    // start the next ID once enough tags are free for all of its writes
+    for (int s = 0; s < stream_slots; s++) begin
+      round.delete();
+      for (int i = 0; i < 140; i++)
+        round.push_back(write_burst(100 + s, base + 48'(s) * 48'h1_0000 + 48'(i) * 48'h100, 0));
+      void'(read_burst(100 + s, base + 48'(s) * 48'h1_0000, 0, 1));
+      for (int k = 0; k < 2; k++)
+        keepers.push_back(read_burst(100 + s, WIN0_BASE + 48'h20_0000 + 48'(100 + s) * 48'h1000, 0));
+      waiting_for = $sformatf("the writes of ID %0d", 100 + s);
+      while (round[round.size() - 1].first_flit_step < 0 || round[30].response_step < 0)
+        @(step_done);
+    end
+    keeping = 0;
+    wait_quiet(4000, "deep writes");
+
+    // A burst counts from its header on TX to its B, so allow for a few B responses
+    // formed and not yet taken.
+    shallow = 0;
+    for (int s = 0; s < stream_slots; s++)
+      shallow += stream_writes_peak[s] < 136;
+    note($sformatf("stream slots that never held 136 write bursts between TX and B: %0d", shallow));
+    if (shallow > 0)
+      error("a stream slot never held 136 write bursts between TX and B");
   endtask
 
   // error bursts and error responses
@@ -2447,7 +2654,7 @@ module rls_initiator_tb;
     tb_burst free_fence;
     int start;
 
-    watchdog_limit = 5000;
+    watchdog_limit = 11000;
     lat_min = 100;
     lat_max = 200;
     power_on();
@@ -2494,9 +2701,66 @@ module rls_initiator_tb;
     if (free_fence.first_flit_step - free_fence.accept_step > 20)
       error($sformatf("a fence with no earlier write held its read for %0d cycles",
                       free_fence.first_flit_step - free_fence.accept_step));
+    every_slot_fence();
     note($sformatf("%0d packet checks against fence barriers", fence_checks));
     if (fence_checks < 4)
       error("too few fenced packets were checked");
+  endtask
+
+  // Keep every stream slot busy with a slow read of its own ID. Then give each ID a
+  // write whose W data comes late and whose first packet is acknowledged with an
+  // error, a fenced read behind it and a plain write after the fence, and later the
+  // same with a fenced write. The fenced read is presented once the write has left
+  // on TX.
+  task automatic every_slot_fence();
+    bit [47:0] holder_base;
+    bit [47:0] base;
+    tb_burst holders [$];
+    tb_burst first;
+    tb_burst fenced;
+    int missing_fence;
+    int missing_error;
+
+    note($sformatf("fences and write acknowledge errors on all %0d stream slots", stream_slots));
+    holder_base = WIN0_BASE + 48'h60_0000;
+    add_latency(0, holder_base, holder_base + 48'h1_0000, 2900);
+    add_latency(1, WIN0_BASE + 48'hC0_0000, WIN0_BASE + 48'hD0_0000, 80);
+    for (int s = 0; s < stream_slots; s++)
+      holders.push_back(read_burst(40 + s, holder_base + 48'(s) * 48'h100, 0));
+    waiting_for = "a slow read on every stream slot";
+    while (holders[holders.size() - 1].first_flit_step < 0)
+      @(step_done);
+
+    for (int turn = 0; turn < 2 * stream_slots; turn++) begin
+      base = WIN0_BASE + 48'hC0_0000 + 48'(turn) * 48'h2000;
+      add_error(1, base + 48'h40);
+      first = write_burst(40 + turn % stream_slots, base, 15, 0, 6, 1, 30);
+      if (turn < stream_slots) begin
+        fenced = read_burst(40 + turn, base + 48'h1000, 3, 1);
+        fenced.present_step = NEVER;
+        while (first.first_flit_step < 0)
+          @(step_done);
+        fenced.present_step = cycle + 1;
+        while (fenced.accept_step < 0)
+          @(step_done);
+      end
+      else
+        fenced = write_burst(40 + turn % stream_slots, base + 48'h1000, 3, 1);
+      void'(write_burst(40 + turn % stream_slots, base + 48'h1800, 3));
+      steps(80);
+    end
+    wait_quiet(4000, "fences on every stream slot");
+
+    missing_fence = 0;
+    missing_error = 0;
+    for (int s = 0; s < stream_slots; s++) begin
+      missing_fence += !stream_fenced[s];
+      missing_error += !stream_write_error[s];
+    end
+    note($sformatf("stream slots without a fenced packet %0d, without an error on a packet before the last %0d",
+                   missing_fence, missing_error));
+    if (missing_fence > 0 || missing_error > 0)
+      error("fences or write errors missed a stream slot");
   endtask
 
   // main
@@ -2523,6 +2787,7 @@ module rls_initiator_tb;
     ar_current = null;
     aw_current = null;
     write_packet = null;
+    clear_tag_history();
     void'($value$plusargs("test=%s", test_name));
     note($sformatf("core_clk %0.3f ns, cfg_clk %0.3f ns", period_ns, 2 * period_ns));
 
@@ -2541,6 +2806,7 @@ module rls_initiator_tb;
       "fence": run_fence();
       default: error($sformatf("unknown test %s", test_name));
     endcase
+    report_spread();
     finish_run();
   end
 
