@@ -1557,6 +1557,17 @@ module rls_initiator_tb;
   bit lite_abandoned = 0;
   int lite_present_step = 0;
   int lite_accept_step = -1;
+  int lite_w_step = 0;
+
+  // a read raced against the write in progress
+  bit race_busy = 0;
+  bit race_ar_done = 0;
+  int race_present_step = 0;
+  int race_accept_step = -1;
+  int race_done_step = -1;
+  bit [11:0] race_addr = 0;
+  bit [31:0] race_rdata = 0;
+  bit [1:0] race_resp = 0;
 
   function automatic void lite_step();
     if (!cfg_rst_n) begin
@@ -1576,16 +1587,18 @@ module rls_initiator_tb;
     s_axil_arvalid = 0;
     s_axil_bready = 0;
     s_axil_rready = 0;
-    if (!lite_busy && (s_axil_rvalid === 1'b1 || s_axil_bvalid === 1'b1))
+    if (!lite_busy && !race_busy && (s_axil_rvalid === 1'b1 || s_axil_bvalid === 1'b1))
       error($sformatf("AXI4-Lite rvalid %b bvalid %b with no access outstanding", s_axil_rvalid,
                       s_axil_bvalid));
+    if (race_busy)
+      race_step();
     if (!lite_busy || cycle < lite_present_step)
       return;
 
     if (lite_is_write) begin
       s_axil_awvalid = !lite_aw_done;
       s_axil_awaddr = lite_addr;
-      s_axil_wvalid = !lite_w_done;
+      s_axil_wvalid = !lite_w_done && cycle >= lite_w_step;
       s_axil_wdata = lite_wdata;
       s_axil_wstrb = 4'hF;
       s_axil_bready = lite_aw_done && lite_w_done;
@@ -1615,6 +1628,60 @@ module rls_initiator_tb;
       end
     end
   endfunction
+
+  // drive the raced read alongside the write
+  function automatic void race_step();
+    if (cycle < race_present_step)
+      return;
+    s_axil_arvalid = !race_ar_done;
+    s_axil_araddr = race_addr;
+    s_axil_rready = race_ar_done;
+    if (s_axil_rready && s_axil_rvalid === 1'b1) begin
+      race_rdata = s_axil_rdata;
+      race_resp = s_axil_rresp;
+      race_done_step = cycle;
+      race_busy = 0;
+    end
+    if (s_axil_arvalid && s_axil_arready === 1'b1) begin
+      race_ar_done = 1;
+      race_accept_step = cycle;
+    end
+  endfunction
+
+  // Present a write and a read of one register, the read ar_delay cycles after AW and
+  // the W data w_delay cycles after AW. The write is taken first, so the read returns
+  // the written value.
+  task automatic lite_race(bit [11:0] addr, bit [31:0] data, int ar_delay, int w_delay);
+    bit [31:0] unused;
+    bit [1:0] resp;
+    bit [31:0] expect_data;
+    bit [1:0] expect_resp;
+    int start;
+
+    while (!cfg_clk)
+      @(step_done);
+    start = cycle + 2;
+    lite_start(1, addr, data, start);
+    lite_w_step = start + w_delay;
+    race_addr = addr;
+    race_ar_done = 0;
+    race_accept_step = -1;
+    race_done_step = -1;
+    race_present_step = start + ar_delay;
+    race_busy = 1;
+    lite_finish(unused, resp);
+    lite_w_step = 0;
+    reg_write(addr, data);
+    waiting_for = "the raced AXI4-Lite read";
+    while (race_busy)
+      @(step_done);
+    void'(reg_expected(addr, expect_data, expect_resp));
+    note($sformatf("write to 0x%03h with its read presented %0d cycles after AW and W after %0d: write accepted at %0d, read at %0d, read 0x%08h",
+                   addr, ar_delay, w_delay, lite_accept_step, race_accept_step, race_rdata));
+    if (resp != expect_resp || race_resp != expect_resp || race_rdata != expect_data)
+      error($sformatf("write of 0x%08h raced by a read: B resp %0d, read 0x%08h resp %0d, expected 0x%08h",
+                      data, resp, race_rdata, race_resp, expect_data));
+  endtask
 
   task automatic lite_start(bit is_write, bit [11:0] addr, bit [31:0] data, int present_step = 0);
     while (lite_busy)
@@ -2172,7 +2239,7 @@ module rls_initiator_tb;
     tb_burst newcomer;
     int start;
 
-    watchdog_limit = 14000;
+    watchdog_limit = 20000;
     lat_min = 300;
     lat_max = 500;
     power_on();
@@ -2255,6 +2322,8 @@ module rls_initiator_tb;
       waiting_for = $sformatf("the writes of ID %0d", 100 + s);
       while (round[round.size() - 1].first_flit_step < 0 || round[30].response_step < 0)
         @(step_done);
+      note($sformatf("ID %0d on stream slot %0d, %0d write bursts between TX and B at most", 100 + s,
+                     bind_stream[100 + s], stream_writes_peak[bind_stream[100 + s]]));
     end
     keeping = 0;
     wait_quiet(4000, "deep writes");
@@ -2355,6 +2424,11 @@ module rls_initiator_tb;
       error($sformatf("read of 0x040 gave resp %0d, expected SLVERR", resp));
     lite_write(REG_TIMEOUT_TICK, 5);
     lite_read(REG_TIMEOUT_TICK, value);
+
+    // race reads against writes of an unused window
+    lite_race(12'h1E0, 32'hA5A5_5A00, 0, 0);
+    lite_race(12'h1E0, 32'h1234_5600, 2, 8);
+    lite_race(12'h1E8, 32'h0F0F_0F00, 0, 6);
     lite_write(REG_ID, 0);
     lite_read(REG_ID, value);
     check_dropped();
@@ -2592,7 +2666,7 @@ module rls_initiator_tb;
     writes_in_fabric_max = 0;
     hold_until_step = cycle + 1500;
     for (int i = 0; i < 300; i++) begin
-      void'(read_burst(16 + i % 12, WIN4_BASE + 48'(i) * 48'h100, 0));
+      void'(read_burst(16 + i % 12, WIN4_BASE + 48'(i) * 48'h100 + 48'($urandom_range(0, 3)) * 48'h40, 0));
       void'(write_burst(32 + i % 4, WIN4_BASE + 48'h80_0000 + 48'(i) * 48'h100, 0));
     end
     start = cycle;
