@@ -58,8 +58,11 @@ export SCAN_BAND_HEIGHT = 10.8
 export SCAN_OUT_BUFFER = BUFx2_ASAP7_75t_L
 export SCAN_CHAIN_FILE = $(RESULTS_DIR)/scan_chains.tsv
 
-# placement
+# placement, with the port registers held at their edges from the first
+# global placement on, so that the chains are stitched where they stay
 export PLACE_DENSITY = 0.70
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_ROOT)/flow/port_regions.tcl
+export PORT_BAND_WIDTH = 12
 
 # clock tree: the constraints are read again once the tree is built
 export SKIP_CTS_REPAIR_TIMING = 1

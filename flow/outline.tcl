@@ -49,11 +49,14 @@ set core_area [expr {$scan_area / $target + $macro_area + $keepout_area}]
 set bank_height 84.0
 set height [expr {sqrt($core_area / $::env(OUTLINE_ASPECT))}]
 
-# keep the corridor between the bank rows within its range
+# The aspect comes first. A short outline grows to the least corridor between
+# the bank rows; a tall one widens the corridor, which then takes logic too.
 set least [expr {2 * $bank_height + $::env(CORRIDOR_MIN)}]
-set most [expr {2 * $bank_height + $::env(CORRIDOR_MAX)}]
-set height [expr {min(max($height, $least), $most)}]
+set height [expr {max($height, $least)}]
 set width [expr {$core_area / $height}]
+if {$height - 2 * $bank_height > $::env(CORRIDOR_MAX)} {
+  utl::warn FLW 903 [format "corridor %.1f um is wider than %s um" [expr {$height - 2 * $bank_height}] $::env(CORRIDOR_MAX)]
+}
 
 # snap to rows and sites, rounding up
 set row 0.270

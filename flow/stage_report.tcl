@@ -111,6 +111,7 @@ if {$stage eq "grt"} {
       lappend cuts [expr {[$box xMax] + 1}]
     }
   }
+  set cuts [lsort -unique -integer $cuts]
   set tracks 0
   dict for {y0 y1} $rows {
     incr tracks [expr {($y1 - $y0) / $pitch}]

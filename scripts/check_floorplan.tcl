@@ -365,7 +365,7 @@ proc source_of {net} {
     }
     set driver [$pin getInst]
     set cell [[$driver getMaster] getName]
-    if {[string match INV* $cell]} {
+    if {[regexp {^(INV|CKINV)} $cell]} {
       incr inverted
     } elseif {![regexp {^(BUF|HB)} $cell]} {
       set found $driver
