@@ -15,7 +15,7 @@ DESIGN_JSON = $(PROJECT_ROOT)/designs/rls_initiator.json
 RTL_FILES ?= $(addprefix $(PROJECT_ROOT)/,$(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON)))
 FUNC_SDC = $(PROJECT_ROOT)/constraints/func.sdc
 FLOW_FILES = $(addprefix $(PROJECT_ROOT)/flow/,config.mk outline.tcl macros.tcl pins.tcl pdn.tcl \
-  scan_swap.tcl scan_stitch.tcl post_cts.tcl) $(PROJECT_ROOT)/constraints/func.sdc
+  scan_swap.tcl scan_stitch.tcl port_regions.tcl post_cts.tcl) $(PROJECT_ROOT)/constraints/func.sdc
 
 STAMPS = $(FLOW_BUILD)/stamps
 SYNTH_DIR = $(FLOW_BUILD)/synth
@@ -59,8 +59,10 @@ $(SYNTH_NETLIST): $(STAMPS)/synth.sum
 	@echo "synth: $(words $(RTL_FILES)) RTL files on $(FLOW_THREADS) threads"
 	$(GATESYN) $(PROJECT_ROOT)/tools/synth.tcl $(SYNTH_DIR) $(FLOW_THREADS) $(FUNC_SDC) $(RTL_FILES) \
 	  > $(SYNTH_DIR)/synth.log 2>&1 || (tail -30 $(SYNTH_DIR)/synth.log; exit 1)
-	@grep -E '^(cells|registers|area|worst slack|total negative)|FLOW-04[0-2]' $(SYNTH_DIR)/synth.log
-	@awk -f $(PROJECT_ROOT)/tools/vt_share.awk $(SYNTH_DIR)/cells.rpt | tee $(SYNTH_DIR)/vt_share.txt
+	@mkdir -p $(RECORDS)
+	@grep -E '^(cells|registers|area|worst slack|total negative)|FLOW-04[0-6]' $(SYNTH_DIR)/synth.log \
+	  | tee $(RECORDS)/synth.txt
+	@awk -f $(PROJECT_ROOT)/tools/vt_share.awk $(SYNTH_DIR)/cells.rpt | tee -a $(RECORDS)/synth.txt
 
 # floorplan: outline from the synthesized area, macros, grid and scan flops
 floorplan: $(RESULTS)/2_floorplan.odb

@@ -21,3 +21,7 @@ do-check-floorplan:
 
 do-picture:
 	QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_init $(PROJECT_ROOT)/flow/picture.tcl 2>&1 | tail -5
+
+# any script of one's own under the flow's variables, as SCRIPT=path
+do-tcl:
+	$(OPENROAD_CMD) $(SCRIPT)
