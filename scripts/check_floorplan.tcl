@@ -246,16 +246,12 @@ foreach port [$block getBTerms] {
   foreach shape $shapes {
     foreach box [$shape getBoxes] {
       set layer [$box getTechLayer]
-      if {[$box xMin] == [$die xMin]} {
-        set side west
-      } elseif {[$box xMax] == [$die xMax]} {
-        set side east
-      } elseif {[$box yMin] == [$die yMin]} {
-        set side south
-      } elseif {[$box yMax] == [$die yMax]} {
-        set side north
-      } else {
-        set side inside
+      set gaps [list \
+        west [expr {[$box xMin] - [$die xMin]}] east [expr {[$die xMax] - [$box xMax]}] \
+        south [expr {[$box yMin] - [$die yMin]}] north [expr {[$die yMax] - [$box yMax]}]]
+      set side [lindex [lsort -integer -stride 2 -index 1 $gaps] 0]
+      if {[dict get $gaps $side] > 0} {
+        set side "inside, nearest the [lindex [lsort -integer -stride 2 -index 1 $gaps] 0]"
       }
       set wanted [expr {$edge eq "south" ? "VERTICAL" : "HORIZONTAL"}]
       if {$side ne $edge} {
