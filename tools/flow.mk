@@ -96,7 +96,7 @@ check-floorplan: $(PLACED_DEF)
 # the same check on a copy with one AXI4 pin moved to the north edge, which must fail
 check-floorplan-bad: $(PLACED_DEF)
 	python3 $(PROJECT_ROOT)/scripts/move_pin_north.py $(PLACED_DEF) $(FLOW_BUILD)/bad_pin.def s_axi_awvalid
-	! $(ORFS) CHECK_DEF=$(FLOW_BUILD)/bad_pin.def OPENROAD=$(OPENROAD) do-check-floorplan
+	! ( $(ORFS) CHECK_DEF=$(FLOW_BUILD)/bad_pin.def OPENROAD=$(OPENROAD) do-check-floorplan )
 	@echo "check-floorplan-bad: the check failed on the moved pin, as it must"
 
 # sign-off's constraint and tap checks on the placed design
