@@ -2286,29 +2286,36 @@ module rls_initiator_tb;
     deep_writes();
   endtask
 
+  // keep two reads open on each ID in keepers
+  bit keeping = 0;
+  tb_burst keepers [$];
+
+  task automatic keep_slots();
+    while (keeping) begin
+      for (int i = 0; i < keepers.size(); i++)
+        if (keepers[i].response_step >= 0)
+          keepers[i] = read_burst(keepers[i].id, WIN0_BASE + 48'h20_0000 + 48'(keepers[i].id) * 48'h1000 +
+                                  48'($urandom_range(0, 63)) * 48'h40, 0);
+      @(step_done);
+    end
+  endtask
+
   // Take each stream slot in turn with an ID that keeps more than 128 write bursts
   // outstanding, then sends a fenced read that waits for all of them. Each ID keeps
   // its slot afterwards with two reads always open, so the next ID takes the next slot.
   task automatic deep_writes();
     bit [47:0] base;
     tb_burst round [$];
-    tb_burst keepers [$];
-    bit keeping;
     int shallow;
 
     note($sformatf("140 single-beat writes outstanding on one ID, for each of the %0d stream slots in turn",
                    stream_slots));
     base = WIN0_BASE + 48'h40_0000;
     add_latency(1, base, base + 48'h40_0000, 160);
+    keepers.delete();
     keeping = 1;
     fork
-      while (keeping) begin
-        for (int i = 0; i < keepers.size(); i++)
-          if (keepers[i].response_step >= 0)
-            keepers[i] = read_burst(keepers[i].id, WIN0_BASE + 48'h20_0000 + 48'(keepers[i].id) * 48'h1000 +
-                                    48'($urandom_range(0, 63)) * 48'h40, 0);
-        @(step_done);
-      end
+      keep_slots();
     join_none
 
     // start the next ID once enough tags are free for all of its writes
