@@ -62,9 +62,10 @@ set_output_delay {*}$cfg_edge -max 600 [get_ports s_axil_* -filter "direction ==
 set_max_delay 680 -ignore_clock_latency -from [get_ports {core_rst_n cfg_rst_n}]
 set_false_path -hold -from [get_ports {core_rst_n cfg_rst_n}]
 
-# Scan ports carry no data in this mode. The inputs reach only scan muxes that scan_en holds on D, and are timed
-# with no outside delay so that the first flop of each chain keeps its check.
-set_input_delay {*}$core_edge 0 [get_ports scan_in*]
+# Scan ports carry no data in this mode. The inputs reach only scan muxes that scan_en holds on D. They are
+# timed with a nominal 100 ps outside, so that the first flop of each chain keeps its check.
+set_input_delay {*}$core_edge -min 0 [get_ports scan_in*]
+set_input_delay {*}$core_edge -max 100 [get_ports scan_in*]
 
 # Nothing outside samples the scan outputs in this mode, so their paths are cut here and timed in shift mode.
 # The delay only gives the cut its paths.
