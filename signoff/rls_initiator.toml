@@ -58,12 +58,12 @@ mode = "func"
 
 # Ports that the specification's limits leave out of a mode. In func, scan_en
 # holds the chains on their functional inputs and nothing outside samples
-# scan_out, so the scan ports carry no outside delay there. In shift, the
+# scan_out, so the scan ports carry only a nominal outside delay there. In shift, the
 # functional ports keep their functional budgets.
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
-input_ns = [0.0, 0.0]
+input_ns = [0.0, 0.100]
 output_ns = [0.0, 0.0]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 5
