@@ -1558,6 +1558,7 @@ module rls_initiator_tb;
   int lite_present_step = 0;
   int lite_accept_step = -1;
   int lite_w_step = 0;
+  int lite_aw_step = 0;
 
   // a read raced against the write in progress
   bit race_busy = 0;
@@ -1596,7 +1597,7 @@ module rls_initiator_tb;
       return;
 
     if (lite_is_write) begin
-      s_axil_awvalid = !lite_aw_done;
+      s_axil_awvalid = !lite_aw_done && cycle >= lite_aw_step;
       s_axil_awaddr = lite_addr;
       s_axil_wvalid = !lite_w_done && cycle >= lite_w_step;
       s_axil_wdata = lite_wdata;
@@ -1648,21 +1649,25 @@ module rls_initiator_tb;
     end
   endfunction
 
-  // Present a write and a read of one register, the read ar_delay cycles after AW and
-  // the W data w_delay cycles after AW. The write is taken first, so the read returns
-  // the written value.
-  task automatic lite_race(bit [11:0] addr, bit [31:0] data, int ar_delay, int w_delay);
+  // Present a write and a read of one register, the read ar_delay cycles and the W
+  // data w_delay cycles after the start, and AW aw_delay cycles after it. With AW
+  // presented no later than the read, the write is taken first and the read returns
+  // the written value. Otherwise the read may return either value.
+  task automatic lite_race(bit [11:0] addr, bit [31:0] data, int ar_delay, int w_delay, int aw_delay = 0);
     bit [31:0] unused;
+    bit [31:0] old_data;
     bit [1:0] resp;
     bit [31:0] expect_data;
     bit [1:0] expect_resp;
     int start;
 
+    void'(reg_expected(addr, old_data, expect_resp));
     while (!cfg_clk)
       @(step_done);
     start = cycle + 2;
     lite_start(1, addr, data, start);
     lite_w_step = start + w_delay;
+    lite_aw_step = start + aw_delay;
     race_addr = addr;
     race_ar_done = 0;
     race_accept_step = -1;
@@ -1671,13 +1676,16 @@ module rls_initiator_tb;
     race_busy = 1;
     lite_finish(unused, resp);
     lite_w_step = 0;
+    lite_aw_step = 0;
     reg_write(addr, data);
     waiting_for = "the raced AXI4-Lite read";
     while (race_busy)
       @(step_done);
     void'(reg_expected(addr, expect_data, expect_resp));
-    note($sformatf("write to 0x%03h with its read presented %0d cycles after AW and W after %0d: write accepted at %0d, read at %0d, read 0x%08h",
-                   addr, ar_delay, w_delay, lite_accept_step, race_accept_step, race_rdata));
+    note($sformatf("write to 0x%03h with AW, W and its read presented after %0d, %0d and %0d cycles: AW accepted at %0d, read at %0d, read 0x%08h",
+                   addr, aw_delay, w_delay, ar_delay, lite_accept_step, race_accept_step, race_rdata));
+    if (ar_delay < aw_delay && race_rdata == old_data)
+      expect_data = old_data;
     if (resp != expect_resp || race_resp != expect_resp || race_rdata != expect_data)
       error($sformatf("write of 0x%08h raced by a read: B resp %0d, read 0x%08h resp %0d, expected 0x%08h",
                       data, resp, race_rdata, race_resp, expect_data));
@@ -2301,18 +2309,22 @@ module rls_initiator_tb;
   endtask
 
   // Take each stream slot in turn with an ID that keeps more than 128 write bursts
-  // outstanding, then sends a fenced read that waits for all of them. Each ID keeps
-  // its slot afterwards with two reads always open, so the next ID takes the next slot.
+  // outstanding, then sends a fenced read once they have all left on TX, so that it
+  // waits for the writes still open. Each ID keeps its slot afterwards with two reads
+  // always open, so the next ID takes the next slot.
   task automatic deep_writes();
     bit [47:0] base;
     tb_burst round [$];
+    tb_burst fenced;
     int shallow;
+    int waited;
 
-    note($sformatf("140 single-beat writes outstanding on one ID, for each of the %0d stream slots in turn",
+    note($sformatf("140 single-beat writes on one ID, for each of the %0d stream slots in turn",
                    stream_slots));
     base = WIN0_BASE + 48'h40_0000;
-    add_latency(1, base, base + 48'h40_0000, 160);
+    add_latency(1, base, base + 48'h40_0000, 200);
     keepers.delete();
+    waited = 0;
     keeping = 1;
     fork
       keep_slots();
@@ -2323,14 +2335,18 @@ module rls_initiator_tb;
       round.delete();
       for (int i = 0; i < 140; i++)
         round.push_back(write_burst(100 + s, base + 48'(s) * 48'h1_0000 + 48'(i) * 48'h100, 0));
-      void'(read_burst(100 + s, base + 48'(s) * 48'h1_0000, 0, 1));
+      waiting_for = $sformatf("the writes of ID %0d to leave", 100 + s);
+      while (round[round.size() - 1].first_flit_step < 0)
+        @(step_done);
+      fenced = read_burst(100 + s, base + 48'(s) * 48'h1_0000, 0, 1);
       for (int k = 0; k < 2; k++)
         keepers.push_back(read_burst(100 + s, WIN0_BASE + 48'h20_0000 + 48'(100 + s) * 48'h1000, 0));
       waiting_for = $sformatf("the writes of ID %0d", 100 + s);
-      while (round[round.size() - 1].first_flit_step < 0 || round[30].response_step < 0)
+      while (round[round.size() - 1].first_flit_step < 0 || round[45].response_step < 0)
         @(step_done);
       note($sformatf("ID %0d on stream slot %0d, %0d write bursts between TX and B at most", 100 + s,
                      bind_stream[100 + s], stream_writes_peak[bind_stream[100 + s]]));
+      waited += fenced.barrier.size() > 128;
     end
     keeping = 0;
     wait_quiet(4000, "deep writes");
@@ -2343,6 +2359,9 @@ module rls_initiator_tb;
     note($sformatf("stream slots that never held 136 write bursts between TX and B: %0d", shallow));
     if (shallow > 0)
       error("a stream slot never held 136 write bursts between TX and B");
+    note($sformatf("fenced reads behind more than 128 open writes of their ID: %0d of %0d", waited, stream_slots));
+    if (waited != stream_slots)
+      error("a fenced read had 128 or fewer writes of its ID ahead of it");
   endtask
 
   // error bursts and error responses
@@ -2436,6 +2455,7 @@ module rls_initiator_tb;
     lite_race(12'h1E0, 32'hA5A5_5A00, 0, 0);
     lite_race(12'h1E0, 32'h1234_5600, 2, 8);
     lite_race(12'h1E8, 32'h0F0F_0F00, 0, 6);
+    lite_race(12'h1E8, 32'hF0F0_F000, 0, 0, 6);
     lite_write(REG_ID, 0);
     lite_read(REG_ID, value);
     check_dropped();
