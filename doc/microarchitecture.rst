@@ -325,13 +325,98 @@ Pipelines
 ---------
 
 Request path, from the AR or AW handshake at the pins (cycle 0): stream lookup
-and window compare on the burst start (1), packet address, node index and
-remote address (2), issue with credit and tag (3), TX flit assembled (4), TX
-flit register drives ``tx_`` (5). The AR queue sits between cycles 1 and 2 and
-is bypassed when empty.
+and window-limit compare on the burst start and end (1), window pick, offset
+and first packet's node (2), AR queue entry with its registered ready bit, or
+the write splitter's burst register (3), packet register (4), issue with credit
+and tag (5), TX flit register drives ``tx_`` (6). A read reaches ``tx_`` in 6
+cycles on an idle block; a write leaves 5 cycles after its last W beat is in the
+buffer, so a four-beat write whose beats follow its AW takes 7. The bound is 8.
 
-Response path, from the RX flit register (cycle 0): parse and generation check,
-beat into its bank group's write queue (1), SRAM write and arrival bit (2, or
-3 when a read holds the group), per-stream ready (3), round-robin grant and
-read address (4), SRAM read (5), read data in the bank channel (6), AND-OR
-chain and R queue, which passes a beat straight to ``s_axi_r*`` when empty (7).
+Response path, in order: the RX queue head, where the generation and the
+expected-beat bit are checked; the bank group's two-entry write queue and the
+SRAM write (later while a read holds the group); the arrival event, registered
+and queued at one a cycle; the arrival bit; the per-stream ready bits and the
+round-robin grant; the SRAM read; the read data register in the bank channel;
+the AND-OR chain into the R queue head, which drives ``s_axi_r*``. The
+testbench measures 9 cycles from the edge that takes the RX flit to the edge
+that launches the R beat on an idle block (bound 10).
+
+Signals added in implementation
+-------------------------------
+
+The units use these signals besides those above. Each is at most one event a
+cycle unless its width says otherwise.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Width
+     - From
+     - To
+     - Meaning
+   * - ``ar_held_valid``, ``ar_held_id``, ``aw_held_valid``, ``aw_held_id``
+     - 2, 2 x 8 each
+     - ``axi_slave_port``
+     - ``stream_table``
+     - requests in the input and skid registers, not yet looked up; their IDs
+       keep their stream slots
+   * - ``ar_lookup_*``, ``aw_lookup_*``
+     - request fields
+     - ``axi_slave_port``
+     - ``stream_table``, splitters
+     - the head request offered for lookup, with grant, slot and fence group
+       back
+   * - ``ar_map*``, ``ar_queue_*``
+     - 92 per entry
+     - ``read_splitter``
+     - ``axi_slave_port``
+     - the mapped read burst written into the AR queue, and the entries, ages
+       and ready bits the splitter picks from
+   * - ``stream_hold``
+     - 2 x ``STREAMS``
+     - ``stream_table``
+     - splitters
+     - fence hold per slot and group
+   * - ``rd_pkt_*``, ``wr_pkt_*``, ``rd_reserve_*``, ``rd_window_used``
+     - packet fields
+     - splitters, ``issue_stage``
+     - ``issue_stage``, ``read_splitter``
+     - packets offered to issue, the destination one-hot included, and each
+       stream's read window occupancy, reserved a burst at a time
+   * - ``frame_*``
+     - header fields
+     - ``issue_stage``
+     - ``tx_framer``
+     - headers of packets that send a flit
+   * - ``w_push``, ``w_pop``, ``w_drop``, ``w_head_data``, ``w_head_strb``
+     - 1, 1, 1, 512, 64
+     - ``axi_slave_port``, ``tx_framer``, ``write_splitter``
+     - the same
+     - W buffer entry, send and discard, and its head register
+   * - ``beat_*``
+     - beat fields, ``beat_ready`` 4
+     - ``rx_parser``
+     - ``reassembly_buffer``
+     - a checked RX beat, taken when its bank group's queue has room
+   * - ``arrival_*``
+     - beat fields
+     - ``reassembly_buffer``
+     - ``read_releaser``
+     - a beat now in the SRAM
+   * - ``bank_read_group``, ``bank_read_tag``
+     - 4, 8
+     - ``read_releaser``
+     - ``reassembly_buffer``
+     - the bank group and entry to read
+   * - ``error_log_*``
+     - 1, 8, 6, 48
+     - ``read_releaser``
+     - ``cfg_registers``
+     - a beat that the fabric returned in error, with its packet's tag, node
+       and remote address
+   * - ``cfg_req*``, ``cfg_ack``
+     - 1, 1, 10, 32, 4, 1
+     - ``cfg_slave``
+     - ``cfg_registers``
+     - register access, a four-phase handshake between the two clocks
