@@ -67,3 +67,11 @@ export PORT_BAND_WIDTH = 12
 # clock tree: the constraints are read again once the tree is built
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PROJECT_ROOT)/flow/post_cts.tcl
+
+# global route: measure the congestion that the floorplan leaves
+# The repair at global route buffered the crossing nets and raised the overflow
+# from 5,994 to 60,570 until the router gave up (run 4). Until fewer nets cross
+# the bank rows, global route runs without that repair and reports its overflow
+# instead of stopping on it.
+export SKIP_INCREMENTAL_REPAIR = 1
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
