@@ -8,8 +8,14 @@ to B5 the budgets. C1 to C5 come from a second reading of the plan. Every fix
 below is in the plan, the interface specification or the chapter on the
 completion-timeout revision.
 
-No cover has run yet, so every cover in the table is planned. Testbench runs
-are named by their ``+test`` value, and run records are kept in ``runs/``.
+Testbench runs are named by their ``+test`` value, and run records are kept
+in ``runs/``. All twelve testbench runs pass on the RTL under the sign-off
+command's bench check, and the message and release pipeline models pass at the
+sizes that the chapter on the ordering models gives. The global route cover of
+O3 and B2 has run and still overflows (runs 4 and 5), so O3 and B2 stay open.
+The utilization script of B1 runs in the floorplan check of every layout. B3
+(static IR drop), B4 (the revision's trial synthesis), and the covers of L3,
+C1 and C2, which belong to the completion-timeout revision, have not run.
 
 .. list-table::
    :header-rows: 1
