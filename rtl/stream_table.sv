@@ -134,7 +134,13 @@ module stream_table
   assign aw_lookup_grant = aw_lookup_valid & ~table_full_stop & ~aw_fence_stall;
 
   assign same_slot = aw_lookup_grant & same_id;
-  assign ar_fence_stall = ar_lookup_fence & (|(ar_hit_vector & hold_vector) | (same_slot & aw_lookup_fence));
+  // A fenced read must not pass a write of its ID that was accepted at the pins but is not looked up yet, or
+  // that write would join the group behind the fence. A write granted in this cycle is ordered first below.
+  logic ar_behind_write;
+
+  assign ar_behind_write = (aw_held_valid[1] & (aw_held_id[1] == ar_lookup_id))
+                         | (aw_held_valid[0] & (aw_held_id[0] == ar_lookup_id) & ~aw_lookup_grant);
+  assign ar_fence_stall = ar_lookup_fence & (|(ar_hit_vector & hold_vector) | (same_slot & aw_lookup_fence) | ar_behind_write);
   assign ar_lookup_grant = ar_lookup_valid & ~table_full_stop & ~ar_waits_for_slot & ~ar_fence_stall;
 
   // fence groups; the write of a same-cycle pair goes first
