@@ -9,11 +9,11 @@ include tools/sim.mk
 include tools/model_test.mk
 include model/model.mk
 
-.PHONY: ci function layout-checks
+.PHONY: ci function
 
 # the test command of the README and CI
 ci: function model-test model-test-bad place check-floorplan check-floorplan-bad early
 
-# lock, design description and every testbench run on the RTL
+# lock, design description, every testbench run on the RTL, and the mutants
 function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(SIGNOFF_OUT)/function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/function
