@@ -89,14 +89,14 @@ The test command, which CI runs through `.ci/run` on a clean checkout, is
 
     make ci
 
-It runs the sign-off command's lock, design and bench checks, the reference
-model's test and its bad-input case, synthesis and layout at full size through
+It runs the sign-off command's lock, design, bench and mutant checks, the
+reference model's test and its bad-input case, synthesis and layout at full size through
 placement, the floorplan check and its bad-input case, and `signoff run --early`
 on the placed design. Other targets:
 
 | Target | What it does |
 |---|---|
-| `make function` | sign-off's lock, design and testbench checks |
+| `make function` | sign-off's lock, design, testbench and mutant checks |
 | `make sim-all`, `make sim-NAME` | the testbench runs on the RTL, standalone |
 | `make model-test`, `make model-test-bad` | the reference model's own test |
 | `make model`, `make model-bad` | the Murphi models of the ordering protocol (outside CI) |
