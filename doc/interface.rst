@@ -480,8 +480,16 @@ accepted in the same cycle as a fenced AW waits with it.
 
 Writes stay in AW order across every ID, because W beats follow AW order. A
 write held by a fence therefore holds the later writes of every other ID. A
-read held by a fence never stops the reads of other IDs, because the read
-splitter takes the oldest burst in the AR queue whose stream can proceed.
+read held by a fence in the AR queue never stops the reads of other IDs,
+because the read splitter takes the oldest burst in the AR queue whose stream
+can proceed.
+
+Two cases hold a channel before the AR queue. A second fenced request of an ID,
+presented while that ID's first fence still holds, waits at lookup and stops
+its channel, for every ID, until the first fence is released. A fenced AR also
+waits at lookup while a write of its ID accepted before it has not been looked
+up yet (for example while its AW waits for the W beats of earlier writes), so
+that the fence counts that write.
 
 Shared resources
 ----------------
@@ -520,7 +528,8 @@ ID has no burst queued or outstanding and no fence hold. An AR and an AW of one
 new ID in the same cycle take one slot. When every slot is busy and a request
 with a new ID is looked up, both channels stop accepting, for every ID, until a
 slot frees. The busy IDs then drain, so the new ID never waits forever. When
-two new IDs wait, the order in which they get slots is free.
+an AR and an AW of two different new IDs are presented in the same cycle, the
+AW takes a slot first and the AR is looked up a cycle later.
 
 An error burst takes one tag and one slot of its ID's arrival window like any
 packet, waits for them like any packet, and keeps its place in its ID's order.
