@@ -168,8 +168,9 @@ C1 and C2, which belong to the completion-timeout revision, have not run.
      - serious
      - ``CONTROL.ENABLE`` resets to 0, and the pools load once per core reset
        when the block starts running (enable set and drain ended).
-     - ``core_reset`` with ``CREDIT_INIT`` other than 16 written before
-       ``ENABLE``, and ``exhaustion``
+     - ``exhaustion``, which writes a ``CREDIT_INIT`` below 16 before
+       ``ENABLE`` and checks that no node ever holds more packets than that,
+       and ``core_reset``, which programs the block during the drain
    * - C4
      - A read error burst with AxSIZE 0 and AxLEN 255 takes one tag, whose
        arrival slot holds four beat bits. The releaser returns 4 beats with
