@@ -164,7 +164,7 @@ var
   current: network_t;
   stale: network_t;
 
--- helpers
+-- common procedures
 
 procedure clear_burst(var b: burst_t);
 begin
