@@ -114,9 +114,9 @@ are estimates.
      - 141,792
      - 16
 
-The records:
+The records, by title:
 
-- `STREAMS` sizing at the first synthesis: streams_sizing.rst
-- runs 1 to 4: first_layouts.rst
-- runs 5 to 8: later_layouts.rst
-- the function checks: function_checks.rst
+- "Sizing STREAMS at the first synthesis": the synthesis sweep
+- "First layouts at full size": runs 1 to 4
+- "Global route and the spread of placed timing": runs 5 to 8
+- "Function checks on the RTL": the sign-off command's function checks

@@ -65,11 +65,11 @@ Closed:
 Open:
 
 - Size: at `STREAMS` = 16 the block is about 56% over the planned 83,000 cells
-  (runs/streams_sizing.rst). No function was cut to reduce it. The sign-off
+  (run records, "Sizing STREAMS at the first synthesis"). No function was cut to reduce it. The sign-off
   command has fitted this machine at about 110,000 cells, so a whole sign-off
   run may not fit at this size.
 - Placed timing is within 34 ps in one run of five, and spreads to -88.6 ps
-  (runs/later_layouts.rst). Three path families are marginal: the one-cycle
+  (run records, "Global route and the spread of placed timing"). Three path families are marginal: the one-cycle
   credit loop, the read beat from the bank columns to the R queue, and the W
   data across the die.
 - Global route overflows on M6 over the bank rows: the RTL puts about 1,800
@@ -81,7 +81,7 @@ Open:
 - `same_id` reaches the throughput goal under the sign-off build but misses it
   by 0.2 GB/s with the project's own simulator build at its default seed.
 - Three mutants over all modules and one in control logic survive
-  (runs/function_checks.rst).
+  (run records, "Function checks on the RTL").
 
 ## Building and testing
 
