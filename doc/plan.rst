@@ -184,12 +184,16 @@ Stream count
 
 ``STREAMS`` sets the number of stream slots, 64 as planned and 16 to 80
 accepted. It scales the stream table, the arrival windows, the head pointers
-and the fence counters, which together are about half of the logic. Sixteen
-streams take about 1/2 x 3/4 = 37% off the cells, and 80 add about
-1/2 x 1/4 = 12.5%. The rate does not change, because about eight busy streams
-reach it. The outline is set for 64 streams. At 80 the cells would fill about
-61% x 1.125 = 69% of the free area, beyond the 66% limit, so that size needs
-its own outline.
+and the fence counters. The plan took these as about half of the logic, so
+that sixteen streams would take about 1/2 x 3/4 = 37% off the cells. The rate
+does not change, because about eight busy streams reach it.
+
+The first synthesis of the RTL found otherwise: each stream slot costs about
+1,450 cells, and the logic that all streams share is about 95,000 cells
+(188,586 cells at 64 streams, 118,830 at 16). ``STREAMS`` is therefore set to
+16, the value nearest the planned 83,000 cells, and the outline is derived for
+16 streams. A larger ``STREAMS`` needs its own outline, since the final drop
+must still fit at 66%.
 
 Clocks
 ------
