@@ -64,14 +64,15 @@ Closed:
 
 Open:
 
-- Size: at `STREAMS` = 16 the block is about 56% over the planned 83,000 cells
-  (run records, "Sizing STREAMS at the first synthesis"). No function was cut to reduce it. The sign-off
-  command has fitted this machine at about 110,000 cells, so a whole sign-off
-  run may not fit at this size.
-- Placed timing is within 34 ps in one run of five, and spreads to -88.6 ps
-  (run records, "Global route and the spread of placed timing"). Three path families are marginal: the one-cycle
-  credit loop, the read beat from the bank columns to the R queue, and the W
-  data across the die.
+- Size: at `STREAMS` = 16 the block is about 56% over the planned 83,000
+  cells (run records, "Sizing STREAMS at the first synthesis"). No function
+  was cut to reduce it. The sign-off command has fitted this machine at about
+  110,000 cells, so a whole sign-off run may not fit at this size.
+- Placed timing is within 34 ps in one of the four runs of the present flow
+  (runs 3, 4, 5 and 7) and spreads to -88.6 ps (run records, "Global route
+  and the spread of placed timing"). Three path families are marginal: the
+  one-cycle credit loop, the read beat from the bank columns to the R queue,
+  and the W data across the die.
 - Global route overflows on M6 over the bank rows: the RTL puts about 1,800
   wires across each cut, against the plan's 1,100. This must be settled before
   the outline is frozen.
@@ -80,8 +81,8 @@ Open:
   completion-timeout revision's trial synthesis.
 - `same_id` reaches the throughput goal under the sign-off build but misses it
   by 0.2 GB/s with the project's own simulator build at its default seed.
-- Three mutants over all modules and one in control logic survive
-  (run records, "Function checks on the RTL").
+- Three mutants over all modules and one in control logic survive (run
+  records, "Function checks on the RTL").
 
 ## Building and testing
 
@@ -90,9 +91,10 @@ The test command, which CI runs through `.ci/run` on a clean checkout, is
     make ci
 
 It runs the sign-off command's lock, design, bench and mutant checks, the
-reference model's test and its bad-input case, synthesis and layout at full size through
-placement, the floorplan check and its bad-input case, and `signoff run --early`
-on the placed design. Other targets:
+reference model's test and its bad-input case, synthesis and layout at full
+size through placement, the floorplan check and its bad-input case, and
+`signoff run --early` on the placed design, in about 30 minutes on 15 cores.
+Other targets:
 
 | Target | What it does |
 |---|---|
