@@ -14,6 +14,6 @@ include model/model.mk
 # the test command of the README and CI
 ci: function model-test model-test-bad place check-floorplan check-floorplan-bad early
 
-# lock, design description, every testbench run on the RTL, and the mutants
+# lock, design description, every testbench run on the RTL, coverage and the mutants
 function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/function

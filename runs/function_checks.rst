@@ -37,6 +37,12 @@ on commit f829ef7 (STREAMS = 16), 12 minutes 38 seconds::
 
 The bench runs in 3.7 to 5.9 seconds of simulation for all twelve runs.
 
+``signoff run signoff/rls_initiator.toml --only coverage`` on the same commit,
+6 minutes 55 seconds::
+
+  PASS  coverage     3 of 3 items passed, 412 s
+  lines_percent = 98.9, branches_percent = 97.2 (bar 90 each)
+
 Surviving mutants, each answered by no test yet:
 
 - ``u_stream_table.ar_behind_write``, its skid-register term stuck at 0. This

@@ -26,7 +26,7 @@ notes and the completion-timeout revision. Run records are in [runs/](runs/).
 ## Targets and results
 
 The design is **not signed off**: only the sign-off command's lock, design,
-bench and mutant checks and its early constraint checks have run, and the layout
+bench, coverage and mutant checks and its early constraint checks have run, and the layout
 has gone no further than global route. Figures resting on the fakeram views,
 which have a typical corner only, are estimates.
 
@@ -37,6 +37,7 @@ which have a typical corner only, are estimates.
 | Head-of-stream beat to R data | within 10 cycles | 9 cycles | f829ef7, sign-off bench, `latency` |
 | Testbench runs | all pass | 12 of 12 | f829ef7, sign-off bench |
 | Mutants, all modules / control | 85% / 70% | 90% / 95% | f829ef7, sign-off mutants |
+| Coverage, lines / branches | 90% / 90% | 98.9% / 97.2% | f829ef7, sign-off coverage |
 | Size | about 83,000 instances | 129,395 synthesized, 143,161 placed (`STREAMS` = 16, the lowest legal value) | 0168c1f synthesis; f829ef7 run 7 |
 | core_clk at SS (placed, ideal clocks, 5% derates, 20 ps uncertainty) | 680 ps; placed WNS -34 ps or better | WNS -31.9 to -88.6 ps over runs 3 to 7 | runs 3 to 7 |
 | Hold uncertainty 8 ps, at SS and FF | slack >= 0 | not measured after the clock tree's repair | |
@@ -77,7 +78,7 @@ Open:
   wires across each cut, against the plan's 1,100. This must be settled before
   the outline is frozen.
 - Not run: clock tree closure, detailed route, GDS, the whole sign-off, static
-  IR drop, coverage, equivalence, scan shift and four-state simulations, and the
+  IR drop, equivalence, scan shift and four-state simulations, and the
   completion-timeout revision's trial synthesis.
 - `same_id` reaches the throughput goal under the sign-off build but misses it
   by 0.2 GB/s with the project's own simulator build at its default seed.
@@ -90,15 +91,15 @@ The test command, which CI runs through `.ci/run` on a clean checkout, is
 
     make ci
 
-It runs the sign-off command's lock, design, bench and mutant checks, the
-reference model's test and its bad-input case, synthesis and layout at full
+It runs the sign-off command's lock, design, bench, coverage and mutant
+checks, the reference model's test and its bad-input case, synthesis and layout at full
 size through placement, the floorplan check and its bad-input case, and
-`signoff run --early` on the placed design, in about 30 minutes on 15 cores.
+`signoff run --early` on the placed design, in about 35 minutes on 15 cores.
 Other targets:
 
 | Target | What it does |
 |---|---|
-| `make function` | sign-off's lock, design, testbench and mutant checks |
+| `make function` | sign-off's lock, design, testbench, coverage and mutant checks |
 | `make sim-all`, `make sim-NAME` | the testbench runs on the RTL, standalone |
 | `make model-test`, `make model-test-bad` | the reference model's own test |
 | `make model`, `make model-bad` | the Murphi models of the ordering protocol (outside CI) |
