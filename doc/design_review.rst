@@ -33,8 +33,10 @@ C1 and C2, which belong to the completion-timeout revision, have not run.
      - serious
      - An AR queue of 8 from which the splitter takes the oldest burst whose
        stream can proceed, and 32-packet windows.
-     - ``workload`` with 8 KB reads of one ID and fenced reads among other
-       IDs at full rate, and ``fence``
+     - ``same_id``, with 8 KB reads of one ID and fenced reads among other
+       IDs at full rate, and ``fence``. ``same_id`` meets the rate under the
+       sign-off command's build and misses it by 0.2 GB/s under the project's
+       own simulator build at its default seed.
    * - O2
      - An AW of ID 5 holds slot 3, and its W beats come 200 cycles later.
        Slot 3 is freed when ID 5's read completes and goes to ID 9, and a
