@@ -404,7 +404,27 @@ module axi_slave_port
   assign {w_head_data, w_head_strb} = w_head;
 
   // ------------------------------------------------------------------
-  // R queue: output register and five entries behind it
+  // R queue: input register, output register and six entries behind it
+
+  // The read beat crosses from the bank columns to the west edge in two
+  // cycles. One cycle missed 680 ps after global route.
+  logic           r_in_valid;
+  logic [R_W-1:0] r_in;
+  logic           r_in_clk;
+
+  always_ff @(posedge clk) begin
+    if (rst_q) begin
+      r_in_valid <= 1'b0;
+    end else begin
+      r_in_valid <= r_beat_valid;
+    end
+  end
+
+  clock_gate u_r_in_gate (.clk(clk), .enable(r_beat_valid), .test_enable(test_enable), .gated_clk(r_in_clk));
+
+  always_ff @(posedge r_in_clk) begin
+    r_in <= {r_beat_id, r_beat_resp, r_beat_last, r_beat_data};
+  end
 
   logic                 r_head_valid;
   logic [R_W-1:0]       r_head;
@@ -420,7 +440,7 @@ module axi_slave_port
   logic [R_W-1:0]       r_beat;
   logic [R_W-1:0]       r_entry [R_BUFFER_DEPTH];
 
-  assign r_beat = {r_beat_id, r_beat_resp, r_beat_last, r_beat_data};
+  assign r_beat = r_in;
   assign r_handshake = s_axi_rvalid & s_axi_rready;
 
   // s_axi_rready arrives late, so every update below is formed for both outcomes of the handshake and
@@ -437,11 +457,11 @@ module axi_slave_port
   logic [R_INDEX_W-1:0] r_read_ptr_next;
 
   assign r_stored = r_count != '0;
-  assign r_head_write_held = ~r_head_valid & (r_stored | r_beat_valid);
-  assign r_head_write_taken = r_stored | r_beat_valid;
+  assign r_head_write_held = ~r_head_valid & (r_stored | r_in_valid);
+  assign r_head_write_taken = r_stored | r_in_valid;
   assign r_head_write = r_handshake ? r_head_write_taken : r_head_write_held;
-  assign r_queued_held = r_beat_valid & (r_head_valid | r_stored);
-  assign r_queued_taken = r_beat_valid & r_stored;
+  assign r_queued_held = r_in_valid & (r_head_valid | r_stored);
+  assign r_queued_taken = r_in_valid & r_stored;
   assign r_unload_held = r_head_write_held & r_stored;
   assign r_queued = r_handshake ? r_queued_taken : r_queued_held;
   assign r_unload = r_handshake ? r_stored : r_unload_held;
@@ -458,7 +478,7 @@ module axi_slave_port
       r_read_ptr <= '0;
       r_credit_q <= 1'b0;
     end else begin
-      r_head_valid <= (r_head_valid & ~r_handshake) | r_stored | r_beat_valid;
+      r_head_valid <= (r_head_valid & ~r_handshake) | r_stored | r_in_valid;
       r_count <= r_handshake ? r_count_taken : r_count_held;
       if (r_queued) begin
         r_write_ptr <= r_write_ptr_next;
@@ -476,7 +496,7 @@ module axi_slave_port
 
     clock_gate u_gate (
       .clk         (clk),
-      .enable      (r_beat_valid & (r_write_ptr == i[R_INDEX_W-1:0])),
+      .enable      (r_in_valid & (r_write_ptr == i[R_INDEX_W-1:0])),
       .test_enable (test_enable),
       .gated_clk   (entry_clk)
     );
@@ -490,10 +510,56 @@ module axi_slave_port
     assign r_entry[i] = beat;
   end
 
+  // The head's source is kept one-hot in registers, formed a cycle ahead for
+  // both outcomes of the handshake, and copied so that each copy drives about
+  // 66 bits. Decoding the count and pointer in the cycle of the load missed
+  // 680 ps by 89 ps after placement.
+  localparam int R_PICKS = R_BUFFER_DEPTH + 1;
+  localparam int R_PICK_COPIES = 8;
+
+  logic [R_INDEX_W-1:0] r_pick_ptr_held;
+  logic [R_INDEX_W-1:0] r_pick_ptr_taken;
+  logic [R_PICKS-1:0]   r_pick_held;
+  logic [R_PICKS-1:0]   r_pick_taken;
+  logic [R_PICKS-1:0]   r_pick [R_PICK_COPIES];
+  logic [R_W-1:0]       r_head_next;
+
+  assign r_pick_ptr_held = r_unload_held ? r_read_ptr_next : r_read_ptr;
+  assign r_pick_ptr_taken = r_stored ? r_read_ptr_next : r_read_ptr;
+
+  always_comb begin
+    for (int i = 0; i < R_BUFFER_DEPTH; i++) begin
+      r_pick_held[i] = (r_count_held != '0) && (r_pick_ptr_held == R_INDEX_W'(i));
+      r_pick_taken[i] = (r_count_taken != '0) && (r_pick_ptr_taken == R_INDEX_W'(i));
+    end
+    r_pick_held[R_BUFFER_DEPTH] = r_count_held == '0;
+    r_pick_taken[R_BUFFER_DEPTH] = r_count_taken == '0;
+  end
+
+  for (genvar c = 0; c < R_PICK_COPIES; c++) begin : g_r_pick
+    always_ff @(posedge clk) begin
+      if (rst_q) begin
+        r_pick[c] <= R_PICKS'(1) << R_BUFFER_DEPTH;
+      end else begin
+        r_pick[c] <= r_handshake ? r_pick_taken : r_pick_held;
+      end
+    end
+  end
+
+  // select the head's source bit by bit from the copy of its slice
+  always_comb begin
+    for (int b = 0; b < R_W; b++) begin
+      r_head_next[b] = r_pick[b * R_PICK_COPIES / R_W][R_BUFFER_DEPTH] & r_beat[b];
+      for (int i = 0; i < R_BUFFER_DEPTH; i++) begin
+        r_head_next[b] = r_head_next[b] | (r_pick[b * R_PICK_COPIES / R_W][i] & r_entry[i][b]);
+      end
+    end
+  end
+
   clock_gate u_r_head_gate (.clk(clk), .enable(r_head_write), .test_enable(test_enable), .gated_clk(r_head_clk));
 
   always_ff @(posedge r_head_clk) begin
-    r_head <= r_stored ? r_entry[r_read_ptr] : r_beat;
+    r_head <= r_head_next;
   end
 
   assign s_axi_rvalid = r_head_valid;

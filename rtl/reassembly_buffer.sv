@@ -198,19 +198,20 @@ module reassembly_buffer
       end
     end
 
-    // capture read data straight out of the macros
+    // Capture read data straight out of the macros, and clear it in the cycle
+    // after and during reset, so the chain needs no valid gate on its 512 wires.
     clock_gate u_data_gate (
       .clk         (clk),
-      .enable      (read_pending),
+      .enable      (read_pending | data_valid | !reset_n),
       .test_enable (test_enable),
       .gated_clk   (data_clk)
     );
 
     always_ff @(posedge data_clk) begin
-      data <= macro_rdata;
+      data <= macro_rdata & {DATA_W{read_pending}};
     end
 
-    assign read_chain[g+1] = read_chain[g] | (data & {DATA_W{data_valid}});
+    assign read_chain[g+1] = read_chain[g] | data;
   end
 
   assign r_beat_data = read_chain[BEATS];

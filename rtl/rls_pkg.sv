@@ -57,7 +57,7 @@ package rls_pkg;
   // AXI4 slave queues
   localparam int AR_QUEUE_DEPTH = 8;
   localparam int W_BUFFER_DEPTH = 8;
-  localparam int R_QUEUE_DEPTH = 6;
+  localparam int R_QUEUE_DEPTH = 7;
   localparam int B_QUEUE_DEPTH = 2;
 
   // configuration registers

@@ -175,7 +175,9 @@ module tx_framer
   end
 
   // ------------------------------------------------------------------
-  // TX flit register at the east edge
+  // TX flit registers: the first beside the framer, the second at the east
+  // edge. The W data crosses the die in two cycles, because one cycle of
+  // wire from the west band to the east edge missed 680 ps after global route.
 
   logic    valid_q;
   logic    hdr_valid_q;
@@ -183,6 +185,10 @@ module tx_framer
   logic    hdr_clk;
   logic    data_clk;
   header_t header_q;
+  logic [1:0]        hdr_type_q;
+  logic [DATA_W-1:0] data_q;
+  logic [STRB_W-1:0] strb_q;
+  logic              data_last_q;
 
   always_ff @(posedge clk) begin
     if (rst_q) begin
@@ -207,23 +213,59 @@ module tx_framer
 
   always_ff @(posedge hdr_clk) begin
     header_q <= send_write_header ? candidate[1] : candidate[0];
-    tx_hdr_type <= send_write_header ? HDR_WRITE : HDR_READ;
+    hdr_type_q <= send_write_header ? HDR_WRITE : HDR_READ;
   end
 
   always_ff @(posedge data_clk) begin
-    tx_data <= w_head_data;
-    tx_strb <= w_head_strb;
-    tx_data_last <= data_last;
+    data_q <= w_head_data;
+    strb_q <= w_head_strb;
+    data_last_q <= data_last;
   end
 
-  assign tx_hdr_valid = hdr_valid_q;
-  assign tx_data_valid = data_valid_q;
-  assign tx_valid = valid_q;
-  assign tx_hdr_node = header_q.node;
-  assign tx_hdr_port = header_q.port;
-  assign tx_hdr_addr = header_q.addr;
-  assign tx_hdr_beat = header_q.beat;
-  assign tx_hdr_count = header_q.count;
-  assign tx_hdr_tag = header_q.tag;
+  // second flit register, behind the TX ports
+  logic edge_hdr_clk;
+  logic edge_data_clk;
+
+  always_ff @(posedge clk) begin
+    if (rst_q) begin
+      tx_valid <= 1'b0;
+      tx_hdr_valid <= 1'b0;
+      tx_data_valid <= 1'b0;
+    end else begin
+      tx_valid <= valid_q;
+      tx_hdr_valid <= hdr_valid_q;
+      tx_data_valid <= data_valid_q;
+    end
+  end
+
+  clock_gate u_edge_hdr_gate (
+    .clk         (clk),
+    .enable      (hdr_valid_q),
+    .test_enable (test_enable),
+    .gated_clk   (edge_hdr_clk)
+  );
+
+  clock_gate u_edge_data_gate (
+    .clk         (clk),
+    .enable      (data_valid_q),
+    .test_enable (test_enable),
+    .gated_clk   (edge_data_clk)
+  );
+
+  always_ff @(posedge edge_hdr_clk) begin
+    tx_hdr_type <= hdr_type_q;
+    tx_hdr_node <= header_q.node;
+    tx_hdr_port <= header_q.port;
+    tx_hdr_addr <= header_q.addr;
+    tx_hdr_beat <= header_q.beat;
+    tx_hdr_count <= header_q.count;
+    tx_hdr_tag <= header_q.tag;
+  end
+
+  always_ff @(posedge edge_data_clk) begin
+    tx_data <= data_q;
+    tx_strb <= strb_q;
+    tx_data_last <= data_last_q;
+  end
 
 endmodule
