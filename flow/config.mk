@@ -68,7 +68,8 @@ export PORT_BAND_WIDTH = 12
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PROJECT_ROOT)/flow/post_cts.tcl
 
-# global route: measure the congestion that the floorplan leaves
+# global route: layer capacity, and the congestion that the floorplan leaves
+export FASTROUTE_TCL = $(PROJECT_ROOT)/flow/fastroute.tcl
 # The repair at global route buffered the crossing nets and raised the overflow
 # from 5,994 to 60,570 until the router gave up (run 4). Until fewer nets cross
 # the bank rows, global route runs without that repair and reports its overflow
