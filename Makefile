@@ -7,6 +7,7 @@ SIGNOFF_OUT := build/signoff
 include tools/flow.mk
 include tools/sim.mk
 include tools/model_test.mk
+include tools/gatesim.mk
 include model/model.mk
 
 .PHONY: ci function
