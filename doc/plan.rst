@@ -250,6 +250,70 @@ In shift mode both clock ports run at 100 MHz with ``scan_en`` at 1 and both
 resets held inactive. Shifting 930 bits takes 9.3 us a pattern. The macros are
 not scanned.
 
+Gate-level checks
+~~~~~~~~~~~~~~~~~
+
+Two simulations run on the stitched netlist. ``make gatesim-netlist`` writes
+the Verilog netlist from the placed DEF. To check a later stage, you set
+``GATESIM_DEF`` to its DEF, or ``GATESIM_NETLIST`` to a netlist, and
+``GATESIM_CHAINS`` to its chain file. Both runs use the kit's cell models with
+their timing turned off and the behavioural SRAM views of the testbench, so
+every cell is a zero-delay model and neither run says anything about timing.
+The flops start at X, with no initial or random values.
+
+``make scan-sim`` first traces each chain in the netlist from ``scan_in`` to
+``scan_out`` through buffers and inverters, and compares its flops, in order,
+with the chain file written by the stitching. It also checks that every scan
+flop and clock gate takes ``scan_en`` on its test enable. The testbench then
+holds ``scan_en`` at 1 and both resets inactive, runs both clocks at 100 MHz
+and shifts a pseudo-random pattern into all 32 chains for the longest chain's
+length plus 1,300 clocks. A chain of L flops must show X at its ``scan_out``
+for L - 1 clocks and then its input delayed by L clocks, inverted when L is
+odd, because every scan flop has only QN. A chain fails when its first known
+bit does not come after exactly as many clocks as the chain file gives, when a
+bit is wrong, and when an X follows that point. A chain missing from the chain
+file fails too. ``make scan-sim-bad`` swaps the scan inputs of flops 300 and 900 of
+chain 7, which cuts 600 flops out of the chain, and passes only when the
+simulation fails.
+
+``make xsim`` holds both resets for 16 ``core_clk`` cycles with ``core_clk``
+at 680 ps, ``cfg_clk`` at 1,360 ps, ``scan_en`` at 0 and every functional
+input at 0. It then applies the configuration reset alone and the core reset
+alone, each for 16 cycles, and samples the outputs at every falling edge of
+``core_clk`` for 400 cycles after each release and through the later resets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Outputs
+     - Must be known (neither X nor Z)
+   * - ``s_axi_awready``, ``s_axi_wready``, ``s_axi_arready``,
+       ``s_axi_bvalid``, ``s_axi_rvalid``, ``tx_valid``, ``tx_hdr_valid``,
+       ``tx_data_valid``, ``rx_credit``, ``s_axil_awready``,
+       ``s_axil_wready``, ``s_axil_arready``, ``s_axil_bvalid``,
+       ``s_axil_rvalid``
+     - at every sample after the first release
+   * - ``s_axi_bresp``, ``s_axi_rresp``, ``s_axi_rlast``, ``tx_data_last``,
+       ``s_axil_bresp``, ``s_axil_rresp``
+     - while their valid is high, or at every sample with ``XSIM_ARGS=+strict``
+   * - ``s_axi_bid``, ``s_axi_rid``, ``s_axi_rdata``, every ``tx_hdr_`` field,
+       ``tx_data``, ``tx_strb``, ``s_axil_rdata``
+     - while their valid is high
+
+The run also requires 8 RX credits after each core reset, so that a block
+that never leaves reset cannot pass with its outputs held low. The response
+and last outputs come from registers without a reset and stay X while their
+valid is low, which AXI allows, so the strict run fails on the present netlist.
+``make xsim-bad`` ties the D input of the AXI4 port's local reset register to
+its inactive level and passes only when ``s_axi_awready`` is found unknown.
+Tying the reset term of the ready register alone would not do, because that
+register is recomputed each cycle from state that the local reset clears.
+
+These runs do not check capture with ``scan_en`` at 0 between shifts, any
+timing, the SRAM macros' own views, ``scan_out`` in functional mode, or any
+traffic. With idle inputs no valid output rises, so the checks made while a
+valid is high are not exercised.
+
 Floorplan
 ---------
 
