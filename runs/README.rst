@@ -120,3 +120,4 @@ The records, by title:
 - "First layouts at full size": runs 1 to 4
 - "Global route and the spread of placed timing": runs 5 to 8
 - "Function checks on the RTL": the sign-off command's function checks
+- "Scan shift and four-state simulations": the gate-level checks on the placed netlist of 3328004
