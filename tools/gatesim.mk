@@ -35,7 +35,7 @@ $(GATESIM_BUILD)/rls_initiator.v: $(GATESIM_DEF) $(GATESIM_BUILD)/stamps/def.sum
 
 # kit cells in each threshold flavour, with the project's macro views
 $(GATESIM_CELLS): $(PROJECT_ROOT)/scripts/gate_models.py $(PROJECT_ROOT)/tb/cells/sim_cells.sv
-	python3 $(PROJECT_ROOT)/scripts/gate_models.py --kit $(GATESIM_KIT) \
+	python3 -B $(PROJECT_ROOT)/scripts/gate_models.py --kit $(GATESIM_KIT) \
 	  --macros $(PROJECT_ROOT)/tb/cells/sim_cells.sv -o $@
 
 # Trace the chains of netlist $(1) against the chain file, then shift a
@@ -43,7 +43,7 @@ $(GATESIM_CELLS): $(PROJECT_ROOT)/scripts/gate_models.py $(PROJECT_ROOT)/tb/cell
 # when both pass and the testbench reached its last line.
 define scan_run
 mkdir -p $(2) && cd $(2) && start=$$(date +%s) && \
-python3 $(PROJECT_ROOT)/scripts/trace_scan_chains.py $(abspath $(1)) $(abspath $(GATESIM_CHAINS)) --models $(GATESIM_CELLS) \
+python3 -B $(PROJECT_ROOT)/scripts/trace_scan_chains.py $(abspath $(1)) $(abspath $(GATESIM_CHAINS)) --models $(GATESIM_CELLS) \
   --include $(2)/scan_chains.svh > trace.log 2>&1; trace=$$?; \
 grep -E 'PASS|FAIL|ERROR' trace.log; \
 test -s scan_chains.svh || { echo "scan-sim: no chain figures from the trace"; exit 1; }; \
@@ -69,7 +69,7 @@ scan-sim: $(GATESIM_NETLIST) $(GATESIM_CELLS) $(GATESIM_CHAINS)
 
 # one chain broken by two swapped scan inputs, which the simulation must catch
 $(GATESIM_BUILD)/scan_bad.v: $(GATESIM_NETLIST) $(GATESIM_CELLS) $(GATESIM_CHAINS) $(PROJECT_ROOT)/tests/cases/scan_swap_si.py
-	python3 $(PROJECT_ROOT)/tests/cases/scan_swap_si.py $(GATESIM_NETLIST) $(GATESIM_CHAINS) $@ --models $(GATESIM_CELLS)
+	python3 -B $(PROJECT_ROOT)/tests/cases/scan_swap_si.py $(GATESIM_NETLIST) $(GATESIM_CHAINS) $@ --models $(GATESIM_CELLS)
 
 scan-sim-bad: $(GATESIM_BUILD)/scan_bad.v
 	@if ( $(call scan_run,$(GATESIM_BUILD)/scan_bad.v,$(GATESIM_BUILD)/scan_bad) ); then \
@@ -82,7 +82,7 @@ xsim: $(GATESIM_NETLIST) $(GATESIM_CELLS)
 
 # the AXI4 port's local reset register tied inactive, which must leave s_axi_awready unknown
 $(GATESIM_BUILD)/xsim_bad.v: $(GATESIM_NETLIST) $(GATESIM_CELLS) $(PROJECT_ROOT)/tests/cases/xsim_untie_reset.py
-	python3 $(PROJECT_ROOT)/tests/cases/xsim_untie_reset.py $(GATESIM_NETLIST) $@ --models $(GATESIM_CELLS)
+	python3 -B $(PROJECT_ROOT)/tests/cases/xsim_untie_reset.py $(GATESIM_NETLIST) $@ --models $(GATESIM_CELLS)
 
 xsim-bad: $(GATESIM_BUILD)/xsim_bad.v
 	@if ( $(call xsim_run,$(GATESIM_BUILD)/xsim_bad.v,$(GATESIM_BUILD)/xsim_bad) ); then \
