@@ -139,7 +139,7 @@ C1 and C2, which belong to the completion-timeout revision, have not run.
        flight from grant to output. A two-entry skid buffer loses beats, or
        on credits gives 2/5 of the rate.
      - serious
-     - The releaser runs on credits from a 6-entry R queue, the W buffer holds
+     - The releaser runs on credits from a 7-entry R queue, the W buffer holds
        8 beats, and every ready output comes from a register.
      - ``rready`` with RREADY at random and no beat lost, and ``workload``
        at full rate with RREADY high

@@ -35,7 +35,7 @@ Units and owners of state
      - Holds
    * - ``axi_slave_port``
      - AXI4 input registers, AR queue (8 bursts), AW register, W buffer (8
-       beats), R queue (6 beats), B queue (2 responses)
+       beats), R queue (input register and 7 beats), B queue (2 responses)
    * - ``stream_table``
      - ID per slot, busy count per slot (bursts accepted and not completed),
        fence group, fence hold and write counts per slot
@@ -246,7 +246,7 @@ Response paths
      - 1
      - ``axi_slave_port``
      - ``read_releaser``
-     - an R queue entry was freed; the releaser starts with 6 credits
+     - an R queue entry was freed; the releaser starts with 7 credits
    * - ``b_valid``, ``b_id``, ``b_resp``
      - 1, 8, 2
      - ``write_retire``
@@ -328,18 +328,27 @@ Request path, from the AR or AW handshake at the pins (cycle 0): stream lookup
 and window-limit compare on the burst start and end (1), window pick, offset
 and first packet's node (2), AR queue entry with its registered ready bit, or
 the write splitter's burst register (3), packet register (4), issue with credit
-and tag (5), TX flit register drives ``tx_`` (6). A read reaches ``tx_`` in 6
-cycles on an idle block; a write leaves 5 cycles after its last W beat is in the
-buffer, so a four-beat write whose beats follow its AW takes 7. The bound is 8.
+and tag (5), first TX flit register beside the framer (6), second TX flit
+register at the east edge drives ``tx_`` (7). A read reaches ``tx_`` in 7
+cycles on an idle block; a write leaves 6 cycles after its last W beat is in the
+buffer, so a four-beat write whose beats follow its AW takes 8. The bound is 8.
 
 Response path, in order: the RX queue head, where the generation and the
 expected-beat bit are checked; the bank group's two-entry write queue and the
 SRAM write (later while a read holds the group); the arrival event, registered
 and queued at one a cycle; the arrival bit; the per-stream ready bits and the
-round-robin grant; the SRAM read; the read data register in the bank channel;
-the AND-OR chain into the R queue head, which drives ``s_axi_r*``. The
-testbench measures 9 cycles from the edge that takes the RX flit to the edge
-that launches the R beat on an idle block (bound 10).
+round-robin grant; the SRAM read; the read data register in the bank channel,
+cleared in the cycle after it is read; the AND-OR chain into the R input
+register; the R queue head, which drives ``s_axi_r*``. The testbench measures
+10 cycles from the edge that takes the RX flit to the edge that launches the R
+beat on an idle block, which is the bound.
+
+Both paths cross the die in two cycles. The W data and the read beat each
+travel about 250 um between the west band and the east edge or the bank
+columns, which one cycle did not reach after global route (run records,
+"Routing the full design"). The two extra registers take the last cycle of
+each latency bound, so any further stage on these paths must come out of
+another one.
 
 Signals added in implementation
 -------------------------------

@@ -94,12 +94,12 @@ Queues
      - two four-beat packets, one leaving while the next fills, because a
        write packet is issued only when all of its beats are buffered
    * - R queue
-     - 6 beats
+     - 7 beats
      - ``s_axi_rready`` arrives 340 ps into the cycle, too late to stall the
-       release pipeline, so the releaser runs on credits from this queue. Five
+       release pipeline, so the releaser runs on credits from this queue. Six
        beats are in flight from grant to queue (grant, SRAM read, data
-       register, read chain, credit return), so five credits hold the full
-       rate and the sixth is margin
+       register, read chain, input register at the west edge, credit return),
+       so six credits hold the full rate and the seventh is margin
    * - RX queue
      - 8 flits
      - the block's part of the RX credit loop is about three cycles (input
