@@ -29,10 +29,11 @@ export CORE_MARGIN = 2.16
 export OUTLINE_FILE = $(FLOW_BUILD)/outline.mk
 -include $(OUTLINE_FILE)
 
-# macros: keep-outs only on pin sides, so rows reach every pinless side
+# macros: keep-outs on pin sides; rows stop one gap short of the pinless sides
 export MACRO_PLACEMENT_TCL = $(PROJECT_ROOT)/flow/macros.tcl
 export MACRO_KEEPOUT = 2.0
-export BANK_CHANNEL_WIDTH = 10.8
+export MACRO_EDGE_GAP = 0.216
+export BANK_CHANNEL_WIDTH = 13.5
 export EAST_BAND_SHARE = 0.3
 export BANK_PATTERN = *reassembly*
 export READ_CONTEXT_PATTERN = *read_releaser*
@@ -65,14 +66,26 @@ export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_ROOT)/flow/port_regions.tcl
 export PORT_BAND_WIDTH = 12
 
 # clock tree: the constraints are read again once the tree is built
+# Skew is bounded, because every scan flop's SI is fed straight from its
+# neighbour's output: at 70 ps of skew, hold repair put 31,829 buffers on
+# those paths.
+export CTS_ARGS = -max_skew 20
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PROJECT_ROOT)/flow/post_cts.tcl
+export CLOCK_DELAY_CELL = BUFx4_ASAP7_75t_L
+export CLOCK_DELAY_STAGES_MAX = 16
+export CLOCK_BALANCE_TOLERANCE = 15
+export HOLD_SLACK_MARGIN = 5
 
-# global route: layer capacity, and the congestion that the floorplan leaves
+# global route: layer capacity, then repair on the routed estimates
+# Repair at global route had buffered the crossing nets until the router gave
+# up (run 4, overflow from 5,994 to 60,570). With 90% of M6 kept and the die
+# crossed in two cycles, the overflow before repair is about 400, and timing at
+# placement misses the long crossing nets by up to 360 ps that only the
+# layer-aware estimates of global route show.
 export FASTROUTE_TCL = $(PROJECT_ROOT)/flow/fastroute.tcl
-# The repair at global route buffered the crossing nets and raised the overflow
-# from 5,994 to 60,570 until the router gave up (run 4). Until fewer nets cross
-# the bank rows, global route runs without that repair and reports its overflow
-# instead of stopping on it.
-export SKIP_INCREMENTAL_REPAIR = 1
+export SKIP_INCREMENTAL_REPAIR = 0
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
+
+# routed database: rounds of timing repair, each routed and extracted again
+export ECO_ROUNDS = 3

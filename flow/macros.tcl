@@ -8,6 +8,8 @@ set core_y0 [expr {[$core yMin] / double($dbu)}]
 set core_x1 [expr {[$core xMax] / double($dbu)}]
 set core_y1 [expr {[$core yMax] / double($dbu)}]
 set keepout $::env(MACRO_KEEPOUT)
+set edge_gap $::env(MACRO_EDGE_GAP)
+set row_cuts {}
 
 # Return the instances of a master whose names match a hierarchy pattern, in the
 # order of the indexes in their names, so that bank 5 follows bank 4.
@@ -61,6 +63,19 @@ proc place_with_keepout {inst x y orientation {ceiling ""}} {
   set blockage [odb::dbBlockage_create [ord::get_db_block] \
     [expr {round($left * $dbu)}] [expr {round($y * $dbu)}] \
     [expr {round(($left + $keepout) * $dbu)}] [expr {round(($y + $height) * $dbu)}]]
+
+  # Keep the rows, and with them the M1 and M2 rails, short of the pinless
+  # side too. Rails that reach the macro's edge break the end-of-line rules
+  # against its obstructions.
+  global edge_gap row_cuts
+  if {$orientation eq "MY"} {
+    set gap_left [expr {$x - $edge_gap}]
+  } else {
+    set gap_left [expr {$x + $width}]
+  }
+  lappend row_cuts [list \
+    [expr {round($gap_left * $dbu)}] [expr {round($y * $dbu)}] \
+    [expr {round(($gap_left + $edge_gap) * $dbu)}] [expr {round(($y + $height) * $dbu)}]]
   puts [format "macro %-52s %-2s at %8.3f %8.3f" [$inst getName] $orientation $x $y]
 }
 
@@ -128,14 +143,19 @@ set link_x [expr {$lower_x + 2 * $write_width + 2 * $keepout}]
 place_with_keepout [lindex $links 0] $link_x $lower_y R0 $ceiling
 place_with_keepout [lindex $links 1] [expr {$link_x + $link_width}] $lower_y MY $ceiling
 
-# Take the rows out of each keep-out, so that the end caps that tapcell puts at
-# row ends stand outside it.
+# Take the rows out of each keep-out and pinless-side gap, so that the end
+# caps that tapcell puts at row ends stand outside them.
+set cuts $row_cuts
 foreach blockage [$block getBlockages] {
   set box [$blockage getBBox]
+  lappend cuts [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+foreach cut $cuts {
+  lassign $cut cut_x0 cut_y0 cut_x1 cut_y1
   foreach row [$block getRows] {
     set span [$row getBBox]
-    if {[$span yMin] >= [$box yMax] || [$span yMax] <= [$box yMin]} continue
-    if {[$span xMin] >= [$box xMax] || [$span xMax] <= [$box xMin]} continue
+    if {[$span yMin] >= $cut_y1 || [$span yMax] <= $cut_y0} continue
+    if {[$span xMin] >= $cut_x1 || [$span xMax] <= $cut_x0} continue
     set site [$row getSite]
     set step [$site getWidth]
     set name [$row getName]
@@ -144,11 +164,11 @@ foreach blockage [$block getBlockages] {
     set x1 [$span xMax]
     set y [$span yMin]
     odb::dbRow_destroy $row
-    set left [expr {([$box xMin] - $x0) / $step}]
+    set left [expr {($cut_x0 - $x0) / $step}]
     if {$left > 0} {
       odb::dbRow_create $block ${name}_west $site $x0 $y $orient HORIZONTAL $left $step
     }
-    set start [expr {$x0 + (([$box xMax] - $x0 + $step - 1) / $step) * $step}]
+    set start [expr {$x0 + (($cut_x1 - $x0 + $step - 1) / $step) * $step}]
     set right [expr {($x1 - $start) / $step}]
     if {$right > 0} {
       odb::dbRow_create $block ${name}_east $site $start $y $orient HORIZONTAL $right $step

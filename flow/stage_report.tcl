@@ -6,6 +6,10 @@ if {$stage eq "grt"} {
   load_design $::env(STAGE_DB) 4_cts.sdc
   set_propagated_clock [all_clocks]
   estimate_parasitics -global_routing
+} elseif {$stage in {route final}} {
+  load_design $::env(STAGE_DB) 5_route.sdc
+  set_propagated_clock [all_clocks]
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
 } else {
   load_design $::env(STAGE_DB) 3_place.sdc
   estimate_parasitics -placement
