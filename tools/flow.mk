@@ -15,7 +15,7 @@ DESIGN_JSON = $(PROJECT_ROOT)/designs/rls_initiator.json
 RTL_FILES ?= $(addprefix $(PROJECT_ROOT)/,$(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON)))
 FUNC_SDC = $(PROJECT_ROOT)/constraints/func.sdc
 FLOW_FILES = $(addprefix $(PROJECT_ROOT)/flow/,config.mk outline.tcl macros.tcl pins.tcl pdn.tcl \
-  scan_swap.tcl scan_stitch.tcl port_regions.tcl post_cts.tcl fastroute.tcl) $(PROJECT_ROOT)/constraints/func.sdc
+  scan_swap.tcl scan_stitch.tcl port_regions.tcl post_cts.tcl fastroute.tcl scan_reorder.tcl eco.tcl) $(PROJECT_ROOT)/constraints/func.sdc
 
 STAMPS = $(FLOW_BUILD)/stamps
 SYNTH_DIR = $(FLOW_BUILD)/synth
@@ -44,7 +44,7 @@ define stamp
 	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); echo "stamp: $(notdir $(1)) changed"; fi
 endef
 
-.PHONY: synth floorplan place grt early check-floorplan check-floorplan-bad FORCE
+.PHONY: synth floorplan place grt route final clock-report check-route check-route-bad early check-floorplan check-floorplan-bad FORCE
 
 $(STAMPS)/synth.sum: FORCE
 	$(call stamp,$@,$(RTL_FILES) $(PROJECT_ROOT)/tools/synth.tcl $(FUNC_SDC))
@@ -88,6 +88,47 @@ $(GRT_DEF): $(PLACED_DEF)
 	$(ORFS) do-cts do-grt
 	$(ORFS) PLACED_DEF=$(GRT_DEF) STAGE_DB=5_1_grt.odb do-write-def
 	$(ORFS) STAGE_DB=5_1_grt.odb STAGE=grt do-stage-report
+
+# detailed route and cell fill, with the router's DRC report
+ROUTED_DEF = $(FLOW_BUILD)/rls_initiator_routed.def
+route: $(ROUTED_DEF)
+$(ROUTED_DEF): $(GRT_DEF)
+	$(ORFS) do-5_2_route
+	$(ORFS) do-eco
+	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
+	$(ORFS) PLACED_DEF=$(ROUTED_DEF) STAGE_DB=5_route.odb do-write-def
+	$(ORFS) STAGE_DB=5_route.odb STAGE=route do-stage-report
+	@echo "route: $$(grep -c 'violation type' $(ORFS_HOME)/reports/asap7/rls_initiator/base/5_route_drc.rpt) router DRC violations" \
+	  | tee -a $(RECORDS)/route.txt
+
+# final database, reports and GDS
+FINAL_GDS = $(RESULTS)/6_final.gds
+final: $(FINAL_GDS)
+$(FINAL_GDS): $(ROUTED_DEF)
+	$(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+	$(ORFS) do-gds
+
+# clock insertion and skew per clock, at the port registers and the SRAMs:
+# after the tree on placed wires, and on the routed and extracted design
+clock-report: $(ROUTED_DEF)
+	$(ORFS) STAGE_DB=4_cts.odb STAGE_SDC=4_cts.sdc STAGE_PARASITICS=placement STAGE=cts \
+	  REPORT_CORNER=slow SCRIPT=$(PROJECT_ROOT)/flow/clock_report.tcl do-tcl
+	$(ORFS) STAGE_DB=5_route.odb STAGE_SDC=5_route.sdc STAGE_PARASITICS=extracted STAGE=route \
+	  REPORT_CORNER=slow SCRIPT=$(PROJECT_ROOT)/flow/clock_report.tcl do-tcl
+
+# router DRC, unrouted nets, supply connection and slack on the routed design,
+# failing on what signoff/pending does not list
+ROUTE_DRC_REPORT = $(ORFS_HOME)/reports/asap7/rls_initiator/base/5_route_drc.rpt
+check-route: $(ROUTED_DEF)
+	$(ORFS) CHECK_DEF=$(ROUTED_DEF) ROUTE_DRC_REPORT=$(ROUTE_DRC_REPORT) OPENROAD=$(OPENROAD) do-check-route
+
+# the same check on a copy with one net's wires taken out, which must fail on it
+check-route-bad: $(ROUTED_DEF)
+	python3 $(PROJECT_ROOT)/tests/cases/unroute_net.py $(ROUTED_DEF) $(FLOW_BUILD)/bad_route.def s_axi_awready
+	! ( $(ORFS) CHECK_DEF=$(FLOW_BUILD)/bad_route.def ROUTE_DRC_REPORT=$(ROUTE_DRC_REPORT) OPENROAD=$(OPENROAD) \
+	  do-check-route > $(FLOW_BUILD)/check_route_bad.log 2>&1 )
+	grep -q "FAIL 1 signal nets without wires" $(FLOW_BUILD)/check_route_bad.log
+	@echo "check-route-bad: the check failed on the unrouted net, as it must"
 
 # floorplan and scan targets on the placed design
 check-floorplan: $(PLACED_DEF)

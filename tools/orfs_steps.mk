@@ -25,3 +25,13 @@ do-picture:
 # any script of one's own under the flow's variables, as SCRIPT=path
 do-tcl:
 	$(OPENROAD_CMD) $(SCRIPT)
+
+# timing repair on the routed database, from the router's own result
+do-eco:
+	cp $(RESULTS_DIR)/5_2_route.odb $(RESULTS_DIR)/5_2_route_pre_eco.odb
+	$(OPENROAD_CMD) $(PROJECT_ROOT)/flow/eco.tcl 2>&1 | tee $(LOG_DIR)/5_2_eco.log; exit $${PIPESTATUS[0]}
+
+# route targets on the routed DEF, read by OpenROAD itself
+do-check-route:
+	$(OPENROAD) -exit -no_init -threads $(NUM_CORES) $(PROJECT_ROOT)/scripts/check_route.tcl 2>&1 \
+	  | tee $(LOG_DIR)/check_route.log; exit $${PIPESTATUS[0]}
