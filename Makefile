@@ -8,6 +8,7 @@ include tools/flow.mk
 include tools/sim.mk
 include tools/model_test.mk
 include tools/gatesim.mk
+include tools/eqcheck.mk
 include model/model.mk
 
 .PHONY: ci function
