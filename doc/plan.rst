@@ -524,6 +524,17 @@ Verification
      - a short netlist run from unknown state in which no control output is
        unknown after reset
 
+The placed netlist, and each later one, is also proved equal to the RTL by a
+sequential equivalence check (``make equivalence``, or
+``make equivalence NETLIST=path``) with ``scan_en`` held at 0 and ``scan_out``
+left out of both designs. The SRAM macros are compared at their pins. Because
+the block has two clocks, the check does not look for glitches on clocks and
+resets or at the crossings between them, and the RTL's unknown values from
+reads past an array's end may take any value in the netlist. Only a proof
+passes, and a check that ends without an answer fails.
+``make equivalence-bad`` makes one gate of a copy of the netlist wrong and
+passes only when the check finds a counterexample.
+
 Each finding of the design review names its run in the design review table.
 The model-checking results and what the models leave out are in the chapter
 on the ordering models.

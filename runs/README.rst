@@ -121,3 +121,4 @@ The records, by title:
 - "Global route and the spread of placed timing": runs 5 to 8
 - "Function checks on the RTL": the sign-off command's function checks
 - "Scan shift and four-state simulations": the gate-level checks on the placed netlist of 3328004
+- "Equivalence of the placed and global-routed netlists": the equivalence proofs and their bad case
