@@ -89,3 +89,6 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_ste
 
 # routed database: rounds of timing repair, each routed and extracted again
 export ECO_ROUNDS = 3
+
+# final report: resistance of the supply layers for the drop analysis
+export PRE_FINAL_REPORT_TCL = $(PROJECT_ROOT)/flow/final_rc.tcl

@@ -93,13 +93,22 @@ foreach supply {VDD VSS} {
   }
 }
 
-# setup and hold at the slow corner on extracted wires
+# setup and hold at the slow corner on extracted wires, with the port budgets
+# counted from the registers' mean clock arrival
+set ::clock_tree_built 1
 read_sdc [setting SDC_FILE]
 set_propagated_clock [all_clocks]
 source [setting SET_RC_TCL]
 extract_parasitics -ext_model_file [setting RCX_RULES]
 set setup [expr {1e12 * [sta::worst_slack_cmd max]}]
 set hold [expr {1e12 * [sta::worst_slack_cmd min]}]
+# show the worst ends of a failing kind
+if {$setup < 0} {
+  report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -format end
+}
+if {$hold < 0} {
+  report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -format end
+}
 if {$setup < 0} {
   fail setup_slack [format "setup slack %.1f ps at the slow corner" $setup]
 } else {

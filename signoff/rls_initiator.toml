@@ -8,10 +8,14 @@ related_clocks = [["core_clk", "cfg_clk"]]
 # about 150,000 placed cells: give the timing tools three times their usual time
 patience = 3
 
+# the flow's build folder; -D flow=FOLDER judges another build
+[vars]
+flow = "build/flow"
+
 [files]
-synth = "build/flow/results/asap7/rls_initiator/base/1_synth.v"
-odb = "build/flow/results/asap7/rls_initiator/base/6_final.odb"
-gds = "build/flow/results/asap7/rls_initiator/base/6_final.gds"
+synth = "$flow/results/asap7/rls_initiator/base/1_synth.v"
+def = "$flow/results/asap7/rls_initiator/base/6_final.def"
+gds = "$flow/results/asap7/rls_initiator/base/6_final.gds"
 
 # the kit's SRAM macros
 [[macro]]
