@@ -2755,7 +2755,7 @@ module rls_initiator_tb;
     tb_burst free_fence;
     int start;
 
-    watchdog_limit = 11000;
+    watchdog_limit = 13000;
     lat_min = 100;
     lat_max = 200;
     power_on();
@@ -2802,10 +2802,56 @@ module rls_initiator_tb;
     if (free_fence.first_flit_step - free_fence.accept_step > 20)
       error($sformatf("a fence with no earlier write held its read for %0d cycles",
                       free_fence.first_flit_step - free_fence.accept_step));
+    fence_behind_waiting_writes();
     every_slot_fence();
     note($sformatf("%0d packet checks against fence barriers", fence_checks));
     if (fence_checks < 4)
       error("too few fenced packets were checked");
+  endtask
+
+  // Stall the AW channel behind a write whose W data comes late, queue writes of other
+  // IDs and then one of the fence's ID behind it, and present the fenced read once that
+  // write is accepted. The number of writes in between sweeps the fence's write
+  // through every place that an AW can wait in ahead of lookup.
+  task automatic fence_behind_waiting_writes();
+    bit [47:0] base;
+    tb_burst late;
+    tb_burst target;
+    tb_burst fenced;
+    int waited;
+
+    note("fenced reads behind a write of their ID that waits for the late W data of another");
+    waited = 0;
+    for (int between = 0; between < 4; between++) begin
+      base = WIN0_BASE + 48'hE0_0000 + 48'(between) * 48'h1_0000;
+      add_latency(1, base, base + 48'h1_0000, 200);
+      late = write_burst(50, base, 3, 0, 6, 1, 120);
+      for (int i = 0; i < between; i++)
+        void'(write_burst(51 + i, base + 48'(i + 1) * 48'h1000, 0));
+      target = write_burst(60 + between, base + 48'h8000, 3);
+      fenced = read_burst(60 + between, WIN0_BASE + 48'h5000 + 48'(between) * 48'h100, 3, 1);
+      fenced.present_step = NEVER;
+      waiting_for = $sformatf("the write of ID %0d", 60 + between);
+      while (target.accept_step < 0)
+        @(step_done);
+      fenced.present_step = cycle + 1;
+      while (fenced.accept_step < 0)
+        @(step_done);
+
+      // the fence must count the write even though it is not looked up yet
+      if (late.w_next == 0)
+        waited++;
+      if (fenced.barrier.size() != 1)
+        error($sformatf("fenced read of ID %0d has %0d writes ahead of its fence, expected 1", 60 + between,
+                        fenced.barrier.size()));
+      wait_quiet(3000, "fenced read behind a waiting write");
+      note($sformatf("%0d writes in between: write of ID %0d accepted at %0d, fenced read at %0d, late W from %0d, read left at %0d after the write's acknowledge at %0d",
+                     between, 60 + between, target.accept_step, fenced.accept_step, late.w_step,
+                     fenced.first_flit_step, target.last_ack_step));
+    end
+    note($sformatf("fenced reads accepted before the late W data: %0d of 4", waited));
+    if (waited != 4)
+      error("a fenced read was accepted only after the late W data, so its write may have been looked up");
   endtask
 
   // Keep every stream slot busy with a slow read of its own ID. Then give each ID a
