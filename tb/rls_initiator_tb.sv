@@ -2465,7 +2465,7 @@ module rls_initiator_tb;
   task automatic run_same_id();
     int turn;
 
-    watchdog_limit = 11000;
+    watchdog_limit = 13000;
     lat_min = 100;
     lat_max = 600;
     power_on();
@@ -2496,6 +2496,83 @@ module rls_initiator_tb;
     note($sformatf("%0d fenced packets checked against earlier writes", fence_checks));
     if (fence_checks == 0)
       error("no fenced packet waited for a write");
+    queue_ages(0);
+    queue_ages(1);
+  endtask
+
+  // Fill the AR queue with eight reads of one ID behind a fence and release them
+  // together, so that the read splitter must take them oldest first. The queue fills
+  // its lowest free entry, so in the reversed case the ID's reads are placed from the
+  // top entry down: seven fenced reads of other IDs hold the entries below, and they
+  // leave one at a time from the top as their writes are acknowledged.
+  task automatic queue_ages(bit reversed);
+    localparam int HOLDER_ID = 200;
+    localparam int ID = 210;
+    bit [47:0] write_base;
+    bit [47:0] read_base;
+    tb_burst held [8];
+    tb_burst holders [7];
+    tb_burst gate;
+    tb_burst holder_writes [7];
+    int order_errors;
+    string placing;
+
+    placing = reversed ? "from the top entry down" : "from the bottom entry up";
+    note($sformatf("eight reads of one ID released together from the AR queue, placed %s", placing));
+    write_base = WIN0_BASE + 48'hF4_0000 + (reversed ? 48'h1_0000 : 48'h0);
+    read_base = WIN0_BASE + 48'h74_0000 + (reversed ? 48'h1_0000 : 48'h0);
+
+    // writes that the fences wait for, acknowledged from the top holder down
+    add_latency(1, write_base, write_base + 48'h1000, reversed ? 420 : 150);
+    gate = write_burst(ID, write_base, 0);
+    if (reversed)
+      for (int k = 0; k < 7; k++) begin
+        add_latency(1, write_base + 48'h1000 + 48'(k) * 48'h100, write_base + 48'h1100 + 48'(k) * 48'h100,
+                    320 - 30 * k);
+        holder_writes[k] = write_burst(HOLDER_ID + k, write_base + 48'h1000 + 48'(k) * 48'h100, 0);
+      end
+    waiting_for = "the writes ahead of the fences";
+    while (gate.first_flit_step < 0 || (reversed && holder_writes[6].first_flit_step < 0))
+      @(step_done);
+
+    // fill the queue
+    if (reversed) begin
+      for (int k = 0; k < 7; k++)
+        holders[k] = read_burst(HOLDER_ID + k, read_base + 48'h8000 + 48'(k) * 48'h100, 3, 1);
+      held[7] = read_burst(ID, read_base + 48'h700, 3, 1);
+      for (int k = 6; k >= 0; k--) begin
+        waiting_for = $sformatf("the fenced read of ID %0d to leave", HOLDER_ID + k);
+        while (holders[k].first_flit_step < 0)
+          @(step_done);
+        if (gate.last_ack_step >= 0)
+          error("the fence of the queued reads was released before the queue was filled");
+        held[k] = read_burst(ID, read_base + 48'(k) * 48'h100, 3);
+      end
+    end
+    else begin
+      held[0] = read_burst(ID, read_base, 3, 1);
+      for (int k = 1; k < 8; k++)
+        held[k] = read_burst(ID, read_base + 48'(k) * 48'h100, 3);
+    end
+    waiting_for = "the queued reads";
+    while (held[reversed ? 0 : 7].accept_step < 0)
+      @(step_done);
+    if (gate.last_ack_step >= 0 || held[reversed ? 7 : 0].first_flit_step >= 0)
+      error("the fence of the queued reads was released before the queue was filled");
+    wait_quiet(3000, "the queued reads");
+
+    // check that the reads left in AR order
+    order_errors = 0;
+    for (int a = 0; a < 8; a++)
+      for (int b = a + 1; b < 8; b++)
+        if (held[a].accept_step < held[b].accept_step && held[a].first_flit_step > held[b].first_flit_step ||
+            held[b].accept_step < held[a].accept_step && held[b].first_flit_step > held[a].first_flit_step)
+          order_errors++;
+    note($sformatf("fence released at %0d, reads sent from %0d to %0d, %0d pairs out of AR order",
+                   gate.last_ack_step, held[reversed ? 7 : 0].first_flit_step,
+                   held[reversed ? 0 : 7].first_flit_step, order_errors));
+    if (order_errors > 0)
+      error($sformatf("%0d pairs of reads of ID %0d left the AR queue out of AR order", order_errors, ID));
   endtask
 
   function automatic void same_id_pair(int id);
