@@ -379,6 +379,8 @@ module rls_initiator_tb;
   int bind_stream [256];
   bit bind_valid [256];
   int stream_owner [128];
+  bit counting_slot_uses = 0;
+  int slot_uses [128][SLOTS];
 
   // fabric state
 
@@ -1151,6 +1153,8 @@ module rls_initiator_tb;
       error($sformatf("read tag %0d reused while its packet is outstanding", tag));
     check_generation(0, tag, tx_hdr_tag[23:20]);
     stream_reads[stream]++;
+    if (counting_slot_uses)
+      slot_uses[stream][slot]++;
     if (!match_packet(0, b, index)) begin
       error($sformatf("read header node %0d port %0d addr 0x%0h beat %0d count %0d matches no request",
                       tx_hdr_node, tx_hdr_port, tx_hdr_addr, tx_hdr_beat, tx_hdr_count));
@@ -2161,7 +2165,7 @@ module rls_initiator_tb;
     bit [47:0] stale_write;
     bit [47:0] duplicate_write;
 
-    watchdog_limit = 12000;
+    watchdog_limit = 16000;
     lat_min = 100;
     lat_max = 300;
     power_on();
@@ -2193,6 +2197,7 @@ module rls_initiator_tb;
     // fill every tag twice, the first time with duplicates
     for (int round = 0; round < 2; round++)
       every_tag(round == 0);
+    reused_arrival_slots();
     steps(200);
     note($sformatf("%0d stale or duplicated responses sent, %0d of them duplicates of finished packets",
                    injected_sent, duplicates_planned));
@@ -2237,6 +2242,91 @@ module rls_initiator_tb;
                    missing_acks));
     if (missing_beats > 0 || missing_acks > 0)
       error("the duplicates did not reach every tag");
+  endtask
+
+  // Take every arrival slot of every stream slot twice, with one four-beat read of
+  // each ID at a time, so that each read heads its stream before its beats arrive.
+  // On the second turn the slot held a finished packet's beats before, and the beats
+  // arrive in order and far apart, so a beat released before it arrives reaches R
+  // ahead of its RX flit. Two writes of each ID stay open throughout, so that the ID
+  // keeps its stream slot.
+  task automatic reused_arrival_slots();
+    localparam int FIRST_ID = 128;
+    bit [47:0] base;
+    int busy;
+    int short_slots;
+
+    note($sformatf("two turns through the 32 arrival slots of each of the %0d stream slots, one read at a time",
+                   stream_slots));
+    base = WIN0_BASE + 48'h7C_0000;
+    add_latency(0, base, base + 48'h4_0000, 24);
+    foreach (slot_uses[s, k])
+      slot_uses[s][k] = 0;
+
+    // keep each ID on its own stream slot
+    keeping = 1;
+    fork
+      while (keeping) begin
+        for (int i = 0; i < stream_slots; i++)
+          if (writes_open[FIRST_ID + i] < 2)
+            void'(write_burst(FIRST_ID + i, WIN0_BASE + 48'hFC_0000 + 48'(i) * 48'h1000 +
+                              48'($urandom_range(0, 15)) * 48'h100, 0));
+        @(step_done);
+      end
+    join_none
+    waiting_for = "a stream slot for every ID";
+    do begin
+      @(step_done);
+      busy = 0;
+      for (int i = 0; i < stream_slots; i++)
+        busy += bind_valid[FIRST_ID + i];
+    end while (busy < stream_slots);
+
+    counting_slot_uses = 1;
+    arrival_turn(FIRST_ID, base, 0);
+    beat_spacing = 20;
+    arrival_turn(FIRST_ID, base, 1);
+    beat_spacing = 0;
+    counting_slot_uses = 0;
+    keeping = 0;
+    wait_quiet(3000, "reads through the arrival slots");
+
+    // check that every arrival slot was taken twice
+    short_slots = 0;
+    for (int s = 0; s < stream_slots; s++)
+      for (int k = 0; k < SLOTS; k++)
+        short_slots += slot_uses[s][k] < 2;
+    note($sformatf("arrival slots taken fewer than twice: %0d of %0d", short_slots, stream_slots * SLOTS));
+    if (short_slots > 0)
+      error("an arrival slot was not taken twice by a read that headed its stream");
+  endtask
+
+  // send each ID's next read once its previous one has returned, 32 reads an ID
+  task automatic arrival_turn(int first_id, bit [47:0] base, int turn);
+    tb_burst current [$];
+    int sent [$];
+    int finished;
+
+    for (int i = 0; i < stream_slots; i++) begin
+      current.push_back(null);
+      sent.push_back(0);
+    end
+    waiting_for = $sformatf("turn %0d through the arrival slots", turn + 1);
+    do begin
+      finished = 0;
+      for (int i = 0; i < stream_slots; i++) begin
+        if (current[i] != null && current[i].response_step < 0)
+          continue;
+        if (sent[i] == SLOTS) begin
+          finished++;
+          continue;
+        end
+        current[i] = read_burst(first_id + i, base + 48'(i) * 48'h1000 + 48'(turn * 8 + sent[i] % 8) * 48'h100, 3);
+        sent[i]++;
+      end
+      @(step_done);
+    end while (finished < stream_slots);
+    note($sformatf("turn %0d through the arrival slots done", turn + 1));
   endtask
 
   // full stream table
