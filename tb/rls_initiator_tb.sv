@@ -3005,7 +3005,7 @@ module rls_initiator_tb;
       while (fenced.accept_step < 0)
         @(step_done);
 
-      // the fence must count the write even though it is not looked up yet
+      // count the reads accepted while the late W data still holds the AW channel
       if (late.w_next == 0)
         waited++;
       if (fenced.barrier.size() != 1)
