@@ -2,66 +2,154 @@ Function checks on the RTL
 ==========================
 
 ``signoff run signoff/rls_initiator.toml --only lock,design,bench,mutants``
-on commit f829ef7 (STREAMS = 16), 12 minutes 38 seconds::
+on commit 1d12498 (STREAMS = 16), which adds the register stage on the R beat,
+the second TX flit register and the seventh R queue entry::
 
-  PASS  lock         2 of 2 items passed, 0 s
-  PASS  design       14 of 14 items passed, 33 s
-  PASS  bench        16 of 16 items passed, 344 s
-  PASS  mutants      2 of 2 items passed, 754 s
-  figures: bench_read_gbps=94.12 bench_write_gbps=94.12 bench_cycles=6644
+  PASS  design       14 of 14 items passed, 11 s
+  PASS  bench        16 of 16 items passed, 326 s
+  PASS  mutants      2 of 2 items passed, 691 s
+  figures: bench_read_gbps=94.12 bench_write_gbps=94.12 bench_cycles=6630
     bench_same_id_read_gbps=94.12 bench_rready_read_gbps=94.12
-    bench_request_latency_cycles=7 bench_response_latency_cycles=9
+    bench_request_latency_cycles=8 bench_response_latency_cycles=10
     bench_rx_credit_turnaround_cycles=2
+
+The same command on commit 904b3fa, with the testbench phases below::
+
+  PASS  design       14 of 14 items passed, 13 s
+  PASS  bench        16 of 16 items passed, 531 s
+  PASS  mutants      2 of 2 items passed, 904 s
+        note: survivor 13 (all): rtl/reassembly_buffer.sv:263: u_reassembly_buffer.g_event[4].u_event_gate.enable inverted
+        note: survivor 104 (control): rtl/stream_table.sv:189: u_stream_table.g_slot[6].slot_enable stuck at 1
+
+Both runs drew the same 30 mutants over all modules and 20 in control logic.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - Limit
-     - Result
+     - 1d12498
+     - 904b3fa
    * - read and write rate in the workload run
      - 94.0 GB/s each
-     - 94.12 GB/s each, the most one 64-byte beat a cycle at 680 ps carries
+     - 94.12 GB/s each
+     - 94.12 GB/s each
    * - request accepted to first flit, idle block
      - 8 cycles
-     - 7
+     - 8
+     - 8
    * - head-of-stream beat to R data, idle block
      - 10 cycles
-     - 9
+     - 10
+     - 10
    * - mutants over all modules
      - 85% of 30
      - 27 caught (90%), 3 survived
+     - 29 caught (96.7%), 1 survived
    * - mutants in control logic
      - 70% of 20
      - 19 caught (95%), 1 survived
+     - 19 caught (95%), 1 survived
+   * - run time of the twelve runs in the sign-off build
+     - 40 s
+     - 5.7 s
+     - 7.3 s
 
-The bench runs in 3.7 to 5.9 seconds of simulation for all twelve runs.
+Both latencies now sit exactly at their bounds. On f829ef7 they were 7 and 9
+cycles, and the register stages of 1d12498 took the margin.
 
-``signoff run signoff/rls_initiator.toml --only coverage`` on the same commit,
-6 minutes 55 seconds::
+Surviving mutants
+-----------------
 
-  PASS  coverage     3 of 3 items passed, 412 s
-  lines_percent = 98.9, branches_percent = 97.2 (bar 90 each)
+.. list-table::
+   :header-rows: 1
 
-Surviving mutants, each answered by no test yet:
+   * - Mutant
+     - 1d12498
+     - 904b3fa
+     - Test or reason
+   * - 31, the skid register term of ``u_stream_table.ar_behind_write`` stuck
+       at 0
+     - survived
+     - caught by ``fence``
+     - New phase: a write whose W data comes 200 cycles late stalls the AW
+       channel, 0 to 3 writes of other IDs and one of the fence's ID queue
+       behind it, and the fenced read is presented once that write is
+       accepted. With three in between the write sits in the skid register
+       at lookup. The existing barrier check then reports the read's packet
+       leaving before the write's acknowledge.
+   * - 23, the clock-gate enable of AR queue entry 3 inverted where it
+       clears ``u_axi_slave_port.ar_queue_older[2][3]``
+     - survived
+     - caught by ``same_id``
+     - New phase: eight reads of one ID wait behind a fence in the AR queue,
+       placed once in entry order and once from the top entry down (seven
+       fenced reads of other IDs hold the entries below and leave one at a
+       time), and the fence is then released. The reads must leave in AR
+       order, which checks every off-diagonal age bit. The mutant sends a
+       read before its packet leaves on TX.
+   * - 13, the clock-gate enable of ``u_reassembly_buffer.g_event[4]``
+       inverted
+     - survived
+     - survived, equivalent
+     - Entry 4 is read only while five events wait. A k-induction proof on
+       the reassembly buffer (``tb/formal/arrival_queue_depth.sby``, one
+       second) shows that at most three ever wait, given that the releaser
+       reads one bank group a cycle and the RX parser pushes only into a
+       group whose second entry is free. The same proof with a bound of two
+       fails at step 9, so the assumptions are not vacuous. Entries 3 and 4
+       are never valid, and no port can show this mutant.
+   * - 104, ``u_stream_table.g_slot[6].slot_enable`` stuck at 1
+     - survived
+     - survived, equivalent
+     - With the gate always open, the counts, group and hold registers of
+       the slot load their own values, because every term that changes them
+       is already in the enable. Only the slot's ID register differs, and
+       only while the slot is free, where it follows the ID being looked up.
+       Every use of it is qualified by the slot's valid bit, and at
+       allocation both versions load the same ID. The mutant adds clock
+       activity and nothing else.
 
-- ``u_stream_table.ar_behind_write``, its skid-register term stuck at 0. This
-  term holds a fenced read behind a write of its ID that is still in the AW
-  skid register; no run presents a fenced read while two earlier AWs of its ID
-  wait ahead of lookup.
-- ``u_read_releaser.g_stream[5].window`` never cleared. It shows only when the
-  releaser reaches a beat of a wrapped arrival window before the beat truly
-  arrives, which the traffic of the runs does not produce.
-- ``u_reassembly_buffer.g_event[4]``'s clock-gate enable inverted. The fifth
-  entry of the arrival queue is used only when five writes finish within a few
-  cycles while reads hold their bank groups.
-- ``u_stream_table.g_slot[6].slot_enable`` stuck at 1 (control). It only adds
-  clock activity, which the ports cannot show.
+The survivors listed for f829ef7 came from a different draw. Of them, the
+arrival window of one stream never cleared is now exercised by a third new
+phase in ``stale``: each ID keeps its own stream slot with two writes open and
+sends 64 four-beat reads one at a time, so that every arrival slot of every
+stream slot is taken twice by a read that heads its stream before its beats
+arrive, the second time with the beats 20 cycles apart. In the project's own
+simulator build, every one of 48 single arrival bits drawn at random and left
+uncleared fails the ``stale`` run; of five such bits tried on the earlier
+testbench, two passed all twelve runs. This was not repeated under the
+sign-off command's build. The arrival queue and stream slot clock gates of
+that list are the two equivalent mutants above.
 
-Known weakness: the ``same_id`` run reaches 94.12 GB/s under the sign-off
-command's build, but 93.80 GB/s with the project's own simulator build
-(``make sim-same_id``, tools/sim.mk) and its default seed; seeds 2 to 5 give
-94.09 to 94.12. In that run about 100 read packets are in the fabric on
-average and the fabric has no beat due in 97 of the 3,000 measured cycles, so
-the block keeps barely enough reads outstanding there. The cause was not
-found.
+Coverage
+--------
+
+``signoff run signoff/rls_initiator.toml --only lock,design,bench,coverage``
+on 904b3fa::
+
+  PASS  bench        16 of 16 items passed, 494 s
+  PASS  coverage     3 of 3 items passed, 520 s
+  lines 98.819 % (at least 90), 1506 of 1524 covered
+  branches 97.565 % (at least 90), 561 of 575 covered
+
+On f829ef7 the same check gave 98.9% of lines and 97.2% of branches. The
+uncovered lines are mostly forwarding paths of the link and context buffers
+in the releaser and the write retire unit, and the saturation of
+``DROPPED``.
+
+Known weakness
+--------------
+
+On f829ef7 the ``same_id`` run reached 94.12 GB/s under the sign-off command's
+build but 93.80 GB/s with the project's own simulator build (``make
+sim-same_id``, tools/sim.mk) and its default seed. On 1d12498 and on 904b3fa
+both builds give 94.12 GB/s there. The cause of the earlier shortfall was not
+found, so the margin of that run remains thin.
+
+The three new phases check order and data at the ports only. That they reach
+the intended internal state was confirmed on 1d12498 with internal probes (the
+write in the AW skid register at the fenced read's lookup, the AR queue
+entries written from the top down) and with emulated faults (arrival bits
+left set). A later change to the pipeline depths may move that state without
+any check failing, so repeat the mutant check after such a change.
