@@ -34,9 +34,11 @@ C1 and C2, which belong to the completion-timeout revision, have not run.
      - An AR queue of 8 from which the splitter takes the oldest burst whose
        stream can proceed, and 32-packet windows.
      - ``same_id``, with 8 KB reads of one ID and fenced reads among other
-       IDs at full rate, and ``fence``. ``same_id`` meets the rate under the
-       sign-off command's build and misses it by 0.2 GB/s under the project's
-       own simulator build at its default seed.
+       IDs at full rate, and then eight reads of one ID released together
+       from a full AR queue in both age orders, and ``fence``. On 904b3fa
+       ``same_id`` meets the rate under the sign-off command's build and
+       under the project's own simulator build. On f829ef7 the latter missed
+       it by 0.2 GB/s at its default seed.
    * - O2
      - An AW of ID 5 holds slot 3, and its W beats come 200 cycles later.
        Slot 3 is freed when ID 5's read completes and goes to ID 9, and a
