@@ -2,8 +2,8 @@ Function checks on the RTL
 ==========================
 
 ``signoff run signoff/rls_initiator.toml --only lock,design,bench,mutants``
-on commit 1d12498 (STREAMS = 16), which adds the register stage on the R beat,
-the second TX flit register and the seventh R queue entry::
+on commit 1d12498 (STREAMS = 16), which includes the register stage on the R
+beat, the second TX flit register and the seventh R queue entry::
 
   PASS  design       14 of 14 items passed, 11 s
   PASS  bench        16 of 16 items passed, 326 s
@@ -21,7 +21,10 @@ The same command on commit 904b3fa, with the testbench phases below::
         note: survivor 13 (all): rtl/reassembly_buffer.sv:263: u_reassembly_buffer.g_event[4].u_event_gate.enable inverted
         note: survivor 104 (control): rtl/stream_table.sv:189: u_stream_table.g_slot[6].slot_enable stuck at 1
 
-Both runs drew the same 30 mutants over all modules and 20 in control logic.
+Both runs drew the same mutants. Over all modules the check proved 3 of them
+equivalent and set 1 aside, which leaves 30, and in control logic 20. The
+bench check's time rose from 326 to 531 s with other builds running beside it,
+while the twelve runs themselves take 7.3 s.
 
 .. list-table::
    :header-rows: 1
