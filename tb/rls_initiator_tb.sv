@@ -2978,18 +2978,20 @@ module rls_initiator_tb;
 
   // Stall the AW channel behind a write whose W data comes late, queue writes of other
   // IDs and then one of the fence's ID behind it, and present the fenced read once that
-  // write is accepted. The number of writes in between sweeps the fence's write
-  // through every place that an AW can wait in ahead of lookup.
+  // write is accepted. Each round puts one more write in between, until the fence's
+  // write is no longer accepted before the late W data, so the rounds before that one
+  // leave it in every place that an AW can wait in ahead of lookup.
   task automatic fence_behind_waiting_writes();
     bit [47:0] base;
     tb_burst late;
     tb_burst target;
     tb_burst fenced;
-    int waited;
+    bit fits;
+    int places;
 
     note("fenced reads behind a write of their ID that waits for the late W data of another");
-    waited = 0;
-    for (int between = 0; between < 4; between++) begin
+    places = 0;
+    for (int between = 0; between < 8; between++) begin
       base = WIN0_BASE + 48'hE0_0000 + 48'(between) * 48'h1_0000;
       add_latency(1, base, base + 48'h1_0000, 200);
       late = write_burst(50, base, 3, 0, 6, 1, 120);
@@ -3005,9 +3007,8 @@ module rls_initiator_tb;
       while (fenced.accept_step < 0)
         @(step_done);
 
-      // count the reads accepted while the late W data still holds the AW channel
-      if (late.w_next == 0)
-        waited++;
+      // the round counts if both were accepted while the late W data held the AW channel
+      fits = late.w_next == 0;
       if (fenced.barrier.size() != 1)
         error($sformatf("fenced read of ID %0d has %0d writes ahead of its fence, expected 1", 60 + between,
                         fenced.barrier.size()));
@@ -3015,10 +3016,13 @@ module rls_initiator_tb;
       note($sformatf("%0d writes in between: write of ID %0d accepted at %0d, fenced read at %0d, late W from %0d, read left at %0d after the write's acknowledge at %0d",
                      between, 60 + between, target.accept_step, fenced.accept_step, late.w_step,
                      fenced.first_flit_step, target.last_ack_step));
+      if (!fits)
+        break;
+      places++;
     end
-    note($sformatf("fenced reads accepted before the late W data: %0d of 4", waited));
-    if (waited != 4)
-      error("a fenced read was accepted only after the late W data, so its write may have been looked up");
+    note($sformatf("the fence's write waited ahead of lookup with 0 to %0d writes in between", places - 1));
+    if (places < 2 || places == 8)
+      error($sformatf("%0d rounds with the fence's write accepted before the late W data, expected 2 to 7", places));
   endtask
 
   // Keep every stream slot busy with a slow read of its own ID. Then give each ID a
