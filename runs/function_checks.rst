@@ -13,18 +13,22 @@ beat, the second TX flit register and the seventh R queue entry::
     bench_request_latency_cycles=8 bench_response_latency_cycles=10
     bench_rx_credit_turnaround_cycles=2
 
-The same command on commit 904b3fa, with the testbench phases below::
+The same command on commit c1ea342, with the testbench phases below::
 
   PASS  design       14 of 14 items passed, 13 s
-  PASS  bench        16 of 16 items passed, 531 s
-  PASS  mutants      2 of 2 items passed, 904 s
-        note: survivor 13 (all): rtl/reassembly_buffer.sv:263: u_reassembly_buffer.g_event[4].u_event_gate.enable inverted
+  PASS  bench        16 of 16 items passed, 526 s
+  PASS  mutants      2 of 2 items passed, 842 s
+        note: all: set aside by rule, without proof, and redrawn: 8, 13. Each changes only a RAM's idle pins, unused reads or order of words, or scan mode
         note: survivor 104 (control): rtl/stream_table.sv:189: u_stream_table.g_slot[6].slot_enable stuck at 1
 
-Both runs drew the same mutants. Over all modules the check proved 3 of them
-equivalent and set 1 aside, which leaves 30, and in control logic 20. The
-bench check's time rose from 326 to 531 s with other builds running beside it,
-while the twelve runs themselves take 7.3 s.
+Over all modules the check proves 3 mutants equivalent, sets some aside by
+its own rule and counts 30, and in control logic it counts 20. The draw was
+the same on every run here, except that on c1ea342 the check set mutant 13
+aside and counted mutant 34 (``u_stream_table.aw_fence_stall`` stuck at 1,
+caught) in its place. On 904b3fa, which has the same testbench but for the
+fence sweep's end, mutant 13 was counted and survived, so that run caught 29
+of 30. The bench check's time rose from 326 to 526 s with other builds
+running beside it, while the twelve runs themselves take 7.1 s.
 
 .. list-table::
    :header-rows: 1
@@ -32,7 +36,7 @@ while the twelve runs themselves take 7.3 s.
    * - Figure
      - Limit
      - 1d12498
-     - 904b3fa
+     - c1ea342
    * - read and write rate in the workload run
      - 94.0 GB/s each
      - 94.12 GB/s each
@@ -48,7 +52,7 @@ while the twelve runs themselves take 7.3 s.
    * - mutants over all modules
      - 85% of 30
      - 27 caught (90%), 3 survived
-     - 29 caught (96.7%), 1 survived
+     - 30 caught (100%), mutant 13 set aside
    * - mutants in control logic
      - 70% of 20
      - 19 caught (95%), 1 survived
@@ -56,7 +60,7 @@ while the twelve runs themselves take 7.3 s.
    * - run time of the twelve runs in the sign-off build
      - 40 s
      - 5.7 s
-     - 7.3 s
+     - 7.1 s
 
 Both latencies now sit exactly at their bounds. On f829ef7 they were 7 and 9
 cycles, and the register stages of 1d12498 took the margin.
@@ -69,7 +73,7 @@ Surviving mutants
 
    * - Mutant
      - 1d12498
-     - 904b3fa
+     - 904b3fa and c1ea342
      - Test or reason
    * - 31, the skid register term of ``u_stream_table.ar_behind_write`` stuck
        at 0
@@ -78,8 +82,9 @@ Surviving mutants
      - New phase: a write whose W data comes 200 cycles late stalls the AW
        channel, 0 to 3 writes of other IDs and one of the fence's ID queue
        behind it, and the fenced read is presented once that write is
-       accepted. With three in between the write sits in the skid register
-       at lookup. The existing barrier check then reports the read's packet
+       accepted. Each round adds one write in between until the fence's
+       write is no longer accepted before the late W data. With three in
+       between the write sits in the skid register at lookup. The existing barrier check then reports the read's packet
        leaving before the write's acknowledge.
    * - 23, the clock-gate enable of AR queue entry 3 inverted where it
        clears ``u_axi_slave_port.ar_queue_older[2][3]``
@@ -94,7 +99,7 @@ Surviving mutants
    * - 13, the clock-gate enable of ``u_reassembly_buffer.g_event[4]``
        inverted
      - survived
-     - survived, equivalent
+     - survived on 904b3fa, set aside on c1ea342; equivalent
      - Entry 4 is read only while five events wait. A k-induction proof on
        the reassembly buffer (``tb/formal/arrival_queue_depth.sby``, one
        second) shows that at most three ever wait, given that the releaser
@@ -129,10 +134,10 @@ Coverage
 --------
 
 ``signoff run signoff/rls_initiator.toml --only lock,design,bench,coverage``
-on 904b3fa::
+on c1ea342, and with the same figures on 904b3fa::
 
-  PASS  bench        16 of 16 items passed, 494 s
-  PASS  coverage     3 of 3 items passed, 520 s
+  PASS  bench        16 of 16 items passed, 514 s
+  PASS  coverage     3 of 3 items passed, 546 s
   lines 98.819 % (at least 90), 1506 of 1524 covered
   branches 97.565 % (at least 90), 561 of 575 covered
 
@@ -146,7 +151,7 @@ Known weakness
 
 On f829ef7 the ``same_id`` run reached 94.12 GB/s under the sign-off command's
 build but 93.80 GB/s with the project's own simulator build (``make
-sim-same_id``, tools/sim.mk) and its default seed. On 1d12498 and on 904b3fa
+sim-same_id``, tools/sim.mk) and its default seed. On 1d12498 and on c1ea342
 both builds give 94.12 GB/s there. The cause of the earlier shortfall was not
 found, so the margin of that run remains thin.
 
