@@ -35,7 +35,7 @@ C1 and C2, which belong to the completion-timeout revision, have not run.
        stream can proceed, and 32-packet windows.
      - ``same_id``, with 8 KB reads of one ID and fenced reads among other
        IDs at full rate, and then eight reads of one ID released together
-       from a full AR queue in both age orders, and ``fence``. On 904b3fa
+       from a full AR queue in both age orders, and ``fence``. On c1ea342
        ``same_id`` meets the rate under the sign-off command's build and
        under the project's own simulator build. On f829ef7 the latter missed
        it by 0.2 GB/s at its default seed.
