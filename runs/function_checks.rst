@@ -79,12 +79,13 @@ Surviving mutants
        at 0
      - survived
      - caught by ``fence``
-     - New phase: a write whose W data comes 200 cycles late stalls the AW
-       channel, 0 to 3 writes of other IDs and one of the fence's ID queue
-       behind it, and the fenced read is presented once that write is
-       accepted. Each round adds one write in between until the fence's
-       write is no longer accepted before the late W data. With three in
-       between the write sits in the skid register at lookup. The existing barrier check then reports the read's packet
+     - New phase: a write whose W data comes 120 cycles late stalls the AW
+       channel, writes of other IDs and one of the fence's ID queue behind
+       it, and the fenced read is presented once that write is accepted.
+       Each round adds one write in between, until the fence's write is no
+       longer accepted before the late W data (four in between on this
+       RTL). With three in between the write sits in the skid register at
+       lookup. The existing barrier check then reports the read's packet
        leaving before the write's acknowledge.
    * - 23, the clock-gate enable of AR queue entry 3 inverted where it
        clears ``u_axi_slave_port.ar_queue_older[2][3]``
