@@ -29,7 +29,7 @@ export RECORDS = $(FLOW_BUILD)/records
 
 # The platform sets DONT_USE_CELLS itself, so the flop without a scan twin is
 # barred on the command line.
-ORFS = mkdir -p $(ORFS_HOME) && $(MAKE) --no-print-directory -C $(ORFS_HOME) \
+ORFS = mkdir -p $(ORFS_HOME) && $(MAKE) -j1 --no-print-directory -C $(ORFS_HOME) \
   -f $(FLOW_HOME)/Makefile -f $(PROJECT_ROOT)/tools/orfs_steps.mk \
   DESIGN_CONFIG=$(PROJECT_ROOT)/flow/config.mk WORK_HOME=$(ORFS_HOME) \
   OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(FLOW_THREADS) \
@@ -101,11 +101,13 @@ $(ROUTED_DEF): $(GRT_DEF)
 	@echo "route: $$(grep -c 'violation type' $(ORFS_HOME)/reports/asap7/rls_initiator/base/5_route_drc.rpt) router DRC violations" \
 	  | tee -a $(RECORDS)/route.txt
 
-# final database, reports and GDS
+# final database, DEF, netlist, reports and GDS
 FINAL_GDS = $(RESULTS)/6_final.gds
+FINAL_DEF = $(RESULTS)/6_final.def
 final: $(FINAL_GDS)
-$(FINAL_GDS): $(ROUTED_DEF)
+$(FINAL_DEF): $(ROUTED_DEF)
 	$(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+$(FINAL_GDS): $(FINAL_DEF)
 	$(ORFS) do-gds
 
 # clock insertion and skew per clock, at the port registers and the SRAMs:
