@@ -11,10 +11,23 @@ include tools/gatesim.mk
 include tools/eqcheck.mk
 include model/model.mk
 
-.PHONY: ci function
+.PHONY: ci ci-function ci-layout function
 
-# the test command of the README and CI
-ci: function model-test model-test-bad place check-floorplan check-floorplan-bad early
+# The test command of the README and CI: the function checks beside the
+# layout, each of the two in order.
+ci:
+	$(MAKE) -j2 ci-function ci-layout
+
+ci-function:
+	$(MAKE) -j1 function model-test model-test-bad
+
+# the layout at full size through detailed route and its checks, the last
+# netlist's equivalence with the RTL and its gate-level simulations
+ci-layout:
+	$(MAKE) -j1 place check-floorplan check-floorplan-bad early
+	$(MAKE) -j1 route check-route check-route-bad final
+	$(MAKE) -j1 equivalence equivalence-bad EQ_PLACED_DEF=$(FINAL_DEF)
+	$(MAKE) -j1 scan-sim scan-sim-bad xsim xsim-bad GATESIM_DEF=$(FINAL_DEF)
 
 # lock, design description, every testbench run on the RTL, coverage and the mutants
 function:
