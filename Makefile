@@ -9,6 +9,7 @@ include tools/sim.mk
 include tools/model_test.mk
 include tools/gatesim.mk
 include tools/eqcheck.mk
+include tools/views.mk
 include model/model.mk
 
 .PHONY: ci ci-function ci-layout function
