@@ -14,8 +14,10 @@ VIEWS_FILES = $(VIEWS_DIR)/$(VIEWS_DESIGN).lef $(VIEWS_DIR)/$(VIEWS_DESIGN).v $(
   $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/$(VIEWS_DESIGN)_$(corner).lib $(VIEWS_DIR)/$(VIEWS_DESIGN)_$(corner).spef)
 
 # Every session runs under the flow's variables, on its own thread budget and
-# with a time limit.
-views_flow = timeout $(1) $(MAKE) --no-print-directory -C $(ORFS_HOME) -f $(FLOW_HOME)/Makefile \
+# with a time limit. The make command is taken through a variable of its own,
+# so that make -n prints the sessions instead of running them.
+VIEWS_MAKE := $(MAKE)
+views_flow = timeout $(1) $(VIEWS_MAKE) --no-print-directory -C $(ORFS_HOME) -f $(FLOW_HOME)/Makefile \
   -f $(PROJECT_ROOT)/tools/orfs_steps.mk DESIGN_CONFIG=$(PROJECT_ROOT)/flow/config.mk WORK_HOME=$(ORFS_HOME) \
   NUM_CORES=$(VIEWS_THREADS)
 VIEWS_ORFS = $(call views_flow,3600) OPENROAD_EXE=$(LAYPNR) VIEWS_DIR=$(VIEWS_DIR) VIEW_ODB=$(abspath $(VIEWS_ODB)) \
