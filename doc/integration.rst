@@ -114,31 +114,192 @@ README.
 Hand-off views
 --------------
 
-The Makefile builds each view for each revision.
+The block's views are written from its final routed database by ``make
+views`` into ``build/views/``, and each is read back in OpenROAD before the
+target passes. The views are for the functional mode only.
 
 .. list-table::
    :header-rows: 1
 
    * - View
-     - Content
-   * - GDS
-     - the layout with the kit's cells and the SRAM macros
+     - File
+     - How it is made
    * - LEF abstract
-     - outline, pins and routing blockages, the same for both revisions
+     - ``rls_initiator.lef``
+     - outline, every signal pin on its own layer (M4 and M6 at the west and
+       east edges, M5 at the south edge), ``VDD`` and ``VSS`` on M9, and
+       blockages over the whole die on M1 to M8 and on the threshold-voltage
+       layers. M9 holds nothing but the supply pins, which the flow checks, so
+       it is left unblocked for the top's straps to land on.
    * - Liberty
-     - one timing model per corner (SS for setup, FF for hold), each written
-       in a session of its own from an SDC without ``set_driving_cell``, so
-       that the top's own drivers apply
+     - ``rls_initiator_slow.lib``, ``rls_initiator_fast.lib``,
+       ``rls_initiator_typ.lib``
+     - one cell, ``rls_initiator``, in a library named after its corner. Each
+       model is written in a router session of its own with only that
+       corner's libraries loaded, on that session's extracted parasitics,
+       with propagated clocks and the functional constraints less their
+       ``set_driving_cell`` lines.
    * - netlist
-     - the routed, scan-stitched Verilog netlist
+     - ``rls_initiator.v``
+     - the routed, scan-stitched netlist without taps, fillers and decaps
    * - SPEF
-     - the routed block's parasitics
+     - ``rls_initiator_slow.spef``, ``rls_initiator_fast.spef``,
+       ``rls_initiator_typ.spef``
+     - extracted in each corner's session with the platform's extraction
+       rules. The rules hold a single model, so the three files carry the same
+       values and differ only in their internal node numbers.
    * - SDC
-     - the block's constraints for the functional and shift modes
+     - ``rls_initiator_func.sdc``
+     - the full functional constraints, driving cells included, written by
+       the slow session, with every port budget tied to the reference register
+       that the constraints chose on this layout
 
-The SRAM macros are the kit's fakeram models, which are abstract views with
-typical-only timing. Every timing figure through a macro in these views is
-therefore an estimate.
+The corners are those of the cell libraries. The SRAM macros have one
+typical view, which every corner uses.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Cell libraries
+     - Voltage, temperature
+     - Use
+   * - ``slow``
+     - SS
+     - 0.63 V, 100 C
+     - setup
+   * - ``fast``
+     - FF
+     - 0.77 V, 0 C
+     - hold
+   * - ``typ``
+     - TT
+     - 0.70 V, 25 C
+     - estimates only
+
+Load each model into a corner of its own at the top (``define_corners`` and
+``read_liberty -corner``), and time setup on ``slow`` and hold on ``fast``.
+
+Clock latency
+^^^^^^^^^^^^^
+
+Every arc of the models is measured from the block's clock pins, so the arcs
+contain the block's own clock tree. The models also give that tree's delay as
+``min_clock_tree_path`` and ``max_clock_tree_path`` on ``core_clk`` and
+``cfg_clk``. Build the top's tree so that it reaches the block's clock pins
+earlier than the top's own registers by about that delay, so that the
+registers on both sides of the pins are clocked together. A top that reaches
+the block's pins together with its own registers misses hold at the block's
+inputs by about the tree's delay. The figures below are from the final
+database with SHA-256 ``ddcb3982ff8e``, with the clock pin's transition from
+0 to about 310 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - ``core_clk`` tree, min to max (ps)
+     - ``cfg_clk`` tree, min to max (ps)
+     - ``core_clk`` minimum period (ps)
+   * - slow
+     - 315 to 410
+     - 362 to 422
+     - 678.9
+   * - fast
+     - 193 to 245
+     - 211 to 243
+     - 486.0
+   * - typ
+     - 237 to 306
+     - 267 to 310
+     - 513.6
+
+On the same database, ``s_axi_wvalid`` needs 154 ps of hold after the clock
+edge at the block's pin at the fast corner, and 237 ps at the slow corner.
+``tx_valid`` changes 309 to 361 ps after that edge at the fast corner and 539
+to 608 ps after it at the slow corner.
+
+What the models leave out
+^^^^^^^^^^^^^^^^^^^^^^^^^
+
+- The models have no driving cell at any input, so your own drivers set the
+  transition at the block's pins.
+- The timing model writer drops path exceptions given with ``-to`` or
+  ``-through``. ``scan_out`` therefore has clock-to-output arcs in the
+  functional models, although the block's constraints cut those paths. Cut
+  them again in the top's functional constraints.
+- The resets have a setup check and no hold check. ``scan_en`` has no arc,
+  because it is held at 0 in the functional mode.
+- The inputs that drive nothing in this netlist have no arc: ``s_axi_araddr``
+  and ``s_axi_awaddr`` bits 5 to 0, ``s_axil_araddr`` and ``s_axil_awaddr``
+  bits 1 and 0, ``rx_ack_tag`` bits 19 to 8 and ``s_axi_wlast``.
+- Early times stand in a second group of each arc, marked with
+  ``sdf_cond : "1'b1"``. OpenSTA reads both groups. Check that the reader
+  of your own timing tool does too.
+- There is no model of the shift mode. Time shift at the top flat, with the
+  netlist, the SPEF and the shift-mode constraints.
+
+The SRAM macros are the kit's fakeram models, whose timing is typical only.
+Every timing figure through a macro in these views, and every figure of the
+slow and fast models that rests on one, is therefore an estimate.
+
+Views of the final database
+^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The views of the final database with SHA-256 ``ddcb3982ff8e`` were written on
+four threads in about 50 s a corner, and the abstract and netlist in 5 s. The
+read-back check took about 3.5 minutes, most of it reading the three SPEF
+files. The slack in each session is measured against the constraints without
+driving cells, so it is not the block's sign-off figure. The completion-timeout
+revision's views have not been written, and no top has read these views yet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Size
+   * - ``rls_initiator.lef``
+     - 0.43 MB
+   * - ``rls_initiator_slow.lib``, ``_fast.lib``, ``_typ.lib``
+     - 7.2, 7.0 and 7.1 MB
+   * - ``rls_initiator.v``
+     - 23.5 MB
+   * - ``rls_initiator_CORNER.spef``
+     - 297 MB each
+   * - ``rls_initiator_func.sdc``
+     - 1.2 MB
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Setup WNS (ps)
+     - Hold WNS (ps)
+   * - slow
+     - +1.1
+     - -7.1
+   * - fast
+     - +137.1
+     - -9.1
+   * - typ
+     - +95.7
+     - -8.4
+
+Checking the views
+^^^^^^^^^^^^^^^^^^
+
+The check links the netlist, whose ports every other view must have. It
+fails if the abstract lacks a pin, has a pin off M4 to M6, has its supply
+pins off M9 or a blockage on M9, or lacks the blockages on M4 to M6. It fails
+if a timing model does not parse, lacks a pin in its file, lacks a clock tree
+path on either clock, or lacks a setup or hold check at a loaded input or a
+clock-to-output arc at an output against the clock of that pin's interface.
+It fails if a SPEF file does not parse or leaves a driver with loads
+unannotated, and if the constraints do not read, lack a clock or lack their
+driving cells. ``make views-bad`` runs the check on four bad copies (a model
+with one pin dropped, a model without the hold checks of ``cfg_clk``, a
+truncated model and an abstract with one pin dropped) and passes only where
+the check fails with each copy's own fault.
 
 Power
 -----
