@@ -247,9 +247,10 @@ Views of the final database
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
 The views of the final database with SHA-256 ``ddcb3982ff8e`` were written on
-four threads in about 50 s a corner, and the abstract and netlist in 5 s. The
-read-back check took about 3.5 minutes, most of it reading the three SPEF
-files. The slack in each session is measured against the constraints without
+four threads in 47 to 68 s a corner, and the abstract and netlist in 4 to 7 s.
+The read-back check took 3 to 4 minutes, most of it reading the three SPEF
+files, and the whole target 5.7 to 6.4 minutes on a machine shared with other
+jobs. The slack in each session is measured against the constraints without
 driving cells, so it is not the block's sign-off figure. The completion-timeout
 revision's views have not been written, and no top has read these views yet.
 
