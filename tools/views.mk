@@ -38,6 +38,9 @@ endef
 
 .PHONY: views views-check views-bad
 
+# the final database comes with the flow's final stage
+$(RESULTS)/6_final.odb: $(FINAL_GDS)
+
 views: $(VIEWS_FILES)
 	$(call views_session,$(call views_check,$(VIEWS_DIR),lef liberty netlist sdc spef),$(VIEWS_LOGS)/check.log)
 	@grep '^check_views:' $(VIEWS_LOGS)/check.log
