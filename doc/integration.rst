@@ -247,7 +247,7 @@ Views of the final database
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
 The views of the final database with SHA-256 ``ddcb3982ff8e`` were written on
-four threads in 47 to 68 s a corner, and the abstract and netlist in 4 to 7 s.
+four threads in 44 to 68 s a corner, and the abstract and netlist in 4 to 7 s.
 The read-back check took 3 to 4 minutes, most of it reading the three SPEF
 files, and the whole target 5.7 to 6.4 minutes on a machine shared with other
 jobs. The slack in each session is measured against the constraints without
