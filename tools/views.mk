@@ -38,8 +38,8 @@ endef
 
 .PHONY: views views-check views-bad
 
-# the final database comes with the flow's final stage
-$(RESULTS)/6_final.odb: $(FINAL_GDS)
+# the final database comes with the final stage's DEF
+$(RESULTS)/6_final.odb: $(FINAL_DEF)
 
 views: $(VIEWS_FILES)
 	$(call views_session,$(call views_check,$(VIEWS_DIR),lef liberty netlist sdc spef),$(VIEWS_LOGS)/check.log)
