@@ -6,6 +6,7 @@ export PLATFORM = asap7
 
 # libraries: LVT leads and SLVT serves where timing needs it; SS for setup, FF for hold
 export ASAP7_USE_VT = LVT SLVT
+export SLVT_SHARE_MAX = 28
 export CORNER = WC
 export SRAM_MASTERS = fakeram_256x128 fakeram_256x64 fakeram7_256x34 fakeram7_256x32
 export ADDITIONAL_LEFS = $(foreach name,$(SRAM_MASTERS),$(PLATFORM_DIR)/lef/$(name).lef)
@@ -69,10 +70,13 @@ export PORT_BAND_WIDTH = 12
 # Skew is bounded, because every scan flop's SI is fed straight from its
 # neighbour's output: at 70 ps of skew, hold repair put 31,829 buffers on
 # those paths.
-export CTS_ARGS = -max_skew 20
+# The tree is built of SLVT buffers, whose 50 ps less insertion shrinks the
+# 5% derates on the parts of the tree that two registers do not share.
+export CTS_ARGS = -max_skew 20 -buf_list {BUFx16f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL}
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PROJECT_ROOT)/flow/post_cts.tcl
 export CLOCK_DELAY_CELL = BUFx4_ASAP7_75t_L
+export PORT_BUFFER_CELL = BUFx2_ASAP7_75t_L
 export CLOCK_DELAY_STAGES_MAX = 16
 export CLOCK_BALANCE_TOLERANCE = 15
 export HOLD_SLACK_MARGIN = 5
@@ -88,7 +92,10 @@ export SKIP_INCREMENTAL_REPAIR = 0
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
 
 # routed database: rounds of timing repair, each routed and extracted again
+# The repair aims 5 ps above zero, because its extraction read run 12's worst
+# setup path 7 ps later than sign-off did.
 export ECO_ROUNDS = 3
+export ECO_SETUP_MARGIN = 5
 
 # final report: resistance of the supply layers for the drop analysis
 export PRE_FINAL_REPORT_TCL = $(PROJECT_ROOT)/flow/final_rc.tcl

@@ -23,6 +23,7 @@ for {set stage 0} {$stage < $::env(CLOCK_DELAY_STAGES_MAX)} {incr stage} {
   set cfg_mean [mean_clock_arrival cfg_clk slow]
 }
 puts [format "clock balance: cfg_clk %.1f ps after %d delay cells" $cfg_mean $stage]
+source $::env(PROJECT_ROOT)/flow/port_buffers.tcl
 detailed_placement
 
 report_worst_slack -max
