@@ -122,12 +122,14 @@ clock-report: $(ROUTED_DEF)
 # failing on what signoff/pending does not list
 ROUTE_DRC_REPORT = $(ORFS_HOME)/reports/asap7/rls_initiator/base/5_route_drc.rpt
 check-route: $(ROUTED_DEF)
-	$(ORFS) CHECK_DEF=$(ROUTED_DEF) ROUTE_DRC_REPORT=$(ROUTE_DRC_REPORT) OPENROAD=$(OPENROAD) do-check-route
+	$(ORFS) CHECK_DEF=$(ROUTED_DEF) ROUTE_DRC_REPORT=$(ROUTE_DRC_REPORT) ROUTE_TIMING_RECORD=$(RECORDS)/route_timing.txt \
+	  OPENROAD=$(OPENROAD) do-check-route
 
 # the same check on a copy with one net's wires taken out, which must fail on it
 check-route-bad: $(ROUTED_DEF)
 	python3 $(PROJECT_ROOT)/tests/cases/unroute_net.py $(ROUTED_DEF) $(FLOW_BUILD)/bad_route.def s_axi_awready
-	! ( $(ORFS) CHECK_DEF=$(FLOW_BUILD)/bad_route.def ROUTE_DRC_REPORT=$(ROUTE_DRC_REPORT) OPENROAD=$(OPENROAD) \
+	! ( $(ORFS) CHECK_DEF=$(FLOW_BUILD)/bad_route.def ROUTE_DRC_REPORT=$(ROUTE_DRC_REPORT) \
+	  ROUTE_TIMING_RECORD=$(RECORDS)/route_timing.txt OPENROAD=$(OPENROAD) \
 	  do-check-route > $(FLOW_BUILD)/check_route_bad.log 2>&1 )
 	grep -q "FAIL 1 signal nets without wires" $(FLOW_BUILD)/check_route_bad.log
 	@echo "check-route-bad: the check failed on the unrouted net, as it must"
