@@ -92,7 +92,8 @@ proc reorder_chains {chain_file} {
 
     # Find the pin that takes the last flop's output towards scan_out: the
     # port itself, or the first of the buffers and inverters that placement
-    # left before it. The path behind that pin keeps its polarity.
+    # left before it and that drive nothing else. A buffer that also drives
+    # functional loads stays on the old flop, so its loads keep their value.
     set tail_pin [$block findBTerm "scan_out\[$chain\]"]
     set tail_net [$tail_pin getNet]
     while {1} {
@@ -105,6 +106,7 @@ proc reorder_chains {chain_file} {
       if {![regexp {^(BUF|HB|INV)} $cell]} {
         utl::error FLW 953 "scan_out\[$chain\] is driven through $cell"
       }
+      if {[llength [$tail_net getITerms]] + [llength [$tail_net getBTerms]] != 2} break
       set tail_pin [[$driver getInst] findITerm A]
       set tail_net [$tail_pin getNet]
     }
