@@ -8,6 +8,7 @@ include tools/flow.mk
 include tools/sim.mk
 include tools/model_test.mk
 include model/model.mk
+include tools/timeout.mk
 
 .PHONY: ci function
 
