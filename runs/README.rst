@@ -120,3 +120,4 @@ The records, by title:
 - "First layouts at full size": runs 1 to 4
 - "Global route and the spread of placed timing": runs 5 to 8
 - "Function checks on the RTL": the sign-off command's function checks
+- "Trial synthesis of the completion-timeout revision": the revision's cell area against the base's
