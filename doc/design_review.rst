@@ -34,9 +34,11 @@ C1 and C2, which belong to the completion-timeout revision, have not run.
      - An AR queue of 8 from which the splitter takes the oldest burst whose
        stream can proceed, and 32-packet windows.
      - ``same_id``, with 8 KB reads of one ID and fenced reads among other
-       IDs at full rate, and ``fence``. ``same_id`` meets the rate under the
-       sign-off command's build and misses it by 0.2 GB/s under the project's
-       own simulator build at its default seed.
+       IDs at full rate, and then eight reads of one ID released together
+       from a full AR queue in both age orders, and ``fence``. On c1ea342
+       ``same_id`` meets the rate under the sign-off command's build and
+       under the project's own simulator build. On f829ef7 the latter missed
+       it by 0.2 GB/s at its default seed.
    * - O2
      - An AW of ID 5 holds slot 3, and its W beats come 200 cycles later.
        Slot 3 is freed when ID 5's read completes and goes to ID 9, and a
@@ -139,7 +141,7 @@ C1 and C2, which belong to the completion-timeout revision, have not run.
        flight from grant to output. A two-entry skid buffer loses beats, or
        on credits gives 2/5 of the rate.
      - serious
-     - The releaser runs on credits from a 6-entry R queue, the W buffer holds
+     - The releaser runs on credits from a 7-entry R queue, the W buffer holds
        8 beats, and every ready output comes from a register.
      - ``rready`` with RREADY at random and no beat lost, and ``workload``
        at full rate with RREADY high

@@ -379,6 +379,8 @@ module rls_initiator_tb;
   int bind_stream [256];
   bit bind_valid [256];
   int stream_owner [128];
+  bit counting_slot_uses = 0;
+  int slot_uses [128][SLOTS];
 
   // fabric state
 
@@ -1151,6 +1153,8 @@ module rls_initiator_tb;
       error($sformatf("read tag %0d reused while its packet is outstanding", tag));
     check_generation(0, tag, tx_hdr_tag[23:20]);
     stream_reads[stream]++;
+    if (counting_slot_uses)
+      slot_uses[stream][slot]++;
     if (!match_packet(0, b, index)) begin
       error($sformatf("read header node %0d port %0d addr 0x%0h beat %0d count %0d matches no request",
                       tx_hdr_node, tx_hdr_port, tx_hdr_addr, tx_hdr_beat, tx_hdr_count));
@@ -2161,7 +2165,7 @@ module rls_initiator_tb;
     bit [47:0] stale_write;
     bit [47:0] duplicate_write;
 
-    watchdog_limit = 12000;
+    watchdog_limit = 16000;
     lat_min = 100;
     lat_max = 300;
     power_on();
@@ -2193,6 +2197,7 @@ module rls_initiator_tb;
     // fill every tag twice, the first time with duplicates
     for (int round = 0; round < 2; round++)
       every_tag(round == 0);
+    reused_arrival_slots();
     steps(200);
     note($sformatf("%0d stale or duplicated responses sent, %0d of them duplicates of finished packets",
                    injected_sent, duplicates_planned));
@@ -2237,6 +2242,91 @@ module rls_initiator_tb;
                    missing_acks));
     if (missing_beats > 0 || missing_acks > 0)
       error("the duplicates did not reach every tag");
+  endtask
+
+  // Take every arrival slot of every stream slot twice, with one four-beat read of
+  // each ID at a time, so that each read heads its stream before its beats arrive.
+  // On the second turn the slot held a finished packet's beats before, and the beats
+  // arrive in order and far apart, so a beat released before it arrives reaches R
+  // ahead of its RX flit. Two writes of each ID stay open throughout, so that the ID
+  // keeps its stream slot.
+  task automatic reused_arrival_slots();
+    localparam int FIRST_ID = 128;
+    bit [47:0] base;
+    int busy;
+    int short_slots;
+
+    note($sformatf("two turns through the 32 arrival slots of each of the %0d stream slots, one read at a time",
+                   stream_slots));
+    base = WIN0_BASE + 48'h7C_0000;
+    add_latency(0, base, base + 48'h4_0000, 24);
+    foreach (slot_uses[s, k])
+      slot_uses[s][k] = 0;
+
+    // keep each ID on its own stream slot
+    keeping = 1;
+    fork
+      while (keeping) begin
+        for (int i = 0; i < stream_slots; i++)
+          if (writes_open[FIRST_ID + i] < 2)
+            void'(write_burst(FIRST_ID + i, WIN0_BASE + 48'hFC_0000 + 48'(i) * 48'h1000 +
+                              48'($urandom_range(0, 15)) * 48'h100, 0));
+        @(step_done);
+      end
+    join_none
+    waiting_for = "a stream slot for every ID";
+    do begin
+      @(step_done);
+      busy = 0;
+      for (int i = 0; i < stream_slots; i++)
+        busy += bind_valid[FIRST_ID + i];
+    end while (busy < stream_slots);
+
+    counting_slot_uses = 1;
+    arrival_turn(FIRST_ID, base, 0);
+    beat_spacing = 20;
+    arrival_turn(FIRST_ID, base, 1);
+    beat_spacing = 0;
+    counting_slot_uses = 0;
+    keeping = 0;
+    wait_quiet(3000, "reads through the arrival slots");
+
+    // check that every arrival slot was taken twice
+    short_slots = 0;
+    for (int s = 0; s < stream_slots; s++)
+      for (int k = 0; k < SLOTS; k++)
+        short_slots += slot_uses[s][k] < 2;
+    note($sformatf("arrival slots taken fewer than twice: %0d of %0d", short_slots, stream_slots * SLOTS));
+    if (short_slots > 0)
+      error("an arrival slot was not taken twice by a read that headed its stream");
+  endtask
+
+  // send each ID's next read once its previous one has returned, 32 reads an ID
+  task automatic arrival_turn(int first_id, bit [47:0] base, int turn);
+    tb_burst current [$];
+    int sent [$];
+    int finished;
+
+    for (int i = 0; i < stream_slots; i++) begin
+      current.push_back(null);
+      sent.push_back(0);
+    end
+    waiting_for = $sformatf("turn %0d through the arrival slots", turn + 1);
+    do begin
+      finished = 0;
+      for (int i = 0; i < stream_slots; i++) begin
+        if (current[i] != null && current[i].response_step < 0)
+          continue;
+        if (sent[i] == SLOTS) begin
+          finished++;
+          continue;
+        end
+        current[i] = read_burst(first_id + i, base + 48'(i) * 48'h1000 + 48'(turn * 8 + sent[i] % 8) * 48'h100, 3);
+        sent[i]++;
+      end
+      @(step_done);
+    end while (finished < stream_slots);
+    note($sformatf("turn %0d through the arrival slots done", turn + 1));
   endtask
 
   // full stream table
@@ -2465,7 +2555,7 @@ module rls_initiator_tb;
   task automatic run_same_id();
     int turn;
 
-    watchdog_limit = 11000;
+    watchdog_limit = 13000;
     lat_min = 100;
     lat_max = 600;
     power_on();
@@ -2496,6 +2586,83 @@ module rls_initiator_tb;
     note($sformatf("%0d fenced packets checked against earlier writes", fence_checks));
     if (fence_checks == 0)
       error("no fenced packet waited for a write");
+    queue_ages(0);
+    queue_ages(1);
+  endtask
+
+  // Fill the AR queue with eight reads of one ID behind a fence and release them
+  // together, so that the read splitter must take them oldest first. The queue fills
+  // its lowest free entry, so in the reversed case the ID's reads are placed from the
+  // top entry down: seven fenced reads of other IDs hold the entries below, and they
+  // leave one at a time from the top as their writes are acknowledged.
+  task automatic queue_ages(bit reversed);
+    localparam int HOLDER_ID = 200;
+    localparam int ID = 210;
+    bit [47:0] write_base;
+    bit [47:0] read_base;
+    tb_burst held [8];
+    tb_burst holders [7];
+    tb_burst gate;
+    tb_burst holder_writes [7];
+    int order_errors;
+    string placing;
+
+    placing = reversed ? "from the top entry down" : "from the bottom entry up";
+    note($sformatf("eight reads of one ID released together from the AR queue, placed %s", placing));
+    write_base = WIN0_BASE + 48'hF4_0000 + (reversed ? 48'h1_0000 : 48'h0);
+    read_base = WIN0_BASE + 48'h74_0000 + (reversed ? 48'h1_0000 : 48'h0);
+
+    // writes that the fences wait for, acknowledged from the top holder down
+    add_latency(1, write_base, write_base + 48'h1000, reversed ? 420 : 150);
+    gate = write_burst(ID, write_base, 0);
+    if (reversed)
+      for (int k = 0; k < 7; k++) begin
+        add_latency(1, write_base + 48'h1000 + 48'(k) * 48'h100, write_base + 48'h1100 + 48'(k) * 48'h100,
+                    320 - 30 * k);
+        holder_writes[k] = write_burst(HOLDER_ID + k, write_base + 48'h1000 + 48'(k) * 48'h100, 0);
+      end
+    waiting_for = "the writes ahead of the fences";
+    while (gate.first_flit_step < 0 || (reversed && holder_writes[6].first_flit_step < 0))
+      @(step_done);
+
+    // fill the queue
+    if (reversed) begin
+      for (int k = 0; k < 7; k++)
+        holders[k] = read_burst(HOLDER_ID + k, read_base + 48'h8000 + 48'(k) * 48'h100, 3, 1);
+      held[7] = read_burst(ID, read_base + 48'h700, 3, 1);
+      for (int k = 6; k >= 0; k--) begin
+        waiting_for = $sformatf("the fenced read of ID %0d to leave", HOLDER_ID + k);
+        while (holders[k].first_flit_step < 0)
+          @(step_done);
+        if (gate.last_ack_step >= 0)
+          error("the fence of the queued reads was released before the queue was filled");
+        held[k] = read_burst(ID, read_base + 48'(k) * 48'h100, 3);
+      end
+    end
+    else begin
+      held[0] = read_burst(ID, read_base, 3, 1);
+      for (int k = 1; k < 8; k++)
+        held[k] = read_burst(ID, read_base + 48'(k) * 48'h100, 3);
+    end
+    waiting_for = "the queued reads";
+    while (held[reversed ? 0 : 7].accept_step < 0)
+      @(step_done);
+    if (gate.last_ack_step >= 0 || held[reversed ? 7 : 0].first_flit_step >= 0)
+      error("the fence of the queued reads was released before the queue was filled");
+    wait_quiet(3000, "the queued reads");
+
+    // check that the reads left in AR order
+    order_errors = 0;
+    for (int a = 0; a < 8; a++)
+      for (int b = a + 1; b < 8; b++)
+        if (held[a].accept_step < held[b].accept_step && held[a].first_flit_step > held[b].first_flit_step ||
+            held[b].accept_step < held[a].accept_step && held[b].first_flit_step > held[a].first_flit_step)
+          order_errors++;
+    note($sformatf("fence released at %0d, reads sent from %0d to %0d, %0d pairs out of AR order",
+                   gate.last_ack_step, held[reversed ? 7 : 0].first_flit_step,
+                   held[reversed ? 0 : 7].first_flit_step, order_errors));
+    if (order_errors > 0)
+      error($sformatf("%0d pairs of reads of ID %0d left the AR queue out of AR order", order_errors, ID));
   endtask
 
   function automatic void same_id_pair(int id);
@@ -2755,7 +2922,7 @@ module rls_initiator_tb;
     tb_burst free_fence;
     int start;
 
-    watchdog_limit = 11000;
+    watchdog_limit = 13000;
     lat_min = 100;
     lat_max = 200;
     power_on();
@@ -2802,10 +2969,60 @@ module rls_initiator_tb;
     if (free_fence.first_flit_step - free_fence.accept_step > 20)
       error($sformatf("a fence with no earlier write held its read for %0d cycles",
                       free_fence.first_flit_step - free_fence.accept_step));
+    fence_behind_waiting_writes();
     every_slot_fence();
     note($sformatf("%0d packet checks against fence barriers", fence_checks));
     if (fence_checks < 4)
       error("too few fenced packets were checked");
+  endtask
+
+  // Stall the AW channel behind a write whose W data comes late, queue writes of other
+  // IDs and then one of the fence's ID behind it, and present the fenced read once that
+  // write is accepted. Each round puts one more write in between, until the fence's
+  // write is no longer accepted before the late W data, so the rounds before that one
+  // leave it in every place that an AW can wait in ahead of lookup.
+  task automatic fence_behind_waiting_writes();
+    bit [47:0] base;
+    tb_burst late;
+    tb_burst target;
+    tb_burst fenced;
+    bit fits;
+    int places;
+
+    note("fenced reads behind a write of their ID that waits for the late W data of another");
+    places = 0;
+    for (int between = 0; between < 8; between++) begin
+      base = WIN0_BASE + 48'hE0_0000 + 48'(between) * 48'h1_0000;
+      add_latency(1, base, base + 48'h1_0000, 200);
+      late = write_burst(50, base, 3, 0, 6, 1, 120);
+      for (int i = 0; i < between; i++)
+        void'(write_burst(51 + i, base + 48'(i + 1) * 48'h1000, 0));
+      target = write_burst(60 + between, base + 48'h8000, 3);
+      fenced = read_burst(60 + between, WIN0_BASE + 48'h5000 + 48'(between) * 48'h100, 3, 1);
+      fenced.present_step = NEVER;
+      waiting_for = $sformatf("the write of ID %0d", 60 + between);
+      while (target.accept_step < 0)
+        @(step_done);
+      fenced.present_step = cycle + 1;
+      while (fenced.accept_step < 0)
+        @(step_done);
+
+      // the round counts if both were accepted while the late W data held the AW channel
+      fits = late.w_next == 0;
+      if (fenced.barrier.size() != 1)
+        error($sformatf("fenced read of ID %0d has %0d writes ahead of its fence, expected 1", 60 + between,
+                        fenced.barrier.size()));
+      wait_quiet(3000, "fenced read behind a waiting write");
+      note($sformatf("%0d writes in between: write of ID %0d accepted at %0d, fenced read at %0d, late W from %0d, read left at %0d after the write's acknowledge at %0d",
+                     between, 60 + between, target.accept_step, fenced.accept_step, late.w_step,
+                     fenced.first_flit_step, target.last_ack_step));
+      if (!fits)
+        break;
+      places++;
+    end
+    note($sformatf("the fence's write waited ahead of lookup with 0 to %0d writes in between", places - 1));
+    if (places < 2 || places == 8)
+      error($sformatf("%0d rounds with the fence's write accepted before the late W data, expected 2 to 7", places));
   endtask
 
   // Keep every stream slot busy with a slow read of its own ID. Then give each ID a
