@@ -7,9 +7,41 @@ testbench, reference model and design description into ``build/timeout/tree``,
 applies the patch without fuzz, and synthesizes the copy with the base's own
 synthesis script, libraries, constraints and settings. The base comes from
 ``make synth`` on the same commit. Both ran on 4 threads, and the synthesis
-gives the same netlist at any thread count. The figures below come from the
-base at commit 3328004 and the patch at commit 209dd3d, whose RTL is the same
-as that of the patch's first commit a8e56ec.
+gives the same netlist at any thread count.
+
+The figures below come from the base RTL of commit 5aa6a0e and the patch of
+commit 205f2e4. The earlier figures, from the base of 3328004 and the patch of
+209dd3d, are given beside them where they changed.
+
+Bringing the patch up to date
+-----------------------------
+
+The base gained an input register on the read beat in the AXI4 slave port
+(the R queue grew from 6 to 7 beats to cover it), a one-hot pick of the R
+head's source, a second TX flit register at the east edge, read data that the
+reassembly buffer clears in the cycle after use, and new phases in the
+``fence``, ``same_id`` and ``stale`` runs. The old patch no longer applied:
+one testbench hunk failed, because the ``stale`` run now counts arrival slot
+uses in the same place of the read-header check.
+
+The patch was rebuilt by a three-way merge of the revision's changes onto the
+new base. Git merged every file without a conflict, and the RTL of the revision
+is unchanged. The revision's paths meet the new registers as follows:
+
+- A write to a failed destination is dropped in the framer's selection stage,
+  ahead of the first flit register. Its beats leave the W buffer without
+  raising the flit valid, so neither flit register sees them. The header's
+  drop bit is not carried into the second register, which needs only what
+  leaves on the TX link.
+- A missing beat of an expired read is released without a bank read. Its
+  SLVERR beat passes the R input register and takes an R queue entry like any
+  other beat. Its data is zero, because no bank group was read for it and the
+  reassembly buffer now clears its data register in the cycle after each read.
+
+The testbench tasks of the two revision runs now stand ahead of the fence
+sweep's description, where the old patch had put them between that
+description and its task. The patch applies to the base with neither fuzz nor
+offset.
 
 Results
 -------
@@ -17,44 +49,127 @@ Results
 Cell area and count are those of the synthesized netlist without the 22 SRAM
 macros (24,809.9 um2 in both), because the outline's utilization rule counts
 the standard cells against the free area. Flops are the kit's non-scan flops
-at this stage.
+at this stage. Slacks are the synthesis estimate at SS.
 
 .. list-table::
    :header-rows: 1
 
-   * - Design
-     - Standard cells
-     - Registers
-     - Cell area (um2)
-     - Worst slack, synthesis estimate (ps)
-   * - base
+   * - Figure
+     - Base 3328004, patch 209dd3d
+     - Base 5aa6a0e, patch 205f2e4
+   * - base standard cells
      - 128,864
+     - 133,801
+   * - base registers
      - 39,220
+     - 40,989
+   * - base cell area (um2)
      - 20,211.4
-     - -241.7
-   * - revision
+     - 20,869.7
+   * - base worst / total negative slack (ps)
+     - -241.7 / -113,065
+     - -108.7 / -10,069
+   * - revision standard cells
      - 136,901
+     - 141,607
+   * - revision registers
      - 40,605
+     - 42,374
+   * - revision cell area (um2)
      - 21,280.5
-     - -138.4
+     - 21,971.8
+   * - revision worst / total negative slack (ps)
+     - -138.4 / -57,358
+     - -121.2 / -52,940
    * - growth
-     - +8,037
-     - +1,385
-     - +1,069.1 (+5.29%)
-     -
+     - +8,037 cells, +1,385 registers, +1,069.1 um2 (+5.29%)
+     - +7,806 cells, +1,385 registers, +1,102.1 um2 (+5.28%)
 
-The growth of 5.29% is below the limit of 8.1% and the aim of 6% set in the
-chapter on the revision. The 1,385 added registers are the 1,024 bits of
-ageing and quarantine state, the tick counter and register, the two counters
-and the 64 failure marks. The layout swaps every flop for its scan twin
-(about 0.07 um2 more each), which adds about 2,670 um2 to the base and
-2,760 um2 to the revision, so the growth at placement should come to about
-5.1%. That figure is an estimate from the cell areas, not a layout run.
+The growth check reported::
 
-Neither worst path runs through the revision's logic. The 20 worst endpoints
-of the revision lie in the read splitter, the write splitter's window compare
-and the AR queue, as in the base, and the slack figures differ by the
-synthesis estimate's spread rather than by the change.
+    timeout: base     133801 standard cells, 20869.7 um2 (22 macros, 24809.9 um2, left out)
+    timeout: revision 141607 standard cells, 21971.8 um2 (22 macros, 24809.9 um2, left out)
+    timeout: growth   +5.28% of cell area, +7806 cells (limit 8.1%, aim 6.0%)
+
+The growth of 5.28% is below the limit of 8.1% and the aim of 6% set in the
+chapter on the revision, and within 0.01 points of the earlier figure. With
+the new registers of the base, the base grew by 4,937 cells and 658.3 um2 and
+the revision by 4,706 cells and 691.3 um2, so the revision's own addition came
+out 33.0 um2 larger and 231 cells smaller in this synthesis. It still adds
+1,385 registers: the 1,024 bits of ageing and quarantine state, the tick
+counter and register, the two counters and the 64 failure marks.
+
+The layout swaps every flop for its scan twin, 0.0729 um2 larger (SDFHx1
+against DFFHQNx1). That adds 2,987.5 um2 to the base (40,981 flops) and
+3,088.5 um2 to the revision (42,366 flops), so the growth at placement should
+come to about 5.0%. That figure is an estimate from the cell areas, not a
+layout run. The earlier record gave 5.1% with a smaller per-flop figure.
+
+The total negative slack of 3328004 is not in the earlier record. It comes
+from a rerun of the same synthesis on the old trees for this record, which
+reproduced the earlier cell counts and worst slacks exactly.
+
+Where the revision's slack goes
+-------------------------------
+
+The base's new registers took most of its negative slack away (-113.1 ns to
+-10.1 ns), but the revision's fell only from -57.4 ns to -52.9 ns. A rerun of
+the synthesis script with the endpoint report widened to 5,000 paths (not kept
+as a target) lists every failing endpoint of both netlists:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Base endpoints
+     - Base TNS (ps)
+     - Revision endpoints
+     - Revision TNS (ps)
+   * - read releaser
+     - 8
+     - -46
+     - 1,981
+     - -42,648
+   * - stream table
+     - 92
+     - -1,554
+     - 203
+     - -3,464
+   * - AXI4 slave port
+     - 105
+     - -3,131
+     - 114
+     - -2,544
+   * - write retire
+     - 87
+     - -3,606
+     - 18
+     - -1,622
+   * - all others
+     - 139
+     - -1,732
+     - 160
+     - -2,662
+   * - total
+     - 431
+     - -10,069
+     - 2,476
+     - -52,940
+
+The revision's own path is the arrival window of the read releaser. The
+patch drops an arrival for a slot that its stream has already released, so the
+arrival's slot is compared with its stream's head and window before the slot
+decode sets a window bit. That compare now stands between the reassembly
+buffer's arrival event register and the 2,048 window bits of the 16 streams.
+1,962 of them miss, by up to 50.6 ps and by 42.4 ns in all. The same path was
+there on 3328004, where the base's own misses were larger.
+
+The worst path of the revision (-121.2 ps) runs from the issue stage's write
+tag register to the write retire unit's per-stream acknowledge flag, through
+the 256-way lookup of the acknowledge bits. No logic that the patch adds lies
+on it, and the write retire unit is unchanged, yet the same endpoints have
++14.6 ps in the base. The difference comes from how synthesis built the
+lookup's fan-out in each netlist.
 
 How the revision is built
 -------------------------
@@ -93,32 +208,110 @@ Testbench runs
 
 ``make timeout-sim-all`` builds the bench of the patched copy into
 ``build/timeout/tb`` and runs the twelve base runs and the two runs the patch
-adds, at seed 1.
+adds, at seed 1. ``make sim-all`` ran the twelve base runs on the base for
+comparison.
 
 .. list-table::
    :header-rows: 1
 
    * - Run
+     - Cycles, 3328004 and 209dd3d
+     - Cycles, 5aa6a0e and 205f2e4
      - Result on the revision
-   * - the twelve base runs, ``TIMEOUT_TICK`` at 0
-     - the same as on the base: every message on the same cycle, and
-       ``same_id`` fails on both at 93.80 GB/s against 94.0
+   * - ``workload``
+     - 6,592
+     - 6,627
+     - pass, 94.12 GB/s read and write
+   * - ``core_reset``
+     - 4,182
+     - 4,321
+     - pass
+   * - ``cfg_reset``
+     - 2,255
+     - 2,281
+     - pass
+   * - ``stale``
+     - 7,337
+     - 13,333
+     - pass
+   * - ``streams_full``
+     - 11,361
+     - 11,197
+     - pass
+   * - ``errors``
+     - 1,605
+     - 1,569
+     - pass
+   * - ``same_id``
+     - failed at 93.80 GB/s
+     - 8,625
+     - pass, 94.12 GB/s
+   * - ``write_gaps``
+     - 5,102
+     - 4,985
+     - pass
+   * - ``rready``
+     - 6,745
+     - 6,706
+     - pass, 94.12 GB/s
+   * - ``exhaustion``
+     - 6,715
+     - 6,731
+     - pass
+   * - ``latency``
+     - 958
+     - 972
+     - pass, request 8 cycles and response 10 (7 and 9 before)
+   * - ``fence``
+     - 6,807
+     - 9,569
+     - pass
    * - ``timeout_dead_node`` (C1)
-     - pass. Node 21 is marked failed 2,040 cycles after its bursts are
-       queued, 12 read and
-       4 write packets expire, one waiting read expires and marks the node,
-       later packets to it complete at issue in under 400 cycles, and traffic
-       to it resumes after the mark is cleared
+     - 3,693
+     - 3,675
+     - pass
    * - ``timeout_wrap`` (C2)
-     - pass. The expired read tag stays out of use until 2,942 cycles after
-       it retired and is used again 9 times after that, and its beat, sent
-       2,942 cycles after it retired, is dropped and counted
+     - 9,801
+     - 9,799
+     - pass
+
+With ``TIMEOUT_TICK`` at 0 the twelve base runs print every message on the
+same cycle as on the base, as before. ``same_id`` now passes on both, and the
+latency figures grew by one cycle each with the base's new registers. The
+longer ``stale`` and ``fence`` runs are the base's new phases.
+
+In ``timeout_dead_node``, node 21 is marked failed 2,040 cycles after its
+bursts are queued, as before. 12 read and 4 write packets expire, one waiting
+read expires and marks the node (``RD_TIMEOUTS`` 13, ``WR_TIMEOUTS`` 4), later
+packets to it complete at issue in under 400 cycles, and traffic to it resumes
+after the mark is cleared. The write and read back to the restored node
+would show wrong data if the dropped write's beats had stayed in the W buffer.
+In ``timeout_wrap``, the expired read tag stays out of use until 2,942 cycles
+after it retired and is used again 12 times after that (9 before), and its
+beat, sent 2,942 cycles after it retired, is dropped and counted. The run sent
+2,619 bursts (2,625 before), and the tag's quarantine ended at cycle 8,032
+(8,031 before).
 
 The two new runs accept a tag generation that advanced by more than one
 between two flits, because packets that complete at issue take a tag without a
-flit. Each of the two new runs was seen to fail once on a copy with the feature it
-covers taken out (the quarantine in the allocator's search, and the expiry of
-a credit wait). Those copies are not kept.
+flit. Each of the two new runs was seen to fail on a copy of the patched tree
+of 205f2e4 with the feature it covers taken out. Without the quarantine in the
+allocator's search, ``timeout_wrap`` reported the expired tag reallocated 2,769
+cycles before the end of its quarantine. Without the expiry of a credit wait,
+``timeout_dead_node`` found ``DEST_FAILED`` at 0 and 10 reads still open after
+12,000 cycles. Those copies are not kept.
+
+The patch check refused the stale patch, and the growth check failed on the
+grown report, as they must (``make timeout-tree-bad`` and
+``make timeout-growth-bad``).
+
+Run times
+---------
+
+On 4 threads, the two syntheses took 79 s together (base 37 s, revision 41 s
+by the clock, 73 s and 87 s of processor time). Building the revision's bench
+and its 14 runs took 25 s, and the base's 12 runs 23 s, each run on one
+thread.
 
 Not run
 -------
@@ -126,4 +319,5 @@ Not run
 The planned runs ``timeout_burst``, ``timeout_partial``, ``timeout_rready`` and
 ``timeout_fence`` are not written yet. The sign-off command's checks, the
 equivalence check and every layout step have not been run on the revision, so
-the utilization figure of the chapter's area rule is still unmeasured.
+the utilization figure of the chapter's area rule is still unmeasured, and so
+is the effect of the arrival-window path on placed timing.
