@@ -11,6 +11,7 @@ include tools/gatesim.mk
 include tools/eqcheck.mk
 include tools/views.mk
 include model/model.mk
+include tools/timeout.mk
 
 .PHONY: ci ci-function ci-layout function
 
