@@ -8,6 +8,8 @@ if {$stage eq "grt"} {
   estimate_parasitics -global_routing
 } elseif {$stage in {route final}} {
   load_design $::env(STAGE_DB) 5_route.sdc
+  set ::clock_tree_built 1
+  read_sdc $::env(MODE_SDC)
   set_propagated_clock [all_clocks]
   extract_parasitics -ext_model_file $::env(RCX_RULES)
 } else {
