@@ -251,6 +251,21 @@ A response whose generation differs from the tag's current one, or which
 arrives for a tag that is not outstanding, is dropped and counted in
 ``DROPPED``.
 
+An acknowledge is matched to its write by the tag and generation alone, so
+the block does not read bits 19 to 8 of ``rx_ack_tag``.
+
+Inputs that are not read
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Some inputs of the port list carry nothing that the block uses:
+
+- ``s_axi_araddr`` and ``s_axi_awaddr`` bits 5 to 0. Every burst moves whole
+  64-byte beats, and a burst starts at the beat that holds its address.
+- ``s_axi_wlast``. The block counts a burst's W beats from its AWLEN.
+- ``rx_ack_tag`` bits 19 to 8, the stream and slot fields.
+- ``s_axil_araddr`` and ``s_axil_awaddr`` bits 1 and 0, because every
+  register is 32 bits wide.
+
 AXI4-Lite slave (``s_axil_``)
 -----------------------------
 

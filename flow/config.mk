@@ -20,8 +20,12 @@ export SYNTH_NETLIST_FILES = $(FLOW_BUILD)/synth/rls_initiator.v
 export SDC_FILE = $(PROJECT_ROOT)/constraints/func.sdc
 export MODE_SDC = $(PROJECT_ROOT)/constraints/func.sdc
 
-# outline, from the synthesized area
+# outline, from the synthesized area until the RTL freeze, and frozen since
+# The RTL of 2b90c05 put its scan-inserted netlist at 60.86% of the free area
+# in this core, 307.746 by 220.050 um (aspect 1.40, die 312.066 by 224.370 um).
 export FREE_AREA_UTILIZATION = 0.61
+export FREE_AREA_UTILIZATION_MAX = 0.66
+export FROZEN_CORE_SIZE = 307.746 220.050
 export OUTLINE_ASPECT = 1.4
 export OUTLINE_ASPECT_MIN = 1.3
 export CORRIDOR_MIN = 12

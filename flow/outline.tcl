@@ -69,12 +69,25 @@ if {$aspect < $::env(OUTLINE_ASPECT_MIN)} {
   utl::warn FLW 902 [format "aspect %.2f is below %s" $aspect $::env(OUTLINE_ASPECT_MIN)]
 }
 
+# Once the RTL is frozen, the outline stays as it was derived then, and this
+# netlist must fit it within the revision's limit.
+if {[info exists ::env(FROZEN_CORE_SIZE)] && $::env(FROZEN_CORE_SIZE) ne ""} {
+  lassign $::env(FROZEN_CORE_SIZE) width height
+  set aspect [expr {$width / $height}]
+}
+
 set free [expr {$width * $height - $macro_area - $keepout_area}]
 puts [format "outline: %d cells, %d flops, cell area %.1f um2, with scan flops %.1f um2" \
   [llength [$block getInsts]] $flops $cell_area $scan_area]
 puts [format "outline: macros %.1f um2, keep-outs %.1f um2" $macro_area $keepout_area]
 puts [format "outline: core %.3f x %.3f um (aspect %.2f, corridor %.2f um), free area %.1f um2, utilization %.2f%%" \
   $width $height $aspect [expr {$height - 2 * $bank_height}] $free [expr {100.0 * $scan_area / $free}]]
+
+set limit $::env(FREE_AREA_UTILIZATION_MAX)
+if {$scan_area / $free > $limit} {
+  utl::error FLW 904 [format "utilization %.2f%% is above %.0f%% in the frozen outline" \
+    [expr {100.0 * $scan_area / $free}] [expr {100.0 * $limit}]]
+}
 
 # write the outline for make
 set out [open $::env(OUTLINE_FILE) w]

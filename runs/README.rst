@@ -3,11 +3,15 @@ Run records
 
 Each row is one run of the flow at full size on the commit named. Setup and
 hold are at the SS corner with scan flops, clock gates, 5% derates and 20 ps
-(setup) or 8 ps (hold) uncertainty, by ideal clocks up to placement. Cells and
-area are those of the placed database (scan flops, taps, buffers; cell area
-without the macros). Overflow is the global router's total after its first
-pass. Figures that rest on the fakeram views, which have a typical corner only,
-are estimates.
+(setup) or 8 ps (hold) uncertainty, by ideal clocks up to placement. From run
+9 on, the global route figures are those after the repair at that stage where
+the run had one, and a routed run gives the figures of the repair on the
+routed database, at the slow and fast corners together, on its own
+extraction. Cells and area are those of the placed database (scan flops,
+taps, buffers; cell area without the macros), or of the last stage named.
+Overflow is the global router's total after its congestion passes, before
+any repair at that stage. Figures that rest on the fakeram views, which have
+a typical corner only, are estimates.
 
 .. list-table::
    :header-rows: 1
@@ -113,12 +117,73 @@ are estimates.
      - 23,966
      - 141,792
      - 16
+   * - 9, R head source in registers, 90% of M6
+     - not committed (3328004 with the R head change of 2b90c05)
+     - detailed route, 1,276 router markers
+     - -210.8 (place), -281.5 (grt)
+     - -18,255 (place), -33,669 (grt)
+     - -15.6 (grt)
+     - 243
+     - 27,433 (grt)
+     - 180,171 (grt)
+     - 16
+   * - 10, two-cycle crossings, bounded skew, cfg_clk delay
+     - not committed (RTL of 2b90c05, clock tree settings of d0fcafa)
+     - global route (no repair at that stage)
+     - -361.0 (grt)
+     - -22,229 (grt)
+     - -36.5 (grt)
+     - 380
+     - 28,120 (grt)
+     - 182,448 (grt)
+     - 16
+   * - 11, chains restrung by clock leaf, repair at global route
+     - d0fcafa, 10.8 um channels
+     - detailed route stopped at 392 markers
+     - -47.1 (place), -218.6 (grt)
+     - -2,147 (place), -16,373 (grt)
+     - -2.3 (grt)
+     - 207
+     - 27,710 (grt)
+     - 177,229 (grt)
+     - 16
+   * - 12, 13.5 um channels
+     - d0fcafa
+     - GDS, 2 router markers
+     - -53.4 (place), -143.1 (grt), -12.0 (routed)
+     - -2,669 (place), -1,994 (grt), -28.8 (routed)
+     - +4.4 (grt), +4.3 (routed)
+     - 169
+     - 28,125 (routed)
+     - 182,286 (routed)
+     - 16
+   * - 13, SLVT clock tree, repair aimed 5 ps above zero
+     - a9ed0b1 without the port buffers
+     - GDS, 2 router markers
+     - +5.4 (routed)
+     - 0 (routed)
+     - +6.0 (routed)
+     - 185
+     - 27,973 (routed)
+     - 179,692 (routed)
+     - 16
+   * - 15, input port buffers, chain tail restrung safely
+     - c1b144f
+     - GDS, 2 router markers
+     - -53.4 (place), -81.1 (grt), +2.3 (routed)
+     - -2,669 (place), -703 (grt), 0 (routed)
+     - +5.1 (grt), +5.2 (routed)
+     - 220
+     - 27,992 (routed)
+     - 178,602 (routed)
+     - 16
 
 The records, by title:
 
 - "Sizing STREAMS at the first synthesis": the synthesis sweep
 - "First layouts at full size": runs 1 to 4
 - "Global route and the spread of placed timing": runs 5 to 8
+- "Routing the full design": runs 9 to 15
 - "Function checks on the RTL": the sign-off command's function checks
 - "Trial synthesis of the completion-timeout revision": the revision's cell area against the base's
 - "Scan shift and four-state simulations": the gate-level checks on the placed netlist of 3328004

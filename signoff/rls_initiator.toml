@@ -30,6 +30,21 @@ name = "fakeram7_256x34"
 [[macro]]
 name = "fakeram7_256x32"
 
+# Inputs that the specification defines and the block does not read
+[[allow]]
+what = "unread_input"
+names = [
+  "s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_awaddr[2]", "s_axi_awaddr[3]",
+  "s_axi_awaddr[4]", "s_axi_awaddr[5]", "s_axi_araddr[0]", "s_axi_araddr[1]",
+  "s_axi_araddr[2]", "s_axi_araddr[3]", "s_axi_araddr[4]", "s_axi_araddr[5]",
+  "s_axi_wlast", "rx_ack_tag[8]", "rx_ack_tag[9]", "rx_ack_tag[10]",
+  "rx_ack_tag[11]", "rx_ack_tag[12]", "rx_ack_tag[13]", "rx_ack_tag[14]",
+  "rx_ack_tag[15]", "rx_ack_tag[16]", "rx_ack_tag[17]", "rx_ack_tag[18]",
+  "rx_ack_tag[19]", "s_axil_awaddr[0]", "s_axil_awaddr[1]",
+  "s_axil_araddr[0]", "s_axil_araddr[1]"
+]
+reason = "the interface specification's AXI4 bursts move whole 64-byte beats and count W beats from AxLEN, the AXI4-Lite registers are 32 bits wide, and a write acknowledge is matched by its tag and generation, so these address bits, WLAST and the acknowledge's stream and slot fields are not read"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
@@ -120,3 +135,8 @@ driver = "BUFx2_ASAP7_75t_L"
 [[timing.port]]
 name = "cfg_rst_n"
 driver = "BUFx2_ASAP7_75t_L"
+
+# the outline frozen with the RTL: die 312.066 by 224.370 um
+[[goal]]
+figure = "die_area_um2"
+max = 70018.3
