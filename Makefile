@@ -13,7 +13,7 @@ include tools/views.mk
 include model/model.mk
 include tools/timeout.mk
 
-.PHONY: ci ci-function ci-layout function
+.PHONY: ci ci-function ci-layout function signoff
 
 # The test command of the README and CI: the function checks beside the
 # layout, each of the two in order.
@@ -34,3 +34,12 @@ ci-layout:
 # lock, design description, every testbench run on the RTL, coverage and the mutants
 function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/function
+
+# Every result from a clean checkout to GDS, the hand-off views, the project's
+# own checks and the whole sign-off. It runs outside CI, for about two hours.
+signoff:
+	$(MAKE) -j1 final views views-check check-floorplan check-route clock-report
+	$(MAKE) -j1 equivalence EQ_PLACED_DEF=$(FINAL_DEF)
+	$(MAKE) -j1 scan-sim xsim GATESIM_DEF=$(FINAL_DEF)
+	$(MAKE) -j1 timeout-synth timeout-sim-all
+	signoff run $(SIGNOFF_CONFIG) -j 6
