@@ -208,10 +208,55 @@ single-cycle paths of 680 ps, because the two clocks are related. The clock
 tree balances ``cfg_clk`` with ``core_clk``, and the skew between the two trees
 counts against these paths.
 
-The SRAM clock pins are placed on a shorter branch so that their clock arrives
-about 50 ps ahead of the registers around them. This meets the macros' 50 ps
-input hold with few buffers and gives the read path 50 ps more. Timing uses the
-propagated clock, so the offset is checked, not assumed.
+The SRAM clock pins were planned on a shorter branch, about 50 ps ahead of the
+registers around them, to meet the macros' 50 ps input hold with few buffers
+and give the read path 50 ps more. The tree as built does not do this: in run
+15 the SRAM clock pins arrive 3 ps before to 22 ps after the mean of
+``core_clk`` on the routed wires, and the read paths and the macros' hold are
+met without it. Timing uses the propagated clock, so the offset is checked,
+not assumed.
+
+Clock tree
+~~~~~~~~~~
+
+The tree is built of SLVT buffers with its skew bounded to 20 ps
+(``flow/config.mk``). After the tree, each scan chain keeps its flops but is
+strung again so that flops under one clock leaf follow each other
+(``flow/scan_reorder.tcl``), because each SI is fed straight from its
+neighbour's QN and the 5% derates on the parts of the tree that two flops do
+not share would otherwise need a hold buffer on most of these paths. The small
+``cfg_clk`` tree is then delayed by buffers at its port to the mean arrival of
+``core_clk`` (``flow/post_cts.tcl``). ``make clock-report`` gives the insertion
+and skew of each clock, the port registers and the SRAMs, after the tree and on
+the routed wires.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run 15, slow corner
+     - After the tree, placed wires
+     - Routed and extracted
+   * - ``core_clk`` insertion
+     - 318 to 338 ps
+     - 160 to 226 ps
+   * - ``cfg_clk`` insertion
+     - 315 to 317 ps
+     - 262 to 276 ps
+   * - ``cfg_clk`` mean less ``core_clk`` mean
+     - -11 ps
+     - +73 ps
+   * - port registers from their clock's mean
+     - -8 to +8 ps
+     - -12 to +17 ps
+   * - SRAM clock pins from the ``core_clk`` mean
+     - -7 to +12 ps
+     - -3 to +22 ps
+
+The balance is struck on the placed wires, which overstate the insertion of
+the large tree, so on the routed wires ``cfg_clk`` arrives 73 ps after
+``core_clk``. Sign-off's hold and setup at every corner are the judge of the
+crossing paths; the integration notes give the latencies that the timing
+models carry.
 
 Every large register group (each stream slot, each queue entry, each wide
 pipeline stage and the configuration registers) is clocked through the kit's
@@ -362,6 +407,34 @@ least 2 x 84 um plus a corridor of 12 to 20 um, about 185 um. If the outline at
 1.4:1 comes out shorter, the aspect moves toward 1.3:1 and the macros stay
 upright.
 
+The RTL was frozen at commit 2b90c05, with ``STREAMS`` = 16. Its
+scan-inserted netlist has 23,857 um2 of cells, and the outline derived from
+it is fixed from then on:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Frozen value
+   * - core
+     - 307.746 x 220.050 um (aspect 1.40), 67,720 um2
+   * - die
+     - 312.066 x 224.370 um, 70,018 um2
+   * - corridor between the macro rows
+     - 52.05 um
+   * - free area
+     - 39,199 um2
+   * - scan-inserted netlist of the base
+     - 60.86% of the free area
+   * - limit for the completion-timeout revision
+     - 66% of the free area, 25,871 um2 of cells
+
+The cell area is 60 to 100% above the plan's estimate of 12,000 to 15,000
+um2, so the corridor comes out at 52 um rather than 12 to 20 um, and it holds
+logic of the west band.
+From the freeze on, an RTL change needs a reason from a report, a review or a
+failing test.
+
 Placement
 ~~~~~~~~~
 
@@ -390,8 +463,11 @@ north edge and one against the south edge. Each bank group (beat offset 0 to
 3) takes two adjacent columns, four macros, whose pin sides face a channel
 between them. The channel holds that group's address, write-data and read-data
 registers. Columns of neighbouring groups abut on their pinless sides, and
-keep-outs stand only on pin sides. A channel is about 10 to 15 um wide with its
-keep-outs, set at RTL freeze from its register count.
+keep-outs stand on pin sides. A channel is 13.5 um wide with its keep-outs:
+at 10.8 um the router could not finish the north end of one channel (run
+records, "Routing the full design"). The rows stop 0.216 um short of the
+pinless sides too, so that the M1 and M2 rails keep the end-of-line spacing to
+the macros' obstructions.
 
 The corridor between the two macro rows carries the W data and TX headers from
 west to east with their pipeline registers. The west band holds the AXI4
@@ -410,10 +486,13 @@ M4, and M5 and M7 run north and south, so only M6 crosses the macro rows from
 east to west. The RX beat runs on one 512-bit bus past all four channels, and
 read data returns on one 512-bit bus that each channel joins in turn through an
 AND-OR chain (zero from a group that is not read). A cut across the columns
-then carries about 1,100 signal wires on the 2,625 M6 tracks of the two macro
-rows (168 um at 64 nm), less about 7% for supply straps, and the rest of the W
-data runs in the corridor. Global route of the first floorplan checks this
-before the outline is frozen.
+was planned to carry about 1,100 signal wires on the 2,625 M6 tracks of the
+two macro rows (168 um at 64 nm), less about 7% for supply straps, with the
+rest of the W data in the corridor. The integrated RTL puts about 1,800 wires
+across each cut. Global route therefore keeps 90% of the M6 tracks, against
+75% on the other layers, because M6 carries only long straight runs over the
+macros (``flow/fastroute.tcl``). The widest cut then holds 2,641 guides on
+2,624 tracks in run 12, and detailed routing finishes.
 
 .. list-table::
    :header-rows: 1
