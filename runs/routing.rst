@@ -1,0 +1,131 @@
+Routing the full design
+=======================
+
+Runs 9 to 15 took the design from placement to a routed database and a GDS.
+Each fixed what the run before it showed. Run 12 was the first to route with
+only two router markers left, and run 15 is the first whose final netlist is
+proved equal to the RTL.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - What changed
+     - What it showed
+   * - 9
+     - R head source one-hot in registers, read data cleared after use, 90%
+       of M6 kept in global route
+     - overflow 3,621 down to 243; 31,829 hold buffers; global route at
+       -281.5 ps on the R beat and the W data; detailed route in 105 s with
+       1,276 markers, all but two on the supply
+   * - 10
+     - read beat and TX flit registered halfway, R queue of 7, tree skew
+       bounded to 20 ps, cfg_clk tree delayed to core_clk
+     - skew 20.7 ps but still 32,220 hold buffers; global route at -361 ps
+       on the TX flit, whose first register had gone west and drove 250 um
+       through five INVx1
+   * - 11
+     - chains restrung by clock leaf after the tree, repair at global route,
+       rails kept off the macros' pinless sides, M8 and M9 straps spaced
+       1.2 um
+     - 20,876 hold buffers; global route at -218.6 ps after repair; detailed
+       route stopped at its tenth iteration with 392 markers, M6 shorts at
+       the north end of one bank channel
+   * - 12
+     - bank channels 13.5 um wide instead of 10.8
+     - global route at -143.1 ps after repair with hold met; detailed route
+       in about four minutes with two markers; -12.0 ps setup and +4.3 ps
+       hold after the repair on the routed database. Sign-off found
+       cfg_rst_n without a port buffer, one setup miss of 4.8 ps at SS
+       (``s_axi_wvalid`` to the W input register's clock gate), 19 registers
+       whose next state differed from the synthesized netlist, and a
+       workload that failed on the final netlist
+   * - 13
+     - SLVT clock buffers, repair on the routed database aimed 5 ps above
+       zero
+     - +5.4 ps setup and +6.0 ps hold after that repair
+   * - 14
+     - buffers on the bare input ports
+     - stopped in detailed route once run 12's equivalence failure was
+       traced to the scan reorder
+   * - 15
+     - the scan reorder leaves a buffer that also drives functional loads on
+       its old flop
+     - +2.3 ps setup and +5.2 ps hold after the repair on the routed
+       database; the final netlist is proved equal to the RTL in 87 s
+
+Hold buffers
+------------
+
+Every scan flop's SI is fed straight from its neighbour's QN. With 70 ps of
+skew in run 9 and about 380 ps of insertion, on which the 5% derates apply
+apart wherever two flops part in the tree, these short paths needed 31,829
+hold buffers, a fifth of the cells. Bounding the skew alone did not help
+(run 10). Stringing each chain again after the tree, flops under one clock
+leaf next to each other and the leaves in a nearest-neighbour walk
+(``flow/scan_reorder.tcl``), cut the endpoints that missed hold from 21,487 to
+9,530 and the buffers to 20,876. About 12,400 of those buffers sit in chains
+of several, on paths between flops whose clocks part near the root, such as
+the W buffer's input register and its entries. Clock buffers of the SLVT
+flavour give about 50 ps less insertion (337 to 356 ps against 386 to 408 ps
+in a trial of the tree alone on run 11's placement); this has not been taken
+into a run yet.
+
+The cfg_clk tree arrived 240 ps before core_clk's, so every path from the
+configuration slave into the core needed that much hold padding. Buffers at
+the cfg_clk port (``flow/post_cts.tcl``) bring its mean arrival to within
+15 ps of core_clk's on the placed wires, ten of them in run 11 and seven on
+the SLVT tree of run 15::
+
+  clock balance: core_clk 326.1 ps, cfg_clk 145.4 ps before the delay
+  clock balance: cfg_clk 314.3 ps after 7 delay cells
+
+On the routed wires of run 15 the large tree comes out 130 ps faster than the
+placed estimate and the small one only 50 ps, so cfg_clk ends 73 ps after
+core_clk (``make clock-report``). The SLVT tree was tried first on run 11's
+placement alone, where its insertion was 337 to 356 ps against 386 to 408 ps
+in LVT; runs 13 and 15 built it, with 24,591 hold buffers in run 15.
+
+The scan reorder and the equivalence failure
+---------------------------------------------
+
+Sign-off's equivalence check on run 12 found 19 registers whose next state
+differed from the synthesized netlist, among them ``u_issue_stage.pool[300]``
+to ``pool[305]``, and its power check could not run because the workload
+failed on the final netlist::
+
+  fail registers: 19 of 40989 registers' next states differ from the synthesised netlist
+  ERROR workload: ID 74 beat 2: resp 0 or data differs from what the fabric returned
+
+The reorder strung each chain's new last flop to scan_out by moving the input
+of the first buffer before the port. Where placement had already buffered the
+old last flop's output for its functional loads too, those loads moved with
+it and took the new flop's value. Run 15 stops the walk at the first net with
+other loads and splices the chain there. Its final netlist is proved equal to
+the RTL (``make equivalence``, 87 s on 4 threads), and sign-off's own
+equivalence check passes on it.
+Congestion at the bank channels
+-------------------------------
+
+With the 10.8 um channels of run 11, the router could not finish the north
+end of the third channel, where the pins of two macros face each other on M4
+and the wires across the bank rows pass above on M6. Run 12 widened every
+channel to 13.5 um, which moved 2,700 um2 of free area from the bands into
+the columns; its detailed route converged in four rounds. The widest cut of
+the bank rows still carries 2,641 guides on M6 against 2,624 tracks.
+
+Router markers and power
+------------------------
+
+Run 9's markers were all on the supply. The M1 and M2 rails reached the
+pinless sides of the two outer bank macros, which broke the end-of-line rule
+against their obstructions (1,248 markers), and the M8 and M9 straps stood
+0.8 um apart where 1.6 um wide metal needs 1.0 um (24 markers). The two
+markers that remain in run 12 are M4 spacing faults at the pins of two
+write-context macros (``u_write_retire.u_context_high`` and
+``u_write_retire.u_link``), on the lower edge of the context block.
+
+The final report's own drop analysis of run 12 reads 7.88% on VDD and 6.27%
+on VSS, against the specification's 3%. It feeds the grid at the M9 pins with
+its own power estimate, not with the sustained workload that sign-off uses,
+so sign-off's figure decides; it is recorded in "Whole sign-off".
