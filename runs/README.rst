@@ -158,7 +158,7 @@ a typical corner only, are estimates.
      - 182,286 (routed)
      - 16
    * - 13, SLVT clock tree, repair aimed 5 ps above zero
-     - a9ed0b1 without the port buffers
+     - 9e0a5fb without the port buffers
      - GDS, 2 router markers
      - +5.4 (routed)
      - 0 (routed)
@@ -168,7 +168,7 @@ a typical corner only, are estimates.
      - 179,692 (routed)
      - 16
    * - 15, input port buffers, chain tail restrung safely
-     - c1b144f
+     - c943e4b
      - GDS, 2 router markers
      - -53.4 (place), -81.1 (grt), +2.3 (routed)
      - -2,669 (place), -703 (grt), 0 (routed)

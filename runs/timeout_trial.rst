@@ -9,8 +9,8 @@ synthesis script, libraries, constraints and settings. The base comes from
 ``make synth`` on the same commit. Both ran on 4 threads, and the synthesis
 gives the same netlist at any thread count.
 
-The figures below come from the base RTL of commit 5aa6a0e and the patch of
-commit 205f2e4. The earlier figures, from the base of 3328004 and the patch of
+The figures below come from the base RTL of commit c34e3db and the patch of
+commit ea563c5. The earlier figures, from the base of 3328004 and the patch of
 209dd3d, are given beside them where they changed.
 
 Bringing the patch up to date
@@ -56,7 +56,7 @@ at this stage. Slacks are the synthesis estimate at SS.
 
    * - Figure
      - Base 3328004, patch 209dd3d
-     - Base 5aa6a0e, patch 205f2e4
+     - Base c34e3db, patch ea563c5
    * - base standard cells
      - 128,864
      - 133,801
@@ -216,7 +216,7 @@ comparison.
 
    * - Run
      - Cycles, 3328004 and 209dd3d
-     - Cycles, 5aa6a0e and 205f2e4
+     - Cycles, c34e3db and ea563c5
      - Result on the revision
    * - ``workload``
      - 6,592
@@ -295,7 +295,7 @@ beat, sent 2,942 cycles after it retired, is dropped and counted. The run sent
 The two new runs accept a tag generation that advanced by more than one
 between two flits, because packets that complete at issue take a tag without a
 flit. Each of the two new runs was seen to fail on a copy of the patched tree
-of 205f2e4 with the feature it covers taken out. Without the quarantine in the
+of ea563c5 with the feature it covers taken out. Without the quarantine in the
 allocator's search, ``timeout_wrap`` reported the expired tag reallocated 2,769
 cycles before the end of its quarantine. Without the expiry of a credit wait,
 ``timeout_dead_node`` found ``DEST_FAILED`` at 0 and 10 reads still open after
