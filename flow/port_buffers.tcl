@@ -1,8 +1,8 @@
 # Buffers at input ports
 
 # Put a buffer on every data and reset input that still meets logic straight
-# from its port. Placement buffers the ports, but left cfg_rst_n, which
-# reaches a single synchronizer, without one (run 12).
+# from its port. Placement buffers the ports, but cfg_rst_n, which reaches a
+# single synchronizer, was found without one (run 12).
 set block [ord::get_db_block]
 set clock_ports {}
 foreach clock [all_clocks] {
@@ -28,3 +28,12 @@ foreach port [$block getBTerms] {
   puts "port buffers: [$port getName]"
 }
 puts "port buffers: $added added"
+
+# Keep a lone buffer behind each input from here on. The repairs after the
+# tree had taken cfg_rst_n's away again (run 15).
+set_opt_config -keep_port_buffers 1
+
+# Buffer scan_en for its loads as well, although the functional constraints
+# hold it constant. In shift mode seven of its pins saw 0.36 ns of slew
+# against the library's 0.32 ns (run 15).
+repair_design -case_ports
