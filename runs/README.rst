@@ -177,13 +177,24 @@ a typical corner only, are estimates.
      - 27,992 (routed)
      - 178,602 (routed)
      - 16
+   * - 16, port buffers kept, scan_en buffered for its loads
+     - 6a6562e
+     - GDS, 2 router markers
+     - -53.4 (place), -40.7 (grt), +13.7 (routed)
+     - -2,669 (place), -189 (grt), 0 (routed)
+     - +7.1 (grt), +5.3 (routed)
+     - 213
+     - 28,084 (routed)
+     - 179,379 (routed)
+     - 16
 
 The records, by title:
 
 - "Sizing STREAMS at the first synthesis": the synthesis sweep
 - "First layouts at full size": runs 1 to 4
 - "Global route and the spread of placed timing": runs 5 to 8
-- "Routing the full design": runs 9 to 15
+- "Routing the full design": runs 9 to 16
+- "Whole sign-off": the sign-off command on run 15, and its timing checks on run 16
 - "Function checks on the RTL": the sign-off command's function checks
 - "Trial synthesis of the completion-timeout revision": the revision's cell area against the base's
 - "Scan shift and four-state simulations": the gate-level checks on the placed netlist of 3328004

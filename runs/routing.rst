@@ -1,7 +1,7 @@
 Routing the full design
 =======================
 
-Runs 9 to 15 took the design from placement to a routed database and a GDS.
+Runs 9 to 16 took the design from placement to a routed database and a GDS.
 Each fixed what the run before it showed. Run 12 was the first to route with
 only two router markers left, and run 15 is the first whose final netlist is
 proved equal to the RTL.
@@ -53,6 +53,11 @@ proved equal to the RTL.
        its old flop
      - +2.3 ps setup and +5.2 ps hold after the repair on the routed
        database; the final netlist is proved equal to the RTL in 87 s
+   * - 16
+     - lone input buffers kept through the repairs, scan_en buffered for its
+       loads
+     - +13.7 ps setup and +5.3 ps hold after the repair on the routed
+       database; the final netlist is proved equal to the RTL
 
 Hold buffers
 ------------
