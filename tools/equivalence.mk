@@ -32,7 +32,7 @@ EQ_FINDINGS_KNOWN = wire memory module file box x warning
 .PHONY: eqcheck eqcheck-bad eqcheck-netlist equivalence equivalence-bad
 
 # reference from the RTL, without the scan outputs
-$(EQ_REFERENCE): $(RTL_FILES) $(DESIGN_JSON) $(PROJECT_ROOT)/tools/eqcheck.mk
+$(EQ_REFERENCE): $(RTL_FILES) $(DESIGN_JSON) $(PROJECT_ROOT)/tools/equivalence.mk
 	@mkdir -p $(dir $@)
 	@echo "eqcheck: reference from $(words $(RTL_FILES)) RTL files"
 	@TMPDIR=/tmp $(GATESYN) ref --top rls_initiator $(addprefix --lib ,$(EQ_LIBS)) --remove-port scan_out \
