@@ -8,7 +8,7 @@ include tools/flow.mk
 include tools/sim.mk
 include tools/model_test.mk
 include tools/gatesim.mk
-include tools/eqcheck.mk
+include tools/equivalence.mk
 include tools/views.mk
 include model/model.mk
 include tools/timeout.mk
