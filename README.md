@@ -12,78 +12,95 @@ writes. It is built in ASAP7 for 1.47 GHz (680 ps at SS), hardened flat and
 placed ten times by the GPU top. A completion-timeout revision,
 `rls_initiator_timeout`, follows in the same outline and pins.
 
-![Placed layout](runs/layout_place.png)
+![Routed layout](runs/layout_route.png)
 
-Placement of run 7 (scripts/placement_picture.py): macros in grey, the AXI4
-port in red, issue in violet, the releaser in pink, the reassembly channels in
+Cells of the routed layout of run 15, drawn by `scripts/placement_picture.py`:
+macros in grey, the AXI4 port in red, the splitters and stream table in
+yellow, issue in violet, the releaser in pink, the reassembly channels in
 green, the RX parser in cyan and the TX framer in blue.
 
 The specification is in [doc/](doc/): the plan (sizes, clocks, reset, test,
 floorplan), the interface specification (ports, flits, registers, ordering), the
 microarchitecture, the design review table, the ordering models, integration
-notes and the completion-timeout revision. Run records are in [runs/](runs/).
+notes with the hand-off views, and the completion-timeout revision. Run
+records are in [runs/](runs/).
 
 ## Targets and results
 
-The design is **not signed off**: only the sign-off command's lock, design,
-bench, coverage and mutant checks and its early constraint checks have run, and the layout
-has gone no further than global route. Figures resting on the fakeram views,
-which have a typical corner only, are estimates.
+The design is **not signed off**. The RTL is frozen at 2b90c05 and the outline
+with it. Run 15 (flow of c943e4b) is the first layout that goes to GDS with a
+final netlist proved equal to the RTL; the whole sign-off on it is recorded in
+the run records ("Whole sign-off"), and every check that it fails stands in
+`signoff/pending`. Figures resting on the fakeram views, which have a typical
+corner only, are estimates.
 
 | Target (requirements) | Limit | Measured | Commit and run |
 |---|---|---|---|
-| Read and write throughput, sustained | 94.0 GB/s each | 94.12 GB/s each | f829ef7, sign-off bench, `workload` |
-| Request accepted to flit out | within 8 cycles | 7 cycles | f829ef7, sign-off bench, `latency` |
-| Head-of-stream beat to R data | within 10 cycles | 9 cycles | f829ef7, sign-off bench, `latency` |
-| Testbench runs | all pass | 12 of 12 | f829ef7, sign-off bench |
-| Mutants, all modules / control | 85% / 70% | 90% / 95% | f829ef7, sign-off mutants |
-| Coverage, lines / branches | 90% / 90% | 98.9% / 97.2% | f829ef7, sign-off coverage |
-| Size | about 83,000 instances | 129,395 synthesized, 143,161 placed (`STREAMS` = 16, the lowest legal value) | 0168c1f synthesis; f829ef7 run 7 |
-| core_clk at SS (placed, ideal clocks, 5% derates, 20 ps uncertainty) | 680 ps; placed WNS -34 ps or better | WNS -31.9 to -88.6 ps over runs 3 to 7 | runs 3 to 7 |
-| Hold uncertainty 8 ps, at SS and FF | slack >= 0 | not measured after the clock tree's repair | |
-| SLVT share | at most 28% of cells | 8.4% synthesized, 7.5% placed | runs 1 and 7 |
-| Utilization at RTL freeze | 61% of the free area | 60.92% (outline derived, not frozen) | run 4 |
-| Outline | about 1.4:1 | 304.8 x 217.9 um core, 1.40 | run 4 |
-| Pins | W AXI4, E flits, S AXI4-Lite, clocks, scan; N none | all 2,677 on their edges | run 4, floorplan check |
-| Layers | signals M1 to M7, M8 and M9 supply | signals limited to M2 to M7, supply pins on M9 (not yet routed) | run 4, floorplan check |
-| Global route over the bank rows | no overflow | overflow 3,621, M6 at 92% at the worst cut | f829ef7, run 7 |
-| Static IR drop | at most 3% per rail | not run | |
-| Completion-timeout revision | at most 66% utilization | specified, not built | |
+| Read and write throughput, sustained | 94.0 GB/s each | 94.12 GB/s each | c1ea342, sign-off bench, `workload` |
+| Request accepted to flit out | within 8 cycles | 8 cycles | c1ea342, sign-off bench, `latency` |
+| Head-of-stream beat to R data | within 10 cycles | 10 cycles | c1ea342, sign-off bench, `latency` |
+| Testbench runs | all pass | 12 of 12 | c1ea342, sign-off bench |
+| Mutants, all modules / control | 85% / 70% | 30 of 30 / 19 of 20 | c1ea342, sign-off mutants |
+| Coverage, lines / branches | 90% / 90% | 98.8% / 97.6% | c1ea342, sign-off coverage |
+| Size | about 83,000 instances | 133,823 synthesized, 179,379 routed (`STREAMS` = 16, the lowest legal value) | 2b90c05; run 16 |
+| core_clk at SS, routed and extracted | setup slack >= 0 in every mode | +14.9 ps (func, SS) | run 16, sign-off slack |
+| Hold uncertainty 8 ps, at SS and FF | slack >= 0 | +4.8 ps (func, FF) | run 16, sign-off slack |
+| SLVT share | at most 28% of cells | 10.6% | run 16, route check |
+| Utilization at RTL freeze | 61% of the free area | 60.86%, outline frozen | 2b90c05, outline step |
+| Outline | about 1.4:1 | core 307.746 x 220.050 um (1.40), die 312.066 x 224.370 um | frozen at 2b90c05 |
+| Pins | W AXI4, E flits, S AXI4-Lite, clocks, scan; N none | all 2,677 on their edges | run 16, floorplan check |
+| Layers | signals M1 to M7, M8 and M9 supply | router limited to M2 to M7, supply pins on M9; sign-off's routing check had not ended | flow settings; run 15 |
+| Router DRC | none | 2 M4 spacing markers at two context macros (open) | runs 15 and 16 |
+| Static IR drop | at most 3% per rail | not measured by sign-off yet; the final report's own estimate is 7.88% on VDD (open) | run 12, final report |
+| DRC and LVS | no class of error beyond a stock block's | LVS passes; DRC did not finish (39 of 148 windows) | run 15, sign-off decks |
+| Equivalence of the final netlist with the RTL | proved | proved in 87 s | runs 15 and 16, `make equivalence` |
+| Completion-timeout revision | at most 8.1% more cell area (66% utilization) | 5.28% in trial synthesis | base c34e3db, patch ea563c5 |
 
 ## Status
 
 Closed:
 
-- RTL of every unit at full size with all 22 macros behind wrappers, the
-  testbench (12 runs, self-checking against the reference model), the
-  reference model with its own test, and the Murphi models of the ordering
-  messages and of the release pipeline (`make model`).
+- RTL of every unit at full size with all 22 macros behind wrappers, frozen at
+  2b90c05; the testbench (12 runs), the reference model and the Murphi models.
 - Constraints for the `func` and `shift` modes; `signoff run --early` on the
-  placed design; the floorplan check and its bad-input cases.
-- The flow at full size through placement and global route, with the outline
-  derived from the 61% rule.
+  placed design.
+- The flow at full size to GDS: clock trees balanced between `core_clk` and
+  `cfg_clk`, scan chains strung by clock leaf, repair at the slow and fast
+  corners after the tree and at global route, detailed route, repair on the
+  routed database, fill and GDS; the hand-off views (LEF, Liberty per corner,
+  netlist, SPEF, SDC).
+- The project's own checks: floorplan and scan targets, the route check
+  (router markers, unrouted nets, supply, SLVT share, routed slack), scan shift
+  through all 32 chains and the four-state reset simulation of the final
+  netlist, and its equivalence with the RTL.
+- The completion-timeout revision's patch, its two runs and its trial
+  synthesis.
 
 Open:
 
-- Size: at `STREAMS` = 16 the block is about 56% over the planned 83,000
-  cells (run records, "Sizing STREAMS at the first synthesis"). No function
-  was cut to reduce it. The sign-off command has fitted this machine at about
-  110,000 cells, so a whole sign-off run may not fit at this size.
-- Placed timing is within 34 ps in one of the four runs of the present flow
-  (runs 3, 4, 5 and 7) and spreads to -88.6 ps (run records, "Global route
-  and the spread of placed timing"). Three path families are marginal: the
-  one-cycle credit loop, the read beat from the bank columns to the R queue,
-  and the W data across the die.
-- Global route overflows on M6 over the bank rows: the RTL puts about 1,800
-  wires across each cut, against the plan's 1,100. This must be settled before
-  the outline is frozen.
-- Not run: clock tree closure, detailed route, GDS, the whole sign-off, static
-  IR drop, equivalence, scan shift and four-state simulations, and the
-  completion-timeout revision's trial synthesis.
-- `same_id` reaches the throughput goal under the sign-off build but misses it
-  by 0.2 GB/s with the project's own simulator build at its default seed.
-- Three mutants over all modules and one in control logic survive (run
-  records, "Function checks on the RTL").
+- Whole sign-off: the run on run 15 passed lock, design, bench, coverage,
+  size, equivalence with the synthesized netlist and the RTL, crossings,
+  placement, grid, macros, LVS, parasitics, corners and slack in every mode
+  and corner; it failed electrical and structure, which run 16 passes. DRC,
+  IR drop, power, gate-level simulation, routing and the record had not ended
+  when the work landed, and stand in `signoff/pending` (run records, "Whole
+  sign-off").
+- Size: 133,823 synthesized cells at `STREAMS` = 16, the lowest legal value,
+  against about 83,000 planned (run records, "Sizing STREAMS at the first
+  synthesis"). No function was cut to reduce it.
+- Hold buffers: about 25,000 of the 179,379 routed cells pad the short
+  scan paths and register-to-register paths whose clocks part near the root
+  (run records, "Routing the full design").
+- The SRAM clocks arrive with the registers, not 50 ps ahead as planned, and
+  `cfg_clk` arrives 73 ps after `core_clk` on the routed wires, because the
+  balance is struck on placed-wire estimates.
+- Both fixed latencies are at their bounds (8 and 10 cycles), so any further
+  register stage on the request or response path must come out of another.
+- The completion-timeout revision has not been laid out; its trial synthesis
+  misses 680 ps on the releaser's arrival-window check.
+- Two testbench mutants are equivalent and stay uncaught (run records,
+  "Function checks on the RTL"); the reassembly arrival queue holds five
+  events where a proof shows three can wait.
 
 ## Building and testing
 
@@ -91,11 +108,13 @@ The test command, which CI runs through `.ci/run` on a clean checkout, is
 
     make ci
 
-It runs the sign-off command's lock, design, bench, coverage and mutant
-checks, the reference model's test and its bad-input case, synthesis and layout at full
-size through placement, the floorplan check and its bad-input case, and
-`signoff run --early` on the placed design, in about 35 minutes on 15 cores.
-Other targets:
+It runs, side by side, the sign-off command's lock, design, bench, coverage
+and mutant checks with the reference model's test, and the layout at full size:
+synthesis, placement, the floorplan check, `signoff run --early`, clock tree,
+global and detailed route, the repair on the routed database, the route check,
+the final database and GDS, the final netlist's equivalence with the RTL, and
+its scan shift and four-state simulations. Each project check has a bad-input
+case that must fail. Other targets:
 
 | Target | What it does |
 |---|---|
@@ -103,9 +122,14 @@ Other targets:
 | `make sim-all`, `make sim-NAME` | the testbench runs on the RTL, standalone |
 | `make model-test`, `make model-test-bad` | the reference model's own test |
 | `make model`, `make model-bad` | the Murphi models of the ordering protocol (outside CI) |
-| `make synth`, `make floorplan`, `make place`, `make grt` | the flow at full size, stage by stage, into `build/flow/` |
-| `make check-floorplan`, `make check-floorplan-bad` | the floorplan and scan targets on the placed design |
+| `make synth`, `make floorplan`, `make place`, `make grt`, `make route`, `make final` | the flow at full size, stage by stage, into `build/flow/` |
+| `make check-floorplan`, `make check-route` (and `-bad`) | the floorplan, scan and route targets |
+| `make clock-report` | insertion and skew per clock, at the port registers and the SRAMs |
 | `make early` | `signoff run --early` on the placed design |
+| `make equivalence`, `make scan-sim`, `make xsim` (and `-bad`) | the gate-level checks |
+| `make views`, `make views-check` | the hand-off views and their check |
+| `make timeout-synth`, `make timeout-sim-all` | the completion-timeout revision's trial |
+| `make signoff` | every result from a clean checkout to GDS, the views, the project's checks and the whole sign-off (outside CI, about two hours) |
 
 `build/` holds every result and is not committed; link it to a scratch disk
 before the first run. Each stage is redone when the content of its inputs
