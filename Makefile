@@ -13,7 +13,7 @@ include tools/views.mk
 include model/model.mk
 include tools/timeout.mk
 
-.PHONY: ci ci-function ci-layout function signoff
+.PHONY: ci ci-function ci-layout function signoff formal
 
 # The test command of the README and CI: the function checks beside the
 # layout, each of the two in order.
@@ -34,6 +34,11 @@ ci-layout:
 # lock, design description, every testbench run on the RTL, coverage and the mutants
 function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/function
+
+# the proof that the reassembly buffer's arrival queue never holds more than
+# three events (outside CI)
+formal:
+	sby -f -d build/formal/arrival_queue_depth tb/formal/arrival_queue_depth.sby
 
 # Every result from a clean checkout to GDS, the hand-off views, the project's
 # own checks and the whole sign-off. It runs outside CI, for about two hours.

@@ -100,7 +100,8 @@ Open:
   misses 680 ps on the releaser's arrival-window check.
 - Two testbench mutants are equivalent and stay uncaught (run records,
   "Function checks on the RTL"); the reassembly arrival queue holds five
-  events where a proof shows three can wait.
+  events where a proof (`make formal`) shows that three can wait, so two of
+  its entries are never used.
 
 ## Building and testing
 
@@ -122,6 +123,7 @@ case that must fail. Other targets:
 | `make sim-all`, `make sim-NAME` | the testbench runs on the RTL, standalone |
 | `make model-test`, `make model-test-bad` | the reference model's own test |
 | `make model`, `make model-bad` | the Murphi models of the ordering protocol (outside CI) |
+| `make formal` | the proof that at most three arrival events wait in the reassembly buffer (outside CI) |
 | `make synth`, `make floorplan`, `make place`, `make grt`, `make route`, `make final` | the flow at full size, stage by stage, into `build/flow/` |
 | `make check-floorplan`, `make check-route` (and `-bad`) | the floorplan, scan and route targets |
 | `make clock-report` | insertion and skew per clock, at the port registers and the SRAMs |
