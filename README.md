@@ -141,6 +141,7 @@ changes.
 
 The project needs the machine's `signoff` command, which is the project's
 sign-off (only SIGNOFF PASS is signed off), OpenROAD-flow-scripts with the
-ASAP7 platform, OpenROAD, Verilator and rumur. Synthesis, place and route,
+ASAP7 platform, OpenROAD, KLayout, Verilator, rumur (for `make model`) and
+SymbiYosys with Yices (for `make formal`). Synthesis, place and route,
 simulation and equivalence run on the tools that [tools/](tools/README.rst)
 names, with their versions and the step each one runs.
