@@ -44,7 +44,8 @@ again on run 16 (6a6562e), which mends what run 15 failed.
      - pass, 7 of 7, with the 29 inputs listed
    * - clocks
      - not ended when the work landed
-     - not ended when the work landed
+     - not ended when the work landed; the project's clock report on run 15
+       gives 66 ps of skew on core_clk's routed tree
    * - mutants, routing, power, ir, gatesim
      - not ended when the work landed
      - not run

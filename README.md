@@ -82,7 +82,7 @@ Open:
   size, equivalence with the synthesized netlist and the RTL, crossings,
   placement, grid, macros, LVS, parasitics, corners and slack in every mode
   and corner; it failed electrical and structure, which run 16 passes. DRC,
-  IR drop, power, gate-level simulation, routing and the record had not ended
+  IR drop, power, gate-level simulation, routing, clocks and the record had not ended
   when the work landed, and stand in `signoff/pending` (run records, "Whole
   sign-off").
 - Size: 133,823 synthesized cells at `STREAMS` = 16, the lowest legal value,
