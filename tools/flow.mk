@@ -15,7 +15,9 @@ DESIGN_JSON = $(PROJECT_ROOT)/designs/rls_initiator.json
 RTL_FILES ?= $(addprefix $(PROJECT_ROOT)/,$(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON)))
 FUNC_SDC = $(PROJECT_ROOT)/constraints/func.sdc
 FLOW_FILES = $(addprefix $(PROJECT_ROOT)/flow/,config.mk outline.tcl macros.tcl pins.tcl pdn.tcl \
-  scan_swap.tcl scan_stitch.tcl port_regions.tcl post_cts.tcl fastroute.tcl scan_reorder.tcl eco.tcl final_rc.tcl) $(PROJECT_ROOT)/constraints/func.sdc
+  scan_swap.tcl scan_stitch.tcl port_regions.tcl pre_cts.tcl post_cts.tcl fastroute.tcl scan_reorder.tcl final_rc.tcl \
+  port_buffers.tcl) $(PROJECT_ROOT)/constraints/func.sdc \
+  $(addprefix $(PROJECT_ROOT)/tools/,orfs_steps.mk hooks/eco.tcl hooks/estimates.tcl hooks/port_buffers.tcl)
 
 STAMPS = $(FLOW_BUILD)/stamps
 SYNTH_DIR = $(FLOW_BUILD)/synth

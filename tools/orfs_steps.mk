@@ -1,5 +1,15 @@
 # Further steps, run under the flow's variables
 
+# laypnr's own settings for the stages of OpenROAD-flow-scripts. This file is
+# read after flow/config.mk, so these take the place of any there.
+# Estimates at every stage foretell extraction from the kit's rules.
+export LAYER_PARASITICS_FILE = $(PROJECT_ROOT)/tools/hooks/estimates.tcl
+# After the tree, the buffers behind the input ports are kept (flow/port_buffers.tcl).
+export PORT_BUFFER_RULES_TCL = $(PROJECT_ROOT)/tools/hooks/port_buffers.tcl
+# The tree: skew bounded, and the latencies that flow/pre_cts.tcl sets on the
+# SRAM clock pins built as skew and then removed from the constraints.
+export CTS_ARGS = -max_skew $(CLOCK_TREE_SKEW_MAX) -latency_as_skew -buf_list {$(CLOCK_TREE_BUFFERS)}
+
 .PHONY: do-outline do-write-def do-stage-report do-check-floorplan
 
 do-outline:
@@ -29,7 +39,7 @@ do-tcl:
 # timing repair on the routed database, from the router's own result
 do-eco:
 	cp $(RESULTS_DIR)/5_2_route.odb $(RESULTS_DIR)/5_2_route_pre_eco.odb
-	$(OPENROAD_CMD) $(PROJECT_ROOT)/flow/eco.tcl 2>&1 | tee $(LOG_DIR)/5_2_eco.log; exit $${PIPESTATUS[0]}
+	$(OPENROAD_CMD) $(PROJECT_ROOT)/tools/hooks/eco.tcl 2>&1 | tee $(LOG_DIR)/5_2_eco.log; exit $${PIPESTATUS[0]}
 
 # route targets on the routed DEF, read by OpenROAD itself
 do-check-route:
