@@ -208,13 +208,12 @@ single-cycle paths of 680 ps, because the two clocks are related. The clock
 tree balances ``cfg_clk`` with ``core_clk``, and the skew between the two trees
 counts against these paths.
 
-The SRAM clock pins were planned on a shorter branch, about 50 ps ahead of the
-registers around them, to meet the macros' 50 ps input hold with few buffers
-and give the read path 50 ps more. The tree as built does not do this: in run
-15 the SRAM clock pins arrive 3 ps before to 22 ps after the mean of
-``core_clk`` on the routed wires, and the read paths and the macros' hold are
-met without it. Timing uses the propagated clock, so the offset is checked,
-not assumed.
+The SRAM clock pins arrive about 50 ps ahead of the registers around them,
+which meets the macros' 50 ps input hold with few buffers and gives the read
+path 50 ps more. The tree builder takes this lead as a latency of -50 ps on
+each SRAM clock pin, builds it as skew and removes it from the constraints
+(``flow/pre_cts.tcl``). Timing uses the propagated clock, so the offset is
+checked, not assumed.
 
 Clock tree
 ~~~~~~~~~~
@@ -226,41 +225,42 @@ strung again so that flops under one clock leaf follow each other
 neighbour's QN and the 5% derates on the parts of the tree that two flops do
 not share would otherwise need a hold buffer on most of these paths. The small
 ``cfg_clk`` tree is then delayed by buffers at its port to the mean arrival of
-``core_clk`` (``flow/post_cts.tcl``). ``make clock-report`` gives the insertion
-and skew of each clock, the port registers and the SRAMs, after the tree and on
-the routed wires.
+``core_clk`` (``flow/post_cts.tcl``). Every stage's wire estimates are made
+from the extraction rules that sign-off extracts with (the tool's settings
+in ``tools/``), so that the balance struck after the tree holds on the routed
+wires.
+``make clock-report`` gives the insertion and skew of each clock, the port
+registers and the SRAMs, after the tree and on the routed wires.
 
 .. list-table::
    :header-rows: 1
 
-   * - Run 15, slow corner
+   * - Run 17, slow corner
      - After the tree, placed wires
      - Routed and extracted
-   * - ``core_clk`` insertion
-     - 318 to 338 ps
-     - 160 to 226 ps
+   * - ``core_clk`` insertion, registers and SRAMs
+     - 280 to 351 ps
+     - 285 to 371 ps
    * - ``cfg_clk`` insertion
-     - 315 to 317 ps
-     - 262 to 276 ps
+     - 337 to 340 ps
+     - 339 to 342 ps
    * - ``cfg_clk`` mean less ``core_clk`` mean
-     - -11 ps
-     - +73 ps
+     - -2 ps
+     - -2 ps
    * - port registers from their clock's mean
-     - -8 to +8 ps
-     - -12 to +17 ps
+     - -6 to +10 ps
+     - -8 to +13 ps
    * - SRAM clock pins from the ``core_clk`` mean
-     - -7 to +12 ps
-     - -3 to +22 ps
+     - -60 to -42 ps
+     - -58 to -41 ps
 
-The balance is struck on the placed wires, which overstate the insertion of
-the large tree, so on the routed wires ``cfg_clk`` arrives 73 ps after
-``core_clk``. Sign-off's hold and setup at every corner are the judge of the
-crossing paths; the integration notes give the latencies that the timing
-models carry.
-
-Every large register group (each stream slot, each queue entry, each wide
-pipeline stage and the configuration registers) is clocked through the kit's
-integrated clock gate, so that idle state draws no clock power.
+Up to run 16 the routed figures of this report, and of the routed stage
+report, were read with no wires, because the place-and-route tool's
+extraction does not reach its timer unless written to a SPEF file and read
+back, as these reports now do. They showed ``cfg_clk``
+73 ps after ``core_clk`` and over 100 ps of hold misses on ``cfg_clk`` paths
+that sign-off, which reads the extracted parasitics, did not see. The figures
+above are read with the wires.
 
 Reset
 -----

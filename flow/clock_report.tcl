@@ -5,7 +5,12 @@ load_design $::env(STAGE_DB) $::env(STAGE_SDC)
 set ::clock_tree_built 1
 read_sdc $::env(MODE_SDC)
 switch $::env(STAGE_PARASITICS) {
-  extracted { extract_parasitics -ext_model_file $::env(RCX_RULES) }
+  extracted {
+    # The extraction reaches the timer through a SPEF file, as sign-off reads it.
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    write_spef $::env(OBJECTS_DIR)/clock_report.spef
+    read_spef $::env(OBJECTS_DIR)/clock_report.spef
+  }
   grt { estimate_parasitics -global_routing }
   default { estimate_parasitics -placement }
 }

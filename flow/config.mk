@@ -38,6 +38,7 @@ export OUTLINE_FILE = $(FLOW_BUILD)/outline.mk
 export MACRO_PLACEMENT_TCL = $(PROJECT_ROOT)/flow/macros.tcl
 export MACRO_KEEPOUT = 2.0
 export MACRO_EDGE_GAP = 0.216
+export CONTEXT_STACK_GAP = 0.288
 export BANK_CHANNEL_WIDTH = 13.5
 export EAST_BAND_SHARE = 0.3
 export BANK_PATTERN = *reassembly*
@@ -76,7 +77,13 @@ export PORT_BAND_WIDTH = 12
 # those paths.
 # The tree is built of SLVT buffers, whose 50 ps less insertion shrinks the
 # 5% derates on the parts of the tree that two registers do not share.
-export CTS_ARGS = -max_skew 20 -buf_list {BUFx16f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL}
+# The SRAM clock pins get their lead as a latency that the tree builds as skew
+# (flow/pre_cts.tcl); the tool's options for both stand with its settings.
+export CLOCK_TREE_SKEW_MAX = 20
+export CLOCK_TREE_BUFFERS = BUFx16f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL
+export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/pre_cts.tcl
+export SRAM_CLOCK_LEAD = 50
+export SRAM_COUNT = 22
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PROJECT_ROOT)/flow/post_cts.tcl
 export CLOCK_DELAY_CELL = BUFx4_ASAP7_75t_L

@@ -135,8 +135,17 @@ if {$lower_x - $keepout < $core_x0} {
 set upper_y [expr {$core_y1 - $context_height}]
 place_with_keepout [lindex $read_context 0] $upper_x $upper_y R0
 place_with_keepout [lindex $read_context 1] [expr {$upper_x + $context_width}] $upper_y MY
-set ceiling [expr {min([[[lindex $read_context 0] getBBox] yMin], [[[lindex $read_context 1] getBBox] yMin]) / double($dbu)}]
+# The lower pairs stand a gap below the read context pair. Stacked flush, the
+# M4 wires into the lowest pins of the upper macros, 60 nm above their edge,
+# broke the spacing to the lower macros' obstructions (runs 15 and 16, two
+# router markers). Rows are taken out of the gap.
+set stack_gap $::env(CONTEXT_STACK_GAP)
+set upper_bottom [expr {min([[[lindex $read_context 0] getBBox] yMin], [[[lindex $read_context 1] getBBox] yMin]) / double($dbu)}]
+set ceiling [expr {$upper_bottom - $stack_gap}]
 set lower_y [expr {$ceiling - $context_height}]
+odb::dbBlockage_create $block \
+  [expr {round(($lower_x - $keepout) * $dbu)}] [expr {round($ceiling * $dbu)}] \
+  [expr {round(($upper_x + 2 * $context_width + $keepout) * $dbu)}] [expr {round($upper_bottom * $dbu)}]
 place_with_keepout [lindex $write_context 0] $lower_x $lower_y R0 $ceiling
 place_with_keepout [lindex $write_context 1] [expr {$lower_x + $write_width}] $lower_y MY $ceiling
 set link_x [expr {$lower_x + 2 * $write_width + 2 * $keepout}]

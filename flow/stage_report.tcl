@@ -11,7 +11,10 @@ if {$stage eq "grt"} {
   set ::clock_tree_built 1
   read_sdc $::env(MODE_SDC)
   set_propagated_clock [all_clocks]
+  # The extraction reaches the timer through a SPEF file, as sign-off reads it.
   extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $::env(OBJECTS_DIR)/stage_report.spef
+  read_spef $::env(OBJECTS_DIR)/stage_report.spef
 } else {
   load_design $::env(STAGE_DB) 3_place.sdc
   estimate_parasitics -placement

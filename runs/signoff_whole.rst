@@ -75,8 +75,9 @@ configuration lists them under ``[[allow]]`` with that reason.
 The port buffer of ``cfg_rst_n`` was put in at placement and taken out again
 by the repairs after the tree, and ``scan_en``'s tree was never repaired for
 slew because the functional constraints hold it constant. Run 16 keeps every
-lone input buffer (``set_opt_config -keep_port_buffers 1``) and repairs the
-nets of ports under case analysis as well (``repair_design -case_ports``).
+lone input buffer through the later repairs and repairs the nets of ports
+under case analysis as well (``flow/port_buffers.tcl`` with the tool's hook
+in ``tools/hooks/``).
 
 DRC
 ---
