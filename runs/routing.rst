@@ -1,10 +1,10 @@
 Routing the full design
 =======================
 
-Runs 9 to 16 took the design from placement to a routed database and a GDS.
+Runs 9 to 19 took the design from placement to a routed database and a GDS.
 Each fixed what the run before it showed. Run 12 was the first to route with
-only two router markers left, and run 15 is the first whose final netlist is
-proved equal to the RTL.
+only two router markers left, run 15 is the first whose final netlist is
+proved equal to the RTL, and run 17 the first with no router marker.
 
 .. list-table::
    :header-rows: 1
@@ -58,6 +58,20 @@ proved equal to the RTL.
        loads
      - +13.7 ps setup and +5.3 ps hold after the repair on the routed
        database; the final netlist is proved equal to the RTL
+   * - 17
+     - estimates from the extraction rules at every stage, SRAM clock pins
+       50 ps ahead, write context row 0.288 um below the read context row
+     - no router marker; 170,485 routed cells (179,379 in run 16) with 17,151
+       hold buffers (24,956) and 2,394 clock tree cells (4,112); +7.0 ps setup
+       and +7.2 ps hold after the repair on the routed database
+   * - 18
+     - run 17's settings moved into the tool's hooks in ``tools/``
+     - the same databases as run 17, byte for byte
+   * - 19
+     - M8 and M9 strap pairs every 10.8 um instead of 21.6 um
+     - static drop 2.93% on VDD and 2.00% on VSS (sign-off on run 18:
+       3.82% and 3.55%); no router marker; +5.7 ps setup and +5.1 ps hold
+       after the repair on the routed database, 168,728 routed cells
 
 Hold buffers
 ------------
@@ -85,9 +99,11 @@ the SLVT tree of run 15::
   clock balance: core_clk 326.1 ps, cfg_clk 145.4 ps before the delay
   clock balance: cfg_clk 314.3 ps after 7 delay cells
 
-On the routed wires of run 15 the large tree comes out 130 ps faster than the
-placed estimate and the small one only 50 ps, so cfg_clk ends 73 ps after
-core_clk (``make clock-report``). The SLVT tree was tried first on run 11's
+The project's clock report read run 15's routed tree as 130 ps faster than
+the placed estimate, with cfg_clk 73 ps after core_clk. That reading had no
+wires in it: the place-and-route tool's extraction reached its timer only
+through a SPEF file, which the report did not write. Run 17's report, read
+through one, has cfg_clk 2 ps before core_clk on the routed wires. The SLVT tree was tried first on run 11's
 placement alone, where its insertion was 337 to 356 ps against 386 to 408 ps
 in LVT; runs 13 and 15 built it, with 24,591 hold buffers in run 15.
 
@@ -133,4 +149,42 @@ write-context macros (``u_write_retire.u_context_high`` and
 The final report's own drop analysis of run 12 reads 7.88% on VDD and 6.27%
 on VSS, against the specification's 3%. It feeds the grid at the M9 pins with
 its own power estimate, not with the sustained workload that sign-off uses,
-so sign-off's figure decides; it is recorded in "Whole sign-off".
+so sign-off's figure decides.
+
+Sign-off's drop on run 16 was 3.71% on VDD and 3.56% on VSS, and on run 18
+3.82% and 3.55%, at about 196 mW of the sustained workload at TT. The worst
+cells stood in the north band, above the last M8 strap pair, which the
+21.6 um pitch left 20 um short of the core's north edge, and at the context
+and link macros in the north-west. M8 and M9 carry no signals, so run 19
+halves their pitch to 10.8 um, which doubles the block's M9 pins (29 a net
+instead of 14 and 15): the drop falls to 2.93% on VDD and 2.00% on VSS, at
+197.9 mW. VDD's margin is 0.5 mV; its worst cell is a clock buffer at the
+north edge.
+
+Estimates, the SRAM clock lead and the context gap
+--------------------------------------------------
+
+Run 17 made three changes at once, each judged on its own stage.
+
+Up to run 16 every stage before detailed route estimated wires with the
+platform's average resistance and capacitance. In a trial from run 16's
+placement with the SRAM clock lead below, estimates from the kit's extraction
+rules (the tool's settings in ``tools/``) raised the setup slack after the repair that follows the tree
+from -49.4 ps to -15.1 ps, and at global route from -40.7 ps to -4.8 ps with
+2,661 fewer cells. With the same estimates from the first placement on, run
+17's placed design reads -308.9 ps (run 16: -53.4 ps on the old
+estimates), global route -44.3 ps after repair, and the routed design +7.0 ps.
+The clock insertion after the tree now agrees with the routed one within
+3 ps, so the cfg_clk delay chain, set on the placed wires, holds after
+routing (plan, "Clock tree").
+
+The SRAM clock pins get a latency of -50 ps before the tree
+(``flow/pre_cts.tcl``), which the tree builder builds as skew. They arrive 41
+to 58 ps ahead of the core_clk mean on run 17's routed wires.
+
+The two router markers of runs 12 to 16 were at the lowest pins of the two
+read context macros, 60 nm above their lower edge, where the write context
+and link macros stood flush below: the M4 wire into the pin came within the
+wide-metal spacing of the lower macro's obstruction. ``flow/macros.tcl`` now
+leaves 0.288 um between the two rows and takes the rows out of that gap; run
+17 routes with no marker.
