@@ -187,14 +187,44 @@ a typical corner only, are estimates.
      - 28,084 (routed)
      - 179,379 (routed)
      - 16
+   * - 17, estimates from the extraction rules, SRAM clock lead, context gap
+     - 230eb37, before its tool settings moved to ``tools/``
+     - GDS, no router marker
+     - -308.9 (place), -44.3 (grt), +7.0 (routed)
+     - -16,755 (place), -124 (grt), 0 (routed)
+     - +7.2 (grt), +7.2 (routed)
+     - 211
+     - 27,262 (routed)
+     - 170,485 (routed)
+     - 16
+   * - 18, run 17's settings in the tool's hooks
+     - 230eb37
+     - GDS, the same databases as run 17
+     - as run 17
+     - as run 17
+     - as run 17
+     - 211
+     - 27,262 (routed)
+     - 170,485 (routed)
+     - 16
+   * - 19, M8 and M9 straps every 10.8 um
+     - cfbd24f
+     - GDS, no router marker
+     - -268.6 (place), -70.3 (grt), +5.7 (routed)
+     - -9,504 (place), -1,278 (grt), 0 (routed)
+     - -5.8 (grt), +5.1 (routed)
+     - 226
+     - 27,137 (routed)
+     - 168,728 (routed)
+     - 16
 
 The records, by title:
 
 - "Sizing STREAMS at the first synthesis": the synthesis sweep
 - "First layouts at full size": runs 1 to 4
 - "Global route and the spread of placed timing": runs 5 to 8
-- "Routing the full design": runs 9 to 16
-- "Whole sign-off": the sign-off command on run 15, and its timing checks on run 16
+- "Routing the full design": runs 9 to 19
+- "Whole sign-off": the sign-off command on runs 15, 18 and 19, and its checks between them
 - "Function checks on the RTL": the sign-off command's function checks
 - "Trial synthesis of the completion-timeout revision": the revision's cell area against the base's
 - "Scan shift and four-state simulations": the gate-level checks on the placed netlist of 3328004

@@ -142,6 +142,7 @@ proc pin_side {inst} {
 set keepout_faults 0
 set keepout_area 0
 set covered {}
+set stack_gaps 0
 foreach blockage [$block getBlockages] {
   set box [$blockage getBBox]
   set keepout_area [expr {$keepout_area + double([$box getDX]) * [$box getDY]}]
@@ -160,6 +161,20 @@ foreach blockage [$block getBlockages] {
       fail "a keep-out lies over macro [$inst getName]"
       incr keepout_faults
     }
+  }
+  # the gap between the stacked context rows: from the top edge of macros
+  # below to the bottom edge of macros above, over no macro
+  set below 0
+  set above 0
+  foreach inst $macros {
+    set them [$inst getBBox]
+    set beside_x [expr {[$box xMin] < [$them xMax] && [$them xMin] < [$box xMax]}]
+    if {$beside_x && [$box yMin] == [$them yMax]} { incr below }
+    if {$beside_x && [$box yMax] == [$them yMin]} { incr above }
+  }
+  if {[llength $touched] == 0 && $below > 0 && $above > 0} {
+    incr stack_gaps
+    continue
   }
   if {[llength $touched] != 2} {
     fail [format "keep-out at %.2f %.2f lines the sides of %d macros" [um [$box xMin]] [um [$box yMin]] [expr {[llength $touched] / 2}]] keepout
@@ -184,7 +199,7 @@ foreach inst $macros {
   }
 }
 if {!$keepout_faults} {
-  pass "[llength [$block getBlockages]] keep-outs, each on the pin side of one macro"
+  pass "[expr {[llength [$block getBlockages]] - $stack_gaps}] keep-outs, each on the pin side of one macro, and $stack_gaps gap between stacked macro rows"
 }
 
 # utilization by the free-area rule
