@@ -190,9 +190,9 @@ contain the block's own clock tree. The models also give that tree's delay as
 earlier than the top's own registers by about that delay, so that the
 registers on both sides of the pins are clocked together. A top that reaches
 the block's pins together with its own registers misses hold at the block's
-inputs by about the tree's delay. The figures below are from the final
-database with SHA-256 ``ddcb3982ff8e``, with the clock pin's transition from
-0 to about 310 ps.
+inputs by about the tree's delay. The figures below are from run 19's final
+database (SHA-256 ``f98166507b23``), rising edge, from the smallest to the
+largest clock pin transition of the models' tables.
 
 .. list-table::
    :header-rows: 1
@@ -200,24 +200,21 @@ database with SHA-256 ``ddcb3982ff8e``, with the clock pin's transition from
    * - Corner
      - ``core_clk`` tree, min to max (ps)
      - ``cfg_clk`` tree, min to max (ps)
-     - ``core_clk`` minimum period (ps)
    * - slow
-     - 315 to 410
-     - 362 to 422
-     - 678.9
+     - 296 to 401
+     - 348 to 406
    * - fast
-     - 193 to 245
-     - 211 to 243
-     - 486.0
+     - 200 to 269
+     - 206 to 239
    * - typ
-     - 237 to 306
-     - 267 to 310
-     - 513.6
+     - 233 to 314
+     - 258 to 301
 
-On the same database, ``s_axi_wvalid`` needs 154 ps of hold after the clock
-edge at the block's pin at the fast corner, and 237 ps at the slow corner.
-``tx_valid`` changes 309 to 361 ps after that edge at the fast corner and 539
-to 608 ps after it at the slow corner.
+On the same database, over the models' transitions and loads,
+``s_axi_wvalid`` needs 153 to 193 ps of hold after the clock edge at the
+block's pin at the fast corner, and 206 to 265 ps at the slow corner.
+``tx_valid`` changes 350 to 511 ps after that edge at the fast corner and 538
+to 863 ps after it at the slow corner.
 
 What the models leave out
 ^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -246,11 +243,10 @@ slow and fast models that rests on one, is therefore an estimate.
 Views of the final database
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
-The views of the final database with SHA-256 ``ddcb3982ff8e`` were written on
-four threads in 44 to 68 s a corner, and the abstract and netlist in 4 to 7 s.
-The read-back check took 3 to 4 minutes, most of it reading the three SPEF
-files, and the whole target 5.7 to 6.4 minutes on a machine shared with other
-jobs. The slack in each session is measured against the constraints without
+The views of run 19's final database (SHA-256 ``f98166507b23``) were written
+on four threads in 47 to 65 s a corner, and the abstract in 5 s, on a machine
+shared with other jobs. The read-back check took 3.7 minutes, most of it
+reading the three SPEF files, and the whole target 9.9 minutes. The slack in each session is measured against the constraints without
 driving cells, so it is not the block's sign-off figure. The completion-timeout
 revision's views have not been written, and no top has read these views yet.
 
@@ -262,11 +258,11 @@ revision's views have not been written, and no top has read these views yet.
    * - ``rls_initiator.lef``
      - 0.43 MB
    * - ``rls_initiator_slow.lib``, ``_fast.lib``, ``_typ.lib``
-     - 7.2, 7.0 and 7.1 MB
+     - 7.1, 6.9 and 6.9 MB
    * - ``rls_initiator.v``
-     - 23.5 MB
+     - 22.5 MB
    * - ``rls_initiator_CORNER.spef``
-     - 297 MB each
+     - 296 MB each
    * - ``rls_initiator_func.sdc``
      - 1.2 MB
 
@@ -277,14 +273,14 @@ revision's views have not been written, and no top has read these views yet.
      - Setup WNS (ps)
      - Hold WNS (ps)
    * - slow
-     - +1.1
-     - -7.1
+     - +5.6
+     - +2.6
    * - fast
-     - +137.1
-     - -9.1
+     - +130.1
+     - +4.3
    * - typ
-     - +95.7
-     - -8.4
+     - +95.0
+     - +2.8
 
 Checking the views
 ^^^^^^^^^^^^^^^^^^
@@ -307,9 +303,12 @@ Power
 
 Static IR drop is limited to 3% per rail from the top's supply to every cell,
 and the block's own drop adds to the top's. The block's drop is measured from
-its M9 supply pins, and the block's grid aims at about half of the limit. The
-top must hold its drop at the block's supply pins to 3% less the block's
-measured figure, which the README gives with its run. The block's analysis uses
+its M9 supply pins. The plan aimed the block's grid at about half of the
+limit; run 19 measures 2.93% on VDD and 2.00% on VSS with each net fed over
+all its M9 pins, which leaves the top 0.07% on VDD. The top must hold its
+drop at the block's supply pins to 3% less the block's measured figure, which
+the README gives with its run; a denser grid inside the block is the open
+remedy. The block's analysis uses
 these macro powers:
 
 .. list-table::

@@ -71,7 +71,8 @@ proved equal to the RTL, and run 17 the first with no router marker.
      - M8 and M9 strap pairs every 10.8 um instead of 21.6 um
      - static drop 2.93% on VDD and 2.00% on VSS (sign-off on run 18:
        3.82% and 3.55%); no router marker; +5.7 ps setup and +5.1 ps hold
-       after the repair on the routed database, 168,728 routed cells
+       after the repair on the routed database, 168,728 routed cells with
+       12,630 hold buffers
 
 Hold buffers
 ------------

@@ -14,7 +14,7 @@ placed ten times by the GPU top. A completion-timeout revision,
 
 ![Routed layout](runs/layout_route.png)
 
-Cells of the routed layout of run 15, drawn by `scripts/placement_picture.py`:
+Cells of the routed layout of run 19, drawn by `scripts/placement_picture.py`:
 macros in grey, the AXI4 port in red, the splitters and stream table in
 yellow, issue in violet, the releaser in pink, the reassembly channels in
 green, the RX parser in cyan and the TX framer in blue.
@@ -27,12 +27,11 @@ records are in [runs/](runs/).
 
 ## Targets and results
 
-The design is **not signed off**. The RTL is frozen at 2b90c05 and the outline
-with it. Run 15 (flow of c943e4b) is the first layout that goes to GDS with a
-final netlist proved equal to the RTL; the whole sign-off on it is recorded in
-the run records ("Whole sign-off"), and every check that it fails stands in
-`signoff/pending`. Figures resting on the fakeram views, which have a typical
-corner only, are estimates.
+The design is **not signed off**. The RTL is frozen at 2b90c05 and the outline with it. Run 19
+(flow of cfbd24f) is the layout of record: the whole sign-off ran on it and on
+run 18 (run records, "Whole sign-off"), and `signoff/pending` lists what is
+open. Figures resting on the fakeram views, which have a typical corner only,
+are estimates.
 
 | Target (requirements) | Limit | Measured | Commit and run |
 |---|---|---|---|
@@ -40,20 +39,20 @@ corner only, are estimates.
 | Request accepted to flit out | within 8 cycles | 8 cycles | c1ea342, sign-off bench, `latency` |
 | Head-of-stream beat to R data | within 10 cycles | 10 cycles | c1ea342, sign-off bench, `latency` |
 | Testbench runs | all pass | 12 of 12 | c1ea342, sign-off bench |
-| Mutants, all modules / control | 85% / 70% | 30 of 30 / 19 of 20 | c1ea342, sign-off mutants |
+| Mutants, all modules / control | 85% / 70% | 29 of 30 / 19 of 20 (two equivalent survivors, argued) | run 18, sign-off mutants |
 | Coverage, lines / branches | 90% / 90% | 98.8% / 97.6% | c1ea342, sign-off coverage |
-| Size | about 83,000 instances | 133,823 synthesized, 179,379 routed (`STREAMS` = 16, the lowest legal value) | 2b90c05; run 16 |
-| core_clk at SS, routed and extracted | setup slack >= 0 in every mode | +14.9 ps (func, SS) | run 16, sign-off slack |
-| Hold uncertainty 8 ps, at SS and FF | slack >= 0 | +4.8 ps (func, FF) | run 16, sign-off slack |
-| SLVT share | at most 28% of cells | 10.6% | run 16, route check |
+| Size | about 83,000 instances | 133,823 synthesized, 168,728 routed (`STREAMS` = 16, the lowest legal value) | 2b90c05; run 19 |
+| core_clk at SS, routed and extracted | setup slack >= 0 in every mode | +3.8 ps (func, SS) | run 19, sign-off slack |
+| Hold uncertainty 8 ps, at SS and FF | slack >= 0 | +0.7 ps (func, FF) | run 19, sign-off slack |
+| SLVT share | at most 28% of cells | 11.5% | run 19, route record |
 | Utilization at RTL freeze | 61% of the free area | 60.86%, outline frozen | 2b90c05, outline step |
 | Outline | about 1.4:1 | core 307.746 x 220.050 um (1.40), die 312.066 x 224.370 um | frozen at 2b90c05 |
 | Pins | W AXI4, E flits, S AXI4-Lite, clocks, scan; N none | all 2,677 on their edges | run 16, floorplan check |
-| Layers | signals M1 to M7, M8 and M9 supply | router limited to M2 to M7, supply pins on M9; sign-off's routing check had not ended | flow settings; run 15 |
-| Router DRC | none | 2 M4 spacing markers at two context macros (open) | runs 15 and 16 |
-| Static IR drop | at most 3% per rail | not measured by sign-off yet; the final report's own estimate is 7.88% on VDD (open) | run 12, final report |
-| DRC and LVS | no class of error beyond a stock block's | LVS passes; DRC did not finish (39 of 148 windows) | run 15, sign-off decks |
-| Equivalence of the final netlist with the RTL | proved | proved in 87 s | runs 15 and 16, `make equivalence` |
+| Layers | signals M1 to M7, M8 and M9 supply | no net above M7, supply on M9 at most | run 19, sign-off routing |
+| Router DRC | none | none | runs 17 to 19; run 19, sign-off routing |
+| Static IR drop | at most 3% per rail | 2.93% on VDD, 2.00% on VSS (estimates: SRAM power from their views and the specification) | run 19, sign-off ir |
+| DRC and LVS | no class of error beyond a stock block's | both pass: DRC markers only in the rules that stock blocks break, LVS clean | run 19, sign-off drc and lvs |
+| Equivalence of the final netlist with the RTL | proved | proved in 99 s | run 18, `make equivalence`; run 19, sign-off equiv and CI |
 | Completion-timeout revision | at most 8.1% more cell area (66% utilization) | 5.28% in trial synthesis | base c34e3db, patch ea563c5 |
 
 ## Status
@@ -64,9 +63,11 @@ Closed:
   2b90c05; the testbench (12 runs), the reference model and the Murphi models.
 - Constraints for the `func` and `shift` modes; `signoff run --early` on the
   placed design.
-- The flow at full size to GDS: clock trees balanced between `core_clk` and
-  `cfg_clk`, scan chains strung by clock leaf, repair at the slow and fast
-  corners after the tree and at global route, detailed route, repair on the
+- The flow at full size to GDS: estimates from the kit's extraction rules at
+  every stage, the SRAM clock pins 50 ps ahead of the registers, the
+  `cfg_clk` tree balanced with `core_clk` within 3 ps on the routed wires,
+  scan chains strung by clock leaf, repair at the slow and fast corners after
+  the tree and at global route, detailed route with no marker, repair on the
   routed database, fill and GDS; the hand-off views (LEF, Liberty per corner,
   netlist, SPEF, SDC).
 - The project's own checks: floorplan and scan targets, the route check
@@ -78,22 +79,28 @@ Closed:
 
 Open:
 
-- Whole sign-off: the run on run 15 passed lock, design, bench, coverage,
-  size, equivalence with the synthesized netlist and the RTL, crossings,
-  placement, grid, macros, LVS, parasitics, corners and slack in every mode
-  and corner; it failed electrical and structure, which run 16 passes. DRC,
-  IR drop, power, gate-level simulation, routing, clocks and the record had not ended
-  when the work landed, and stand in `signoff/pending` (run records, "Whole
+- Sign-off: neither whole run had ended when the work landed. Their constraint
+  audits (the `clocks`, `sdc`, `constrained` and `exceptions` checks, and after
+  them `levels`, `goals`, `faults` and `record`) walk every port twice in a
+  single-threaded session a mode, which took over three hours here; so
+  no run has written `runs/signoff.csv` yet, and the mutants had not ended on
+  run 19 (29 of 30 and 19 of 20 on run 18). Every other check ended on run
+  19 and passed there, but for the one below (run records, "Whole
   sign-off").
+- Electrical, run 19: `tx_valid` is driven straight by an AND2, because the
+  repair after the tree rebuilt the logic into its port buffer; run 18 kept a
+  buffer there. `flow/port_buffers.tcl` buffers inputs only (open in
+  `signoff/pending`).
+- Timing margins of run 19 are thin: +3.8 ps of setup at SS and +0.7 ps of
+  hold at FF.
 - Size: 133,823 synthesized cells at `STREAMS` = 16, the lowest legal value,
   against about 83,000 planned (run records, "Sizing STREAMS at the first
   synthesis"). No function was cut to reduce it.
-- Hold buffers: about 25,000 of the 179,379 routed cells pad the short
-  scan paths and register-to-register paths whose clocks part near the root
-  (run records, "Routing the full design").
-- The SRAM clocks arrive with the registers, not 50 ps ahead as planned, and
-  `cfg_clk` arrives 73 ps after `core_clk` on the routed wires, because the
-  balance is struck on placed-wire estimates.
+- Hold buffers: 12,630 of run 19's 168,728 routed cells (24,956 in run 16)
+  pad short scan and register-to-register paths whose clocks part near the
+  root (run records, "Routing the full design").
+- The static drop on VDD keeps 0.5 mV of margin in run 19, and rests on the
+  SRAMs' Liberty power; the integration notes share the limit with the top.
 - Both fixed latencies are at their bounds (8 and 10 cycles), so any further
   register stage on the request or response path must come out of another.
 - The completion-timeout revision has not been laid out; its trial synthesis
