@@ -47,7 +47,7 @@ are estimates.
 | SLVT share | at most 28% of cells | 11.5% | run 19, route record |
 | Utilization at RTL freeze | 61% of the free area | 60.86%, outline frozen | 2b90c05, outline step |
 | Outline | about 1.4:1 | core 307.746 x 220.050 um (1.40), die 312.066 x 224.370 um | frozen at 2b90c05 |
-| Pins | W AXI4, E flits, S AXI4-Lite, clocks, scan; N none | all 2,677 on their edges | run 16, floorplan check |
+| Pins | W AXI4, E flits, S AXI4-Lite, clocks, scan; N none | all 2,677 on their edges | run 19, floorplan check in CI |
 | Layers | signals M1 to M7, M8 and M9 supply | no net above M7, supply on M9 at most | run 19, sign-off routing |
 | Router DRC | none | none | runs 17 to 19; run 19, sign-off routing |
 | Static IR drop | at most 3% per rail | 2.93% on VDD, 2.00% on VSS (estimates: SRAM power from their views and the specification) | run 19, sign-off ir |
