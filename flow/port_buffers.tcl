@@ -2,7 +2,8 @@
 
 # Put a buffer on every data and reset input that still meets logic straight
 # from its port. Placement buffers the ports, but cfg_rst_n, which reaches a
-# single synchronizer, was found without one (run 12).
+# single synchronizer, was found without one (run 12). The outputs follow the
+# repair after the tree, in flow/output_buffers.tcl.
 set block [ord::get_db_block]
 set clock_ports {}
 foreach clock [all_clocks] {

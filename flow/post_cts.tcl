@@ -30,5 +30,6 @@ report_worst_slack -max
 report_worst_slack -min
 
 repair_timing_helper
+source $::env(PROJECT_ROOT)/flow/output_buffers.tcl
 detailed_placement
 check_placement -verbose
