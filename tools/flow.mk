@@ -16,7 +16,7 @@ RTL_FILES ?= $(addprefix $(PROJECT_ROOT)/,$(shell python3 -c 'import json,sys; p
 FUNC_SDC = $(PROJECT_ROOT)/constraints/func.sdc
 FLOW_FILES = $(addprefix $(PROJECT_ROOT)/flow/,config.mk outline.tcl macros.tcl pins.tcl pdn.tcl \
   scan_swap.tcl scan_stitch.tcl port_regions.tcl pre_cts.tcl post_cts.tcl fastroute.tcl scan_reorder.tcl final_rc.tcl \
-  port_buffers.tcl) $(PROJECT_ROOT)/constraints/func.sdc \
+  port_buffers.tcl output_buffers.tcl) $(PROJECT_ROOT)/constraints/func.sdc \
   $(addprefix $(PROJECT_ROOT)/tools/,orfs_steps.mk hooks/eco.tcl hooks/estimates.tcl hooks/port_buffers.tcl)
 
 STAMPS = $(FLOW_BUILD)/stamps
