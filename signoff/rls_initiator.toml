@@ -5,8 +5,12 @@ design = "designs/rls_initiator.json"
 # cfg_clk is core_clk divided outside the block, with aligned rising edges
 related_clocks = [["core_clk", "cfg_clk"]]
 
-# about 150,000 placed cells: give the timing tools three times their usual time
-patience = 3
+# about 170,000 routed cells: give the tools five times their usual time. The
+# constraint audit traces every port on its own, twice, in one single-threaded
+# session a mode: on run 19 it traced 1,591 of the 2,656 data ports in an
+# hour, so the whole audit needs about three and a half hours, beyond the three
+# that a patience of 3 allows.
+patience = 5
 
 # the flow's build folder; -D flow=FOLDER judges another build
 [vars]
