@@ -64,6 +64,9 @@ export SCAN_CHAINS = 32
 export SCAN_BAND_HEIGHT = 10.8
 export SCAN_OUT_BUFFER = BUFx2_ASAP7_75t_L
 export SCAN_CHAIN_FILE = $(RESULTS_DIR)/scan_chains.tsv
+# the order after the clock tree, written apart so that the tree stage can run
+# again on the same placement and read the same chains
+export SCAN_ORDER_FILE = $(RESULTS_DIR)/scan_order.tsv
 
 # placement, with the port registers held at their edges from the first
 # global placement on, so that the chains are stitched where they stay

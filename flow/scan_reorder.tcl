@@ -42,7 +42,7 @@ proc reorder_output_net {block inst} {
   return $net
 }
 
-proc reorder_chains {chain_file} {
+proc reorder_chains {chain_file order_file} {
   set block [ord::get_db_block]
   set source [open $chain_file]
   set lines [split [string trimright [read $source]] "\n"]
@@ -151,10 +151,13 @@ proc reorder_chains {chain_file} {
     puts "scan reorder: chain $chain, [llength $ordered] flops under [dict size $leaves] clock leaves"
   }
 
-  set record [open $chain_file w]
+  set record [open $order_file w]
   puts $record [join $written "\n"]
   close $record
   puts "scan reorder: [llength $written] chains strung again, $removed unused scan buffers removed"
 }
 
-reorder_chains $::env(SCAN_CHAIN_FILE)
+# The chains from placement are read and left as they are; the new order goes
+# to a file of its own. Written over its input, as before, a second run of the
+# tree stage on one placement started from the first run's order (runs 20, 21).
+reorder_chains $::env(SCAN_CHAIN_FILE) $::env(SCAN_ORDER_FILE)
