@@ -2,7 +2,9 @@
 
 GATESIM_BUILD ?= $(PROJECT_ROOT)/build/gatesim
 GATESIM_DEF ?= $(PLACED_DEF)
-GATESIM_CHAINS ?= $(RESULTS)/scan_chains.tsv
+# the chains as stitched at placement for the placed design, as strung again
+# after the clock tree for any later one
+GATESIM_CHAINS ?= $(if $(filter $(PLACED_DEF),$(GATESIM_DEF)),$(RESULTS)/scan_chains.tsv,$(RESULTS)/scan_order.tsv)
 GATESIM_NETLIST ?= $(GATESIM_BUILD)/rls_initiator.v
 GATESIM_THREADS ?= 4
 GATESIM_KIT ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell
