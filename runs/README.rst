@@ -217,14 +217,44 @@ a typical corner only, are estimates.
      - 27,137 (routed)
      - 168,728 (routed)
      - 16
+   * - 20, outputs buffered before the repair after the tree
+     - 10c8e26 and an output pass ahead of the repair (not committed), on run 19's placement
+     - GDS, not judged
+     - +7.1 (routed)
+     - -712.7 (grt), 0 (routed)
+     - +8.0 (grt), +5.1 (routed)
+     - 504
+     - 28,043 (routed)
+     - 178,851 (routed)
+     - 16
+   * - 21, outputs buffered after that repair
+     - c9bb94f on run 19's placement, from its reordered chains
+     - detailed route, stopped
+     - -75.6 (grt)
+     - -969.6 (grt)
+     - +6.7 (grt)
+     - 391
+     - 28,064 (grt)
+     - 178,572 (grt)
+     - 16
+   * - 22, tx_valid buffered
+     - 2bac557 (flow of c9bb94f from the floorplan on)
+     - GDS, no router marker
+     - -268.6 (place), -64.2 (grt), +5.6 (routed)
+     - -9,504 (place), -1,442 (grt), 0 (routed)
+     - +5.0 (grt), +5.1 (routed)
+     - 260
+     - 27,240 (routed)
+     - 169,648 (routed)
+     - 16
 
 The records, by title:
 
 - "Sizing STREAMS at the first synthesis": the synthesis sweep
 - "First layouts at full size": runs 1 to 4
 - "Global route and the spread of placed timing": runs 5 to 8
-- "Routing the full design": runs 9 to 19
-- "Whole sign-off": the sign-off command on runs 15, 18 and 19, and its checks between them
+- "Routing the full design": runs 9 to 22
+- "Whole sign-off": the sign-off command on runs 15, 18, 19 and 22, and its checks between them
 - "Function checks on the RTL": the sign-off command's function checks
 - "Trial synthesis of the completion-timeout revision": the revision's cell area against the base's
 - "Scan shift and four-state simulations": the gate-level checks on the placed netlist of 3328004

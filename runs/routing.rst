@@ -189,3 +189,28 @@ and link macros stood flush below: the M4 wire into the pin came within the
 wide-metal spacing of the lower macro's obstruction. ``flow/macros.tcl`` now
 leaves 0.288 um between the two rows and takes the rows out of that gap; run
 17 routes with no marker.
+
+A buffer behind each output port
+--------------------------------
+
+Sign-off's electrical check found ``tx_valid`` meeting logic on run 19: it
+left placement behind an inverter, which the repair after the tree merged
+into an AND2. ``flow/output_buffers.tcl`` puts a buffer behind every output
+whose driver is logic. Run 20 did so ahead of that repair, from run 19's
+placement: the repair then took another road, with 18,385 hold buffers
+against run 19's 9,039, and 178,851 routed cells. After the repair, as
+committed, the buffer changes nothing before it.
+
+Run 21 put it after the repair, but from a copy of run 19's folder, and the
+tree stage inserted 18,339 hold buffers all the same. Its log parts from run
+19's at the scan reorder (47 unused scan buffers removed against 37): the
+reorder wrote the chains' new order over the file that placement had
+stitched them into, so a second run of the stage began from the first run's
+order. The order after the tree now goes to a file of its own, and the
+stitched chains stay as placement wrote them.
+
+Run 22 ran the flow from the floorplan on the synthesized netlist of runs 17
+to 19: the tree stage inserts run 19's 9,039 hold buffers, ``tx_valid`` is
+driven by a BUFx2 from then to the final database, and the route is clean at
++5.6 ps of setup and +5.1 ps of hold on the routed repair's extraction, with
+169,648 cells (run 19: 168,728).
