@@ -190,8 +190,8 @@ contain the block's own clock tree. The models also give that tree's delay as
 earlier than the top's own registers by about that delay, so that the
 registers on both sides of the pins are clocked together. A top that reaches
 the block's pins together with its own registers misses hold at the block's
-inputs by about the tree's delay. The figures below are from run 19's final
-database (SHA-256 ``f98166507b23``), rising edge, from the smallest to the
+inputs by about the tree's delay. The figures below are from run 22's final
+database (SHA-256 ``e14c2f0c7a8e``), rising edge, from the smallest to the
 largest clock pin transition of the models' tables.
 
 .. list-table::
@@ -201,20 +201,20 @@ largest clock pin transition of the models' tables.
      - ``core_clk`` tree, min to max (ps)
      - ``cfg_clk`` tree, min to max (ps)
    * - slow
-     - 296 to 401
+     - 294 to 402
      - 348 to 406
    * - fast
-     - 200 to 269
-     - 206 to 239
+     - 197 to 266
+     - 206 to 238
    * - typ
-     - 233 to 314
-     - 258 to 301
+     - 231 to 311
+     - 258 to 300
 
 On the same database, over the models' transitions and loads,
 ``s_axi_wvalid`` needs 153 to 193 ps of hold after the clock edge at the
 block's pin at the fast corner, and 206 to 265 ps at the slow corner.
-``tx_valid`` changes 350 to 511 ps after that edge at the fast corner and 538
-to 863 ps after it at the slow corner.
+``tx_valid``, now behind a buffer, changes 357 to 512 ps after that edge at
+the fast corner and 551 to 866 ps after it at the slow corner.
 
 What the models leave out
 ^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -243,10 +243,10 @@ slow and fast models that rests on one, is therefore an estimate.
 Views of the final database
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
-The views of run 19's final database (SHA-256 ``f98166507b23``) were written
-on four threads in 47 to 65 s a corner, and the abstract in 5 s, on a machine
+The views of run 22's final database (SHA-256 ``e14c2f0c7a8e``) were written
+on four threads in 64 to 79 s a corner, and the abstract in 4 s, on a machine
 shared with other jobs. The read-back check took 3.7 minutes, most of it
-reading the three SPEF files, and the whole target 9.9 minutes. The slack in each session is measured against the constraints without
+reading the three SPEF files, and the whole target 11.5 minutes. The slack in each session is measured against the constraints without
 driving cells, so it is not the block's sign-off figure. The completion-timeout
 revision's views have not been written, and no top has read these views yet.
 
@@ -273,14 +273,14 @@ revision's views have not been written, and no top has read these views yet.
      - Setup WNS (ps)
      - Hold WNS (ps)
    * - slow
-     - +5.6
-     - +2.6
+     - +5.3
+     - +3.7
    * - fast
-     - +130.1
-     - +4.3
+     - +133.0
+     - +3.2
    * - typ
-     - +95.0
-     - +2.8
+     - +102.1
+     - +3.1
 
 Checking the views
 ^^^^^^^^^^^^^^^^^^
