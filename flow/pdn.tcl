@@ -21,6 +21,12 @@ add_pdn_stripe -grid core -layer M7 -width 0.288 -spacing 0.096 -pitch 10.8 -off
 # the drop on VDD was 3.71% against 3% (sign-off on run 16), worst in the
 # north band, which the last M8 strap left 20 um short of the core's edge.
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.2 -pitch 10.8 -offset 2.0
+# The pattern's last pair leaves its VDD strap 9.25 um below the core's north
+# edge; only the pair's VSS strap fits above it. The top rows drew VDD through
+# the M7 straps alone, and sign-off read 3.33% on VDD at a clock buffer there
+# in run 22 (2.93% in run 19, where the buffers stood elsewhere). One more VDD
+# strap, 2.4 um from its neighbours, stands 5.25 um below the edge.
+add_pdn_stripe -grid core -layer M8 -width 1.6 -pitch 10.8 -offset 214.0 -number_of_straps 1 -nets VDD
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.2 -pitch 10.8 -offset 2.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
