@@ -238,7 +238,7 @@ a typical corner only, are estimates.
      - 178,572 (grt)
      - 16
    * - 22, tx_valid buffered
-     - 2bac557 (flow of c9bb94f from the floorplan on)
+     - 2bac557; CI on 4881ce0 wrote the same final DEF
      - GDS, no router marker
      - -268.6 (place), -64.2 (grt), +5.6 (routed)
      - -9,504 (place), -1,442 (grt), 0 (routed)
@@ -247,14 +247,24 @@ a typical corner only, are estimates.
      - 27,240 (routed)
      - 169,648 (routed)
      - 16
+   * - 23, a VDD strap on M8 below the north edge
+     - 468aeaa
+     - GDS, no router marker
+     - -156.9 (place), -52.3 (grt), +6.0 (routed)
+     - -8,353 (place), -435 (grt), 0 (routed)
+     - +8.5 (grt), +6.6 (routed)
+     - 645
+     - 28,145 (routed)
+     - 179,147 (routed)
+     - 16
 
 The records, by title:
 
 - "Sizing STREAMS at the first synthesis": the synthesis sweep
 - "First layouts at full size": runs 1 to 4
 - "Global route and the spread of placed timing": runs 5 to 8
-- "Routing the full design": runs 9 to 22
-- "Whole sign-off": the sign-off command on runs 15, 18, 19 and 22, and its checks between them
+- "Routing the full design": runs 9 to 23
+- "Whole sign-off": the sign-off command on runs 15, 18, 19 and 22, and its checks between them and on run 23
 - "Function checks on the RTL": the sign-off command's function checks
 - "Trial synthesis of the completion-timeout revision": the revision's cell area against the base's
 - "Scan shift and four-state simulations": the gate-level checks on the placed netlist of 3328004

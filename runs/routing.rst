@@ -214,3 +214,21 @@ to 19: the tree stage inserts run 19's 9,039 hold buffers, ``tx_valid`` is
 driven by a BUFx2 from then to the final database, and the route is clean at
 +5.6 ps of setup and +5.1 ps of hold on the routed repair's extraction, with
 169,648 cells (run 19: 168,728).
+
+A VDD strap at the north edge
+-----------------------------
+
+Sign-off read 3.33% of static drop on VDD on run 22, at the same clock buffer
+in the top rows as on run 19 (2.93%). The M8 pattern's last pair ends 9.25 um
+below the core's north edge with its VDD strap, and only that pair's VSS
+strap fits above it, so the top rows drew VDD through the M7 straps alone.
+``flow/pdn.tcl`` adds one VDD strap on M8, 5.25 um below the edge. Run 23
+reads 2.27% on VDD and 2.37% on VSS (sign-off ``--only`` run, below).
+
+The strap changed the placement as well: run 23's placed design reads
+-156.9 ps (run 22: -268.6 ps), the scan reorder removes 45 unused buffers
+instead of 37, and the tree stage's hold repair again takes the longer road
+of run 20, with 18,832 hold buffers; the run inserts 22,851 in all (run 22:
+13,666) and routes 179,147 cells (run 22: 169,648). The hold repair after
+the tree thus lands on about 9,000 or about 18,500 buffers on small changes
+to its input; both routes are clean.
