@@ -190,8 +190,8 @@ contain the block's own clock tree. The models also give that tree's delay as
 earlier than the top's own registers by about that delay, so that the
 registers on both sides of the pins are clocked together. A top that reaches
 the block's pins together with its own registers misses hold at the block's
-inputs by about the tree's delay. The figures below are from run 22's final
-database (SHA-256 ``e14c2f0c7a8e``), rising edge, from the smallest to the
+inputs by about the tree's delay. The figures below are from run 23's final
+database (SHA-256 ``69e1ac0bb67a``), rising edge, from the smallest to the
 largest clock pin transition of the models' tables.
 
 .. list-table::
@@ -201,20 +201,20 @@ largest clock pin transition of the models' tables.
      - ``core_clk`` tree, min to max (ps)
      - ``cfg_clk`` tree, min to max (ps)
    * - slow
-     - 294 to 402
-     - 348 to 406
+     - 280 to 392
+     - 350 to 408
    * - fast
-     - 197 to 266
-     - 206 to 238
+     - 185 to 260
+     - 206 to 239
    * - typ
-     - 231 to 311
-     - 258 to 300
+     - 218 to 304
+     - 259 to 301
 
 On the same database, over the models' transitions and loads,
-``s_axi_wvalid`` needs 153 to 193 ps of hold after the clock edge at the
-block's pin at the fast corner, and 206 to 265 ps at the slow corner.
-``tx_valid``, now behind a buffer, changes 357 to 512 ps after that edge at
-the fast corner and 551 to 866 ps after it at the slow corner.
+``s_axi_wvalid`` needs 146 to 187 ps of hold after the clock edge at the
+block's pin at the fast corner, and 206 to 266 ps at the slow corner.
+``tx_valid``, behind a buffer since run 22, changes 376 to 503 ps after that
+edge at the fast corner and 586 to 792 ps after it at the slow corner.
 
 What the models leave out
 ^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -243,9 +243,9 @@ slow and fast models that rests on one, is therefore an estimate.
 Views of the final database
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
-The views of run 22's final database (SHA-256 ``e14c2f0c7a8e``) were written
-on four threads in 64 to 79 s a corner, and the abstract in 4 s, on a machine
-shared with other jobs. The read-back check took 3.7 minutes, most of it
+The views of run 23's final database (SHA-256 ``69e1ac0bb67a``) were written
+on four threads in 41 to 46 s a corner, and the abstract in 4 s, on a machine
+shared with other jobs. The read-back check took 4.5 minutes, most of it
 reading the three SPEF files, and the whole target 11.5 minutes. The slack in each session is measured against the constraints without
 driving cells, so it is not the block's sign-off figure. The completion-timeout
 revision's views have not been written, and no top has read these views yet.
@@ -258,11 +258,11 @@ revision's views have not been written, and no top has read these views yet.
    * - ``rls_initiator.lef``
      - 0.43 MB
    * - ``rls_initiator_slow.lib``, ``_fast.lib``, ``_typ.lib``
-     - 7.1, 6.9 and 6.9 MB
+     - 7.4, 6.9 and 6.9 MB
    * - ``rls_initiator.v``
-     - 22.5 MB
+     - 23.3 MB
    * - ``rls_initiator_CORNER.spef``
-     - 296 MB each
+     - 299 MB each
    * - ``rls_initiator_func.sdc``
      - 1.2 MB
 
@@ -273,14 +273,14 @@ revision's views have not been written, and no top has read these views yet.
      - Setup WNS (ps)
      - Hold WNS (ps)
    * - slow
-     - +5.3
-     - +3.7
+     - +9.6
+     - +19.6
    * - fast
-     - +133.0
-     - +3.2
+     - +133.5
+     - +5.0
    * - typ
-     - +102.1
-     - +3.1
+     - +94.0
+     - +11.4
 
 Checking the views
 ^^^^^^^^^^^^^^^^^^
@@ -304,11 +304,11 @@ Power
 Static IR drop is limited to 3% per rail from the top's supply to every cell,
 and the block's own drop adds to the top's. The block's drop is measured from
 its M9 supply pins. The plan aimed the block's grid at about half of the
-limit; run 19 measures 2.93% on VDD and 2.00% on VSS with each net fed over
-all its M9 pins, which leaves the top 0.07% on VDD. The top must hold its
-drop at the block's supply pins to 3% less the block's measured figure, which
-the README gives with its run; a denser grid inside the block is the open
-remedy. The block's analysis uses
+limit; run 23 measures 2.27% on VDD and 2.37% on VSS with each net fed over
+all its M9 pins (sign-off ``--only`` run), which leaves the top 0.73% on VDD
+and 0.63% on VSS. The top must hold its drop at the block's supply pins to 3%
+less the block's measured figure, which the README gives with its run; a
+denser grid inside the block is the open remedy. The block's analysis uses
 these macro powers:
 
 .. list-table::
