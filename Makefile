@@ -41,10 +41,13 @@ formal:
 	sby -f -d build/formal/arrival_queue_depth tb/formal/arrival_queue_depth.sby
 
 # Every result from a clean checkout to GDS, the hand-off views, the project's
-# own checks and the whole sign-off. It runs outside CI, for about two hours.
+# own checks and the whole sign-off, which records its figures in
+# runs/signoff.csv. It runs outside CI, for about six hours, most of them in
+# sign-off's constraint audits; run it alone, since the sign-off command's
+# own process grows to 11 GB beside its tools.
 signoff:
 	$(MAKE) -j1 final views views-check check-floorplan check-route clock-report
 	$(MAKE) -j1 equivalence EQ_PLACED_DEF=$(FINAL_DEF)
 	$(MAKE) -j1 scan-sim xsim GATESIM_DEF=$(FINAL_DEF)
 	$(MAKE) -j1 timeout-synth timeout-sim-all
-	signoff run $(SIGNOFF_CONFIG) -j 6
+	signoff run $(SIGNOFF_CONFIG) -j 8 --record
