@@ -1,85 +1,114 @@
 Whole sign-off
 ==============
 
-The sign-off command ran whole three times, each time on the RTL frozen at
-2b90c05:
+The sign-off command ran whole four times, each time on the RTL frozen at
+2b90c05, and no run has ended:
 
 - on run 15 (flow of c943e4b), from 13:32 with ``-j 6``; the session ended
   before DRC, IR drop, power, gate-level simulation, routing, clocks and the
   record had finished;
 - on run 18 (flow of 230eb37), from 18:04 with ``-j 8`` and ``--record``,
-  beside other runs; every check but the
-  constraint audits had ended when the work landed;
+  beside other runs; every check but the constraint audits had ended when
+  the work landed;
 - on run 19 (flow of cfbd24f, the M8 and M9 straps at half the pitch), from
-  19:48 with ``-j 6`` and ``--record``, beside CI's own run; every check but the
-  mutants and the constraint audits had ended when the work landed.
+  19:48 with ``-j 6`` and ``--record``, beside CI's own run; every check but
+  the constraint audits had ended when the work landed;
+- on run 22 (flow of 2bac557, ``tx_valid`` behind a buffer), from 23:14 with
+  ``-j 8``, ``--record`` and a patience of 5; after 133 minutes, with every
+  check but the constraint audits ended, the kernel stopped the command for
+  want of memory (46 of 47 GB in use, with a second sign-off run, the views
+  and CI beside it). Its audits had by then traced about 1,550 of the 2,656
+  data ports of their first pass.
 
-Between them, ``--only`` runs judged single checks: slack, electrical and
-structure on runs 16 and 17, DRC on run 16, power and IR drop on runs 16 and
-19. The constraint audits behind the ``clocks``, ``sdc``, ``constrained``
-and ``exceptions`` checks walk every port twice in one single-threaded
-session a mode; on run 18 they had run for over three hours at SS when the
-work landed, and ``levels``, ``goals``, ``faults`` and ``record`` wait for
-them. No run has therefore written ``runs/signoff.csv`` yet.
+The constraint audits behind the ``clocks``, ``sdc``, ``constrained`` and
+``exceptions`` checks trace every port on its own, twice, in one
+single-threaded session a mode: about 2.4 s a port here, so three and a half
+hours after the 46 minutes of timing sessions that they wait for. The
+``levels``, ``goals``, ``faults`` and ``record`` checks wait for them. No run
+has therefore written ``runs/signoff.csv``. On the placed design, where the
+audits trace alike ports together, ``signoff run --early`` passes ``sdc``,
+``constrained`` and ``exceptions`` in CI.
+
+Run 23 (flow of 468aeaa, a VDD strap on M8 below the north edge) is the
+layout of record. It was judged by ``--only`` runs, one for grid, power,
+electrical, slack, IR drop and routing, and one for the other layout checks.
 
 .. list-table::
    :header-rows: 1
 
    * - Check
-     - Run 18
-     - Run 19
-   * - lock, design, size, placement, grid, macros, structure
+     - Run 22, whole
+     - Run 23, ``--only``
+   * - lock, design, size, placement, structure, crossings, equiv
      - pass
      - pass
    * - bench, coverage
      - pass: 12 runs; 98.8% of lines, 97.6% of branches
-     - pass: 12 runs; 98.8% of lines, 97.6% of branches
+     - same RTL and testbench; pass in CI
    * - mutants
-     - pass: 29 of 30 caught, and 19 of 20 in control logic; the two
-       survivors are argued equivalent in "Function checks on the RTL"
-     - not ended
-   * - equiv, rtl, crossings, lvs, parasitics, corners
+     - pass: 29 of 30 caught (survivor 13), and 19 of 20 in control logic
+       (survivor 104); both are argued equivalent in "Function checks on the
+       RTL"
+     - same RTL and testbench; pass in CI
+   * - rtl
+     - pass
+     - not run (same RTL)
+   * - grid, macros, lvs, parasitics, corners
      - pass
      - pass
    * - slack
      - pass, 42 of 42 (below)
      - pass, 42 of 42 (below)
    * - electrical
+     - pass, 13 of 13: ``tx_valid`` has its buffer
      - pass, 13 of 13
-     - fail: ``tx_valid`` is driven straight by an AND2 that the repair after the
-       tree rebuilt from its port buffer; the other 12 items pass
    * - gatesim
-     - every test passes on the synthesized and the final netlist from
-       three random starts and from all ones; failed only because
-       ``signoff/pending`` still listed it
+     - pass: every test on the synthesized and the final netlist
      - pass: every test on the synthesized and the final netlist
    * - power
-     - 195.5 mW at TT on the sustained workload, 100% of the pins annotated;
-       failed only on its stale pending row
-     - pass: 197.9 mW at TT, 100% of the pins annotated
+     - pass: 198 mW at TT on the sustained workload, 100% of the pins
+       annotated
+     - pass: 200.5 mW, 100% of the pins annotated
    * - ir
-     - open: 3.82% on VDD, 3.55% on VSS, against 3%
-     - pass: 2.93% on VDD, 2.00% on VSS
+     - fail: 3.33% on VDD, 2.00% on VSS, against 3%
+     - pass: 2.27% on VDD, 2.37% on VSS
    * - routing
-     - no router marker, open, short or net above M7; failed only on its
-       stale pending row
+     - pass: no router marker, open, short or net above M7
      - pass: no router marker, open, short or net above M7
    * - drc
-     - no marker outside the 15 rules that stock blocks also break (99,555
-       markers in those); failed only on its stale pending row
      - pass: no marker outside the 16 rules that stock blocks also break
-       (108,723 markers in those)
-   * - clocks, sdc, constrained, exceptions, levels, faults
-     - not ended (the audits above)
+       (109,296 markers in those)
+     - pass: no marker outside the 16 rules that stock blocks also break
+       (110,870 markers in those)
+   * - clocks, sdc, constrained, exceptions, levels, goals, faults, record
      - not ended
-   * - goals, record
-     - not reached
-     - not reached
+     - not run
 
-Run 18 read ``signoff/pending`` as it stood when it started, with rows for
-checks that the ``--only`` runs had by then seen pass; the command fails a
-row under which nothing fails, so those rows failed run 18 and were taken
-out before run 19.
+The verdict lines of run 23's three ``--only`` runs (grid, power,
+electrical, slack and IR drop; the other layout checks; routing alone, after
+the first routing check had been stopped for want of memory)::
+
+  PASS  grid         7 of 7 items passed, 284 s
+  PASS  power        4 of 4 items passed, 2104 s
+  PASS  electrical   13 of 13 items passed, 2213 s
+  PASS  slack        42 of 42 items passed, 2220 s
+  PASS  ir           2 of 2 items passed, 2466 s
+
+  PASS  lock         2 of 2 items passed, 0 s
+  PASS  size         2 of 2 items passed, 92 s
+  PASS  placement    4 of 4 items passed, 124 s
+  PASS  design       14 of 14 items passed, 134 s
+  PASS  structure    7 of 7 items passed, 153 s
+  PASS  crossings    4 of 4 items passed, 465 s
+  PASS  equiv        6 of 6 items passed, 539 s
+  PASS  lvs          7 of 7 items passed, 1394 s
+  PASS  macros       19 of 19 items passed, 2500 s
+  PASS  gatesim      24 of 24 items passed, 2512 s
+  PASS  parasitics   3 of 3 items passed, 2846 s
+  PASS  corners      11 of 11 items passed, 2852 s
+  PASS  drc          3 of 3 items passed, 4110 s
+
+  PASS  routing      6 of 6 items passed, 1709 s
 
 Timing
 ------
@@ -87,20 +116,21 @@ Timing
 Worst slack at each mode and corner, in ps, from the reports of the slack
 check::
 
-           corner   run 18 setup   hold    run 19 setup   hold
-  func     SS          +13.8      +19.9         +3.8      +11.2
-  func     TT          +98.6      +12.7        +82.2       +7.6
-  func     FF         +135.2       +6.2       +126.1       +0.7
-  shift    SS       +6,694.0      +19.9     +6,638.7      +11.2
-  shift    TT       +6,782.5      +12.7     +6,736.0       +7.6
-  shift    FF       +6,823.5       +6.2     +6,794.4       +0.7
+           corner   run 19 setup   hold   run 22 setup   hold   run 23 setup   hold
+  func     SS           +3.8     +11.2         +10.2     +14.3          +6.8     +19.2
+  func     TT          +82.2      +7.6         +85.0     +10.0         +79.3     +12.6
+  func     FF         +126.1      +0.7        +127.3      +0.3        +119.9      +4.8
+  shift    SS       +6,638.7     +11.2      +6,648.5     +14.3      +6,675.8     +19.2
+  shift    TT       +6,736.0      +7.6      +6,744.4     +10.0      +6,760.5     +12.6
+  shift    FF       +6,794.4      +0.7      +6,801.9      +0.3      +6,809.5      +4.8
 
-Run 18's worst setup path at SS runs from ``rx_rd_data[201]`` to the RX
-parser's head register, and its worst hold at FF is a scan path in the TX
-framer. Run 19's worst setup path at SS runs from ``s_axi_rready`` to the
-enable of the R head's clock gate (+3.8 ps), and its worst hold at FF is a
-scan path between two W buffer entries (+0.7 ps): both meet, with little
-margin. Paths that touch the SRAMs rest on their typical-only views and are
+On all three runs the worst setup path at SS runs from ``s_axi_rready`` to
+the enable of the R head's clock gate, and the worst hold at FF is a scan
+path between registers of the W buffer or the issue stage's tag maps. Run
+22's +0.3 ps of hold at FF meets with almost nothing to spare; run 23 keeps
++4.8 ps there and +6.8 ps of setup at SS. Flat timing at a top may read hold
+inside the block a few ps worse than the block alone (integration notes).
+Paths that touch the SRAMs rest on their typical-only views and are
 estimates.
 
 IR drop
@@ -119,10 +149,19 @@ Run 19 halves that pitch (29 pins on each net)::
 
   run 19   pass drop/VDD: 2.9329 % (at most 3), 20.5 mV at clkbuf_12_5__f_core_clk (113.778, 221.67)
            pass drop/VSS: 1.998 % (at most 3), 14 mV at clkbuf_12_36__f_core_clk (199.368, 221.94)
+  run 22   fail drop/VDD: 3.3299 % (at most 3), 23.3 mV at clkbuf_12_5__f_core_clk (113.778, 221.67)
+           pass drop/VSS: 1.9954 % (at most 3), 14 mV at clkbuf_12_36__f_core_clk (199.368, 221.94)
 
-VDD keeps 0.5 mV of margin. Its worst cells stand at the core's north edge.
+The worst VDD cells of runs 19 and 22 stand in the top rows, above the M8
+pattern's last VDD strap, 9.25 um below the core's north edge; only that
+pair's VSS strap fits above it. Run 23 adds one VDD strap on M8, 5.25 um
+below the edge (run records, "Routing the full design")::
+
+  run 23   pass drop/VDD: 2.272 % (at most 3), 15.9 mV at rebuffer23073 (199.017, 221.67)
+           pass drop/VSS: 2.3734 % (at most 3), 16.6 mV at clkbuf_leaf_156_core_clk (246.672, 221.4)
+
 The SRAMs' power is what their Liberty states plus the specification's
-figures for analysis (129.3 mW of the 197.9 mW in run 19), so the drop is an
+figures for analysis (129.1 mW of the 200.5 mW in run 23), so the drop is an
 estimate.
 
 DRC
@@ -130,27 +169,29 @@ DRC
 
 ASAP7 has no sign-off deck; the command runs the flow's KLayout deck on 148
 of the die's 736 windows of 10 um and judges only the rules that a stock
-block does not break. Runs 16, 18 and 19 found no marker outside those
-rules (run 16 with ``-j 10`` in 28 minutes; run 19 in its whole run, where
-V7.M8.AUX.2 doubles with the denser M8 straps, and GATE.ACTIVE.S.4 is
-found again as on run 16).
-The markers in them, on run 18's windows::
+block does not break. Runs 16, 18, 19, 22 and 23 found no marker outside
+those rules (run 16 with ``-j 10`` in 28 minutes; run 23's layout checks
+with ``-j 6`` ended DRC 69 minutes after they started, beside other runs).
+V7.M8.AUX.2 doubled with the denser M8 straps of run 19; run 23, with one
+more VDD strap on M8, has 372 more of them than run 22.
+The markers in them, on run 23's windows::
 
-  V5.M6.AUX.2   30,102
-  V4.M5.AUX.2   18,667
-  M1.S.2        11,983
-  LIG.S.4-5     11,916
-  V7.M8.AUX.2   10,992
-  V2.M3.AUX.2    7,801
-  M4.S.5         5,974
-  M5.S.5         1,862
-  V0.S.1            78
-  M4.S.3            60
-  LIG.LISD.S.7      52
-  M4.S.4            42
+  V5.M6.AUX.2   30,151
+  V7.M8.AUX.2   21,294
+  V4.M5.AUX.2   18,867
+  M1.S.2        12,039
+  LIG.S.4-5     12,026
+  V2.M3.AUX.2    7,863
+  M4.S.5         6,510
+  M5.S.5         1,890
+  V0.S.1            77
+  LIG.LISD.S.7      56
+  M4.S.3            46
+  M4.S.4            26
   GATE.S.1          11
-  V1.S.4            10
-  LIG.SDT.S.8        5
+  V1.S.4             8
+  LIG.SDT.S.8        4
+  GATE.ACTIVE.S.4    2
 
 Run 15
 ------

@@ -14,7 +14,7 @@ placed ten times by the GPU top. A completion-timeout revision,
 
 ![Routed layout](runs/layout_route.png)
 
-Cells of the routed layout of run 19, drawn by `scripts/placement_picture.py`:
+Cells of the routed layout of run 23, drawn by `scripts/placement_picture.py`:
 macros in grey, the AXI4 port in red, the splitters and stream table in
 yellow, issue in violet, the releaser in pink, the reassembly channels in
 green, the RX parser in cyan and the TX framer in blue.
@@ -27,11 +27,13 @@ records are in [runs/](runs/).
 
 ## Targets and results
 
-The design is **not signed off**. The RTL is frozen at 2b90c05 and the outline with it. Run 19
-(flow of cfbd24f) is the layout of record: the whole sign-off ran on it and on
-run 18 (run records, "Whole sign-off"), and `signoff/pending` lists what is
-open. Figures resting on the fakeram views, which have a typical corner only,
-are estimates.
+The design is **not signed off**. The RTL is frozen at 2b90c05 and the
+outline with it. Run 23 (flow of 468aeaa) is the layout of record. The whole
+sign-off has not yet ended on any layout (Status, below); run 23 was judged by
+`--only` runs and run 22 by a whole run that stopped before its constraint
+audits ended (run records, "Whole sign-off"). `signoff/pending` lists what is
+known to fail, and is empty. Figures resting on the fakeram views, which have
+a typical corner only, are estimates.
 
 | Target (requirements) | Limit | Measured | Commit and run |
 |---|---|---|---|
@@ -39,20 +41,20 @@ are estimates.
 | Request accepted to flit out | within 8 cycles | 8 cycles | c1ea342, sign-off bench, `latency` |
 | Head-of-stream beat to R data | within 10 cycles | 10 cycles | c1ea342, sign-off bench, `latency` |
 | Testbench runs | all pass | 12 of 12 | c1ea342, sign-off bench |
-| Mutants, all modules / control | 85% / 70% | 29 of 30 / 19 of 20 (two equivalent survivors, argued) | run 18, sign-off mutants |
+| Mutants, all modules / control | 85% / 70% | 29 of 30 / 19 of 20 (two equivalent survivors, argued) | run 22, sign-off mutants; CI |
 | Coverage, lines / branches | 90% / 90% | 98.8% / 97.6% | c1ea342, sign-off coverage |
-| Size | about 83,000 instances | 133,823 synthesized, 168,728 routed (`STREAMS` = 16, the lowest legal value) | 2b90c05; run 19 |
-| core_clk at SS, routed and extracted | setup slack >= 0 in every mode | +3.8 ps (func, SS) | run 19, sign-off slack |
-| Hold uncertainty 8 ps, at SS and FF | slack >= 0 | +0.7 ps (func, FF) | run 19, sign-off slack |
-| SLVT share | at most 28% of cells | 11.5% | run 19, route record |
+| Size | about 83,000 instances | 133,823 synthesized, 179,147 routed (`STREAMS` = 16, the lowest legal value) | 2b90c05; run 23 |
+| core_clk at SS, routed and extracted | setup slack >= 0 in every mode | +6.8 ps (func, SS) | run 23, sign-off slack |
+| Hold uncertainty 8 ps, at SS and FF | slack >= 0 | +4.8 ps (func, FF) | run 23, sign-off slack |
+| SLVT share | at most 28% of cells | 11.8% | run 23, route record |
 | Utilization at RTL freeze | 61% of the free area | 60.86%, outline frozen | 2b90c05, outline step |
 | Outline | about 1.4:1 | core 307.746 x 220.050 um (1.40), die 312.066 x 224.370 um | frozen at 2b90c05 |
-| Pins | W AXI4, E flits, S AXI4-Lite, clocks, scan; N none | all 2,677 on their edges | run 19, floorplan check in CI |
-| Layers | signals M1 to M7, M8 and M9 supply | no net above M7, supply on M9 at most | run 19, sign-off routing |
-| Router DRC | none | none | runs 17 to 19; run 19, sign-off routing |
-| Static IR drop | at most 3% per rail | 2.93% on VDD, 2.00% on VSS (estimates: SRAM power from their views and the specification) | run 19, sign-off ir |
-| DRC and LVS | no class of error beyond a stock block's | both pass: DRC markers only in the rules that stock blocks break, LVS clean | run 19, sign-off drc and lvs |
-| Equivalence of the final netlist with the RTL | proved | proved in 99 s | run 18, `make equivalence`; run 19, sign-off equiv and CI |
+| Pins | W AXI4, E flits, S AXI4-Lite, clocks, scan; N none | all 2,677 on their edges | run 23, floorplan check in CI |
+| Layers | signals M1 to M7, M8 and M9 supply | no net above M7, supply on M9 at most | run 23, sign-off routing |
+| Router DRC | none | none | runs 17 to 23; run 23, sign-off routing |
+| Static IR drop | at most 3% per rail | 2.27% on VDD, 2.37% on VSS (estimates: SRAM power from their views and the specification) | run 23, sign-off ir |
+| DRC and LVS | no class of error beyond a stock block's | both pass: DRC markers only in the rules that stock blocks break, LVS clean | run 23, sign-off drc and lvs |
+| Equivalence of the final netlist with the RTL | proved | proved | run 23, sign-off equiv and CI |
 | Completion-timeout revision | at most 8.1% more cell area (66% utilization) | 5.28% in trial synthesis | base c34e3db, patch ea563c5 |
 
 ## Status
@@ -79,28 +81,29 @@ Closed:
 
 Open:
 
-- Sign-off: neither whole run had ended when the work landed. Their constraint
-  audits (the `clocks`, `sdc`, `constrained` and `exceptions` checks, and after
-  them `levels`, `goals`, `faults` and `record`) walk every port twice in a
-  single-threaded session a mode, which took over three hours here; so
-  no run has written `runs/signoff.csv` yet, and the mutants had not ended on
-  run 19 (29 of 30 and 19 of 20 on run 18). Every other check ended on run
-  19 and passed there, but for the one below (run records, "Whole
-  sign-off").
-- Electrical, run 19: `tx_valid` is driven straight by an AND2, because the
-  repair after the tree rebuilt the logic into its port buffer; run 18 kept a
-  buffer there. `flow/port_buffers.tcl` buffers inputs only (open in
-  `signoff/pending`).
-- Timing margins of run 19 are thin: +3.8 ps of setup at SS and +0.7 ps of
-  hold at FF.
+- Sign-off: no whole run has ended, so `runs/signoff.csv` is not written and
+  nothing is signed off. The constraint audits behind the `clocks`, `sdc`,
+  `constrained` and `exceptions` checks (and after them `levels`, `goals`,
+  `faults` and `record`) trace every port alone, twice, in one
+  single-threaded session a mode: about three and a half hours after the
+  timing sessions. The whole run on run 22 was stopped by the kernel for
+  want of memory after 133 minutes, with other runs beside it; every check
+  but the audits had ended, and all passed but `ir`, which run 23 fixes.
+  Run 23 passes every other check in `--only` runs and CI, but `rtl`, which
+  passed in run 22's run on the same RTL; its audits have not run. On the placed design, `signoff run
+  --early` passes `sdc`, `constrained` and `exceptions` in CI (run records,
+  "Whole sign-off").
 - Size: 133,823 synthesized cells at `STREAMS` = 16, the lowest legal value,
   against about 83,000 planned (run records, "Sizing STREAMS at the first
   synthesis"). No function was cut to reduce it.
-- Hold buffers: 12,630 of run 19's 168,728 routed cells (24,956 in run 16)
-  pad short scan and register-to-register paths whose clocks part near the
-  root (run records, "Routing the full design").
-- The static drop on VDD keeps 0.5 mV of margin in run 19, and rests on the
-  SRAMs' Liberty power; the integration notes share the limit with the top.
+- Hold buffers: 22,851 of run 23's 179,147 routed cells pad short scan and
+  register-to-register paths whose clocks part near the root. The hold
+  repair after the tree lands on about 9,000 or about 18,500 buffers on
+  small changes to its input (runs 20 to 23); run 22 took 13,666 in all
+  (run records, "Routing the full design").
+- Timing margins of run 23: +6.8 ps of setup at SS and +4.8 ps of hold at FF.
+- The static drop rests on the SRAMs' Liberty power; the integration notes
+  share the limit with the top.
 - Both fixed latencies are at their bounds (8 and 10 cycles), so any further
   register stage on the request or response path must come out of another.
 - The completion-timeout revision has not been laid out; its trial synthesis
@@ -138,7 +141,7 @@ case that must fail. Other targets:
 | `make equivalence`, `make scan-sim`, `make xsim` (and `-bad`) | the gate-level checks |
 | `make views`, `make views-check` | the hand-off views and their check |
 | `make timeout-synth`, `make timeout-sim-all` | the completion-timeout revision's trial |
-| `make signoff` | every result from a clean checkout to GDS, the views, the project's checks and the whole sign-off (outside CI, about two hours) |
+| `make signoff` | every result from a clean checkout to GDS, the views, the project's checks and the whole sign-off with `--record` (outside CI, about six hours; run it alone, since the sign-off command's own process grows to 11 GB) |
 
 `build/` holds every result and is not committed; link it to a scratch disk
 before the first run. Each stage is redone when the content of its inputs
