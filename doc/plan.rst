@@ -527,7 +527,9 @@ over the macros to reach their M4 supply pins, and M6 straps across the macro
 rows (about 7% of their tracks) that join M5 to M7. A mesh on M7, M8 and M9
 carries the supply to the block's supply pins on M9; M7 strap pairs stand
 every 10.8 um, and M8 and M9 pairs, 1.6 um wide, also every 10.8 um, since
-those two layers carry no signals. Static IR drop is limited
+those two layers carry no signals. The M8 pattern's last pair leaves only its
+VSS strap above its VDD strap near the north edge, so one more VDD strap on M8
+stands 5.25 um below that edge (run 23). Static IR drop is limited
 to 3% per rail, split with the top as the integration notes describe. The
 analysis uses 2.0 mW for each 256x128 macro, 1.2 mW for each 256x64 and 0.8 mW
 for each 256x34 or 256x32, 37.6 mW in all. At 0.7 V one reassembly macro draws

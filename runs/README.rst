@@ -248,7 +248,7 @@ a typical corner only, are estimates.
      - 169,648 (routed)
      - 16
    * - 23, a VDD strap on M8 below the north edge
-     - 468aeaa
+     - 468aeaa; CI on 1d96b7e wrote the same final DEF
      - GDS, no router marker
      - -156.9 (place), -52.3 (grt), +6.0 (routed)
      - -8,353 (place), -435 (grt), 0 (routed)
