@@ -258,13 +258,17 @@ a typical corner only, are estimates.
      - 179,147 (routed)
      - 16
 
+``signoff.csv`` is written by the sign-off command's ``--record`` option
+(``make signoff``), not by hand: it holds the main figures of the whole run
+on run 23, which a later whole run's ``record`` check compares within 2%.
+
 The records, by title:
 
 - "Sizing STREAMS at the first synthesis": the synthesis sweep
 - "First layouts at full size": runs 1 to 4
 - "Global route and the spread of placed timing": runs 5 to 8
 - "Routing the full design": runs 9 to 23
-- "Whole sign-off": the sign-off command on runs 15, 18, 19 and 22, and its checks between them and on run 23
+- "Whole sign-off": the sign-off command whole on run 23 (SIGNOFF PASS) and on runs 15, 18, 19 and 22 (not ended), and its checks between them
 - "Function checks on the RTL": the sign-off command's function checks
 - "Trial synthesis of the completion-timeout revision": the revision's cell area against the base's
 - "Scan shift and four-state simulations": the gate-level checks on the placed netlist of 3328004

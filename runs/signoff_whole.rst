@@ -1,8 +1,88 @@
 Whole sign-off
 ==============
 
-The sign-off command ran whole four times, each time on the RTL frozen at
-2b90c05, and no run has ended:
+The sign-off command ran whole five times, each time on the RTL frozen at
+2b90c05. The fifth run, on run 23, ended with SIGNOFF PASS; the first four
+did not end.
+
+Run 23, whole
+-------------
+
+``signoff run signoff/rls_initiator.toml -j 8 --record``, the command of
+``make signoff``, ran from a clean clone of c89f8fc with ``-D flow=`` naming
+run 23's build folder (flow of 468aeaa, final DEF sha256 6c54ed1c22d2...)
+and a ``--out`` folder of its own, with no other run on the machine, from
+04:35 to 08:17 UTC: 3 h 42 min of wall time, 16.4 GB at most resident in one
+process. It wrote ``runs/signoff.csv``. The verdict lines as printed, with
+all notes but one left out::
+
+  PASS  lock         2 of 2 items passed, 0 s
+  N/A   rebuilt      no [[rebuilt]] view is listed
+  N/A   frozen       the configuration freezes nothing
+  N/A   antenna      the kit has no antenna rules
+  PASS  size         2 of 2 items passed, 102 s
+  PASS  placement    4 of 4 items passed, 134 s
+  PASS  structure    7 of 7 items passed, 174 s
+  PASS  design       14 of 14 items passed, 178 s
+  PASS  grid         7 of 7 items passed, 179 s
+  PASS  equiv        6 of 6 items passed, 525 s
+  PASS  bench        16 of 16 items passed, 619 s
+  PASS  coverage     3 of 3 items passed, 824 s
+  PASS  crossings    4 of 4 items passed, 839 s
+  PASS  lvs          7 of 7 items passed, 1777 s
+  PASS  rtl          6 of 6 items passed, 2505 s
+  PASS  electrical   13 of 13 items passed, 2768 s
+  PASS  parasitics   3 of 3 items passed, 2775 s
+  PASS  slack        42 of 42 items passed, 2790 s
+  PASS  corners      11 of 11 items passed, 2790 s
+  PASS  macros       19 of 19 items passed, 3141 s
+  PASS  power        4 of 4 items passed, 3281 s
+  PASS  gatesim      24 of 24 items passed, 3391 s
+  PASS  ir           2 of 2 items passed, 4419 s
+  PASS  drc          3 of 3 items passed, 5175 s
+  PASS  mutants      2 of 2 items passed, 5466 s
+  PASS  routing      6 of 6 items passed, 6033 s
+  PASS  exceptions   3 of 3 items passed, 13278 s
+  PASS  constrained  19 of 19 items passed, 13282 s
+          note: timed by set_max_delay alone, with no port budget: cfg_rst_n, core_rst_n
+  PASS  clocks       16 of 16 items passed, 13282 s
+  PASS  sdc          23 of 23 items passed, 13285 s
+  N/A   levels       no macro is a hardened block with a gds and no netlist
+  PASS  goals        3 of 3 items passed, 0 s
+  N/A   faults       no [[fault]] is listed for this run
+  N/A   record       21 figures were written to runs/signoff.csv, not compared
+  SIGNOFF PASS rls_initiator: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Among the notes that the run printed: the SRAMs' timing views are typical
+only, so paths that touch them are estimates; their power is what Liberty
+and the specification's figures state, so power and IR drop are estimates;
+the DRC deck ran on 148 of the die's 736 windows and found 110,870 markers,
+all in the 16 rules that stock blocks also break; ASAP7 has no LVS deck, so
+the GDS's metal and vias were traced to the cells' pins and no device was
+extracted; equivalence and the RTL check compared with ``scan_en`` = 0; the
+mutant survivors are 13 and 104, as in run 22's run. ``record`` compares
+nothing on a run that writes the file; a later whole run compares its
+figures with these, within 2%.
+
+The main figures of its report::
+
+  synthesized cells        133,801 (133,395 logic, 40,989 registers)
+  placed cells             179,329, cell area 28,152.6 um2 without the macros
+  die, core                312.066 x 224.370 um (70,018.2 um2), 307.746 x 220.050 um
+  wire                     1,913,463 um on M2 to M7, none on M1, M8 or M9; 2,069,392 vias
+  power at TT, workload    200.5 mW, of which 129.1 mW in the SRAMs (estimate)
+  IR drop, worst rail      2.37% (16.6 mV)
+  clock                    latency 362.5 ps (core_clk, SS), skew 41.6 ps, port skew 26.4 ps,
+                           clock slew 55.3 ps
+  setup, hold              +6.8 ps (func, SS), +4.8 ps (func, FF)
+  timed endpoints          171,710; 7 exceptions on 64 endpoints
+  lines, branches          98.8%, 97.6%
+  mutants                  96.7% of all, 95.0% of control
+
+Earlier whole runs
+------------------
+
+The four runs before it did not end:
 
 - on run 15 (flow of c943e4b), from 13:32 with ``-j 6``; the session ended
   before DRC, IR drop, power, gate-level simulation, routing, clocks and the
@@ -22,15 +102,15 @@ The sign-off command ran whole four times, each time on the RTL frozen at
 
 The constraint audits behind the ``clocks``, ``sdc``, ``constrained`` and
 ``exceptions`` checks trace every port on its own, twice, in one
-single-threaded session a mode: about 2.4 s a port here, so three and a half
-hours after the 46 minutes of timing sessions that they wait for. The
-``levels``, ``goals``, ``faults`` and ``record`` checks wait for them. No run
-has therefore written ``runs/signoff.csv``. On the placed design, where the
-audits trace alike ports together, ``signoff run --early`` passes ``sdc``,
+single-threaded session a mode, after the 46 minutes of timing sessions
+that they wait for; the ``levels``, ``goals``, ``faults`` and ``record``
+checks wait for them. In run 23's whole run the audits took from 0 h 46 min
+to 3 h 41 min, 2.4 to 3.4 s a port. On the placed design, where the audits
+trace alike ports together, ``signoff run --early`` passes ``sdc``,
 ``constrained`` and ``exceptions`` in CI.
 
-Run 23 (flow of 468aeaa, a VDD strap on M8 below the north edge) is the
-layout of record. It was judged by ``--only`` runs, one for grid, power,
+Before its whole run, run 23 (flow of 468aeaa, a VDD strap on M8 below the
+north edge) was judged by ``--only`` runs, one for grid, power,
 electrical, slack, IR drop and routing, and one for the other layout checks.
 
 .. list-table::
@@ -114,15 +194,21 @@ Timing
 ------
 
 Worst slack at each mode and corner, in ps, from the reports of the slack
-check::
+check (run 23: its whole run)::
 
            corner   run 19 setup   hold   run 22 setup   hold   run 23 setup   hold
   func     SS           +3.8     +11.2         +10.2     +14.3          +6.8     +19.2
   func     TT          +82.2      +7.6         +85.0     +10.0         +79.3     +12.6
   func     FF         +126.1      +0.7        +127.3      +0.3        +119.9      +4.8
-  shift    SS       +6,638.7     +11.2      +6,648.5     +14.3      +6,675.8     +19.2
-  shift    TT       +6,736.0      +7.6      +6,744.4     +10.0      +6,760.5     +12.6
-  shift    FF       +6,794.4      +0.7      +6,801.9      +0.3      +6,809.5      +4.8
+  shift    SS         (not kept)   +11.2        +385.2     +14.3        +459.5     +19.2
+  shift    TT         (not kept)    +7.6        +470.6     +10.0        +522.0     +12.6
+  shift    FF         (not kept)    +0.7        +516.8      +0.3        +555.1      +4.8
+
+In the shift mode the worst setup path is ``core_rst_n``'s ``set_max_delay``
+to the reset synchronizer; its worst clocked path has +6,390.3 ps (run 22)
+and +6,541.4 ps (run 23) at SS. The shift rows of this table's earlier
+version gave other clocked figures (+6,648.5 and +6,675.8 ps at SS) that the
+reports do not show, and run 19's reports were not kept to read them again.
 
 On all three runs the worst setup path at SS runs from ``s_axi_rready`` to
 the enable of the R head's clock gate, and the worst hold at FF is a scan

@@ -27,34 +27,33 @@ records are in [runs/](runs/).
 
 ## Targets and results
 
-The design is **not signed off**. The RTL is frozen at 2b90c05 and the
-outline with it. Run 23 (flow of 468aeaa) is the layout of record. The whole
-sign-off has not yet ended on any layout (Status, below); run 23 was judged by
-`--only` runs and run 22 by a whole run that stopped before its constraint
-audits ended (run records, "Whole sign-off"). `signoff/pending` lists what is
-known to fail, and is empty. Figures resting on the fakeram views, which have
-a typical corner only, are estimates.
+The design is **signed off**: `signoff run signoff/rls_initiator.toml -j 8
+--record` on run 23 (RTL frozen at 2b90c05, flow of 468aeaa, configuration of
+c89f8fc) ended with SIGNOFF PASS, 28 checks passed and 6 not applicable
+(run records, "Whole sign-off"); its figures are in `runs/signoff.csv`.
+Run 23 is the layout of record. `signoff/pending` is empty. Figures resting
+on the fakeram views, which have a typical corner only, are estimates.
 
 | Target (requirements) | Limit | Measured | Commit and run |
 |---|---|---|---|
-| Read and write throughput, sustained | 94.0 GB/s each | 94.12 GB/s each | c1ea342, sign-off bench, `workload` |
-| Request accepted to flit out | within 8 cycles | 8 cycles | c1ea342, sign-off bench, `latency` |
-| Head-of-stream beat to R data | within 10 cycles | 10 cycles | c1ea342, sign-off bench, `latency` |
-| Testbench runs | all pass | 12 of 12 | c1ea342, sign-off bench |
-| Mutants, all modules / control | 85% / 70% | 29 of 30 / 19 of 20 (two equivalent survivors, argued) | run 22, sign-off mutants; CI |
-| Coverage, lines / branches | 90% / 90% | 98.8% / 97.6% | c1ea342, sign-off coverage |
-| Size | about 83,000 instances | 133,823 synthesized, 179,147 routed (`STREAMS` = 16, the lowest legal value) | 2b90c05; run 23 |
-| core_clk at SS, routed and extracted | setup slack >= 0 in every mode | +6.8 ps (func, SS) | run 23, sign-off slack |
-| Hold uncertainty 8 ps, at SS and FF | slack >= 0 | +4.8 ps (func, FF) | run 23, sign-off slack |
+| Read and write throughput, sustained | 94.0 GB/s each | 94.12 GB/s each | run 23, whole sign-off, bench `workload` |
+| Request accepted to flit out | within 8 cycles | 8 cycles | run 23, whole sign-off, bench `latency` |
+| Head-of-stream beat to R data | within 10 cycles | 10 cycles | run 23, whole sign-off, bench `latency` |
+| Testbench runs | all pass | 12 of 12 | run 23, whole sign-off, bench |
+| Mutants, all modules / control | 85% / 70% | 29 of 30 / 19 of 20 (two equivalent survivors, argued) | run 23, whole sign-off, mutants; CI |
+| Coverage, lines / branches | 90% / 90% | 98.8% / 97.6% | run 23, whole sign-off, coverage |
+| Size | about 83,000 instances | 133,801 synthesized, 179,329 placed in the final layout (`STREAMS` = 16, the lowest legal value) | run 23, whole sign-off |
+| core_clk at SS, routed and extracted | setup slack >= 0 in every mode | +6.8 ps (func, SS) | run 23, whole sign-off, slack |
+| Hold uncertainty 8 ps, at SS and FF | slack >= 0 | +4.8 ps (func, FF) | run 23, whole sign-off, slack |
 | SLVT share | at most 28% of cells | 11.8% | run 23, route record |
 | Utilization at RTL freeze | 61% of the free area | 60.86%, outline frozen | 2b90c05, outline step |
 | Outline | about 1.4:1 | core 307.746 x 220.050 um (1.40), die 312.066 x 224.370 um | frozen at 2b90c05 |
 | Pins | W AXI4, E flits, S AXI4-Lite, clocks, scan; N none | all 2,677 on their edges | run 23, floorplan check in CI |
-| Layers | signals M1 to M7, M8 and M9 supply | no net above M7, supply on M9 at most | run 23, sign-off routing |
-| Router DRC | none | none | runs 17 to 23; run 23, sign-off routing |
-| Static IR drop | at most 3% per rail | 2.27% on VDD, 2.37% on VSS (estimates: SRAM power from their views and the specification) | run 23, sign-off ir |
-| DRC and LVS | no class of error beyond a stock block's | both pass: DRC markers only in the rules that stock blocks break, LVS clean | run 23, sign-off drc and lvs |
-| Equivalence of the final netlist with the RTL | proved | proved | run 23, sign-off equiv and CI |
+| Layers | signals M1 to M7, M8 and M9 supply | no net above M7, supply on M9 at most | run 23, whole sign-off, routing |
+| Router DRC | none | none | runs 17 to 23; run 23, whole sign-off, routing |
+| Static IR drop | at most 3% per rail | 2.27% on VDD, 2.37% on VSS (estimates: SRAM power from their views and the specification) | run 23, whole sign-off, ir |
+| DRC and LVS | no class of error beyond a stock block's | both pass: DRC markers only in the rules that stock blocks break (148 of 736 windows); LVS traced metal and vias to the cells' pins, as the kit has no LVS deck | run 23, whole sign-off, drc and lvs |
+| Equivalence of the final netlist with the RTL | proved | proved | run 23, whole sign-off, equiv and rtl; CI |
 | Completion-timeout revision | at most 8.1% more cell area (66% utilization) | 5.28% in trial synthesis | base c34e3db, patch ea563c5 |
 
 ## Status
@@ -78,22 +77,13 @@ Closed:
   netlist, and its equivalence with the RTL.
 - The completion-timeout revision's patch, its two runs and its trial
   synthesis.
+- The whole sign-off on run 23: SIGNOFF PASS in 3 h 42 min on eight cores,
+  with no other run beside it; its constraint audits, which trace every port
+  alone, take about three of those hours.
 
 Open:
 
-- Sign-off: no whole run has ended, so `runs/signoff.csv` is not written and
-  nothing is signed off. The constraint audits behind the `clocks`, `sdc`,
-  `constrained` and `exceptions` checks (and after them `levels`, `goals`,
-  `faults` and `record`) trace every port alone, twice, in one
-  single-threaded session a mode: about three and a half hours after the
-  timing sessions. The whole run on run 22 was stopped by the kernel for
-  want of memory after 133 minutes, with other runs beside it; every check
-  but the audits had ended, and all passed but `ir`, which run 23 fixes.
-  Run 23 passes every other check in `--only` runs and CI, but `rtl`, which
-  passed in run 22's run on the same RTL; its audits have not run. On the placed design, `signoff run
-  --early` passes `sdc`, `constrained` and `exceptions` in CI (run records,
-  "Whole sign-off").
-- Size: 133,823 synthesized cells at `STREAMS` = 16, the lowest legal value,
+- Size: 133,801 synthesized cells (whole sign-off on run 23) at `STREAMS` = 16, the lowest legal value,
   against about 83,000 planned (run records, "Sizing STREAMS at the first
   synthesis"). No function was cut to reduce it.
 - Hold buffers: 22,851 of run 23's 179,147 routed cells pad short scan and
