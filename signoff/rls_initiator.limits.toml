@@ -95,3 +95,9 @@ min = 94.0
 [[goal]]
 figure = "bench_write_gbps"
 min = 94.0
+
+# outline frozen with the RTL: die 312.066 x 224.370 um, the base's
+# scan-inserted netlist at 61% of the free area
+[[goal]]
+figure = "die_area_um2"
+max = 70018.3

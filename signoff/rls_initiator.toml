@@ -139,8 +139,3 @@ driver = "BUFx2_ASAP7_75t_L"
 [[timing.port]]
 name = "cfg_rst_n"
 driver = "BUFx2_ASAP7_75t_L"
-
-# the outline frozen with the RTL: die 312.066 by 224.370 um
-[[goal]]
-figure = "die_area_um2"
-max = 70018.3
