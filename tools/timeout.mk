@@ -29,6 +29,14 @@ timeout-tree:
 	  < $(TIMEOUT_PATCH) > $(TIMEOUT_BUILD)/patch.log 2>&1 \
 	  || { cat $(TIMEOUT_BUILD)/patch.log; echo "timeout: $(notdir $(TIMEOUT_PATCH)) does not apply cleanly"; exit 1; }
 	@echo "timeout: $(notdir $(TIMEOUT_PATCH)) applied to a copy in $(TIMEOUT_TREE)"
+	@python3 -c 'import json, os, sys; tree = os.path.relpath(sys.argv[1], sys.argv[2]); \
+	  d = json.load(open(os.path.join(sys.argv[1], "designs/rls_initiator.json"))); \
+	  move = lambda files: [os.path.join(tree, f) for f in files]; \
+	  d["files"] = move(d["files"]); d["inc"] = move(d["inc"]); \
+	  d["bench"]["files"] = move(d["bench"]["files"]); d["bench"]["inc"] = move(d["bench"]["inc"]); \
+	  d["bench"]["data"] = move(d["bench"]["data"]); d["model"] = os.path.join(tree, d["model"]); \
+	  json.dump(d, open(sys.argv[3], "w"), indent=2)' $(TIMEOUT_TREE) $(PROJECT_ROOT) $(TIMEOUT_BUILD)/rls_initiator_timeout.json
+	@echo "timeout: design description of the copy in $(TIMEOUT_BUILD)/rls_initiator_timeout.json"
 
 # synthesis of the revision, redone when its RTL, the script or the constraints change
 $(TIMEOUT_BUILD)/stamps/synth.sum: timeout-tree
