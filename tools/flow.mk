@@ -16,7 +16,7 @@ RTL_FILES ?= $(addprefix $(PROJECT_ROOT)/,$(shell python3 -c 'import json,sys; p
 FUNC_SDC = $(PROJECT_ROOT)/constraints/func.sdc
 FLOW_FILES = $(addprefix $(PROJECT_ROOT)/flow/,config.mk outline.tcl macros.tcl pins.tcl pdn.tcl \
   scan_swap.tcl scan_stitch.tcl port_regions.tcl pre_cts.tcl post_cts.tcl fastroute.tcl scan_reorder.tcl final_rc.tcl \
-  port_buffers.tcl output_buffers.tcl) $(PROJECT_ROOT)/constraints/func.sdc \
+  port_buffers.tcl output_buffers.tcl via_rc.tcl) $(PROJECT_ROOT)/constraints/func.sdc \
   $(addprefix $(PROJECT_ROOT)/tools/,orfs_steps.mk hooks/eco.tcl hooks/estimates.tcl hooks/port_buffers.tcl)
 
 STAMPS = $(FLOW_BUILD)/stamps
@@ -46,7 +46,7 @@ define stamp
 	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); echo "stamp: $(notdir $(1)) changed"; fi
 endef
 
-.PHONY: synth floorplan place grt route final clock-report check-route check-route-bad early check-floorplan check-floorplan-bad FORCE
+.PHONY: synth floorplan place grt route final clock-report check-route check-route-bad check-route-timing-bad early check-floorplan check-floorplan-bad FORCE
 
 $(STAMPS)/synth.sum: FORCE
 	$(call stamp,$@,$(RTL_FILES) $(PROJECT_ROOT)/tools/synth.tcl $(FUNC_SDC))
@@ -125,16 +125,27 @@ clock-report: $(ROUTED_DEF)
 ROUTE_DRC_REPORT = $(ORFS_HOME)/reports/asap7/rls_initiator/base/5_route_drc.rpt
 check-route: $(ROUTED_DEF)
 	$(ORFS) CHECK_DEF=$(ROUTED_DEF) ROUTE_DRC_REPORT=$(ROUTE_DRC_REPORT) ROUTE_TIMING_RECORD=$(RECORDS)/route_timing.txt \
-	  OPENROAD=$(OPENROAD) do-check-route
+	  CHECK_SPEF=$(FLOW_BUILD)/route_check.spef OPENROAD=$(OPENROAD) do-check-route
 
 # the same check on a copy with one net's wires taken out, which must fail on it
 check-route-bad: $(ROUTED_DEF)
 	python3 $(PROJECT_ROOT)/tests/cases/unroute_net.py $(ROUTED_DEF) $(FLOW_BUILD)/bad_route.def s_axi_awready
 	! ( $(ORFS) CHECK_DEF=$(FLOW_BUILD)/bad_route.def ROUTE_DRC_REPORT=$(ROUTE_DRC_REPORT) \
-	  ROUTE_TIMING_RECORD=$(RECORDS)/route_timing.txt OPENROAD=$(OPENROAD) \
+	  ROUTE_TIMING_RECORD=$(RECORDS)/route_timing.txt CHECK_SPEF=$(FLOW_BUILD)/bad_route.spef OPENROAD=$(OPENROAD) \
 	  do-check-route > $(FLOW_BUILD)/check_route_bad.log 2>&1 )
 	grep -q "FAIL 1 signal nets without wires" $(FLOW_BUILD)/check_route_bad.log
 	@echo "check-route-bad: the check failed on the unrouted net, as it must"
+
+# The fast session on a copy whose cfg_clk delay cells are SLVT, timed with
+# the good route's parasitics, must fail on hold.
+check-route-timing-bad: $(ROUTED_DEF)
+	@test -f $(FLOW_BUILD)/route_check.spef || { echo "check-route-timing-bad: run make check-route first"; exit 1; }
+	python3 $(PROJECT_ROOT)/tests/cases/speed_cfg_delay.py $(ROUTED_DEF) $(FLOW_BUILD)/bad_timing.def
+	! ( $(ORFS) CHECK_CORNERS=fast CHECK_DEF=$(FLOW_BUILD)/bad_timing.def ROUTE_DRC_REPORT=$(ROUTE_DRC_REPORT) \
+	  ROUTE_TIMING_RECORD=$(RECORDS)/route_timing.txt CHECK_SPEF=$(FLOW_BUILD)/route_check.spef \
+	  RECORDS=$(FLOW_BUILD)/bad_records OPENROAD=$(OPENROAD) do-check-route > $(FLOW_BUILD)/check_route_timing_bad.log 2>&1 )
+	grep -q "^FAIL hold slack .* at the fast corner" $(FLOW_BUILD)/check_route_timing_bad.log
+	@echo "check-route-timing-bad: the check failed on hold with the faster cfg_clk delay, as it must"
 
 # floorplan and scan targets on the placed design
 check-floorplan: $(PLACED_DEF)

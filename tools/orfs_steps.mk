@@ -42,6 +42,11 @@ do-eco:
 	$(OPENROAD_CMD) $(PROJECT_ROOT)/tools/hooks/eco.tcl 2>&1 | tee $(LOG_DIR)/5_2_eco.log; exit $${PIPESTATUS[0]}
 
 # route targets on the routed DEF, read by OpenROAD itself
+# The slow session extracts, and the fast one times its SPEF, one corner each.
+CHECK_CORNERS ?= slow fast
 do-check-route:
-	$(OPENROAD) -exit -no_init -threads $(NUM_CORES) $(PROJECT_ROOT)/scripts/check_route.tcl 2>&1 \
-	  | tee $(LOG_DIR)/check_route.log; exit $${PIPESTATUS[0]}
+	@set -e; for corner in $(CHECK_CORNERS); do \
+	  CHECK_CORNER=$$corner ROUTE_CHECK_RECORD=$(RECORDS)/route_check_$$corner.txt \
+	    $(OPENROAD) -exit -no_init -threads $(NUM_CORES) $(PROJECT_ROOT)/scripts/check_route.tcl 2>&1 \
+	    | tee $(LOG_DIR)/check_route_$$corner.log; test $${PIPESTATUS[0]} -eq 0; \
+	done

@@ -2,30 +2,52 @@
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_2_route_pre_eco.odb 5_1_grt.sdc
+source $::env(PROJECT_ROOT)/flow/via_rc.tcl
+
+# Time the router's wires before the repair. Every net is extracted exactly,
+# and the constraints are read on the extracted tree, as sign-off reads them:
+# the port budgets count from a register chosen by its clock arrival.
+set extract_args [list -ext_model_file $::env(RCX_RULES) -exact]
+extract_parasitics {*}$extract_args
+write_spef $::env(RESULTS_DIR)/5_2_route_pre_eco.spef
+read_spef $::env(RESULTS_DIR)/5_2_route_pre_eco.spef
 set ::clock_tree_built 1
 read_sdc $::env(MODE_SDC)
-set_propagated_clock [all_clocks]
-
-# time the router's wires before the repair
-extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
 report_worst_slack -max
 report_worst_slack -min
 report_tns
 
 # repair setup, hold and limits, then route and extract again round by round
 repair_routed_timing -rounds $::env(ECO_ROUNDS) -more_rounds \
-  -setup_margin $::env(ECO_SETUP_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN) \
-  -extract_args [list -ext_model_file $::env(RCX_RULES)] \
+  -setup_margin $::env(ECO_SETUP_MARGIN) -hold_margin $::env(ECO_HOLD_MARGIN) \
+  -extract_args $extract_args \
   -route_args [list -droute_end_iter 64]
+
+# extract the repaired design once more and read the constraints again
+extract_parasitics {*}$extract_args
+write_spef $::env(RESULTS_DIR)/5_2_route.spef
+read_spef $::env(RESULTS_DIR)/5_2_route.spef
+read_sdc $::env(MODE_SDC)
 report_worst_slack -max
 report_worst_slack -min
 report_tns
 
-# record the slack on the routed wires, at the slow and fast corners together
+# Record the worst setup and hold slack of each corner, as the repair left them.
+proc worst_slack {kind corner} {
+  set worst 1e9
+  foreach end [sta::find_timing_paths -path_delay $kind -scenes $corner -group_path_count 1] {
+    set worst [expr {min($worst, 1e12 * [$end slack])}]
+  }
+  return $worst
+}
 file mkdir $::env(RECORDS)
 set record [open $::env(RECORDS)/route_timing.txt w]
 puts $record [format "setup_slack_ps %.1f" [expr {1e12 * [sta::worst_slack_cmd max]}]]
 puts $record [format "hold_slack_ps %.1f" [expr {1e12 * [sta::worst_slack_cmd min]}]]
+foreach corner [lmap scene [sta::scenes] { $scene name }] {
+  puts $record [format "setup_slack_%s_ps %.1f" $corner [worst_slack max $corner]]
+  puts $record [format "hold_slack_%s_ps %.1f" $corner [worst_slack min $corner]]
+}
 close $record
 
 write_db $::env(RESULTS_DIR)/5_2_route.odb
