@@ -27,7 +27,7 @@ ci-function:
 # netlist's equivalence with the RTL and its gate-level simulations
 ci-layout:
 	$(MAKE) -j1 place check-floorplan check-floorplan-bad early
-	$(MAKE) -j1 route check-route check-route-bad final
+	$(MAKE) -j1 route check-route check-route-bad check-route-timing-bad final
 	$(MAKE) -j1 equivalence equivalence-bad EQ_PLACED_DEF=$(FINAL_DEF)
 	$(MAKE) -j1 scan-sim scan-sim-bad xsim xsim-bad GATESIM_DEF=$(FINAL_DEF)
 
@@ -46,7 +46,7 @@ formal:
 # sign-off's constraint audits; run it alone, since the sign-off command's
 # own process grows to 11 GB beside its tools.
 signoff:
-	$(MAKE) -j1 final views views-check check-floorplan check-route clock-report
+	$(MAKE) -j1 final views views-check check-floorplan check-route check-route-timing-bad clock-report
 	$(MAKE) -j1 equivalence EQ_PLACED_DEF=$(FINAL_DEF)
 	$(MAKE) -j1 scan-sim xsim GATESIM_DEF=$(FINAL_DEF)
 	$(MAKE) -j1 timeout-synth timeout-sim-all

@@ -106,10 +106,13 @@ export SKIP_INCREMENTAL_REPAIR = 0
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
 
 # routed database: rounds of timing repair, each routed and extracted again
-# The repair aims 5 ps above zero, because its extraction read run 12's worst
-# setup path 7 ps later than sign-off did.
+# Setup aims 5 ps above zero, for the wires that the last round's routing
+# moves. Hold aims 8 ps above zero at the fast corner, because flat timing at
+# the top reads a block's own hold 4 to 6 ps worse than the block alone.
 export ECO_ROUNDS = 3
 export ECO_SETUP_MARGIN = 5
+export ECO_HOLD_MARGIN = 8
+export HOLD_TOP_MARGIN = 6
 
 # final report: resistance of the supply layers for the drop analysis
 export PRE_FINAL_REPORT_TCL = $(PROJECT_ROOT)/flow/final_rc.tcl

@@ -2,10 +2,11 @@
 
 source $::env(PROJECT_ROOT)/flow/scan_reorder.tcl
 
-# Port budgets now count from the registers' mean clock arrival.
+# Port budgets now count from the registers' mean clock arrival, on the
+# tree's estimated wires.
 set ::clock_tree_built 1
-read_sdc $::env(MODE_SDC)
 estimate_parasitics -placement
+read_sdc $::env(MODE_SDC)
 
 # Delay the cfg_clk tree to the mean arrival of core_clk. The small cfg_clk
 # tree arrives about 170 ps before the large one, and every path from the
