@@ -188,6 +188,17 @@ complete, because the block holds a read packet's arrival state per stream and
 not per tag. A complete packet that expires this way still returns its data
 unchanged, so the outcome at the ports is the same.
 
+A beat that the RX parser accepted just before its packet expired can still be
+in the reassembly buffer when the releaser returns that packet, and its arrival
+then lands in a slot that the stream has already released. The releaser
+therefore clears a slot's arrival bits in the cycle after a packet is issued
+into the slot, not when the slot is released, and a head loaded from that
+issue is not ready on its arrival bits until the clear is done. The late beat
+is never taken for a beat of the slot's next packet, and no compare of the
+arrival with the stream's window is needed. The reassembly buffer gives the
+releaser the stream of its next arrival event a cycle early, so the window bits
+are set from one register per stream.
+
 Test plan
 ---------
 

@@ -171,6 +171,230 @@ on it, and the write retire unit is unchanged, yet the same endpoints have
 +14.6 ps in the base. The difference comes from how synthesis built the
 lookup's fan-out in each netlist.
 
+Taking the compare off the arrival window
+-----------------------------------------
+
+The figures in this section come from commit b86f626, whose base RTL is that
+of c34e3db, on 4 threads as before. The growth check reported::
+
+    timeout: base     133801 standard cells, 20869.7 um2 (22 macros, 24809.9 um2, left out)
+    timeout: revision 141266 standard cells, 21889.6 um2 (22 macros, 24809.9 um2, left out)
+    timeout: growth   +4.89% of cell area, +7465 cells (limit 8.1%, aim 6.0%)
+
+The miss of ea563c5 came from the compare in front of the window bits. The
+arrival's stream picked its head slot, window size and idle flag, the head slot
+was subtracted from the arrival's slot and the difference compared with the
+window size, and only then could the slot decode set a bit. The releaser of
+b86f626 makes no such compare. It clears a slot's arrival bits in the cycle
+after a packet is issued into the slot, instead of when the slot is released.
+A late beat of an expired packet then sets a bit in a released slot, where no
+head reads it, and the issue of the slot's next packet clears it. A head that
+is loaded from that issue event is not ready on its arrival bits in the next
+cycle, because its slot is only cleared at the end of that cycle. An arrival
+in the cycle of the issue is cleared, one in the cycle after it is kept, so
+the same arrivals are dropped as by the compare. The new packet's own beats
+cannot arrive that early, because its flit has not yet left the block.
+
+Without the compare the window bits are set as in the base, through a compare
+of the event's stream for each stream. That path is close to the period in the
+base as well. With only the order of set and clear in the window changed, the
+base missed 48 window bits by up to 54.3 ps. The reassembly buffer therefore
+gives the releaser the stream of the event that its entry 0 takes at the next
+edge, and the releaser decodes it into one register per stream. The window
+bits and their clock gates are set from these registers. The decode uses the
+same event a cycle earlier, so no latency changes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Revision ea563c5
+     - Revision b86f626
+   * - standard cells
+     - 141,607
+     - 141,266
+   * - registers
+     - 42,374
+     - 42,415
+   * - cell area (um2)
+     - 21,971.8
+     - 21,889.6
+   * - growth over the base
+     - +1,102.1 um2 (+5.28%)
+     - +1,019.9 um2 (+4.89%)
+   * - worst / total negative slack (ps)
+     - -121.2 / -52,940
+     - -153.4 / -15,707
+   * - failing endpoints
+     - 2,476
+     - 465
+   * - failing window bits
+     - 1,962, worst -50.6 ps
+     - none, worst +34.2 ps
+
+The endpoint report widened to 5,000 paths, as before, gives these failing
+endpoints by unit:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Base endpoints
+     - Base TNS (ps)
+     - ea563c5 endpoints
+     - ea563c5 TNS (ps)
+     - b86f626 endpoints
+     - b86f626 TNS (ps)
+   * - read releaser
+     - 8
+     - -46
+     - 1,981
+     - -42,648
+     - 22
+     - -233
+   * - stream table
+     - 92
+     - -1,554
+     - 203
+     - -3,464
+     - 76
+     - -1,127
+   * - AXI4 slave port
+     - 105
+     - -3,131
+     - 114
+     - -2,544
+     - 160
+     - -4,802
+   * - write retire
+     - 87
+     - -3,606
+     - 18
+     - -1,622
+     - 137
+     - -8,341
+   * - all others
+     - 139
+     - -1,732
+     - 160
+     - -2,662
+     - 70
+     - -1,203
+   * - total
+     - 431
+     - -10,069
+     - 2,476
+     - -52,940
+     - 465
+     - -15,707
+
+The releaser's 22 misses are error flags written with the arrival (13, up to
+11.5 ps) and registers behind the grant (9, up to 24.0 ps). The per-stream
+decode registers have +35.9 ps.
+
+Several forms of the fix were synthesized on the way, and none of them was
+kept but the last. They show how far the synthesis estimate moves outside the
+logic that a change touches:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Version
+     - Failing window bits
+     - Failing endpoints
+     - TNS (ns)
+     - Stream table endpoints
+     - Worst acknowledge flag (ps)
+   * - base c34e3db
+     - 0
+     - 431
+     - -10.1
+     - 92
+     - +14.6
+   * - base, clear before set in the window
+     - 48
+     - 450
+     - -9.1
+     - 62
+     - +2.7
+   * - ea563c5, the compare
+     - 1,962
+     - 2,476
+     - -52.9
+     - 203
+     - -121.2
+   * - clear on the issue event itself
+     - 0
+     - 495
+     - -15.2
+     - 85
+     - +12.7
+   * - clear a cycle later, clear before set
+     - 199
+     - 1,449
+     - -51.2
+     - 38
+     - -141.1
+   * - clear a cycle later, set before clear
+     - 93
+     - 994
+     - -26.0
+     - 147
+     - +4.1
+   * - stream decoded early, clear before set
+     - 0
+     - 906
+     - -39.0
+     - 153
+     - +18.8
+   * - stream decoded early, set before clear (b86f626)
+     - 0
+     - 465
+     - -15.7
+     - 76
+     - -153.4
+
+A clear on the issue event itself loads the stream's issue decode with the
+window bits and misses by up to 158.1 ps from the issue event to the head
+registers. Of the two forms with the early decode, the one kept lets an
+arrival win over a clear in the same cycle, as the base does, and drops
+exactly the arrivals that the compare dropped. The other form misses mainly
+in the releaser's context port and the TX framer, in logic that it does not
+change.
+
+The worst path of the revision is still the write retire unit's per-stream
+acknowledge flag, from the issue stage's write tag register through the
+256-way lookup of the acknowledge bits. Its logic and the registers that feed
+it are the same in the base and the revision, and the patch adds no reader of
+the write tag. Its slack ranges from +18.8 ps to -153.4 ps in the netlists
+above, and in every version that misses, a small inverter right after the
+write tag drives 35 to 54 loads (146 to 182 ps). The stream table is not
+changed by the patch either, and it misses at 38 to 203 endpoints. Neither
+miss is caused by the patch, so both are left to the layout's repair.
+
+Some paths that the patch lengthens still miss a little in b86f626: the RX
+parser's queue head behind the expiry hold (9 endpoints, up to 26.3 ps) and
+the tick counter (9 endpoints, up to 19.7 ps). In other versions above, the
+TX framer's header and credit registers, whose select and send terms the patch
+extends with the drop flag, and the issue stage's credit pools behind the
+failure marks missed too. These are not changed.
+
+``make timeout-sim-all`` passes all 14 runs with the cycle counts of ea563c5
+in the table below, and the ``latency`` run still reports 8 cycles from request
+to flit and 10 from the head-of-stream beat to R data. No run carries a late
+beat into a released slot. A monitor on the compare of ea563c5 found none in
+the 14 runs, so two copies of the patched tree of b86f626 were checked and not
+kept:
+
+- one added a stale arrival for a slot outside its stream's window in up to
+  one cycle in four without an event (151 to 2,783 a run). All 14 runs passed.
+  With the clear at issue taken out, 13 of the runs failed, and with a freshly
+  loaded head taken as ready at once, 6 failed,
+- the other compared each stream's decode register with the event that it
+  replaces in every cycle of the 14 runs (32,558 events) and found no
+  difference. The same comparison against a wrong stream reported 16
+  mismatches in ``latency``.
+
 How the revision is built
 -------------------------
 
@@ -194,8 +418,7 @@ same behaviour at the ports:
   the same responses, and the issue stage still advances the generation by
   exactly one at each allocation,
 - the releaser learns of an expired head from the expiry event, or from the
-  tag's quarantine mark when the head is loaded from its link, and drops any
-  arrival for a slot that its stream has already released,
+  tag's quarantine mark when the head is loaded from its link,
 - a write that completes at issue for a failed destination passes the TX
   framer as a header without a flit, which takes its beats out of the W
   buffer in order.
@@ -320,4 +543,6 @@ The planned runs ``timeout_burst``, ``timeout_partial``, ``timeout_rready`` and
 ``timeout_fence`` are not written yet. The sign-off command's checks, the
 equivalence check and every layout step have not been run on the revision, so
 the utilization figure of the chapter's area rule is still unmeasured, and so
-is the effect of the arrival-window path on placed timing.
+is its placed timing. No testbench run carries a late beat of an expired
+packet into a released slot, so that case rests on the checks of the copies
+of b86f626 described above.
