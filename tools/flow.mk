@@ -16,7 +16,7 @@ RTL_FILES ?= $(addprefix $(PROJECT_ROOT)/,$(shell python3 -c 'import json,sys; p
 FUNC_SDC = $(PROJECT_ROOT)/constraints/func.sdc
 FLOW_FILES = $(addprefix $(PROJECT_ROOT)/flow/,config.mk outline.tcl macros.tcl pins.tcl pdn.tcl \
   scan_swap.tcl scan_stitch.tcl port_regions.tcl pre_cts.tcl post_cts.tcl fastroute.tcl scan_reorder.tcl final_rc.tcl \
-  port_buffers.tcl output_buffers.tcl via_rc.tcl) $(PROJECT_ROOT)/constraints/func.sdc \
+  port_buffers.tcl output_buffers.tcl via_rc.tcl port_hold_pads.tcl) $(PROJECT_ROOT)/constraints/func.sdc \
   $(addprefix $(PROJECT_ROOT)/tools/,orfs_steps.mk hooks/eco.tcl hooks/estimates.tcl hooks/port_buffers.tcl)
 
 STAMPS = $(FLOW_BUILD)/stamps
@@ -136,16 +136,16 @@ check-route-bad: $(ROUTED_DEF)
 	grep -q "FAIL 1 signal nets without wires" $(FLOW_BUILD)/check_route_bad.log
 	@echo "check-route-bad: the check failed on the unrouted net, as it must"
 
-# The fast session on a copy whose cfg_clk delay cells are SLVT, timed with
+# The fast session on a copy whose hold buffers are SLVT, timed with
 # the good route's parasitics, must fail on hold.
 check-route-timing-bad: $(ROUTED_DEF)
 	@test -f $(FLOW_BUILD)/route_check.spef || { echo "check-route-timing-bad: run make check-route first"; exit 1; }
-	python3 $(PROJECT_ROOT)/tests/cases/speed_cfg_delay.py $(ROUTED_DEF) $(FLOW_BUILD)/bad_timing.def
+	python3 $(PROJECT_ROOT)/tests/cases/speed_hold_buffers.py $(ROUTED_DEF) $(FLOW_BUILD)/bad_timing.def
 	! ( $(ORFS) CHECK_CORNERS=fast CHECK_DEF=$(FLOW_BUILD)/bad_timing.def ROUTE_DRC_REPORT=$(ROUTE_DRC_REPORT) \
 	  ROUTE_TIMING_RECORD=$(RECORDS)/route_timing.txt CHECK_SPEF=$(FLOW_BUILD)/route_check.spef \
 	  RECORDS=$(FLOW_BUILD)/bad_records OPENROAD=$(OPENROAD) do-check-route > $(FLOW_BUILD)/check_route_timing_bad.log 2>&1 )
 	grep -q "^FAIL hold slack .* at the fast corner" $(FLOW_BUILD)/check_route_timing_bad.log
-	@echo "check-route-timing-bad: the check failed on hold with the faster cfg_clk delay, as it must"
+	@echo "check-route-timing-bad: the check failed on hold with the faster hold buffers, as it must"
 
 # floorplan and scan targets on the placed design
 check-floorplan: $(PLACED_DEF)
