@@ -94,6 +94,13 @@ export PORT_BUFFER_CELL = BUFx2_ASAP7_75t_L
 export CLOCK_DELAY_STAGES_MAX = 16
 export CLOCK_BALANCE_TOLERANCE = 15
 export HOLD_SLACK_MARGIN = 5
+# Input ports are padded once for all their registers (flow/port_hold_pads.tcl),
+# with a BUFx2 taken as 8 ps at the fast corner and 20 ps at the slow one,
+# and 60 ps of setup slack kept from the port.
+export PORT_HOLD_PAD_CELL = BUFx2_ASAP7_75t_L
+export PORT_HOLD_PAD_FAST_PS = 8
+export PORT_HOLD_PAD_SLOW_PS = 20
+export PORT_HOLD_SETUP_RESERVE = 60
 
 # global route: layer capacity, then repair on the routed estimates
 # Repair at global route had buffered the crossing nets until the router gave

@@ -25,6 +25,7 @@ for {set stage 0} {$stage < $::env(CLOCK_DELAY_STAGES_MAX)} {incr stage} {
 }
 puts [format "clock balance: cfg_clk %.1f ps after %d delay cells" $cfg_mean $stage]
 source $::env(PROJECT_ROOT)/flow/port_buffers.tcl
+source $::env(PROJECT_ROOT)/flow/port_hold_pads.tcl
 detailed_placement
 
 report_worst_slack -max
