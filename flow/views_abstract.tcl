@@ -6,6 +6,19 @@ set out $::env(VIEWS_DIR)
 read_db $::env(VIEW_ODB)
 set block [ord::get_db_block]
 
+# count the instances of each master, which the GDS must hold as well
+set counts {}
+foreach inst [$block getInsts] {
+  dict incr counts [[$inst getMaster] getName]
+}
+set record [open $out/${design}_cells.txt w]
+puts $record "# database: $::env(VIEW_ODB), sha256 [lindex [exec sha256sum $::env(VIEW_ODB)] 0]"
+foreach master [lsort [dict keys $counts]] {
+  puts $record "$master [dict get $counts $master]"
+}
+close $record
+puts "views: [llength [$block getInsts]] instances of [dict size $counts] masters"
+
 # check that the top layer holds the supply pins and nothing else
 set supply_layer [[ord::get_db_tech] findLayer $::env(VIEW_SUPPLY_LAYER)]
 set shapes [odb::dbWireShapeItr]

@@ -16,16 +16,20 @@ foreach lib $libs {
 }
 read_db $::env(VIEW_ODB)
 
+# extract the routed wires
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $out/${design}_$corner.spef
+read_spef $out/${design}_$corner.spef
+
 # Port budgets count from the registers' mean clock arrival once the tree is
-# built. The constraints have no set_driving_cell, because the timing model
-# would count the clock port's driver into every arc.
+# built, so the constraints are read after the wires. The constraints have no
+# set_driving_cell, because the timing model would count the clock port's
+# driver into every arc.
 set ::clock_tree_built 1
 read_sdc $::env(VIEW_SDC)
 set_propagated_clock [all_clocks]
 
-# extract the routed wires
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $out/${design}_$corner.spef
+# read the wires again, since a load set after them is timed wrongly until then
 read_spef $out/${design}_$corner.spef
 
 # record the clock latency and slack that the model is made from
@@ -40,10 +44,3 @@ report_clock_latency -digits 1
 
 # write the model
 write_timing_model -library_name ${design}_$corner -cell_name $design $out/${design}_$corner.lib
-
-# Only the slow session writes the block's constraints. The drivers go back in
-# first, so that the file holds every functional constraint.
-if {[info exists ::env(VIEW_FULL_SDC)] && $::env(VIEW_FULL_SDC) ne ""} {
-  read_sdc $::env(VIEW_DRIVERS_SDC)
-  write_sdc -digits 4 $::env(VIEW_FULL_SDC)
-}
