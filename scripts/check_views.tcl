@@ -143,25 +143,75 @@ if {"lef" in $parts} {
   }
 }
 
-# constraints: read on the netlist, with a clock on every clock port
+# Constraints of each mode, read on the netlist. The clocks and case analysis
+# must be those of the mode's own constraints, every port budget must name a
+# reference register of the netlist, and the driving cells must be there.
 if {"sdc" in $parts} {
-  if {[catch {read_sdc $dir/${design}_func.sdc} message]} {
-    fault "constraints $dir/${design}_func.sdc do not read: $message"
-  } else {
-    set handle [open $dir/${design}_func.sdc]
-    set drivers [regexp -all -line {^set_driving_cell } [read $handle]]
+  foreach {mode source} $::env(CHECK_MODES) {
+    set file $dir/${design}_$mode.sdc
+    set handle [open $source]
+    set expected [read $handle]
     close $handle
-    if {$drivers == 0} {
-      fault "constraints have no set_driving_cell, so they are not the full functional set"
-    }
-    foreach clock {core_clk cfg_clk} {
-      set found [get_clocks -quiet $clock]
-      if {$found eq ""} {
-        fault "constraints have no clock $clock"
-      } else {
-        note "constraints: $clock period [get_property $found period], $drivers driving cells"
+    set periods {}
+    set cases {}
+    foreach line [split $expected "\n"] {
+      if {[regexp {^\s*create_clock\s.*-name\s+(\S+)} $line -> clock] && [regexp -- {-period\s+(\S+)} $line -> period]} {
+        dict set periods $clock $period
+      }
+      if {[regexp {^\s*set_case_analysis\s+(\S+)\s+\[get_ports\s+\{?([^\]\}\s]+)\}?\]} $line -> value port]} {
+        dict set cases $port $value
       }
     }
+    if {[dict size $periods] == 0} {
+      fault "constraints $mode: the mode's own constraints $source create no clock"
+      continue
+    }
+    if {![file exists $file]} {
+      fault "no constraints $file"
+      continue
+    }
+    if {[catch {read_sdc $file} message]} {
+      fault "constraints $file do not read: $message"
+      continue
+    }
+    dict for {clock period} $periods {
+      set found [get_clocks -quiet $clock]
+      if {$found eq ""} {
+        fault "constraints $mode have no clock $clock"
+      } elseif {abs([get_property $found period] - $period) > 1e-3} {
+        fault "constraints $mode: $clock has a period of [get_property $found period], the mode's own constraints give $period"
+      }
+    }
+    dict for {port value} $cases {
+      set found [get_ports -quiet $port]
+      if {$found eq ""} {
+        fault "constraints $mode: case analysis on $port, which the netlist lacks"
+      } elseif {[set case_value [sta::pin_case_logic_value [sta::get_port_pin $found]]] ne $value} {
+        fault "constraints $mode: $port is held at $case_value, the mode's own constraints hold it at $value"
+      }
+    }
+    set handle [open $file]
+    set text [read $handle]
+    close $handle
+    set drivers [regexp -all -line {^set_driving_cell } $text]
+    if {$drivers == 0} {
+      fault "constraints $mode have no set_driving_cell, so they are not the mode's full set"
+    }
+    set references [lsort -unique [regexp -all -inline -- {-reference_pin \[get_pins \{[^\}]+\}\]} $text]]
+    if {[llength $references] == 0} {
+      fault "constraints $mode tie no budget to a reference register, so they were written before the clock tree"
+    }
+    set registers {}
+    foreach reference $references {
+      regexp {\{([^\}]+)\}} $reference -> pin
+      if {[get_pins -quiet $pin] eq ""} {
+        fault "constraints $mode: reference register pin $pin is not in the netlist"
+      }
+      lappend registers $pin
+    }
+    note "constraints $mode: clocks [join [lmap {clock period} $periods {format "%s %s" $clock $period}] {, }];\
+ case analysis [join [lmap {port value} $cases {format "%s %s" $port $value}] {, }];\
+ $drivers driving cells; reference registers [join $registers {, }]"
   }
 }
 

@@ -1,12 +1,13 @@
 #!/usr/bin/env python3
-"""Bad copies of the hand-off views, each with one fault that the view check must find."""
+"""Bad copies of the hand-off views, each with one fault that the view checks must find."""
 
 import os
 import re
 import sys
 
 DESIGN = "rls_initiator"
-VIEWS = [f"{DESIGN}.lef", f"{DESIGN}.v", f"{DESIGN}_func.sdc"] + [
+VIEWS = [f"{DESIGN}.{kind}" for kind in ("lef", "v", "gds")] + [f"{DESIGN}_cells.txt"] + [
+    f"{DESIGN}_{mode}.sdc" for mode in ("func", "shift")] + [
     f"{DESIGN}_{corner}.{kind}" for corner in ("slow", "fast", "typ") for kind in ("lib", "spef")
 ]
 
@@ -24,12 +25,12 @@ def group_end(text, start):
     raise SystemExit("views_bad: unbalanced group")
 
 
-def drop_liberty_pin(text):
+def drop_liberty_pin(views, text):
     start = text.index('    pin("s_axi_wdata[5]")')
     return text[:start] + text[group_end(text, start) + 1:]
 
 
-def drop_clock_arcs(text):
+def drop_clock_arcs(views, text):
     # every hold check of the configuration port against cfg_clk
     pattern = re.compile(r'      timing\(\) \{\n        related_pin : "cfg_clk";\n        timing_type : hold_rising;')
     dropped = 0
@@ -45,14 +46,20 @@ def drop_clock_arcs(text):
     return text
 
 
-def truncate(text):
+def truncate(views, text):
     return text[: len(text) // 2]
 
 
-def drop_lef_pin(text):
+def drop_lef_pin(views, text):
     start = text.index("  PIN rx_ack_valid\n")
     end = text.index("  END rx_ack_valid\n", start) + len("  END rx_ack_valid\n")
     return text[:start] + text[end:]
+
+
+def func_as_shift(views, text):
+    # the functional constraints in the place of the shift mode's
+    with open(os.path.join(views, f"{DESIGN}_func.sdc")) as handle:
+        return handle.read()
 
 
 CASES = {
@@ -60,7 +67,27 @@ CASES = {
     "liberty_clock_arcs": (f"{DESIGN}_fast.lib", drop_clock_arcs),
     "liberty_truncated": (f"{DESIGN}_typ.lib", truncate),
     "lef_pin": (f"{DESIGN}.lef", drop_lef_pin),
+    "sdc_mode": (f"{DESIGN}_shift.sdc", func_as_shift),
+    "gds_label": (f"{DESIGN}.gds", None),
 }
+
+
+def drop_gds_label(views, bad):
+    # the GDS without the label of one AXI4 pin, written again by its reader
+    import klayout.db as kdb
+    layout = kdb.Layout()
+    layout.read(os.path.join(views, f"{DESIGN}.gds"))
+    top = layout.cell(DESIGN)
+    dropped = 0
+    for index in layout.layer_indexes():
+        for shape in list(top.shapes(index).each(kdb.Shapes.STexts)):
+            if shape.text.string == "s_axi_awvalid":
+                top.shapes(index).erase(shape)
+                dropped += 1
+    if dropped == 0:
+        raise SystemExit("views_bad: no label of s_axi_awvalid in the GDS")
+    layout.write(os.path.join(bad, f"{DESIGN}.gds"))
+    print(f"views_bad: {dropped} labels of s_axi_awvalid dropped")
 
 
 def main():
@@ -77,13 +104,16 @@ def main():
             os.remove(target)
         if view != name and os.path.exists(os.path.join(views, view)):
             os.symlink(os.path.abspath(os.path.join(views, view)), target)
-    with open(os.path.join(views, name)) as handle:
-        text = handle.read()
-    changed = change(text)
-    if changed == text:
-        sys.exit(f"views_bad: {case} left {name} unchanged")
-    with open(os.path.join(bad, name), "w") as handle:
-        handle.write(changed)
+    if change is None:
+        drop_gds_label(views, bad)
+    else:
+        with open(os.path.join(views, name)) as handle:
+            text = handle.read()
+        changed = change(views, text)
+        if changed == text:
+            sys.exit(f"views_bad: {case} left {name} unchanged")
+        with open(os.path.join(bad, name), "w") as handle:
+            handle.write(changed)
     print(f"views_bad: {case}: {bad}/{name} written")
 
 
