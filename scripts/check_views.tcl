@@ -174,19 +174,29 @@ if {"sdc" in $parts} {
       fault "constraints $file do not read: $message"
       continue
     }
+    set clocks {}
     dict for {clock period} $periods {
       set found [get_clocks -quiet $clock]
       if {$found eq ""} {
         fault "constraints $mode have no clock $clock"
-      } elseif {abs([get_property $found period] - $period) > 1e-3} {
-        fault "constraints $mode: $clock has a period of [get_property $found period], the mode's own constraints give $period"
+        continue
+      }
+      set read_period [format %g [get_property $found period]]
+      lappend clocks "$clock $read_period"
+      if {abs($read_period - $period) > 1e-3} {
+        fault "constraints $mode: $clock has a period of $read_period, the mode's own constraints give $period"
       }
     }
+    set held_ports {}
     dict for {port value} $cases {
       set found [get_ports -quiet $port]
       if {$found eq ""} {
         fault "constraints $mode: case analysis on $port, which the netlist lacks"
-      } elseif {[set case_value [sta::pin_case_logic_value [sta::get_port_pin $found]]] ne $value} {
+        continue
+      }
+      set case_value [sta::pin_case_logic_value [sta::get_port_pin $found]]
+      lappend held_ports "$port $case_value"
+      if {$case_value ne $value} {
         fault "constraints $mode: $port is held at $case_value, the mode's own constraints hold it at $value"
       }
     }
@@ -209,8 +219,7 @@ if {"sdc" in $parts} {
       }
       lappend registers $pin
     }
-    note "constraints $mode: clocks [join [lmap {clock period} $periods {format "%s %s" $clock $period}] {, }];\
- case analysis [join [lmap {port value} $cases {format "%s %s" $port $value}] {, }];\
+    note "constraints $mode: clocks [join $clocks {, }]; case analysis [join $held_ports {, }];\
  $drivers driving cells; reference registers [join $registers {, }]"
   }
 }
