@@ -257,6 +257,26 @@ a typical corner only, are estimates.
      - 28,145 (routed)
      - 179,147 (routed)
      - 16
+   * - 24, timing sessions as sign-off's, hold aimed 8 ps
+     - 7af508d
+     - GDS, no router marker
+     - -156.9 (place), -52.3 (grt), +9.1 (routed; sign-off +7.7)
+     - -8,353 (place), -435 (grt), 0 (routed)
+     - +8.5 (grt), +8.5 (routed; sign-off +4.6)
+     - 645
+     - 28,145 (routed)
+     - 179,146 (routed)
+     - 16
+   * - 25, input ports padded for hold
+     - 93d7c71
+     - GDS, no router marker
+     - -156.9 (place), +11.9 (routed; sign-off +16.7)
+     - -8,353 (place), 0 (routed)
+     - +8.1 (routed; sign-off +6.8)
+     - 246
+     - 27,848 (routed)
+     - 176,988 (routed)
+     - 16
 
 ``signoff.csv`` is written by the sign-off command's ``--record`` option
 (``make signoff``), not by hand: it holds the main figures of the whole run
@@ -268,6 +288,7 @@ The records, by title:
 - "First layouts at full size": runs 1 to 4
 - "Global route and the spread of placed timing": runs 5 to 8
 - "Routing the full design": runs 9 to 23
+- "Agreement of the flow's timing with sign-off, and the hold repair's size": runs 24 and 25
 - "Whole sign-off": the sign-off command whole on run 23 (SIGNOFF PASS) and on runs 15, 18, 19 and 22 (not ended), and its checks between them
 - "Function checks on the RTL": the sign-off command's function checks
 - "Trial synthesis of the completion-timeout revision": the revision's cell area against the base's
