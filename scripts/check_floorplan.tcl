@@ -227,7 +227,19 @@ foreach inst [$block getInsts] {
 }
 set message [format "scan netlist %.1f um2 over free area %.1f um2 is %.2f%% (target %.0f%%); placed cells %.1f um2, %.2f%%" \
   $scan_area $free [expr {100 * $share}] [expr {100 * $target}] $placed [expr {100 * $placed / $free}]]
-if {abs($share - $target) > 0.005} {
+
+# Hold the completion-timeout revision to the limit in the base's outline,
+# not to the base's target.
+if {[info exists ::env(UTILIZATION_RULE)] && $::env(UTILIZATION_RULE) eq "limit"} {
+  set limit [setting FREE_AREA_UTILIZATION_MAX]
+  set message [format "scan netlist %.1f um2 over free area %.1f um2 is %.2f%% (limit %.0f%%); placed cells %.1f um2, %.2f%%" \
+    $scan_area $free [expr {100 * $share}] [expr {100 * $limit}] $placed [expr {100 * $placed / $free}]]
+  if {$share > $limit} {
+    fail "utilization: $message"
+  } else {
+    pass "utilization: $message"
+  }
+} elseif {abs($share - $target) > 0.005} {
   fail "utilization: $message"
 } else {
   pass "utilization: $message"
