@@ -29,7 +29,7 @@ export EQ_LIBS EQ_THREADS EQ_WALL
 # check until the job is set up for it.
 EQ_FINDINGS_KNOWN = wire memory module file box x warning
 
-.PHONY: eqcheck eqcheck-bad eqcheck-netlist equivalence equivalence-bad
+.PHONY: eqcheck eqcheck-bad eqcheck-netlist equivalence equivalence-bad timeout-equivalence
 
 # reference from the RTL, without the scan outputs
 $(EQ_REFERENCE): $(RTL_FILES) $(DESIGN_JSON) $(PROJECT_ROOT)/tools/equivalence.mk
@@ -72,3 +72,11 @@ eqcheck-bad: $(NETLIST) $(EQ_REFERENCE)
 # the same targets under the step's name
 equivalence: eqcheck
 equivalence-bad: eqcheck-bad
+
+# The completion-timeout revision's final netlist against the patched RTL, with
+# the revision's synthesis stages as hints, in a folder of its own.
+timeout-equivalence: timeout-final
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) eqcheck \
+	  EQ_BUILD=$(PROJECT_ROOT)/build/eqcheck_timeout EQ_STAGES=$(TIMEOUT_SYNTH_DIR)/stages \
+	  EQ_PLACED_DEF=$(TIMEOUT_FINAL_DEF) DESIGN_JSON=$(TIMEOUT_TREE)/designs/rls_initiator.json \
+	  RTL_FILES="$$($(TIMEOUT_LIST) design $(TIMEOUT_TREE))"

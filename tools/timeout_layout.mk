@@ -1,0 +1,109 @@
+# Completion-timeout revision: layout from the base's final database
+
+TIMEOUT_FLOW_BUILD ?= $(PROJECT_ROOT)/build/flow_timeout
+TIMEOUT_RESULTS = $(TIMEOUT_FLOW_BUILD)/results/asap7/rls_initiator/timeout
+TIMEOUT_REPORTS = $(TIMEOUT_FLOW_BUILD)/reports/asap7/rls_initiator/timeout
+TIMEOUT_RECORDS = $(TIMEOUT_FLOW_BUILD)/records
+TIMEOUT_STAMPS = $(TIMEOUT_FLOW_BUILD)/stamps
+TIMEOUT_BASE_DIR = $(TIMEOUT_FLOW_BUILD)/base
+BASE_FINAL_ODB = $(RESULTS)/6_final.odb
+TIMEOUT_FLOW_FILES = $(FLOW_FILES) $(PROJECT_ROOT)/scripts/base_floorplan.py \
+  $(addprefix $(PROJECT_ROOT)/flow/,config_timeout.mk base_supply.tcl tracks_from_base.tcl macros_from_base.tcl \
+  supply_from_base.tcl first_placement.tcl) $(PROJECT_ROOT)/tools/timeout_steps.mk
+
+# The base's flow with the revision's settings, variant and build folder. The
+# cells barred are the base's.
+TIMEOUT_ORFS = mkdir -p $(TIMEOUT_FLOW_BUILD) && $(MAKE) -j1 --no-print-directory -C $(TIMEOUT_FLOW_BUILD) \
+  -f $(FLOW_HOME)/Makefile -f $(PROJECT_ROOT)/tools/orfs_steps.mk -f $(PROJECT_ROOT)/tools/timeout_steps.mk \
+  DESIGN_CONFIG=$(PROJECT_ROOT)/flow/config_timeout.mk WORK_HOME=$(TIMEOUT_FLOW_BUILD) FLOW_VARIANT=timeout \
+  FLOW_BUILD=$(TIMEOUT_FLOW_BUILD) RECORDS=$(TIMEOUT_RECORDS) SYNTH_NETLIST_FILES=$(TIMEOUT_NETLIST) \
+  BASE_FINAL_DEF=$(FINAL_DEF) BASE_FINAL_ODB=$(BASE_FINAL_ODB) OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(FLOW_THREADS) \
+  DONT_USE_CELLS='*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*' \
+  -o $(TIMEOUT_RESULTS)/1_2_yosys.v -o $(TIMEOUT_RESULTS)/1_2_yosys.sdc
+
+.PHONY: timeout-floorplan timeout-place timeout-grt timeout-route timeout-final \
+  timeout-check-floorplan timeout-check-floorplan-bad timeout-check-route
+
+$(TIMEOUT_STAMPS)/layout.sum: FORCE
+	$(call stamp,$@,$(TIMEOUT_FLOW_FILES))
+
+# The base's final database is written with its final DEF.
+$(BASE_FINAL_ODB): $(FINAL_DEF) ;
+
+# floorplan and supply of the base's final layout
+TIMEOUT_BASE_FLOORPLAN = $(TIMEOUT_BASE_DIR)/floorplan.def
+$(TIMEOUT_BASE_FLOORPLAN): $(FINAL_DEF) $(BASE_FINAL_ODB) $(TIMEOUT_STAMPS)/layout.sum
+	$(TIMEOUT_ORFS) do-base-floorplan
+
+# floorplan of the base with the revision's netlist, taps and scan flops
+TIMEOUT_FLOORPLAN = $(TIMEOUT_RESULTS)/2_floorplan.odb
+timeout-floorplan: $(TIMEOUT_FLOORPLAN)
+$(TIMEOUT_FLOORPLAN): $(TIMEOUT_NETLIST) $(TIMEOUT_BASE_FLOORPLAN) $(TIMEOUT_STAMPS)/layout.sum
+	mkdir -p $(TIMEOUT_RESULTS)
+	cp $(TIMEOUT_NETLIST) $(TIMEOUT_RESULTS)/1_2_yosys.v
+	cp $(FUNC_SDC) $(TIMEOUT_RESULTS)/1_2_yosys.sdc
+	cp $(TIMEOUT_NETLIST) $(TIMEOUT_RESULTS)/1_synth.v
+	$(TIMEOUT_ORFS) OUTLINE_NETLIST=$(TIMEOUT_NETLIST) do-outline
+	$(TIMEOUT_ORFS) do-1_synth do-2_1_floorplan do-2_2_floorplan_macro do-2_3_floorplan_tapcell \
+	  do-2_4_floorplan_pdn_from_base do-2_floorplan do-2_floorplan.sdc
+
+# from placement on, the base's stages, hooks and settings
+TIMEOUT_PLACED_DEF = $(TIMEOUT_FLOW_BUILD)/rls_initiator_placed.def
+timeout-place: $(TIMEOUT_PLACED_DEF)
+$(TIMEOUT_PLACED_DEF): $(TIMEOUT_FLOORPLAN)
+	$(TIMEOUT_ORFS) do-place
+	$(TIMEOUT_ORFS) PLACED_DEF=$@ STAGE_DB=3_place.odb do-write-def
+	$(TIMEOUT_ORFS) STAGE_DB=3_place.odb STAGE=place do-stage-report
+	$(TIMEOUT_ORFS) CHECK_DEF=$@ IMAGE_FILE=$(TIMEOUT_FLOW_BUILD)/rls_initiator_placed.png OPENROAD=$(OPENROAD) do-picture
+
+TIMEOUT_GRT_DEF = $(TIMEOUT_FLOW_BUILD)/rls_initiator_grt.def
+timeout-grt: $(TIMEOUT_GRT_DEF)
+$(TIMEOUT_GRT_DEF): $(TIMEOUT_PLACED_DEF)
+	$(TIMEOUT_ORFS) do-cts do-grt
+	$(TIMEOUT_ORFS) PLACED_DEF=$@ STAGE_DB=5_1_grt.odb do-write-def
+	$(TIMEOUT_ORFS) STAGE_DB=5_1_grt.odb STAGE=grt do-stage-report
+
+TIMEOUT_ROUTED_DEF = $(TIMEOUT_FLOW_BUILD)/rls_initiator_routed.def
+TIMEOUT_ROUTE_DRC = $(TIMEOUT_REPORTS)/5_route_drc.rpt
+timeout-route: $(TIMEOUT_ROUTED_DEF)
+$(TIMEOUT_ROUTED_DEF): $(TIMEOUT_GRT_DEF)
+	$(TIMEOUT_ORFS) do-5_2_route
+	$(TIMEOUT_ORFS) do-eco
+	$(TIMEOUT_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
+	$(TIMEOUT_ORFS) PLACED_DEF=$@ STAGE_DB=5_route.odb do-write-def
+	$(TIMEOUT_ORFS) STAGE_DB=5_route.odb STAGE=route do-stage-report
+	@echo "route: $$(grep -c 'violation type' $(TIMEOUT_ROUTE_DRC)) router DRC violations" | tee -a $(TIMEOUT_RECORDS)/route.txt
+
+TIMEOUT_FINAL_DEF = $(TIMEOUT_RESULTS)/6_final.def
+TIMEOUT_FINAL_GDS = $(TIMEOUT_RESULTS)/6_final.gds
+timeout-final: $(TIMEOUT_FINAL_GDS)
+$(TIMEOUT_FINAL_DEF): $(TIMEOUT_ROUTED_DEF)
+	$(TIMEOUT_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+$(TIMEOUT_FINAL_GDS): $(TIMEOUT_FINAL_DEF)
+	$(TIMEOUT_ORFS) do-gds
+
+# floorplan and scan targets on the placed design, with the revision's
+# limit, and the floorplan against the base's
+timeout-check-floorplan: $(TIMEOUT_PLACED_DEF)
+	$(TIMEOUT_ORFS) CHECK_DEF=$(TIMEOUT_PLACED_DEF) OPENROAD=$(OPENROAD) do-check-floorplan
+	$(TIMEOUT_ORFS) CHECK_DEF=$(TIMEOUT_PLACED_DEF) do-compare-floorplan
+
+# Both checks on bad inputs, each of which must fail: the outline record of a
+# netlist just over the limit, and a copy with one AXI4 pin moved north.
+timeout-check-floorplan-bad: $(TIMEOUT_PLACED_DEF)
+	! ( $(TIMEOUT_ORFS) CHECK_DEF=$(TIMEOUT_PLACED_DEF) OPENROAD=$(OPENROAD) \
+	  OUTLINE_FILE=$(PROJECT_ROOT)/tests/cases/timeout_outline_over.mk do-check-floorplan \
+	  > $(TIMEOUT_FLOW_BUILD)/check_floorplan_bad.log 2>&1 )
+	grep "^FAIL utilization" $(TIMEOUT_FLOW_BUILD)/check_floorplan_bad.log
+	@echo "timeout-check-floorplan-bad: the floorplan check failed on the netlist over the limit, as it must"
+	python3 $(PROJECT_ROOT)/scripts/move_pin_north.py $(TIMEOUT_PLACED_DEF) $(TIMEOUT_FLOW_BUILD)/bad_pin.def s_axi_awvalid
+	! ( $(TIMEOUT_ORFS) CHECK_DEF=$(TIMEOUT_FLOW_BUILD)/bad_pin.def do-compare-floorplan \
+	  > $(TIMEOUT_FLOW_BUILD)/compare_floorplan_bad.log 2>&1 )
+	grep "^FAIL pins" $(TIMEOUT_FLOW_BUILD)/compare_floorplan_bad.log
+	@echo "timeout-check-floorplan-bad: the comparison with the base failed on the moved pin, as it must"
+
+# route targets on the routed design
+timeout-check-route: $(TIMEOUT_ROUTED_DEF)
+	$(TIMEOUT_ORFS) CHECK_DEF=$(TIMEOUT_ROUTED_DEF) ROUTE_DRC_REPORT=$(TIMEOUT_ROUTE_DRC) \
+	  ROUTE_TIMING_RECORD=$(TIMEOUT_RECORDS)/route_timing.txt OPENROAD=$(OPENROAD) do-check-route
+	$(TIMEOUT_ORFS) CHECK_DEF=$(TIMEOUT_ROUTED_DEF) do-compare-floorplan

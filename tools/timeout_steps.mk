@@ -1,0 +1,20 @@
+# Further steps of the completion-timeout revision, run under the flow's variables
+
+.PHONY: do-base-floorplan do-2_4_floorplan_pdn_from_base do-compare-floorplan
+
+# the base's floorplan from its final DEF, and its supply nets, shape by
+# shape, from its final database
+do-base-floorplan:
+	mkdir -p $(BASE_FLOORPLAN_DIR) $(LOG_DIR)
+	$(OPENROAD_CMD) $(PROJECT_ROOT)/flow/base_supply.tcl 2>&1 | tee $(LOG_DIR)/2_0_base_supply.log; \
+	  exit $${PIPESTATUS[0]}
+	python3 $(PROJECT_ROOT)/scripts/base_floorplan.py $(BASE_FINAL_DEF) "$(SRAM_MASTERS)" $(FLOORPLAN_DEF)
+
+# the grid step, with the base's grid in place of a new one
+do-2_4_floorplan_pdn_from_base:
+	$(OPENROAD_CMD) $(PROJECT_ROOT)/flow/supply_from_base.tcl 2>&1 | tee $(LOG_DIR)/2_4_floorplan_pdn.log; \
+	  exit $${PIPESTATUS[0]}
+
+# outline, rows, tracks, macros, taps, pins, keep-outs and grid of a DEF against the base's
+do-compare-floorplan:
+	python3 $(PROJECT_ROOT)/scripts/compare_floorplan.py $(BASE_FINAL_DEF) $(CHECK_DEF) "$(SRAM_MASTERS)" "$(TAP_CELL_NAME)"
