@@ -89,18 +89,19 @@ timeout-check-floorplan: $(TIMEOUT_PLACED_DEF)
 	$(TIMEOUT_ORFS) CHECK_DEF=$(TIMEOUT_PLACED_DEF) do-compare-floorplan
 
 # Both checks on bad inputs, each of which must fail: the outline record of a
-# netlist just over the limit, and a copy with one AXI4 pin moved north.
+# netlist just over the limit, and a copy with one bank macro moved one site east.
 timeout-check-floorplan-bad: $(TIMEOUT_PLACED_DEF)
 	! ( $(TIMEOUT_ORFS) CHECK_DEF=$(TIMEOUT_PLACED_DEF) OPENROAD=$(OPENROAD) \
 	  OUTLINE_FILE=$(PROJECT_ROOT)/tests/cases/timeout_outline_over.mk do-check-floorplan \
 	  > $(TIMEOUT_FLOW_BUILD)/check_floorplan_bad.log 2>&1 )
 	grep "^FAIL utilization" $(TIMEOUT_FLOW_BUILD)/check_floorplan_bad.log
 	@echo "timeout-check-floorplan-bad: the floorplan check failed on the netlist over the limit, as it must"
-	python3 $(PROJECT_ROOT)/scripts/move_pin_north.py $(TIMEOUT_PLACED_DEF) $(TIMEOUT_FLOW_BUILD)/bad_pin.def s_axi_awvalid
-	! ( $(TIMEOUT_ORFS) CHECK_DEF=$(TIMEOUT_FLOW_BUILD)/bad_pin.def do-compare-floorplan \
+	python3 $(PROJECT_ROOT)/tests/cases/move_macro.py $(TIMEOUT_PLACED_DEF) $(TIMEOUT_FLOW_BUILD)/bad_macro.def \
+	  'u_reassembly_buffer.g_bank\[2\].g_macro\[1\].u_ram.u_macro' 54
+	! ( $(TIMEOUT_ORFS) CHECK_DEF=$(TIMEOUT_FLOW_BUILD)/bad_macro.def do-compare-floorplan \
 	  > $(TIMEOUT_FLOW_BUILD)/compare_floorplan_bad.log 2>&1 )
-	grep "^FAIL pins" $(TIMEOUT_FLOW_BUILD)/compare_floorplan_bad.log
-	@echo "timeout-check-floorplan-bad: the comparison with the base failed on the moved pin, as it must"
+	grep "^FAIL macros" $(TIMEOUT_FLOW_BUILD)/compare_floorplan_bad.log
+	@echo "timeout-check-floorplan-bad: the comparison with the base failed on the moved macro, as it must"
 
 # route targets on the routed design
 timeout-check-route: $(TIMEOUT_ROUTED_DEF)
