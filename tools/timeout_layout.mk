@@ -106,5 +106,6 @@ timeout-check-floorplan-bad: $(TIMEOUT_PLACED_DEF)
 # route targets on the routed design
 timeout-check-route: $(TIMEOUT_ROUTED_DEF)
 	$(TIMEOUT_ORFS) CHECK_DEF=$(TIMEOUT_ROUTED_DEF) ROUTE_DRC_REPORT=$(TIMEOUT_ROUTE_DRC) \
-	  ROUTE_TIMING_RECORD=$(TIMEOUT_RECORDS)/route_timing.txt OPENROAD=$(OPENROAD) do-check-route
+	  ROUTE_TIMING_RECORD=$(TIMEOUT_RECORDS)/route_timing.txt CHECK_SPEF=$(TIMEOUT_FLOW_BUILD)/route_check.spef \
+	  OPENROAD=$(OPENROAD) do-check-route
 	$(TIMEOUT_ORFS) CHECK_DEF=$(TIMEOUT_ROUTED_DEF) do-compare-floorplan
