@@ -12,6 +12,7 @@ include tools/equivalence.mk
 include tools/views.mk
 include model/model.mk
 include tools/timeout.mk
+include tools/timeout_layout.mk
 
 .PHONY: ci ci-function ci-layout function signoff formal
 
