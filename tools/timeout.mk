@@ -20,22 +20,37 @@ TIMEOUT_LIST = python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); \
 
 .PHONY: timeout-tree timeout-synth timeout-growth-bad timeout-tree-bad timeout-sim-build timeout-sim-all $(addprefix timeout-sim-,$(TIMEOUT_SIM_RUNS))
 
-# copy the design and its bench, and apply the patch without fuzz
+# Copy the design and its bench, and apply the patch without fuzz. The copy
+# is replaced only when the result differs, under a lock, so that the
+# revision's synthesis and its bench can run side by side.
 timeout-tree:
-	@rm -rf $(TIMEOUT_TREE)
-	@mkdir -p $(TIMEOUT_TREE)
-	@cp -r $(addprefix $(PROJECT_ROOT)/,rtl tb model designs) $(TIMEOUT_TREE)/
-	@cd $(TIMEOUT_TREE) && patch -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch --reject-file=- \
-	  < $(TIMEOUT_PATCH) > $(TIMEOUT_BUILD)/patch.log 2>&1 \
-	  || { cat $(TIMEOUT_BUILD)/patch.log; echo "timeout: $(notdir $(TIMEOUT_PATCH)) does not apply cleanly"; exit 1; }
-	@echo "timeout: $(notdir $(TIMEOUT_PATCH)) applied to a copy in $(TIMEOUT_TREE)"
-	@python3 -c 'import json, os, sys; tree = os.path.relpath(sys.argv[1], sys.argv[2]); \
-	  d = json.load(open(os.path.join(sys.argv[1], "designs/rls_initiator.json"))); \
-	  move = lambda files: [os.path.join(tree, f) for f in files]; \
-	  d["files"] = move(d["files"]); d["inc"] = move(d["inc"]); \
-	  d["bench"]["files"] = move(d["bench"]["files"]); d["bench"]["inc"] = move(d["bench"]["inc"]); \
-	  d["bench"]["data"] = move(d["bench"]["data"]); d["model"] = os.path.join(tree, d["model"]); \
-	  json.dump(d, open(sys.argv[3], "w"), indent=2)' $(TIMEOUT_TREE) $(PROJECT_ROOT) $(TIMEOUT_BUILD)/rls_initiator_timeout.json
+	@mkdir -p $(TIMEOUT_BUILD)
+	@exec 9> $(TIMEOUT_BUILD)/tree.lock; flock 9; \
+	  stage=$$(mktemp -d $(TIMEOUT_BUILD)/tree.XXXXXX); \
+	  cp -r $(addprefix $(PROJECT_ROOT)/,rtl tb model designs) $$stage/; \
+	  if ! ( cd $$stage && patch -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch --reject-file=- \
+	    < $(TIMEOUT_PATCH) ) > $(TIMEOUT_BUILD)/patch.log 2>&1; then \
+	    cat $(TIMEOUT_BUILD)/patch.log; rm -rf $$stage; \
+	    echo "timeout: $(notdir $(TIMEOUT_PATCH)) does not apply cleanly"; exit 1; \
+	  fi; \
+	  if [ -d $(TIMEOUT_TREE) ] && diff -rq $$stage $(TIMEOUT_TREE) > /dev/null; then \
+	    rm -rf $$stage; echo "timeout: the copy in $(TIMEOUT_TREE) is up to date"; \
+	  else \
+	    rm -rf $(TIMEOUT_TREE); mv $$stage $(TIMEOUT_TREE); \
+	    echo "timeout: $(notdir $(TIMEOUT_PATCH)) applied to a copy in $(TIMEOUT_TREE)"; \
+	  fi; \
+	  python3 -c 'import json, os, sys; tree = os.path.relpath(sys.argv[1], sys.argv[2]); \
+	    d = json.load(open(os.path.join(sys.argv[1], "designs/rls_initiator.json"))); \
+	    move = lambda files: [os.path.join(tree, f) for f in files]; \
+	    d["files"] = move(d["files"]); d["inc"] = move(d["inc"]); \
+	    d["bench"]["files"] = move(d["bench"]["files"]); d["bench"]["inc"] = move(d["bench"]["inc"]); \
+	    d["bench"]["data"] = move(d["bench"]["data"]); d["model"] = os.path.join(tree, d["model"]); \
+	    json.dump(d, open(sys.argv[3], "w"), indent=2)' $(TIMEOUT_TREE) $(PROJECT_ROOT) $(TIMEOUT_BUILD)/design.json.new; \
+	  if cmp -s $(TIMEOUT_BUILD)/design.json.new $(TIMEOUT_BUILD)/rls_initiator_timeout.json; then \
+	    rm $(TIMEOUT_BUILD)/design.json.new; \
+	  else \
+	    mv $(TIMEOUT_BUILD)/design.json.new $(TIMEOUT_BUILD)/rls_initiator_timeout.json; \
+	  fi
 	@echo "timeout: design description of the copy in $(TIMEOUT_BUILD)/rls_initiator_timeout.json"
 
 # synthesis of the revision, redone when its RTL, the script or the constraints change
