@@ -28,7 +28,10 @@ ci-function:
 
 # The base's layout at full size through detailed route and its checks, then
 # its final netlist's equivalence and gate-level simulations beside the
-# completion-timeout revision's layout, which starts from the base's.
+# completion-timeout revision's synthesis, placement and floorplan check,
+# which start from the base's final layout. The revision's route, whose
+# detailed route alone takes over 25 minutes, is left to make signoff, which
+# would otherwise push CI past 90 minutes.
 ci-layout:
 	$(MAKE) -j1 place check-floorplan check-floorplan-bad early
 	$(MAKE) -j1 route check-route check-route-bad check-route-timing-bad final
@@ -40,7 +43,6 @@ ci-base-gates:
 
 ci-timeout-layout:
 	$(MAKE) -j1 timeout-synth timeout-place timeout-check-floorplan timeout-check-floorplan-bad
-	$(MAKE) -j1 timeout-route timeout-check-route timeout-final timeout-equivalence
 
 # lock, design description, every testbench run on the RTL, coverage and the mutants
 function:
