@@ -27,34 +27,41 @@ records are in [runs/](runs/).
 
 ## Targets and results
 
-The design is **signed off**: `signoff run signoff/rls_initiator.toml -j 8
---record` on run 23 (RTL frozen at 2b90c05, flow of 468aeaa, configuration of
+The base was **signed off** on run 23: `signoff run signoff/rls_initiator.toml
+-j 8 --record` (RTL frozen at 2b90c05, flow of 468aeaa, configuration of
 c89f8fc) ended with SIGNOFF PASS, 28 checks passed and 6 not applicable
-(run records, "Whole sign-off"); its figures are in `runs/signoff.csv`.
-Run 23 is the layout of record. `signoff/pending` is empty. Figures resting
-on the fakeram views, which have a typical corner only, are estimates.
+(run records, "Whole sign-off"), and `runs/signoff.csv` holds its figures.
+Since then the flow times every session as sign-off does and pads the input
+ports for hold, and keeps 6 ps of hold at FF for flat timing at the top (run
+records, "Agreement of the flow's timing with sign-off, and the hold repair's
+size"). Run 25 (flow of 93d7c71) is the base's layout of record now. Its
+slack and electrical checks pass in sign-off, and **its whole sign-off has not
+run yet**. The completion-timeout revision's RTL is fixed and its layout is
+built from the base's database, and **it is not signed off**. `signoff/pending`
+is empty. Figures resting on the fakeram views, which have a typical corner
+only, are estimates.
 
-| Target (requirements) | Limit | Measured | Commit and run |
+| Target (requirements) | Limit | Base `rls_initiator` | Revision `rls_initiator_timeout` |
 |---|---|---|---|
-| Read and write throughput, sustained | 94.0 GB/s each | 94.12 GB/s each | run 23, whole sign-off, bench `workload` |
-| Request accepted to flit out | within 8 cycles | 8 cycles | run 23, whole sign-off, bench `latency` |
-| Head-of-stream beat to R data | within 10 cycles | 10 cycles | run 23, whole sign-off, bench `latency` |
-| Testbench runs | all pass | 12 of 12 | run 23, whole sign-off, bench |
-| Mutants, all modules / control | 85% / 70% | 29 of 30 / 19 of 20 (two equivalent survivors, argued) | run 23, whole sign-off, mutants; CI |
-| Coverage, lines / branches | 90% / 90% | 98.8% / 97.6% | run 23, whole sign-off, coverage |
-| Size | about 83,000 instances | 133,801 synthesized, 179,329 placed in the final layout (`STREAMS` = 16, the lowest legal value) | run 23, whole sign-off |
-| core_clk at SS, routed and extracted | setup slack >= 0 in every mode | +6.8 ps (func, SS) | run 23, whole sign-off, slack |
-| Hold uncertainty 8 ps, at SS and FF | slack >= 0 | +4.8 ps (func, FF) | run 23, whole sign-off, slack |
-| SLVT share | at most 28% of cells | 11.8% | run 23, route record |
-| Utilization at RTL freeze | 61% of the free area | 60.86%, outline frozen | 2b90c05, outline step |
-| Outline | about 1.4:1 | core 307.746 x 220.050 um (1.40), die 312.066 x 224.370 um | frozen at 2b90c05 |
-| Pins | W AXI4, E flits, S AXI4-Lite, clocks, scan; N none | all 2,677 on their edges | run 23, floorplan check in CI |
-| Layers | signals M1 to M7, M8 and M9 supply | no net above M7, supply on M9 at most | run 23, whole sign-off, routing |
-| Router DRC | none | none | runs 17 to 23; run 23, whole sign-off, routing |
-| Static IR drop | at most 3% per rail | 2.27% on VDD, 2.37% on VSS (estimates: SRAM power from their views and the specification) | run 23, whole sign-off, ir |
-| DRC and LVS | no class of error beyond a stock block's | both pass: DRC markers only in the rules that stock blocks break (148 of 736 windows); LVS traced metal and vias to the cells' pins, as the kit has no LVS deck | run 23, whole sign-off, drc and lvs |
-| Equivalence of the final netlist with the RTL | proved | proved | run 23, whole sign-off, equiv and rtl; CI |
-| Completion-timeout revision | at most 8.1% more cell area (66% utilization) | 5.28% in trial synthesis | base c34e3db, patch ea563c5 |
+| Read and write throughput, sustained | 94.0 GB/s each | 94.12 GB/s each (run 23, whole sign-off, bench `workload`) | 94.12 GB/s each (patch of b86f626, `make timeout-sim-all`) |
+| Request accepted to flit out | within 8 cycles | 8 cycles (run 23, whole sign-off, bench `latency`) | 8 cycles (patch of b86f626, bench `latency`) |
+| Head-of-stream beat to R data | within 10 cycles | 10 cycles (as above) | 10 cycles (as above) |
+| Testbench runs | all pass | 12 of 12 (run 23, whole sign-off, bench) | all pass on the patched copy (`make timeout-sim-all`); sign-off's bench check in CI |
+| Mutants, all modules / control | 85% / 70% | 29 of 30 / 19 of 20, two equivalent survivors argued (run 23, whole sign-off) | not run in a whole sign-off yet |
+| Coverage, lines / branches | 90% / 90% | 98.8% / 97.6% (run 23, whole sign-off) | not run in a whole sign-off yet |
+| Size | about 83,000 instances | 133,801 synthesized (run 23, whole sign-off); 176,988 routed (run 25) | 141,266 synthesized (b86f626, trial synthesis) |
+| core_clk at SS, routed and extracted | setup slack >= 0 in every mode | +16.7 ps (run 25, sign-off `--only slack`); +6.8 ps on run 23 | not met on its first route (run records, "Layout of the completion-timeout revision") |
+| Hold uncertainty 8 ps, at SS and FF | slack >= 0; 6 ps kept at FF for the top | +6.8 ps at FF (run 25, sign-off `--only slack`); +4.8 ps on run 23 | not yet measured on a routed layout |
+| SLVT share | at most 28% of cells | 11.7% (run 25, route check) | 10.3% at global route (first route) |
+| Utilization | 61% of the free area at the RTL freeze; the revision at most 66% | 60.86%, outline frozen at 2b90c05 | 63.73% by the outline script (first route, base of run 25) |
+| Outline | about 1.4:1; the revision in the base's | core 307.746 x 220.050 um (1.40), die 312.066 x 224.370 um | the base's; sign-off's frozen check passes on ports, pins, pin order and outline (run records, "Layout of the completion-timeout revision") |
+| Pins | W AXI4, E flits, S AXI4-Lite, clocks, scan; N none | all 2,677 on their edges (run 25, floorplan check) | taken from the base |
+| Layers | signals M1 to M7, M8 and M9 supply | as required (run 23, whole sign-off, routing) | not judged yet |
+| Router DRC | none | none (runs 17 to 25) | not met on its first route |
+| Static IR drop | at most 3% per rail | 2.27% on VDD, 2.37% on VSS on run 23 (estimates: SRAM power from their views and the specification); not run on run 25, whose grid is the same | not run |
+| DRC and LVS | no class of error beyond a stock block's | both pass on run 23 (whole sign-off): DRC markers only in the rules that stock blocks break; LVS traced metal and vias to the cells' pins, as the kit has no LVS deck | not run |
+| Equivalence of the final netlist with the RTL | proved | proved on run 23 (whole sign-off, equiv and rtl); CI on every change | not run on a final netlist yet |
+| Completion-timeout revision's growth | at most 8.1% more cell area | | +4.89% in trial synthesis (b86f626) |
 
 ## Status
 
@@ -64,44 +71,53 @@ Closed:
   2b90c05; the testbench (12 runs), the reference model and the Murphi models.
 - Constraints for the `func` and `shift` modes; `signoff run --early` on the
   placed design.
-- The flow at full size to GDS: estimates from the kit's extraction rules at
-  every stage, the SRAM clock pins 50 ps ahead of the registers, the
-  `cfg_clk` tree balanced with `core_clk` within 3 ps on the routed wires,
-  scan chains strung by clock leaf, repair at the slow and fast corners after
-  the tree and at global route, detailed route with no marker, repair on the
-  routed database, fill and GDS; the hand-off views (LEF, Liberty per corner,
-  netlist, SPEF, SDC).
+- The flow at full size to GDS, with every timing session reading the
+  constraints after the wires, extraction with the kit's via resistance, the
+  input ports padded once for hold, and 8 ps of hold aimed at the fast corner
+  on the routed database; the hand-off views of both revisions from make.
 - The project's own checks: floorplan and scan targets, the route check
-  (router markers, unrouted nets, supply, SLVT share, routed slack), scan shift
-  through all 32 chains and the four-state reset simulation of the final
-  netlist, and its equivalence with the RTL.
-- The completion-timeout revision's patch, its two runs and its trial
-  synthesis.
-- The whole sign-off on run 23: SIGNOFF PASS in 3 h 42 min on eight cores,
-  with no other run beside it; its constraint audits, which trace every port
-  alone, take about three of those hours.
+  (router markers, unrouted nets, supply, SLVT share, and its own timing
+  session at each corner, which agreed with sign-off within 0.1 ps on run
+  24), scan shift through all 32 chains, the four-state reset simulation of
+  the final netlist, its equivalence with the RTL, and the check that the
+  revision's abstract and timing models replace the base's.
+- The whole sign-off on run 23: SIGNOFF PASS in 3 h 42 min on eight cores.
+- The cause of the route check's old disagreement with sign-off and of the
+  hold repair's size (run records, "Agreement of the flow's timing with
+  sign-off, and the hold repair's size").
+- The completion-timeout revision's RTL: the arrival-window path fixed at its
+  cause with both fixed latencies unchanged (b86f626), its trial synthesis at
+  +4.89%, and its layout built by make from the base's database in the same
+  outline and pins.
 
 Open:
 
-- Size: 133,801 synthesized cells (whole sign-off on run 23) at `STREAMS` = 16, the lowest legal value,
-  against about 83,000 planned (run records, "Sizing STREAMS at the first
-  synthesis"). No function was cut to reduce it.
-- Hold buffers: 22,851 of run 23's 179,147 routed cells pad short scan and
-  register-to-register paths whose clocks part near the root. The hold
-  repair after the tree lands on about 9,000 or about 18,500 buffers on
-  small changes to its input (runs 20 to 23); run 22 took 13,666 in all
-  (run records, "Routing the full design").
-- Timing margins of run 23: +6.8 ps of setup at SS and +4.8 ps of hold at FF.
+- The whole sign-off of run 25 and of the revision, and `make signoff` from a
+  clean clone with both; the time of two whole runs side by side is not
+  measured yet.
+- The revision's first route misses setup and leaves router markers (run
+  records, "Layout of the completion-timeout revision").
+- Size: 133,801 synthesized cells (whole sign-off on run 23) at `STREAMS` = 16,
+  the lowest legal value, against about 83,000 planned (run records, "Sizing
+  STREAMS at the first synthesis"). No function was cut to reduce it.
+- Hold cells: 20,107 of run 25's 176,988 routed cells (14,752 hold buffers
+  and 5,355 port pads). The repair's own count still varies by about a third
+  for the same failing endpoints, and about 3,150 scan SI paths under
+  different clock gate branches need padding.
+- The repair on the routed database reads fast-corner hold up to 4 ps better
+  on its own extraction than sign-off does, which its 8 ps aim covers.
 - The static drop rests on the SRAMs' Liberty power; the integration notes
   share the limit with the top.
 - Both fixed latencies are at their bounds (8 and 10 cycles), so any further
   register stage on the request or response path must come out of another.
-- The completion-timeout revision has not been laid out; its trial synthesis
-  misses 680 ps on the releaser's arrival-window check.
 - Two testbench mutants are equivalent and stay uncaught (run records,
   "Function checks on the RTL"); the reassembly arrival queue holds five
   events where a proof (`make formal`) shows that three can wait, so two of
   its entries are never used.
+- A late read beat held in a bank group's write queue past the moment its slot
+  is issued to a new packet would be counted as arrived in the revision; no
+  testbench run reaches it (run records, "Trial synthesis of the
+  completion-timeout revision").
 
 ## Building and testing
 
@@ -109,29 +125,37 @@ The test command, which CI runs through `.ci/run` on a clean checkout, is
 
     make ci
 
-It runs, side by side, the sign-off command's lock, design, bench, coverage
-and mutant checks with the reference model's test, and the layout at full size:
-synthesis, placement, the floorplan check, `signoff run --early`, clock tree,
-global and detailed route, the repair on the routed database, the route check,
-the final database and GDS, the final netlist's equivalence with the RTL, and
-its scan shift and four-state simulations. Each project check has a bad-input
-case that must fail. Other targets:
+It runs two chains side by side. The first runs the sign-off command's lock,
+design, bench, coverage and mutant checks on the base with the reference
+model's test, then the completion-timeout revision's patch check, its
+testbench runs and sign-off's lock, design and bench checks on it. The second
+lays out the base at full size: synthesis, placement, the floorplan check,
+`signoff run --early`, clock tree, global and detailed route, the repair on
+the routed database, the route check at each corner, the final database and
+GDS. It then runs the base's final netlist's equivalence with the RTL and its
+scan shift and four-state simulations beside the revision's synthesis, growth
+check, placement on the base's floorplan and floorplan check. The revision's
+route, route check and equivalence run in `make signoff`, not in CI, because
+its detailed route alone takes over 25 minutes. Each project check has a
+bad-input case that must fail. Other targets:
 
 | Target | What it does |
 |---|---|
-| `make function` | sign-off's lock, design, testbench, coverage and mutant checks |
+| `make function` | sign-off's lock, design, testbench, coverage and mutant checks on the base |
+| `make timeout-function` | the revision's patch check, testbench runs, and sign-off's lock, design and bench checks |
 | `make sim-all`, `make sim-NAME` | the testbench runs on the RTL, standalone |
 | `make model-test`, `make model-test-bad` | the reference model's own test |
 | `make model`, `make model-bad` | the Murphi models of the ordering protocol (outside CI) |
 | `make formal` | the proof that at most three arrival events wait in the reassembly buffer (outside CI) |
-| `make synth`, `make floorplan`, `make place`, `make grt`, `make route`, `make final` | the flow at full size, stage by stage, into `build/flow/` |
-| `make check-floorplan`, `make check-route` (and `-bad`) | the floorplan, scan and route targets |
+| `make synth`, `make floorplan`, `make place`, `make grt`, `make route`, `make final` | the base's flow at full size, stage by stage, into `build/flow/` |
+| `make timeout-place`, `make timeout-route`, `make timeout-final` | the revision's layout from the base's final database, into `build/flow_timeout/` |
+| `make check-floorplan`, `make check-route`, `make check-route-timing-bad` (and `-bad`), and their `timeout-` forms | the floorplan, scan and route targets |
 | `make clock-report` | insertion and skew per clock, at the port registers and the SRAMs |
 | `make early` | `signoff run --early` on the placed design |
-| `make equivalence`, `make scan-sim`, `make xsim` (and `-bad`) | the gate-level checks |
-| `make views`, `make views-check` | the hand-off views and their check |
-| `make timeout-synth`, `make timeout-sim-all` | the completion-timeout revision's trial |
-| `make signoff` | every result from a clean checkout to GDS, the views, the project's checks and the whole sign-off with `--record` (outside CI, about six hours; run it alone, since the sign-off command's own process grows to 11 GB) |
+| `make equivalence`, `make timeout-equivalence`, `make scan-sim`, `make xsim` (and `-bad`) | the gate-level checks |
+| `make views`, `make views-timeout`, `make views-check`, `make views-interchange` (and `-bad`) | the hand-off views of both revisions, their check, and the check that the revision's abstract and timing models replace the base's |
+| `make timeout-synth`, `make timeout-sim-all` | the revision's trial synthesis and testbench runs |
+| `make signoff` | both revisions from a clean checkout to GDS, their views and the project's checks, then both whole sign-offs with `--record`, the revision's starting `SIGNOFF_STAGGER` seconds after the base's (outside CI; not yet measured with both, one whole run took 3 h 42 min; run it alone). `SIGNOFF_FLAGS=--release` applies the release bars |
 
 `build/` holds every result and is not committed; link it to a scratch disk
 before the first run. Each stage is redone when the content of its inputs
