@@ -216,6 +216,16 @@ block's pin at the fast corner, and 206 to 266 ps at the slow corner.
 ``tx_valid``, behind a buffer since run 22, changes 376 to 503 ps after that
 edge at the fast corner and 586 to 792 ps after it at the slow corner.
 
+Hold inside the block
+^^^^^^^^^^^^^^^^^^^^^
+
+Flat timing at a top reads a block's own hold paths 4 to 6 ps worse than the
+block alone. The block therefore keeps at least 6 ps of hold at the fast
+corner on its own: its route check fails below that, and the repair on the
+routed database aims at 8 ps. Run 25 reads +6.8 ps in sign-off's slack check,
+so you need no margin of your own for the block's inner paths. Paths across
+the block's pins are timed by your own constraints against the models.
+
 What the models leave out
 ^^^^^^^^^^^^^^^^^^^^^^^^^
 
