@@ -63,16 +63,26 @@ $(TIMEOUT_GRT_DEF): $(TIMEOUT_PLACED_DEF)
 	$(TIMEOUT_ORFS) PLACED_DEF=$@ STAGE_DB=5_1_grt.odb do-write-def
 	$(TIMEOUT_ORFS) STAGE_DB=5_1_grt.odb STAGE=grt do-stage-report
 
+# Detailed route, the repair on the routed database and fill, with the
+# router's markers and those left on the filled database. The DEF is written
+# last, so that a failed report leaves the stage to run again.
 TIMEOUT_ROUTED_DEF = $(TIMEOUT_FLOW_BUILD)/rls_initiator_routed.def
 TIMEOUT_ROUTE_DRC = $(TIMEOUT_REPORTS)/5_route_drc.rpt
+TIMEOUT_ROUTE_MARKERS = $(TIMEOUT_REPORTS)/5_route_markers.rpt
 timeout-route: $(TIMEOUT_ROUTED_DEF)
 $(TIMEOUT_ROUTED_DEF): $(TIMEOUT_GRT_DEF)
 	$(TIMEOUT_ORFS) do-5_2_route
 	$(TIMEOUT_ORFS) do-eco
 	$(TIMEOUT_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
-	$(TIMEOUT_ORFS) PLACED_DEF=$@ STAGE_DB=5_route.odb do-write-def
+	@mkdir -p $(TIMEOUT_RECORDS)
+	@echo "route: $$(grep -c 'violation type' $(TIMEOUT_ROUTE_DRC)) router DRC violations" | tee $(TIMEOUT_RECORDS)/route_markers.txt
+	$(TIMEOUT_ORFS) STAGE_DB=5_route.odb MARKER_REPORT=$(TIMEOUT_ROUTE_MARKERS) \
+	  SCRIPT=$(PROJECT_ROOT)/tools/hooks/route_markers.tcl do-tcl > $(TIMEOUT_FLOW_BUILD)/route_markers.log 2>&1 \
+	  || { tail -20 $(TIMEOUT_FLOW_BUILD)/route_markers.log; exit 1; }
+	grep "^route markers:" $(TIMEOUT_FLOW_BUILD)/route_markers.log | tee -a $(TIMEOUT_RECORDS)/route_markers.txt
 	$(TIMEOUT_ORFS) STAGE_DB=5_route.odb STAGE=route do-stage-report
-	@echo "route: $$(grep -c 'violation type' $(TIMEOUT_ROUTE_DRC)) router DRC violations" | tee -a $(TIMEOUT_RECORDS)/route.txt
+	cat $(TIMEOUT_RECORDS)/route_markers.txt >> $(TIMEOUT_RECORDS)/route.txt
+	$(TIMEOUT_ORFS) PLACED_DEF=$@ STAGE_DB=5_route.odb do-write-def
 
 TIMEOUT_FINAL_DEF = $(TIMEOUT_RESULTS)/6_final.def
 TIMEOUT_FINAL_GDS = $(TIMEOUT_RESULTS)/6_final.gds
@@ -103,8 +113,8 @@ timeout-check-floorplan-bad: $(TIMEOUT_PLACED_DEF)
 	grep "^FAIL macros" $(TIMEOUT_FLOW_BUILD)/compare_floorplan_bad.log
 	@echo "timeout-check-floorplan-bad: the comparison with the base failed on the moved macro, as it must"
 
-# route targets on the routed design
+# route targets on the routed design, with the markers left after the repair
 timeout-check-route: $(TIMEOUT_ROUTED_DEF)
-	$(TIMEOUT_ORFS) CHECK_DEF=$(TIMEOUT_ROUTED_DEF) ROUTE_DRC_REPORT=$(TIMEOUT_ROUTE_DRC) \
+	$(TIMEOUT_ORFS) CHECK_DEF=$(TIMEOUT_ROUTED_DEF) ROUTE_DRC_REPORT=$(TIMEOUT_ROUTE_MARKERS) \
 	  ROUTE_TIMING_RECORD=$(TIMEOUT_RECORDS)/route_timing.txt OPENROAD=$(OPENROAD) do-check-route
 	$(TIMEOUT_ORFS) CHECK_DEF=$(TIMEOUT_ROUTED_DEF) do-compare-floorplan
