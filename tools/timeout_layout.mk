@@ -95,8 +95,8 @@ $(TIMEOUT_FINAL_GDS): $(TIMEOUT_FINAL_DEF)
 # floorplan and scan targets on the placed design, with the revision's
 # limit, and the floorplan against the base's
 timeout-check-floorplan: $(TIMEOUT_PLACED_DEF)
-	$(TIMEOUT_ORFS) CHECK_DEF=$(TIMEOUT_PLACED_DEF) OPENROAD=$(OPENROAD) do-check-floorplan
 	$(TIMEOUT_ORFS) CHECK_DEF=$(TIMEOUT_PLACED_DEF) do-compare-floorplan
+	$(TIMEOUT_ORFS) CHECK_DEF=$(TIMEOUT_PLACED_DEF) OPENROAD=$(OPENROAD) do-check-floorplan
 
 # Both checks on bad inputs, each of which must fail: the outline record of a
 # netlist just over the limit, and a copy with one bank macro moved one site east.
@@ -113,8 +113,9 @@ timeout-check-floorplan-bad: $(TIMEOUT_PLACED_DEF)
 	grep "^FAIL macros" $(TIMEOUT_FLOW_BUILD)/compare_floorplan_bad.log
 	@echo "timeout-check-floorplan-bad: the comparison with the base failed on the moved macro, as it must"
 
-# route targets on the routed design, with the markers left after the repair
+# the floorplan against the base's, and the route targets on the routed
+# design with the markers left after the repair
 timeout-check-route: $(TIMEOUT_ROUTED_DEF)
+	$(TIMEOUT_ORFS) CHECK_DEF=$(TIMEOUT_ROUTED_DEF) do-compare-floorplan
 	$(TIMEOUT_ORFS) CHECK_DEF=$(TIMEOUT_ROUTED_DEF) ROUTE_DRC_REPORT=$(TIMEOUT_ROUTE_MARKERS) \
 	  ROUTE_TIMING_RECORD=$(TIMEOUT_RECORDS)/route_timing.txt OPENROAD=$(OPENROAD) do-check-route
-	$(TIMEOUT_ORFS) CHECK_DEF=$(TIMEOUT_ROUTED_DEF) do-compare-floorplan
