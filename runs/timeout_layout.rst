@@ -6,9 +6,9 @@ place in the top's floorplan, so its layout starts from the base's final
 layout instead of from the outline, macro, pin and grid scripts. Its first
 run used the base's run 23 (final DEF sha256 6c54ed1c22d2...), the RTL of
 2b90c05 with the patch of ea563c5, and the flow of 6241edb, with the checks
-and the GDS of e438e6b. It reached a
-final database and GDS, but the route is not clean and the revision misses
-setup by 165 ps at SS, so it is not signed off.
+and the GDS of e438e6b. It reached a final database and GDS, but the route
+is not clean and the revision misses setup by 165 ps at SS, so it is not
+signed off.
 
 How the floorplan is taken
 --------------------------
@@ -28,9 +28,9 @@ database, so a new base lays the revision out again.
      - the base's final DEF
      - ``scripts/base_floorplan.py`` cuts a floorplan DEF from it, which the
        floorplan stage reads as ``FLOORPLAN_DEF``. The platform's track
-       script is replaced by ``flow/tracks_from_base.tcl``, which only
-       checks the tracks, because it would add a second pattern on every
-       layer
+       script would add a second pattern on every layer, so
+       ``flow/tracks_from_base.tcl`` takes its place and only checks the
+       tracks
    * - 2,677 signal pins
      - the base's final DEF
      - placed fixed, with their shapes and layers. The pin stage copies the
@@ -127,7 +127,8 @@ check from the DEF, where the gap between the context rows adds 12.3 um2.
      - 28,144.6, 71.82%
      - 28,895.6, 73.74%
 
-The floorplan check holds the revision to 66% (``UTILIZATION_RULE = limit``)
+The outline script stops the revision's floorplan above 66%, and the
+floorplan check holds the revision to 66% (``UTILIZATION_RULE = limit``)
 and the base to 61% within half a point. ``make
 timeout-check-floorplan-bad`` passes only when both checks fail: the
 floorplan check on the outline record of a netlist of 25,900 um2 (66.09%,
