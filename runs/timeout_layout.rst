@@ -156,6 +156,9 @@ database at the slow and fast corners together.
    * - Figure
      - Base, run 23
      - Revision
+   * - synthesized cells, cell area without the macros
+     - 133,801, 20,869.7 um2
+     - 141,607, 21,971.8 um2
    * - placed cells, cell area
      - 148,551, 24,848.9 um2
      - 158,603, 26,197.9 um2
