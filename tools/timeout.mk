@@ -10,15 +10,18 @@ TIMEOUT_SYNTH_DIR = $(TIMEOUT_BUILD)/synth
 TIMEOUT_NETLIST = $(TIMEOUT_SYNTH_DIR)/rls_initiator.v
 TIMEOUT_SIM_BUILD = $(TIMEOUT_BUILD)/tb
 TIMEOUT_SIM_BIN = $(TIMEOUT_SIM_BUILD)/obj/rls_initiator_tb
-TIMEOUT_RUNS := timeout_dead_node timeout_wrap
-TIMEOUT_SIM_RUNS := $(SIM_RUNS) $(TIMEOUT_RUNS)
+
+# The bench runs of the patched design description, by their +test values.
+# A run may name several tests, which the bench starts each from its own reset.
+TIMEOUT_RUNS = $$(python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); \
+  print(" ".join(p.removeprefix("+test=") for p in d["bench"]["plusargs"]))' $(TIMEOUT_TREE)/designs/rls_initiator.json)
 
 # design and bench files of the patched design description, as paths in the copy
 TIMEOUT_LIST = python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); \
   files = d["files"] + (d["bench"]["files"] if sys.argv[2] == "bench" else []); \
   print(" ".join(sys.argv[3] + "/" + f for f in files))' $(TIMEOUT_TREE)/designs/rls_initiator.json
 
-.PHONY: timeout-tree timeout-synth timeout-growth-bad timeout-tree-bad timeout-sim-build timeout-sim-all $(addprefix timeout-sim-,$(TIMEOUT_SIM_RUNS))
+.PHONY: timeout-tree timeout-synth timeout-growth-bad timeout-tree-bad timeout-sim-build timeout-sim-all
 
 # copy the design and its bench, and apply the patch without fuzz
 timeout-tree:
@@ -103,23 +106,27 @@ $(TIMEOUT_SIM_BIN): timeout-tree
 	  --Mdir $(TIMEOUT_SIM_BUILD)/obj -o rls_initiator_tb tb/cells/sim_cells.sv $$($(TIMEOUT_LIST) bench .) \
 	  > $(TIMEOUT_SIM_BUILD)/build.log 2>&1 || { tail -40 $(TIMEOUT_SIM_BUILD)/build.log; exit 1; }
 
-# one run, passing only when the bench's last line is BENCH PASS
+# One run of the tests named in the shell variable run, comma-separated,
+# passing only when the bench's last line is BENCH PASS. The name may hold
+# commas, so it reaches the recipe through the shell and not through call.
 define timeout_run
-	echo "timeout: run $(1)"; \
-	$(TIMEOUT_SIM_BIN) +verilator+seed+$(SIM_SEED) +test=$(1) +period_ns=$(SIM_PERIOD_NS) \
-	  > $(TIMEOUT_SIM_BUILD)/$(1).log 2>&1; \
-	grep -E 'ERROR|FIGURE|BENCH' $(TIMEOUT_SIM_BUILD)/$(1).log | head -20; \
-	grep -v '^- ' $(TIMEOUT_SIM_BUILD)/$(1).log | tail -1 | grep -qx 'BENCH PASS'
+	echo "timeout: run $$run"; \
+	$(TIMEOUT_SIM_BIN) +verilator+seed+$(SIM_SEED) +test=$$run +period_ns=$(SIM_PERIOD_NS) \
+	  > $(TIMEOUT_SIM_BUILD)/$$run.log 2>&1; \
+	grep -E 'ERROR|FIGURE|BENCH|test finished' $(TIMEOUT_SIM_BUILD)/$$run.log | head -20; \
+	grep -v '^- ' $(TIMEOUT_SIM_BUILD)/$$run.log | tail -1 | grep -qx 'BENCH PASS'
 endef
 
-$(addprefix timeout-sim-,$(TIMEOUT_SIM_RUNS)): timeout-sim-%: $(TIMEOUT_SIM_BIN)
-	@$(call timeout_run,$*)
+# any test or list of tests, such as timeout-sim-latency,timeout_burst
+timeout-sim-%: $(TIMEOUT_SIM_BIN)
+	@run='$*'; $(timeout_run)
 
-# every run on one build, each reported, failing if any failed
+# every run of the design description on one build, each reported, failing if any failed
 timeout-sim-all: $(TIMEOUT_SIM_BIN)
-	@failed=""; \
-	for run in $(TIMEOUT_SIM_RUNS); do \
-	  { $(call timeout_run,$$run); } || failed="$$failed $$run"; \
+	@runs=$(TIMEOUT_RUNS); failed=""; \
+	if [ -z "$$runs" ]; then echo "timeout: no bench runs in the design description"; exit 1; fi; \
+	for run in $$runs; do \
+	  { $(timeout_run); } || failed="$$failed $$run"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "timeout: failed:$$failed"; exit 1; fi; \
 	echo "timeout: all runs passed"
