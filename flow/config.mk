@@ -101,6 +101,8 @@ export PORT_HOLD_PAD_CELL = BUFx2_ASAP7_75t_L
 export PORT_HOLD_PAD_FAST_PS = 8
 export PORT_HOLD_PAD_SLOW_PS = 20
 export PORT_HOLD_SETUP_RESERVE = 60
+# The base pads each port's whole net, as signed off.
+export PORT_HOLD_PAD_SCOPE = port
 
 # global route: layer capacity, then repair on the routed estimates
 # Repair at global route had buffered the crossing nets until the router gave

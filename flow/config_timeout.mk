@@ -22,3 +22,10 @@ export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_ROOT)/flow/first_placement.tcl
 
 # utilization: the revision's limit in the frozen outline, not the base's target
 export UTILIZATION_RULE = limit
+
+# Hold pads drive only the loads that miss hold. Padding a port's whole net
+# also delayed the clock gate enables behind rx_rd_valid and s_axi_rready,
+# which have no hold miss, since a gate's clock comes from the middle of the
+# tree: they were the worst setup paths of the revision's routed run T2
+# (the revision's layout record).
+export PORT_HOLD_PAD_SCOPE = load
