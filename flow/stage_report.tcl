@@ -8,13 +8,15 @@ if {$stage eq "grt"} {
   estimate_parasitics -global_routing
 } elseif {$stage in {route final}} {
   load_design $::env(STAGE_DB) 5_route.sdc
-  set ::clock_tree_built 1
-  read_sdc $::env(MODE_SDC)
-  set_propagated_clock [all_clocks]
-  # The extraction reaches the timer through a SPEF file, as sign-off reads it.
+  # The extraction reaches the timer through a SPEF file, as sign-off reads
+  # it, and the constraints are read after the wires, since the port budgets
+  # count from the clock arrivals that the wires give.
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   write_spef $::env(OBJECTS_DIR)/stage_report.spef
   read_spef $::env(OBJECTS_DIR)/stage_report.spef
+  set ::clock_tree_built 1
+  read_sdc $::env(MODE_SDC)
+  set_propagated_clock [all_clocks]
 } else {
   load_design $::env(STAGE_DB) 3_place.sdc
   estimate_parasitics -placement
