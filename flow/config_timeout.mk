@@ -23,9 +23,13 @@ export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_ROOT)/flow/first_placement.tcl
 # utilization: the revision's limit in the frozen outline, not the base's target
 export UTILIZATION_RULE = limit
 
-# Hold pads drive only the loads that miss hold. Padding a port's whole net
-# also delayed the clock gate enables behind rx_rd_valid and s_axi_rready,
-# which have no hold miss, since a gate's clock comes from the middle of the
-# tree: they were the worst setup paths of the revision's routed run T2
-# (the revision's layout record).
-export PORT_HOLD_PAD_SCOPE = load
+# Hold pads drive each padded port's whole net, as in the base. The load
+# scope (flow/port_hold_pads.tcl) halved the hold cells in run T3, but its
+# global route overflowed at the bank channels' south ends as much as a run
+# with whole-net pads did, and its detailed route left 58 markers there,
+# where the whole-net runs T2 and T4 routed clean.
+export PORT_HOLD_PAD_SCOPE = port
+
+# After the repair on the routed database, a closing repair takes every
+# gain that a round can route (tools/hooks/eco_close.tcl).
+export ECO_CLOSE_ROUNDS = 3
