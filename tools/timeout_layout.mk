@@ -9,7 +9,8 @@ TIMEOUT_BASE_DIR = $(TIMEOUT_FLOW_BUILD)/base
 BASE_FINAL_ODB = $(RESULTS)/6_final.odb
 TIMEOUT_FLOW_FILES = $(FLOW_FILES) $(PROJECT_ROOT)/scripts/base_floorplan.py \
   $(addprefix $(PROJECT_ROOT)/flow/,config_timeout.mk base_supply.tcl tracks_from_base.tcl macros_from_base.tcl \
-  supply_from_base.tcl first_placement.tcl) $(PROJECT_ROOT)/tools/timeout_steps.mk
+  supply_from_base.tcl first_placement.tcl) $(PROJECT_ROOT)/tools/timeout_steps.mk \
+  $(PROJECT_ROOT)/tools/hooks/eco_close.tcl
 
 # The base's flow with the revision's settings, variant and build folder. The
 # cells barred are the base's.
@@ -73,6 +74,7 @@ timeout-route: $(TIMEOUT_ROUTED_DEF)
 $(TIMEOUT_ROUTED_DEF): $(TIMEOUT_GRT_DEF)
 	$(TIMEOUT_ORFS) do-5_2_route
 	$(TIMEOUT_ORFS) do-eco
+	$(TIMEOUT_ORFS) do-eco-close
 	$(TIMEOUT_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 	@mkdir -p $(TIMEOUT_RECORDS)
 	@echo "route: $$(grep -c 'violation type' $(TIMEOUT_ROUTE_DRC)) router DRC violations" | tee $(TIMEOUT_RECORDS)/route_markers.txt

@@ -1,6 +1,6 @@
 # Further steps of the completion-timeout revision, run under the flow's variables
 
-.PHONY: do-base-floorplan do-2_4_floorplan_pdn_from_base do-compare-floorplan
+.PHONY: do-base-floorplan do-2_4_floorplan_pdn_from_base do-compare-floorplan do-eco-close
 
 # the base's floorplan from its final DEF, and its supply nets, shape by
 # shape, from its final database
@@ -18,3 +18,9 @@ do-2_4_floorplan_pdn_from_base:
 # outline, rows, tracks, macros, taps, pins, keep-outs and grid of a DEF against the base's
 do-compare-floorplan:
 	python3 $(PROJECT_ROOT)/scripts/compare_floorplan.py $(BASE_FINAL_DEF) $(CHECK_DEF) "$(SRAM_MASTERS)" "$(TAP_CELL_NAME)"
+
+# Closing repair on the routed and repaired database: every gain that a round
+# can route, with the record of the repair before it kept beside
+do-eco-close:
+	cp $(RECORDS)/route_timing.txt $(RECORDS)/route_timing_pre_close.txt
+	$(OPENROAD_CMD) $(PROJECT_ROOT)/tools/hooks/eco_close.tcl 2>&1 | tee $(LOG_DIR)/5_2_eco_close.log; exit $${PIPESTATUS[0]}
