@@ -277,6 +277,26 @@ a typical corner only, are estimates.
      - 27,848 (routed)
      - 176,988 (routed)
      - 16
+   * - T1, completion-timeout revision on run 23's base
+     - e438e6b, patch of ea563c5
+     - GDS, 43 router markers
+     - -176.2 (place), -254.0 (grt), -167.1 (routed; sign-off -164.8)
+     - -11,991 (place), -18,910 (grt), -4,530 (routed)
+     - -16.5 (place), -7.9 (grt), +3.0 (routed; sign-off +1.1)
+     - 7,545
+     - 28,896 (routed)
+     - 183,902 (routed)
+     - 16
+   * - T2, the revision on run 25's base
+     - patch of b86f626, run 25's flow (93d7c71)
+     - GDS, no router marker
+     - -11.3 (routed)
+     -
+     - +8.1 (routed)
+     - not kept
+     - 27,899 (routed)
+     - 175,295 (routed)
+     - 16
 
 ``signoff.csv`` is written by the sign-off command's ``--record`` option
 (``make signoff``), not by hand: it holds the main figures of the whole run
@@ -289,6 +309,7 @@ The records, by title:
 - "Global route and the spread of placed timing": runs 5 to 8
 - "Routing the full design": runs 9 to 23
 - "Agreement of the flow's timing with sign-off, and the hold repair's size": runs 24 and 25
+- "Layout of the completion-timeout revision": runs T1 to T3 of the revision
 - "Whole sign-off": the sign-off command whole on run 23 (SIGNOFF PASS) and on runs 15, 18, 19 and 22 (not ended), and its checks between them
 - "Function checks on the RTL": the sign-off command's function checks
 - "Trial synthesis of the completion-timeout revision": the revision's cell area against the base's

@@ -292,3 +292,153 @@ What failed and what was not run
   router rounds.
 - Not run: the whole sign-off, the scan shift and four-state simulations
   of the revision's final netlist, its clock report and its views.
+
+Second run, on run 25's base (T2)
+---------------------------------
+
+The second run took the base of run 25 (flow of 93d7c71, with the timing
+sessions as sign-off's and the input ports padded for hold) and the patch
+of b86f626, whose arrival-window fix leaves the releaser's path off the
+worst ones. It was built by ``make timeout-final`` on eight threads in 52 min.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Revision, run T2
+   * - router markers on the filled routed database
+     - 0
+   * - routed cells, cell area
+     - 175,295, 27,899 um2
+   * - utilization of the scan-inserted netlist by the outline script
+     - 63.73%
+   * - routed setup at SS (repair on the routed database)
+     - -11.3 ps
+   * - routed setup at SS (routed stage report)
+     - -28.1 ps
+   * - routed hold at FF (repair on the routed database)
+     - +8.1 ps
+
+The two setup figures differ because the routed stage report read the
+constraints before the wires, where every other session of the flow reads
+them after; since 2b47a3b it reads them after. Among the worst paths of
+the stage report were two that end at clock gates' enables: from ``rx_rd_valid`` at the RX
+parser's entry gate (-20 ps) and from ``s_axi_rready`` at the R head's gate
+(-28 ps). Both ports were padded for hold on their whole net behind the
+input buffer, and the pads delayed the gate enables as well, although a
+gate's clock comes from the middle of the tree and its enable has no hold
+miss. That is the cause that the next run mends.
+
+The session that ran the route check and sign-off's frozen, slack and
+electrical checks on T2 ended with the machine before either reported, so
+T2 has no sign-off figures and its databases are gone.
+
+Hold pads on the loads that miss hold (T3) against whole-net pads (T4)
+----------------------------------------------------------------------
+
+Runs T3 and T4 took the same base (run 25's layout, rebuilt by the CI
+rehearsal on eff8561 with run 25's routed figures) and the same patch, on
+the flow of 2b47a3b, on eight threads each. T3 ran with
+``PORT_HOLD_PAD_SCOPE = load`` (26417bb): a port's pads drive only the
+load pins that miss hold at FF, as a staircase, and a load without a hold
+miss stays on the port's net. T4 ran with ``PORT_HOLD_PAD_SCOPE = port``
+on the make command line, the padding of the base and of T2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run T3, load scope
+     - Run T4, port scope
+   * - port hold pads after the tree
+     - 3,859 on 2,400 loads of 954 ports; 443 loads left unpadded
+     - 3,586 on 949 ports
+   * - hold buffers of the repair after the tree
+     - 6,385
+     - 6,306
+   * - global route setup WNS, TNS (stage report)
+     - -101.5 ps, -2,051.3 ps
+     - -159.9 ps, -7,797.6 ps
+   * - global route hold WNS
+     - -7.0 ps
+     - -7.9 ps
+   * - global route overflow
+     - 2,275
+     - 2,446
+   * - M6 guides at the worst cut of the bank rows
+     - 2,954 of 2,624 tracks (113%)
+     - 3,021 of 2,624 tracks (115%)
+   * - router markers after detailed route
+     - 58 (46 shorts), after 8 rounds
+     - 0
+   * - routed setup WNS, TNS at SS (repair and stage report)
+     - not reached
+     - -11.3 ps, -296.4 ps
+   * - routed hold WNS at FF
+     - not reached
+     - +8.1 ps
+   * - routed cells, cell area
+     - not reached
+     - 175,295, 27,899.0 um2
+
+T4 repeats T2's routed figures exactly. The load scope left the gate
+enables on the ports' nets and gave a better placement and global route,
+but it did not reduce the hold cells (10,244 against 9,892), and it did
+not change the congestion: both runs overflow at the south ends of the
+bank-group channels (x 140 to 220 um, y 0 to 30 um), about 1,550
+congested gcell edges each in the final congestion report against 192 in
+the base, most of them vertical in bank group 2's channel and horizontal
+along the bottom row of gcells. The nets there are the banks' data
+registers, their macro pins and their fan-out towards the AXI4 port's R
+path. T3's detailed route left 58 markers there, on M6 at the pin sides
+of the channels' south macros, where run T1 left its 43; T2's and T4's
+routed clean. The repair on T3's routed database then stopped on the
+extraction of the shorted wires::
+
+  [WARNING DRT-9910] 58 violations are left after 8 rounds; this call does not close the route.
+  [ERROR RCX-0577] 89 faults of the layout; no parasitics are kept.
+
+The revision therefore keeps the whole-net pads (``flow/config_timeout.mk``).
+
+T4's worst path is not a padded one. It runs from ``s_axi_rready``
+through the input buffer at the west edge (x 14 um) to a NAND and an AND
+in bank group 0's channel (x 105 um), where the revision's R head enable
+meets the reassembly state, and back to the R head's clock gate at x 14
+um, whose clock arrives 150 ps before the registers' mean::
+
+  Startpoint: s_axi_rready (input port clocked by core_clk)
+  Endpoint: u_axi_slave_port.u_r_head_gate.u_cell (rising clock gating-check end-point clocked by core_clk)
+      1   24.71   31.07  800.82 ^ remap43807/Y (AND2x6_ASAP7_75t_SL)
+                  25.44  826.25 ^ u_axi_slave_port.u_r_head_gate.u_cell/ENA (ICGx1_ASAP7_75t_L)
+                         -11.34   slack (VIOLATED)
+
+The next 99 failing endpoints miss by 4.6 ps or less, in the read and
+write splitters, the AR entries and the RX parser.
+
+Channel screens (T5, stopped at placement)
+------------------------------------------
+
+Run T5 put partial placement blockages of 50% over the bottom 30 um of each
+bank channel's south end, to spread its cells up the channel. Placement
+moved only about 10% of the cells out of the screened ends (954 against
+1,077 in bank group 2's), and the placed setup TNS grew from -4,739 ps
+to -18,426 ps. The soft partial blockages also made the placed DEF
+unreadable to OpenROAD's reader (a blockage may be soft or partial, not
+both), which the picture step and sign-off need. The screens were not
+kept.
+
+Closing repair on T4's routed database
+--------------------------------------
+
+The repair on the routed database ends its rounds when a round gains less
+than its threshold. A closing repair (``tools/hooks/eco_close.tcl``) on a
+copy of T4's repaired database, which routes every round that gains
+anything, took three minutes on eight threads::
+
+  [INFO RCX-0910] Routed: setup slack -11.314, total -287.101, hold slack 8.126, pins at or over limits 0.
+  [INFO RCX-0911] Round 1 kept: setup slack -9.325, total -28.603, hold slack 8.126, pins at or over limits 0.
+  [INFO RCX-0911] Round 2 kept: setup slack -9.324, total -22.966, hold slack 8.125, pins at or over limits 0.
+  [INFO RCX-0972] New ways for late nets that went round (1): setup slack -9.319, total -18.743, hold slack 8.125, pins at or over limits 0.
+
+Only the R head gate's enable is left missing, by 9.3 ps; the revision's
+route target runs this stage after the repair since 6a5532b (run T6).
