@@ -297,6 +297,36 @@ a typical corner only, are estimates.
      - 27,899 (routed)
      - 175,295 (routed)
      - 16
+   * - T3, the revision with hold pads on the loads that miss hold
+     - 2b47a3b, patch of b86f626, on run 25's base
+     - detailed route, 58 router markers
+     - -119.1 (place), -101.5 (grt)
+     - -4,739 (place), -2,051 (grt)
+     - -16.2 (place), -7.0 (grt)
+     - 2,275
+     - 28,060 (grt)
+     - 176,255 (grt)
+     - 16
+   * - T4, the revision with whole-net pads, as T2
+     - 2b47a3b with ``PORT_HOLD_PAD_SCOPE = port``, patch of b86f626, on run 25's base
+     - GDS, no router marker
+     - -159.9 (grt), -11.3 (routed), -9.3 (closing repair on a copy)
+     - -7,798 (grt), -287 (routed), -19 (closing repair)
+     - -7.9 (grt), +8.1 (routed)
+     - 2,446
+     - 27,899 (routed)
+     - 175,295 (routed)
+     - 16
+   * - T5, channel screens
+     - not committed, on T3's settings
+     - placement, stopped
+     - -124.8 (place)
+     - -18,426 (place)
+     - -14.7 (place)
+     -
+     - 26,079 (place)
+     - 157,955 (place)
+     - 16
 
 ``signoff.csv`` is written by the sign-off command's ``--record`` option
 (``make signoff``), not by hand: it holds the main figures of the whole run
@@ -309,7 +339,7 @@ The records, by title:
 - "Global route and the spread of placed timing": runs 5 to 8
 - "Routing the full design": runs 9 to 23
 - "Agreement of the flow's timing with sign-off, and the hold repair's size": runs 24 and 25
-- "Layout of the completion-timeout revision": runs T1 to T3 of the revision
+- "Layout of the completion-timeout revision": runs T1 to T6 of the revision and the closing repair
 - "Whole sign-off": the sign-off command whole on run 23 (SIGNOFF PASS) and on runs 15, 18, 19 and 22 (not ended), and its checks between them
 - "Function checks on the RTL": the sign-off command's function checks
 - "Trial synthesis of the completion-timeout revision": the revision's cell area against the base's

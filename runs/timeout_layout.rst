@@ -440,5 +440,31 @@ anything, took three minutes on eight threads::
   [INFO RCX-0911] Round 2 kept: setup slack -9.324, total -22.966, hold slack 8.125, pins at or over limits 0.
   [INFO RCX-0972] New ways for late nets that went round (1): setup slack -9.319, total -18.743, hold slack 8.125, pins at or over limits 0.
 
-Only the R head gate's enable is left missing, by 9.3 ps; the revision's
-route target runs this stage after the repair since 6a5532b (run T6).
+Only the R head gate's enable is left missing, by 9.3 ps.
+
+Late clock gate enables on T4's routed database
+-----------------------------------------------
+
+The R head gate's enable path turns back from bank group 0's channel to
+the gate at the west edge (above): its NAND and AND serve that enable
+alone, and were placed before the tree showed the gate's clock 150 ps
+early. The stage of ``tools/hooks/eco_enables.tcl`` takes each clock gate
+enable that still misses setup, walks back over the gates whose output
+drives only the next gate of the path, moves them onto the clock gate,
+legalises them with every other cell locked, routes their nets again
+incrementally and times the result. It fails if that route leaves a
+marker or if the worst setup or hold slack gets worse by more than 0.5
+ps. On the copy of T4 after the closing repair it moved the two gates,
+routed five nets with no marker and took three minutes on eight
+threads, and a second closing repair closed the rest::
+
+  enables: before, setup -9.3 ps, hold 8.1 ps
+  enables: u_axi_slave_port.u_r_head_gate.u_cell/ENA misses by 9.3 ps; 2 gates to move: remap43807 remap43806
+  enables: 5 nets to route again
+  [INFO DRT-0199]   Number of violations = 0.
+  enables: after, setup -1.9 ps, hold 8.1 ps
+  [INFO RCX-0910] Routed: setup slack -1.915, total -9.614, hold slack 8.126, pins at or over limits 0.
+  [INFO RCX-0911] Round 1 kept: setup slack 5.331, total 0.000, hold slack 8.107, pins at or over limits 0.
+
+Since 1c60643 the revision's route target runs the repair, the closing
+repair, this stage and the closing repair again, in that order (run T6).
