@@ -10,7 +10,7 @@ BASE_FINAL_ODB = $(RESULTS)/6_final.odb
 TIMEOUT_FLOW_FILES = $(FLOW_FILES) $(PROJECT_ROOT)/scripts/base_floorplan.py \
   $(addprefix $(PROJECT_ROOT)/flow/,config_timeout.mk base_supply.tcl tracks_from_base.tcl macros_from_base.tcl \
   supply_from_base.tcl first_placement.tcl) $(PROJECT_ROOT)/tools/timeout_steps.mk \
-  $(PROJECT_ROOT)/tools/hooks/eco_close.tcl
+  $(PROJECT_ROOT)/tools/hooks/eco_enables.tcl $(PROJECT_ROOT)/tools/hooks/eco_close.tcl
 
 # The base's flow with the revision's settings, variant and build folder. The
 # cells barred are the base's.
@@ -74,6 +74,8 @@ timeout-route: $(TIMEOUT_ROUTED_DEF)
 $(TIMEOUT_ROUTED_DEF): $(TIMEOUT_GRT_DEF)
 	$(TIMEOUT_ORFS) do-5_2_route
 	$(TIMEOUT_ORFS) do-eco
+	$(TIMEOUT_ORFS) do-eco-close
+	$(TIMEOUT_ORFS) do-eco-enables
 	$(TIMEOUT_ORFS) do-eco-close
 	$(TIMEOUT_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 	@mkdir -p $(TIMEOUT_RECORDS)

@@ -1,6 +1,6 @@
 # Further steps of the completion-timeout revision, run under the flow's variables
 
-.PHONY: do-base-floorplan do-2_4_floorplan_pdn_from_base do-compare-floorplan do-eco-close
+.PHONY: do-base-floorplan do-2_4_floorplan_pdn_from_base do-compare-floorplan do-eco-enables do-eco-close
 
 # the base's floorplan from its final DEF, and its supply nets, shape by
 # shape, from its final database
@@ -18,6 +18,11 @@ do-2_4_floorplan_pdn_from_base:
 # outline, rows, tracks, macros, taps, pins, keep-outs and grid of a DEF against the base's
 do-compare-floorplan:
 	python3 $(PROJECT_ROOT)/scripts/compare_floorplan.py $(BASE_FINAL_DEF) $(CHECK_DEF) "$(SRAM_MASTERS)" "$(TAP_CELL_NAME)"
+
+# The gates that serve only a late clock gate enable, moved next to the gate
+# on the repaired database and routed again
+do-eco-enables:
+	$(OPENROAD_CMD) $(PROJECT_ROOT)/tools/hooks/eco_enables.tcl 2>&1 | tee $(LOG_DIR)/5_2_eco_enables.log; exit $${PIPESTATUS[0]}
 
 # Closing repair on the routed and repaired database: every gain that a round
 # can route, with the record of the repair before it kept beside
