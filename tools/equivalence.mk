@@ -13,6 +13,10 @@ EQ_PLACED_DEF ?= $(PLACED_DEF)
 EQ_PLACED_NETLIST = $(EQ_BUILD)/rls_initiator_placed.v
 NETLIST ?= $(EQ_PLACED_NETLIST)
 EQ_REFERENCE = $(EQ_BUILD)/reference/rls_initiator_ref.v
+# The reference's RTL under names of its own: the revision's proof passes its
+# patched copy here, which must not reach the base's synthesis stamp.
+EQ_RTL_FILES ?= $(RTL_FILES)
+EQ_DESIGN_JSON ?= $(DESIGN_JSON)
 EQ_SWAPPED = $(EQ_BUILD)/rls_initiator_swapped.v
 
 # LVT first, as in synthesis, and the macros last
@@ -32,11 +36,11 @@ EQ_FINDINGS_KNOWN = wire memory module file box x warning
 .PHONY: eqcheck eqcheck-bad eqcheck-netlist equivalence equivalence-bad timeout-equivalence
 
 # reference from the RTL, without the scan outputs
-$(EQ_REFERENCE): $(RTL_FILES) $(DESIGN_JSON) $(PROJECT_ROOT)/tools/equivalence.mk
+$(EQ_REFERENCE): $(EQ_RTL_FILES) $(EQ_DESIGN_JSON) $(PROJECT_ROOT)/tools/equivalence.mk
 	@mkdir -p $(dir $@)
-	@echo "eqcheck: reference from $(words $(RTL_FILES)) RTL files"
+	@echo "eqcheck: reference from $(words $(EQ_RTL_FILES)) RTL files"
 	@TMPDIR=/tmp $(GATESYN) ref --top rls_initiator $(addprefix --lib ,$(EQ_LIBS)) --remove-port scan_out \
-	  --findings $(dir $@)findings.txt --threads $(EQ_THREADS) -o $@.new $(RTL_FILES) \
+	  --findings $(dir $@)findings.txt --threads $(EQ_THREADS) -o $@.new $(EQ_RTL_FILES) \
 	  > $(dir $@)ref.log 2>&1 || { tail -20 $(dir $@)ref.log; exit 1; }
 	@awk '{ print $$1 }' $(dir $@)findings.txt | sort | uniq -c | sed 's/^/eqcheck: findings /'
 	@unknown=$$(awk -v known="$(EQ_FINDINGS_KNOWN)" 'BEGIN { split(known, list, " "); for (i in list) ok[list[i]] = 1 } \
@@ -74,9 +78,12 @@ equivalence: eqcheck
 equivalence-bad: eqcheck-bad
 
 # The completion-timeout revision's final netlist against the patched RTL, with
-# the revision's synthesis stages as hints, in a folder of its own.
+# the revision's synthesis stages as hints, in a folder of its own. The
+# patched RTL goes as EQ_RTL_FILES: given as RTL_FILES, it changed the base's
+# synthesis stamp, and the proof's call rebuilt the base with the revision's
+# RTL.
 timeout-equivalence: timeout-final
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) eqcheck \
 	  EQ_BUILD=$(PROJECT_ROOT)/build/eqcheck_timeout EQ_STAGES=$(TIMEOUT_SYNTH_DIR)/stages \
-	  EQ_PLACED_DEF=$(TIMEOUT_FINAL_DEF) DESIGN_JSON=$(TIMEOUT_TREE)/designs/rls_initiator.json \
-	  RTL_FILES="$$($(TIMEOUT_LIST) design $(TIMEOUT_TREE))"
+	  EQ_PLACED_DEF=$(TIMEOUT_FINAL_DEF) EQ_DESIGN_JSON=$(TIMEOUT_TREE)/designs/rls_initiator.json \
+	  EQ_RTL_FILES="$$($(TIMEOUT_LIST) design $(TIMEOUT_TREE))"
