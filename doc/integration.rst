@@ -48,6 +48,47 @@ Pins
 The signal pins sit on M4 and M6 at the west and east edges and on M5 at the
 south edge. The supply pins are on M9.
 
+Placing the ten copies
+----------------------
+
+The block's die is 312.066 by 224.370 um, with its core 2.16 um inside each
+edge; both revisions have the same outline, pins and supply pins, so a top
+planned with the base's abstract takes the revision's without a move.
+
+- Orientations: ``R0`` (AXI4 port west, flit links east) and ``MY``
+  (mirrored about the vertical axis: AXI4 port east, flit links west). Both
+  keep the AXI4-Lite, clock, reset and scan pins on the south edge and nothing
+  on the north edge. ``MX`` and ``R180`` would put the south pins on the north
+  edge, and the rows are horizontal, so no other orientation serves. Place
+  mirrored copies on the placement grid with the top's own macro placement
+  command, as for any block.
+- Halo: keep the top's cells and rows at least 2.16 um from the block's edges,
+  the block's own core inset, so that the top's rails and cells stand as far
+  from the block's edge pins as the block's own cells do, and leave room on
+  the west, east and south sides for the top's wires to reach the pins on M4
+  and M6 (west and east) and M5 (south). The block's abstract blocks M1 to M8
+  over the whole die, so the top routes no signal across it. This figure is
+  the project's reasoning; no top has placed the block yet.
+- Supply: the block's ``VDD`` and ``VSS`` pins are 29 vertical M9 straps each,
+  1.6 um wide, from y 2.151 to 222.219 um. In an ``R0`` copy the ``VSS``
+  straps start at x 3.36 um and the ``VDD`` straps at 6.16 um from the
+  block's west edge, every 10.8 um; in an ``MY`` copy the ``VDD`` straps start
+  at 1.906 um and the ``VSS`` straps at 4.706 um, every 10.8 um. Inside, M9
+  joins the block's M8 straps (1.6 um pairs every 10.8 um) and through M7 and
+  M6 the rest of its grid. Land the top's mesh on those M9 straps: the top's
+  own M9 straps over each copy at the pins' places, or the layer above joined
+  down to them by vias. The block's static drop figure (Power, below)
+  was measured with every M9 pin fed.
+
+When the top takes the revision's views in place of the base's, the
+floorplan, the placement of the copies, their orientations, halos and the
+grid stay as they are. The top runs its own timing again, with the
+revision's timing models (its clock tree latencies and input hold differ:
+Clock latency, below), and its own IR drop analysis again, with the
+revision's power. ``make views-interchange`` checks that the revision's
+abstract and models differ from the base's in nothing else that the top
+reads.
+
 Clocks
 ------
 
@@ -190,31 +231,54 @@ contain the block's own clock tree. The models also give that tree's delay as
 earlier than the top's own registers by about that delay, so that the
 registers on both sides of the pins are clocked together. A top that reaches
 the block's pins together with its own registers misses hold at the block's
-inputs by about the tree's delay. The figures below are from run 23's final
-database (SHA-256 ``69e1ac0bb67a``), rising edge, from the smallest to the
-largest clock pin transition of the models' tables.
+inputs by about the tree's delay. The figures below are from the models of
+run 25's final database (SHA-256 ``842acb5acfcc``) and of the revision's run
+T6 (SHA-256 ``df3b2798e651``), rising edge, from the smallest to the largest
+clock pin transition of the models' tables.
 
 .. list-table::
    :header-rows: 1
 
    * - Corner
-     - ``core_clk`` tree, min to max (ps)
-     - ``cfg_clk`` tree, min to max (ps)
+     - ``core_clk`` tree (ps), base
+     - ``core_clk`` tree (ps), revision
+     - ``cfg_clk`` tree (ps), base
+     - ``cfg_clk`` tree (ps), revision
    * - slow
-     - 280 to 392
-     - 350 to 408
+     - 279 to 391
+     - 247 to 399
+     - 350 to 407
+     - 324 to 384
    * - fast
-     - 185 to 260
+     - 185 to 256
+     - 168 to 281
      - 206 to 239
+     - 193 to 228
    * - typ
-     - 218 to 304
+     - 217 to 303
+     - 196 to 322
      - 259 to 301
+     - 241 to 286
 
-On the same database, over the models' transitions and loads,
-``s_axi_wvalid`` needs 146 to 187 ps of hold after the clock edge at the
+The revision's ``core_clk`` tree spreads wider than the base's: its
+earliest clock pins are 17 to 32 ps earlier and its latest 8 to 25 ps
+later, and its ``cfg_clk`` tree is 11 to 26 ps earlier. Balance the
+top's tree to the views of the revision that you place, and time the top
+again when you take them.
+
+On run 23's database, over the models' transitions and loads,
+``s_axi_wvalid`` needed 146 to 187 ps of hold after the clock edge at the
 block's pin at the fast corner, and 206 to 266 ps at the slow corner.
-``tx_valid``, behind a buffer since run 22, changes 376 to 503 ps after that
+``tx_valid``, behind a buffer since run 22, changed 376 to 503 ps after that
 edge at the fast corner and 586 to 792 ps after it at the slow corner.
+
+In the fast models, the largest hold an input needs after the clock edge at
+its pin is 200.6 ps in the base (``s_axil_rready``) and 193.3 ps in the
+revision (``s_axi_wdata[190]``). Pin by pin, the revision needs up to 31.1
+ps more than the base (``scan_in[30]``, 146.3 to 177.3 ps), 17.7 ps more at
+``s_axi_wdata[190]`` and up to 11 ps more at some ``s_axi_araddr`` and
+``rx_rd_tag`` bits, so a top that met hold at those pins with the base's
+models has to be timed again with the revision's.
 
 Hold inside the block
 ^^^^^^^^^^^^^^^^^^^^^
@@ -253,44 +317,64 @@ slow and fast models that rests on one, is therefore an estimate.
 Views of the final database
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
-The views of run 23's final database (SHA-256 ``69e1ac0bb67a``) were written
-on four threads in 41 to 46 s a corner, and the abstract in 4 s, on a machine
-shared with other jobs. The read-back check took 4.5 minutes, most of it
-reading the three SPEF files, and the whole target 11.5 minutes. The slack in each session is measured against the constraints without
-driving cells, so it is not the block's sign-off figure. The completion-timeout
-revision's views have not been written, and no top has read these views yet.
+``make views`` writes the base's views into ``build/views/`` and ``make
+views-timeout`` the revision's into ``build/views_timeout/``, each from its
+final database, one session a corner for the timing models. The views below
+are those of run 25's final database (SHA-256 ``842acb5acfcc``, flow of
+86f7057) and of the revision's run T6 (SHA-256 ``df3b2798e651``, 1c60643).
+Both passed ``views-check``, and ``views-interchange`` found that the
+revision's abstract and timing models replace the base's with nothing else
+changed: the same class, size, site and origin, 2,679 pins with the same
+directions, uses, layers and shapes, the same 12 blockage shapes, and in each
+corner's model the same 40 bus types, 2,677 pins and 5,296 arcs with their
+related clocks. The slack in each session is measured against the
+constraints without driving cells, so it is not the block's sign-off figure.
+No top has read these views yet.
 
 .. list-table::
    :header-rows: 1
 
    * - File
-     - Size
+     - Base, run 25
+     - Revision, run T6
    * - ``rls_initiator.lef``
      - 0.43 MB
+     - 0.43 MB
    * - ``rls_initiator_slow.lib``, ``_fast.lib``, ``_typ.lib``
-     - 7.4, 6.9 and 6.9 MB
+     - 7.4, 6.9 and 7.0 MB
+     - 6.9, 6.8 and 6.8 MB
    * - ``rls_initiator.v``
-     - 23.3 MB
+     - 23.4 MB
+     - 23.5 MB
    * - ``rls_initiator_CORNER.spef``
-     - 299 MB each
+     - 298 MB each
+     - 338 MB each
    * - ``rls_initiator_func.sdc``
+     - 1.2 MB
      - 1.2 MB
 
 .. list-table::
    :header-rows: 1
 
    * - Corner
-     - Setup WNS (ps)
-     - Hold WNS (ps)
+     - Base setup, hold WNS (ps)
+     - Revision setup, hold WNS (ps)
    * - slow
-     - +9.6
-     - +19.6
+     - +11.9, +14.2
+     - +5.1, -1.2
    * - fast
-     - +133.5
-     - +5.0
+     - +146.5, +6.1
+     - +123.2, -5.5
    * - typ
-     - +94.0
-     - +11.4
+     - +108.7, +12.9
+     - +84.0, +0.4
+
+Without driving cells the inputs switch in no time, and four of the
+revision's W data inputs then miss hold at the fast corner, by up to 5.5 ps
+(``s_axi_wdata[190]`` into ``w_in[254]``, through one input buffer and one
+hold pad). With the constraints' driving cells the flow reads +8.1 ps at
+those corners. These paths cross the block's pins, so your own drivers
+decide them, against the hold that the revision's models give (above).
 
 Checking the views
 ^^^^^^^^^^^^^^^^^^

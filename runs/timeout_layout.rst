@@ -468,3 +468,57 @@ threads, and a second closing repair closed the rest::
 
 Since 1c60643 the revision's route target runs the repair, the closing
 repair, this stage and the closing repair again, in that order (run T6).
+
+Run T6: the revision from make, with the closing stages
+-------------------------------------------------------
+
+Run T6 is ``make timeout-final`` on 1c60643 (whole-net pads, the repair on
+the routed database, the closing repair, the stage for late clock gate
+enables and the closing repair again), on eight threads, from 17:08 to
+17:54 UTC beside a CI rehearsal and the base's whole sign-off. Its base is
+run 25's final DEF (SHA-256 071ae12dc591...). Up to the repair on the
+routed database it repeats T4 exactly, and its closing stages repeat the
+trials above exactly:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Setup WNS, TNS at SS
+     - Hold WNS at FF
+   * - global route (stage report)
+     - -159.9 ps, -7,797.6 ps
+     - -7.9 ps
+   * - detailed route, before the repair
+     - -53.9 ps, -3,206.8 ps
+     - -2.6 ps
+   * - repair on the routed database, three rounds
+     - -11.4 ps, -286.9 ps
+     - +8.1 ps
+   * - closing repair
+     - -9.3 ps, -18.7 ps
+     - +8.1 ps
+   * - late clock gate enables: 2 gates moved, 5 nets routed again
+     - -1.9 ps, -9.6 ps
+     - +8.1 ps
+   * - closing repair
+     - +5.3 ps, 0
+     - +8.1 ps
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run T6
+   * - router markers on the filled routed database
+     - 0, and no wiring fault
+   * - routed cells, cell area
+     - 175,502, 27,914.5 um2 (71.2% of the free area)
+   * - utilization of the scan-inserted netlist
+     - 63.73% by the outline script, 63.75% by the floorplan check
+   * - SLVT share
+     - 10.6% of cells
+   * - routed stage report (constraints read after the wires)
+     - setup +5.1 ps at SS, hold +8.1 ps at FF
+   * - repair's record per corner
+     - SS setup +5.3 ps, hold +12.0 ps; FF setup +123.2 ps, hold +8.1 ps
