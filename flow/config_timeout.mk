@@ -33,3 +33,8 @@ export PORT_HOLD_PAD_SCOPE = port
 # After the repair on the routed database, a closing repair takes every
 # gain that a round can route (tools/hooks/eco_close.tcl).
 export ECO_CLOSE_ROUNDS = 3
+# The last closing repair aims hold at 10 ps at the fast corner. On run T6
+# the route check's session, on the extraction that sign-off reads, found
+# 2.2 ps less hold at FF than the repair's own (+5.9 against +8.1 ps), below
+# the top's margin of 6 ps.
+export ECO_CLOSE_HOLD_MARGIN = 10
