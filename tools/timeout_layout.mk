@@ -77,6 +77,7 @@ $(TIMEOUT_ROUTED_DEF): $(TIMEOUT_GRT_DEF)
 	$(TIMEOUT_ORFS) do-eco-close
 	$(TIMEOUT_ORFS) do-eco-enables
 	$(TIMEOUT_ORFS) do-eco-close
+	$(TIMEOUT_ORFS) do-eco-close-hold
 	$(TIMEOUT_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 	@mkdir -p $(TIMEOUT_RECORDS)
 	@echo "route: $$(grep -c 'violation type' $(TIMEOUT_ROUTE_DRC)) router DRC violations" | tee $(TIMEOUT_RECORDS)/route_markers.txt

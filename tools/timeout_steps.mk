@@ -1,6 +1,6 @@
 # Further steps of the completion-timeout revision, run under the flow's variables
 
-.PHONY: do-base-floorplan do-2_4_floorplan_pdn_from_base do-compare-floorplan do-eco-enables do-eco-close
+.PHONY: do-base-floorplan do-2_4_floorplan_pdn_from_base do-compare-floorplan do-eco-enables do-eco-close do-eco-close-hold
 
 # the base's floorplan from its final DEF, and its supply nets, shape by
 # shape, from its final database
@@ -29,3 +29,10 @@ do-eco-enables:
 do-eco-close:
 	cp $(RECORDS)/route_timing.txt $(RECORDS)/route_timing_pre_close.txt
 	$(OPENROAD_CMD) $(PROJECT_ROOT)/tools/hooks/eco_close.tcl 2>&1 | tee $(LOG_DIR)/5_2_eco_close.log; exit $${PIPESTATUS[0]}
+
+# The last closing repair, aiming hold at ECO_CLOSE_HOLD_MARGIN at the fast
+# corner in place of ECO_HOLD_MARGIN
+do-eco-close-hold:
+	cp $(RECORDS)/route_timing.txt $(RECORDS)/route_timing_pre_hold.txt
+	ECO_HOLD_MARGIN=$(ECO_CLOSE_HOLD_MARGIN) $(OPENROAD_CMD) $(PROJECT_ROOT)/tools/hooks/eco_close.tcl 2>&1 \
+	  | tee $(LOG_DIR)/5_2_eco_close_hold.log; exit $${PIPESTATUS[0]}
