@@ -327,6 +327,16 @@ a typical corner only, are estimates.
      - 26,079 (place)
      - 157,955 (place)
      - 16
+   * - T6, the revision with the closing stages, from make
+     - 1c60643, patch of b86f626, on run 25's base
+     - GDS, no router marker
+     - -159.9 (grt), +5.3 (routed; sign-off +3.4)
+     - -7,798 (grt), 0 (routed)
+     - -7.9 (grt), +8.1 (routed; sign-off +5.9)
+     - 2,446
+     - 27,915 (routed)
+     - 175,502 (routed)
+     - 16
 
 ``signoff.csv`` is written by the sign-off command's ``--record`` option
 (``make signoff``), not by hand: it holds the main figures of the whole run

@@ -522,3 +522,91 @@ trials above exactly:
      - setup +5.1 ps at SS, hold +8.1 ps at FF
    * - repair's record per corner
      - SS setup +5.3 ps, hold +12.0 ps; FF setup +123.2 ps, hold +8.1 ps
+
+Checks on run T6
+~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - ``make timeout-check-route``
+     - Fails on one item: FF hold +5.9 ps in the check's own session on
+       OpenRCX parasitics, 0.1 ps short of the top's margin of 6 ps (the
+       repair read +8.1 ps). It passes the floorplan comparison (all parts
+       equal to the base's), the router markers (none), the SLVT share
+       (10.6%), the routing of every signal net, both supply nets, SS setup
+       +3.4 ps (the repair read +5.3 ps), SS hold +11.3 ps and FF setup
+       +125.3 ps
+   * - ``make timeout-equivalence``
+     - Passes: the final netlist is proved equal to the patched RTL in 70 s
+       on four threads, 1,246 outputs and 2,550 macro pins compared
+   * - ``make views-timeout``, ``views-check``
+     - Written and read back; the check passes on the abstract, the three
+       timing models, the netlist, the constraints and the SPEF files
+   * - ``make views-interchange`` against run 25's views
+     - Passes: the revision's abstract and models replace the base's with
+       nothing else changed; its bad copy still fails with its two faults
+   * - ``signoff run signoff/rls_initiator_timeout.toml --only
+       frozen,slack,electrical -j 2``, with ``-D`` naming T6's build and
+       run 25's, from 17:55 to 18:45 UTC
+     - Passes its three checks: ``frozen`` 4 of 4 items (ports, pins, pin
+       order and outline equal to run 25's), ``electrical`` 13 of 13,
+       ``slack`` 42 of 42, with setup +3.4 ps at SS and hold +5.9 ps at FF
+       (below)
+
+Until 36fda42, ``make timeout-equivalence`` passed the patched RTL to the
+proof's make call as ``RTL_FILES``, which also names the base's synthesis
+inputs, so the call found the base's synthesis stamp changed and began to
+synthesize and lay out the base again with the revision's RTL. That was seen
+on this run's first try, stopped, and the base's build copied back from its
+rebuilt copy; the proof now takes its RTL as ``EQ_RTL_FILES``.
+
+Sign-off's verdict lines on T6::
+
+  PASS  frozen       4 of 4 items passed, 549 s
+  PASS  electrical   13 of 13 items passed, 2972 s
+  PASS  slack        42 of 42 items passed, 2984 s
+  figures: period_ns=0.68 setup_slack_ns=0.003414 hold_slack_ns=0.005933
+  SIGNOFF PARTIAL rls_initiator_timeout (not signed off): 3 passed; not run: lock, design, ...
+
+Setup and hold are met at every corner, but FF hold, +5.93 ps, is 0.07 ps
+short of the 6 ps that the block keeps for flat timing at the top, as the
+route check found.
+
+A last closing repair with a hold aim of its own
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The route check's session, on the OpenRCX extraction that sign-off reads,
+found 2.2 ps less hold at FF than the repair's own extraction (+5.9 against
++8.1 ps); on run 25 the two differed by 1.3 ps. On a copy of T6's repaired
+database, one more closing repair aiming at 10 ps of hold
+(``ECO_HOLD_MARGIN=10`` for that call alone) took one round, then the
+flow's fill and routed stages and the route check ran by their own targets
+on the copy:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - T6
+     - T6 with the last closing repair (copy)
+   * - repair's record, SS setup, FF hold
+     - +5.3 ps, +8.1 ps
+     - +5.3 ps, +10.0 ps
+   * - route check, SS setup, FF hold
+     - +3.4 ps, +5.9 ps (fails the 6 ps margin)
+     - +3.4 ps, +6.7 ps (passes)
+   * - routed cells
+     - 175,502
+     - 175,571
+   * - markers on the filled routed database
+     - 0
+     - 0
+
+Since 13862a5 the route target ends with that repair
+(``do-eco-close-hold``, ``ECO_CLOSE_HOLD_MARGIN = 10``). The run of make
+with it, which would be the revision's layout of record, has not run yet;
+T6 stays the latest layout that make built, and the copy is not a layout
+of record.
