@@ -287,8 +287,12 @@ Flat timing at a top reads a block's own hold paths 4 to 6 ps worse than the
 block alone. The block therefore keeps at least 6 ps of hold at the fast
 corner on its own: its route check fails below that, and the repair on the
 routed database aims at 8 ps. Run 25 reads +6.8 ps in sign-off's slack check,
-so you need no margin of your own for the block's inner paths. Paths across
-the block's pins are timed by your own constraints against the models.
+so you need no margin of your own for the block's inner paths with the base.
+The revision's run T6 reads +5.9 ps there, 0.1 ps short: with it, allow up to
+0.1 ps of hold at the top for the block's inner paths, or take the revision's
+views from its next layout, whose last repair aims at 10 ps of hold (a copy
+of T6 read +6.7 ps in the route check). Paths across the block's pins are
+timed by your own constraints against the models.
 
 What the models leave out
 ^^^^^^^^^^^^^^^^^^^^^^^^^

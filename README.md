@@ -30,16 +30,26 @@ records are in [runs/](runs/).
 The base was **signed off** on run 23: `signoff run signoff/rls_initiator.toml
 -j 8 --record` (RTL frozen at 2b90c05, flow of 468aeaa, configuration of
 c89f8fc) ended with SIGNOFF PASS, 28 checks passed and 6 not applicable
-(run records, "Whole sign-off"), and `runs/signoff.csv` holds its figures.
-Since then the flow times every session as sign-off does and pads the input
-ports for hold, and keeps 6 ps of hold at FF for flat timing at the top (run
-records, "Agreement of the flow's timing with sign-off, and the hold repair's
-size"). Run 25 (flow of 93d7c71) is the base's layout of record now. Its
-slack and electrical checks pass in sign-off, and **its whole sign-off has not
-run yet**. The completion-timeout revision's RTL is fixed and its layout is
-built from the base's database, and **it is not signed off**. `signoff/pending`
-is empty. Figures resting on the fakeram views, which have a typical corner
-only, are estimates.
+(run records, "Whole sign-off"). Since then the flow times every session as
+sign-off does, pads the input ports for hold and keeps 6 ps of hold at FF for
+flat timing at the top (run records, "Agreement of the flow's timing with
+sign-off, and the hold repair's size"). Run 25 (flow of 93d7c71) is the
+base's layout of record; make rebuilt it on eff8561 and again on 86f7057
+with the same final DEF (SHA-256 071ae12dc591...). BASE_WHOLE_SENTENCE
+
+The completion-timeout revision's RTL is fixed (b86f626), and its layout is
+built by make from the base's final database in the same outline and pins.
+Its run T6 (1c60643) routes with no router marker and meets setup and hold
+in the flow's own timing (+5.3 ps at SS, +8.1 ps at FF). Sign-off's
+frozen, slack and electrical checks pass on it (`--only
+frozen,slack,electrical`): ports, pins, pin order and outline equal the
+base's, setup is +3.4 ps at SS and hold +5.9 ps at FF, 0.1 ps short of the
+6 ps that the block keeps for the top. Since 13862a5 the route target ends
+with a closing repair that aims at 10 ps of hold, which took a copy of T6 to
++6.7 ps in the route check; make has not run the revision with it yet.
+**The revision is not signed off**: its whole sign-off has not run.
+`signoff/pending` is empty. Figures resting on the fakeram views, which have
+a typical corner only, are estimates.
 
 | Target (requirements) | Limit | Base `rls_initiator` | Revision `rls_initiator_timeout` |
 |---|---|---|---|
@@ -49,18 +59,18 @@ only, are estimates.
 | Testbench runs | all pass | 12 of 12 (run 23, whole sign-off, bench) | all pass on the patched copy (`make timeout-sim-all`); sign-off's bench check in CI |
 | Mutants, all modules / control | 85% / 70% | 29 of 30 / 19 of 20, two equivalent survivors argued (run 23, whole sign-off) | not run in a whole sign-off yet |
 | Coverage, lines / branches | 90% / 90% | 98.8% / 97.6% (run 23, whole sign-off) | not run in a whole sign-off yet |
-| Size | about 83,000 instances | 133,801 synthesized (run 23, whole sign-off); 176,988 routed (run 25) | 141,266 synthesized (b86f626, trial synthesis) |
-| core_clk at SS, routed and extracted | setup slack >= 0 in every mode | +16.7 ps (run 25, sign-off `--only slack`); +6.8 ps on run 23 | not met on its first route (run records, "Layout of the completion-timeout revision") |
-| Hold uncertainty 8 ps, at SS and FF | slack >= 0; 6 ps kept at FF for the top | +6.8 ps at FF (run 25, sign-off `--only slack`); +4.8 ps on run 23 | not yet measured on a routed layout |
-| SLVT share | at most 28% of cells | 11.7% (run 25, route check) | 10.3% at global route (first route) |
-| Utilization | 61% of the free area at the RTL freeze; the revision at most 66% | 60.86%, outline frozen at 2b90c05 | 63.73% by the outline script (first route, base of run 25) |
-| Outline | about 1.4:1; the revision in the base's | core 307.746 x 220.050 um (1.40), die 312.066 x 224.370 um | the base's; sign-off's frozen check passes on ports, pins, pin order and outline (run records, "Layout of the completion-timeout revision") |
-| Pins | W AXI4, E flits, S AXI4-Lite, clocks, scan; N none | all 2,677 on their edges (run 25, floorplan check) | taken from the base |
+| Size | about 83,000 instances | 133,801 synthesized (run 23, whole sign-off); 176,988 routed (run 25) | 141,266 synthesized (b86f626, trial synthesis); 175,502 routed (run T6) |
+| core_clk at SS, routed and extracted | setup slack >= 0 in every mode | +16.7 ps (run 25, sign-off `--only slack`); +6.8 ps on run 23 | +3.4 ps (run T6, sign-off `--only frozen,slack,electrical`); +5.3 ps in the flow's repair |
+| Hold uncertainty 8 ps, at SS and FF | slack >= 0; 6 ps kept at FF for the top | +6.8 ps at FF (run 25, sign-off `--only slack`); +4.8 ps on run 23 | +5.9 ps at FF (run T6, sign-off `--only frozen,slack,electrical`), 0.1 ps short of the 6 ps kept for the top; +6.7 ps in the route check on a copy of T6 with the last closing repair (not a layout of record) |
+| SLVT share | at most 28% of cells | 11.7% (run 25, route check) | 10.6% (run T6, routed stage report) |
+| Utilization | 61% of the free area at the RTL freeze; the revision at most 66% | 60.86%, outline frozen at 2b90c05 | 63.73% by the outline script, 63.75% by the floorplan check (CI on 86f7057); routed cells 71.2% (run T6) |
+| Outline | about 1.4:1; the revision in the base's | core 307.746 x 220.050 um (1.40), die 312.066 x 224.370 um | the base's, by the floorplan comparison on the routed DEF (run T6) |
+| Pins | W AXI4, E flits, S AXI4-Lite, clocks, scan; N none | all 2,677 on their edges (run 25, floorplan check) | taken from the base; sign-off's frozen check passes on ports, pins, pin order and outline against run 25 (run T6) |
 | Layers | signals M1 to M7, M8 and M9 supply | as required (run 23, whole sign-off, routing) | not judged yet |
-| Router DRC | none | none (runs 17 to 25) | not met on its first route |
+| Router DRC | none | none (runs 17 to 25) | none (run T6: 0 router markers on the filled routed database) |
 | Static IR drop | at most 3% per rail | 2.27% on VDD, 2.37% on VSS on run 23 (estimates: SRAM power from their views and the specification); not run on run 25, whose grid is the same | not run |
 | DRC and LVS | no class of error beyond a stock block's | both pass on run 23 (whole sign-off): DRC markers only in the rules that stock blocks break; LVS traced metal and vias to the cells' pins, as the kit has no LVS deck | not run |
-| Equivalence of the final netlist with the RTL | proved | proved on run 23 (whole sign-off, equiv and rtl); CI on every change | not run on a final netlist yet |
+| Equivalence of the final netlist with the RTL | proved | proved on run 23 (whole sign-off, equiv and rtl); CI on every change | proved on run T6's final netlist against the patched RTL (`make timeout-equivalence`: 1,246 outputs and 2,550 macro pins, 70 s) |
 | Completion-timeout revision's growth | at most 8.1% more cell area | | +4.89% in trial synthesis (b86f626) |
 
 ## Status
@@ -74,29 +84,43 @@ Closed:
 - The flow at full size to GDS, with every timing session reading the
   constraints after the wires, extraction with the kit's via resistance, the
   input ports padded once for hold, and 8 ps of hold aimed at the fast corner
-  on the routed database; the hand-off views of both revisions from make.
+  on the routed database; the hand-off views from make.
 - The project's own checks: floorplan and scan targets, the route check
   (router markers, unrouted nets, supply, SLVT share, and its own timing
   session at each corner, which agreed with sign-off within 0.1 ps on run
   24), scan shift through all 32 chains, the four-state reset simulation of
   the final netlist, its equivalence with the RTL, and the check that the
   revision's abstract and timing models replace the base's.
-- The whole sign-off on run 23: SIGNOFF PASS in 3 h 42 min on eight cores.
+- The base's whole sign-off: SIGNOFF PASS on run 23 in 3 h 42 min on eight
+  cores. BASE_STATUS_LINE
 - The cause of the route check's old disagreement with sign-off and of the
   hold repair's size (run records, "Agreement of the flow's timing with
   sign-off, and the hold repair's size").
 - The completion-timeout revision's RTL: the arrival-window path fixed at its
-  cause with both fixed latencies unchanged (b86f626), its trial synthesis at
-  +4.89%, and its layout built by make from the base's database in the same
-  outline and pins.
+  cause with both fixed latencies unchanged (b86f626), and its trial
+  synthesis at +4.89%.
+- The revision's layout, built by make from the base's database in the same
+  outline and pins: run T6 (1c60643) routes with no router marker, meets setup
+  and hold in the flow's own timing, and keeps the revision at 63.7% of the
+  free area. The repair's last setup misses were cut by a closing repair
+  that routes every gain, and the R head gate's enable, whose gates the placer
+  had left 90 um from the gate, by a stage that moves them onto it (run
+  records, "Layout of the completion-timeout revision").
 
 Open:
 
-- The whole sign-off of run 25 and of the revision, and `make signoff` from a
-  clean clone with both; the time of two whole runs side by side is not
-  measured yet.
-- The revision's first route misses setup and leaves router markers (run
-  records, "Layout of the completion-timeout revision").
+- The revision's whole sign-off, its views and checks on run T6
+  (equivalence, scan shift, four-state simulation), its integration notes,
+  and `make signoff` from a clean clone with both revisions; the time of two
+  whole runs side by side is not measured yet, so release 1.0 is not made.
+- The revision's FF hold on run T6 is +5.9 ps in sign-off, under the 6 ps
+  kept for the top; the route target's last closing repair (13862a5) mends
+  it on a copy of T6, and make has not laid the revision out with it yet
+  (run records, "Layout of the completion-timeout revision").
+- The revision's global route overflows at the south ends of the bank-group
+  channels (about 2,300 against 267 in the base) and its detailed route
+  leaves markers there on some runs (T1 and T3) and none on others (T2, T4
+  and T6); its M6 use across the bank rows reaches 115% at global route.
 - Size: 133,801 synthesized cells (whole sign-off on run 23) at `STREAMS` = 16,
   the lowest legal value, against about 83,000 planned (run records, "Sizing
   STREAMS at the first synthesis"). No function was cut to reduce it.
@@ -136,7 +160,9 @@ GDS. It then runs the base's final netlist's equivalence with the RTL and its
 scan shift and four-state simulations beside the revision's synthesis, growth
 check, placement on the base's floorplan and floorplan check. The revision's
 route, route check and equivalence run in `make signoff`, not in CI, because
-its detailed route alone takes over 25 minutes. Each project check has a
+its detailed route alone takes over 25 minutes. `.ci/run` took 69 min on a clean
+checkout of eff8561 and 77 min on 86f7057 (its synthesis kept from the
+earlier build), each beside other layout and sign-off runs. Each project check has a
 bad-input case that must fail. Other targets:
 
 | Target | What it does |
