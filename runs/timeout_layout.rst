@@ -610,3 +610,15 @@ Since 13862a5 the route target ends with that repair
 with it, which would be the revision's layout of record, has not run yet;
 T6 stays the latest layout that make built, and the copy is not a layout
 of record.
+
+Picture of run T6
+~~~~~~~~~~~~~~~~~
+
+``runs/layout_timeout_route.png`` draws the cells of T6's routed DEF with
+``scripts/placement_picture.py`` (generated, committed with its
+generator), coloured as the README's picture of the base. Beside the base's,
+it shows cells of the AXI4 port (red) at the south ends of the bank-group
+channels, among the banks' own (green), where the global route overflows
+(above); in the base those ends hold mostly the banks' cells. The nets of
+the congested gcells there are chiefly the banks' data registers, their
+macro pins and the AXI4 port's R input and R entry registers.
