@@ -17,7 +17,9 @@ placed ten times by the GPU top. A completion-timeout revision,
 Cells of the routed layout of run 23, drawn by `scripts/placement_picture.py`:
 macros in grey, the AXI4 port in red, the splitters and stream table in
 yellow, issue in violet, the releaser in pink, the reassembly channels in
-green, the RX parser in cyan and the TX framer in blue.
+green, the RX parser in cyan and the TX framer in blue. The revision's
+routed run T6 is drawn alike in
+[runs/layout_timeout_route.png](runs/layout_timeout_route.png).
 
 The specification is in [doc/](doc/): the plan (sizes, clocks, reset, test,
 floorplan), the interface specification (ports, flits, registers, ordering), the
