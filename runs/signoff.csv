@@ -7,16 +7,16 @@ rls_initiator,bench_rready_read_gbps,94.12
 rls_initiator,bench_rx_credit_turnaround_cycles,2
 rls_initiator,bench_same_id_read_gbps,94.12
 rls_initiator,bench_write_gbps,94.12
-rls_initiator,cell_area_um2,28152.6
+rls_initiator,cell_area_um2,27855.4
 rls_initiator,core_area_um2,67719.5
 rls_initiator,die_area_um2,70018.2
 rls_initiator,excepted_endpoints,64
 rls_initiator,exceptions,7
-rls_initiator,hold_slack_ns,0.004802
+rls_initiator,hold_slack_ns,0.006752
 rls_initiator,max_delays_ns,0.68
 rls_initiator,period_ns,0.68
-rls_initiator,power_mw,200.521
-rls_initiator,setup_slack_ns,0.00683
+rls_initiator,power_mw,199.447
+rls_initiator,setup_slack_ns,0.016747
 rls_initiator,synth_cells,133801
 rls_initiator,timed_endpoints,171710
-rls_initiator,wire_length_um,1.91346e+06
+rls_initiator,wire_length_um,1.90373e+06

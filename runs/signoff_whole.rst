@@ -1,9 +1,59 @@
 Whole sign-off
 ==============
 
-The sign-off command ran whole five times, each time on the RTL frozen at
-2b90c05. The fifth run, on run 23, ended with SIGNOFF PASS; the first four
-did not end.
+The sign-off command ran whole six times, each time on the RTL frozen at
+2b90c05. The fifth run, on run 23, and the sixth, on run 25, ended with
+SIGNOFF PASS; the first four did not end.
+
+Run 25, whole
+-------------
+
+``signoff run signoff/rls_initiator.toml -j 8 --record``, the command of
+``make signoff``, ran from a clean checkout of eff8561 with ``-D flow=``
+naming a copy of run 25's final DEF, GDS and synthesized netlist as make
+rebuilt them on eff8561 (final DEF SHA-256 071ae12dc591..., the same file
+that make wrote again on 86f7057), and a ``--out`` folder of its own, from
+15:33 UTC for 4 h 17 min of wall time, beside a CI rehearsal and the revision's
+layout runs. It wrote ``runs/signoff.csv``. The verdict lines as printed,
+with the notes but one left out::
+
+  N/A   frozen       the configuration freezes nothing
+  PASS  lock         2 of 2 items passed, 0 s
+  N/A   rebuilt      no [[rebuilt]] view is listed
+  N/A   antenna      the kit has no antenna rules
+  PASS  design       14 of 14 items passed, 125 s
+  PASS  size         2 of 2 items passed, 154 s
+  PASS  placement    4 of 4 items passed, 224 s
+  PASS  structure    7 of 7 items passed, 257 s
+  PASS  equiv        6 of 6 items passed, 624 s
+  PASS  grid         7 of 7 items passed, 781 s
+  PASS  bench        16 of 16 items passed, 791 s
+  PASS  coverage     3 of 3 items passed, 924 s
+  PASS  crossings    4 of 4 items passed, 972 s
+  PASS  lvs          7 of 7 items passed, 1953 s
+  PASS  rtl          6 of 6 items passed, 1975 s
+  PASS  electrical   13 of 13 items passed, 3799 s
+  PASS  parasitics   3 of 3 items passed, 3816 s
+  PASS  corners      11 of 11 items passed, 3830 s
+  PASS  slack        42 of 42 items passed, 3833 s
+  PASS  gatesim      24 of 24 items passed, 4342 s
+  PASS  macros       19 of 19 items passed, 4375 s
+  PASS  power        4 of 4 items passed, 4712 s
+  PASS  ir           2 of 2 items passed, 5599 s
+  PASS  drc          3 of 3 items passed, 5978 s
+  PASS  mutants      2 of 2 items passed, 6359 s
+  PASS  routing      6 of 6 items passed, 6639 s
+  PASS  exceptions   3 of 3 items passed, 15403 s
+  PASS  clocks       16 of 16 items passed, 15406 s
+  PASS  constrained  19 of 19 items passed, 15407 s
+          note: timed by set_max_delay alone, with no port budget: cfg_rst_n, core_rst_n
+  PASS  sdc          23 of 23 items passed, 15412 s
+  N/A   levels       no macro is a hardened block with a gds and no netlist
+  PASS  goals        3 of 3 items passed, 0 s
+  N/A   faults       no [[fault]] is listed for this run
+  N/A   record       21 figures were written to runs/signoff.csv, not compared
+  figures: bench_read_gbps=94.12 bench_write_gbps=94.12 bench_cycles=6630 bench_same_id_read_gbps=94.12 bench_rready_read_gbps=94.12 bench_request_latency_cycles=8 bench_response_latency_cycles=10 bench_rx_credit_turnaround_cycles=2 synth_cells=1.338e+05 die_area_um2=70018 core_area_um2=67720 cell_area_um2=27855 wire_length_um=1.9037e+06 power_mw=199.45 period_ns=0.68 setup_slack_ns=0.016747 hold_slack_ns=0.006752 timed_endpoints=1.7171e+05 exceptions=7 excepted_endpoints=64 max_delays_ns=0.68
+  SIGNOFF PASS rls_initiator: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
 Run 23, whole
 -------------

@@ -37,7 +37,11 @@ sign-off does, pads the input ports for hold and keeps 6 ps of hold at FF for
 flat timing at the top (run records, "Agreement of the flow's timing with
 sign-off, and the hold repair's size"). Run 25 (flow of 93d7c71) is the
 base's layout of record; make rebuilt it on eff8561 and again on 86f7057
-with the same final DEF (SHA-256 071ae12dc591...). BASE_WHOLE_SENTENCE
+with the same final DEF (SHA-256 071ae12dc591...). Its whole sign-off (`signoff run signoff/rls_initiator.toml
+-j 8 --record`, from a clean checkout of eff8561 on a copy of that build)
+ended with **SIGNOFF PASS** in 4 h 17 min, with setup +16.7 ps at SS and hold
++6.8 ps at FF (run records, "Whole sign-off"), and wrote its figures to
+`runs/signoff.csv`.
 
 The completion-timeout revision's RTL is fixed (b86f626), and its layout is
 built by make from the base's final database in the same outline and pins.
@@ -62,8 +66,8 @@ a typical corner only, are estimates.
 | Mutants, all modules / control | 85% / 70% | 29 of 30 / 19 of 20, two equivalent survivors argued (run 23, whole sign-off) | not run in a whole sign-off yet |
 | Coverage, lines / branches | 90% / 90% | 98.8% / 97.6% (run 23, whole sign-off) | not run in a whole sign-off yet |
 | Size | about 83,000 instances | 133,801 synthesized (run 23, whole sign-off); 176,988 routed (run 25) | 141,266 synthesized (b86f626, trial synthesis); 175,502 routed (run T6) |
-| core_clk at SS, routed and extracted | setup slack >= 0 in every mode | +16.7 ps (run 25, sign-off `--only slack`); +6.8 ps on run 23 | +3.4 ps (run T6, sign-off `--only frozen,slack,electrical`); +5.3 ps in the flow's repair |
-| Hold uncertainty 8 ps, at SS and FF | slack >= 0; 6 ps kept at FF for the top | +6.8 ps at FF (run 25, sign-off `--only slack`); +4.8 ps on run 23 | +5.9 ps at FF (run T6, sign-off `--only frozen,slack,electrical`), 0.1 ps short of the 6 ps kept for the top; +6.7 ps in the route check on a copy of T6 with the last closing repair (not a layout of record) |
+| core_clk at SS, routed and extracted | setup slack >= 0 in every mode | +16.7 ps (run 25, whole sign-off); +6.8 ps on run 23 | +3.4 ps (run T6, sign-off `--only frozen,slack,electrical`); +5.3 ps in the flow's repair |
+| Hold uncertainty 8 ps, at SS and FF | slack >= 0; 6 ps kept at FF for the top | +6.75 ps at FF (run 25, whole sign-off); +4.8 ps on run 23 | +5.9 ps at FF (run T6, sign-off `--only frozen,slack,electrical`), 0.1 ps short of the 6 ps kept for the top; +6.7 ps in the route check on a copy of T6 with the last closing repair (not a layout of record) |
 | SLVT share | at most 28% of cells | 11.7% (run 25, route check) | 10.6% (run T6, routed stage report) |
 | Utilization | 61% of the free area at the RTL freeze; the revision at most 66% | 60.86%, outline frozen at 2b90c05 | 63.73% by the outline script, 63.75% by the floorplan check (CI on 86f7057); routed cells 71.2% (run T6) |
 | Outline | about 1.4:1; the revision in the base's | core 307.746 x 220.050 um (1.40), die 312.066 x 224.370 um | the base's, by the floorplan comparison on the routed DEF (run T6) |
@@ -94,7 +98,7 @@ Closed:
   the final netlist, its equivalence with the RTL, and the check that the
   revision's abstract and timing models replace the base's.
 - The base's whole sign-off: SIGNOFF PASS on run 23 in 3 h 42 min on eight
-  cores. BASE_STATUS_LINE
+  cores. SIGNOFF PASS on run 25 in 4 h 17 min, beside other runs.
 - The cause of the route check's old disagreement with sign-off and of the
   hold repair's size (run records, "Agreement of the flow's timing with
   sign-off, and the hold repair's size").
