@@ -125,3 +125,12 @@ timeout-check-route: $(TIMEOUT_ROUTED_DEF)
 	$(TIMEOUT_ORFS) CHECK_DEF=$(TIMEOUT_ROUTED_DEF) ROUTE_DRC_REPORT=$(TIMEOUT_ROUTE_MARKERS) \
 	  ROUTE_TIMING_RECORD=$(TIMEOUT_RECORDS)/route_timing.txt CHECK_SPEF=$(TIMEOUT_FLOW_BUILD)/route_check.spef \
 	  OPENROAD=$(OPENROAD) do-check-route
+
+# Scan shift through every chain and the four-state reset run on the
+# revision's final netlist, with the chains as strung again after its clock
+# tree, in a build folder of its own; each with its bad input, which must fail.
+TIMEOUT_GATESIM_BUILD = $(PROJECT_ROOT)/build/gatesim_timeout
+.PHONY: timeout-gatesim
+timeout-gatesim: $(TIMEOUT_FINAL_DEF)
+	$(MAKE) -j1 scan-sim scan-sim-bad xsim xsim-bad GATESIM_DEF=$(TIMEOUT_FINAL_DEF) \
+	  GATESIM_BUILD=$(TIMEOUT_GATESIM_BUILD) GATESIM_CHAINS=$(TIMEOUT_RESULTS)/scan_order.tsv
