@@ -63,29 +63,50 @@ formal:
 # Every result of both revisions from a clean checkout to GDS, the hand-off
 # views, the project's own checks, and both whole sign-offs, which record
 # their figures in runs/signoff.csv. It runs outside CI, for most of a day's
-# session; run it alone. The revision's sign-off starts SIGNOFF_STAGGER
-# seconds after the base's, so that the two runs' timing sessions, which hold
-# most of the memory, do not overlap. SIGNOFF_FLAGS=--release applies the
-# release bars to both.
-SIGNOFF_JOBS ?= 8
-SIGNOFF_STAGGER ?= 3000
+# session; run it alone. The base's sign-off starts as soon as its layout is
+# built and runs beside the revision's layout; the revision's sign-off starts
+# once that is built, about an hour later, when the base's run has left the
+# timing sessions that hold most of its memory. The project's own checks of
+# both revisions run once the base's sign-off has ended. Each sign-off's main
+# process holds 11 to 15 GB through the whole run; with the revision's run at
+# six jobs and the route check beside, the two runs overran the machine's
+# 48 GB (run records, "Whole sign-off"). Sign-off's constraint audits, which
+# take most of a whole run, use one thread each. SIGNOFF_FLAGS=--release
+# applies the release bars to both; sign-off then compares the figures with
+# those that runs/signoff.csv holds and refuses to record in the same run, so
+# a release run goes without --record, after a recorded run of the same
+# layouts.
+SIGNOFF_JOBS ?= 6
+TIMEOUT_SIGNOFF_JOBS ?= 4
 SIGNOFF_FLAGS ?=
+SIGNOFF_RECORD = $(if $(filter --release,$(SIGNOFF_FLAGS)),,--record)
 
-.PHONY: signoff-base signoff-timeout
+.PHONY: signoff-base signoff-timeout signoff-base-checks signoff-revision signoff-checks
 
 signoff:
-	$(MAKE) -j1 final timeout-final
+	$(MAKE) -j1 final
+	$(MAKE) -j2 signoff-base-checks signoff-revision
+
+signoff-base-checks:
+	$(MAKE) -j1 signoff-base
+	$(MAKE) -j1 signoff-checks
+
+signoff-revision:
+	$(MAKE) -j1 timeout-final
+	$(MAKE) -j1 signoff-timeout
+
+signoff-checks:
+	$(MAKE) -j1 check-floorplan check-route check-route-timing-bad clock-report
+	$(MAKE) -j1 timeout-check-floorplan timeout-check-route
 	$(MAKE) -j1 views views-timeout views-check views-interchange
-	$(MAKE) -j1 check-floorplan check-route check-route-timing-bad clock-report timeout-check-floorplan timeout-check-route
 	$(MAKE) -j1 equivalence EQ_PLACED_DEF=$(FINAL_DEF)
 	$(MAKE) -j1 timeout-equivalence
 	$(MAKE) -j1 scan-sim xsim GATESIM_DEF=$(FINAL_DEF)
+	$(MAKE) -j1 timeout-gatesim
 	$(MAKE) -j1 timeout-synth timeout-sim-all
-	$(MAKE) -j2 signoff-base signoff-timeout
 
 signoff-base:
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --record $(SIGNOFF_FLAGS)
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) $(SIGNOFF_FLAGS)
 
 signoff-timeout:
-	sleep $(SIGNOFF_STAGGER)
-	signoff run $(TIMEOUT_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --record $(SIGNOFF_FLAGS)
+	signoff run $(TIMEOUT_SIGNOFF_CONFIG) -j $(TIMEOUT_SIGNOFF_JOBS) $(SIGNOFF_RECORD) $(SIGNOFF_FLAGS)
