@@ -337,6 +337,16 @@ a typical corner only, are estimates.
      - 27,915 (routed)
      - 175,502 (routed)
      - 16
+   * - T7, the revision with the last closing repair's hold aim, from make
+     - 1646d0f, patch of b86f626, on run 25's base
+     - GDS, no router marker
+     - -159.9 (grt), +5.3 (routed; route check +3.4)
+     - -7,798 (grt), 0 (routed)
+     - -7.9 (grt), +10.0 (routed; route check +6.7)
+     - 2,446
+     - 27,918 (routed)
+     - 175,571 (routed)
+     - 16
 
 ``signoff.csv`` is written by the sign-off command's ``--record`` option
 (``make signoff``), not by hand: it holds the main figures of the whole run
@@ -349,7 +359,7 @@ The records, by title:
 - "Global route and the spread of placed timing": runs 5 to 8
 - "Routing the full design": runs 9 to 23
 - "Agreement of the flow's timing with sign-off, and the hold repair's size": runs 24 and 25
-- "Layout of the completion-timeout revision": runs T1 to T6 of the revision and the closing repair
+- "Layout of the completion-timeout revision": runs T1 to T7 of the revision and the closing repair
 - "Whole sign-off": the sign-off command whole on run 23 (SIGNOFF PASS) and on runs 15, 18, 19 and 22 (not ended), and its checks between them
 - "Function checks on the RTL": the sign-off command's function checks
 - "Trial synthesis of the completion-timeout revision": the revision's cell area against the base's

@@ -606,10 +606,8 @@ on the copy:
      - 0
 
 Since 13862a5 the route target ends with that repair
-(``do-eco-close-hold``, ``ECO_CLOSE_HOLD_MARGIN = 10``). The run of make
-with it, which would be the revision's layout of record, has not run yet;
-T6 stays the latest layout that make built, and the copy is not a layout
-of record.
+(``do-eco-close-hold``, ``ECO_CLOSE_HOLD_MARGIN = 10``). The copy is not a
+layout of record; run T7 below is make's run with it.
 
 Picture of run T6
 ~~~~~~~~~~~~~~~~~
@@ -622,3 +620,66 @@ channels, among the banks' own (green), where the global route overflows
 (above); in the base those ends hold mostly the banks' cells. The nets of
 the congested gcells there are chiefly the banks' data registers, their
 macro pins and the AXI4 port's R input and R entry registers.
+
+Run T7: the revision's layout of record
+---------------------------------------
+
+Run T7 is ``make timeout-final`` on 1646d0f in the main checkout's build, on
+eight threads, from 21:03 to 21:50 UTC, beside the base's whole sign-off
+run under the release bars. Its base is run 25's final DEF (SHA-256
+071ae12dc591...). The revision's placement was already built from the same
+inputs, so the run started at the clock tree. Up to the last closing
+repair it repeats T6 exactly (global route: setup -159.9 ps, hold -7.9 ps,
+175,203 cells, M6 worst cut 115%; closing repairs: setup -9.3 ps, then +5.3
+ps), and the last closing repair repeats the trial on the copy of T6
+exactly:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run T7
+   * - final DEF
+     - SHA-256 b8f6d4abf3c1...
+   * - router markers on the filled routed database
+     - 0, and no wiring fault
+   * - routed cells, cell area
+     - 175,571, 27,918.4 um2
+   * - utilization of the scan-inserted netlist
+     - 63.73% by the outline script (the netlist is T6's)
+   * - SLVT share
+     - 10.6% of cells
+   * - routed stage report (constraints read after the wires)
+     - setup +5.1 ps at SS, hold +10.0 ps at FF
+   * - repair's record per corner
+     - SS setup +5.3 ps, hold +12.0 ps; FF setup +123.2 ps, hold +10.0 ps
+   * - ``make timeout-check-route``, from 21:56 UTC beside both whole
+       sign-offs
+     - Passes every item: the floorplan comparison (outline, rows, tracks,
+       22 macros, 10,595 taps, 2,679 pins, 23 blockages and both supply
+       nets equal to the base's), no router marker, SLVT 10.6%, every signal
+       net routed, both supply nets connected, SS setup +3.4 ps and hold
+       +11.3 ps, FF setup +126.1 ps and hold +6.7 ps, which keeps the top's
+       margin of 6 ps
+
+Checks on run T7
+~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - ``make timeout-equivalence``
+     - Passes: the final netlist is proved equal to the patched RTL
+       (verdict EQUIVALENT) in 73 s on four threads and 4.1 GB, 1,246
+       outputs and 2,550 macro pins compared, the 22 SRAMs as boxes
+   * - ``make timeout-gatesim`` (941981e), 1 min 50 s
+     - Passes: the chain trace finds all 42,407 scan flops on the 32
+       chains of the chain file (longest 1,365), and the simulation
+       shifts a pattern through every chain with no mismatch and no
+       unknown bit (``SCAN PASS``); the four-state run from X finds no
+       unknown control output after either reset (``XSIM PASS``). Both
+       bad inputs fail as they must: two swapped scan inputs break chain 7
+       (600 flops on no chain), and the AXI4 port's reset register tied
+       inactive leaves ``s_axi_awready`` unknown
