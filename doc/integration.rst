@@ -233,8 +233,9 @@ registers on both sides of the pins are clocked together. A top that reaches
 the block's pins together with its own registers misses hold at the block's
 inputs by about the tree's delay. The figures below are from the models of
 run 25's final database (SHA-256 ``842acb5acfcc``) and of the revision's run
-T6 (SHA-256 ``df3b2798e651``), rising edge, from the smallest to the largest
-clock pin transition of the models' tables.
+T7 (SHA-256 ``9aa3cc17ec9f``), rising edge, from the smallest to the largest
+clock pin transition of the models' tables. T7's figures round to those of
+the revision's earlier run T6.
 
 .. list-table::
    :header-rows: 1
@@ -286,13 +287,14 @@ Hold inside the block
 Flat timing at a top reads a block's own hold paths 4 to 6 ps worse than the
 block alone. The block therefore keeps at least 6 ps of hold at the fast
 corner on its own: its route check fails below that, and the repair on the
-routed database aims at 8 ps. Run 25 reads +6.8 ps in sign-off's slack check,
-so you need no margin of your own for the block's inner paths with the base.
-The revision's run T6 reads +5.9 ps there, 0.1 ps short: with it, allow up to
-0.1 ps of hold at the top for the block's inner paths, or take the revision's
-views from its next layout, whose last repair aims at 10 ps of hold (a copy
-of T6 read +6.7 ps in the route check). Paths across the block's pins are
-timed by your own constraints against the models.
+routed database aims at 8 ps (the revision's last repair at 10 ps). Run 25
+reads +6.8 ps in sign-off's slack check, and the revision's run T7 reads
++6.7 ps in sign-off's slack check (the worst hold path of its FF reports, in
+a whole run that passed the check but did not end) and in the route check,
+so you need no margin of your own for the block's inner paths with either
+revision's views. The revision's earlier run T6 read +5.9 ps and is not
+delivered. Paths across the block's pins are timed by your own constraints
+against the models.
 
 What the models leave out
 ^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -325,7 +327,7 @@ Views of the final database
 views-timeout`` the revision's into ``build/views_timeout/``, each from its
 final database, one session a corner for the timing models. The views below
 are those of run 25's final database (SHA-256 ``842acb5acfcc``, flow of
-86f7057) and of the revision's run T6 (SHA-256 ``df3b2798e651``, 1c60643).
+86f7057) and of the revision's run T7 (SHA-256 ``9aa3cc17ec9f``, 1646d0f).
 Both passed ``views-check``, and ``views-interchange`` found that the
 revision's abstract and timing models replace the base's with nothing else
 changed: the same class, size, site and origin, 2,679 pins with the same
@@ -340,7 +342,7 @@ No top has read these views yet.
 
    * - File
      - Base, run 25
-     - Revision, run T6
+     - Revision, run T7
    * - ``rls_initiator.lef``
      - 0.43 MB
      - 0.43 MB
@@ -365,19 +367,20 @@ No top has read these views yet.
      - Revision setup, hold WNS (ps)
    * - slow
      - +11.9, +14.2
-     - +5.1, -1.2
+     - +5.1, 0.0
    * - fast
      - +146.5, +6.1
-     - +123.2, -5.5
+     - +122.7, -6.0
    * - typ
      - +108.7, +12.9
-     - +84.0, +0.4
+     - +88.6, +0.8
 
-Without driving cells the inputs switch in no time, and four of the
-revision's W data inputs then miss hold at the fast corner, by up to 5.5 ps
-(``s_axi_wdata[190]`` into ``w_in[254]``, through one input buffer and one
-hold pad). With the constraints' driving cells the flow reads +8.1 ps at
-those corners. These paths cross the block's pins, so your own drivers
+Without driving cells the inputs switch in no time, and three of the
+revision's W data inputs then miss hold at the fast corner, by up to 6.0 ps
+(``s_axi_wdata[190]`` into ``w_in[254]``; then ``s_axi_wdata[221]`` and
+``[198]``, by 4.1 and 3.3 ps), as on run T6 (four, by up to 5.5 ps). With
+the constraints' driving cells no path misses: the worst hold of the block
+at the fast corner is then +6.7 ps (route check). These paths cross the block's pins, so your own drivers
 decide them, against the hold that the revision's models give (above).
 
 Checking the views

@@ -220,11 +220,29 @@ the base's database (``VIEWS_TIMEOUT_RESULTS`` and ``VIEWS_TIMEOUT_DIR``) into
 8.4 minutes and passed, and ``make views-interchange`` passed against the
 base's views, as both must on the same database.
 
+The revision's views of run T7
+------------------------------
+
+On the main checkout's build, from 01:39 UTC on 72daad4 (flow and views of
+1646d0f), ``make views-timeout views-check views-interchange`` took 16
+minutes beside the revision's whole sign-off. ``views-timeout`` wrote every
+view of run T7's final database (SHA-256 ``9aa3cc17ec9f``), one session a
+corner for the timing models, and read them back; ``views-check`` then read
+back both revisions' folders and passed (the GDS check: 319,090 instances in
+the GDS and the database, 2,679 pin labels inside their shapes); and
+``views-interchange`` passed against run 25's views: the same class, size
+(312.066 by 224.37 um), site and origin, 2,679 pins of which 2 supply pins,
+with the same directions, uses, layers and shapes, 12 blockage shapes in
+each, and in each corner's model 40 bus types, 2,677 pins and 5,296 arcs
+(5,081 related to ``core_clk``, 211 to ``cfg_clk``, 4 to none). The models'
+area, which the script does not compare, is 52,665.376 in the base and
+52,736.279 in the revision. Each session's own slack, on the constraints
+without driving cells, is in the integration notes, "Views of the final
+database".
+
 Not yet run
 -----------
 
-- The revision's own views, read-back and interchange check, which wait for
-  its final database, DEF and GDS.
 - No top has read the views of either revision. The interchange check judges
   the files, not a top's use of them.
 - The GDS check ties the GDS to its database by cell counts and pin labels,
