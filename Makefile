@@ -60,53 +60,58 @@ timeout-function:
 formal:
 	sby -f -d build/formal/arrival_queue_depth tb/formal/arrival_queue_depth.sby
 
-# Every result of both revisions from a clean checkout to GDS, the hand-off
-# views, the project's own checks, and both whole sign-offs, which record
-# their figures in runs/signoff.csv. It runs outside CI, for most of a day's
-# session; run it alone. The base's sign-off starts as soon as its layout is
-# built and runs beside the revision's layout; the revision's sign-off starts
-# once that is built, about an hour later, when the base's run has left the
-# timing sessions that hold most of its memory. The project's own checks of
-# both revisions run once the base's sign-off has ended. Each sign-off's main
-# process holds 11 to 15 GB through the whole run; with the revision's run at
-# six jobs and the route check beside, the two runs overran the machine's
-# 48 GB (run records, "Whole sign-off"). Sign-off's constraint audits, which
-# take most of a whole run, use one thread each. SIGNOFF_FLAGS=--release
-# applies the release bars to both; sign-off then compares the figures with
-# those that runs/signoff.csv holds and refuses to record in the same run, so
-# a release run goes without --record, after a recorded run of the same
-# layouts.
-SIGNOFF_JOBS ?= 6
-TIMEOUT_SIGNOFF_JOBS ?= 4
+# Each revision's results from a clean checkout to GDS, its hand-off views,
+# the project's own checks on it, and its whole sign-off, which records its
+# figures in runs/signoff.csv: `make signoff-base` and `make signoff-timeout`,
+# each run alone in a session of its own, outside CI. The revision's target
+# builds the base's layout first if it is missing, since its layout starts
+# from the base's final database. `make signoff` runs the two one after the
+# other, which takes longer than one session.
+#
+# The two whole sign-offs do not fit side by side on this machine (15 cores,
+# 48 GB): each run's main process holds 11 to 18 GB for the whole run and its
+# timing sessions 4 to 5 GB each. With both at six jobs, 42 minutes apart, and
+# the route check beside, the machine ran out of memory and the revision's run
+# was killed; with the revision's at four jobs, 64 minutes after the base's,
+# both fitted (44.5 GB at most), but the revision's run then reached its
+# constraint audits, which take about three and a half hours on one thread
+# each, only 3 h 12 min in (run records, "Whole sign-off").
+#
+# SIGNOFF_FLAGS=--release applies the release bars; sign-off then compares
+# the figures with those that runs/signoff.csv holds and refuses to record in
+# the same run, so a release run goes without --record, after a recorded run
+# of the same layouts.
+SIGNOFF_JOBS ?= 8
 SIGNOFF_FLAGS ?=
 SIGNOFF_RECORD = $(if $(filter --release,$(SIGNOFF_FLAGS)),,--record)
 
-.PHONY: signoff-base signoff-timeout signoff-base-checks signoff-revision signoff-checks
+.PHONY: signoff-base signoff-timeout signoff-run-base signoff-run-timeout
 
 signoff:
-	$(MAKE) -j1 final
-	$(MAKE) -j2 signoff-base-checks signoff-revision
-
-signoff-base-checks:
 	$(MAKE) -j1 signoff-base
-	$(MAKE) -j1 signoff-checks
-
-signoff-revision:
-	$(MAKE) -j1 timeout-final
 	$(MAKE) -j1 signoff-timeout
 
-signoff-checks:
-	$(MAKE) -j1 check-floorplan check-route check-route-timing-bad clock-report
-	$(MAKE) -j1 timeout-check-floorplan timeout-check-route
-	$(MAKE) -j1 views views-timeout views-check views-interchange
-	$(MAKE) -j1 equivalence EQ_PLACED_DEF=$(FINAL_DEF)
-	$(MAKE) -j1 timeout-equivalence
-	$(MAKE) -j1 scan-sim xsim GATESIM_DEF=$(FINAL_DEF)
-	$(MAKE) -j1 timeout-gatesim
-	$(MAKE) -j1 timeout-synth timeout-sim-all
-
 signoff-base:
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) $(SIGNOFF_FLAGS)
+	$(MAKE) -j1 final
+	$(MAKE) -j1 check-floorplan check-route check-route-timing-bad clock-report
+	$(MAKE) -j1 views views-bad
+	$(MAKE) -j1 equivalence equivalence-bad EQ_PLACED_DEF=$(FINAL_DEF)
+	$(MAKE) -j1 scan-sim scan-sim-bad xsim xsim-bad GATESIM_DEF=$(FINAL_DEF)
+	$(MAKE) -j1 signoff-run-base
 
 signoff-timeout:
-	signoff run $(TIMEOUT_SIGNOFF_CONFIG) -j $(TIMEOUT_SIGNOFF_JOBS) $(SIGNOFF_RECORD) $(SIGNOFF_FLAGS)
+	$(MAKE) -j1 final
+	$(MAKE) -j1 timeout-final
+	$(MAKE) -j1 timeout-check-floorplan timeout-check-floorplan-bad timeout-check-route
+	$(MAKE) -j1 views views-timeout views-check views-bad views-interchange views-interchange-bad
+	$(MAKE) -j1 timeout-equivalence
+	$(MAKE) -j1 timeout-gatesim
+	$(MAKE) -j1 timeout-synth timeout-sim-all
+	$(MAKE) -j1 signoff-run-timeout
+
+# the whole sign-off runs alone, on layouts already built
+signoff-run-base:
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) $(SIGNOFF_FLAGS)
+
+signoff-run-timeout:
+	signoff run $(TIMEOUT_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) $(SIGNOFF_FLAGS)
