@@ -349,8 +349,11 @@ a typical corner only, are estimates.
      - 16
 
 ``signoff.csv`` is written by the sign-off command's ``--record`` option
-(``make signoff``), not by hand: it holds the main figures of the whole run
-on run 23, which a later whole run's ``record`` check compares within 2%.
+(``make signoff-base``, ``make signoff-timeout``), not by hand: it holds the
+main figures of the base's recorded whole run on run 25, which a later whole
+run's ``record`` check compares within 2% (all 23 items equal in the release
+run on run 25). It has no row of the revision yet, as no whole run of the
+revision has ended.
 
 The records, by title:
 
@@ -360,7 +363,7 @@ The records, by title:
 - "Routing the full design": runs 9 to 23
 - "Agreement of the flow's timing with sign-off, and the hold repair's size": runs 24 and 25
 - "Layout of the completion-timeout revision": runs T1 to T7 of the revision and the closing repair
-- "Whole sign-off": the sign-off command whole on run 23 (SIGNOFF PASS) and on runs 15, 18, 19 and 22 (not ended), and its checks between them
+- "Whole sign-off": the sign-off command whole on the base (runs 23 and 25, SIGNOFF PASS, and run 25 again under the release bars, SIGNOFF PASS; runs 15, 18, 19 and 22, not ended) and twice on the revision's run T7 (killed for memory, and stopped before its constraint audits ended), with the measure of two whole runs side by side
 - "Function checks on the RTL": the sign-off command's function checks
 - "Trial synthesis of the completion-timeout revision": the revision's cell area against the base's
 - "Scan shift and four-state simulations": the gate-level checks on the placed netlist of 3328004

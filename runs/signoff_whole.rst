@@ -1,9 +1,209 @@
 Whole sign-off
 ==============
 
-The sign-off command ran whole six times, each time on the RTL frozen at
-2b90c05. The fifth run, on run 23, and the sixth, on run 25, ended with
-SIGNOFF PASS; the first four did not end.
+The sign-off command ran whole seven times on the base, each time on the RTL
+frozen at 2b90c05: on run 23 and twice on run 25 it ended with SIGNOFF PASS,
+the second time on run 25 under the release bars; the first four runs did not
+end. On the completion-timeout revision it ran whole twice, on run T7, beside
+the base's release run: the first was killed when the machine ran out of
+memory, and the second had not ended when it was stopped (below).
+
+Run 25 under the release bars
+-----------------------------
+
+``make signoff-base SIGNOFF_JOBS=6 SIGNOFF_FLAGS=--release``, which ran
+``signoff run signoff/rls_initiator.toml -j 6 --release``, ran in the main
+checkout at 1646d0f (the Makefile's release option not yet committed; it is
+in 7c97129) on run 25's build (final DEF SHA-256 071ae12dc591...), from
+21:14 UTC for 4 h 18 min of wall time, beside run T7's layout and both of the
+revision's whole runs. With ``--release`` the command refuses ``--record``
+(``SIGNOFF ERROR: CI and releases compare figures with the record; write it
+in a run of your own``) and compares the run's figures with those that
+``runs/signoff.csv`` holds, which run 25's recorded whole run wrote. The
+verdict lines as printed, with the notes left out::
+
+  PASS  lock         2 of 2 items passed, 0 s
+  N/A   frozen       the configuration freezes nothing
+  N/A   rebuilt      no [[rebuilt]] view is listed
+  N/A   antenna      the kit has no antenna rules
+  PASS  size         2 of 2 items passed, 117 s
+  PASS  placement    4 of 4 items passed, 149 s
+  PASS  design       14 of 14 items passed, 181 s
+  PASS  structure    7 of 7 items passed, 186 s
+  PASS  grid         7 of 7 items passed, 363 s
+  PASS  equiv        6 of 6 items passed, 1078 s
+  PASS  crossings    4 of 4 items passed, 1236 s
+  PASS  rtl          6 of 6 items passed, 1924 s
+  PASS  lvs          7 of 7 items passed, 2450 s
+  PASS  coverage     3 of 3 items passed, 2754 s
+  PASS  bench        16 of 16 items passed, 2776 s
+  PASS  electrical   13 of 13 items passed, 3322 s
+  PASS  parasitics   3 of 3 items passed, 3332 s
+  PASS  corners      11 of 11 items passed, 3348 s
+  PASS  slack        42 of 42 items passed, 3349 s
+  PASS  power        4 of 4 items passed, 3521 s
+  PASS  macros       19 of 19 items passed, 4139 s
+  PASS  gatesim      24 of 24 items passed, 4201 s
+  PASS  ir           2 of 2 items passed, 4530 s
+  PASS  routing      6 of 6 items passed, 6328 s
+  PASS  drc          3 of 3 items passed, 7596 s
+  PASS  mutants      2 of 2 items passed, 7905 s
+  PASS  exceptions   3 of 3 items passed, 15438 s
+  PASS  constrained  19 of 19 items passed, 15442 s
+  PASS  clocks       16 of 16 items passed, 15443 s
+  PASS  sdc          23 of 23 items passed, 15448 s
+  N/A   levels       no macro is a hardened block with a gds and no netlist
+  PASS  goals        3 of 3 items passed, 0 s
+  N/A   faults       no [[fault]] is listed for this run
+  PASS  record       23 of 23 items passed, 0 s
+  figures: bench_read_gbps=94.12 bench_write_gbps=94.12 bench_cycles=6630 bench_same_id_read_gbps=94.12 bench_rready_read_gbps=94.12 bench_request_latency_cycles=8 bench_response_latency_cycles=10 bench_rx_credit_turnaround_cycles=2 synth_cells=1.338e+05 die_area_um2=70018 core_area_um2=67720 cell_area_um2=27855 wire_length_um=1.9037e+06 power_mw=199.45 period_ns=0.68 setup_slack_ns=0.016747 hold_slack_ns=0.006752 timed_endpoints=1.7171e+05 exceptions=7 excepted_endpoints=64 max_delays_ns=0.68
+  SIGNOFF PASS rls_initiator: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Every figure equals the recorded run's, and ``record`` passed on all 23
+items. The notes were those of the recorded run below: the SRAM paths and
+the power and drop are estimates, the DRC deck ran on 148 of 736 windows
+(109,279 markers in the 16 rules that stock blocks break), ASAP7 has no LVS
+deck, and the mutant survivors are 13 and 104. The release bars add nothing
+else for this design: ``signoff/pending`` is empty and no ``[[fault]]`` is
+listed.
+
+Run T7 of the revision, whole
+-----------------------------
+
+Both whole runs of the revision judged run T7 (final DEF SHA-256
+b8f6d4abf3c1..., built by ``make timeout-final`` on 1646d0f; run records,
+"Layout of the completion-timeout revision") in the main checkout's build,
+with the configuration of 1646d0f, whose ``[frozen]`` start is run 25's
+final DEF.
+
+The first, ``signoff run signoff/rls_initiator_timeout.toml -j 6 --record``,
+started at 21:56 UTC from a ``make -j2`` of the sign-off target and a chain
+of the project's checks (an uncommitted form of 7c97129), 42 minutes after
+the base's release run above. At 22:15 the kernel's out-of-memory killer
+ended its main process, then resident at 16.2 GB, with the machine's used
+memory at 46.7 GB of 48 (sampled every 30 s with ``free``): beside it ran the
+base's run (main process 11 GB, two constraint audits of 4.0 and 2.3 GB, the
+IR drop session 1.9 GB, DRC windows), the revision's own two timing sessions
+(4.7 and 3.2 GB) and a Verilator build (1 GB), and the route check of run
+T7 (4.5 GB). It had printed::
+
+  PASS  lock         2 of 2 items passed, 0 s
+  PASS  size         2 of 2 items passed, 187 s
+  PASS  design       14 of 14 items passed, 211 s
+  PASS  structure    7 of 7 items passed, 272 s
+  PASS  grid         7 of 7 items passed, 355 s
+  PASS  placement    4 of 4 items passed, 396 s
+  PASS  frozen       4 of 4 items passed, 1177 s
+
+The second, ``make signoff-timeout SIGNOFF_JOBS=4`` (``signoff run
+signoff/rls_initiator_timeout.toml -j 4 --record``), started at 22:18, 64
+minutes after the base's release run, with nothing else beside it but that
+run until 01:32, the revision's gate-level simulations and equivalence proof
+(4 minutes, from 22:25), its views (16 minutes, from 01:39) and one short
+timing session. The machine's used memory peaked at 44.5 GB at 22:44, and
+the run's main process reached 18.0 GB. At four jobs its Verilator builds
+(bench, coverage, the gate-level simulation and the mutants) held the slots
+for hours: the bench check ended at 11,191 s, the timing sessions ran from
+about 7,300 s, and the constraint audits began only at 01:30 (11,600 s),
+where the base's begin about 2,800 s in and take about 3.5 hours. When
+this record was written, at 02:45 UTC (4 h 27 min in), it had printed the
+lines below, with the mutants, routing, DRC and the constraint audits still
+running or waiting; the session's end stops it before its audits can end::
+
+  N/A   rebuilt      no [[rebuilt]] view is listed
+  PASS  lock         2 of 2 items passed, 0 s
+  N/A   antenna      the kit has no antenna rules
+  PASS  design       14 of 14 items passed, 187 s
+  PASS  size         2 of 2 items passed, 223 s
+  PASS  structure    7 of 7 items passed, 292 s
+  PASS  frozen       4 of 4 items passed, 1175 s
+  PASS  equiv        6 of 6 items passed, 2060 s
+  PASS  grid         7 of 7 items passed, 2337 s
+  PASS  lvs          7 of 7 items passed, 3551 s
+  PASS  placement    4 of 4 items passed, 7349 s
+  PASS  rtl          6 of 6 items passed, 7448 s
+  PASS  crossings    4 of 4 items passed, 7591 s
+  PASS  bench        16 of 16 items passed, 11191 s
+  PASS  electrical   13 of 13 items passed, 11516 s
+  PASS  parasitics   3 of 3 items passed, 11521 s
+  PASS  slack        42 of 42 items passed, 11536 s
+  PASS  corners      11 of 11 items passed, 11536 s
+  PASS  coverage     3 of 3 items passed, 11816 s
+  PASS  power        4 of 4 items passed, 11904 s
+  PASS  macros       19 of 19 items passed, 12666 s
+  FAIL  gatesim      22 of 24 items passed, 13445 s
+          fail synth/test=errors,timeout_wrap: fails from seed3: BENCH FAIL: timeout_wrap, 1 errors, after: [     0] errors: core_clk 0.680 ns, cfg_clk 1.360 ns; see build/signoff/rls_initiator_timeout/gatesim/synth/run.test=errors,timeout_wrap.seed3.log
+          fail final/test=errors,timeout_wrap: fails from seed3: BENCH FAIL: timeout_wrap, 1 errors, after: [     0] errors: core_clk 0.680 ns, cfg_clk 1.360 ns; see build/signoff/rls_initiator_timeout/gatesim/final/run.test=errors,timeout_wrap.seed3.log
+  PASS  ir           2 of 2 items passed, 13447 s
+
+``gatesim`` fails on one testbench run, ``errors,timeout_wrap``, from
+stimulus seed 3, on the synthesized and on the final netlist alike: read tag
+51 is sent twice with generation 15, which that run's check forbids (a tag's
+generation may skip in the timeout tests but never repeat). The same run
+fails on the patched RTL in sign-off's own RTL bench build with
+``+verilator+seed+3``, with initial values of zeros, ones or random
+(``+verilator+rand+reset+0``, ``1`` and ``2``); it passes with seeds 1 and 2
+(random initial values) and 4 to 13 (zeros), and ``timeout_wrap`` alone
+passes with seed 3 and with seeds 4 to 11.
+The fault is therefore in the revision's RTL or its testbench, not in the
+netlists; its cause is not found yet. In the issue stage a tag's advanced
+generation is written back two cycles after its allocation, so a tag that is
+allocated twice within two cycles repeats its generation; a tag returned
+twice, once at its expiry and once more, could be claimed again while it
+still waits in the allocation pipeline. That is a reading of the RTL, not
+verified. ``signoff/pending`` lists the item.
+
+The ``ir`` check's own logs give the worst static drop: 19.3 mV on VDD
+(2.76% of 0.7 V) and 16.8 mV on VSS (2.40%), against 2.35% and 2.31% on run
+25; estimates, as the SRAMs' power is what their views and the
+specification state.
+
+Its slack check passed all 42 items. The worst paths in that check's
+reports, func mode (shift reads the same hold and more setup): setup +3.4
+ps at SS, +85.0 ps at TT and +126.1 ps at FF; hold +11.3 ps at SS, +14.6 ps
+at TT and +6.7 ps at FF, equal to the route check's figures. The run wrote
+no report figures and no ``runs/signoff.csv`` row, as it did not end.
+
+Two whole runs side by side
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Jobs
+     - Start, end (UTC)
+     - Beside it
+     - Machine's used memory at most
+     - Outcome
+   * - run 25, release bars
+     - 6
+     - 21:14, 01:32 (4 h 18 min)
+     - run T7's layout on 8 threads until 21:50, then both revision runs
+     - 33.8 GB with the layout; 46.7 GB and 44.5 GB with the revision's
+       runs (below)
+     - SIGNOFF PASS
+   * - T7, first
+     - 6
+     - 21:56, 22:15
+     - the base's run and the route check of T7
+     - 46.7 GB
+     - killed for memory after 19 minutes
+   * - T7, second
+     - 4
+     - 22:18, not ended
+     - the base's run until 01:32
+     - 44.5 GB
+     - 20 checks passed and one failed by 02:45; its constraint audits,
+       begun at 01:30, cannot end within the session
+
+Each run's main process holds 11 to 18 GB for the whole run, and each
+timing session, constraint audit or routing window 2 to 7.5 GB, so two runs
+in their first hours do not fit in 48 GB; at four jobs the second fits but
+reaches its constraint audits, which run on one thread each for about 3.5
+hours, only three hours in. ``make signoff`` therefore runs each revision's
+sign-off alone, from its own target (``make signoff-base``, ``make
+signoff-timeout``), each in a session of its own.
 
 Run 25, whole
 -------------

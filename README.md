@@ -43,18 +43,29 @@ ended with **SIGNOFF PASS** in 4 h 17 min, with setup +16.7 ps at SS and hold
 +6.8 ps at FF (run records, "Whole sign-off"), and wrote its figures to
 `runs/signoff.csv`.
 
+Run 25 passed whole sign-off again under the release bars (`make
+signoff-base SIGNOFF_FLAGS=--release`, `-j 6`, in the main checkout at
+1646d0f beside the revision's runs): **SIGNOFF PASS** in 4 h 18 min, 29
+checks passed, its figures equal to the recorded ones in all 23 items of
+`record` (run records, "Whole sign-off").
+
 The completion-timeout revision's RTL is fixed (b86f626), and its layout is
 built by make from the base's final database in the same outline and pins.
-Its run T6 (1c60643) routes with no router marker and meets setup and hold
-in the flow's own timing (+5.3 ps at SS, +8.1 ps at FF). Sign-off's
-frozen, slack and electrical checks pass on it (`--only
-frozen,slack,electrical`): ports, pins, pin order and outline equal the
-base's, setup is +3.4 ps at SS and hold +5.9 ps at FF, 0.1 ps short of the
-6 ps that the block keeps for the top. Since 13862a5 the route target ends
-with a closing repair that aims at 10 ps of hold, which took a copy of T6 to
-+6.7 ps in the route check; make has not run the revision with it yet.
-**The revision is not signed off**: its whole sign-off has not run.
-`signoff/pending` is empty. Figures resting on the fakeram views, which have
+Run T7 (`make timeout-final` on 1646d0f) is its layout of record: no router
+marker, 175,571 cells, and the route check passing every item, with setup
++3.4 ps at SS and hold +6.7 ps at FF, which keeps the 6 ps that the block
+leaves for flat timing at the top (run records, "Layout of the
+completion-timeout revision"). Its whole sign-off (`signoff run
+signoff/rls_initiator_timeout.toml -j 4 --record`, from 22:18 UTC beside the
+base's release run) had passed 20 checks by 02:45, frozen, equiv, rtl, lvs,
+bench, coverage, electrical, slack and ir among them, with setup +3.4 ps and
+hold +6.7 ps in the slack check's reports, and had **failed one, gatesim**:
+the testbench run `errors,timeout_wrap` from stimulus seed 3 sends a read
+tag twice with one generation, on both netlists and on the patched RTL
+alike, cause not found yet (run records, "Whole sign-off"). Its constraint
+audits began only at 01:30 and cannot end within the session. **The
+revision is not signed off**: no whole run of it has ended, and
+`runs/signoff.csv` has no row of its name yet. `signoff/pending` lists the revision's gatesim failure. Figures resting on the fakeram views, which have
 a typical corner only, are estimates.
 
 | Target (requirements) | Limit | Base `rls_initiator` | Revision `rls_initiator_timeout` |
@@ -62,21 +73,21 @@ a typical corner only, are estimates.
 | Read and write throughput, sustained | 94.0 GB/s each | 94.12 GB/s each (run 23, whole sign-off, bench `workload`) | 94.12 GB/s each (patch of b86f626, `make timeout-sim-all`) |
 | Request accepted to flit out | within 8 cycles | 8 cycles (run 23, whole sign-off, bench `latency`) | 8 cycles (patch of b86f626, bench `latency`) |
 | Head-of-stream beat to R data | within 10 cycles | 10 cycles (as above) | 10 cycles (as above) |
-| Testbench runs | all pass | 12 of 12 (run 23, whole sign-off, bench) | all pass on the patched copy (`make timeout-sim-all`); sign-off's bench check in CI |
-| Mutants, all modules / control | 85% / 70% | 29 of 30 / 19 of 20, two equivalent survivors argued (run 23, whole sign-off) | not run in a whole sign-off yet |
-| Coverage, lines / branches | 90% / 90% | 98.8% / 97.6% (run 23, whole sign-off) | not run in a whole sign-off yet |
-| Size | about 83,000 instances | 133,801 synthesized (run 23, whole sign-off); 176,988 routed (run 25) | 141,266 synthesized (b86f626, trial synthesis); 175,502 routed (run T6) |
-| core_clk at SS, routed and extracted | setup slack >= 0 in every mode | +16.7 ps (run 25, whole sign-off); +6.8 ps on run 23 | +3.4 ps (run T6, sign-off `--only frozen,slack,electrical`); +5.3 ps in the flow's repair |
-| Hold uncertainty 8 ps, at SS and FF | slack >= 0; 6 ps kept at FF for the top | +6.75 ps at FF (run 25, whole sign-off); +4.8 ps on run 23 | +5.9 ps at FF (run T6, sign-off `--only frozen,slack,electrical`), 0.1 ps short of the 6 ps kept for the top; +6.7 ps in the route check on a copy of T6 with the last closing repair (not a layout of record) |
-| SLVT share | at most 28% of cells | 11.7% (run 25, route check) | 10.6% (run T6, routed stage report) |
-| Utilization | 61% of the free area at the RTL freeze; the revision at most 66% | 60.86%, outline frozen at 2b90c05 | 63.73% by the outline script, 63.75% by the floorplan check (CI on 86f7057); routed cells 71.2% (run T6) |
-| Outline | about 1.4:1; the revision in the base's | core 307.746 x 220.050 um (1.40), die 312.066 x 224.370 um | the base's, by the floorplan comparison on the routed DEF (run T6) |
-| Pins | W AXI4, E flits, S AXI4-Lite, clocks, scan; N none | all 2,677 on their edges (run 25, floorplan check) | taken from the base; sign-off's frozen check passes on ports, pins, pin order and outline against run 25 (run T6) |
-| Layers | signals M1 to M7, M8 and M9 supply | as required (run 23, whole sign-off, routing) | not judged yet |
-| Router DRC | none | none (runs 17 to 25) | none (run T6: 0 router markers on the filled routed database) |
-| Static IR drop | at most 3% per rail | 2.27% on VDD, 2.37% on VSS on run 23 (estimates: SRAM power from their views and the specification); not run on run 25, whose grid is the same | not run |
-| DRC and LVS | no class of error beyond a stock block's | both pass on run 23 (whole sign-off): DRC markers only in the rules that stock blocks break; LVS traced metal and vias to the cells' pins, as the kit has no LVS deck | not run |
-| Equivalence of the final netlist with the RTL | proved | proved on run 23 (whole sign-off, equiv and rtl); CI on every change | proved on run T6's final netlist against the patched RTL (`make timeout-equivalence`: 1,246 outputs and 2,550 macro pins, 70 s) |
+| Testbench runs | all pass | 12 of 12 (run 23, whole sign-off, bench); 16 of 16 bench items on run 25 under the release bars | all pass on the patched copy (`make timeout-sim-all`); sign-off's bench check 16 of 16 items (run T7, whole run not ended), C1, C2 and L3 among them |
+| Mutants, all modules / control | 85% / 70% | 29 of 30 / 19 of 20, two equivalent survivors argued (run 23, and run 25 under the release bars) | not judged yet: the mutants had not ended in the whole run on T7 |
+| Coverage, lines / branches | 90% / 90% | 98.8% / 97.6% (run 23, and run 25 under the release bars) | passed, 3 of 3 items (run T7, whole run not ended, which wrote no figures) |
+| Size | about 83,000 instances | 133,801 synthesized (run 23, whole sign-off); 176,988 routed (run 25) | 141,266 synthesized (b86f626, trial synthesis); 175,571 routed (run T7) |
+| core_clk at SS, routed and extracted | setup slack >= 0 in every mode | +16.7 ps (run 25, whole sign-off, and again under the release bars); +6.8 ps on run 23 | +3.4 ps (run T7: sign-off's slack check, 42 of 42 items, in the whole run not ended, and the route check); +5.3 ps in the flow's repair |
+| Hold uncertainty 8 ps, at SS and FF | slack >= 0; 6 ps kept at FF for the top | +6.75 ps at FF (run 25, whole sign-off, and again under the release bars); +4.8 ps on run 23 | +6.7 ps at FF (run T7: sign-off's slack check in the whole run not ended, and the route check); +10.0 ps in the flow's repair |
+| SLVT share | at most 28% of cells | 11.7% (run 25, route check) | 10.6% (run T7, route check) |
+| Utilization | 61% of the free area at the RTL freeze; the revision at most 66% | 60.86%, outline frozen at 2b90c05 | 63.73% by the outline script, 63.75% by the floorplan check (CI on 86f7057); routed cells 71.2% (run T7) |
+| Outline | about 1.4:1; the revision in the base's | core 307.746 x 220.050 um (1.40), die 312.066 x 224.370 um | the base's: sign-off's frozen check and the floorplan comparison on the routed DEF (run T7) |
+| Pins | W AXI4, E flits, S AXI4-Lite, clocks, scan; N none | all 2,677 on their edges (run 25, floorplan check) | taken from the base; sign-off's frozen check passes on ports, pins, pin order and outline against run 25 (run T7, 4 of 4 items, in the whole run not ended) |
+| Layers | signals M1 to M7, M8 and M9 supply | as required (run 23, and run 25 under the release bars, routing) | not judged yet: the routing check had not ended in the whole run on T7 |
+| Router DRC | none | none (runs 17 to 25) | none (run T7: 0 router markers on the filled routed database) |
+| Static IR drop | at most 3% per rail | 2.35% on VDD, 2.31% on VSS (run 25 under the release bars; estimates: SRAM power from their views and the specification) | 2.76% on VDD, 2.40% on VSS (run T7, sign-off's ir check, 2 of 2 items, in the whole run not ended; estimates as for the base) |
+| DRC and LVS | no class of error beyond a stock block's | both pass on run 23 and on run 25 under the release bars: DRC markers only in the rules that stock blocks break; LVS traced metal and vias to the cells' pins, as the kit has no LVS deck | LVS passes (run T7, 7 of 7 items, in the whole run not ended); DRC not judged yet |
+| Equivalence of the final netlist with the RTL | proved | proved on run 23 and run 25 (whole sign-off, equiv and rtl); CI on every change | proved on run T7's final netlist against the patched RTL (`make timeout-equivalence`: 1,246 outputs and 2,550 macro pins, 73 s); sign-off's equiv and rtl checks pass (run T7, whole run not ended) |
 | Completion-timeout revision's growth | at most 8.1% more cell area | | +4.89% in trial synthesis (b86f626) |
 
 ## Status
@@ -98,7 +109,9 @@ Closed:
   the final netlist, its equivalence with the RTL, and the check that the
   revision's abstract and timing models replace the base's.
 - The base's whole sign-off: SIGNOFF PASS on run 23 in 3 h 42 min on eight
-  cores. SIGNOFF PASS on run 25 in 4 h 17 min, beside other runs.
+  cores. SIGNOFF PASS on run 25 in 4 h 17 min, beside other runs, and again
+  under the release bars in 4 h 18 min on six jobs, its figures equal to the
+  record.
 - The cause of the route check's old disagreement with sign-off and of the
   hold repair's size (run records, "Agreement of the flow's timing with
   sign-off, and the hold repair's size").
@@ -106,27 +119,45 @@ Closed:
   cause with both fixed latencies unchanged (b86f626), and its trial
   synthesis at +4.89%.
 - The revision's layout, built by make from the base's database in the same
-  outline and pins: run T6 (1c60643) routes with no router marker, meets setup
-  and hold in the flow's own timing, and keeps the revision at 63.7% of the
-  free area. The repair's last setup misses were cut by a closing repair
-  that routes every gain, and the R head gate's enable, whose gates the placer
-  had left 90 um from the gate, by a stage that moves them onto it (run
+  outline and pins: run T7 (1646d0f) routes with no router marker, passes
+  every item of the route check with +3.4 ps of setup at SS and +6.7 ps of
+  hold at FF, and keeps the revision at 63.7% of the free area. The repair's
+  last setup misses were cut by a closing repair that routes every gain, the
+  R head gate's enable, whose gates the placer had left 90 um from the gate,
+  by a stage that moves them onto it, and the FF hold that the route check
+  found 0.1 ps short on run T6 by a last closing repair aiming at 10 ps (run
   records, "Layout of the completion-timeout revision").
+- The revision's own checks on run T7: equivalence with the patched RTL,
+  scan shift through all 32 chains, the four-state reset run, its views with
+  their read-back, and the check that its abstract and timing models replace
+  run 25's (run records, "Layout of the completion-timeout revision" and
+  "Hand-off views of both revisions"); its integration notes.
 
 Open:
 
-- The revision's whole sign-off, its views and checks on run T6
-  (equivalence, scan shift, four-state simulation), its integration notes,
-  and `make signoff` from a clean clone with both revisions; the time of two
-  whole runs side by side is not measured yet, so release 1.0 is not made.
-- The revision's FF hold on run T6 is +5.9 ps in sign-off, under the 6 ps
-  kept for the top; the route target's last closing repair (13862a5) mends
-  it on a copy of T6, and make has not laid the revision out with it yet
-  (run records, "Layout of the completion-timeout revision").
+- The revision's testbench run `errors,timeout_wrap` fails from stimulus
+  seed 3 (sign-off's gatesim check on both netlists, and the patched RTL with
+  `+verilator+seed+3`): read tag 51 is sent twice with generation 15. The
+  cause is not found; a reading of the issue stage suggests a tag allocated
+  twice within the two cycles that its generation takes to be written back,
+  which a double return of an expired tag could cause. Listed in
+  `signoff/pending`; the fix, if it is in the RTL, needs the revision laid
+  out again.
+- The revision's whole sign-off: no whole run of it has ended. On run T7 the
+  first was killed when the machine ran out of memory beside the base's
+  release run and the route check; the second had passed 20 checks and
+  failed gatesim by 02:45 UTC, its mutants, routing, DRC and constraint
+  audits not ended, and the session's end stops it (run records, "Whole sign-off"). Until a whole
+  run ends with SIGNOFF PASS the revision is not signed off.
+- `make signoff` with both revisions does not fit one session: the two whole
+  runs do not fit side by side in 48 GB at a pace that ends within 6.5 hours
+  (run records, "Whole sign-off"), so each revision has its own target
+  (`make signoff-base`, `make signoff-timeout`). Neither has run from a clean
+  clone yet, and release 1.0 is not made.
 - The revision's global route overflows at the south ends of the bank-group
   channels (about 2,300 against 267 in the base) and its detailed route
-  leaves markers there on some runs (T1 and T3) and none on others (T2, T4
-  and T6); its M6 use across the bank rows reaches 115% at global route.
+  leaves markers there on some runs (T1 and T3) and none on others (T2, T4,
+  T6 and T7); its M6 use across the bank rows reaches 115% at global route.
 - Size: 133,801 synthesized cells (whole sign-off on run 23) at `STREAMS` = 16,
   the lowest legal value, against about 83,000 planned (run records, "Sizing
   STREAMS at the first synthesis"). No function was cut to reduce it.
@@ -165,7 +196,7 @@ the routed database, the route check at each corner, the final database and
 GDS. It then runs the base's final netlist's equivalence with the RTL and its
 scan shift and four-state simulations beside the revision's synthesis, growth
 check, placement on the base's floorplan and floorplan check. The revision's
-route, route check and equivalence run in `make signoff`, not in CI, because
+route, route check and equivalence run in `make signoff-timeout`, not in CI, because
 its detailed route alone takes over 25 minutes. `.ci/run` took 69 min on a clean
 checkout of eff8561 and 77 min on 86f7057 (its synthesis kept from the
 earlier build), each beside other layout and sign-off runs. Each project check has a
@@ -187,7 +218,10 @@ bad-input case that must fail. Other targets:
 | `make equivalence`, `make timeout-equivalence`, `make scan-sim`, `make xsim` (and `-bad`) | the gate-level checks |
 | `make views`, `make views-timeout`, `make views-check`, `make views-interchange` (and `-bad`) | the hand-off views of both revisions, their check, and the check that the revision's abstract and timing models replace the base's |
 | `make timeout-synth`, `make timeout-sim-all` | the revision's trial synthesis and testbench runs |
-| `make signoff` | both revisions from a clean checkout to GDS, their views and the project's checks, then both whole sign-offs with `--record`, the revision's starting `SIGNOFF_STAGGER` seconds after the base's (outside CI; not yet measured with both, one whole run took 3 h 42 min; run it alone). `SIGNOFF_FLAGS=--release` applies the release bars |
+| `make signoff-base`, `make signoff-timeout` | one revision from a clean checkout to GDS (the revision's builds the base's layout first), its views and the project's checks with their bad inputs, then its whole sign-off with `--record` on `SIGNOFF_JOBS` (8) jobs; each alone, in a session of its own, outside CI. The base's whole run took 3 h 42 min alone on run 23 and 4 h 17 to 4 h 18 min beside other runs on run 25. `SIGNOFF_FLAGS=--release` applies the release bars and drops `--record`, which sign-off refuses beside it, so the figures are compared with `runs/signoff.csv` |
+| `make signoff` | both of the above, one after the other: longer than one session |
+| `make signoff-run-base`, `make signoff-run-timeout` | the whole sign-off alone, on layouts already built |
+| `make timeout-gatesim` | scan shift and the four-state reset run on the revision's final netlist, with their bad inputs |
 
 `build/` holds every result and is not committed; link it to a scratch disk
 before the first run. Each stage is redone when the content of its inputs
