@@ -106,7 +106,7 @@ the run's main process reached 18.0 GB. At four jobs its Verilator builds
 for hours: the bench check ended at 11,191 s, the timing sessions ran from
 about 7,300 s, and the constraint audits began only at 01:30 (11,600 s),
 where the base's begin about 2,800 s in and take about 3.5 hours. When
-this record was written, at 02:45 UTC (4 h 27 min in), it had printed the
+this record was written, at 02:25 UTC (4 h 7 min in), it had printed the
 lines below, with the mutants, routing, DRC and the constraint audits still
 running or waiting; the session's end stops it before its audits can end::
 
@@ -194,7 +194,7 @@ Two whole runs side by side
      - 22:18, not ended
      - the base's run until 01:32
      - 44.5 GB
-     - 20 checks passed and one failed by 02:45; its constraint audits,
+     - 20 checks passed and one failed by 02:25; its constraint audits,
        begun at 01:30, cannot end within the session
 
 Each run's main process holds 11 to 18 GB for the whole run, and each

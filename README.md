@@ -57,7 +57,7 @@ marker, 175,571 cells, and the route check passing every item, with setup
 leaves for flat timing at the top (run records, "Layout of the
 completion-timeout revision"). Its whole sign-off (`signoff run
 signoff/rls_initiator_timeout.toml -j 4 --record`, from 22:18 UTC beside the
-base's release run) had passed 20 checks by 02:45, frozen, equiv, rtl, lvs,
+base's release run) had passed 20 checks by 02:25, frozen, equiv, rtl, lvs,
 bench, coverage, electrical, slack and ir among them, with setup +3.4 ps and
 hold +6.7 ps in the slack check's reports, and had **failed one, gatesim**:
 the testbench run `errors,timeout_wrap` from stimulus seed 3 sends a read
@@ -146,7 +146,7 @@ Open:
 - The revision's whole sign-off: no whole run of it has ended. On run T7 the
   first was killed when the machine ran out of memory beside the base's
   release run and the route check; the second had passed 20 checks and
-  failed gatesim by 02:45 UTC, its mutants, routing, DRC and constraint
+  failed gatesim by 02:25 UTC, its mutants, routing, DRC and constraint
   audits not ended, and the session's end stops it (run records, "Whole sign-off"). Until a whole
   run ends with SIGNOFF PASS the revision is not signed off.
 - `make signoff` with both revisions does not fit one session: the two whole
