@@ -173,8 +173,9 @@ covers B4, and the revision's own runs cover L3, C1 and C2.
      - ``timeout_wrap``, which passes on its own seed. Sign-off's gate-level
        runs on run T7 found ``errors,timeout_wrap`` failing from stimulus
        seed 3, on both netlists and on the RTL: one read tag sent twice with
-       the same generation. The cover is open until that is mended (run
-       records, "Whole sign-off").
+       the same generation; on the project's own build ``timeout_wrap``
+       fails so on 35 of seeds 1 to 240. The cover is open until that is
+       mended (run records, "Whole sign-off").
    * - C3
      - The pools load from ``CREDIT_INIT``'s reset value at the end of the
        drain, whatever software has done. Where remote buffers give each

@@ -146,7 +146,14 @@ fails on the patched RTL in sign-off's own RTL bench build with
 (random initial values) and 4 to 13 (zeros), and ``timeout_wrap`` alone
 passes with seed 3 and with seeds 4 to 11.
 The fault is therefore in the revision's RTL or its testbench, not in the
-netlists; its cause is not found yet. In the issue stage a tag's advanced
+netlists. The project's own build of the revision's testbench (``make
+timeout-sim-NAME SIM_SEED=N``), whose stimulus differs from sign-off's for
+the same seed, passes seed 3 but fails ``timeout_wrap`` on 35 of seeds 1 to
+240 and ``errors,timeout_wrap`` on 40, always with a read tag (42 to 53) sent
+twice with one generation; ``make timeout-sim-timeout_wrap SIM_SEED=8`` is
+the shortest reproduction (tag 49, generation 8, at cycle 8,548). The
+testbench's runs use seed 1, which passes, so none of the project's runs had
+shown it. Its cause is not found yet. In the issue stage a tag's advanced
 generation is written back two cycles after its allocation, so a tag that is
 allocated twice within two cycles repeats its generation; a tag returned
 twice, once at its expiry and once more, could be claimed again while it
