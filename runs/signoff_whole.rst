@@ -150,8 +150,8 @@ netlists. The project's own build of the revision's testbench (``make
 timeout-sim-NAME SIM_SEED=N``), whose stimulus differs from sign-off's for
 the same seed, passes seed 3 but fails ``timeout_wrap`` on 35 of seeds 1 to
 240 and ``errors,timeout_wrap`` on 40, always with a read tag (42 to 53) sent
-twice with one generation; ``make timeout-sim-timeout_wrap SIM_SEED=8`` is
-the shortest reproduction (tag 49, generation 8, at cycle 8,548). The
+twice with one generation; ``make timeout-sim-timeout_wrap SIM_SEED=28`` is
+the shortest reproduction (tag 51, generation 2, at cycle 6,660). The
 testbench's runs use seed 1, which passes, so none of the project's runs had
 shown it. Its cause is not found yet. In the issue stage a tag's advanced
 generation is written back two cycles after its allocation, so a tag that is
