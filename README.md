@@ -139,7 +139,7 @@ Open:
   seed 3 (sign-off's gatesim check on both netlists, and the patched RTL with
   `+verilator+seed+3`): read tag 51 is sent twice with generation 15. On the
   project's own build `timeout_wrap` fails on 35 of seeds 1 to 240 (`make
-  timeout-sim-timeout_wrap SIM_SEED=8`); its runs use seed 1, which passes. The
+  timeout-sim-timeout_wrap SIM_SEED=28`); its runs use seed 1, which passes. The
   cause is not found; a reading of the issue stage suggests a tag allocated
   twice within the two cycles that its generation takes to be written back,
   which a double return of an expired tag could cause. Listed in
