@@ -174,8 +174,10 @@ covers B4, and the revision's own runs cover L3, C1 and C2.
        runs on run T7 found ``errors,timeout_wrap`` failing from stimulus
        seed 3, on both netlists and on the RTL: one read tag sent twice with
        the same generation; on the project's own build ``timeout_wrap``
-       fails so on 35 of seeds 1 to 240. The cover is open until that is
-       mended (run records, "Whole sign-off").
+       fails so on 35 of seeds 1 to 240. The testbench's generation check
+       misses the error packets' allocations, which wrap the generation
+       legally; the cover is open until that check is mended (run records,
+       "Whole sign-off").
    * - C3
      - The pools load from ``CREDIT_INIT``'s reset value at the end of the
        drain, whatever software has done. Where remote buffers give each

@@ -153,12 +153,21 @@ the same seed, passes seed 3 but fails ``timeout_wrap`` on 35 of seeds 1 to
 twice with one generation; ``make timeout-sim-timeout_wrap SIM_SEED=28`` is
 the shortest reproduction (tag 51, generation 2, at cycle 6,660). The
 testbench's runs use seed 1, which passes, so none of the project's runs had
-shown it. Its cause is not found yet. In the issue stage a tag's advanced
-generation is written back two cycles after its allocation, so a tag that is
-allocated twice within two cycles repeats its generation; a tag returned
-twice, once at its expiry and once more, could be claimed again while it
-still waits in the allocation pipeline. That is a reading of the RTL, not
-verified. ``signoff/pending`` lists the item.
+shown it.
+
+The cause is in the testbench's check, not in the RTL. On a scratch copy of
+the patched tree with a monitor of the issue stage's read tag allocations
+(not committed), seed 28 allocates tag 51 with generation 2 at one send,
+then 15 times for one-beat error packets, which take a tag and advance its
+generation but send no TX packet (generations 3 to 15, 0 and 1), and then
+for a TX packet again with generation 2. The interface specification has
+the generation advance by one at each allocation, modulo 16, as the RTL
+does. In the timeout tests the testbench's ``check_generation`` allows skips
+but flags a generation equal to the tag's last seen one, and it cannot see
+the error packets' allocations, so 15 of them between two sends look like a
+repeat. The check is to be mended to flag a repeat only where fewer than 15
+unseen allocations could have taken place; ``signoff/pending`` lists the
+item until a whole run passes with it.
 
 The ``ir`` check's own logs give the worst static drop: 19.3 mV on VDD
 (2.76% of 0.7 V) and 16.8 mV on VSS (2.40%), against 2.35% and 2.31% on run

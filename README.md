@@ -136,15 +136,15 @@ Closed:
 Open:
 
 - The revision's testbench run `errors,timeout_wrap` fails from stimulus
-  seed 3 (sign-off's gatesim check on both netlists, and the patched RTL with
-  `+verilator+seed+3`): read tag 51 is sent twice with generation 15. On the
-  project's own build `timeout_wrap` fails on 35 of seeds 1 to 240 (`make
-  timeout-sim-timeout_wrap SIM_SEED=28`); its runs use seed 1, which passes. The
-  cause is not found; a reading of the issue stage suggests a tag allocated
-  twice within the two cycles that its generation takes to be written back,
-  which a double return of an expired tag could cause. Listed in
-  `signoff/pending`; the fix, if it is in the RTL, needs the revision laid
-  out again.
+  seed 3 (sign-off's gatesim check on both netlists), and `timeout_wrap` on
+  35 of seeds 1 to 240 on the patched RTL (`make timeout-sim-timeout_wrap
+  SIM_SEED=28`); the project's runs use seed 1, which passes. The cause is
+  the testbench's check: it flags a tag's generation equal to its last seen
+  one, but cannot see the allocations of error packets, which advance the
+  generation without a TX packet, so 15 of them between two sends wrap the
+  4-bit generation to the same value, as the interface specification allows
+  (run records, "Whole sign-off"). The check is not mended yet; the item is
+  in `signoff/pending`.
 - The revision's whole sign-off: no whole run of it has ended. On run T7 the
   first was killed when the machine ran out of memory beside the base's
   release run and the route check; the second had passed 20 checks and
