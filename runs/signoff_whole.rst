@@ -106,9 +106,9 @@ the run's main process reached 18.0 GB. At four jobs its Verilator builds
 for hours: the bench check ended at 11,191 s, the timing sessions ran from
 about 7,300 s, and the constraint audits began only at 01:30 (11,600 s),
 where the base's begin about 2,800 s in and take about 3.5 hours. When
-this record was written, at 02:25 UTC (4 h 7 min in), it had printed the
-lines below, with the mutants, routing, DRC and the constraint audits still
-running or waiting; the session's end stops it before its audits can end::
+this record was written, at 02:35 UTC (4 h 17 min in), it had printed the
+lines below, with the mutants, DRC and the constraint audits still running
+or waiting; the session's end stops it before its audits can end::
 
   N/A   rebuilt      no [[rebuilt]] view is listed
   PASS  lock         2 of 2 items passed, 0 s
@@ -135,6 +135,7 @@ running or waiting; the session's end stops it before its audits can end::
           fail synth/test=errors,timeout_wrap: fails from seed3: BENCH FAIL: timeout_wrap, 1 errors, after: [     0] errors: core_clk 0.680 ns, cfg_clk 1.360 ns; see build/signoff/rls_initiator_timeout/gatesim/synth/run.test=errors,timeout_wrap.seed3.log
           fail final/test=errors,timeout_wrap: fails from seed3: BENCH FAIL: timeout_wrap, 1 errors, after: [     0] errors: core_clk 0.680 ns, cfg_clk 1.360 ns; see build/signoff/rls_initiator_timeout/gatesim/final/run.test=errors,timeout_wrap.seed3.log
   PASS  ir           2 of 2 items passed, 13447 s
+  PASS  routing      6 of 6 items passed, 15272 s
 
 ``gatesim`` fails on one testbench run, ``errors,timeout_wrap``, from
 stimulus seed 3, on the synthesized and on the final netlist alike: read tag
@@ -210,7 +211,7 @@ Two whole runs side by side
      - 22:18, not ended
      - the base's run until 01:32
      - 44.5 GB
-     - 20 checks passed and one failed by 02:25; its constraint audits,
+     - 21 checks passed and one failed by 02:35; its constraint audits,
        begun at 01:30, cannot end within the session
 
 Each run's main process holds 11 to 18 GB for the whole run, and each

@@ -57,8 +57,8 @@ marker, 175,571 cells, and the route check passing every item, with setup
 leaves for flat timing at the top (run records, "Layout of the
 completion-timeout revision"). Its whole sign-off (`signoff run
 signoff/rls_initiator_timeout.toml -j 4 --record`, from 22:18 UTC beside the
-base's release run) had passed 20 checks by 02:25, frozen, equiv, rtl, lvs,
-bench, coverage, electrical, slack and ir among them, with setup +3.4 ps and
+base's release run) had passed 21 checks by 02:35, frozen, equiv, rtl, lvs,
+bench, coverage, electrical, slack, ir and routing among them, with setup +3.4 ps and
 hold +6.7 ps in the slack check's reports, and had **failed one, gatesim**:
 the testbench run `errors,timeout_wrap` from stimulus seed 3 sends a read
 tag twice with one generation, on both netlists and on the patched RTL
@@ -83,7 +83,7 @@ a typical corner only, are estimates.
 | Utilization | 61% of the free area at the RTL freeze; the revision at most 66% | 60.86%, outline frozen at 2b90c05 | 63.73% by the outline script, 63.75% by the floorplan check (CI on 86f7057); routed cells 71.2% (run T7) |
 | Outline | about 1.4:1; the revision in the base's | core 307.746 x 220.050 um (1.40), die 312.066 x 224.370 um | the base's: sign-off's frozen check and the floorplan comparison on the routed DEF (run T7) |
 | Pins | W AXI4, E flits, S AXI4-Lite, clocks, scan; N none | all 2,677 on their edges (run 25, floorplan check) | taken from the base; sign-off's frozen check passes on ports, pins, pin order and outline against run 25 (run T7, 4 of 4 items, in the whole run not ended) |
-| Layers | signals M1 to M7, M8 and M9 supply | as required (run 23, and run 25 under the release bars, routing) | not judged yet: the routing check had not ended in the whole run on T7 |
+| Layers | signals M1 to M7, M8 and M9 supply | as required (run 23, and run 25 under the release bars, routing) | as required (run T7, sign-off's routing check, 6 of 6 items, in the whole run not ended) |
 | Router DRC | none | none (runs 17 to 25) | none (run T7: 0 router markers on the filled routed database) |
 | Static IR drop | at most 3% per rail | 2.35% on VDD, 2.31% on VSS (run 25 under the release bars; estimates: SRAM power from their views and the specification) | 2.76% on VDD, 2.40% on VSS (run T7, sign-off's ir check, 2 of 2 items, in the whole run not ended; estimates as for the base) |
 | DRC and LVS | no class of error beyond a stock block's | both pass on run 23 and on run 25 under the release bars: DRC markers only in the rules that stock blocks break; LVS traced metal and vias to the cells' pins, as the kit has no LVS deck | LVS passes (run T7, 7 of 7 items, in the whole run not ended); DRC not judged yet |
@@ -147,9 +147,9 @@ Open:
   in `signoff/pending`.
 - The revision's whole sign-off: no whole run of it has ended. On run T7 the
   first was killed when the machine ran out of memory beside the base's
-  release run and the route check; the second had passed 20 checks and
-  failed gatesim by 02:25 UTC, its mutants, routing, DRC and constraint
-  audits not ended, and the session's end stops it (run records, "Whole sign-off"). Until a whole
+  release run and the route check; the second had passed 21 checks and
+  failed gatesim by 02:35 UTC, its mutants, DRC and constraint audits not
+  ended, and the session's end stops it (run records, "Whole sign-off"). Until a whole
   run ends with SIGNOFF PASS the revision is not signed off.
 - `make signoff` with both revisions does not fit one session: the two whole
   runs do not fit side by side in 48 GB at a pace that ends within 6.5 hours
