@@ -11,7 +11,8 @@ memory, and the second had not ended when it was stopped (below).
 Run 25 under the release bars
 -----------------------------
 
-``make signoff-base SIGNOFF_JOBS=6 SIGNOFF_FLAGS=--release``, which ran
+``make signoff-base SIGNOFF_JOBS=6 SIGNOFF_FLAGS=--release`` (the target of
+the sign-off run alone then, ``make signoff-run-base`` since 444cfd7), which ran
 ``signoff run signoff/rls_initiator.toml -j 6 --release``, ran in the main
 checkout at 1646d0f (the Makefile's release option not yet committed; it is
 in 7c97129) on run 25's build (final DEF SHA-256 071ae12dc591...), from
@@ -95,7 +96,8 @@ T7 (4.5 GB). It had printed::
   PASS  placement    4 of 4 items passed, 396 s
   PASS  frozen       4 of 4 items passed, 1177 s
 
-The second, ``make signoff-timeout SIGNOFF_JOBS=4`` (``signoff run
+The second, ``make signoff-timeout SIGNOFF_JOBS=4`` (then the target of the
+sign-off run alone, ``make signoff-run-timeout`` since 444cfd7; ``signoff run
 signoff/rls_initiator_timeout.toml -j 4 --record``), started at 22:18, 64
 minutes after the base's release run, with nothing else beside it but that
 run until 01:32, the revision's gate-level simulations and equivalence proof
