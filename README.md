@@ -43,9 +43,9 @@ ended with **SIGNOFF PASS** in 4 h 17 min, with setup +16.7 ps at SS and hold
 +6.8 ps at FF (run records, "Whole sign-off"), and wrote its figures to
 `runs/signoff.csv`.
 
-Run 25 passed whole sign-off again under the release bars (`make
-signoff-base SIGNOFF_FLAGS=--release`, `-j 6`, in the main checkout at
-1646d0f beside the revision's runs): **SIGNOFF PASS** in 4 h 18 min, 29
+Run 25 passed whole sign-off again under the release bars (`signoff run
+signoff/rls_initiator.toml -j 6 --release`, in the main checkout at 1646d0f
+beside the revision's runs): **SIGNOFF PASS** in 4 h 18 min, 29
 checks passed, its figures equal to the recorded ones in all 23 items of
 `record` (run records, "Whole sign-off").
 
