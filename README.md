@@ -60,13 +60,16 @@ signoff/rls_initiator_timeout.toml -j 4 --record`, from 22:18 UTC beside the
 base's release run) had passed 21 checks by 02:35, frozen, equiv, rtl, lvs,
 bench, coverage, electrical, slack, ir and routing among them, with setup +3.4 ps and
 hold +6.7 ps in the slack check's reports, and had **failed one, gatesim**:
-the testbench run `errors,timeout_wrap` from stimulus seed 3 sends a read
-tag twice with one generation, on both netlists and on the patched RTL
-alike, cause not found yet (run records, "Whole sign-off"). Its constraint
-audits began only at 01:30 and cannot end within the session. **The
-revision is not signed off**: no whole run of it has ended, and
-`runs/signoff.csv` has no row of its name yet. `signoff/pending` lists the revision's gatesim failure. Figures resting on the fakeram views, which have
-a typical corner only, are estimates.
+the testbench run `errors,timeout_wrap` from stimulus seed 3 flags a read
+tag sent twice with one generation, on both netlists alike, where the
+testbench's check, which cannot see the allocations of error packets, takes
+a legal wrap of the 4-bit generation for a repeat (run records, "Whole
+sign-off"). Its constraint audits began only at 01:30 and could not end
+within the session, whose end stops the run. **The revision is not signed
+off**: no whole run of it has ended, and `runs/signoff.csv` has no row of
+its name yet. `signoff/pending` lists the revision's gatesim failure.
+Figures resting on the fakeram views, which have a typical corner only, are
+estimates.
 
 | Target (requirements) | Limit | Base `rls_initiator` | Revision `rls_initiator_timeout` |
 |---|---|---|---|
