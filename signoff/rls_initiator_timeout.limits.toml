@@ -6,7 +6,8 @@ kit = "asap7"
 cells = 166000
 
 [limits]
-ir_drop_pct = 3
+# this block's share of the 3% static drop per rail, which it shares with the GPU top
+ir_drop_pct = 1.5
 
 [timing]
 max_delay_ns = 0.68
