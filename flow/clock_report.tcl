@@ -16,7 +16,7 @@ switch $::env(STAGE_PARASITICS) {
 }
 set corner $::env(REPORT_CORNER)
 file mkdir $::env(RECORDS)
-set record [open $::env(RECORDS)/clocks_$::env(STAGE).txt w]
+set record [open $::env(RECORDS)/clocks_$::env(STAGE)_$corner.txt w]
 proc note {text} {
   global record
   puts $text
@@ -110,4 +110,26 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 lassign [stats $leads] count early late mean
 note [format "sram      %6d %8.1f %8.1f %8.1f" $count [expr {$early}] [expr {$late}] [expr {$mean}]]
+# Worst slack of the paths between the two clocks, and the skew between the
+# clock pins that they leave. A later cfg_clk takes setup from paths into the
+# core and hold from paths into the configuration slave, an earlier one the
+# reverse.
+note "crossings at the $corner corner, ps: worst setup slack, worst hold slack"
+set worst [dict create]
+foreach {from to} {cfg_clk core_clk core_clk cfg_clk} {
+  foreach {kind delay} {setup max hold min} {
+    set ends [find_timing_paths -from [get_clocks $from] -to [get_clocks $to] \
+      -path_delay $delay -corner $corner -group_path_count 1]
+    if {![llength $ends]} {
+      utl::error FLW 943 "no $kind path from $from to $to"
+    }
+    dict set worst $from $kind [get_property [lindex $ends 0] slack]
+  }
+  note [format "%-8s to %-8s %8.1f %8.1f" $from $to [dict get $worst $from setup] \
+    [dict get $worst $from hold]]
+}
+set latest [expr {min([dict get $worst cfg_clk setup], [dict get $worst core_clk hold])}]
+set earliest [expr {-min([dict get $worst cfg_clk hold], [dict get $worst core_clk setup])}]
+note [format "cfg_clk less core_clk at the pins, allowed at the %s corner: %.1f to %.1f ps" \
+  $corner $earliest $latest]
 close $record
