@@ -112,13 +112,16 @@ $(FINAL_DEF): $(ROUTED_DEF)
 $(FINAL_GDS): $(FINAL_DEF)
 	$(ORFS) do-gds
 
-# clock insertion and skew per clock, at the port registers and the SRAMs:
-# after the tree on placed wires, and on the routed and extracted design
+# clock insertion and skew per clock, at the port registers and the SRAMs,
+# and the crossings' slack: after the tree on placed wires, and on the routed
+# and extracted design at both corners
 clock-report: $(ROUTED_DEF)
 	$(ORFS) STAGE_DB=4_cts.odb STAGE_SDC=4_cts.sdc STAGE_PARASITICS=placement STAGE=cts \
 	  REPORT_CORNER=slow SCRIPT=$(PROJECT_ROOT)/flow/clock_report.tcl do-tcl
 	$(ORFS) STAGE_DB=5_route.odb STAGE_SDC=5_route.sdc STAGE_PARASITICS=extracted STAGE=route \
 	  REPORT_CORNER=slow SCRIPT=$(PROJECT_ROOT)/flow/clock_report.tcl do-tcl
+	$(ORFS) STAGE_DB=5_route.odb STAGE_SDC=5_route.sdc STAGE_PARASITICS=extracted STAGE=route \
+	  REPORT_CORNER=fast SCRIPT=$(PROJECT_ROOT)/flow/clock_report.tcl do-tcl
 
 # router DRC, unrouted nets, supply connection and slack on the routed design,
 # failing on what signoff/pending does not list
