@@ -140,7 +140,7 @@ contention and which the testbench measures:
 
 The block's RX queue has 8 entries. To keep one flit a cycle, the link layer
 must send a flit within four cycles of taking an RX credit. The TX credit
-counter covers a link-layer buffer of up to 63 flits.
+counter covers a link-layer buffer of 1 to 63 flits.
 
 Scan
 ----

@@ -165,8 +165,9 @@ with its own valid bit, and ``tx_valid`` is their OR.
      - last beat of the write packet
 
 A write packet's beats leave in consecutive flits, the first with the header.
-A read request header rides in any flit whose header slot is free, so a flit
-can carry a read header with a beat of another write packet.
+No other flit comes between them, but cycles without a flit can while the TX
+credits run out. A read request header rides in any flit whose header slot is
+free, so a flit can carry a read header with a beat of another write packet.
 
 RX flit link (``rx_``)
 ----------------------
@@ -175,7 +176,8 @@ A flit arrives in each cycle with ``rx_valid`` high, and may only be sent when
 the link layer holds an RX credit. The block returns one credit a cycle on
 ``rx_credit`` as it frees entries of its 8-entry RX queue. After each core reset
 it returns 8 credits, one a cycle, all within 12 cycles of the release. A
-flit has three slots with their own valid bits.
+flit has three slots with their own valid bits. A flit may carry no valid
+slot, and it uses an RX credit like any other.
 
 .. list-table::
    :header-rows: 1
@@ -274,6 +276,7 @@ ready outputs are low while either domain is in reset. It serves one
 transaction at a time, and takes a write first when AW and AR are both
 presented. A write's B response is sent after the register in the core domain
 holds the new value.
+A write changes only the bytes that ``s_axil_wstrb`` selects.
 
 Registers
 ---------
@@ -300,7 +303,8 @@ Registers
      - ``STATUS``
      - RO
      - 1
-     - bit 0 ``DRAINING``, bit 1 ``RUNNING``
+     - bit 0 ``DRAINING``, bit 1 ``RUNNING`` (``ENABLE`` is 1 and the drain
+       has ended)
    * - 0x00C
      - ``DRAIN_CYCLES``
      - RW
@@ -310,7 +314,12 @@ Registers
      - ``CREDIT_INIT``
      - RW
      - 16
-     - bits 5 to 0: credits of each destination pool
+     - bits 5 to 0: credits of each destination pool. With 0 no packet can
+       take a credit, so no flit is sent and each channel stops at its first
+       packet that needs one. In the completion-timeout revision with
+       ``TIMEOUT_TICK`` set, the first packet that waits for a destination
+       expires and marks it failed, and later packets to it return SLVERR at
+       once
    * - 0x014
      - ``STREAMS``
      - RO
@@ -341,7 +350,8 @@ Registers
      - RO, W1C
      - 0
      - bit 0 ``VALID`` (write 1 to clear); bits 13 to 8 ``NODE``; bits 23
-       to 16 ``TAG``
+       to 16 ``TAG``. Clearing ``VALID`` leaves ``NODE``, ``TAG``,
+       ``ERR_ADDR_LO`` and ``ERR_ADDR_HI`` until the next error is logged
    * - 0x034
      - ``ERR_ADDR_LO``
      - RO
@@ -380,22 +390,29 @@ Registers
        12); bits 18 to 16 ``NODES`` (log2 of the node count, 0 to 6); bits 29
        to 24 ``NODE_BASE``; bits 31 and 30 ``PORT``
 
-Reserved addresses read 0 and ignore writes, with OKAY. Addresses outside
-0x000 to 0x03F and 0x100 to 0x2FF return SLVERR. Fields not listed read 0.
+Reserved addresses read 0 and ignore writes, with OKAY. Writes to RO
+registers are ignored with OKAY. Addresses outside 0x000 to 0x03F and 0x100
+to 0x2FF return SLVERR, and a read answered with SLVERR returns 0. Fields not
+listed read 0.
 
 The error log holds the first read packet, since ``ERR_LOG.VALID`` was last
 cleared, that returned a beat with ``rx_rd_error``: its destination node, its
-read tag and its remote address, as sent in its header. Later errors are not
-logged until software clears ``VALID``. Error bursts, which never reach the
-fabric, are not logged.
+read tag and its remote address, as sent in its header. A packet is logged
+when its error beat enters the R queue, so the log follows the order of R
+data. An error beat that waits in the reassembly buffer because
+``s_axi_rready`` is low is logged only when it moves into the queue. Later
+errors are not logged until software clears ``VALID``. Error bursts, which
+never reach the fabric, are not logged.
 ``core_rst_n`` resets every register; ``cfg_rst_n`` resets none.
 
 Address map
 -----------
 
 A burst is mapped by the lowest-numbered valid window that holds its first
-byte: ``BASE <= addr < BASE + SIZE``. With offset = addr - BASE, granule bits
-g = 8 + ``GRANULE`` and node bits n = ``NODES``:
+byte: ``BASE <= addr < BASE + SIZE``. BASE + SIZE is not wrapped at 48 bits,
+so a window whose sum exceeds 2^48 holds every address from BASE to the top
+of the address space. With offset = addr - BASE, granule bits g = 8 +
+``GRANULE`` and node bits n = ``NODES``:
 
 - node index = offset bits g + n - 1 to g; destination node =
   (``NODE_BASE`` + node index) mod 64;
