@@ -145,12 +145,47 @@ counter covers a link-layer buffer of 1 to 63 flits.
 Scan
 ----
 
-The block has 32 scan chains, ``scan_in[31:0]`` to ``scan_out[31:0]``, with one
-chain on ``cfg_clk`` and 31 on ``core_clk``. ``scan_en`` selects shift and also
+The block has 32 scan chains, ``scan_in[31:0]`` to ``scan_out[31:0]``. Chain 0
+holds the AXI4-Lite slave's flops on ``cfg_clk``, and chains 1 to 31 hold the
+rest on ``core_clk``. Each of chains 1 to 30 holds a 31st of those, rounded
+up, and chain 31 holds what remains. ``scan_en`` selects shift and also
 enables every clock gate, so hold it at 0 in functional mode. Shift runs at
 100 MHz on both clock ports with both resets inactive, and the scan ports have
-3 ns of the 10 ns period outside the block. The chain lengths are given in the
-README.
+3 ns of the 10 ns period outside the block. A pattern takes one 10 ns cycle
+for each flop of the longest chain. The layouts of record have these chains:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Base, run 25
+     - Revision, run T7
+   * - 0 (``cfg_clk``)
+     - 113
+     - 113
+   * - 1 to 30 (``core_clk``)
+     - 1,319 each
+     - 1,365 each
+   * - 31 (``core_clk``)
+     - 1,298
+     - 1,344
+   * - scan flops
+     - 40,981
+     - 42,407
+   * - shift of one pattern
+     - 13.19 us
+     - 13.65 us
+   * - source
+     - no recorded trace. The flops are the 40,989 registers that synthesis
+       makes of the same RTL in run 23 (run records, "Whole sign-off") less
+       the eight of the reset synchronizers. Chain 0 is the slave's 113
+       flops as the scan shift simulation traced them (run records, "Scan
+       shift and four-state simulations"), and the other lengths follow from
+       the stitching's rule
+     - the chain trace of run T7 gives the flops and the longest chain (run
+       records, "Layout of the completion-timeout revision"). Chain 0 is the
+       slave's 113 flops, which the revision does not change, and chain 31
+       follows from the stitching's rule
 
 Hand-off views
 --------------

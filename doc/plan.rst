@@ -284,16 +284,21 @@ ports do in each case.
 Test
 ----
 
-The design is full scan with the kit's scan flip-flop. Of about 29,000 flops,
-the AXI4-Lite slave's (about 100) form one chain on ``cfg_clk`` and the rest
-form 31 chains on ``core_clk`` of about 930 each, 32 chains in all. No chain
-mixes clocks. The chains are stitched by location after the first global
-placement. The two reset synchronizers are not scanned. Every clock gate takes
-``scan_en`` on its test enable, so that all clocks run while the chains shift.
+The design is full scan with the kit's scan flip-flop. The four reset
+synchronizers (one on ``cfg_clk``, three on ``core_clk``) are not scanned,
+because their flops have an asynchronous reset and no scan twin. Of the other
+flops, about 41,000 in the base, the AXI4-Lite slave's (about 110) form one
+chain on ``cfg_clk`` and the rest form 31 chains of equal length on
+``core_clk``, the last one shorter, 32 chains in all. No chain mixes clocks.
+The chains are stitched by location after the first global placement. Every
+clock gate takes ``scan_en`` on its test enable, so that all clocks run while
+the chains shift.
 
 In shift mode both clock ports run at 100 MHz with ``scan_en`` at 1 and both
-resets held inactive. Shifting 930 bits takes 9.3 us a pattern. The macros are
-not scanned.
+resets held inactive. A ``core_clk`` chain holds about 41,000 / 31 = 1,320
+flops, so a pattern takes about 13.2 us to shift. The integration notes give
+the chains of each revision's layout (section "Scan"). The macros are not
+scanned.
 
 Gate-level checks
 ~~~~~~~~~~~~~~~~~
