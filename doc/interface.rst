@@ -614,10 +614,10 @@ The ports accept transfers again from the edge given under clocks and resets,
 and ``tx_credit`` is counted from that edge on. The block returns its 8 RX
 credits, one a cycle, starting at that edge. The AXI4-Lite slave accepts a
 transfer no later than the fourth rising edge of ``cfg_clk`` after
-``core_rst_n`` rises. An AXI4-Lite transaction
-accepted before or during the core reset completes after the core domain
-leaves reset, and a write may then land on the reset values. Read your
-configuration back after a core reset before you set ``CONTROL.ENABLE``.
+``core_rst_n`` rises. An AXI4-Lite transaction accepted before the core reset
+completes after the core domain leaves reset, and a write may then land on the
+reset values. Read your configuration back after a core reset before you set
+``CONTROL.ENABLE``.
 
 The drain after a core reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -18,6 +18,16 @@ registers it once more before use, so that the reset fan-out meets the
 period. Functional registers use this reset synchronously. Data registers that
 are always written before they are read carry no reset.
 
+The handshake outputs at the pins are also gated with synchronizer outputs
+directly, which fall with their reset inputs, so that no port takes or offers a
+transfer at the first edge of a reset. The AXI4 and link ports use two
+synchronizers of ``core_rst_n`` of their own, one at the west and one at the
+east edge. The three AXI4-Lite readies are gated with the configuration
+synchronizer and with a synchronizer of ``core_rst_n`` on ``cfg_clk``
+(``core_rst_cfg_n``), and BVALID and RVALID with the configuration
+synchronizer alone. The core domain's synchronizer would leave 80 ps to the
+AXI4-Lite pins after a ``core_clk`` edge between two ``cfg_clk`` edges.
+
 Each unit takes ``test_enable`` (the ``scan_en`` port) for its clock gates.
 Large register groups (each stream slot, each queue entry, each wide pipeline
 stage, the configuration registers) are clocked through a ``clock_gate``

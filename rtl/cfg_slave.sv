@@ -9,6 +9,7 @@ module cfg_slave
   input  logic                              rst_n,
   input  logic                              test_enable,
   input  logic                              core_rst_sync_n,
+  input  logic                              core_rst_cfg_n,
 
   // AXI4-Lite slave
   input  logic                              s_axil_awvalid,
@@ -92,7 +93,10 @@ module cfg_slave
   logic launch_read;
   logic complete;
 
-  assign busy = cfg_req || s_axil_bvalid || s_axil_rvalid;
+  logic b_pending;
+  logic r_pending;
+
+  assign busy = cfg_req || b_pending || r_pending;
   assign launch_write = aw_held && w_held && !busy && !cfg_ack;
   assign launch_read = ar_held && !aw_held && !w_held && !busy && !cfg_ack;
   assign complete = cfg_req && cfg_ack;
@@ -109,7 +113,7 @@ module cfg_slave
   assign ar_held_next = (ar_held || ar_take) && !launch_read;
   assign write_started_next = aw_held_next || w_held_next;
   assign busy_next = launch_write || launch_read || cfg_req
-                  || (s_axil_bvalid && !s_axil_bready) || (s_axil_rvalid && !s_axil_rready);
+                  || (b_pending && !s_axil_bready) || (r_pending && !s_axil_rready);
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -124,15 +128,25 @@ module cfg_slave
   end
 
   // ready outputs
-  // The synchronizer outputs are used directly, ahead of the local reset, so
-  // that every ready drops at the first edge of either domain's reset.
+  logic aw_ready_q;
+  logic w_ready_q;
+  logic ar_ready_q;
+  logic reset_clear_n;
+
   assign accept = rst_n && core_rst_sync_n && !busy_next;
 
   always_ff @(posedge clk) begin
-    s_axil_awready <= accept && !aw_held_next && (write_started_next || !ar_held_next);
-    s_axil_wready <= accept && !w_held_next && (write_started_next || !ar_held_next);
-    s_axil_arready <= accept && !ar_held_next && !write_started_next;
+    aw_ready_q <= accept && !aw_held_next && (write_started_next || !ar_held_next);
+    w_ready_q <= accept && !w_held_next && (write_started_next || !ar_held_next);
+    ar_ready_q <= accept && !ar_held_next && !write_started_next;
   end
+
+  // Gate the registered readies with both synchronizer outputs, which fall with their reset inputs, so that
+  // no transfer is taken at the first cfg_clk edge of either reset.
+  assign reset_clear_n = rst_n && core_rst_cfg_n;
+  assign s_axil_awready = aw_ready_q && reset_clear_n;
+  assign s_axil_wready = w_ready_q && reset_clear_n;
+  assign s_axil_arready = ar_ready_q && reset_clear_n;
 
   // channel registers
   logic       channel_clk;
@@ -229,21 +243,25 @@ module cfg_slave
   // responses
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      s_axil_bvalid <= 1'b0;
-      s_axil_rvalid <= 1'b0;
+      b_pending <= 1'b0;
+      r_pending <= 1'b0;
     end else begin
       if (complete && cfg_req_write) begin
-        s_axil_bvalid <= 1'b1;
+        b_pending <= 1'b1;
       end else if (s_axil_bready) begin
-        s_axil_bvalid <= 1'b0;
+        b_pending <= 1'b0;
       end
       if (complete && !cfg_req_write) begin
-        s_axil_rvalid <= 1'b1;
+        r_pending <= 1'b1;
       end else if (s_axil_rready) begin
-        s_axil_rvalid <= 1'b0;
+        r_pending <= 1'b0;
       end
     end
   end
+
+  // drop the valids with the configuration synchronizer, ahead of the local reset
+  assign s_axil_bvalid = b_pending && rst_n;
+  assign s_axil_rvalid = r_pending && rst_n;
 
   always_ff @(posedge channel_clk) begin
     if (complete) begin

@@ -140,6 +140,16 @@ module rls_initiator
     .sync_rst_n (cfg_rst_sync_n)
   );
 
+  // The AXI4-Lite readies are gated with the core reset through a synchronizer on cfg_clk. The core domain's
+  // output, launched on a core_clk edge between two cfg_clk edges, would have 80 ps left to the pins.
+  logic core_rst_cfg_n;
+
+  reset_sync u_cfg_core_reset (
+    .clk        (cfg_clk),
+    .rst_n      (core_rst_n),
+    .sync_rst_n (core_rst_cfg_n)
+  );
+
   // scan chains are stitched in the layout
   assign scan_out = '0;
 
@@ -877,6 +887,7 @@ module rls_initiator
     .rst_n            (cfg_rst_sync_n),
     .test_enable      (scan_en),
     .core_rst_sync_n  (core_rst_sync_n),
+    .core_rst_cfg_n   (core_rst_cfg_n),
     .s_axil_awvalid   (s_axil_awvalid),
     .s_axil_awready   (s_axil_awready),
     .s_axil_awaddr    (s_axil_awaddr),
