@@ -499,12 +499,16 @@ read held by a fence in the AR queue never stops the reads of other IDs,
 because the read splitter takes the oldest burst in the AR queue whose stream
 can proceed.
 
-Two cases hold a channel before the AR queue. A second fenced request of an ID,
-presented while that ID's first fence still holds, waits at lookup and stops
-its channel, for every ID, until the first fence is released. A fenced AR also
-waits at lookup while a write of its ID accepted before it has not been looked
-up yet (for example while its AW waits for the W beats of earlier writes), so
-that the fence counts that write.
+Two cases hold a request at lookup, ahead of the AR queue or the write
+splitter, and stop its channel for every ID. A second fenced request of an ID,
+presented while that ID's first fence still holds, waits until the first fence
+is released. A request also waits while a request of its ID on the other
+channel, accepted before it, has not been looked up yet, if either of the two
+carries the fence bit, so that requests of one ID meet a fence in the order of
+their handshakes. Because an AW can wait ahead of lookup for the W beats of
+earlier writes, a read accepted after a fenced write of its ID, or a fenced read
+accepted after any write of its ID, can stop the AR channel until that write is
+looked up.
 
 Shared resources
 ----------------

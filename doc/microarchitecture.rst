@@ -45,7 +45,8 @@ Units and owners of state
      - Holds
    * - ``axi_slave_port``
      - AXI4 input registers, AR queue (8 bursts), AW register, W buffer (8
-       beats), R queue (input register and 7 beats), B queue (2 responses)
+       beats), R queue (input register and 7 beats), B queue (2 responses),
+       order of the held AR and AW requests
    * - ``stream_table``
      - ID per slot, busy count per slot (bursts accepted and not completed),
        fence group, fence hold and write counts per slot
@@ -342,6 +343,21 @@ and tag (5), first TX flit register beside the framer (6), second TX flit
 register at the east edge drives ``tx_`` (7). A read reaches ``tx_`` in 7
 cycles on an idle block; a write leaves 6 cycles after its last W beat is in the
 buffer, so a four-beat write whose beats follow its AW takes 8. The bound is 8.
+
+Fence groups and holds are set at stream lookup, so a fence sees the requests
+of its ID in the order in which they reach lookup. Each channel reaches lookup
+from its own input and skid registers, and an AW also waits there for room in
+the write splitter, so a later request on one channel can reach lookup first.
+``axi_slave_port`` therefore offers a head for lookup only when no request of
+its ID on the other channel that was accepted before it is still held, if
+either of the two carries the fence bit. An AW counts as accepted before an AR
+of the same cycle. The held entries of each channel take the tags 0 and 1 in
+turn, and each tag has a register row with a bit for each tag of the other
+channel that was accepted before it. The rows are written from registers, and
+the IDs are compared at the two heads in the lookup cycle, beside the stream
+table's own compare. An AR and an AW of one ID are therefore looked up in the
+same cycle only when neither carries the fence bit, and they then join the
+slot's current group.
 
 Response path, in order: the RX queue head, where the generation and the
 expected-beat bit are checked; the bank group's two-entry write queue and the

@@ -130,6 +130,10 @@ module axi_slave_port
     rst_q <= ~rst_n;
   end
 
+  // a head that waits for a request of its ID on the other channel
+  logic ar_order_wait;
+  logic aw_order_wait;
+
   // ------------------------------------------------------------------
   // AR input register with skid entry
 
@@ -203,7 +207,7 @@ module axi_slave_port
   assign ar_room = (ar_queue_count < 4'(AR_QUEUE_DEPTH - 1))
                  | ((ar_queue_count == 4'(AR_QUEUE_DEPTH - 1)) & ~ar_map_valid);
 
-  assign ar_lookup_valid = ar_head_valid & running & ar_room;
+  assign ar_lookup_valid = ar_head_valid & running & ar_room & ~ar_order_wait;
   assign ar_held_valid = {ar_skid_valid, ar_head_valid};
   assign ar_held_id = {ar_skid[AX_W-1 -: ID_W], ar_head[AX_W-1 -: ID_W]};
   assign {ar_lookup_id, ar_lookup_addr, ar_lookup_len, ar_lookup_size, ar_lookup_burst, ar_lookup_fence} = ar_head;
@@ -298,10 +302,79 @@ module axi_slave_port
     aw_skid <= aw_pins;
   end
 
-  assign aw_lookup_valid = aw_head_valid & running & aw_space;
+  assign aw_lookup_valid = aw_head_valid & running & aw_space & ~aw_order_wait;
   assign aw_held_valid = {aw_skid_valid, aw_head_valid};
   assign aw_held_id = {aw_skid[AX_W-1 -: ID_W], aw_head[AX_W-1 -: ID_W]};
   assign {aw_lookup_id, aw_lookup_addr, aw_lookup_len, aw_lookup_size, aw_lookup_burst, aw_lookup_fence} = aw_head;
+
+  // ------------------------------------------------------------------
+  // Lookup order of one ID across the AR and AW channels
+
+  // Fence groups are set at lookup, so a head is not offered while a request of its ID on the other channel,
+  // accepted before it, is still held and either of the two carries the fence bit. An AW counts before an AR
+  // of the same cycle. Held entries take tags 0 and 1 in turn and keep them from skid to head, and each tag
+  // has a row with a bit for each tag of the other channel that was accepted before it.
+  logic            ar_head_tag;
+  logic            ar_next_tag;
+  logic            aw_head_tag;
+  logic            aw_next_tag;
+  logic [1:0]      ar_tag_held;
+  logic [1:0]      aw_tag_held;
+  logic [1:0]      ar_tag_next;
+  logic [1:0]      aw_tag_next;
+  logic [1:0][1:0] ar_after;
+  logic [1:0][1:0] aw_after;
+
+  // the head's tag advances as it is looked up, the next tag as a request is accepted
+  always_ff @(posedge clk) begin
+    if (rst_q) begin
+      ar_head_tag <= 1'b0;
+      ar_next_tag <= 1'b0;
+      aw_head_tag <= 1'b0;
+      aw_next_tag <= 1'b0;
+    end else begin
+      ar_head_tag <= ar_head_tag ^ ar_pop;
+      ar_next_tag <= ar_next_tag ^ ar_accept;
+      aw_head_tag <= aw_head_tag ^ aw_pop;
+      aw_next_tag <= aw_next_tag ^ aw_accept;
+    end
+  end
+
+  assign ar_tag_held[0] = ar_head_tag ? ar_skid_valid : ar_head_valid;
+  assign ar_tag_held[1] = ar_head_tag ? ar_head_valid : ar_skid_valid;
+  assign aw_tag_held[0] = aw_head_tag ? aw_skid_valid : aw_head_valid;
+  assign aw_tag_held[1] = aw_head_tag ? aw_head_valid : aw_skid_valid;
+  assign ar_tag_next = {ar_next_tag, ~ar_next_tag};
+  assign aw_tag_next = {aw_next_tag, ~aw_next_tag};
+
+  // Write the row of the next tag, which no held entry has, whenever the ready is high, so that the rows take
+  // nothing from the pins. A bit for a request that was not accepted, or that was looked up in that cycle,
+  // names a tag that is not held and is cleared a cycle later, before the tag can be held again. A row is
+  // written before its tag is held, so it carries no reset.
+  always_ff @(posedge clk) begin
+    for (int t = 0; t < 2; t++) begin
+      ar_after[t] <= (ar_ready_q & ar_tag_next[t]) ? aw_tag_held | (aw_tag_next & {2{aw_ready_q}})
+                                                    : ar_after[t] & aw_tag_held;
+      aw_after[t] <= (aw_ready_q & aw_tag_next[t]) ? ar_tag_held : aw_after[t] & ar_tag_held;
+    end
+  end
+
+  // compare each head with the other channel's entries that came before it
+  logic [1:0] ar_head_after;
+  logic [1:0] aw_head_after;
+  logic       heads_conflict;
+  logic       ar_head_aw_skid_conflict;
+  logic       aw_head_ar_skid_conflict;
+
+  assign ar_head_after = ar_head_tag ? ar_after[1] : ar_after[0];
+  assign aw_head_after = aw_head_tag ? aw_after[1] : aw_after[0];
+  assign heads_conflict = (ar_held_id[0] == aw_held_id[0]) & (ar_head[0] | aw_head[0]);
+  assign ar_head_aw_skid_conflict = (ar_held_id[0] == aw_held_id[1]) & (ar_head[0] | aw_skid[0]);
+  assign aw_head_ar_skid_conflict = (aw_held_id[0] == ar_held_id[1]) & (aw_head[0] | ar_skid[0]);
+  assign ar_order_wait = (ar_head_after[aw_head_tag] & aw_head_valid & heads_conflict)
+                       | (ar_head_after[~aw_head_tag] & aw_skid_valid & ar_head_aw_skid_conflict);
+  assign aw_order_wait = (aw_head_after[ar_head_tag] & ar_head_valid & heads_conflict)
+                       | (aw_head_after[~ar_head_tag] & ar_skid_valid & aw_head_ar_skid_conflict);
 
   // ------------------------------------------------------------------
   // W input register and W buffer: seven entries at the west edge and the

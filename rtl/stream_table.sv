@@ -95,12 +95,10 @@ module stream_table
   logic               ar_waits_for_slot;
   logic               aw_fence_stall;
   logic               ar_fence_stall;
-  logic               same_slot;
   logic [STREAMS-1:0] ar_slot_vector;
   logic [STREAMS-1:0] aw_slot_vector;
   logic               ar_group_now;
   logic               aw_group_now;
-  logic               ar_group_base;
 
   // keep the slot of an ID whose request waits ahead of lookup
   logic [STREAMS-1:0] held_vector;
@@ -132,23 +130,15 @@ module stream_table
 
   assign aw_fence_stall = aw_lookup_fence & |(aw_hit_vector & hold_vector);
   assign aw_lookup_grant = aw_lookup_valid & ~table_full_stop & ~aw_fence_stall;
-
-  assign same_slot = aw_lookup_grant & same_id;
-  // A fenced read must not pass a write of its ID that was accepted at the pins but is not looked up yet, or
-  // that write would join the group behind the fence. A write granted in this cycle is ordered first below.
-  logic ar_behind_write;
-
-  assign ar_behind_write = (aw_held_valid[1] & (aw_held_id[1] == ar_lookup_id))
-                         | (aw_held_valid[0] & (aw_held_id[0] == ar_lookup_id) & ~aw_lookup_grant);
-  assign ar_fence_stall = ar_lookup_fence & (|(ar_hit_vector & hold_vector) | (same_slot & aw_lookup_fence) | ar_behind_write);
+  assign ar_fence_stall = ar_lookup_fence & |(ar_hit_vector & hold_vector);
   assign ar_lookup_grant = ar_lookup_valid & ~table_full_stop & ~ar_waits_for_slot & ~ar_fence_stall;
 
-  // fence groups; the write of a same-cycle pair goes first
+  // The port offers an AR and an AW of one ID in one cycle only when neither carries the fence bit, so a pair
+  // granted together joins the slot's current group.
   assign aw_group_now = |(aw_hit_vector & group_vector);
   assign ar_group_now = |(ar_hit_vector & group_vector);
   assign aw_lookup_group = aw_group_now ^ aw_lookup_fence;
-  assign ar_group_base = same_slot ? aw_lookup_group : ar_group_now;
-  assign ar_lookup_group = ar_group_base ^ ar_lookup_fence;
+  assign ar_lookup_group = ar_group_now ^ ar_lookup_fence;
 
   // encode the slot numbers
   always_comb begin
