@@ -47,7 +47,8 @@
       "+test=rready",
       "+test=exhaustion",
       "+test=latency",
-      "+test=fence"
+      "+test=fence",
+      "+test=fence_order"
     ]
   },
   "spec": "doc/interface.rst",

@@ -3081,6 +3081,173 @@ module rls_initiator_tb;
       error("fences or write errors missed a stream slot");
   endtask
 
+  // Fence order across the AR and AW channels. Each arrangement pins its handshakes
+  // to rising edges of core_clk numbered as after power-on, and the ones after the
+  // first start from a core reset released in the same cfg_clk phase, so that every
+  // arrangement meets the block in the same state.
+
+  int edge_shift = 0;
+  int power_on_release = 0;
+  tb_burst pinned [$];
+  int pinned_edge [$];
+
+  // present a burst so that its handshake falls on the given edge
+  function automatic void pin(tb_burst b, int number);
+    b.present_step = edge_shift + number - 1;
+    pinned.push_back(b);
+    pinned_edge.push_back(number);
+  endfunction
+
+  function automatic int edge_of(int step);
+    return step < 0 ? -1 : step + 1 - edge_shift;
+  endfunction
+
+  function automatic void check_pinned();
+    foreach (pinned[i])
+      if (pinned[i].accept_step != edge_shift + pinned_edge[i] - 1)
+        error($sformatf("%s of ID %0d taken at edge %0d, pinned to %0d", pinned[i].is_write ? "AW" : "AR",
+                        pinned[i].id, edge_of(pinned[i].accept_step), pinned_edge[i]));
+  endfunction
+
+  function automatic string kind_name(tb_burst b);
+    string name;
+
+    name = "read";
+    if (b.is_write)
+      name = "write";
+    return name;
+  endfunction
+
+  // last acknowledge edge among the writes a request waits for
+  function automatic int barrier_ack_edge(tb_burst b);
+    int last;
+
+    last = -1;
+    foreach (b.barrier[i])
+      if (b.barrier[i].last_ack_step > last)
+        last = b.barrier[i].last_ack_step;
+    return edge_of(last);
+  endfunction
+
+  task automatic run_fence_order();
+    localparam int ARRANGEMENTS = 7;
+    int errors_before;
+
+    watchdog_limit = 16000;
+    lat_min = 100;
+    lat_max = 100;
+    power_on();
+    power_on_release = core_release_step;
+
+    // hold the writes of the holder IDs, acknowledge every other write after 200 cycles
+    add_latency(1, WIN0_BASE + 48'hF0_0000, WIN0_BASE + 48'hF1_0000, 600);
+    add_latency(1, WIN0_BASE, WIN0_BASE + WIN0_SIZE, 200);
+
+    for (int arrangement = 0; arrangement < ARRANGEMENTS; arrangement++) begin
+      if (arrangement > 0) begin
+        while (!cfg_clk)
+          @(step_done);
+        core_reset(8);
+      end
+      edge_shift = core_release_step - power_on_release;
+      bring_up();
+      if (edge_of(cycle) >= 236)
+        error($sformatf("the block ran from edge %0d, too late for the pinned handshakes", edge_of(cycle)));
+      errors_before = errors;
+      fence_arrangement(arrangement);
+      note($sformatf("arrangement %0d: %0d errors", arrangement, errors - errors_before));
+    end
+    note($sformatf("%0d packet checks against fence barriers", fence_checks));
+  endtask
+
+  task automatic fence_arrangement(int arrangement);
+    bit [47:0] base;
+    tb_burst early;
+    tb_burst first;
+    tb_burst fenced;
+    tb_burst later;
+    tb_burst holders [8];
+    int fenced_barrier;
+    int later_barrier;
+
+    base = WIN0_BASE + 48'h98_0000 + 48'(arrangement) * 48'h1_0000;
+    pinned.delete();
+    pinned_edge.delete();
+    early = null;
+
+    // a fenced AW taken before a read of its ID
+    if (arrangement <= 3) begin
+      case (arrangement)
+        0: note("case a: writes of IDs 9 and 20 ahead, then ID 5 writes, a fenced write and a read");
+        1: note("ID 5 writes a plain and a fenced write, then reads, with no other write ahead");
+        2: note("ID 5 writes with W data 60 cycles late, then a plain and a fenced write, and reads");
+        default: note("case a with the read of ID 5 fenced too");
+      endcase
+      if (arrangement == 0 || arrangement == 3) begin
+        pin(write_burst(9, base, 7), 267);
+        pin(write_burst(20, base + 48'h1000, 0, 1), 268);
+      end
+      if (arrangement == 2) begin
+        early = write_burst(5, base + 48'h1000, 3, 0, 6, 1, 60);
+        pin(early, 266);
+      end
+      first = write_burst(5, base + 48'h2000, 0);
+      pin(first, 269);
+      fenced = write_burst(5, base + 48'h3000, 0, 1);
+      pin(fenced, 270);
+      later = read_burst(5, base + 48'h2000, 0, arrangement == 3);
+      pin(later, 272);
+      fenced_barrier = arrangement == 2 ? 2 : 1;
+      later_barrier = arrangement >= 2 ? 2 : 1;
+    end
+
+    // a fenced AR taken before a write of its ID
+    else begin
+      case (arrangement)
+        4: note("case b: writes of IDs 10 to 12 ahead with ID 10's W data late, then ID 7 writes, a fenced read and a write");
+        5: note("ID 7 writes with W data 60 cycles late, then a write, a fenced read and a write");
+        default: note("eight fenced reads of other IDs fill the AR queue, then ID 7 writes, a fenced read and a write");
+      endcase
+      // present ID 10's W data 59 cycles after its AW, which puts ID 7's first write on TX at edge 338
+      if (arrangement == 4) begin
+        pin(write_burst(10, base, 3, 0, 6, 1, 59), 258);
+        pin(write_burst(11, base + 48'h1000, 3), 259);
+        pin(write_burst(12, base + 48'h2000, 3), 260);
+      end
+      if (arrangement == 5) begin
+        early = write_burst(7, base, 3, 0, 6, 1, 60);
+        pin(early, 258);
+      end
+      if (arrangement == 6)
+        for (int k = 0; k < 8; k++) begin
+          pin(write_burst(100 + k, WIN0_BASE + 48'hF0_0000 + 48'(k) * 48'h100, 0), 236 + k);
+          holders[k] = read_burst(100 + k, WIN0_BASE + 48'h40_0000 + 48'(k) * 48'h100, 0, 1);
+          pin(holders[k], 244 + k);
+        end
+      first = write_burst(7, base + 48'h4000, 3);
+      pin(first, 261);
+      fenced = read_burst(7, base + 48'h4000, 0, 1);
+      pin(fenced, 263);
+      later = write_burst(7, base + 48'h5000, 3);
+      pin(later, 265);
+      fenced_barrier = arrangement == 5 ? 2 : 1;
+      later_barrier = fenced_barrier;
+    end
+
+    wait_quiet(3000, "the fenced requests");
+    check_pinned();
+
+    // confirm the scoreboard held the later request behind the writes before the fence
+    if (fenced.barrier.size() != fenced_barrier || later.barrier.size() != later_barrier)
+      error($sformatf("fence barriers of %0d and %0d writes, expected %0d and %0d", fenced.barrier.size(),
+                      later.barrier.size(), fenced_barrier, later_barrier));
+    note($sformatf("write of ID %0d before the fence left at edge %0d, fenced %s at %0d, later %s at %0d, the writes before the fence acknowledged at %0d",
+                   first.id, edge_of(first.first_flit_step), kind_name(fenced), edge_of(fenced.first_flit_step),
+                   kind_name(later), edge_of(later.first_flit_step), barrier_ack_edge(later)));
+    if (arrangement == 6)
+      note($sformatf("held reads of the AR queue left from edge %0d", edge_of(holders[0].first_flit_step)));
+  endtask
+
   // main
 
   initial begin
@@ -3122,6 +3289,7 @@ module rls_initiator_tb;
       "exhaustion": run_exhaustion();
       "latency": run_latency();
       "fence": run_fence();
+      "fence_order": run_fence_order();
       default: error($sformatf("unknown test %s", test_name));
     endcase
     report_spread();
