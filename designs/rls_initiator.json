@@ -39,6 +39,7 @@
       "+test=workload",
       "+test=core_reset",
       "+test=cfg_reset",
+      "+test=lite_reset",
       "+test=stale",
       "+test=streams_full",
       "+test=errors",

@@ -470,6 +470,8 @@ module rls_initiator_tb;
     fabric_rx_step();
     if (cfg_clk)
       lite_step();
+    else if (lite_direct)
+      direct_step();
     if (cycle >= watchdog_limit) begin
       error($sformatf("watchdog after %0d cycles, waiting for %s", cycle, waiting_for));
       finish_run();
@@ -1575,6 +1577,8 @@ module rls_initiator_tb;
   bit [1:0] race_resp = 0;
 
   function automatic void lite_step();
+    if (lite_direct)
+      return;
     if (!cfg_rst_n) begin
       s_axil_awvalid = 0;
       s_axil_wvalid = 0;
@@ -1750,6 +1754,113 @@ module rls_initiator_tb;
     if (resp != expect_resp || data != expect_data)
       error($sformatf("AXI4-Lite read 0x%03h: 0x%08h resp %0d, expected 0x%08h resp %0d", addr, data, resp,
                       expect_data, expect_resp));
+  endtask
+
+  // AXI4-Lite master driven and checked just before each cfg_clk edge, for resets
+  // asserted between edges, where lite_step would see a handshake the edge refuses
+
+  bit lite_direct = 0;
+  int lite_edge = 0;
+  int reset_edges_checked = 0;
+  bit direct_aw = 0;
+  bit direct_w = 0;
+  bit direct_ar = 0;
+  bit [11:0] direct_addr = 0;
+  bit [31:0] direct_wdata = 0;
+  int direct_aw_edge = -1;
+  int direct_w_edge = -1;
+  int direct_ar_edge = -1;
+  int direct_responses = 0;
+  int direct_response_edge = -1;
+  bit [1:0] direct_resp = 0;
+  bit [31:0] direct_rdata = 0;
+
+  function automatic void direct_step();
+    bit in_reset;
+
+    lite_edge++;
+    in_reset = !cfg_rst_n || !core_rst_n;
+    reset_edges_checked += in_reset;
+
+    // check the slave's outputs at this edge
+    if (in_reset && (s_axil_awready !== 1'b0 || s_axil_wready !== 1'b0 || s_axil_arready !== 1'b0))
+      error($sformatf("cfg_clk edge %0d, cfg_rst_n %b core_rst_n %b: s_axil awready %b wready %b arready %b, expected all low",
+                      lite_edge, cfg_rst_n, core_rst_n, s_axil_awready, s_axil_wready, s_axil_arready));
+    if (!cfg_rst_n && (s_axil_bvalid !== 1'b0 || s_axil_rvalid !== 1'b0))
+      error($sformatf("cfg_clk edge %0d of a cfg reset: s_axil bvalid %b rvalid %b, expected both low", lite_edge,
+                      s_axil_bvalid, s_axil_rvalid));
+
+    // present the transfers and take every response outside a cfg reset
+    s_axil_awvalid = direct_aw;
+    s_axil_awaddr = direct_addr;
+    s_axil_wvalid = direct_w;
+    s_axil_wdata = direct_wdata;
+    s_axil_wstrb = 4'hF;
+    s_axil_arvalid = direct_ar;
+    s_axil_araddr = direct_addr;
+    s_axil_bready = cfg_rst_n;
+    s_axil_rready = cfg_rst_n;
+    if (direct_aw && s_axil_awready === 1'b1) begin
+      direct_aw = 0;
+      direct_aw_edge = lite_edge;
+    end
+    if (direct_w && s_axil_wready === 1'b1) begin
+      direct_w = 0;
+      direct_w_edge = lite_edge;
+    end
+    if (direct_ar && s_axil_arready === 1'b1) begin
+      direct_ar = 0;
+      direct_ar_edge = lite_edge;
+    end
+    if (cfg_rst_n && (s_axil_bvalid === 1'b1 || s_axil_rvalid === 1'b1)) begin
+      direct_responses += (s_axil_bvalid === 1'b1) + (s_axil_rvalid === 1'b1);
+      direct_response_edge = lite_edge;
+      direct_resp = s_axil_bvalid === 1'b1 ? s_axil_bresp : s_axil_rresp;
+      direct_rdata = s_axil_rdata;
+    end
+  endfunction
+
+  // present the parts of an access from the next edge
+  function automatic void direct_present(bit aw, bit w, bit ar, bit [11:0] addr, bit [31:0] data);
+    direct_addr = addr;
+    direct_wdata = data;
+    direct_aw = aw;
+    direct_w = w;
+    direct_ar = ar;
+    direct_aw_edge = -1;
+    direct_w_edge = -1;
+    direct_ar_edge = -1;
+  endfunction
+
+  task automatic direct_wait_response(int count, string what);
+    int start;
+
+    start = cycle;
+    waiting_for = what;
+    while (direct_responses < count && cycle - start < 400)
+      @(step_done);
+    if (direct_responses < count)
+      error($sformatf("no response to %s in 400 cycles", what));
+  endtask
+
+  // write and read back a register, checking both responses
+  task automatic direct_write_read(bit [11:0] addr, bit [31:0] data);
+    bit [31:0] expect_data;
+    bit [1:0] expect_resp;
+    int count;
+
+    count = direct_responses;
+    direct_present(1, 1, 0, addr, data);
+    direct_wait_response(count + 1, "a write after the reset");
+    if (direct_resp != 0)
+      error($sformatf("write of 0x%03h after the reset: resp %0d", addr, direct_resp));
+    reg_write(addr, data);
+    direct_present(0, 0, 1, addr, 0);
+    direct_wait_response(count + 2, "a read after the reset");
+    void'(reg_expected(addr, expect_data, expect_resp));
+    if (direct_resp != expect_resp || direct_rdata != expect_data)
+      error($sformatf("read of 0x%03h after the reset: 0x%08h resp %0d, expected 0x%08h resp %0d", addr,
+                      direct_rdata, direct_resp, expect_data, expect_resp));
   endtask
 
   // run helpers
@@ -2156,6 +2267,234 @@ module rls_initiator_tb;
     feeding = 0;
     wait_quiet(3000, "traffic after the cfg reset");
     check_dropped();
+  endtask
+
+  // AXI4-Lite slave in resets asserted 50 ps after a core_clk edge
+
+  localparam int AROUND_AW = 0;
+  localparam int AROUND_W = 1;
+  localparam int AROUND_AW_W = 2;
+  localparam int AROUND_AR = 3;
+  localparam int AROUND_WRITE_TAKEN = 4;
+  localparam int AROUND_READ_TAKEN = 5;
+
+  task automatic run_lite_reset();
+    int release_edge;
+    int write_turn;
+    int read_turn;
+    int rounds;
+    int power_on_edges;
+    int arounds [6] = '{AROUND_WRITE_TAKEN, AROUND_AR, AROUND_AW_W, AROUND_READ_TAKEN, AROUND_AW, AROUND_W};
+
+    watchdog_limit = 30000;
+    lite_direct = 1;
+    power_on();
+
+    // read ID from the first cycle after power-on
+    release_edge = lite_edge;
+    direct_present(0, 0, 1, REG_ID, 0);
+    direct_wait_response(1, "ID after power-on");
+    note($sformatf("ID read after power-on taken at cfg_clk edge %0d after the release", direct_ar_edge - release_edge));
+    if (direct_ar_edge != release_edge + 4 || direct_rdata != ID_VALUE || direct_resp != 0)
+      error($sformatf("ID read after power-on taken at cfg_clk edge %0d after the release with 0x%08h resp %0d, expected edge 4 and 0x%08h",
+                      direct_ar_edge - release_edge, direct_rdata, direct_resp, ID_VALUE));
+
+    // measure the turn of a write and a read on the idle slave
+    direct_present(1, 1, 0, 12'h1E0, 32'h5A5A_5A00);
+    direct_wait_response(2, "a write before the resets");
+    reg_write(12'h1E0, 32'h5A5A_5A00);
+    write_turn = direct_response_edge - (direct_aw_edge > direct_w_edge ? direct_aw_edge : direct_w_edge);
+    direct_present(0, 0, 1, 12'h1E0, 0);
+    direct_wait_response(3, "a read before the resets");
+    read_turn = direct_response_edge - direct_ar_edge;
+    note($sformatf("responses %0d cfg_clk edges after the write's last handshake and %0d after the read's", write_turn,
+                   read_turn));
+
+    // present each transfer in the reset, or take one up to its response's edge before it
+    rounds = 0;
+    power_on_edges = reset_edges_checked;
+    foreach (arounds[k])
+      for (int core = 0; core < 2; core++)
+        for (int delay = 0; delay < (arounds[k] == AROUND_WRITE_TAKEN ? write_turn :
+                                     arounds[k] == AROUND_READ_TAKEN ? read_turn : 1); delay++)
+          for (int aligned = 0; aligned < 2; aligned++) begin
+            lite_reset_round(core, arounds[k], aligned, delay);
+            rounds++;
+          end
+    note($sformatf("%0d rounds, readies checked at %0d cfg_clk edges in reset after power-on", rounds,
+                   reset_edges_checked - power_on_edges));
+    if (reset_edges_checked - power_on_edges != rounds * 5)
+      error($sformatf("%0d cfg_clk edges checked in reset, expected %0d", reset_edges_checked - power_on_edges,
+                      rounds * 5));
+  endtask
+
+  // Assert one reset 50 ps after a core_clk edge, on a rising edge of cfg_clk or
+  // between two, with a transfer presented from the first edge of the reset or an
+  // access taken delay edges before. Hold it for 10 core cycles and release it 50 ps
+  // after an edge in the same phase.
+  task automatic lite_reset_round(bit core, int around, bit aligned, int delay);
+    bit [11:0] addr;
+    bit [31:0] data;
+    bit [31:0] old_data;
+    bit [1:0] expect_resp;
+    bit is_write;
+    bit taken_before;
+    int count;
+    int release_edge;
+    int checked;
+    string reset_name;
+    string phase;
+    string what;
+
+    addr = 12'h1E0;
+    void'(reg_expected(addr, old_data, expect_resp));
+    data = {~old_data[31:8] ^ 24'($urandom_range(0, 255)), 8'd0};
+    is_write = around != AROUND_AR && around != AROUND_READ_TAKEN;
+    taken_before = around >= AROUND_WRITE_TAKEN;
+    reset_name = "cfg";
+    if (core)
+      reset_name = "core";
+    phase = "between cfg_clk edges";
+    if (aligned)
+      phase = "on a cfg_clk edge";
+    case (around)
+      AROUND_AW: what = "AW presented";
+      AROUND_W: what = "W presented";
+      AROUND_AW_W: what = "AW and W presented";
+      AROUND_AR: what = "AR presented";
+      AROUND_WRITE_TAKEN: what = $sformatf("a write in flight, delay %0d", delay);
+      default: what = $sformatf("a read in flight, delay %0d", delay);
+    endcase
+    note($sformatf("%s reset 50 ps after a core_clk edge %s, %s", reset_name, phase, what));
+    count = direct_responses;
+
+    // take the access, or wait for the step before an edge
+    if (taken_before) begin
+      direct_present(is_write, is_write, !is_write, addr, data);
+      waiting_for = "the access before the reset";
+      while (direct_aw || direct_w || direct_ar)
+        @(step_done);
+      repeat (delay)
+        @(posedge cfg_clk);
+    end
+    else
+      while (cfg_clk)
+        @(step_done);
+
+    // assert the reset
+    @(posedge cfg_clk);
+    if (!aligned)
+      @(posedge core_clk);
+    #50ps;
+    if (core) begin
+      core_rst_n = 0;
+      core_reset_edges = 0;
+      core_reset_grace = 1;
+      abandon_all();
+    end
+    else begin
+      cfg_rst_n = 0;
+      cfg_reset_edges = 0;
+    end
+    checked = reset_edges_checked;
+    if (!taken_before)
+      direct_present(around == AROUND_AW || around == AROUND_AW_W, around == AROUND_W || around == AROUND_AW_W,
+                     around == AROUND_AR, addr, data);
+
+    // hold it for 10 core cycles
+    repeat (10)
+      @(posedge core_clk);
+    #50ps;
+    if (core) begin
+      core_rst_n = 1;
+      core_release_step = cycle + 1;
+      core_release_cfg_edge = cfg_clk ? cycle + 2 : cycle + 1;
+      arready_rise_step = -1;
+      link_release();
+    end
+    else begin
+      cfg_rst_n = 1;
+      cfg_release_step = cycle + 1;
+    end
+    release_edge = lite_edge;
+    if (reset_edges_checked - checked != 5)
+      error($sformatf("%0d cfg_clk edges checked in the reset, expected 5", reset_edges_checked - checked));
+
+    if (!core)
+      cfg_reset_release(addr, data, old_data, is_write, taken_before, count, release_edge);
+    else
+      core_reset_release(addr, data, old_data, is_write, taken_before, delay, count, release_edge);
+  endtask
+
+  // After a cfg reset the master drops what it presented, reads the register from the
+  // first cycle after the release and expects no other response.
+  task automatic cfg_reset_release(bit [11:0] addr, bit [31:0] data, bit [31:0] old_data, bit is_write,
+                                    bit taken_before, int count, int release_edge);
+    direct_present(0, 0, 1, addr, 0);
+    direct_wait_response(count + 1, "the read after the cfg reset");
+    if (direct_ar_edge != release_edge + 4)
+      error($sformatf("read after the cfg reset taken at cfg_clk edge %0d after the release, expected 4",
+                      direct_ar_edge - release_edge));
+    if (direct_resp != 0 || !(direct_rdata == old_data || taken_before && is_write && direct_rdata == data))
+      error($sformatf("read of 0x%03h after the cfg reset: 0x%08h resp %0d, expected 0x%08h%s", addr, direct_rdata,
+                      direct_resp, old_data, taken_before && is_write ? " or the write's data" : ""));
+    if (direct_rdata == data)
+      reg_write(addr, data);
+
+    // no response for the transfer cut by the reset
+    steps(40);
+    if (direct_responses != count + 1)
+      error($sformatf("%0d AXI4-Lite responses after the cfg reset, expected 1 for the read", direct_responses - count));
+    direct_write_read(addr, data ^ 32'h0101_0100);
+  endtask
+
+  // After a core reset the master keeps presenting and adds the missing half of a
+  // write. The slave takes the access by the fourth cfg_clk edge after the release,
+  // and a write then holds its data in the reset register file. A write taken before
+  // the reset completes once, and after the release when the reset came with its
+  // handshake's edge, since its request cannot have crossed by then.
+  task automatic core_reset_release(bit [11:0] addr, bit [31:0] data, bit [31:0] old_data, bit is_write,
+                                     bit taken_before, int delay, int count, int release_edge);
+    bit [31:0] expect_data;
+    bit [1:0] expect_resp;
+    bit [31:0] reset_data;
+    int last_taken;
+    bit after_release;
+
+    void'(reg_expected(addr, reset_data, expect_resp));
+    if (!taken_before) begin
+      direct_aw = is_write && direct_aw_edge < 0;
+      direct_w = is_write && direct_w_edge < 0;
+      direct_ar = !is_write && direct_ar_edge < 0;
+    end
+    direct_wait_response(count + 1, "the access across the core reset");
+    after_release = direct_response_edge > release_edge;
+    if (!after_release && (!taken_before || delay == 0))
+      error($sformatf("response at cfg_clk edge %0d, before the core reset was released at %0d", direct_response_edge,
+                      release_edge));
+    if (!taken_before) begin
+      last_taken = is_write ? (direct_aw_edge > direct_w_edge ? direct_aw_edge : direct_w_edge) : direct_ar_edge;
+      if (last_taken > release_edge + 4)
+        error($sformatf("access taken at cfg_clk edge %0d after the core reset was released, expected by the fourth",
+                        last_taken - release_edge));
+    end
+    if (direct_resp != 0)
+      error($sformatf("access across the core reset: resp %0d", direct_resp));
+    if (!is_write && direct_rdata != reset_data && !(taken_before && direct_rdata == old_data))
+      error($sformatf("read across the core reset: 0x%08h, expected the reset value 0x%08h", direct_rdata, reset_data));
+    steps(40);
+    if (direct_responses != count + 1)
+      error($sformatf("%0d AXI4-Lite responses after the core reset, expected 1", direct_responses - count));
+
+    // read back the register
+    direct_present(0, 0, 1, addr, 0);
+    direct_wait_response(count + 2, "the read back after the core reset");
+    if (direct_resp != 0 || is_write && after_release && direct_rdata != data ||
+        is_write && direct_rdata != data && direct_rdata != reset_data || !is_write && direct_rdata != reset_data)
+      error($sformatf("read back of 0x%03h after the core reset: 0x%08h resp %0d, written 0x%08h, reset value 0x%08h",
+                      addr, direct_rdata, direct_resp, data, reset_data));
+    if (direct_rdata == data)
+      reg_write(addr, data);
   endtask
 
   // stale and duplicated responses
@@ -3280,6 +3619,7 @@ module rls_initiator_tb;
       "workload": run_workload();
       "core_reset": run_core_reset();
       "cfg_reset": run_cfg_reset();
+      "lite_reset": run_lite_reset();
       "stale": run_stale();
       "streams_full": run_streams_full();
       "errors": run_errors();
