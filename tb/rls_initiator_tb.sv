@@ -2283,6 +2283,7 @@ module rls_initiator_tb;
     int write_turn;
     int read_turn;
     int rounds;
+    int count;
     int power_on_edges;
     int arounds [6] = '{AROUND_WRITE_TAKEN, AROUND_AR, AROUND_AW_W, AROUND_READ_TAKEN, AROUND_AW, AROUND_W};
 
@@ -2292,8 +2293,9 @@ module rls_initiator_tb;
 
     // read ID from the first cycle after power-on
     release_edge = lite_edge;
+    count = direct_responses;
     direct_present(0, 0, 1, REG_ID, 0);
-    direct_wait_response(1, "ID after power-on");
+    direct_wait_response(count + 1, "ID after power-on");
     note($sformatf("ID read after power-on taken at cfg_clk edge %0d after the release", direct_ar_edge - release_edge));
     if (direct_ar_edge != release_edge + 4 || direct_rdata != ID_VALUE || direct_resp != 0)
       error($sformatf("ID read after power-on taken at cfg_clk edge %0d after the release with 0x%08h resp %0d, expected edge 4 and 0x%08h",
@@ -2301,11 +2303,11 @@ module rls_initiator_tb;
 
     // measure the turn of a write and a read on the idle slave
     direct_present(1, 1, 0, 12'h1E0, 32'h5A5A_5A00);
-    direct_wait_response(2, "a write before the resets");
+    direct_wait_response(count + 2, "a write before the resets");
     reg_write(12'h1E0, 32'h5A5A_5A00);
     write_turn = direct_response_edge - (direct_aw_edge > direct_w_edge ? direct_aw_edge : direct_w_edge);
     direct_present(0, 0, 1, 12'h1E0, 0);
-    direct_wait_response(3, "a read before the resets");
+    direct_wait_response(count + 3, "a read before the resets");
     read_turn = direct_response_edge - direct_ar_edge;
     note($sformatf("responses %0d cfg_clk edges after the write's last handshake and %0d after the read's", write_turn,
                    read_turn));
@@ -2326,6 +2328,7 @@ module rls_initiator_tb;
     if (reset_edges_checked - power_on_edges != rounds * 5)
       error($sformatf("%0d cfg_clk edges checked in reset, expected %0d", reset_edges_checked - power_on_edges,
                       rounds * 5));
+    lite_direct = 0;
   endtask
 
   // Assert one reset 50 ps after a core_clk edge, on a rising edge of cfg_clk or
@@ -3421,12 +3424,13 @@ module rls_initiator_tb;
   endtask
 
   // Fence order across the AR and AW channels. Each arrangement pins its handshakes
-  // to rising edges of core_clk numbered as after power-on, and the ones after the
-  // first start from a core reset released in the same cfg_clk phase, so that every
-  // arrangement meets the block in the same state.
+  // to rising edges of core_clk numbered as from time zero with the power-on release
+  // in cycle 9, and the ones after the first start from a core reset released in the
+  // same cfg_clk phase, so that every arrangement meets the block in the same state.
+
+  localparam int POWER_ON_RELEASE = 9;
 
   int edge_shift = 0;
-  int power_on_release = 0;
   tb_burst pinned [$];
   int pinned_edge [$];
 
@@ -3476,7 +3480,6 @@ module rls_initiator_tb;
     lat_min = 100;
     lat_max = 100;
     power_on();
-    power_on_release = core_release_step;
 
     // hold the writes of the holder IDs, acknowledge every other write after 200 cycles
     add_latency(1, WIN0_BASE + 48'hF0_0000, WIN0_BASE + 48'hF1_0000, 600);
@@ -3488,7 +3491,7 @@ module rls_initiator_tb;
           @(step_done);
         core_reset(8);
       end
-      edge_shift = core_release_step - power_on_release;
+      edge_shift = core_release_step - POWER_ON_RELEASE;
       bring_up();
       if (edge_of(cycle) >= 236)
         error($sformatf("the block ran from edge %0d, too late for the pinned handshakes", edge_of(cycle)));
