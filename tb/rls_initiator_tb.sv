@@ -2280,8 +2280,8 @@ module rls_initiator_tb;
 
   task automatic run_lite_reset();
     int release_edge;
-    int write_turn;
-    int read_turn;
+    int write_trip;
+    int read_trip;
     int rounds;
     int count;
     int power_on_edges;
@@ -2301,24 +2301,24 @@ module rls_initiator_tb;
       error($sformatf("ID read after power-on taken at cfg_clk edge %0d after the release with 0x%08h resp %0d, expected edge 4 and 0x%08h",
                       direct_ar_edge - release_edge, direct_rdata, direct_resp, ID_VALUE));
 
-    // measure the turn of a write and a read on the idle slave
+    // measure the round trip of a write and a read on the idle slave
     direct_present(1, 1, 0, 12'h1E0, 32'h5A5A_5A00);
     direct_wait_response(count + 2, "a write before the resets");
     reg_write(12'h1E0, 32'h5A5A_5A00);
-    write_turn = direct_response_edge - (direct_aw_edge > direct_w_edge ? direct_aw_edge : direct_w_edge);
+    write_trip = direct_response_edge - (direct_aw_edge > direct_w_edge ? direct_aw_edge : direct_w_edge);
     direct_present(0, 0, 1, 12'h1E0, 0);
     direct_wait_response(count + 3, "a read before the resets");
-    read_turn = direct_response_edge - direct_ar_edge;
-    note($sformatf("responses %0d cfg_clk edges after the write's last handshake and %0d after the read's", write_turn,
-                   read_turn));
+    read_trip = direct_response_edge - direct_ar_edge;
+    note($sformatf("responses %0d cfg_clk edges after the write's last handshake and %0d after the read's", write_trip,
+                   read_trip));
 
     // present each transfer in the reset, or take one up to its response's edge before it
     rounds = 0;
     power_on_edges = reset_edges_checked;
     foreach (arounds[k])
       for (int core = 0; core < 2; core++)
-        for (int delay = 0; delay < (arounds[k] == AROUND_WRITE_TAKEN ? write_turn :
-                                     arounds[k] == AROUND_READ_TAKEN ? read_turn : 1); delay++)
+        for (int delay = 0; delay < (arounds[k] == AROUND_WRITE_TAKEN ? write_trip :
+                                     arounds[k] == AROUND_READ_TAKEN ? read_trip : 1); delay++)
           for (int aligned = 0; aligned < 2; aligned++) begin
             lite_reset_round(core, arounds[k], aligned, delay);
             rounds++;
