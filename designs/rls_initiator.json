@@ -39,6 +39,7 @@
       "+test=workload",
       "+test=core_reset",
       "+test=cfg_reset",
+      "+test=lite_reset",
       "+test=stale",
       "+test=streams_full",
       "+test=errors",
@@ -47,7 +48,8 @@
       "+test=rready",
       "+test=exhaustion",
       "+test=latency",
-      "+test=fence"
+      "+test=fence",
+      "+test=fence_order"
     ]
   },
   "spec": "doc/interface.rst",
