@@ -268,8 +268,10 @@ Reset
 ``core_rst_n`` and ``cfg_rst_n`` are active low, asserted asynchronously and
 released through a two-stage synchronizer in their domain. Each unit registers
 its domain's reset once more and uses it synchronously, so that the reset's
-fan-out meets the period. Ready and credit outputs are low from the first cycle
-of reset.
+fan-out meets the period. Ready and credit outputs are gated with the
+synchronizers' outputs, so they are low from the first edge of reset. The
+AXI4-Lite slave takes ``core_rst_n`` through a synchronizer of its own on
+``cfg_clk`` for that.
 
 Either reset can be asserted alone. A core reset clears every tag, stream,
 credit, queue and configuration register, and abandons the transactions in
@@ -284,8 +286,8 @@ ports do in each case.
 Test
 ----
 
-The design is full scan with the kit's scan flip-flop. The four reset
-synchronizers (one on ``cfg_clk``, three on ``core_clk``) are not scanned,
+The design is full scan with the kit's scan flip-flop. The five reset
+synchronizers (two on ``cfg_clk``, three on ``core_clk``) are not scanned,
 because their flops have an asynchronous reset and no scan twin. Of the other
 flops, about 41,000 in the base, the AXI4-Lite slave's (about 110) form one
 chain on ``cfg_clk`` and the rest form 31 chains of equal length on
