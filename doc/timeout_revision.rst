@@ -69,10 +69,14 @@ when the register is written. Each outstanding tag is aged on the tick:
 A tag that is still aged at the second tick after its issue expires. It
 therefore expires between ``TIMEOUT_TICK`` and 2 x ``TIMEOUT_TICK`` + 512 core
 cycles after its issue, because the block applies the expiry to one tag a cycle
-after each tick. At expiry the tag's generation advances, so every later
-response to it fails the generation check and is dropped and counted in
-``DROPPED``. A response that arrives before its tag expires is applied. For one
-that arrives in the cycle of the expiry, either outcome is allowed.
+after each tick. A read expiry can pause the walk for a few cycles under load
+(see the end of this chapter), and such pauses add to the upper bound. At
+expiry the tag's generation advances, so every later response to it fails the
+generation check and is dropped and counted in ``DROPPED``. A response that
+arrives at the generation check, as it leaves the RX queue, before its tag
+expires is applied, and one that still waits in the RX queue at the expiry is
+dropped. For one that arrives in the cycle of the expiry, either outcome is
+allowed.
 
 Expired read packets
 ~~~~~~~~~~~~~~~~~~~~
@@ -188,16 +192,18 @@ complete, because the block holds a read packet's arrival state per stream and
 not per tag. A complete packet that expires this way still returns its data
 unchanged, so the outcome at the ports is the same.
 
-A beat that the RX parser accepted just before its packet expired can still be
-in the reassembly buffer when the releaser returns that packet, and its arrival
-then lands in a slot that the stream has already released. The releaser
-therefore clears a slot's arrival bits in the cycle after a packet is issued
-into the slot, not when the slot is released, and a head loaded from that
-issue is not ready on its arrival bits until the clear is done. The late beat
-is never taken for a beat of the slot's next packet, and no compare of the
-arrival with the stream's window is needed. The reassembly buffer gives the
-releaser the stream of its next arrival event a cycle early, so the window bits
-are set from one register per stream.
+A beat that passed the generation check just before its packet expired can
+still wait in its bank group's write queue or in the arrival queue, with its
+arrival bit not yet set. The RX parser therefore applies a read expiry only
+once the reassembly buffer holds no passed beat whose arrival bit is still to
+be set, and it holds the RX queue and the walk until then. The releaser learns
+of the expiry after the beat's arrival bit is set, so the beat is returned with
+its data, and no arrival lands in a slot that its stream has already released.
+The releaser clears a slot's arrival bits in the cycle after a packet is issued
+into the slot, and a head loaded from that issue is not ready on its arrival
+bits until the clear is done. The reassembly buffer gives the releaser the
+stream of its next arrival event a cycle early, so the window bits are set from
+one register per stream.
 
 Test plan
 ---------
