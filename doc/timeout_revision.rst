@@ -71,8 +71,10 @@ therefore expires between ``TIMEOUT_TICK`` and 2 x ``TIMEOUT_TICK`` + 512 core
 cycles after its issue, because the block applies the expiry to one tag a cycle
 after each tick. A read expiry can pause the walk for a few cycles under load
 (see the end of this chapter), and such pauses add to the upper bound. At
-expiry the tag's generation advances, so every later response to it fails the
-generation check and is dropped and counted in ``DROPPED``. A response that
+expiry the RX parser clears what the tag still expects (its missing beats or
+its acknowledge), so every later response to it fails the check and is dropped
+and counted in ``DROPPED``. Its generation advances when it is next
+allocated. A response that
 arrives at the generation check, as it leaves the RX queue, before its tag
 expires is applied, and one that still waits in the RX queue at the expiry is
 dropped. For one that arrives in the cycle of the expiry, either outcome is
