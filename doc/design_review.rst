@@ -4,9 +4,10 @@ Design review
 The plan was reviewed before design work against the requirements alone, by
 working concrete cases through it and recomputing its budgets. Findings O1 to
 O5 concern ordinary operation, L1 to L5 limits, errors and mode changes, and B1
-to B5 the budgets. C1 to C5 come from a second reading of the plan. Every fix
-below is in the plan, the interface specification or the chapter on the
-completion-timeout revision.
+to B5 the budgets. C1 to C5 come from a second reading of the plan. R1 to R5
+were found in the routed design of both revisions and fixed in the RTL, the
+testbench and the power grid. Every fix below is in the plan, the interface
+specification or the chapter on the completion-timeout revision.
 
 Testbench runs are named by their ``+test`` value, and run records are kept
 in ``runs/``. All twelve testbench runs of the base pass under the sign-off
@@ -208,3 +209,49 @@ covers B4, and the revision's own runs cover L3, C1 and C2.
        earlier write of the ID has its B formed. In one cycle the AW comes
        first.
      - ``fence``, message model
+   * - R1
+     - AW ID 5 without and then with the fence bit, and AR ID 5 two cycles
+       later, behind writes of other IDs. The AR reaches lookup first, joins
+       the group before the fence and leaves before the first write's
+       acknowledge. The mirror case: a fenced AR waits at lookup while a
+       later AW of its ID, accepted after it, is looked up first.
+     - serious
+     - The AXI4 port offers a channel's head for lookup only when no request
+       of its ID that was accepted earlier on the other channel still waits,
+       where either has the fence bit. Same-cycle handshakes put the AW first.
+     - ``fence_order`` (cases a and b as found, and five more arrangements)
+   * - R2
+     - The AXI4-Lite readies fall one ``cfg_clk`` edge after either reset
+       input, so a transfer presented at the first edge of a reset is taken,
+       and BVALID rises during a configuration reset.
+     - serious
+     - The readies are gated with both reset synchronizers' outputs at once
+       (the core reset through a synchronizer on ``cfg_clk``), and BVALID and
+       RVALID with the configuration one.
+     - ``lite_reset``, at every ``cfg_clk`` edge of 48 reset rounds
+   * - R3
+     - Sixteen IDs of 4 KB reads with beats 50 cycles after the header and
+       one flit in five out of order: 0.9979 R beats a cycle (93.93 GB/s).
+       The releaser's grant is held while a link or context write waits, and
+       the RX queue holds back credits while its head waits for a full
+       bank-group write queue.
+     - serious
+     - The releaser keeps granting while those writes wait, a read packet
+       waits at issue for room in their buffers, and a full bank-group write
+       queue takes a beat in a cycle in which it writes.
+     - ``read_rate`` and ``read_rate_ordered``
+   * - R4
+     - In the completion-timeout revision, a read beat that passed the
+       generation check just before its packet expired was returned as
+       missing without a count, and its arrival landed in the released slot.
+     - serious
+     - A read expiry waits, with the RX queue and the walk held, until every
+       beat that passed the check has set its arrival bit.
+     - ``timeout_race``, 15 arrival offsets around the expiry on an idle and
+       a busy block
+   * - R5
+     - The block's static drop (2.35% on VDD on run 25, 2.76% on the
+       revision) left the GPU top almost none of the 3% per rail.
+     - serious
+     - A denser grid on M5 and M7 for a share of 1.5% per rail.
+     - sign-off's ``ir`` check on both revisions
