@@ -31,6 +31,7 @@ module issue_stage
   input  logic [1:0]                     rd_pkt_resp,
   input  logic [LEN_W-1:0]               rd_pkt_len,
   output logic                           rd_pkt_take,
+  input  logic                           rd_issue_room,
 
   // write packet
   input  logic                           wr_pkt_valid,
@@ -326,7 +327,7 @@ module issue_stage
   logic wr_can;
   logic prefer_read;
 
-  assign rd_can = rd_pkt_valid & running & tag_ready[0]
+  assign rd_can = rd_pkt_valid & running & tag_ready[0] & rd_issue_room
                 & (rd_pkt_error | (|(pool_nonzero & rd_pkt_node_select) & frame_rd_ready));
   assign wr_can = wr_pkt_valid & running & tag_ready[1]
                 & (wr_pkt_error | (|(pool_nonzero & wr_pkt_node_select) & frame_wr_ready));

@@ -21,6 +21,7 @@ module read_releaser
   input  logic [ID_W-1:0]     rd_issue_id,
   input  logic [NODE_W-1:0]   rd_issue_node,
   input  logic [ADDR_W-1:0]   rd_issue_addr,
+  output logic                rd_issue_room,
 
   // arrival events from the reassembly buffer
   input  logic                arrival_valid,
@@ -222,7 +223,6 @@ module read_releaser
   logic [TAG_W-1:0]    follow_tag;
   logic                follow_create;
   logic                follow_served;
-  logic                follow_block;
 
   // slot clear
   logic                clear_valid;
@@ -276,7 +276,6 @@ module read_releaser
   logic                context_pop;
   logic                context_direct;
   logic                context_push;
-  logic                context_block;
   logic                context_macro_write;
   logic [TAG_W-1:0]    context_macro_addr;
   context_t            context_macro_wdata;
@@ -446,7 +445,7 @@ module read_releaser
   assign request_after = request & priority_mask;
   assign pick = request_after != '0 ? request_after & ~below(request_after) : request & ~below(request);
 
-  assign arbiter_enable = !run_valid && credit_ok && !context_block && !follow_block;
+  assign arbiter_enable = !run_valid && credit_ok;
   assign grant_valid = arbiter_enable && request != '0;
   assign grant = pick & {STREAMS{arbiter_enable}};
 
@@ -550,8 +549,7 @@ module read_releaser
 
   // follow the link and free the tag once the packet's reads are done
   assign follow_create = grant_valid && grant_ends;
-  assign follow_served = follow_valid && !run_valid && (!follow_link || link_count != 2'd2);
-  assign follow_block = follow_valid && follow_link && link_count == 2'd2;
+  assign follow_served = follow_valid && !run_valid;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -684,11 +682,6 @@ module read_releaser
   assign context_push = rd_issue_valid && !context_direct;
   assign context_count_next = context_count + 2'(context_push) - 2'(context_pop);
 
-  // A grant reads the context next cycle, which must find room for a write.
-  // The buffer is never full in a cycle with a context read, because that
-  // read's grant saw this block.
-  assign context_block = rd_issue_valid && (context_count == 2'd2 || (context_count == 2'd1 && context_read));
-
   assign context_macro_write = context_pop || context_direct;
   assign context_macro_addr = context_read ? release_tag : (context_pop ? context_buffer_addr[0] : issue.tag);
   assign context_macro_wdata = context_pop ? context_buffer_data[0] : issue_context;
@@ -752,6 +745,17 @@ module read_releaser
   );
 
   assign context_word = context_macro_rdata[$bits(context_t)-1:0];
+
+  // Hold back the next read packet while either write buffer may be full
+  // after this cycle. Reads take the ports whenever they come, so the
+  // packet's link and context writes must find room. Every read packet is
+  // counted as a link write.
+  logic link_full_next;
+  logic context_full_next;
+
+  assign link_full_next = link_read && (link_count == 2'd2 || (link_count == 2'd1 && rd_issue_valid));
+  assign context_full_next = context_read && (context_count == 2'd2 || (context_count == 2'd1 && rd_issue_valid));
+  assign rd_issue_room = !link_full_next && !context_full_next;
 
   // the log half shares the context port, read with every context read
   sram_256x64 u_context_log_ram (

@@ -278,6 +278,7 @@ module rls_initiator
   logic [ID_W-1:0]                    rd_issue_id;
   logic [NODE_W-1:0]                  rd_issue_node;
   logic [ADDR_W-1:0]                  rd_issue_addr;
+  logic                               rd_issue_room;
   logic                               wr_issue_valid;
   logic [TTAG_W-1:0]                  wr_issue_ttag;
   logic                               wr_issue_last;
@@ -601,6 +602,7 @@ module rls_initiator
     .rd_pkt_resp           (rd_pkt_resp),
     .rd_pkt_len            (rd_pkt_len),
     .rd_pkt_take           (rd_pkt_take),
+    .rd_issue_room         (rd_issue_room),
     .wr_pkt_valid          (wr_pkt_valid),
     .wr_pkt_stream         (wr_pkt_stream),
     .wr_pkt_id             (wr_pkt_id),
@@ -778,6 +780,7 @@ module rls_initiator
     .rd_issue_id           (rd_issue_id),
     .rd_issue_node         (rd_issue_node),
     .rd_issue_addr         (rd_issue_addr),
+    .rd_issue_room         (rd_issue_room),
     .arrival_valid         (arrival_valid),
     .arrival_tag           (arrival_tag),
     .arrival_offset        (arrival_offset),
