@@ -32,6 +32,7 @@ module read_releaser
   input  logic                arrival_error,
 
   // reads of the reassembly buffer, one bank group at a time
+  output logic [BEATS-1:0]    bank_read_next,
   output logic [BEATS-1:0]    bank_read_group,
   output logic [TAG_W-1:0]    bank_read_tag,
 
@@ -537,6 +538,24 @@ module read_releaser
 
   assign bank_read_group = release_group;
   assign bank_read_tag = release_tag;
+
+  // Name the groups that the next cycle may read, the run's next beat or any
+  // ready stream's head beat. A group outside the set writes in that cycle, so
+  // its full write queue can take a beat.
+  logic [BEATS-1:0] ready_groups;
+
+  always_comb begin
+    ready_groups = '0;
+    for (int b = 0; b < BEATS; b++) begin
+      for (int s = 0; s < STREAMS; s++) begin
+        ready_groups[b] = ready_groups[b] | (ready[s] && !head_error[s] && head_beat[s] == BEAT_W'(b));
+      end
+    end
+  end
+
+  for (genvar b = 0; b < BEATS; b++) begin : g_read_next
+    assign bank_read_next[b] = credit_ok && (run_valid ? !run_zero && run_beat == BEAT_W'(b) : ready_groups[b]);
+  end
 
   // every beat from grant to the R queue holds a credit
   always_ff @(posedge clk) begin

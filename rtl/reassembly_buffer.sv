@@ -30,6 +30,9 @@ module reassembly_buffer
   input  logic [BEATS-1:0]    bank_read_group,
   input  logic [TAG_W-1:0]    bank_read_tag,
 
+  // groups that the releaser may read in the next cycle
+  input  logic [BEATS-1:0]    bank_read_next,
+
   // read data to the R queue
   output logic [DATA_W-1:0]   r_beat_data
 );
@@ -86,6 +89,8 @@ module reassembly_buffer
     logic              second_valid;
     logic              push;
     logic              push_second;
+    logic              second_valid_next;
+    logic              room;
     logic              first_load;
     logic              first_clk;
     logic              second_clk;
@@ -102,20 +107,27 @@ module reassembly_buffer
     assign read_hit = bank_read_group[g];
     assign write_fire[g] = first_valid && !read_hit;
 
-    // The parser pushes only while the second entry is free. A beat that
-    // failed its check is loaded into a free entry but never marked valid.
+    // The parser pushes only while the queue has room. A full queue has room
+    // when its write is sure to fire, and the new beat then follows the second
+    // entry as it moves up. A beat that failed its check is loaded into a free
+    // entry but never marked valid.
     assign push = beat_valid && beat_offset == BEAT_W'(g);
-    assign push_second = first_valid && !write_fire[g];
+    assign push_second = first_valid && (!write_fire[g] || second_valid);
     assign first_load = (write_fire[g] && second_valid) || (push && !push_second);
-    assign beat_ready[g] = !second_valid;
+    assign second_valid_next = (second_valid && !write_fire[g]) || (push && push_second && beat_pass);
+    assign beat_ready[g] = room;
 
+    // Register the room from the next state and the releaser's possible reads,
+    // so that the parser never sees the read decision itself.
     always_ff @(posedge clk) begin
       if (!reset_n) begin
         first_valid <= 1'b0;
         second_valid <= 1'b0;
+        room <= 1'b1;
       end else begin
         first_valid <= second_valid || push_second || (push && beat_pass);
-        second_valid <= (second_valid && !write_fire[g]) || (push && push_second && beat_pass);
+        second_valid <= second_valid_next;
+        room <= !second_valid_next || !bank_read_next[g];
       end
     end
 

@@ -325,6 +325,7 @@ module rls_initiator
   logic                               arrival_error;
   logic [BEATS-1:0]                   bank_read_group;
   logic [TAG_W-1:0]                   bank_read_tag;
+  logic [BEATS-1:0]                   bank_read_next;
   logic                               r_beat_valid;
   logic [ID_W-1:0]                    r_beat_id;
   logic [1:0]                         r_beat_resp;
@@ -759,6 +760,7 @@ module rls_initiator
     .arrival_error    (arrival_error),
     .bank_read_group  (bank_read_group),
     .bank_read_tag    (bank_read_tag),
+    .bank_read_next   (bank_read_next),
     .r_beat_data      (r_beat_data)
   );
 
@@ -787,6 +789,7 @@ module rls_initiator
     .arrival_stream        (arrival_stream),
     .arrival_slot          (arrival_slot),
     .arrival_error         (arrival_error),
+    .bank_read_next        (bank_read_next),
     .bank_read_group       (bank_read_group),
     .bank_read_tag         (bank_read_tag),
     .r_beat_valid          (r_beat_valid),
