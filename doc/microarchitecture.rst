@@ -350,6 +350,22 @@ columns, which one cycle did not reach after global route (run records,
 each latency bound, so any further stage on these paths must come out of
 another one.
 
+The RX queue head must not wait at the full rate, because the link and the R
+channel both carry one beat a cycle and a cycle lost at the head is never made
+up. A bank group's write queue waits only while a read holds the group, and
+when both of its entries are full it still takes a beat in a cycle in which
+its first entry is written. The releaser names the groups that the next cycle
+may read (``bank_read_next``), which is the group of the run's next beat, or
+between runs the groups of the ready streams' head beats. Each group registers
+its room from that and its own next state, so the head waits only for a full
+group that may be read in that cycle.
+
+The releaser's reads of the link and context SRAMs take the port in any
+cycle. The link and context writes of an issued read packet wait in two
+entries each and are written in cycles without a read. The issue stage holds
+back a read packet while either buffer may be full after the cycle
+(``rd_issue_room``), so that the grant never waits for a write.
+
 Signals added in implementation
 -------------------------------
 
@@ -418,6 +434,17 @@ cycle unless its width says otherwise.
      - ``read_releaser``
      - ``reassembly_buffer``
      - the bank group and entry to read
+   * - ``bank_read_next``
+     - 4
+     - ``read_releaser``
+     - ``reassembly_buffer``
+     - the bank groups that the next cycle may read
+   * - ``rd_issue_room``
+     - 1
+     - ``read_releaser``
+     - ``issue_stage``
+     - a read packet may issue, because its link and context writes will find
+       room
    * - ``error_log_*``
      - 1, 8, 6, 48
      - ``read_releaser``

@@ -105,8 +105,10 @@ Queues
      - the block's part of the RX credit loop is about three cycles (input
        register, parse, credit register), so eight entries hold one flit a
        cycle while the link layer takes up to four cycles from a credit to a
-       flit, and leave one entry for the one-cycle wait of a beat whose bank
-       group is being read
+       flit, with one entry to spare. No depth covers a wait at the head,
+       because a busy link loses a flit for every cycle in which the head
+       waits. The head waits only while its bank group's write queue is full
+       and may be read in that cycle (microarchitecture chapter, Pipelines)
    * - B queue
      - 2 responses
      - one B a burst at most, returned on credits from this queue

@@ -214,7 +214,7 @@ bad-input case that must fail. Other targets:
 | `make sim-all`, `make sim-NAME` | the testbench runs on the RTL, standalone |
 | `make model-test`, `make model-test-bad` | the reference model's own test |
 | `make model`, `make model-bad` | the Murphi models of the ordering protocol (outside CI) |
-| `make formal` | the proof that at most three arrival events wait in the reassembly buffer (outside CI) |
+| `make formal` | the proof that at most three arrival events wait in the reassembly buffer and that a full bank-group write queue takes a beat only in a cycle in which it writes (outside CI) |
 | `make synth`, `make floorplan`, `make place`, `make grt`, `make route`, `make final` | the base's flow at full size, stage by stage, into `build/flow/` |
 | `make timeout-place`, `make timeout-route`, `make timeout-final` | the revision's layout from the base's final database, into `build/flow_timeout/` |
 | `make check-floorplan`, `make check-route`, `make check-route-timing-bad` (and `-bad`), and their `timeout-` forms | the floorplan, scan and route targets |
