@@ -211,6 +211,7 @@ module read_releaser
   logic [BEAT_W-1:0]   release_beat;
   logic                release_zero;
   logic                release_first;
+  logic                room_read;
   logic                release_end;
 
   // R queue credits
@@ -497,6 +498,7 @@ module read_releaser
       release_valid <= 1'b0;
       release_group <= '0;
       release_first <= 1'b0;
+      room_read <= 1'b0;
     end else begin
       if (grant_valid) begin
         run_valid <= grant_more_any;
@@ -509,6 +511,7 @@ module read_releaser
                             || (run_continue && !run_zero && run_beat == BEAT_W'(b));
       end
       release_first <= grant_valid;
+      room_read <= grant_valid;
     end
   end
 
@@ -768,13 +771,32 @@ module read_releaser
   // Hold back the next read packet while either write buffer may be full
   // after this cycle. Reads take the ports whenever they come, so the
   // packet's link and context writes must find room. Every read packet is
-  // counted as a link write.
-  logic link_full_next;
-  logic context_full_next;
+  // counted as a link write, and a link read is assumed in every cycle.
+  // The room is registered both with and without a read packet issued in
+  // this cycle, and the issue event picks one, so that the issue stage's
+  // grant waits for a single select. The next context count is formed again
+  // from room_read, a copy of release_first that feeds nothing else, because
+  // release_first reaches the context port's selects through a large tree.
+  logic [1:0] link_count_next;
+  logic [1:0] room_context_next;
+  logic       room_after_issue;
+  logic       room_without_issue;
 
-  assign link_full_next = link_read && (link_count == 2'd2 || (link_count == 2'd1 && rd_issue_valid));
-  assign context_full_next = context_read && (context_count == 2'd2 || (context_count == 2'd1 && rd_issue_valid));
-  assign rd_issue_room = !link_full_next && !context_full_next;
+  assign link_count_next = link_count + 2'(link_push) - 2'(link_pop);
+  assign room_context_next = context_count + 2'(rd_issue_valid && (room_read || context_count != 2'd0))
+                             - 2'(!room_read && context_count != 2'd0);
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      room_after_issue <= 1'b1;
+      room_without_issue <= 1'b1;
+    end else begin
+      room_after_issue <= link_count_next == 2'd0 && (!grant_valid || room_context_next == 2'd0);
+      room_without_issue <= link_count_next != 2'd2 && (!grant_valid || room_context_next != 2'd2);
+    end
+  end
+
+  assign rd_issue_room = rd_issue_valid ? room_after_issue : room_without_issue;
 
   // the log half shares the context port, read with every context read
   sram_256x64 u_context_log_ram (
