@@ -21,6 +21,7 @@ module read_releaser
   input  logic [ID_W-1:0]     rd_issue_id,
   input  logic [NODE_W-1:0]   rd_issue_node,
   input  logic [ADDR_W-1:0]   rd_issue_addr,
+  output logic                rd_issue_room,
 
   // arrival events from the reassembly buffer
   input  logic                arrival_valid,
@@ -31,6 +32,7 @@ module read_releaser
   input  logic                arrival_error,
 
   // reads of the reassembly buffer, one bank group at a time
+  output logic [BEATS-1:0]    bank_read_next,
   output logic [BEATS-1:0]    bank_read_group,
   output logic [TAG_W-1:0]    bank_read_tag,
 
@@ -209,6 +211,7 @@ module read_releaser
   logic [BEAT_W-1:0]   release_beat;
   logic                release_zero;
   logic                release_first;
+  logic                room_read;
   logic                release_end;
 
   // R queue credits
@@ -222,7 +225,6 @@ module read_releaser
   logic [TAG_W-1:0]    follow_tag;
   logic                follow_create;
   logic                follow_served;
-  logic                follow_block;
 
   // slot clear
   logic                clear_valid;
@@ -276,7 +278,6 @@ module read_releaser
   logic                context_pop;
   logic                context_direct;
   logic                context_push;
-  logic                context_block;
   logic                context_macro_write;
   logic [TAG_W-1:0]    context_macro_addr;
   context_t            context_macro_wdata;
@@ -446,7 +447,7 @@ module read_releaser
   assign request_after = request & priority_mask;
   assign pick = request_after != '0 ? request_after & ~below(request_after) : request & ~below(request);
 
-  assign arbiter_enable = !run_valid && credit_ok && !context_block && !follow_block;
+  assign arbiter_enable = !run_valid && credit_ok;
   assign grant_valid = arbiter_enable && request != '0;
   assign grant = pick & {STREAMS{arbiter_enable}};
 
@@ -497,6 +498,7 @@ module read_releaser
       release_valid <= 1'b0;
       release_group <= '0;
       release_first <= 1'b0;
+      room_read <= 1'b0;
     end else begin
       if (grant_valid) begin
         run_valid <= grant_more_any;
@@ -509,6 +511,7 @@ module read_releaser
                             || (run_continue && !run_zero && run_beat == BEAT_W'(b));
       end
       release_first <= grant_valid;
+      room_read <= grant_valid;
     end
   end
 
@@ -539,6 +542,24 @@ module read_releaser
   assign bank_read_group = release_group;
   assign bank_read_tag = release_tag;
 
+  // Name the groups that the next cycle may read, the run's next beat or any
+  // ready stream's head beat. A group outside the set writes in that cycle, so
+  // its full write queue can take a beat.
+  logic [BEATS-1:0] ready_groups;
+
+  always_comb begin
+    ready_groups = '0;
+    for (int b = 0; b < BEATS; b++) begin
+      for (int s = 0; s < STREAMS; s++) begin
+        ready_groups[b] = ready_groups[b] | (ready[s] && !head_error[s] && head_beat[s] == BEAT_W'(b));
+      end
+    end
+  end
+
+  for (genvar b = 0; b < BEATS; b++) begin : g_read_next
+    assign bank_read_next[b] = credit_ok && (run_valid ? !run_zero && run_beat == BEAT_W'(b) : ready_groups[b]);
+  end
+
   // every beat from grant to the R queue holds a credit
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -550,8 +571,7 @@ module read_releaser
 
   // follow the link and free the tag once the packet's reads are done
   assign follow_create = grant_valid && grant_ends;
-  assign follow_served = follow_valid && !run_valid && (!follow_link || link_count != 2'd2);
-  assign follow_block = follow_valid && follow_link && link_count == 2'd2;
+  assign follow_served = follow_valid && !run_valid;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -684,11 +704,6 @@ module read_releaser
   assign context_push = rd_issue_valid && !context_direct;
   assign context_count_next = context_count + 2'(context_push) - 2'(context_pop);
 
-  // A grant reads the context next cycle, which must find room for a write.
-  // The buffer is never full in a cycle with a context read, because that
-  // read's grant saw this block.
-  assign context_block = rd_issue_valid && (context_count == 2'd2 || (context_count == 2'd1 && context_read));
-
   assign context_macro_write = context_pop || context_direct;
   assign context_macro_addr = context_read ? release_tag : (context_pop ? context_buffer_addr[0] : issue.tag);
   assign context_macro_wdata = context_pop ? context_buffer_data[0] : issue_context;
@@ -752,6 +767,36 @@ module read_releaser
   );
 
   assign context_word = context_macro_rdata[$bits(context_t)-1:0];
+
+  // Hold back the next read packet while either write buffer may be full
+  // after this cycle. Reads take the ports whenever they come, so the
+  // packet's link and context writes must find room. Every read packet is
+  // counted as a link write, and a link read is assumed in every cycle.
+  // The room is registered both with and without a read packet issued in
+  // this cycle, and the issue event picks one, so that the issue stage's
+  // grant waits for a single select. The next context count is formed again
+  // from room_read, a copy of release_first that feeds nothing else, because
+  // release_first reaches the context port's selects through a large tree.
+  logic [1:0] link_count_next;
+  logic [1:0] room_context_next;
+  logic       room_after_issue;
+  logic       room_without_issue;
+
+  assign link_count_next = link_count + 2'(link_push) - 2'(link_pop);
+  assign room_context_next = context_count + 2'(rd_issue_valid && (room_read || context_count != 2'd0))
+                             - 2'(!room_read && context_count != 2'd0);
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      room_after_issue <= 1'b1;
+      room_without_issue <= 1'b1;
+    end else begin
+      room_after_issue <= link_count_next == 2'd0 && (!grant_valid || room_context_next == 2'd0);
+      room_without_issue <= link_count_next != 2'd2 && (!grant_valid || room_context_next != 2'd2);
+    end
+  end
+
+  assign rd_issue_room = rd_issue_valid ? room_after_issue : room_without_issue;
 
   // the log half shares the context port, read with every context read
   sram_256x64 u_context_log_ram (

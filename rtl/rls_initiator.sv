@@ -288,6 +288,7 @@ module rls_initiator
   logic [ID_W-1:0]                    rd_issue_id;
   logic [NODE_W-1:0]                  rd_issue_node;
   logic [ADDR_W-1:0]                  rd_issue_addr;
+  logic                               rd_issue_room;
   logic                               wr_issue_valid;
   logic [TTAG_W-1:0]                  wr_issue_ttag;
   logic                               wr_issue_last;
@@ -334,6 +335,7 @@ module rls_initiator
   logic                               arrival_error;
   logic [BEATS-1:0]                   bank_read_group;
   logic [TAG_W-1:0]                   bank_read_tag;
+  logic [BEATS-1:0]                   bank_read_next;
   logic                               r_beat_valid;
   logic [ID_W-1:0]                    r_beat_id;
   logic [1:0]                         r_beat_resp;
@@ -611,6 +613,7 @@ module rls_initiator
     .rd_pkt_resp           (rd_pkt_resp),
     .rd_pkt_len            (rd_pkt_len),
     .rd_pkt_take           (rd_pkt_take),
+    .rd_issue_room         (rd_issue_room),
     .wr_pkt_valid          (wr_pkt_valid),
     .wr_pkt_stream         (wr_pkt_stream),
     .wr_pkt_id             (wr_pkt_id),
@@ -767,6 +770,7 @@ module rls_initiator
     .arrival_error    (arrival_error),
     .bank_read_group  (bank_read_group),
     .bank_read_tag    (bank_read_tag),
+    .bank_read_next   (bank_read_next),
     .r_beat_data      (r_beat_data)
   );
 
@@ -788,12 +792,14 @@ module rls_initiator
     .rd_issue_id           (rd_issue_id),
     .rd_issue_node         (rd_issue_node),
     .rd_issue_addr         (rd_issue_addr),
+    .rd_issue_room         (rd_issue_room),
     .arrival_valid         (arrival_valid),
     .arrival_tag           (arrival_tag),
     .arrival_offset        (arrival_offset),
     .arrival_stream        (arrival_stream),
     .arrival_slot          (arrival_slot),
     .arrival_error         (arrival_error),
+    .bank_read_next        (bank_read_next),
     .bank_read_group       (bank_read_group),
     .bank_read_tag         (bank_read_tag),
     .r_beat_valid          (r_beat_valid),
