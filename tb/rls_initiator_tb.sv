@@ -237,6 +237,10 @@ module rls_initiator_tb;
   int pool_size = 16;
   int stream_slots = 16;
 
+  // link layer settings
+  bit rx_oldest_first = 0;
+  int rx_skip_percent = 0;
+
   // master settings
   int rready_percent = 100;
   int bready_percent = 100;
@@ -1307,9 +1311,12 @@ module rls_initiator_tb;
     count = kind == RESPONSE_BEAT ? ready_beats.size() : ready_acks.size();
     if (count == 0)
       return null;
-    if (count > 16)
-      count = 16;
-    pick = $urandom_range(0, count - 1);
+
+    // in an ordered link, the oldest and now and then any other
+    if (rx_oldest_first)
+      pick = count > 1 && chance(rx_skip_percent) ? $urandom_range(1, count - 1) : 0;
+    else
+      pick = $urandom_range(0, count > 16 ? 15 : count - 1);
     if (kind == RESPONSE_BEAT) begin
       response = ready_beats[pick];
       ready_beats.delete(pick);
@@ -1919,12 +1926,12 @@ module rls_initiator_tb;
     if (check_read) begin
       $display("FIGURE %sread_gbps %0.2f", prefix, read_rate);
       if (read_rate < 94.0)
-        error($sformatf("read rate %0.2f GB/s, goal 94.0", read_rate));
+        error($sformatf("read rate %0.3f GB/s, goal 94.0", read_rate));
     end
     if (check_write) begin
       $display("FIGURE %swrite_gbps %0.2f", prefix, write_rate);
       if (write_rate < 94.0)
-        error($sformatf("write rate %0.2f GB/s, goal 94.0", write_rate));
+        error($sformatf("write rate %0.3f GB/s, goal 94.0", write_rate));
     end
   endfunction
 
@@ -1977,7 +1984,8 @@ module rls_initiator_tb;
   bit feeding = 0;
 
   // keep AR and AW busy
-  task automatic feed_bulk(int first_id, int ids, bit reads, bit writes, int bytes = 4096);
+  task automatic feed_bulk(int first_id, int ids, bit reads, bit writes, int bytes = 4096,
+                           bit consecutive = 0);
     int read_turn;
     int write_turn;
     int len;
@@ -1988,7 +1996,10 @@ module rls_initiator_tb;
     len = bytes / 64 - 1;
     while (feeding) begin
       if (reads && ar_queue.size() < 2) begin
-        offset = 48'(read_turn % ids) * 48'h4_0000 + 48'($urandom_range(0, 63)) * 48'h1000;
+        if (consecutive)
+          offset = 48'(read_turn) * 48'(bytes) % WIN0_SIZE;
+        else
+          offset = 48'(read_turn % ids) * 48'h4_0000 + 48'($urandom_range(0, 63)) * 48'h1000;
         void'(read_burst(first_id + read_turn % ids, WIN0_BASE + offset, len));
         read_turn++;
       end
@@ -2024,6 +2035,51 @@ module rls_initiator_tb;
     measure_end("", 1, 1);
     feeding = 0;
     wait_quiet(4000, "workload to finish");
+  endtask
+
+  // Keep 4 KB reads of consecutive pages queued from ids IDs, with every beat and
+  // destination credit returned latency cycles after its header, and measure R over
+  // 20,000 cycles after 2,000 of warm-up.
+  task automatic run_read_rate(int ids, int latency, int skip_percent, string prefix);
+    int waits;
+    int beats;
+    int cycles;
+
+    watchdog_limit = 26000;
+    lat_min = latency;
+    lat_max = latency;
+    beat_jitter = 0;
+    credit_lat_min = latency;
+    credit_lat_max = latency;
+    rx_oldest_first = 1;
+    rx_skip_percent = skip_percent;
+    power_on();
+    bring_up(40, 16);
+    note($sformatf("4 KB reads of consecutive pages from %0d IDs, beats and credits %0d cycles after the header, a beat other than the oldest in %0d%% of flits",
+                   ids, latency, skip_percent));
+    feeding = 1;
+    fork
+      feed_bulk(0, ids, 1, 0, 4096, 1);
+    join_none
+
+    // measure after the warm-up
+    steps(2000);
+    note("measuring");
+    measure_begin();
+    steps(20000);
+    waits = measure_rx_no_credit;
+    beats = measure_r_beats;
+    cycles = cycle - measure_start;
+    measure_end(prefix, 1, 0);
+    note($sformatf("%0.4f R beats a cycle, %0d cycles with a ready beat waiting for an RX credit",
+                   real'(beats) / cycles, waits));
+    $display("FIGURE %srx_credit_waits %0d", prefix, waits);
+
+    // check that the reads stayed queued
+    if (measure_ar_empty > 0)
+      error($sformatf("AR not presented in %0d cycles of the window", measure_ar_empty));
+    feeding = 0;
+    wait_quiet(4000, "reads");
   endtask
 
   // core reset in mid-traffic
@@ -3119,6 +3175,8 @@ module rls_initiator_tb;
       "same_id": run_same_id();
       "write_gaps": run_write_gaps();
       "rready": run_rready();
+      "read_rate": run_read_rate(16, 50, 20, "rate_");
+      "read_rate_ordered": run_read_rate(8, 200, 0, "rate_ordered_");
       "exhaustion": run_exhaustion();
       "latency": run_latency();
       "fence": run_fence();
