@@ -47,7 +47,9 @@
       "+test=rready",
       "+test=exhaustion",
       "+test=latency",
-      "+test=fence"
+      "+test=fence",
+      "+test=read_rate",
+      "+test=read_rate_ordered"
     ]
   },
   "spec": "doc/interface.rst",
