@@ -595,10 +595,14 @@ Verification
    * - testbench runs
      - ``workload``, ``core_reset``, ``cfg_reset``, ``stale``,
        ``streams_full``, ``errors``, ``same_id``, ``write_gaps``, ``rready``,
-       ``exhaustion``, ``latency`` and ``fence`` (``+test=NAME``). The
-       fabric model returns responses out of order with bounded random latency
-       and holds remote memory. ``workload`` prints ``FIGURE read_gbps`` and
-       ``FIGURE write_gbps`` over a steady-state window
+       ``read_rate``, ``read_rate_ordered``, ``exhaustion``, ``latency`` and
+       ``fence`` (``+test=NAME``). The fabric model returns responses out of
+       order with bounded random latency and holds remote memory. ``workload``
+       prints ``FIGURE read_gbps`` and ``FIGURE write_gbps`` over a
+       steady-state window. ``read_rate`` (16 IDs, responses 50 cycles after
+       the header, one flit in five carrying a beat other than the oldest)
+       and ``read_rate_ordered`` (8 IDs, responses in order 200 cycles after
+       the header) check the R rate against 94.0 GB/s over 20,000 cycles
    * - coverage and mutants
      - sign-off runs both, and a surviving mutant gets a better test
    * - scan shift simulation
