@@ -49,7 +49,9 @@
       "+test=exhaustion",
       "+test=latency",
       "+test=fence",
-      "+test=fence_order"
+      "+test=fence_order",
+      "+test=read_rate",
+      "+test=read_rate_ordered"
     ]
   },
   "spec": "doc/interface.rst",
