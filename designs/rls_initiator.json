@@ -38,8 +38,7 @@
     "plusargs": [
       "+test=workload",
       "+test=core_reset",
-      "+test=cfg_reset",
-      "+test=lite_reset",
+      "+test=cfg_reset,lite_reset",
       "+test=stale",
       "+test=streams_full",
       "+test=errors",
@@ -47,11 +46,8 @@
       "+test=write_gaps",
       "+test=rready",
       "+test=exhaustion",
-      "+test=latency",
-      "+test=fence",
-      "+test=fence_order",
-      "+test=read_rate",
-      "+test=read_rate_ordered"
+      "+test=latency,fence_order",
+      "+test=fence,read_rate,read_rate_ordered"
     ]
   },
   "spec": "doc/interface.rst",

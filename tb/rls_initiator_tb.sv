@@ -203,8 +203,10 @@ module rls_initiator_tb;
   // run state
 
   string test_name = "workload";
+  string test_list [$];
   int cycle = 0;
   int errors = 0;
+  int test_start = 0;
   int watchdog_limit = 20000;
   string waiting_for = "start";
   event step_done;
@@ -476,7 +478,7 @@ module rls_initiator_tb;
       lite_step();
     else if (lite_direct)
       direct_step();
-    if (cycle >= watchdog_limit) begin
+    if (cycle - test_start >= watchdog_limit) begin
       error($sformatf("watchdog after %0d cycles, waiting for %s", cycle, waiting_for));
       finish_run();
     end
@@ -3646,9 +3648,139 @@ module rls_initiator_tb;
       note($sformatf("held reads of the AR queue left from edge %0d", edge_of(holders[0].first_flit_step)));
   endtask
 
+  // runs of several tests
+
+  // split the +test value at its commas
+  function automatic void split_tests(string names);
+    int start;
+
+    start = 0;
+    for (int i = 0; i <= names.len(); i++)
+      if (i == names.len() || names[i] == ",") begin
+        test_list.push_back(names.substr(start, i - 1));
+        start = i + 1;
+      end
+  endfunction
+
+  function automatic bit fabric_empty();
+    if (ready_beats.size() > 0 || ready_acks.size() > 0 || ready_credits.size() > 0)
+      return 0;
+    foreach (wheel[slot])
+      if (wheel[slot].size() > 0)
+        return 0;
+    return 1;
+  endfunction
+
+  // every setting and record back to its value at time zero
+  function automatic void default_settings();
+    watchdog_limit = 20000;
+    waiting_for = "start";
+    core_reset_edges = 0;
+    core_reset_grace = 4;
+    rx_credits_after_release = 0;
+    core_release_step = -NEVER;
+    core_release_cfg_edge = -NEVER;
+    arready_rise_step = -1;
+    lite_ready_rise_step = -1;
+    cfg_reset_edges = 0;
+    cfg_release_step = -NEVER;
+    issue_allowed_step = NEVER;
+    pause_from = NEVER;
+    pause_until = NEVER;
+    drain_setting = 3000;
+
+    // fabric and master
+    lat_min = 100;
+    lat_max = 400;
+    beat_jitter = 16;
+    beat_spacing = 0;
+    credit_lat_min = 20;
+    credit_lat_max = 120;
+    slow_credit_lat = 0;
+    hold_until_step = 0;
+    tx_return_delay = 2;
+    pool_size = 16;
+    stream_slots = 16;
+    rready_percent = 100;
+    bready_percent = 100;
+    w_gap_percent = 0;
+    random_strobes = 0;
+    defer_model = 0;
+    rx_oldest_first = 0;
+    rx_skip_percent = 0;
+    lite_direct = 0;
+    clear_rules();
+
+    // statistics
+    expected_dropped = 0;
+    injected_sent = 0;
+    duplicates_left = 0;
+    duplicates_planned = 0;
+    foreach (duplicated_beats[tag]) begin
+      duplicated_beats[tag] = 0;
+      duplicated_acks[tag] = 0;
+    end
+    request_latency_max = 0;
+    response_latency_max = 0;
+    reads_in_fabric_max = 0;
+    writes_in_fabric_max = 0;
+    foreach (node_busy[n]) begin
+      node_busy[n] = 0;
+      node_busy_max[n] = 0;
+    end
+    fence_checks = 0;
+    measuring = 0;
+    rx_turnaround_min = NEVER;
+    r_beats_total = 0;
+    w_beats_total = 0;
+    foreach (stream_fenced[s]) begin
+      stream_fenced[s] = 0;
+      stream_write_error[s] = 0;
+      stream_writes_peak[s] = 0;
+    end
+    counting_slot_uses = 0;
+    foreach (slot_uses[s, k])
+      slot_uses[s][k] = 0;
+
+    // AXI4-Lite master and traffic
+    lite_busy = 0;
+    lite_aw_done = 0;
+    lite_w_done = 0;
+    lite_abandoned = 0;
+    lite_present_step = 0;
+    lite_accept_step = -1;
+    lite_w_step = 0;
+    lite_aw_step = 0;
+    race_busy = 0;
+    feeding = 0;
+    keeping = 0;
+    keepers.delete();
+  endfunction
+
+  // Wait for the fabric to deliver what it still holds, then put both resets
+  // on. The next test releases them as at power-on.
+  task automatic restart_bench();
+    int start;
+
+    test_start = cycle;
+    watchdog_limit = 20000;
+    start = cycle;
+    waiting_for = "the fabric to empty";
+    while (!fabric_empty() && cycle - start < 4096)
+      @(step_done);
+    if (!fabric_empty())
+      error("the fabric still held responses 4096 cycles after the test");
+    core_rst_n = 0;
+    cfg_rst_n = 0;
+    abandon_all();
+    default_settings();
+  endtask
+
   // main
 
   initial begin
+    int errors_before;
+
     foreach (stream_owner[s]) begin
       stream_owner[s] = -1;
       slot_busy[s] = 0;
@@ -3672,9 +3804,27 @@ module rls_initiator_tb;
     write_packet = null;
     clear_tag_history();
     void'($value$plusargs("test=%s", test_name));
+    split_tests(test_name);
+    test_name = test_list[0];
     note($sformatf("core_clk %0.3f ns, cfg_clk %0.3f ns", period_ns, 2 * period_ns));
 
-    case (test_name)
+    // run each test from its own reset
+    foreach (test_list[t]) begin
+      if (t > 0)
+        restart_bench();
+      test_name = test_list[t];
+      test_start = cycle;
+      errors_before = errors;
+      run_test(test_name);
+      report_spread();
+      if (test_list.size() > 1)
+        note($sformatf("test finished after %0d cycles with %0d errors", cycle - test_start, errors - errors_before));
+    end
+    finish_run();
+  end
+
+  task automatic run_test(string name);
+    case (name)
       "workload": run_workload();
       "core_reset": run_core_reset();
       "cfg_reset": run_cfg_reset();
@@ -3691,10 +3841,8 @@ module rls_initiator_tb;
       "latency": run_latency();
       "fence": run_fence();
       "fence_order": run_fence_order();
-      default: error($sformatf("unknown test %s", test_name));
+      default: error($sformatf("unknown test %s", name));
     endcase
-    report_spread();
-    finish_run();
-  end
+  endtask
 
 endmodule
