@@ -94,11 +94,33 @@ Clocks
 
 ``core_clk`` has a period of 680 ps. ``cfg_clk`` (1,360 ps) must be divided
 from ``core_clk`` in the top, with every rising edge of ``cfg_clk`` aligned
-with a rising edge of ``core_clk`` at the block's pins. The block times the
-crossings between the two clocks as synchronous single-cycle paths, so deliver
-both clocks balanced to the pins, and count any skew between them against the
-block's timing views. The AXI4-Lite master must run on ``cfg_clk`` from the
-same divider.
+with a rising edge of ``core_clk`` at the block's pins. The AXI4-Lite master
+must run on ``cfg_clk`` from the same divider.
+
+The block times the paths between the two clocks as single-cycle paths with
+both clock pins at one instant: ``cfg_req`` and its fields into the
+configuration registers, and ``cfg_ack`` and the read-back into the
+configuration slave. These paths lie inside the block, and the timing models
+have arcs at the ports only, so your timing of the top cannot see them. Keep
+``cfg_clk`` less ``core_clk`` at the block's pins within the window below. A
+later ``cfg_clk`` takes setup slack from the paths into the core and hold
+slack from the paths into the slave, and an earlier one the reverse, so the
+window's ends are the worst slacks of those paths (``make clock-report``, on
+the routed and extracted layout, with the block's clock uncertainty
+included).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Base, run 26
+     - Revision, run T8
+   * - slow
+     - -92.6 to +50.5 ps
+     - REVISION_SLOW
+   * - fast
+     - -19.6 to +43.6 ps
+     - REVISION_FAST
 
 In shift mode both clock ports run at 100 MHz.
 
@@ -263,8 +285,12 @@ Every arc of the models is measured from the block's clock pins, so the arcs
 contain the block's own clock tree. The models also give that tree's delay as
 ``min_clock_tree_path`` and ``max_clock_tree_path`` on ``core_clk`` and
 ``cfg_clk``. Build the top's tree so that it reaches the block's clock pins
-earlier than the top's own registers by about that delay, so that the
-registers on both sides of the pins are clocked together. A top that reaches
+earlier than the top's own registers by about the ``core_clk`` tree's delay,
+so that the registers on both sides of the pins are clocked together. Give
+``cfg_clk`` the same advance as ``core_clk``, not its own tree's delay: the
+block delays its ``cfg_clk`` tree to the mean arrival of its ``core_clk``
+tree, so the two clock pins must be reached at one instant, within the
+window given under Clocks. A top that reaches
 the block's pins together with its own registers misses hold at the block's
 inputs by about the tree's delay. The figures below are from the models of
 run 25's final database (SHA-256 ``842acb5acfcc``) and of the revision's run
