@@ -117,10 +117,10 @@ included).
      - Revision, run T8
    * - slow
      - -92.6 to +50.5 ps
-     - REVISION_SLOW
+     - not measured: the revision on the mended RTL has no routed layout
    * - fast
      - -19.6 to +43.6 ps
-     - REVISION_FAST
+     - not measured
 
 In shift mode both clock ports run at 100 MHz.
 
@@ -174,14 +174,14 @@ up, and chain 31 holds what remains. ``scan_en`` selects shift and also
 enables every clock gate, so hold it at 0 in functional mode. Shift runs at
 100 MHz on both clock ports with both resets inactive, and the scan ports have
 3 ns of the 10 ns period outside the block. A pattern takes one 10 ns cycle
-for each flop of the longest chain. The layouts of record have these chains:
+for each flop of the longest chain. The layouts have these chains:
 
 .. list-table::
    :header-rows: 1
 
    * - Chains
-     - Base, run 25
-     - Revision, run T7
+     - Base, run 26
+     - Revision, run T7 (before the repairs)
    * - 0 (``cfg_clk``)
      - 113
      - 113
@@ -189,25 +189,18 @@ for each flop of the longest chain. The layouts of record have these chains:
      - 1,319 each
      - 1,365 each
    * - 31 (``core_clk``)
-     - 1,298
+     - 1,317
      - 1,344
    * - scan flops
-     - 40,981
+     - 41,000
      - 42,407
    * - shift of one pattern
      - 13.19 us
      - 13.65 us
-   * - source
-     - no recorded trace. The flops are the 40,989 registers that synthesis
-       makes of the same RTL in run 23 (run records, "Whole sign-off") less
-       the eight of the reset synchronizers. Chain 0 is the slave's 113
-       flops as the scan shift simulation traced them (run records, "Scan
-       shift and four-state simulations"), and the other lengths follow from
-       the stitching's rule
-     - the chain trace of run T7 gives the flops and the longest chain (run
-       records, "Layout of the completion-timeout revision"). Chain 0 is the
-       slave's 113 flops, which the revision does not change, and chain 31
-       follows from the stitching's rule
+
+Run 26's figures are its flow's chain file, which the scan shift simulation
+traces through the final netlist. Of run T7 the trace gives the flop count
+and the longest chain, and chain 31 follows from the stitching's rule.
 
 Hand-off views
 --------------
@@ -464,13 +457,16 @@ Power
 -----
 
 Static IR drop is limited to 3% per rail from the top's supply to every cell,
-and the block's own drop adds to the top's. The block's drop is measured from
-its M9 supply pins. The plan aimed the block's grid at about half of the
-limit; run 23 measures 2.27% on VDD and 2.37% on VSS with each net fed over
-all its M9 pins (sign-off ``--only`` run), which leaves the top 0.73% on VDD
-and 0.63% on VSS. The top must hold its drop at the block's supply pins to 3%
-less the block's measured figure, which the README gives with its run; a
-denser grid inside the block is the open remedy. The block's analysis uses
+and the block's own drop adds to the top's. The block's share is 1.5% per
+rail, measured from its M9 supply pins with every pin fed, which leaves the
+top 1.5% at the block's supply pins. The delivered grid does not meet that
+share yet. The base's run 26 keeps run 25's grid, on which sign-off read
+2.35% on VDD and 2.31% on VSS (run 25), and the revision's last routed
+layout, run T7, reads 2.76% and 2.40%. Until the grid meets the share, hold
+the top's drop at the block's supply pins to 3% less the block's figure:
+0.24% on VDD and 0.60% on VSS with the revision's run T7, 0.65% and 0.69%
+with the base's run 25 grid. The README gives the current figure of each
+revision with its run. The block's analysis uses
 these macro powers:
 
 .. list-table::

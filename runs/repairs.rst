@@ -1,0 +1,213 @@
+Repairs of both revisions
+=========================
+
+Four faults were found in the routed design of both revisions and mended in
+the RTL and the testbench (design review, R1 to R4), and the block's share of
+the static drop was cut from 3% to 1.5% per rail (R5). Each RTL mend has a
+testbench run that fails on the RTL before it and passes after it. Run 26 is
+the base on the mended RTL, and run T8 the completion-timeout revision on it.
+
+Mends and their runs
+--------------------
+
+The runs below were made with the project's own simulator build at the
+680 ps period, stimulus seed 1 unless a range is given.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Cause
+     - Mend
+     - Run, before
+     - Run, after
+   * - R1, fence order
+     - ``stream_table`` set fence groups at lookup, and the AR and AW
+       channels reach lookup at different times, so a later request of an
+       ID on one channel could join the group ahead of a fenced request on
+       the other
+     - the AXI4 port offers a head for lookup only when no earlier request
+       of its ID waits on the other channel, where either has the fence bit
+       (12 flops)
+     - ``fence_order`` fails on seeds 1 to 16 (arrangements 0, 4 and 6: a
+       later request of the fenced ID leaves before the acknowledge of a
+       write ahead of the fence)
+     - passes on seeds 1 to 40, base and revision
+   * - R2, AXI4-Lite outputs in reset
+     - the readies were registered from the synchronizers' outputs, one
+       ``cfg_clk`` edge late, and the response valids cleared with the
+       re-registered reset
+     - readies gated with both synchronizers' outputs at once, ``core_rst_n``
+       through a synchronizer of its own on ``cfg_clk``; BVALID and RVALID
+       gated with the configuration one
+     - ``lite_reset`` fails on seeds 1 to 16 (readies at 1 at the first edge
+       of either reset, BVALID at 1 during a configuration reset)
+     - passes on seeds 1 to 40, base and revision
+   * - R3, read rate
+     - the releaser's grant was held while a link or context write waited in
+       a full buffer, and a full bank-group write queue refused a beat in a
+       cycle in which it wrote, so the RX head waited
+     - the releaser keeps granting, a read packet waits at issue for room in
+       those buffers, and a full bank-group queue takes a beat when its write
+       is sure to fire (7 flops)
+     - ``read_rate`` 93.93 GB/s, ``read_rate_ordered`` 93.92 GB/s
+     - 94.04 and 94.12 GB/s, base and revision
+   * - R4, expiry race (revision)
+     - the expiry marked the stream's head before the arrival bit of a beat
+       that had passed the generation check was set
+     - a read expiry waits, with the RX queue and the walk held, until every
+       passed beat has set its arrival bit
+     - ``timeout_race`` fails on seeds 1 to 40
+     - passes on seeds 1 to 40
+
+The fixed latencies hold after every mend: ``latency`` reads 8 cycles from
+request to flit and 10 from head beat to R on both revisions, and
+``workload``, ``same_id`` and ``rready`` read 94.12 GB/s.
+
+``read_rate`` picks the out-of-order beat at random, so its figure depends on
+the stimulus seed. Over seeds 1 to 40 on the mended RTL it passes on 35 and
+reads 93.96 to 93.99 GB/s on seeds 4, 25, 27, 35 and 38. A model of an ideal
+releaser, run in a scratch copy of the testbench and not committed, returns
+any ID's next beat 10 cycles after its arrival with no other limit. On the
+arrivals of those five seeds it idles R for 24 to 34 of the 20,000 cycles,
+and more than 25 idle cycles is below 94.0 GB/s, so those seeds' traffic
+alone keeps the rate below the limit. Over all 40 seeds the block idles 2.5
+cycles more than that model on average. The registered run uses seed 1.
+
+The revision's testbench checked that a read or write tag never goes out
+twice with one generation. Error packets allocate a tag and advance its
+4-bit generation without a flit, so 15 of them between two sends wrap the
+generation legally, and ``timeout_wrap`` failed on 35 of seeds 1 to 240
+(``errors,timeout_wrap`` on 40). The check now bounds the advance between two
+sends of a tag by the packets that can have taken it without a flit, and
+judges a reuse only where that bound is below 16. Both runs pass on all 240
+seeds. With the issue stage's generation made not to advance, in a scratch
+copy of the RTL, every registered run of the revision fails on the check.
+``timeout_wrap`` alone judges none of its reuses, because about 32 error
+packets hold tags at any time there, so that run by itself would not catch a
+generation that never advances.
+
+Power grid
+----------
+
+The drop's parts were found with the router's own drop analysis, fed with
+the sign-off command's instance powers of run 25 and of run T7 (its
+``power/instances.tsv``) and the specification's macro powers, on each
+layout's database with its grid built anew. On the grid of run 25 it reads
+2.31% on VDD and 2.38% on VSS against sign-off's 2.35% and 2.31%, and on T7
+2.77% and 2.48% against 2.76% and 2.40%. With one layer's or via's
+resistance set near zero at a time, on run 25:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Made ideal
+     - VDD, VSS (%)
+   * - none
+     - 2.31, 2.38
+   * - M1, M2 rails and V1
+     - 1.77, 1.48
+   * - V2 to V4 (rails to M5)
+     - 2.00, 1.98
+   * - M5
+     - 1.62, 1.49
+   * - M6
+     - 2.03, 2.12
+   * - M7
+     - 1.98, 2.23
+   * - M1 to V5 together
+     - 0.85, 0.51
+   * - M6 to M9 together
+     - 1.63, 1.95
+
+The worst cells stand at the north ends of the channels between the bank
+macros, where the logic draws the most power of the die (up to 0.9 mW in a
+20 um square), and at the link and context macros. Denser M5 straps, which
+shorten the rails' run to a via stack, and denser M7 straps were tried:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grid
+     - Drop, T7's currents (VDD, VSS)
+     - Base layout
+     - Revision layout
+   * - run 25's: M5 pairs of 0.12 um every 5.4 um, M7 every 10.8 um
+     - 2.77%, 2.48%
+     - run 26: routed clean, +5.6 ps
+     - T7
+   * - 1: M5 pairs of 0.216 um every 3.6 um, M5 straps over the macros
+       0.216 um, M7 every 5.4 um (b6c2019)
+     - 1.02%, 0.84%
+     - routed clean; sign-off's ``ir`` 1.23% on VDD (at the read link
+       macro) and 0.85% on VSS; setup -34.6 ps on the mended RTL
+     - 1,523 router markers left, M6 shorts at the south ends of the bank
+       channels
+   * - 2: as 1 with M5 pairs of 0.12 um
+     - 1.30%, 1.15%
+     - 68 router markers on the mended RTL (M6, the same channel ends)
+     - 3,305 router markers, the same places
+   * - 3: run 25's with M7 every 5.4 um and extra M5 pairs of 0.216 um only
+       above a height, cut by a script after the grid is built (trial only)
+     - above 100 um: not yet connected in the analysis; above 60 um: 1.26%,
+       1.51%
+     - not laid out
+     - not laid out
+
+The bank channels' south ends are where the revision's global route already
+overflowed most on run 25's grid, and the extra M5 straps and their vias
+take the tracks that the wires into the bank macros' pins need there. The
+drop stays above the 1.5% share on both revisions on run 25's grid, which
+run 26 and T8 keep. A third form, denser only where the drop is high and
+sparse at the channels' south ends, has not been laid out; the item is in
+``signoff/pending``.
+
+Layouts
+-------
+
+Run 26 is the base on the mended RTL with run 25's grid (commit 4f140f6 for
+the flow, RTL of 2f1cab1). ``make final`` built it twice, in the main build
+and in a second checkout, with the same final DEF (SHA-256
+``1ef6168c8b42``); its final database is ``ac88066e1bbe``. The route check
+passes every item::
+
+  PASS no router DRC violations
+  PASS SLVT is 10.2% of 168573 cells
+  PASS setup slack 8.0 ps at the slow corner (the repair read 5.7 ps)
+  PASS hold slack 16.0 ps at the slow corner (the repair read 15.6 ps)
+  PASS setup slack 134.9 ps at the fast corner (the repair read 131.0 ps)
+  PASS hold slack 6.1 ps at the fast corner (the repair read 8.3 ps)
+  PASS hold slack at the fast corner keeps the top's margin of 6 ps
+
+Run T8 is the revision on the mended RTL from run 26's final database. Its
+global route reads -198.6 ps of setup after the repair (T7: -159.9 ps), with
+182,697 cells (T7: 175,571 routed), and its tightest place is the south end
+of the channel beside bank 1 (139% of what detailed routing can fill at
+(147.1, 17.1) um). Detailed routing left 59 markers, 49 of them M6 shorts,
+every one at the south end of the channel between bank 1's two macro
+columns (x 140 to 170 um, y 0 to 30 um), so the flow stopped before the
+closing repair and made no final database::
+
+  Violations left: 49 Short on M6, 6 Lef58EolKeepOut on M6, 2 Lef58SpacingEndOfLine on M6, 1 Metal Spacing on M6, 1 Short on M4.
+
+The revision therefore has no layout of the mended RTL. T7 (RTL of b86f626)
+stays its last routed layout, and does not carry R1 to R4.
+
+Skew between the clock pins
+---------------------------
+
+``make clock-report`` on run 26's routed and extracted database gives the
+worst slack of the paths between ``core_clk`` and ``cfg_clk`` and the skew
+between the two clock pins that they leave (``cfg_clk`` less ``core_clk``)::
+
+  crossings at the slow corner, ps: worst setup slack, worst hold slack
+  cfg_clk  to core_clk    270.8     92.6
+  core_clk to cfg_clk     134.2     50.5
+  cfg_clk less core_clk at the pins, allowed at the slow corner: -92.6 to 50.5 ps
+  crossings at the fast corner, ps: worst setup slack, worst hold slack
+  cfg_clk  to core_clk    479.6     19.6
+  core_clk to cfg_clk     345.8     43.6
+  cfg_clk less core_clk at the pins, allowed at the fast corner: -19.6 to 43.6 ps
+
+The same report on run 25 as rebuilt this session gave -70.1 to +43.3 ps at
+SS and -20.6 to +32.7 ps at FF.
