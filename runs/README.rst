@@ -347,6 +347,36 @@ a typical corner only, are estimates.
      - 27,918 (routed)
      - 175,571 (routed)
      - 16
+   * - 26, the mended RTL on run 25's grid
+     - 4f140f6, RTL of c430c83
+     - GDS, no router marker
+     - -74.2 (grt), +5.6 (routed; route check +8.0)
+     - -2,240 (grt), 0 (routed)
+     - -11.0 (grt), +8.3 (routed; route check +6.1 at FF)
+     - 154
+     - 27,091 (routed)
+     - 168,573 (routed)
+     - 16
+   * - grid trial 1 on the base, M5 every 3.6 um and M7 every 5.4 um
+     - b6c2019, RTL with the fence and reset mends only
+     - GDS, no router marker
+     - -72.7 (grt), -19.0 (routed)
+     - -1,144 (grt), -21.1 (routed)
+     - +7.9 (grt), +6.6 (routed)
+     - 235
+     - 27,801 (routed)
+     - 176,467 (routed)
+     - 16
+   * - T8, the revision on the mended RTL, from run 26
+     - 4f140f6, patch of d4a97ff
+     - detailed route, 59 router markers
+     - -198.6 (grt)
+     - -11,497 (grt)
+     - +7.2 (grt)
+     - 866
+     - 28,965 (grt)
+     - 182,697 (grt)
+     - 16
 
 ``signoff.csv`` is written by the sign-off command's ``--record`` option
 (``make signoff-base``, ``make signoff-timeout``), not by hand: it holds the
@@ -363,6 +393,7 @@ The records, by title:
 - "Routing the full design": runs 9 to 23
 - "Agreement of the flow's timing with sign-off, and the hold repair's size": runs 24 and 25
 - "Layout of the completion-timeout revision": runs T1 to T7 of the revision and the closing repair
+- "Repairs of both revisions": the RTL and testbench repairs with their runs, the power grid trials, runs 26 and T8, and the skew between the clock pins
 - "Whole sign-off": the sign-off command whole on the base (runs 23 and 25, SIGNOFF PASS, and run 25 again under the release bars, SIGNOFF PASS; runs 15, 18, 19 and 22, not ended) and twice on the revision's run T7 (killed for memory, and stopped before its constraint audits ended), with the measure of two whole runs side by side
 - "Function checks on the RTL": the sign-off command's function checks
 - "Trial synthesis of the completion-timeout revision": the revision's cell area against the base's

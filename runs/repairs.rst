@@ -166,7 +166,7 @@ Layouts
 -------
 
 Run 26 is the base on the mended RTL with run 25's grid (commit 4f140f6 for
-the flow, RTL of 2f1cab1). ``make final`` built it twice, in the main build
+the flow, RTL of c430c83, which later commits leave unchanged). ``make final`` built it twice, in the main build
 and in a second checkout, with the same final DEF (SHA-256
 ``1ef6168c8b42``); its final database is ``ac88066e1bbe``. The route check
 passes every item::
