@@ -10,11 +10,11 @@ testbench and the power grid. Every fix below is in the plan, the interface
 specification or the chapter on the completion-timeout revision.
 
 Testbench runs are named by their ``+test`` value, and run records are kept
-in ``runs/``. All twelve testbench runs of the base pass under the sign-off
-command's bench check, and the message and release pipeline models pass at the
-sizes that the chapter on the ordering models gives. The base's layout of
-record routes with no router marker and passes the sign-off command's routing
-and static drop checks, which covers O3, B2 and B3. The utilization script of
+in ``runs/``. All twelve testbench runs of the base (sixteen tests) pass
+under the sign-off command's bench check, and the message and release
+pipeline models pass at the sizes that the chapter on the ordering models
+gives. The base's layout routes with no router marker, which covers O3 and
+B2, and B3's drop is open under the block's 1.5% share (R5). The utilization script of
 B1 runs in the floorplan check of every layout. The revision's trial synthesis
 covers B4, and the revision's own runs cover L3, C1 and C2.
 

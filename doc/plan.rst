@@ -602,10 +602,14 @@ Verification
      - the release pipeline cycle by cycle with its tables and only the stalls
        and bypasses that the microarchitecture states
    * - testbench runs
-     - ``workload``, ``core_reset``, ``cfg_reset``, ``stale``,
-       ``streams_full``, ``errors``, ``same_id``, ``write_gaps``, ``rready``,
-       ``read_rate``, ``read_rate_ordered``, ``exhaustion``, ``latency`` and
-       ``fence`` (``+test=NAME``). The fabric model returns responses out of
+     - ``workload``, ``core_reset``, ``cfg_reset``, ``lite_reset``,
+       ``stale``, ``streams_full``, ``errors``, ``same_id``, ``write_gaps``,
+       ``rready``, ``read_rate``, ``read_rate_ordered``, ``exhaustion``,
+       ``latency``, ``fence`` and ``fence_order`` (``+test=NAME``). A
+       ``+test`` value may name several tests, separated by commas, which run
+       one after the other, each from its own reset, so that the sign-off
+       command's twelve runs hold them all (the design description groups
+       them). The fabric model returns responses out of
        order with bounded random latency and holds remote memory. ``workload``
        prints ``FIGURE read_gbps`` and ``FIGURE write_gbps`` over a
        steady-state window. ``read_rate`` (16 IDs, responses 50 cycles after
