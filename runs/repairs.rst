@@ -134,8 +134,9 @@ shorten the rails' run to a via stack, and denser M7 straps were tried:
      - Revision layout
    * - run 25's: M5 pairs of 0.12 um every 5.4 um, M7 every 10.8 um
      - 2.77%, 2.48%
-     - run 26: routed clean, +5.6 ps
-     - T7
+     - run 26: routed clean, +8.0 ps; sign-off's ``ir`` 2.22% on VDD (at
+       the read link macro) and 2.53% on VSS
+     - T7 (old RTL): 2.76%, 2.40%
    * - 1: M5 pairs of 0.216 um every 3.6 um, M5 straps over the macros
        0.216 um, M7 every 5.4 um (b6c2019)
      - 1.02%, 0.84%
@@ -211,3 +212,27 @@ between the two clock pins that they leave (``cfg_clk`` less ``core_clk``)::
 
 The same report on run 25 as rebuilt this session gave -70.1 to +43.3 ps at
 SS and -20.6 to +32.7 ps at FF.
+
+Sign-off on run 26
+------------------
+
+A whole run of the sign-off command on run 26 (``-j 6``, without
+``--record``) started before the testbench grouped its tests into twelve
+runs, so its design check failed on the sixteen runs that the design
+description then listed, and its bench, coverage, mutant and gate-level
+results are not counted here. Its layout checks passed: structure,
+placement, grid, crossings (with the new synchronizer of ``core_rst_n`` on
+``cfg_clk``), equiv, rtl, lvs, electrical, parasitics, corners, macros and
+slack (42 of 42 items; setup +7.98 ps at SS, hold +6.10 ps at FF in func
+mode), and ``ir`` failed::
+
+  fail drop/VDD: 2.2211 % (at most 1.5), 15.5 mV at u_read_releaser.u_link_ram.u_macro (69.61, 159.072)
+  fail drop/VSS: 2.5314 % (at most 1.5), 17.7 mV at clkbuf_leaf_123_core_clk (254.556, 221.94)
+
+``make function`` on d4a97ff, with the twelve runs, passed lock, design,
+bench (16 of 16 items), coverage (98.8% of lines, 97.3% of branches) and
+mutants (29 of 30 over all modules, 19 of 20 in control logic). Two mutants
+survive and are not yet answered: bit 0 of a constant in
+``context_buffer_log[1]`` in the read releaser's context log forward
+(``rtl/read_releaser.sv``, line 751) and slot 6's clock gate enable in the
+stream table stuck at 1 (``rtl/stream_table.sv``, line 179).

@@ -55,18 +55,18 @@ estimates.
 | Request accepted to flit out | within 8 cycles | 8 cycles (bench `latency`, same run) | 8 cycles (same) |
 | Head-of-stream beat to R data | within 10 cycles | 10 cycles (same run) | 10 cycles (same) |
 | Testbench runs | all pass | 16 tests in 12 runs, all pass (sign-off's bench check, 16 of 16 items, same run) | 17 tests in 12 runs, all pass at seed 1 on the patched RTL; `timeout_wrap` and `errors,timeout_wrap` on seeds 1 to 240 |
-| Mutants, all modules / control | 85% / 70% | MUTANTS_BASE | not judged on the mended RTL |
-| Coverage, lines / branches | 90% / 90% | COVERAGE_BASE | not judged on the mended RTL |
+| Mutants, all modules / control | 85% / 70% | 29 of 30 / 19 of 20 (`make function` on d4a97ff); survivors 34 (a constant bit of the releaser's context log forward) and 103 (a stream slot's clock gate enable stuck at 1) not yet answered | not judged on the mended RTL |
+| Coverage, lines / branches | 90% / 90% | 98.8% / 97.3% (same run) | not judged on the mended RTL |
 | Size | about 83,000 instances | 134,387 synthesized; 168,573 routed (run 26) | 141,253 synthesized (d4a97ff) |
-| core_clk at SS, routed and extracted | setup slack >= 0 in every mode | +8.0 ps (run 26, route check) | no routed layout of the mended RTL (T8: -198.6 ps at global route) |
-| Hold uncertainty 8 ps, at SS and FF | slack >= 0; 6 ps kept at FF for the top | +6.1 ps at FF (run 26, route check) | as above |
+| core_clk at SS, routed and extracted | setup slack >= 0 in every mode | +8.0 ps (run 26: route check, and sign-off's slack check, 42 of 42 items) | no routed layout of the mended RTL (T8: -198.6 ps at global route) |
+| Hold uncertainty 8 ps, at SS and FF | slack >= 0; 6 ps kept at FF for the top | +6.1 ps at FF (run 26: route check and sign-off's slack check) | as above |
 | SLVT share | at most 28% of cells | 10.2% (run 26, route check) | 13.1% at global route (T8) |
-| Utilization | 61% of the free area at the RTL freeze; the revision at most 66% | UTIL_BASE | UTIL_REV |
+| Utilization | 61% of the free area at the RTL freeze; the revision at most 66% | 61.00% of the free area by the floorplan check (run 26), in the outline frozen at 2b90c05 | UTIL_REV |
 | Outline | about 1.4:1; the revision in the base's | core 307.746 x 220.050 um (1.40), die 312.066 x 224.370 um | the base's |
 | Pins | W AXI4, E flits, S AXI4-Lite, clocks, scan; N none | all 2,677 on their edges (floorplan check) | taken from the base |
 | Layers | signals M1 to M7, M8 and M9 supply | as required (run 25's grid, unchanged) | as required |
 | Router DRC | none | none (run 26) | 59 markers (T8) |
-| Static IR drop, the block's share | at most 1.5% per rail | not met: IR_BASE; 1.23% on VDD and 0.85% on VSS with the denser grid of b6c2019, which the revision could not route | not met: 2.76% on VDD, 2.40% on VSS (run T7, old RTL) |
+| Static IR drop, the block's share | at most 1.5% per rail | not met: 2.22% on VDD and 2.53% on VSS (run 26, sign-off's `ir`); 1.23% on VDD and 0.85% on VSS with the denser grid of b6c2019, which the revision could not route | not met: 2.76% on VDD, 2.40% on VSS (run T7, old RTL) |
 | Skew of `cfg_clk` less `core_clk` at the pins | stated for the top | -92.6 to +50.5 ps at SS, -19.6 to +43.6 ps at FF (run 26, `make clock-report`; integration notes, Clocks) | not measured on the mended RTL |
 | Equivalence of the final netlist with the RTL | proved | proved on run 26 (sign-off's `equiv`, 6 of 6 items) | not run on the mended RTL |
 | Completion-timeout revision's growth | at most 8.1% more cell area | | +4.74% in trial synthesis (d4a97ff) |
@@ -116,9 +116,12 @@ Open:
 - Size: 134,387 synthesized cells at `STREAMS` = 16, the lowest legal value,
   against about 83,000 planned. No function was cut to reduce it.
 - Both fixed latencies are at their bounds (8 and 10 cycles).
-- Two testbench mutants are equivalent and stay uncaught (run records,
-  "Function checks on the RTL"); two entries of the reassembly arrival queue
-  are never used (`make formal`).
+- Two mutants of the mended RTL survive the testbench (`make function` on
+  d4a97ff): a constant bit in the read releaser's context log forward
+  (`rtl/read_releaser.sv`, line 751) and slot 6's clock gate enable in the
+  stream table stuck at 1 (`rtl/stream_table.sv`, line 179). They are not
+  yet answered with better tests or shown equivalent. Two entries of the
+  reassembly arrival queue are never used (`make formal`).
 
 ## Building and testing
 
