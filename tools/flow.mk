@@ -42,8 +42,8 @@ ORFS = mkdir -p $(ORFS_HOME) && $(MAKE) -j1 --no-print-directory -C $(ORFS_HOME)
 # reruns when the content of its inputs changes, not when their dates do.
 define stamp
 	@mkdir -p $(dir $(1))
-	@sha256sum $(2) | sha256sum > $(1).new
-	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); echo "stamp: $(notdir $(1)) changed"; fi
+	@new=$(1).new.$$$$; sha256sum $(2) | sha256sum > $$new; \
+	  if cmp -s $$new $(1); then rm $$new; else mv $$new $(1); echo "stamp: $(notdir $(1)) changed"; fi
 endef
 
 .PHONY: synth floorplan place grt route final clock-report check-route check-route-bad check-route-timing-bad early check-floorplan check-floorplan-bad FORCE

@@ -59,8 +59,8 @@ timeout-tree:
 # synthesis of the revision, redone when its RTL, the script or the constraints change
 $(TIMEOUT_BUILD)/stamps/synth.sum: timeout-tree
 	@mkdir -p $(dir $@)
-	@sha256sum $$($(TIMEOUT_LIST) design $(TIMEOUT_TREE)) $(PROJECT_ROOT)/tools/synth.tcl $(FUNC_SDC) | sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp: timeout synth.sum changed"; fi
+	@new=$@.new.$$$$; sha256sum $$($(TIMEOUT_LIST) design $(TIMEOUT_TREE)) $(PROJECT_ROOT)/tools/synth.tcl $(FUNC_SDC) | sha256sum > $$new; \
+	  if cmp -s $$new $@; then rm $$new; else mv $$new $@; echo "stamp: timeout synth.sum changed"; fi
 
 $(TIMEOUT_NETLIST): $(TIMEOUT_BUILD)/stamps/synth.sum
 	@mkdir -p $(TIMEOUT_SYNTH_DIR)
