@@ -54,14 +54,14 @@ estimates.
 | Read and write throughput, sustained | 94.0 GB/s each | 94.12 GB/s each (bench `workload`); `read_rate` 94.07 and `read_rate_ordered` 94.12 GB/s (sign-off's bench check, `--only` run on d4a97ff) | 94.12 GB/s each; `read_rate` 94.04 and `read_rate_ordered` 94.12 GB/s (project's build of the patched RTL, seed 1) |
 | Request accepted to flit out | within 8 cycles | 8 cycles (bench `latency`, same run) | 8 cycles (same) |
 | Head-of-stream beat to R data | within 10 cycles | 10 cycles (same run) | 10 cycles (same) |
-| Testbench runs | all pass | 16 tests in 12 runs, all pass (sign-off's bench check, 16 of 16 items, same run) | 17 tests in 12 runs, all pass at seed 1 on the patched RTL; `timeout_wrap` and `errors,timeout_wrap` on seeds 1 to 240 |
+| Testbench runs | all pass | 16 tests in 12 runs, all pass (sign-off's bench check, 16 of 16 items, same run) | 17 tests in 12 runs, all pass (sign-off's bench check on the patched RTL, 16 of 16 items, `--only` run on d4a97ff; `make timeout-sim-all`); `timeout_wrap` and `errors,timeout_wrap` pass on seeds 1 to 240 |
 | Mutants, all modules / control | 85% / 70% | 29 of 30 / 19 of 20 (`make function` on d4a97ff); survivors 34 (a constant bit of the releaser's context log forward) and 103 (a stream slot's clock gate enable stuck at 1) not yet answered | not judged on the mended RTL |
 | Coverage, lines / branches | 90% / 90% | 98.8% / 97.3% (same run) | not judged on the mended RTL |
 | Size | about 83,000 instances | 134,387 synthesized; 168,573 routed (run 26) | 141,253 synthesized (d4a97ff) |
 | core_clk at SS, routed and extracted | setup slack >= 0 in every mode | +8.0 ps (run 26: route check, and sign-off's slack check, 42 of 42 items) | no routed layout of the mended RTL (T8: -198.6 ps at global route) |
 | Hold uncertainty 8 ps, at SS and FF | slack >= 0; 6 ps kept at FF for the top | +6.1 ps at FF (run 26: route check and sign-off's slack check) | as above |
 | SLVT share | at most 28% of cells | 10.2% (run 26, route check) | 13.1% at global route (T8) |
-| Utilization | 61% of the free area at the RTL freeze; the revision at most 66% | 61.00% of the free area by the floorplan check (run 26), in the outline frozen at 2b90c05 | UTIL_REV |
+| Utilization | 61% of the free area at the RTL freeze; the revision at most 66% | 61.00% of the free area by the floorplan check (run 26), in the outline frozen at 2b90c05 | 63.80% by the floorplan check on d4a97ff's placement (T8) |
 | Outline | about 1.4:1; the revision in the base's | core 307.746 x 220.050 um (1.40), die 312.066 x 224.370 um | the base's |
 | Pins | W AXI4, E flits, S AXI4-Lite, clocks, scan; N none | all 2,677 on their edges (floorplan check) | taken from the base |
 | Layers | signals M1 to M7, M8 and M9 supply | as required (run 25's grid, unchanged) | as required |
