@@ -156,7 +156,7 @@ bad-input case that must fail. Other targets:
 | `make synth`, `make floorplan`, `make place`, `make grt`, `make route`, `make final` | the base's flow at full size, stage by stage, into `build/flow/` |
 | `make timeout-place`, `make timeout-route`, `make timeout-final` | the revision's layout from the base's final database, into `build/flow_timeout/` |
 | `make check-floorplan`, `make check-route`, `make check-route-timing-bad` (and `-bad`), and their `timeout-` forms | the floorplan, scan and route targets |
-| `make clock-report` | insertion and skew per clock, at the port registers and the SRAMs |
+| `make clock-report` | insertion and skew per clock, at the port registers and the SRAMs, and the skew between the two clock pins that the crossings allow, at SS and FF |
 | `make early` | `signoff run --early` on the placed design |
 | `make equivalence`, `make timeout-equivalence`, `make scan-sim`, `make xsim` (and `-bad`) | the gate-level checks |
 | `make views`, `make views-timeout`, `make views-check`, `make views-interchange` (and `-bad`) | the hand-off views of both revisions, their check, and the check that the revision's abstract and timing models replace the base's |
