@@ -171,14 +171,10 @@ covers B4, and the revision's own runs cover L3, C1 and C2.
      - A retired expired tag stays out of the free list until
        ``DRAIN_CYCLES`` have passed since the last tag entered quarantine,
        at least 2 us. The release pointer still advances at once.
-     - ``timeout_wrap``, which passes on its own seed. Sign-off's gate-level
-       runs on run T7 found ``errors,timeout_wrap`` failing from stimulus
-       seed 3, on both netlists and on the RTL: one read tag sent twice with
-       the same generation; on the project's own build ``timeout_wrap``
-       fails so on 35 of seeds 1 to 240. The testbench's generation check
-       misses the error packets' allocations, which wrap the generation
-       legally; the cover is open until that check is mended (run records,
-       "Whole sign-off").
+     - ``timeout_wrap`` and ``errors,timeout_wrap``, on stimulus seeds 1 to
+       240. The testbench's generation check bounds a tag's advance between
+       two sends by the packets that can take it without a flit, so a legal
+       wrap after 15 error packets is not taken for a repeat
    * - C3
      - The pools load from ``CREDIT_INIT``'s reset value at the end of the
        drain, whatever software has done. Where remote buffers give each

@@ -247,3 +247,9 @@ and must pass unchanged. The revision adds these runs, all planned.
        expired packet's response arrives 2 us later
      - the expired tag is not reallocated within 2 us of its expiry, and the
        late response is dropped and counted
+   * - ``timeout_race``
+     - a read's last beat arrives alone at one of 15 offsets around its
+       packet's expiry, on an idle block and beside other IDs' long reads
+     - each beat is either applied (OKAY with its data) or dropped and
+       counted in ``DROPPED``, and no beat applied arrived after one that was
+       returned missing
