@@ -168,9 +168,9 @@ the generation advance by one at each allocation, modulo 16, as the RTL
 does. In the timeout tests the testbench's ``check_generation`` allows skips
 but flags a generation equal to the tag's last seen one, and it cannot see
 the error packets' allocations, so 15 of them between two sends look like a
-repeat. The check is to be mended to flag a repeat only where fewer than 15
-unseen allocations could have taken place; ``signoff/pending`` lists the
-item until a whole run passes with it.
+repeat. The check now bounds the advance by the packets that can take a
+tag without a flit (run records, "Repairs of both revisions");
+``signoff/pending`` lists the item until a whole run passes with it.
 
 The ``ir`` check's own logs give the worst static drop: 19.3 mV on VDD
 (2.76% of 0.7 V) and 16.8 mV on VSS (2.40%), against 2.35% and 2.31% on run
