@@ -286,10 +286,10 @@ tree, so the two clock pins must be reached at one instant, within the
 window given under Clocks. A top that reaches
 the block's pins together with its own registers misses hold at the block's
 inputs by about the tree's delay. The figures below are from the models of
-run 25's final database (SHA-256 ``842acb5acfcc``) and of the revision's run
-T7 (SHA-256 ``9aa3cc17ec9f``), rising edge, from the smallest to the largest
-clock pin transition of the models' tables. T7's figures round to those of
-the revision's earlier run T6.
+the base's run 26 (final database SHA-256 ``ac88066e1bbe``, ``make views``)
+and of the revision's run T7 (SHA-256 ``9aa3cc17ec9f``), which predates the
+repairs, rising edge, from ``min_clock_tree_path`` at the smallest clock pin
+transition of the models' tables to ``max_clock_tree_path`` at the largest.
 
 .. list-table::
    :header-rows: 1
@@ -300,26 +300,23 @@ the revision's earlier run T6.
      - ``cfg_clk`` tree (ps), base
      - ``cfg_clk`` tree (ps), revision
    * - slow
-     - 279 to 391
+     - 266 to 382
      - 247 to 399
-     - 350 to 407
+     - 343 to 401
      - 324 to 384
    * - fast
-     - 185 to 256
+     - 171 to 261
      - 168 to 281
-     - 206 to 239
+     - 201 to 239
      - 193 to 228
    * - typ
-     - 217 to 303
+     - 204 to 303
      - 196 to 322
-     - 259 to 301
+     - 254 to 299
      - 241 to 286
 
-The revision's ``core_clk`` tree spreads wider than the base's: its
-earliest clock pins are 17 to 32 ps earlier and its latest 8 to 25 ps
-later, and its ``cfg_clk`` tree is 11 to 26 ps earlier. Balance the
-top's tree to the views of the revision that you place, and time the top
-again when you take them.
+Balance the top's tree to the views of the revision that you place, and
+time the top again when you take them.
 
 On run 23's database, over the models' transitions and loads,
 ``s_axi_wvalid`` needed 146 to 187 ps of hold after the clock edge at the
