@@ -289,7 +289,9 @@ inputs by about the tree's delay. The figures below are from the models of
 the base's run 26 (final database SHA-256 ``ac88066e1bbe``, ``make views``)
 and of the revision's run T7 (SHA-256 ``9aa3cc17ec9f``), which predates the
 repairs, rising edge, from ``min_clock_tree_path`` at the smallest clock pin
-transition of the models' tables to ``max_clock_tree_path`` at the largest.
+transition of the models' tables to ``max_clock_tree_path`` at the largest
+(T7's as its views record gives them, from the smallest to the largest
+transition).
 
 .. list-table::
    :header-rows: 1
