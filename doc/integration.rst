@@ -379,11 +379,11 @@ Views of the final database
 ``make views`` writes the base's views into ``build/views/`` and ``make
 views-timeout`` the revision's into ``build/views_timeout/``, each from its
 final database, one session a corner for the timing models. The views below
-are those of run 25's final database (SHA-256 ``842acb5acfcc``, flow of
-86f7057) and of the revision's run T7 (SHA-256 ``9aa3cc17ec9f``, 1646d0f).
-Both passed ``views-check``, and ``views-interchange`` found that the
-revision's abstract and timing models replace the base's with nothing else
-changed: the same class, size, site and origin, 2,679 pins with the same
+are those of the base's run 26 (final database SHA-256 ``ac88066e1bbe``,
+whose views passed ``views-check``) and of the revision's run T7 (SHA-256
+``9aa3cc17ec9f``, 1646d0f), which predates the repairs. On T7 and run 25,
+``views-interchange`` found that the revision's abstract and timing models
+replace the base's with nothing else changed: the same class, size, site and origin, 2,679 pins with the same
 directions, uses, layers and shapes, the same 12 blockage shapes, and in each
 corner's model the same 40 bus types, 2,677 pins and 5,296 arcs with their
 related clocks. The slack in each session is measured against the
@@ -394,19 +394,19 @@ No top has read these views yet.
    :header-rows: 1
 
    * - File
-     - Base, run 25
+     - Base, run 26
      - Revision, run T7
    * - ``rls_initiator.lef``
-     - 0.43 MB
+     - 0.4 MB
      - 0.43 MB
    * - ``rls_initiator_slow.lib``, ``_fast.lib``, ``_typ.lib``
-     - 7.4, 6.9 and 7.0 MB
+     - 7.2, 7.0 and 7.1 MB
      - 6.9, 6.8 and 6.8 MB
    * - ``rls_initiator.v``
-     - 23.4 MB
+     - 22.6 MB
      - 23.5 MB
    * - ``rls_initiator_CORNER.spef``
-     - 298 MB each
+     - 299 MB each
      - 338 MB each
    * - ``rls_initiator_func.sdc``
      - 1.2 MB
@@ -419,13 +419,13 @@ No top has read these views yet.
      - Base setup, hold WNS (ps)
      - Revision setup, hold WNS (ps)
    * - slow
-     - +11.9, +14.2
+     - +5.6, +15.7
      - +5.1, 0.0
    * - fast
-     - +146.5, +6.1
+     - +138.1, +7.8
      - +122.7, -6.0
    * - typ
-     - +108.7, +12.9
+     - +98.9, +11.3
      - +88.6, +0.8
 
 Without driving cells the inputs switch in no time, and three of the
