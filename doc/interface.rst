@@ -165,8 +165,8 @@ with its own valid bit, and ``tx_valid`` is their OR.
      - last beat of the write packet
 
 A write packet's beats leave in consecutive flits, the first with the header.
-No other flit comes between them, but cycles without a flit can while the TX
-credits run out. A read request header rides in any flit whose header slot is
+No other flit comes between them, but cycles without a flit can occur while
+the TX credits run out. A read request header rides in any flit whose header slot is
 free, so a flit can carry a read header with a beat of another write packet.
 
 RX flit link (``rx_``)

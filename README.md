@@ -64,8 +64,9 @@ estimates.
 | Utilization | 61% of the free area at the RTL freeze; the revision at most 66% | 61.00% of the free area by the floorplan check (run 26), in the outline frozen at 2b90c05 | 63.80% by the floorplan check on d4a97ff's placement (T8) |
 | Outline | about 1.4:1; the revision in the base's | core 307.746 x 220.050 um (1.40), die 312.066 x 224.370 um | the base's |
 | Pins | W AXI4, E flits, S AXI4-Lite, clocks, scan; N none | all 2,677 on their edges (floorplan check) | taken from the base |
-| Layers | signals M1 to M7, M8 and M9 supply | as required (run 25's grid, unchanged) | as required |
-| Router DRC | none | none (run 26) | 59 markers (T8) |
+| Layers | signals M1 to M7, M8 and M9 supply | as required (run 26, sign-off's routing check, 6 of 6 items) | as required (T7) |
+| Router DRC | none | none (run 26, route check and sign-off's routing check) | 59 markers (T8) |
+| DRC and LVS | no class of error beyond a stock block's | LVS passes (run 26, sign-off's `lvs`, 7 of 7 items); DRC_BASE | not run on the mended RTL |
 | Static IR drop, the block's share | at most 1.5% per rail | not met: 2.22% on VDD and 2.53% on VSS (run 26, sign-off's `ir`); 1.23% on VDD and 0.85% on VSS with the denser grid of b6c2019, which the revision could not route | not met: 2.76% on VDD, 2.40% on VSS (run T7, old RTL) |
 | Skew of `cfg_clk` less `core_clk` at the pins | stated for the top | -92.6 to +50.5 ps at SS, -19.6 to +43.6 ps at FF (run 26, `make clock-report`; integration notes, Clocks) | not measured on the mended RTL |
 | Equivalence of the final netlist with the RTL | proved | proved on run 26 (sign-off's `equiv`, 6 of 6 items) | not run on the mended RTL |
