@@ -219,11 +219,13 @@ Sign-off on run 26
 A whole run of the sign-off command on run 26 (``-j 6``, without
 ``--record``) started before the testbench grouped its tests into twelve
 runs, so its design check failed on the sixteen runs that the design
-description then listed, and its bench, coverage, mutant and gate-level
-results are not counted here. Its layout checks passed: structure,
+description then listed. Its gate-level check passed all 32 items (each of
+those sixteen runs on the synthesized and the final netlist), and its bench,
+coverage and mutant results are not counted here. Its layout checks passed: structure,
 placement, grid, crossings (with the new synchronizer of ``core_rst_n`` on
-``cfg_clk``), equiv, rtl, lvs, electrical, parasitics, corners, macros and
-slack (42 of 42 items; setup +7.98 ps at SS, hold +6.10 ps at FF in func
+``cfg_clk``), equiv, rtl, lvs, electrical, parasitics, corners, macros, routing
+(6 of 6 items), drc (148 of the die's 736 windows, whose 110,801 markers
+all lie in 15 rules that stock blocks break too) and slack (42 of 42 items; setup +7.98 ps at SS, hold +6.10 ps at FF in func
 mode), and ``ir`` failed::
 
   fail drop/VDD: 2.2211 % (at most 1.5), 15.5 mV at u_read_releaser.u_link_ram.u_macro (69.61, 159.072)
