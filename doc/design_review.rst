@@ -5,8 +5,8 @@ The plan was reviewed before design work against the requirements alone, by
 working concrete cases through it and recomputing its budgets. Findings O1 to
 O5 concern ordinary operation, L1 to L5 limits, errors and mode changes, and B1
 to B5 the budgets. C1 to C5 come from a second reading of the plan. R1 to R5
-were found in the routed design of both revisions and fixed in the RTL, the
-testbench and the power grid. Every fix below is in the plan, the interface
+were found in the routed design of both revisions. R1 to R4 are fixed in the
+RTL and the testbench, and R5 is open. Every fix below is in the plan, the interface
 specification or the chapter on the completion-timeout revision.
 
 Testbench runs are named by their ``+test`` value, and run records are kept
@@ -249,5 +249,8 @@ covers B4, and the revision's own runs cover L3, C1 and C2.
      - The block's static drop (2.35% on VDD on run 25, 2.76% on the
        revision) left the GPU top almost none of the 3% per rail.
      - serious
-     - A denser grid on M5 and M7 for a share of 1.5% per rail.
-     - sign-off's ``ir`` check on both revisions
+     - Open. A share of 1.5% per rail for the block; denser M5 and M7 grids
+       met it on the base but the revision did not route with them (run
+       records, "Repairs of both revisions")
+     - sign-off's ``ir`` check on both revisions, listed in
+       ``signoff/pending``
