@@ -141,9 +141,8 @@ GDS. It then runs the base's final netlist's equivalence with the RTL and its
 scan shift and four-state simulations beside the revision's synthesis, growth
 check, placement on the base's floorplan and floorplan check. The revision's
 route, route check and equivalence run in `make signoff-timeout`, not in CI, because
-its detailed route alone takes over 25 minutes. `.ci/run` took 69 min on a clean
-checkout of eff8561 and 77 min on 86f7057 (its synthesis kept from the
-earlier build), each beside other layout and sign-off runs. Each project check has a
+its detailed route alone takes over 25 minutes. `.ci/run` took 38 min on a clean
+checkout of be4ba30 with an empty HOME, beside a whole sign-off run. Each project check has a
 bad-input case that must fail. Other targets:
 
 | Target | What it does |
