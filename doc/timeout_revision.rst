@@ -68,9 +68,9 @@ when the register is written. Each outstanding tag is aged on the tick:
 
 A tag that is still aged at the second tick after its issue expires. It
 therefore expires between ``TIMEOUT_TICK`` and 2 x ``TIMEOUT_TICK`` + 512 core
-cycles after its issue, because the block applies the expiry to one tag a cycle
-after each tick. A read expiry can pause the walk for a few cycles under load
-(see the end of this chapter), and such pauses add to the upper bound. At
+cycles after its issue, because the block visits one read and one write tag a
+cycle after each tick, in tag order and without pause, and applies the expiry
+at the visit. At
 expiry the RX parser clears what the tag still expects (its missing beats or
 its acknowledge), so every later response to it fails the check and is dropped
 and counted in ``DROPPED``. Its generation advances when it is next
@@ -169,6 +169,9 @@ the outline is frozen, and its figure decides.
        poison flags
      - about 100
      - 150
+   * - read expiry notice, a flag for each of 256 read tags and its pointer
+     - about 270
+     - 145
    * - two ageing credit waits, 64 failure marks, local completion
      - about 70
      - 40
@@ -177,12 +180,13 @@ the outline is frozen, and its figure decides.
      - about 130
      - 135
    * - total
-     - about 1,320
-     - about 880, 5.9 to 7.3% of the base's 12,000 to 15,000
+     - about 1,590
+     - about 1,025, 6.8 to 8.5% of the base's 12,000 to 15,000
 
 The estimate uses the kit's scan flop (0.36 um2) and about 0.18 um2 of logic a
-state bit. It is above the 6% aim at the small end of the base's range, so the
-trial synthesis is the first check of the revision.
+state bit. It is above the 6% aim over the base's range, and above the 8.1%
+limit at its small end, so the floorplan check of each revision layout is the
+figure that decides.
 
 The ageing state sits in the issue stage beside the tags' generations, and the
 expiry walk advances a generation there and in the RX parser's copy. The
@@ -196,11 +200,16 @@ unchanged, so the outcome at the ports is the same.
 
 A beat that passed the generation check just before its packet expired can
 still wait in its bank group's write queue or in the arrival queue, with its
-arrival bit not yet set. The RX parser therefore applies a read expiry only
-once the reassembly buffer holds no passed beat whose arrival bit is still to
-be set, and it holds the RX queue and the walk until then. The releaser learns
-of the expiry after the beat's arrival bit is set, so the beat is returned with
-its data, and no arrival lands in a slot that its stream has already released.
+arrival bit not yet set. The RX parser therefore clears the expired tag's
+expected beats at the visit, so that every later beat of it is dropped, but
+tells the releaser and the issue stage of the expiry only once the reassembly
+buffer holds no passed beat whose arrival bit is still to be set. Each expired
+read tag keeps a notice flag until then, and a pointer serves the flags in tag
+order, one a cycle, holding the RX queue while the flag it points at waits. The
+walk never waits for a notice, so the ageing keeps the two bounds above, and
+only the SLVERR on R comes later. The releaser learns of the expiry after the
+beat's arrival bit is set, so the beat is returned with its data, and no
+arrival lands in a slot that its stream has already released.
 The releaser clears a slot's arrival bits in the cycle after a packet is issued
 into the slot, and a head loaded from that issue is not ready on its arrival
 bits until the clear is done. The reassembly buffer gives the releaser the
@@ -253,3 +262,13 @@ and must pass unchanged. The revision adds these runs, all planned.
      - each beat is either applied (OKAY with its data) or dropped and
        counted in ``DROPPED``, and no beat applied arrived after one that was
        returned missing
+   * - ``timeout_bounds``
+     - random reads and writes from 16 IDs, at ``TIMEOUT_TICK`` 1,500 and
+       1,024, with one read beat in ten and some acknowledges never sent, and
+       some beats and acknowledges held to before ``TIMEOUT_TICK``, past
+       2 x ``TIMEOUT_TICK`` + 512 or in between
+     - no packet returns as expired sooner than ``TIMEOUT_TICK`` after its
+       issue, a response that reaches the generation check before then is
+       applied, one that reaches it after the latest expiry is dropped and
+       counted, and ``RD_TIMEOUTS``, ``WR_TIMEOUTS`` and ``DROPPED`` match
+       the expiries and drops seen
