@@ -4,9 +4,9 @@ Design review
 The plan was reviewed before design work against the requirements alone, by
 working concrete cases through it and recomputing its budgets. Findings O1 to
 O5 concern ordinary operation, L1 to L5 limits, errors and mode changes, and B1
-to B5 the budgets. C1 to C5 come from a second reading of the plan. R1 to R5
-were found in the routed design of both revisions. R1 to R4 are fixed in the
-RTL and the testbench, and R5 is open. Every fix below is in the plan, the interface
+to B5 the budgets. C1 to C5 come from a second reading of the plan. R1 to R6
+were found in the routed design of both revisions. R1 to R4 and R6 are fixed
+in the RTL and the testbench, and R5 is open. Every fix below is in the plan, the interface
 specification or the chapter on the completion-timeout revision.
 
 Testbench runs are named by their ``+test`` value, and run records are kept
@@ -241,8 +241,9 @@ covers B4, and the revision's own runs cover L3, C1 and C2.
        generation check just before its packet expired was returned as
        missing without a count, and its arrival landed in the released slot.
      - serious
-     - A read expiry waits, with the RX queue and the walk held, until every
-       beat that passed the check has set its arrival bit.
+     - The releaser and the issue stage learn of a read expiry only once
+       every beat that passed the check has set its arrival bit. The RX queue
+       is held meanwhile, and the expiry walk is not (R6).
      - ``timeout_race``, 15 arrival offsets around the expiry on an idle and
        a busy block
    * - R5
@@ -254,3 +255,17 @@ covers B4, and the revision's own runs cover L3, C1 and C2.
        records, "Repairs of both revisions")
      - sign-off's ``ir`` check on both revisions, listed in
        ``signoff/pending``
+   * - R6
+     - In the completion-timeout revision, R4's mend held the expiry walk at
+       each read expiry, and the walk's visit ages a tag. A tag issued just
+       before a delayed visit was aged at once and expired at the next tick,
+       1,419 cycles after its header at a ``TIMEOUT_TICK`` of 1,500. The
+       holds also lengthened the upper bound.
+     - serious
+     - The walk is never held. A read expiry clears the tag's expected beats
+       at the visit and leaves a notice flag, which a pointer of its own
+       serves once no passed beat waits for its arrival bit. Only a packet
+       that still misses a beat gets the flag, since a complete one can be
+       released and its tag issued again before the notice.
+     - ``timeout_bounds``, random traffic at ``TIMEOUT_TICK`` 1,500 and 1,024
+       with missing and held responses

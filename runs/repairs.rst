@@ -3,7 +3,8 @@ Repairs of both revisions
 
 Four faults were found in the routed design of both revisions and mended in
 the RTL and the testbench (design review, R1 to R4), and the block's share of
-the static drop was cut from 3% to 1.5% per rail (R5). Each RTL mend has a
+the static drop was cut from 3% to 1.5% per rail (R5). The mend of R4 brought
+a fifth fault in the revision's ageing (R6), which was mended in turn. Each RTL mend has a
 testbench run that fails on the RTL before it and passes after it. Run 26 is
 the base on the mended RTL, and run T8 the completion-timeout revision on it.
 
@@ -59,6 +60,19 @@ The runs below were made with the project's own simulator build at the
        passed beat has set its arrival bit
      - ``timeout_race`` fails on seeds 1 to 40
      - passes on seeds 1 to 40
+   * - R6, ageing bounds (revision)
+     - R4's mend held the expiry walk at each read expiry while passed beats
+       still had to set their arrival bits, about 3 cycles each under load,
+       and the walk's visit ages a tag, so a tag issued just before a
+       delayed visit was aged at once and expired at the next tick
+     - the walk is never held; a read expiry clears the tag's expected beats
+       at the visit and sets a notice flag if the packet still misses a
+       beat, and a pointer serves the flags, holding the RX queue, once no
+       passed beat waits for its arrival bit (about 270 flops)
+     - ``timeout_bounds`` fails on seeds 1 to 20 (seed 1: a beat checked
+       1,481 cycles after its issue is dropped; worst, an R beat returned
+       as missing 933 cycles after its header at a ``TIMEOUT_TICK`` of 1,024)
+     - passes on seeds 1 to 20; every revision run passes on seeds 1 to 8
 
 The fixed latencies hold after every mend: ``latency`` reads 8 cycles from
 request to flit and 10 from head beat to R on both revisions, and
