@@ -41,7 +41,7 @@
       "+test=cfg_reset,lite_reset",
       "+test=stale",
       "+test=streams_full",
-      "+test=errors",
+      "+test=errors,quick_error",
       "+test=same_id",
       "+test=write_gaps",
       "+test=rready",

@@ -2951,6 +2951,68 @@ module rls_initiator_tb;
     check_dropped();
   endtask
 
+  // Quick read errors during a train of error bursts. A read issued while the
+  // releaser reads a context in every cycle waits in a write buffer, and its
+  // error beat can be released before that context reaches the SRAM. The delay
+  // before the quick reads moves them along the train, because their place in
+  // it depends on the pipeline depths.
+  task automatic run_quick_error();
+    localparam int TRAIN_IDS = 12;
+    localparam int TRAIN_DEPTH = 4;
+    localparam int ROUNDS = 16;
+    localparam bit [47:0] QUICK_BASE = WIN0_BASE + 48'h40_0000;
+    tb_burst errored;
+    tb_packet packet;
+    bit [31:0] value;
+    bit [47:0] quick;
+
+    watchdog_limit = 20000;
+    beat_jitter = 0;
+    power_on();
+    bring_up();
+    add_latency(0, QUICK_BASE, QUICK_BASE + 48'h10_0000, 1);
+    note($sformatf("%0d rounds of %0d error bursts held back by RREADY, then two reads answered a cycle after their header",
+                   ROUNDS, TRAIN_IDS * TRAIN_DEPTH));
+
+    for (int round = 0; round < ROUNDS; round++) begin
+      // queue the error bursts while R waits
+      rready_percent = 0;
+      for (int k = 0; k < TRAIN_DEPTH; k++)
+        for (int id = 0; id < TRAIN_IDS; id++)
+          void'(read_burst(100 + id, UNMAPPED + 48'((k * TRAIN_IDS + id) * 64), 0));
+      steps(200);
+
+      // release R, then send the quick reads, the second with its beat in error
+      rready_percent = 100;
+      steps(round);
+      quick = QUICK_BASE + 48'(round) * 48'h1100;
+      add_error(0, quick + 48'h40);
+      void'(read_burst(120, quick, 0));
+      errored = read_burst(121, quick + 48'h40, 0);
+      wait_quiet(2000, "quick reads");
+
+      // compare the log with the errored packet's header
+      packet = errored.fabric[0];
+      if (packet == null) begin
+        error($sformatf("round %0d: the errored read never left on TX", round));
+        continue;
+      end
+      lite_read(REG_ERR_LOG, value);
+      if (value[0] !== 1'b1 || value[13:8] !== 6'(packet.node) || value[23:16] !== packet.ttag[7:0])
+        error($sformatf("round %0d: ERR_LOG 0x%08h, expected VALID, node %0d and tag %0d", round, value,
+                        packet.node, packet.ttag[7:0]));
+      lite_read(REG_ERR_ADDR_LO, value);
+      if (value !== packet.addr[31:0])
+        error($sformatf("round %0d: ERR_ADDR_LO 0x%08h, expected 0x%08h", round, value, packet.addr[31:0]));
+      lite_read(REG_ERR_ADDR_HI, value);
+      if (value !== {16'd0, packet.addr[47:32]})
+        error($sformatf("round %0d: ERR_ADDR_HI 0x%08h, expected 0x%08h", round, value, packet.addr[47:32]));
+      note($sformatf("round %0d: error of tag %0d from node %0d at 0x%0h checked in the log", round,
+                     packet.ttag[7:0], packet.node, packet.addr));
+      lite_write(REG_ERR_LOG, 1);
+    end
+  endtask
+
   // same-ID and fenced reads at full rate
   task automatic run_same_id();
     int turn;
@@ -3832,6 +3894,7 @@ module rls_initiator_tb;
       "stale": run_stale();
       "streams_full": run_streams_full();
       "errors": run_errors();
+      "quick_error": run_quick_error();
       "same_id": run_same_id();
       "write_gaps": run_write_gaps();
       "rready": run_rready();
