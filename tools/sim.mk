@@ -5,8 +5,8 @@ SIM_THREADS ?= 4
 SIM_PERIOD_NS ?= 0.68
 SIM_SEED ?= 1
 SIM_DESIGN ?= designs/rls_initiator.json
-SIM_RUNS := workload core_reset cfg_reset lite_reset stale streams_full errors same_id write_gaps \
-            rready exhaustion latency fence fence_order read_rate read_rate_ordered
+SIM_RUNS := workload core_reset cfg_reset lite_reset stale streams_full errors quick_error same_id \
+            write_gaps rready exhaustion latency fence fence_order read_rate read_rate_ordered
 
 # design and bench files named in the design description, those present
 SIM_LIST = $(shell python3 -c 'import json, sys; d = json.load(open("$(SIM_DESIGN)")); print(" ".join(d[sys.argv[1]]["files"] if sys.argv[1] == "bench" else d["files"]))' $(1))
