@@ -55,10 +55,12 @@ timeout-function:
 	$(MAKE) -j1 timeout-tree-bad timeout-growth-bad timeout-sim-all
 	signoff run $(TIMEOUT_SIGNOFF_CONFIG) --only lock,design,bench --out $(SIGNOFF_OUT)/timeout_function
 
-# the proof that the reassembly buffer's arrival queue never holds more than
-# three events (outside CI)
+# Proofs, outside CI: the reassembly buffer's arrival queue never holds more
+# than three events, and the releaser reads at most one bank group a cycle,
+# only one that it named in the cycle before.
 formal:
 	sby -f -d build/formal/arrival_queue_depth tb/formal/arrival_queue_depth.sby
+	sby -f -d build/formal/bank_read_order tb/formal/bank_read_order.sby
 
 # Each revision's results from a clean checkout to GDS, its hand-off views,
 # the project's own checks on it, and its whole sign-off, which records its
