@@ -56,11 +56,13 @@ timeout-function:
 	signoff run $(TIMEOUT_SIGNOFF_CONFIG) --only lock,design,bench --out $(SIGNOFF_OUT)/timeout_function
 
 # Proofs, outside CI: the reassembly buffer's arrival queue never holds more
-# than three events, and the releaser reads at most one bank group a cycle,
-# only one that it named in the cycle before.
+# than three events, the releaser reads only a bank group that it named in the
+# cycle before, and the stream table's outputs do not change with every slot
+# clock gate held open.
 formal:
 	sby -f -d build/formal/arrival_queue_depth tb/formal/arrival_queue_depth.sby
 	sby -f -d build/formal/bank_read_order tb/formal/bank_read_order.sby
+	sby -f -d build/formal/stream_slot_gates tb/formal/stream_slot_gates.sby
 
 # Each revision's results from a clean checkout to GDS, its hand-off views,
 # the project's own checks on it, and its whole sign-off, which records its
