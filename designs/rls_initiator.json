@@ -41,11 +41,11 @@
       "+test=cfg_reset,lite_reset",
       "+test=stale",
       "+test=streams_full",
-      "+test=errors,quick_error",
+      "+test=errors",
       "+test=same_id",
       "+test=write_gaps",
       "+test=rready",
-      "+test=exhaustion",
+      "+test=exhaustion,quick_error",
       "+test=latency,fence_order",
       "+test=fence,read_rate,read_rate_ordered"
     ]
