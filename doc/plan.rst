@@ -603,9 +603,10 @@ Verification
        and bypasses that the microarchitecture states
    * - testbench runs
      - ``workload``, ``core_reset``, ``cfg_reset``, ``lite_reset``,
-       ``stale``, ``streams_full``, ``errors``, ``same_id``, ``write_gaps``,
-       ``rready``, ``read_rate``, ``read_rate_ordered``, ``exhaustion``,
-       ``latency``, ``fence`` and ``fence_order`` (``+test=NAME``). A
+       ``stale``, ``streams_full``, ``errors``, ``quick_error``, ``same_id``,
+       ``write_gaps``, ``rready``, ``read_rate``, ``read_rate_ordered``,
+       ``exhaustion``, ``latency``, ``fence`` and ``fence_order``
+       (``+test=NAME``). A
        ``+test`` value may name several tests, separated by commas, which run
        one after the other, each from its own reset, so that the sign-off
        command's twelve runs hold them all (the design description groups
@@ -615,7 +616,9 @@ Verification
        steady-state window. ``read_rate`` (16 IDs, responses 50 cycles after
        the header, one flit in five carrying a beat other than the oldest)
        and ``read_rate_ordered`` (8 IDs, responses in order 200 cycles after
-       the header) check the R rate against 94.0 GB/s over 20,000 cycles
+       the header) check the R rate against 94.0 GB/s over 20,000 cycles.
+       ``quick_error`` checks the error log of reads whose error beat returns
+       while their context still waits to be written
    * - coverage and mutants
      - sign-off runs both, and a surviving mutant gets a better test
    * - scan shift simulation

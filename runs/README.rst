@@ -395,7 +395,7 @@ The records, by title:
 - "Layout of the completion-timeout revision": runs T1 to T7 of the revision and the closing repair
 - "Repairs of both revisions": the RTL and testbench repairs with their runs, the power grid trials, runs 26 and T8, and the skew between the clock pins
 - "Whole sign-off": the sign-off command whole on the base (runs 23 and 25, SIGNOFF PASS, and run 25 again under the release bars, SIGNOFF PASS; runs 15, 18, 19 and 22, not ended) and twice on the revision's run T7 (killed for memory, and stopped before its constraint audits ended), with the measure of two whole runs side by side
-- "Function checks on the RTL": the sign-off command's function checks
+- "Function checks on the RTL": the sign-off command's function checks, and the answers to the mutants that survived them
 - "Trial synthesis of the completion-timeout revision": the revision's cell area against the base's
 - "Scan shift and four-state simulations": the gate-level checks on the placed netlist of 3328004
 - "Equivalence of the placed and global-routed netlists": the equivalence proofs and their bad case

@@ -131,6 +131,104 @@ testbench, two passed all twelve runs. This was not repeated under the
 sign-off command's build. The arrival queue and stream slot clock gates of
 that list are the two equivalent mutants above.
 
+Survivors on the mended RTL
+---------------------------
+
+``make function`` on d4a97ff left mutants 34 and 103 alive, and mutant 13,
+the arrival queue gate above, survives on the mended RTL too. Mutant 34
+changes what the block reports, and the new test ``quick_error`` catches it.
+Mutants 13 and 103 are equivalent, and ``make formal`` now proves the facts
+that each argument rests on. The mutant check of the sign-off command was not
+run again, so its own verdict on the new testbench is still to come.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Before
+     - Now
+     - Test or proof
+   * - 34, the index of ``context_buffer_log[1]`` in the context log forward
+       of ``rtl/read_releaser.sv`` (line 751) changed
+     - survived every run
+     - caught by ``quick_error`` on seeds 1 to 40
+     - ``exhaustion,quick_error``
+   * - 103, ``u_stream_table.g_slot[6].slot_enable`` stuck at 1
+       (``rtl/stream_table.sv``, line 179)
+     - survived, argued equivalent
+     - proved equivalent
+     - ``tb/formal/stream_slot_gates.sby``
+   * - 13, the enable of ``u_reassembly_buffer.g_event[4].u_event_gate``
+       inverted (``rtl/reassembly_buffer.sv``, line 275)
+     - survived, argued equivalent
+     - proved equivalent, with the releaser's side of the bound proved too
+     - ``tb/formal/arrival_queue_depth.sby``,
+       ``tb/formal/bank_read_order.sby``
+
+Mutant 34 takes a read's log, its node and remote address, from the wrong
+entry when the read is released while its context still waits in the second
+entry of the context write buffer. The log then shows the other buffered
+read's address, or zero when the index points past the array. The mutation
+is recorded both as bit 0 and as bit 1 of the constant, so both were tried. The
+buffer holds two entries only while the releaser reads a context in every
+cycle, and the read must come back before that train ends. No run did this:
+a probe in a scratch copy of the RTL saw no forward from the second entry in
+any of the twelve runs at seed 1. ``quick_error`` holds RREADY low while 48
+single-beat error bursts of 12 IDs wait in the releaser, releases R, and
+sends two reads that the fabric answers a cycle after the header, the second
+with its beat in error. Each of its 16 rounds starts the two reads a cycle
+later in the train and compares ``ERR_LOG``, ``ERR_ADDR_LO`` and
+``ERR_ADDR_HI`` with the errored packet's header. The probe saw the forward
+from the second entry in all 16 rounds. With either mutation applied by hand
+to a scratch copy, the run fails on each of seeds 1 to 40::
+
+  [  7303] ERROR quick_error: round 0: ERR_ADDR_LO 0x00000000, expected 0x00040040
+  [  7583] ERROR quick_error: round 1: ERR_LOG 0x002a0001, expected VALID, node 1 and tag 42
+  BENCH FAIL: quick_error, 13 errors
+
+The RTL passes ``exhaustion,quick_error`` on the same seeds, in the base and
+in the completion-timeout revision.
+
+Mutant 103 opens slot 6's clock gate in every cycle. The slot's counts, group
+and fence holds then load their next state, which equals their present one
+in every cycle whose enable is low, because each term that changes them
+(``ar_select``, ``aw_select``, ``rd_done``, ``wr_done``, ``hold_vector`` and
+the local reset) is in the enable. The slot's ID register differs. It follows
+the looked-up ID in every cycle while the slot is free, where the gated
+version holds it. Every use of that register is masked by ``slot_valid``
+(``ar_hit_vector``, ``aw_hit_vector``, and ``held_vector`` through
+``release_slot``), and at allocation the select opens the gate in both
+versions, which then load the same ID. ``stream_slot_gates`` proves this for
+all 16 slots at once. It compares the table with ``scan_en`` low against a
+copy with ``scan_en`` high, whose slot gates are all open, models the clock
+gate with its latch, and shows equal outputs in every cycle after reset for
+any inputs (k-induction, 14 s). A copy of the table whose ID register also
+loads while the slot is valid fails the same proof on the outputs.
+
+Mutant 13 loads arrival queue entry 4 in every cycle without a hit, and not
+in the cycle of a hit. Entry 4 is read only by entry 3 when the fifth event
+moves up (``event_valid[4]``, at least five events waiting), and the
+``arrival_*`` outputs come from entry 0. So a test would need five waiting
+events, which the queue's comment allows as an upper bound but which never
+occur. ``arrival_queue_depth`` proves that at most three wait, assuming that
+the releaser reads one bank group a cycle, only a group it named on
+``bank_read_next`` in the cycle before, and that the RX parser pushes a beat
+only into a group with room. ``bank_read_order`` proves the first two on the
+read releaser itself (any inputs and resets, 4 s), and would fail if the
+releaser named no group between runs. The third holds by construction,
+because the parser's ``beat_valid`` requires ``beat_ready[head.rd_beat]`` and
+``beat_offset`` is ``head.rd_beat``. The probe above saw at most three events
+waiting in the twelve runs, so the bound is also reached.
+
+As a check of both equivalences at the ports, a scratch copy of the testbench
+printed every output of the block at each ``core_clk`` edge. The twelve runs
+on seeds 1, 2, 3, 5 and 8, about 697,000 cycles in all, gave identical traces
+for the RTL and for mutants 13 and 103. In the same comparison at seed 1,
+mutant 34 changed only the run that holds ``quick_error``.
+
+The sign-off command's bench, coverage and mutant checks were not run with
+``quick_error``, nor were the gate-level runs that include it.
+
 Coverage
 --------
 

@@ -54,8 +54,8 @@ estimates.
 | Read and write throughput, sustained | 94.0 GB/s each | 94.12 GB/s each (bench `workload`); `read_rate` 94.07 and `read_rate_ordered` 94.12 GB/s (sign-off's bench check, `--only` run on d4a97ff) | 94.12 GB/s each; `read_rate` 94.04 and `read_rate_ordered` 94.12 GB/s (project's build of the patched RTL, seed 1) |
 | Request accepted to flit out | within 8 cycles | 8 cycles (bench `latency`, same run) | 8 cycles (same) |
 | Head-of-stream beat to R data | within 10 cycles | 10 cycles (same run) | 10 cycles (same) |
-| Testbench runs | all pass | 16 tests in 12 runs, all pass (sign-off's bench check, 16 of 16 items, same run) | 17 tests in 12 runs, all pass (sign-off's bench check on the patched RTL, 16 of 16 items, `--only` run on d4a97ff; `make timeout-sim-all`); `timeout_wrap` and `errors,timeout_wrap` pass on seeds 1 to 240 |
-| Mutants, all modules / control | 85% / 70% | 29 of 30 / 19 of 20 (`make function` on d4a97ff); survivors 34 (a constant bit of the releaser's context log forward) and 103 (a stream slot's clock gate enable stuck at 1) not yet answered | not judged on the mended RTL |
+| Testbench runs | all pass | 16 tests in 12 runs, all pass (sign-off's bench check, 16 of 16 items, same run); with `quick_error` since added, 17 tests in 12 runs pass in `make sim-all` and on the design description's runs, not yet through sign-off | 17 tests in 12 runs, all pass (sign-off's bench check on the patched RTL, 16 of 16 items, `--only` run on d4a97ff; `make timeout-sim-all`); `timeout_wrap` and `errors,timeout_wrap` pass on seeds 1 to 240; with `quick_error`, 18 tests pass in `make timeout-sim-all` |
+| Mutants, all modules / control | 85% / 70% | 29 of 30 / 19 of 20 (`make function` on d4a97ff); survivor 34 (a constant bit of the releaser's context log forward) is caught by `quick_error` and 103 (a stream slot's clock gate enable stuck at 1) is proved equivalent (`make formal`), in the project's own runs; the mutant check has not been run again | not judged on the mended RTL |
 | Coverage, lines / branches | 90% / 90% | 98.8% / 97.3% (same run) | not judged on the mended RTL |
 | Size | about 83,000 instances | 134,387 synthesized; 168,573 routed (run 26) | 141,253 synthesized (d4a97ff) |
 | core_clk at SS, routed and extracted | setup slack >= 0 in every mode | +8.0 ps (run 26: route check, and sign-off's slack check, 42 of 42 items) | no routed layout of the mended RTL (T8: -198.6 ps at global route) |
@@ -77,7 +77,7 @@ estimates.
 Closed:
 
 - RTL of every unit at full size with all 22 macros behind wrappers; the
-  testbench (16 tests in 12 runs in the base, 17 in the revision), the
+  testbench (17 tests in 12 runs in the base, 18 in the revision), the
   reference model and the Murphi models.
 - Repairs R1 to R4 of the design review, each with a run that fails before
   and passes after it on the base and, where it applies, on the revision:
@@ -117,12 +117,13 @@ Open:
 - Size: 134,387 synthesized cells at `STREAMS` = 16, the lowest legal value,
   against about 83,000 planned. No function was cut to reduce it.
 - Both fixed latencies are at their bounds (8 and 10 cycles).
-- Two mutants of the mended RTL survive the testbench (`make function` on
-  d4a97ff): a constant bit in the read releaser's context log forward
-  (`rtl/read_releaser.sv`, line 751) and slot 6's clock gate enable in the
-  stream table stuck at 1 (`rtl/stream_table.sv`, line 179). They are not
-  yet answered with better tests or shown equivalent. Two entries of the
-  reassembly arrival queue are never used (`make formal`).
+- The mutants that survived on the mended RTL are answered, but the
+  sign-off command's mutant check has not been run since. Scratch copies
+  with a constant bit of the read releaser's context log forward changed
+  (`rtl/read_releaser.sv`, line 751) fail the new `quick_error` test on seeds
+  1 to 40. Slot 6's clock gate enable in the stream table stuck at 1 and the
+  inverted gate of arrival queue entry 4 are proved equivalent (`make
+  formal`, run records, "Function checks on the RTL").
 
 ## Building and testing
 
@@ -152,7 +153,7 @@ bad-input case that must fail. Other targets:
 | `make sim-all`, `make sim-NAME` | the testbench runs on the RTL, standalone |
 | `make model-test`, `make model-test-bad` | the reference model's own test |
 | `make model`, `make model-bad` | the Murphi models of the ordering protocol (outside CI) |
-| `make formal` | the proof that at most three arrival events wait in the reassembly buffer and that a full bank-group write queue takes a beat only in a cycle in which it writes (outside CI) |
+| `make formal` | the proofs that at most three arrival events wait in the reassembly buffer and that a full bank-group write queue takes a beat only in a cycle in which it writes, that the releaser reads only a bank group it named in the cycle before, and that the stream table's outputs do not change with every slot clock gate held open (outside CI) |
 | `make synth`, `make floorplan`, `make place`, `make grt`, `make route`, `make final` | the base's flow at full size, stage by stage, into `build/flow/` |
 | `make timeout-place`, `make timeout-route`, `make timeout-final` | the revision's layout from the base's final database, into `build/flow_timeout/` |
 | `make check-floorplan`, `make check-route`, `make check-route-timing-bad` (and `-bad`), and their `timeout-` forms | the floorplan, scan and route targets |
