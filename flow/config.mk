@@ -50,7 +50,6 @@ export MACRO_PLACE_HALO = 0 0
 
 # power grid, pins and routing layers
 export PDN_TCL = $(PROJECT_ROOT)/flow/pdn.tcl
-export POST_PDN_TCL = $(PROJECT_ROOT)/flow/pdn_cleanup.tcl
 export PRE_IO_PLACEMENT_TCL = $(PROJECT_ROOT)/flow/pins.tcl
 export PLACE_PINS_ARGS = -exclude top:*
 export IO_PLACER_H = M4 M6
