@@ -168,14 +168,99 @@ shorten the rails' run to a via stack, and denser M7 straps were tried:
        1.51%
      - not laid out
      - not laid out
+   * - 4: run 25's, with extra M5 and M6 pairs from the north bank row up,
+       three extra M7 pairs over the context SRAMs and M5 pairs every
+       1.35 um over the narrow SRAMs (378f2e9)
+     - 1.21%, 1.25% (run 26's currents and placement)
+     - routed clean; sign-off's ``ir`` 1.62% on VDD (south end of bank 0's
+       channel, grid unchanged there) and 1.46% on VSS; setup -1.2 ps
+     - global route only (below)
 
 The bank channels' south ends are where the revision's global route already
 overflowed most on run 25's grid, and the extra M5 straps and their vias
 take the tracks that the wires into the bank macros' pins need there. The
 drop stays above the 1.5% share on both revisions on run 25's grid, which
-run 26 and T8 keep. A third form, denser only where the drop is high and
-sparse at the channels' south ends, has not been laid out; the item is in
-``signoff/pending``.
+run 26 and T8 keep.
+
+Grid 4 is built by pdngen alone. On run 26 the worst cells stood at the north
+ends of the north bank channels (15.2 mV on VDD and 17.4 mV on VSS in the
+analysis), where the rows lie between macros and reach only one or two M5
+pairs, so the rails' run to a via stack and the M5 run to the last M6 strap
+dominate there (each made ideal took 5 to 7 mV off). At the context and link
+SRAMs M5, M6 and M7 each took 5 to 6 mV off. Extra M5 pairs stand midway
+between the core's from the north bank row (138.192 um) up. pdngen stops
+each one at a temporary M5 obstruction below that row, which the grid's
+cleanup hook removes, so no piece is left floating and the shapes below
+138 um equal run 26's apart from the three M7 pairs at x 52.8, 63.6 and 74.4 um.
+Extra M6 pairs stand midway between the core's in the same band. Checked
+with the open tool's analysis on the DEF, which reproduces sign-off's 2.22%
+and 2.53% on run 26, the new grid on run 26's placement reads 1.43% on VDD
+and 1.36% on VSS. The worst cell is then in the south end of bank 0's channel
+at 10.0 mV, as on run 26, where the grid was left alone.
+
+The base laid out with grid 4 (synthesis of run 26, every later stage
+rebuilt on 4 threads) routed with no router marker. Global route left more
+overflow at the south end of bank 1's channel than run 26 (511 overflowed
+gcells there, 895 tracks, against 6 and 7), though no marker remained after
+detailed routing. The route check and sign-off read::
+
+  FAIL setup slack -1.2 ps at the slow corner (the repair read -2.2 ps)
+  PASS hold slack 22.3 ps at the slow corner (the repair read 22.0 ps)
+  PASS setup slack 123.6 ps at the fast corner (the repair read 123.9 ps)
+  FAIL hold slack 4.3 ps at the fast corner is below the top's margin of 6 ps
+  fail setup/func/SS: -0.001232 ns (at least 0), tx_credit to u_tx_framer.credits[5]$_DFF_P_/D
+  fail drop/VDD: 1.6219 % (at most 1.5), 11.4 mV at clkbuf_leaf_191_core_clk (113.508, 61.83)
+  drop/VSS: 1.46 %, 10.2 mV
+
+.. list-table::
+   :header-rows: 1
+
+   * - Base
+     - Run 26 (grid of run 25)
+     - Grid 4
+   * - Router markers
+     - 0
+     - 0
+   * - Setup at SS, route check
+     - +8.0 ps
+     - -1.2 ps
+   * - Hold at FF, route check
+     - +6.1 ps
+     - +4.3 ps
+   * - Workload power
+     - 196 mW
+     - 200.4 mW
+   * - Drop, sign-off (VDD, VSS)
+     - 2.22%, 2.53%
+     - 1.62%, 1.46%
+
+The VDD figure now comes from the middle of bank 0's south channel, where the
+new placement put more power than run 26's and the grid is that of run 25.
+On this layout's own currents the open tool's analysis reads 1.40% on VDD,
+VSS unchanged, with the extra M5 pairs run down to 30 um, which keeps the
+lowest 28 um of the channels as they are. That form has not been laid out.
+
+The revision with grid 4 (the committed patch, synthesized afresh) was run to
+global route. Its global route reads -24.9 ps of setup after the repair with
+175,531 cells, and leaves 73 overflowed gcells (88 tracks) at the south ends
+of the bank channels, 64 of them in bank 1's; its tightest place is
+(116.3, 33.1) um at 127%, and the worst M6 cut across the bank rows takes
+2,834 of 2,624 tracks. Its detailed route was not run. The base's placement
+differs from run 26's, so these figures cannot be set against T8's as the
+effect of the grid alone.
+
+Three grids that differ in kind have now missed the share on a laid-out
+layout with timing met on both revisions: the dense grid of b6c2019 met it
+on the base but cost 34.6 ps of setup there and left the revision
+unroutable, the same with narrower M5 straps left router markers in both,
+and grid 4 left VDD at 1.62% with setup missed by 1.2 ps. What limits each
+is the same. The drop is spread over the bank channels and the SRAMs, and
+the straps that remove it take the M5 and M6 tracks that the wires into the
+bank macros' pins need at the channels' south ends, where the revision,
+with 8% more cells in the same outline, is already the most crowded. Both
+revisions keep run 25's grid, and the miss stays in ``signoff/pending``
+with its figures. Grid 4 runs at 378f2e9 (``make final`` there), outside
+the build and CI.
 
 Layouts
 -------
