@@ -20,6 +20,15 @@ override export MAKE_TRACKS = $(PROJECT_ROOT)/flow/tracks_from_base.tcl
 # floorplan DEF is given; the port regions come first as in the base.
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_ROOT)/flow/first_placement.tcl
 
+# Soft screens keep the global placement out of the bottom 30 um of the four
+# bank channels, whose south ends are closed by the core's edge. Without them
+# the placer filled bank 1's end to 51% with read data logic, global route
+# overflowed there most, and detailed route left 59 M6 shorts (run T8).
+export PRE_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/channel_screens.tcl
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/channel_screens_off.tcl
+export CHANNEL_SCREEN_TOP = 30
+export CHANNEL_SCREEN_COUNT = 4
+
 # utilization: the revision's limit in the frozen outline, not the base's target
 export UTILIZATION_RULE = limit
 
