@@ -9,7 +9,8 @@ TIMEOUT_BASE_DIR = $(TIMEOUT_FLOW_BUILD)/base
 BASE_FINAL_ODB = $(RESULTS)/6_final.odb
 TIMEOUT_FLOW_FILES = $(FLOW_FILES) $(PROJECT_ROOT)/scripts/base_floorplan.py \
   $(addprefix $(PROJECT_ROOT)/flow/,config_timeout.mk base_supply.tcl tracks_from_base.tcl macros_from_base.tcl \
-  supply_from_base.tcl first_placement.tcl) $(PROJECT_ROOT)/tools/timeout_steps.mk \
+  supply_from_base.tcl first_placement.tcl channel_screens.tcl channel_screens_off.tcl) \
+  $(PROJECT_ROOT)/tools/timeout_steps.mk \
   $(PROJECT_ROOT)/tools/hooks/eco_enables.tcl $(PROJECT_ROOT)/tools/hooks/eco_close.tcl
 
 # The base's flow with the revision's settings, variant and build folder. The
