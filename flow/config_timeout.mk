@@ -22,8 +22,9 @@ export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_ROOT)/flow/first_placement.tcl
 
 # Soft screens keep the global placement out of the bottom 30 um of the four
 # bank channels, whose south ends are closed by the core's edge. Without them
-# the placer filled bank 1's end to 51% with read data logic, global route
-# overflowed there most, and detailed route left 59 M6 shorts (run T8).
+# the read data logic of all four banks gathered at bank 1's end, its wires
+# crowded M6 over the macros beside it, and detailed route left 59 markers
+# there (run T8).
 export PRE_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/channel_screens.tcl
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/channel_screens_off.tcl
 export CHANNEL_SCREEN_TOP = 30
