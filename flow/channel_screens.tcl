@@ -12,7 +12,7 @@ set core [$block getCoreArea]
 set keepout [expr {round($::env(MACRO_KEEPOUT) * $dbu)}]
 set top [expr {round($::env(CHANNEL_SCREEN_TOP) * $dbu)}]
 
-# pin sides of the bank macros on the core's south edge
+# collect the pin sides of the bank macros on the core's south edge
 set west_sides {}
 set east_sides {}
 foreach inst [$block getInsts] {
@@ -26,7 +26,7 @@ foreach inst [$block getInsts] {
   }
 }
 
-# one screen from each west pin side to the next east one
+# put a screen from each west pin side to the next east one
 set ::channel_screens {}
 foreach x0 [lsort -integer $west_sides] {
   set x1 [lindex [lsort -integer [lmap x $east_sides { if {$x > $x0} { set x } else continue }]] 0]
