@@ -114,10 +114,10 @@ included).
 
    * - Corner
      - Base, run 26
-     - Revision, run T8
+     - Revision, run T9
    * - slow
      - -92.6 to +50.5 ps
-     - not measured: the revision on the mended RTL has no routed layout
+     - not measured
    * - fast
      - -19.6 to +43.6 ps
      - not measured

@@ -377,6 +377,16 @@ a typical corner only, are estimates.
      - 28,965 (grt)
      - 182,697 (grt)
      - 16
+   * - T9, T8 with screens over the bank channels' south ends in global placement
+     - ccd2307, patch of d4a97ff
+     - GDS, no router marker
+     - -40.7 (grt), +18.7 (routed; route check +25.4)
+     - -228 (grt), 0 (routed)
+     - +7.8 (grt), +10.0 (routed; route check +7.8 at FF)
+     - 336
+     - 28,112 (routed)
+     - 175,749 (routed)
+     - 16
 
 ``signoff.csv`` is written by the sign-off command's ``--record`` option
 (``make signoff-base``, ``make signoff-timeout``), not by hand: it holds the
@@ -393,7 +403,7 @@ The records, by title:
 - "Routing the full design": runs 9 to 23
 - "Agreement of the flow's timing with sign-off, and the hold repair's size": runs 24 and 25
 - "Layout of the completion-timeout revision": runs T1 to T7 of the revision and the closing repair
-- "Repairs of both revisions": the RTL and testbench repairs with their runs, the power grid trials, runs 26 and T8, and the skew between the clock pins
+- "Repairs of both revisions": the RTL and testbench repairs with their runs, the power grid trials, runs 26, T8 and T9, and the skew between the clock pins
 - "Whole sign-off": the sign-off command whole on the base (runs 23 and 25, SIGNOFF PASS, and run 25 again under the release bars, SIGNOFF PASS; runs 15, 18, 19 and 22, not ended) and twice on the revision's run T7 (killed for memory, and stopped before its constraint audits ended), with the measure of two whole runs side by side
 - "Function checks on the RTL": the sign-off command's function checks, and the answers to the mutants that survived them
 - "Trial synthesis of the completion-timeout revision": the revision's cell area against the base's

@@ -6,7 +6,8 @@ the RTL and the testbench (design review, R1 to R4), and the block's share of
 the static drop was cut from 3% to 1.5% per rail (R5). The mend of R4 brought
 a fifth fault in the revision's ageing (R6), which was mended in turn. Each RTL mend has a
 testbench run that fails on the RTL before it and passes after it. Run 26 is
-the base on the mended RTL, and run T8 the completion-timeout revision on it.
+the base on the mended RTL, and runs T8 and T9 the completion-timeout revision
+on it.
 
 Mends and their runs
 --------------------
@@ -290,8 +291,165 @@ closing repair and made no final database::
 
   Violations left: 49 Short on M6, 6 Lef58EolKeepOut on M6, 2 Lef58SpacingEndOfLine on M6, 1 Metal Spacing on M6, 1 Short on M4.
 
-The revision therefore has no layout of the mended RTL. T7 (RTL of b86f626)
-stays its last routed layout, and does not carry R1 to R4.
+T8 therefore made no layout of the mended RTL. Run T9 below does.
+
+Run T9: screens at the bank channels' south ends
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run T9 is T8 with soft placement blockages over the south ends of the four
+bottom bank channels during the global placement (commit ccd2307, RTL and
+patch as in T8). It routes with no router marker and passes the route check.
+
+Each bottom channel is closed by the core's edge at its south end, and the
+128 read data pins of each macro beside it stand 0.288 um apart on M4 in the
+lowest 37 um. In T8 the placer filled bank 1's channel end (x 151.8 to
+161.3 um, y 2.2 to 30 um) with the capture and merging logic of the read
+data of all four banks, 159 of the banks' data registers among its 174
+flops, and kept only 58 of the 128
+capture gates of bank 1's west bottom macro in that channel (run 26: 108).
+The merged data leaves over the macros on M6, the only layer that crosses
+the macro rows from east to west. Counted from the route guides, 1,355 wires
+cross that macro on M6 against 1,309 tracks (run 26: 1,172). Global route
+overflowed there more than anywhere else, and detailed route left its 59
+markers at the pin sides of the two macros beside it. Run 26 placed even more
+cells at that end, but fewer of its wires crossed the macros, and its global
+route overflowed there by 7 tracks.
+
+``flow/channel_screens.tcl`` puts a soft blockage over each bottom channel,
+between the macros' keep-outs and up to 30 um above the die's edge, before
+the global placement, and ``flow/channel_screens_off.tcl`` takes the four
+off before the placed database is written. The legaliser and the repairs may
+use the room afterwards, and the floorplan comparison still finds the base's
+23 keep-outs and gaps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run 26 (base)
+     - T8
+     - T9
+   * - cells at bank 1's channel end after global route, share of its area
+     - 1,167, 62%
+     - 1,119, 51%
+     - 181, 5%
+   * - flops there
+     - 250
+     - 174
+     - 0
+   * - M6 wires over bank 1's west and east bottom macros (1,309 tracks each)
+     - 1,172 and 1,329
+     - 1,355 and 1,378
+     - 1,113 and 1,036
+   * - global route overflow before repair, in tracks
+     - 154
+     - 866
+     - 336
+   * - the same on M2, M3, M4, M5, M6 and M7
+     - 37, 9, 67, 12, 21, 8
+     - 233, 62, 299, 39, 191, 42
+     - 131, 1, 186, 0, 17, 1
+   * - the same at bank 1's channel end and in the east band (x over 274 um)
+     - 7 and 99
+     - 343 and 451
+     - 3 and 315
+   * - congested gcell edges after the repair at global route, all and at
+       bank 1's channel end
+     - 758 and 484
+     - 1,916 and 1,282
+     - 215 and 1
+   * - setup WNS and TNS at global route
+     - -74.2 ps, -2,240 ps
+     - -198.6 ps, -11,497 ps
+     - -40.7 ps, -228.4 ps
+   * - cells at global route
+     -
+     - 182,697
+     - 175,680
+   * - router markers after detailed route
+     - 0
+     - 59
+     - 0
+
+T8's figures come from a repeat of that run in this build, which gave the
+same global route and the same 59 markers. The placed setup WNS of T9 is
+worse than T8's (-223.9 against -175.1 ps), but the repair at global route
+ends far better. The east band overflows more than in the base and routes
+clean all the same.
+
+The result depends on the placement. Trial placements with the placer's
+seed at 1, 2 and 3, stopped after global route and not kept, read as
+follows (overflow before repair, congested edges at bank 1's channel end
+after repair, setup WNS).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Seed
+     - No screens
+     - Screens to 30 um
+     - Screens to 40 um
+   * - 1 (the flow's)
+     - 866, 1,282, -198.6 ps
+     - 336, 1, -40.7 ps
+     - 697, 0, -92.7 ps
+   * - 2
+     - 7,379, 1,625, -383.5 ps
+     - 523, 197, -418.5 ps
+     - 682, 2, -218.7 ps
+   * - 3
+     - 432, 177, -111.1 ps
+     - 337, 3, -57.4 ps
+     - 759, 1, -97.2 ps
+
+A detailed route alone, without the repairs that follow it in the flow,
+left no marker on seed 3 without screens and none on seeds 1 and 2 with
+either height, so T8's placement was an unlucky one. The screens lowered the
+overflow on every seed. The 30 um height is kept because it gives the best
+figures on the flow's seed, while 40 um was steadier over the three.
+
+Two more ideas were judged at global route on seed 1 and not kept. Cutting
+the global router's M6 capacity by 30% over bank 1's bottom macros and
+channel (x 133 to 180 um, y 0 to 40 um), or by 20% over the whole bottom
+row, raised the overflow to 3,454 and 3,269 tracks, because the wires there
+have no other way. A routability target of 0.9 in the global placement left
+1,032 tracks of overflow, 364 congested edges at the channel end and
+-116.1 ps. Cell padding was not tried, since the revision places its cells
+at 66.5% of the free area, and neither was any change to the macros' pin
+access.
+
+``make timeout-grt`` and ``make timeout-final`` built T9 from the floorplan
+to the GDS on four threads in 12 minutes, and ``make timeout-check-route``
+then took 10 minutes. The checkout
+already carries the revision in its RTL, so the patch step was given an
+empty patch and the base's final DEF and database (run 26, final DEF
+SHA-256 ``1ef6168c8b42``) were taken as built. The closing repairs found
+nothing to mend for setup, and the last one raised FF hold from 8.1 to
+10.0 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run T9
+   * - final DEF, final database
+     - SHA-256 ``987980d0a5bb``, ``8981df998075``
+   * - router markers on the filled routed database
+     - 0, and no wiring fault
+   * - routed cells, cell area
+     - 175,749, 28,112.0 um2 (71.7% of the free area)
+   * - utilization of the scan-inserted netlist, and of the placed cells
+     - 63.80% and 66.53% by the floorplan check, which passes
+   * - SLVT share
+     - 11.2% of cells
+   * - routed stage report
+     - setup +18.6 ps at SS, hold +10.0 ps at FF
+   * - route check
+     - passes every item, with SS setup +25.4 ps and hold +25.1 ps, FF setup
+       +147.0 ps and hold +7.8 ps, which keeps the top's margin of 6 ps
+
+T9 has not yet had the equivalence proof, the gate-level runs, the clock
+report, the views, the static drop or any part of the sign-off command.
 
 Skew between the clock pins
 ---------------------------

@@ -41,9 +41,10 @@ base on the mended RTL: it routes with no router marker and passes the route
 check with setup +8.0 ps at SS and hold +6.1 ps at FF, but its grid, that of
 run 25, leaves a static drop above 1.5%. A denser grid met the share on the
 base (sign-off's `ir` read 1.23% on VDD) but the revision did not route with
-it. The revision on the mended RTL (run T8) left 59 router markers at the
-south end of one bank channel and has no final database, so its last routed
-layout, T7, predates the repairs. Run 25, signed off with SIGNOFF PASS under
+it. The revision on the mended RTL routes with no router marker since soft
+screens keep the global placement out of the bank channels' south ends (run
+T9), and passes its route check, but it has had no static drop, equivalence,
+gate-level or sign-off run yet. Run 25, signed off with SIGNOFF PASS under
 the earlier 3% limit (its figures stay in `runs/signoff.csv`), no longer
 matches the RTL or the limits. `signoff/pending` lists every open item.
 Figures resting on the fakeram views, which have a typical corner only, are
@@ -57,15 +58,15 @@ estimates.
 | Testbench runs | all pass | 16 tests in 12 runs, all pass (sign-off's bench check, 16 of 16 items, same run); with `quick_error` since added, 17 tests in 12 runs pass in `make sim-all` and on the design description's runs, not yet through sign-off | 17 tests in 12 runs, all pass (sign-off's bench check on the patched RTL, 16 of 16 items, `--only` run on d4a97ff; `make timeout-sim-all`); `timeout_wrap` and `errors,timeout_wrap` pass on seeds 1 to 240; with `quick_error`, 18 tests pass in `make timeout-sim-all` |
 | Mutants, all modules / control | 85% / 70% | 29 of 30 / 19 of 20 (`make function` on d4a97ff); survivor 34 (a constant bit of the releaser's context log forward) is caught by `quick_error` and 103 (a stream slot's clock gate enable stuck at 1) is proved equivalent (`make formal`), in the project's own runs; the mutant check has not been run again | not judged on the mended RTL |
 | Coverage, lines / branches | 90% / 90% | 98.8% / 97.3% (same run) | not judged on the mended RTL |
-| Size | about 83,000 instances | 134,387 synthesized; 168,573 routed (run 26) | 141,253 synthesized (d4a97ff) |
-| core_clk at SS, routed and extracted | setup slack >= 0 in every mode | +8.0 ps (run 26: route check, and sign-off's slack check, 42 of 42 items) | no routed layout of the mended RTL (T8: -198.6 ps at global route) |
-| Hold uncertainty 8 ps, at SS and FF | slack >= 0; 6 ps kept at FF for the top | +6.1 ps at FF (run 26: route check and sign-off's slack check) | as above |
-| SLVT share | at most 28% of cells | 10.2% (run 26, route check) | 13.1% at global route (T8) |
-| Utilization | 61% of the free area at the RTL freeze; the revision at most 66% | 61.00% of the free area by the floorplan check (run 26), in the outline frozen at 2b90c05 | 63.80% by the floorplan check on d4a97ff's placement (T8) |
+| Size | about 83,000 instances | 134,387 synthesized; 168,573 routed (run 26) | 141,253 synthesized (d4a97ff); 175,749 routed (run T9) |
+| core_clk at SS, routed and extracted | setup slack >= 0 in every mode | +8.0 ps (run 26: route check, and sign-off's slack check, 42 of 42 items) | +25.4 ps (run T9, route check); sign-off's slack check not run |
+| Hold uncertainty 8 ps, at SS and FF | slack >= 0; 6 ps kept at FF for the top | +6.1 ps at FF (run 26: route check and sign-off's slack check) | +7.8 ps at FF (run T9, route check) |
+| SLVT share | at most 28% of cells | 10.2% (run 26, route check) | 11.2% (run T9, route check) |
+| Utilization | 61% of the free area at the RTL freeze; the revision at most 66% | 61.00% of the free area by the floorplan check (run 26), in the outline frozen at 2b90c05 | 63.80% by the floorplan check (run T9) |
 | Outline | about 1.4:1; the revision in the base's | core 307.746 x 220.050 um (1.40), die 312.066 x 224.370 um | the base's |
 | Pins | W AXI4, E flits, S AXI4-Lite, clocks, scan; N none | all 2,677 on their edges (floorplan check) | taken from the base |
 | Layers | signals M1 to M7, M8 and M9 supply | as required (run 26, sign-off's routing check, 6 of 6 items) | as required (T7) |
-| Router DRC | none | none (run 26, route check and sign-off's routing check) | 59 markers (T8) |
+| Router DRC | none | none (run 26, route check and sign-off's routing check) | none (run T9, route check) |
 | DRC and LVS | no class of error beyond a stock block's | LVS passes (run 26, sign-off's `lvs`, 7 of 7 items); DRC passes (run 26, sign-off's `drc` on 148 of the die's 736 windows: 110,801 markers, all in 15 rules that stock blocks break too) | not run on the mended RTL |
 | Static IR drop, the block's share | at most 1.5% per rail | not met: 2.22% on VDD and 2.53% on VSS (run 26, sign-off's `ir`); 1.23% on VDD and 0.85% on VSS with the denser grid of b6c2019, which the revision could not route | not met: 2.76% on VDD, 2.40% on VSS (run T7, old RTL) |
 | Skew of `cfg_clk` less `core_clk` at the pins | stated for the top | -92.6 to +50.5 ps at SS, -19.6 to +43.6 ps at FF (run 26, `make clock-report`; integration notes, Clocks) | not measured on the mended RTL |
@@ -101,10 +102,8 @@ Open:
   narrower M5 straps left router markers in both. A grid dense only where
   the drop is high, and sparse at the bank channels' south ends, is the
   third attempt, not yet laid out.
-- The revision on the mended RTL does not route (run T8: 59 markers at the
-  south end of bank 1's channel, where its global route overflows most), so
-  it has no final database, views, equivalence or gate-level runs of the
-  mended RTL.
+- The revision's layout of the mended RTL (run T9) has no views,
+  equivalence proof, gate-level runs, static drop or sign-off run yet.
 - Whole sign-off of either revision against the current limits has not
   ended; `runs/signoff.csv` holds run 25's recorded figures under the
   earlier limits.
