@@ -305,8 +305,8 @@ Each bottom channel is closed by the core's edge at its south end, and the
 lowest 37 um. In T8 the placer filled bank 1's channel end (x 151.8 to
 161.3 um, y 2.2 to 30 um) with the capture and merging logic of the read
 data of all four banks, 159 of the banks' data registers among its 174
-flops, and kept only 58 of the 128
-capture gates of bank 1's west bottom macro in that channel (run 26: 108).
+flops, and kept only 58 of the 128 capture gates of bank 1's west bottom
+macro in that channel (run 26: 108).
 The merged data leaves over the macros on M6, the only layer that crosses
 the macro rows from east to west. Counted from the route guides, 1,355 wires
 cross that macro on M6 against 1,309 tracks (run 26: 1,172). Global route
@@ -420,12 +420,13 @@ access.
 
 ``make timeout-grt`` and ``make timeout-final`` built T9 from the floorplan
 to the GDS on four threads in 12 minutes, and ``make timeout-check-route``
-then took 10 minutes. The checkout
-already carries the revision in its RTL, so the patch step was given an
-empty patch and the base's final DEF and database (run 26, final DEF
-SHA-256 ``1ef6168c8b42``) were taken as built. The closing repairs found
+then took 10 minutes. The checkout already carries the revision in its RTL,
+so the patch step was given an empty patch, and the base's final DEF and
+database (run 26, final DEF SHA-256 ``1ef6168c8b42``) were taken as built. The closing repairs found
 nothing to mend for setup, and the last one raised FF hold from 8.1 to
-10.0 ps.
+10.0 ps. A second ``make timeout-final`` on a149acc, whose changes to the
+settings and scripts touch comments only, gave the same final DEF and
+database, and the route check on it passed with the same figures.
 
 .. list-table::
    :header-rows: 1
