@@ -127,6 +127,15 @@ timeout-check-route: $(TIMEOUT_ROUTED_DEF)
 	  ROUTE_TIMING_RECORD=$(TIMEOUT_RECORDS)/route_timing.txt CHECK_SPEF=$(TIMEOUT_FLOW_BUILD)/route_check.spef \
 	  OPENROAD=$(OPENROAD) do-check-route
 
+# clock skew and the crossings' slack on the revision's routed and extracted
+# design at both corners, as the base's clock-report
+.PHONY: timeout-clock-report
+timeout-clock-report: $(TIMEOUT_ROUTED_DEF)
+	$(TIMEOUT_ORFS) STAGE_DB=5_route.odb STAGE_SDC=5_route.sdc STAGE_PARASITICS=extracted STAGE=route \
+	  REPORT_CORNER=slow SCRIPT=$(PROJECT_ROOT)/flow/clock_report.tcl do-tcl
+	$(TIMEOUT_ORFS) STAGE_DB=5_route.odb STAGE_SDC=5_route.sdc STAGE_PARASITICS=extracted STAGE=route \
+	  REPORT_CORNER=fast SCRIPT=$(PROJECT_ROOT)/flow/clock_report.tcl do-tcl
+
 # Scan shift through every chain and the four-state reset run on the
 # revision's final netlist, with the chains as strung again after its clock
 # tree, in a build folder of its own; each with its bad input, which must fail.
