@@ -387,6 +387,26 @@ a typical corner only, are estimates.
      - 28,112 (routed)
      - 175,749 (routed)
      - 16
+   * - grid 4 on the base, extra straps only where the drop is high
+     - 378f2e9, RTL of c430c83
+     - GDS, no router marker; sign-off's ``ir`` 1.62% on VDD, 1.46% on VSS
+     - -1.2 (route check)
+     -
+     - +4.3 (route check, FF)
+     -
+     -
+     - 179,811 (routed)
+     - 16
+   * - T10, the revision with every mend and T9's screens
+     - 0ead6a9, patch of b5d4a6d, from run 26
+     - GDS, no router marker
+     - -122.9 (grt), +6.1 (routed; route check +7.6)
+     - -4,713 (grt), 0 (routed)
+     - +8.3 (grt), +10.1 (routed; route check +7.7 at FF)
+     - 482
+     - 28,791 (routed)
+     - 184,398 (routed)
+     - 16
 
 ``signoff.csv`` is written by the sign-off command's ``--record`` option
 (``make signoff-base``, ``make signoff-timeout``), not by hand: it holds the
@@ -403,7 +423,7 @@ The records, by title:
 - "Routing the full design": runs 9 to 23
 - "Agreement of the flow's timing with sign-off, and the hold repair's size": runs 24 and 25
 - "Layout of the completion-timeout revision": runs T1 to T7 of the revision and the closing repair
-- "Repairs of both revisions": the RTL and testbench repairs with their runs, the power grid trials, runs 26, T8 and T9, and the skew between the clock pins
+- "Repairs of both revisions": the RTL and testbench repairs with their runs, the power grid trials, runs 26 and T8 to T10, grid 4, and the skew between the clock pins on run 26 and T10
 - "Whole sign-off": the sign-off command whole on the base (runs 23 and 25, SIGNOFF PASS, and run 25 again under the release bars, SIGNOFF PASS; runs 15, 18, 19 and 22, not ended) and twice on the revision's run T7 (killed for memory, and stopped before its constraint audits ended), with the measure of two whole runs side by side
 - "Function checks on the RTL": the sign-off command's function checks, and the answers to the mutants that survived them
 - "Trial synthesis of the completion-timeout revision": the revision's cell area against the base's

@@ -6,8 +6,8 @@ the RTL and the testbench (design review, R1 to R4), and the block's share of
 the static drop was cut from 3% to 1.5% per rail (R5). The mend of R4 brought
 a fifth fault in the revision's ageing (R6), which was mended in turn. Each RTL mend has a
 testbench run that fails on the RTL before it and passes after it. Run 26 is
-the base on the mended RTL, and runs T8 and T9 the completion-timeout revision
-on it.
+the base on the mended RTL, and runs T8 to T10 the completion-timeout
+revision on it, T10 with every mend.
 
 Mends and their runs
 --------------------
@@ -449,8 +449,43 @@ database, and the route check on it passed with the same figures.
      - passes every item, with SS setup +25.4 ps and hold +25.1 ps, FF setup
        +147.0 ps and hold +7.8 ps, which keeps the top's margin of 6 ps
 
-T9 has not yet had the equivalence proof, the gate-level runs, the clock
-report, the views, the static drop or any part of the sign-off command.
+T9 was not carried further, because its RTL predates R6.
+
+Run T10: the revision with every mend
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run T10 is the revision on the RTL with R1 to R4 and R6 (the patch of
+b5d4a6d) and the screens of T9 (flow of 0ead6a9), built in the project's
+own build on eight threads from the base's run 26. Synthesis gave 144,714
+cells, 6.36% more cell area than the base's 134,365 (limit 8.1%). The
+notice flags of R6 and the RTL of the other mends left global route worse
+than T9's, at -122.9 ps of setup with 482 congested gcell edges after the
+repair, but detailed routing left no marker and the closing repairs met
+timing. ``make timeout-final`` took about 20 minutes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run T10
+   * - final DEF, final database
+     - SHA-256 ``42f72cd410b7``, ``74c04477744e``
+   * - router markers on the filled routed database
+     - 0, and no wiring fault
+   * - routed cells, SLVT share
+     - 184,398, 13.8%
+   * - utilization of the scan-inserted netlist, and of the placed cells
+     - 64.72% and 68.19% by the floorplan check, which passes (limit 66%)
+   * - scan chains
+     - 32 over 42,724 scan flops, one clock each
+   * - global route
+     - setup -122.9 ps, hold +8.3 ps, 184,118 cells
+   * - route check
+     - passes every item, with SS setup +7.6 ps and hold +10.7 ps, FF setup
+       +28.8 ps and hold +7.7 ps, which keeps the top's margin of 6 ps
+   * - views (``make views-timeout``), worst setup and hold slack
+     - slow +6.1 and +4.9 ps, fast +26.6 and +4.7 ps, typical +20.3 and
+       +9.2 ps; read back by ``check_views`` and the GDS check
 
 Skew between the clock pins
 ---------------------------
@@ -471,28 +506,43 @@ between the two clock pins that they leave (``cfg_clk`` less ``core_clk``)::
 The same report on run 25 as rebuilt this session gave -70.1 to +43.3 ps at
 SS and -20.6 to +32.7 ps at FF.
 
+``make timeout-clock-report`` on the revision's run T10 gives::
+
+  crossings at the slow corner, ps: worst setup slack, worst hold slack
+  cfg_clk  to core_clk    194.2     87.5
+  core_clk to cfg_clk     109.6     28.7
+  cfg_clk less core_clk at the pins, allowed at the slow corner: -87.5 to 28.7 ps
+  crossings at the fast corner, ps: worst setup slack, worst hold slack
+  cfg_clk  to core_clk    434.2     17.4
+  core_clk to cfg_clk     331.5     23.5
+  cfg_clk less core_clk at the pins, allowed at the fast corner: -17.4 to 23.5 ps
+
 Sign-off on run 26
 ------------------
 
-A whole run of the sign-off command on run 26 (``-j 6``, without
-``--record``) started before the testbench grouped its tests into twelve
-runs, so its design check failed on the sixteen runs that the design
-description then listed. Its gate-level check passed all 32 items (each of
-those sixteen runs on the synthesized and the final netlist), and its bench,
-coverage and mutant results are not counted here. Its layout checks passed: structure,
-placement, grid, crossings (with the new synchronizer of ``core_rst_n`` on
-``cfg_clk``), equiv, rtl, lvs, electrical, parasitics, corners, macros, routing
-(6 of 6 items), drc (148 of the die's 736 windows, whose 110,801 markers
-all lie in 15 rules that stock blocks break too) and slack (42 of 42 items; setup +7.98 ps at SS, hold +6.10 ps at FF in func
-mode), and ``ir`` failed::
+The whole sign-off of run 26 (``make signoff-run-base``, ``-j 6``,
+``--record``), with the testbench of b5d4a6d (seventeen tests in twelve
+runs), ended in about two hours with every check passed but ``ir``, which its
+pending rows hold open::
 
+  PASS  equiv        6 of 6 items passed
+  PASS  lvs          7 of 7 items passed
+  PASS  slack        42 of 42 items passed
+  PASS  bench        16 of 16 items passed
+  PASS  coverage     3 of 3 items passed
+  PASS  gatesim      24 of 24 items passed
+  PASS  routing      6 of 6 items passed
+  PASS  drc          3 of 3 items passed
+  PASS  mutants      2 of 2 items passed
   fail drop/VDD: 2.2211 % (at most 1.5), 15.5 mV at u_read_releaser.u_link_ram.u_macro (69.61, 159.072)
   fail drop/VSS: 2.5314 % (at most 1.5), 17.7 mV at clkbuf_leaf_123_core_clk (254.556, 221.94)
+  SIGNOFF OPEN rls_initiator (not signed off): 27 passed; open: ir
 
-``make function`` on d4a97ff, with the twelve runs, passed lock, design,
-bench (16 of 16 items), coverage (98.8% of lines, 97.3% of branches) and
-mutants (29 of 30 over all modules, 19 of 20 in control logic). Two mutants
-survive and are not yet answered: bit 0 of a constant in
-``context_buffer_log[1]`` in the read releaser's context log forward
-(``rtl/read_releaser.sv``, line 751) and slot 6's clock gate enable in the
-stream table stuck at 1 (``rtl/stream_table.sv``, line 179).
+Setup is +7.98 ps at SS and hold +6.10 ps at FF. Coverage is 99.3% of lines
+and 97.8% of branches. The mutant check caught 30 of 30 mutants over all
+modules and 19 of 20 in control logic. Its survivor, slot 6's clock gate
+enable in the stream table stuck at 1 (``rtl/stream_table.sv``, line 179),
+is proved equivalent by ``make formal`` (run records, "Function checks on
+the RTL"). The drc check ran on 148 of the die's 736 windows, whose 110,801
+markers all lie in 15 rules that stock blocks break too. The run wrote its
+figures to ``runs/signoff.csv``.

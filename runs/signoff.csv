@@ -1,5 +1,9 @@
 name,figure,value
-rls_initiator,bench_cycles,6630
+rls_initiator,bench_cycles,6638
+rls_initiator,bench_rate_ordered_read_gbps,94.12
+rls_initiator,bench_rate_ordered_rx_credit_waits,0
+rls_initiator,bench_rate_read_gbps,94.07
+rls_initiator,bench_rate_rx_credit_waits,0
 rls_initiator,bench_read_gbps,94.12
 rls_initiator,bench_request_latency_cycles,8
 rls_initiator,bench_response_latency_cycles,10
@@ -7,16 +11,16 @@ rls_initiator,bench_rready_read_gbps,94.12
 rls_initiator,bench_rx_credit_turnaround_cycles,2
 rls_initiator,bench_same_id_read_gbps,94.12
 rls_initiator,bench_write_gbps,94.12
-rls_initiator,cell_area_um2,27855.4
+rls_initiator,cell_area_um2,27098.7
 rls_initiator,core_area_um2,67719.5
 rls_initiator,die_area_um2,70018.2
-rls_initiator,excepted_endpoints,64
+rls_initiator,excepted_endpoints,72
 rls_initiator,exceptions,7
-rls_initiator,hold_slack_ns,0.006752
+rls_initiator,hold_slack_ns,0.006101
 rls_initiator,max_delays_ns,0.68
 rls_initiator,period_ns,0.68
-rls_initiator,power_mw,199.447
-rls_initiator,setup_slack_ns,0.016747
-rls_initiator,synth_cells,133801
-rls_initiator,timed_endpoints,171710
-rls_initiator,wire_length_um,1.90373e+06
+rls_initiator,power_mw,196.235
+rls_initiator,setup_slack_ns,0.007977
+rls_initiator,synth_cells,134365
+rls_initiator,timed_endpoints,171792
+rls_initiator,wire_length_um,1.93304e+06
