@@ -114,13 +114,17 @@ included).
 
    * - Corner
      - Base, run 26
-     - Revision, run T9
+     - Revision, run T10
    * - slow
      - -92.6 to +50.5 ps
-     - not measured
+     - -87.5 to +28.7 ps
    * - fast
      - -19.6 to +43.6 ps
-     - not measured
+     - -17.4 to +23.5 ps
+
+A top that is to take either revision in the same place keeps within both
+windows, -87.5 to +28.7 ps at the slow corner and -17.4 to +23.5 ps at the
+fast one.
 
 In shift mode both clock ports run at 100 MHz.
 
@@ -181,26 +185,26 @@ for each flop of the longest chain. The layouts have these chains:
 
    * - Chains
      - Base, run 26
-     - Revision, run T7 (before the repairs)
+     - Revision, run T10
    * - 0 (``cfg_clk``)
      - 113
      - 113
    * - 1 to 30 (``core_clk``)
      - 1,319 each
-     - 1,365 each
+     - 1,375 each
    * - 31 (``core_clk``)
      - 1,317
-     - 1,344
+     - 1,361
    * - scan flops
      - 41,000
-     - 42,407
+     - 42,724
    * - shift of one pattern
      - 13.19 us
-     - 13.65 us
+     - 13.75 us
 
-Run 26's figures are its flow's chain file, which the scan shift simulation
-traces through the final netlist. Of run T7 the trace gives the flop count
-and the longest chain, and chain 31 follows from the stitching's rule.
+The figures are each layout's chain file, which the scan shift simulation
+traces through its final netlist (``make scan-sim``, ``make
+timeout-gatesim``).
 
 Hand-off views
 --------------
@@ -287,11 +291,10 @@ window given under Clocks. A top that reaches
 the block's pins together with its own registers misses hold at the block's
 inputs by about the tree's delay. The figures below are from the models of
 the base's run 26 (final database SHA-256 ``ac88066e1bbe``, ``make views``)
-and of the revision's run T7 (SHA-256 ``9aa3cc17ec9f``), which predates the
-repairs, rising edge, from ``min_clock_tree_path`` at the smallest clock pin
-transition of the models' tables to ``max_clock_tree_path`` at the largest
-(T7's as its views record gives them, from the smallest to the largest
-transition).
+and of the revision's run T10 (SHA-256 ``74c04477744e``, ``make
+views-timeout``), rising edge, from ``min_clock_tree_path`` at the smallest
+clock pin transition of the models' tables to ``max_clock_tree_path`` at the
+largest.
 
 .. list-table::
    :header-rows: 1
@@ -303,19 +306,19 @@ transition).
      - ``cfg_clk`` tree (ps), revision
    * - slow
      - 266 to 382
-     - 247 to 399
+     - 244 to 354
      - 343 to 401
-     - 324 to 384
+     - 311 to 373
    * - fast
      - 171 to 261
-     - 168 to 281
+     - 162 to 234
      - 201 to 239
-     - 193 to 228
+     - 183 to 219
    * - typ
      - 204 to 303
-     - 196 to 322
+     - 191 to 274
      - 254 to 299
-     - 241 to 286
+     - 230 to 275
 
 Balance the top's tree to the views of the revision that you place, and
 time the top again when you take them.
@@ -327,12 +330,12 @@ block's pin at the fast corner, and 206 to 266 ps at the slow corner.
 edge at the fast corner and 586 to 792 ps after it at the slow corner.
 
 In the fast models, the largest hold an input needs after the clock edge at
-its pin is 200.6 ps in the base (``s_axil_rready``) and 193.3 ps in the
-revision (``s_axi_wdata[190]``). Pin by pin, the revision needs up to 31.1
-ps more than the base (``scan_in[30]``, 146.3 to 177.3 ps), 17.7 ps more at
-``s_axi_wdata[190]`` and up to 11 ps more at some ``s_axi_araddr`` and
-``rx_rd_tag`` bits, so a top that met hold at those pins with the base's
-models has to be timed again with the revision's.
+its pin, over every entry of its hold tables, is 202.5 ps in the base
+(``s_axil_wdata[21]``) and 192.6 ps in the revision (``scan_in[0]``). Pin by
+pin, the revision needs up to 5.7 ps more than the base (``scan_in[25]``,
+170.2 to 175.9 ps) and up to 4.2 ps more at some ``rx_rd_data`` bits, so a
+top that met hold at those pins with the base's models has to be timed again
+with the revision's.
 
 Hold inside the block
 ^^^^^^^^^^^^^^^^^^^^^
@@ -340,13 +343,10 @@ Hold inside the block
 Flat timing at a top reads a block's own hold paths 4 to 6 ps worse than the
 block alone. The block therefore keeps at least 6 ps of hold at the fast
 corner on its own: its route check fails below that, and the repair on the
-routed database aims at 8 ps (the revision's last repair at 10 ps). Run 25
-reads +6.8 ps in sign-off's slack check, and the revision's run T7 reads
-+6.7 ps in sign-off's slack check (the worst hold path of its FF reports, in
-a whole run that passed the check but did not end) and in the route check,
-so you need no margin of your own for the block's inner paths with either
-revision's views. The revision's earlier run T6 read +5.9 ps and is not
-delivered. Paths across the block's pins are timed by your own constraints
+routed database aims at 8 ps (the revision's last repair at 10 ps). Run 26
+reads +6.1 ps in sign-off's slack check, and the revision's run T10 reads
++7.7 ps in its route check, so you need no margin of your own for the
+block's inner paths with either revision's views. Paths across the block's pins are timed by your own constraints
 against the models.
 
 What the models leave out
@@ -380,12 +380,11 @@ Views of the final database
 views-timeout`` the revision's into ``build/views_timeout/``, each from its
 final database, one session a corner for the timing models. The views below
 are those of the base's run 26 (final database SHA-256 ``ac88066e1bbe``,
-whose views passed ``views-check``) and of the revision's run T7 (SHA-256
-``9aa3cc17ec9f``, 1646d0f), which predates the repairs. On T7 and run 25,
-``views-interchange`` found that the revision's abstract and timing models
+whose views passed ``views-check``) and of the revision's run T10 (SHA-256
+``74c04477744e``). On T10 and run 26, ``views-interchange`` found that the revision's abstract and timing models
 replace the base's with nothing else changed: the same class, size, site and origin, 2,679 pins with the same
 directions, uses, layers and shapes, the same 12 blockage shapes, and in each
-corner's model the same 40 bus types, 2,677 pins and 5,296 arcs with their
+corner's model the same 40 bus types, 2,677 pins and 5,297 arcs with their
 related clocks. The slack in each session is measured against the
 constraints without driving cells, so it is not the block's sign-off figure.
 No top has read these views yet.
@@ -395,19 +394,19 @@ No top has read these views yet.
 
    * - File
      - Base, run 26
-     - Revision, run T7
+     - Revision, run T10
    * - ``rls_initiator.lef``
      - 0.4 MB
      - 0.43 MB
    * - ``rls_initiator_slow.lib``, ``_fast.lib``, ``_typ.lib``
      - 7.2, 7.0 and 7.1 MB
-     - 6.9, 6.8 and 6.8 MB
+     - 6.8, 6.7 and 6.7 MB
    * - ``rls_initiator.v``
      - 22.6 MB
-     - 23.5 MB
+     - 24.3 MB
    * - ``rls_initiator_CORNER.spef``
      - 299 MB each
-     - 338 MB each
+     - 399 MB each
    * - ``rls_initiator_func.sdc``
      - 1.2 MB
      - 1.2 MB
@@ -420,21 +419,19 @@ No top has read these views yet.
      - Revision setup, hold WNS (ps)
    * - slow
      - +5.6, +15.7
-     - +5.1, 0.0
+     - +6.1, +4.9
    * - fast
      - +138.1, +7.8
-     - +122.7, -6.0
+     - +26.6, +4.7
    * - typ
      - +98.9, +11.3
-     - +88.6, +0.8
+     - +20.3, +9.2
 
-Without driving cells the inputs switch in no time, and three of the
-revision's W data inputs then miss hold at the fast corner, by up to 6.0 ps
-(``s_axi_wdata[190]`` into ``w_in[254]``; then ``s_axi_wdata[221]`` and
-``[198]``, by 4.1 and 3.3 ps), as on run T6 (four, by up to 5.5 ps). With
-the constraints' driving cells no path misses: the worst hold of the block
-at the fast corner is then +6.7 ps (route check). These paths cross the block's pins, so your own drivers
-decide them, against the hold that the revision's models give (above).
+Without driving cells the inputs switch in no time, so the hold figures
+above are lower than the block's own. With the constraints' driving cells
+the worst hold of the revision at the fast corner is +7.7 ps (route check).
+Paths across the block's pins are decided by your own drivers, against the
+hold that the models give (above).
 
 Checking the views
 ^^^^^^^^^^^^^^^^^^
