@@ -456,11 +456,12 @@ Static IR drop is limited to 3% per rail from the top's supply to every cell,
 and the block's own drop adds to the top's. The block's share is 1.5% per
 rail, measured from its M9 supply pins with every pin fed, which leaves the
 top 1.5% at the block's supply pins. The delivered grid does not meet that
-share yet: sign-off reads 2.22% on VDD and 2.53% on VSS on the base's run
-26, and 2.76% and 2.40% on the revision's last routed layout, run T7. Until
-the grid meets the share, hold the top's drop at the block's supply pins to
-3% less the block's figure: 0.78% on VDD and 0.47% on VSS with run 26, and
-0.24% on VDD and 0.60% on VSS with run T7. The README gives the current figure of each
+share: sign-off reads 2.22% on VDD and 2.53% on VSS on the base's run 26,
+and 2.76% and 2.40% on the revision's run T7, which has the same grid. The
+revision's delivered layout, run T10, has not been measured yet. Hold the
+top's drop at the block's supply pins to 3% less the block's figure: 0.78%
+on VDD and 0.47% on VSS with run 26, and, until T10 is measured, 0.24% on
+VDD and 0.60% on VSS with the revision. The README gives the current figure of each
 revision with its run. The block's analysis uses
 these macro powers:
 

@@ -546,3 +546,28 @@ is proved equivalent by ``make formal`` (run records, "Function checks on
 the RTL"). The drc check ran on 148 of the die's 736 windows, whose 110,801
 markers all lie in 15 rules that stock blocks break too. The run wrote its
 figures to ``runs/signoff.csv``.
+
+Sign-off on run T10
+-------------------
+
+The whole sign-off of T10 (``make signoff-run-timeout``, ``-j 4``) ran beside
+the base's and had passed lock, size, placement, grid, structure, design,
+frozen, crossings and equiv (6 of 6 items, after 1 h 52 min) when this
+record was written; its other checks had not ended. The bench check of a
+run of the sign-off command on the same tree (``--only lock,design,bench``,
+on a clean checkout of 12f57e3) failed one run::
+
+  FAIL  bench        15 of 16 items passed
+        fail run/test=rready,timeout_race,timeout_bounds: BENCH FAIL: timeout_bounds, 13 errors
+  ERROR timeout_bounds: B of ID 1 for the write at 0x2000008d5c0 is SLVERR, and every acknowledge came in time
+
+A copy of the RTL with the RX parser's write issues, acknowledges and write
+expiries printed, built by the sign-off command's own simulator line, shows
+the 12 writes expiring 2,080 to 2,945 cycles after issue at a
+``TIMEOUT_TICK`` of 1,500, inside the chapter's bounds, with no acknowledge
+of their tags taken from the RX queue since the issue. The same run passes
+in the project's simulator build, with or without that simulator's random
+initial values and with the sign-off command's macro models, on seeds 1 to
+20. The cause, a testbench fabric model that withholds those acknowledges
+under that simulator or a block that loses them, has not been found. The
+run stays in the bench, and ``signoff/pending`` lists it.

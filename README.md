@@ -17,8 +17,8 @@ placed ten times by the GPU top. A completion-timeout revision,
 Cells of the routed layout of run 26, drawn by `scripts/placement_picture.py`:
 macros in grey, the AXI4 port in red, the splitters and stream table in
 yellow, issue in violet, the releaser in pink, the reassembly channels in
-green, the RX parser in cyan and the TX framer in blue. The revision's
-last routed run, T6 (before the repairs below), is drawn alike in
+green, the RX parser in cyan and the TX framer in blue. The revision's run
+T10 is drawn alike in
 [runs/layout_timeout_route.png](runs/layout_timeout_route.png).
 
 The specification is in [doc/](doc/): the plan (sizes, clocks, reset, test,
@@ -29,100 +29,110 @@ records are in [runs/](runs/).
 
 ## Targets and results
 
-Both revisions carry four repairs of their RTL and testbench (fence order
+Both revisions carry five repairs of their RTL and testbench (fence order
 across the AR and AW channels, the AXI4-Lite outputs in reset, the sustained
-read rate, and the revision's expiry race), each with a testbench run that
-fails before it and passes after it (run records, "Repairs of both
-revisions"). The specification's limits now give the block 1.5% of static
-drop per rail, its share of the 3% that it shares with the GPU top.
+read rate, and the revision's expiry race and ageing bounds), each with a
+testbench run that fails before it and passes after it (run records,
+"Repairs of both revisions"). The specification's limits give the block
+1.5% of static drop per rail, its share of the 3% that it shares with the
+GPU top.
 
-**Neither revision is signed off against the current limits.** Run 26 is the
-base on the mended RTL: it routes with no router marker and passes the route
-check with setup +8.0 ps at SS and hold +6.1 ps at FF, but its grid, that of
-run 25, leaves a static drop above 1.5%. A denser grid met the share on the
-base (sign-off's `ir` read 1.23% on VDD) but the revision did not route with
-it. The revision on the mended RTL routes with no router marker since soft
-screens keep the global placement out of the bank channels' south ends (run
-T9), and passes its route check, but it has had no static drop, equivalence,
-gate-level or sign-off run yet. Run 25, signed off with SIGNOFF PASS under
-the earlier 3% limit (its figures stay in `runs/signoff.csv`), no longer
-matches the RTL or the limits. `signoff/pending` lists every open item.
-Figures resting on the fakeram views, which have a typical corner only, are
-estimates.
+**Neither revision is signed off.** Run 26, the base, passes every check of
+its whole sign-off but the static drop (SIGNOFF OPEN, only `ir` open), and
+the revision's run T10 routes with no router marker and passes its route check, its views, its equivalence proof and its gate-level runs, but its whole sign-off has not ended, and its bench check fails on `timeout_bounds` in the sign-off command's simulator build (listed in `signoff/pending`). Three power grids were laid out to
+meet the 1.5% share; each missed it, or missed timing or routing in one
+revision, so both revisions keep run 25's grid and the miss is listed in
+`signoff/pending` with its best figures (run records, "Repairs of both
+revisions", Power grid). Figures resting on the fakeram views, which have a
+typical corner only, are estimates.
 
 | Target (requirements) | Limit | Base `rls_initiator` | Revision `rls_initiator_timeout` |
 |---|---|---|---|
-| Read and write throughput, sustained | 94.0 GB/s each | 94.12 GB/s each (bench `workload`); `read_rate` 94.07 and `read_rate_ordered` 94.12 GB/s (sign-off's bench check, `--only` run on d4a97ff) | 94.12 GB/s each; `read_rate` 94.04 and `read_rate_ordered` 94.12 GB/s (project's build of the patched RTL, seed 1) |
+| Read and write throughput, sustained | 94.0 GB/s each | 94.12 GB/s each (bench `workload`); `read_rate` 94.07 and `read_rate_ordered` 94.12 GB/s (whole sign-off of run 26, bench check) | 94.12 GB/s each; `read_rate` 94.02 and `read_rate_ordered` 94.12 GB/s (`make timeout-sim-all`, the project's simulator build, seed 1) |
 | Request accepted to flit out | within 8 cycles | 8 cycles (bench `latency`, same run) | 8 cycles (same) |
 | Head-of-stream beat to R data | within 10 cycles | 10 cycles (same run) | 10 cycles (same) |
-| Testbench runs | all pass | 16 tests in 12 runs, all pass (sign-off's bench check, 16 of 16 items, same run); with `quick_error` since added, 17 tests in 12 runs pass in `make sim-all` and on the design description's runs, not yet through sign-off | 17 tests in 12 runs, all pass (sign-off's bench check on the patched RTL, 16 of 16 items, `--only` run on d4a97ff; `make timeout-sim-all`); `timeout_wrap` and `errors,timeout_wrap` pass on seeds 1 to 240; with `quick_error`, 18 tests pass in `make timeout-sim-all` |
-| Mutants, all modules / control | 85% / 70% | 29 of 30 / 19 of 20 (`make function` on d4a97ff); survivor 34 (a constant bit of the releaser's context log forward) is caught by `quick_error` and 103 (a stream slot's clock gate enable stuck at 1) is proved equivalent (`make formal`), in the project's own runs; the mutant check has not been run again | not judged on the mended RTL |
-| Coverage, lines / branches | 90% / 90% | 98.8% / 97.3% (same run) | not judged on the mended RTL |
-| Size | about 83,000 instances | 134,387 synthesized; 168,573 routed (run 26) | 141,253 synthesized (d4a97ff); 175,749 routed (run T9) |
-| core_clk at SS, routed and extracted | setup slack >= 0 in every mode | +8.0 ps (run 26: route check, and sign-off's slack check, 42 of 42 items) | +25.4 ps (run T9, route check); sign-off's slack check not run |
-| Hold uncertainty 8 ps, at SS and FF | slack >= 0; 6 ps kept at FF for the top | +6.1 ps at FF (run 26: route check and sign-off's slack check) | +7.8 ps at FF (run T9, route check) |
-| SLVT share | at most 28% of cells | 10.2% (run 26, route check) | 11.2% (run T9, route check) |
-| Utilization | 61% of the free area at the RTL freeze; the revision at most 66% | 61.00% of the free area by the floorplan check (run 26), in the outline frozen at 2b90c05 | 63.80% by the floorplan check (run T9) |
-| Outline | about 1.4:1; the revision in the base's | core 307.746 x 220.050 um (1.40), die 312.066 x 224.370 um | the base's |
-| Pins | W AXI4, E flits, S AXI4-Lite, clocks, scan; N none | all 2,677 on their edges (floorplan check) | taken from the base |
-| Layers | signals M1 to M7, M8 and M9 supply | as required (run 26, sign-off's routing check, 6 of 6 items) | as required (T7) |
-| Router DRC | none | none (run 26, route check and sign-off's routing check) | none (run T9, route check) |
-| DRC and LVS | no class of error beyond a stock block's | LVS passes (run 26, sign-off's `lvs`, 7 of 7 items); DRC passes (run 26, sign-off's `drc` on 148 of the die's 736 windows: 110,801 markers, all in 15 rules that stock blocks break too) | not run on the mended RTL |
-| Static IR drop, the block's share | at most 1.5% per rail | not met: 2.22% on VDD and 2.53% on VSS (run 26, sign-off's `ir`); 1.23% on VDD and 0.85% on VSS with the denser grid of b6c2019, which the revision could not route | not met: 2.76% on VDD, 2.40% on VSS (run T7, old RTL) |
-| Skew of `cfg_clk` less `core_clk` at the pins | stated for the top | -92.6 to +50.5 ps at SS, -19.6 to +43.6 ps at FF (run 26, `make clock-report`; integration notes, Clocks) | not measured on the mended RTL |
-| Equivalence of the final netlist with the RTL | proved | proved on run 26 (sign-off's `equiv`, 6 of 6 items) | not run on the mended RTL |
-| Completion-timeout revision's growth | at most 8.1% more cell area | | +4.74% in trial synthesis (d4a97ff) |
+| Testbench runs | all pass | 17 tests in 12 runs, all pass (same run, 16 of 16 items) | 25 tests in 12 runs, all pass (the project's simulator build, seed 1; `make timeout-sim-all`) |
+| Mutants, all modules / control | 85% / 70% | 30 of 30 / 19 of 20 (same run); the survivor, a stream slot's clock gate enable stuck at 1, is proved equivalent (`make formal`) | not judged on the RTL of T10 (its whole sign-off has not ended) |
+| Coverage, lines / branches | 90% / 90% | 99.3% / 97.8% (same run) | not judged on the RTL of T10 (same) |
+| Size | about 83,000 instances | 134,365 synthesized; 168,573 routed (run 26) | 144,714 synthesized; 184,398 routed (run T10) |
+| core_clk at SS, routed and extracted | setup slack >= 0 in every mode | +8.0 ps (run 26: route check, and sign-off's slack check, 42 of 42 items) | +7.6 ps (run T10, route check); sign-off's slack check not ended |
+| Hold uncertainty 8 ps, at SS and FF | slack >= 0; 6 ps kept at FF for the top | +6.1 ps at FF (run 26: route check and sign-off's slack check) | +7.7 ps at FF (run T10, route check); sign-off's slack check not ended |
+| SLVT share | at most 28% of cells | 10.2% (run 26, route check) | 13.8% (run T10, route check) |
+| Utilization | 61% of the free area at the RTL freeze; the revision at most 66% | 61.00% of the free area by the floorplan check (run 26), in the outline frozen at 2b90c05 | 64.72% by the floorplan check (run T10) |
+| Outline | about 1.4:1; the revision in the base's | core 307.746 x 220.050 um (1.40), die 312.066 x 224.370 um | the base's (floorplan check) |
+| Pins | W AXI4, E flits, S AXI4-Lite, clocks, scan; N none | all 2,677 on their edges (floorplan check) | taken from the base (floorplan check) |
+| Layers | signals M1 to M7, M8 and M9 supply | as required (run 26, sign-off's routing check, 6 of 6 items) | not judged on T10 by sign-off (its routing check has not run); T10's route check finds no router marker |
+| Router DRC | none | none (run 26, route check and sign-off's routing check) | none (run T10, route check) |
+| DRC and LVS | no class of error beyond a stock block's | LVS passes (run 26, sign-off's `lvs`, 7 of 7 items); DRC passes (run 26, sign-off's `drc` on 148 of the die's 736 windows: 110,801 markers, all in 15 rules that stock blocks break too) | not run on T10 |
+| Static IR drop, the block's share | at most 1.5% per rail | not met: 2.22% on VDD and 2.53% on VSS (run 26, sign-off's `ir`); best laid-out figures 1.23% on VDD with the grid of b6c2019 (setup missed by 34.6 ps, the revision unroutable) and 1.62% on VDD, 1.46% on VSS with grid 4 at 378f2e9 (setup missed by 1.2 ps) | not measured on T10 (its whole sign-off has not reached `ir`); 2.76% on VDD and 2.40% on VSS on T7 with the same grid |
+| Skew of `cfg_clk` less `core_clk` at the pins | stated for the top | -92.6 to +50.5 ps at SS, -19.6 to +43.6 ps at FF (run 26, `make clock-report`; integration notes, Clocks) | -87.5 to +28.7 ps at SS, -17.4 to +23.5 ps at FF (run T10, `make timeout-clock-report`) |
+| Equivalence of the final netlist with the RTL | proved | proved on run 26 (sign-off's `equiv`, 6 of 6 items) | proved on run T10 (`make timeout-equivalence`); sign-off's `equiv` passes 6 of 6 items (the unfinished whole run of T10) |
+| Completion-timeout revision's growth | at most 8.1% more cell area | | +6.36% in synthesis of the layout's RTL (run T10) |
 
 ## Status
 
 Closed:
 
 - RTL of every unit at full size with all 22 macros behind wrappers; the
-  testbench (17 tests in 12 runs in the base, 18 in the revision), the
-  reference model and the Murphi models.
-- Repairs R1 to R4 of the design review, each with a run that fails before
-  and passes after it on the base and, where it applies, on the revision:
-  `fence_order`, `lite_reset`, `read_rate` and `read_rate_ordered`,
-  `timeout_race`. The revision's generation check no longer takes a legal
-  wrap for a repeat.
+  testbench (17 tests in 12 runs in the base, 25 in the revision), the
+  reference model, the Murphi models and four proofs (`make formal`).
+- Repairs R1 to R4 and R6 of the design review, each with a run that fails
+  before and passes after it on the base and, where it applies, on the
+  revision: `fence_order`, `lite_reset`, `read_rate` and `read_rate_ordered`,
+  `timeout_race`, `timeout_bounds`. The revision's expiry walk is never
+  held, so every tag expires between `TIMEOUT_TICK` and
+  2 x `TIMEOUT_TICK` + 512 cycles after its issue.
+- The revision's route (run T10): soft screens keep the global placement out
+  of the bank channels' south ends, where the read data of all four banks
+  had gathered (run T8: 59 router markers).
+- The mutants that survived on the mended RTL: one is caught by the new
+  `quick_error` test, two are proved equivalent (run records, "Function
+  checks on the RTL").
 - The nine gaps of the interface specification, and the scan figures of the
   plan and the integration notes.
-- The skew window between the two clock pins on the base's layout
-  (integration notes, Clocks), and a Clock latency rule that agrees with it.
+- The skew window between the two clock pins on both layouts (integration
+  notes, Clocks), and a Clock latency rule that agrees with it.
 - Constraints for the `func` and `shift` modes; the flow at full size to GDS;
   the project's own checks (floorplan, route, scan shift, four-state reset,
   equivalence, views) with their bad inputs.
 
 Open:
 
-- Static drop above the block's 1.5% share on both revisions (run records,
-  "Repairs of both revisions", Power grid). Two grids were tried: one read
-  1.23% on VDD on a base layout but the revision did not route with it
-  (1,523 router markers) and the base missed setup by 34.6 ps; one with
-  narrower M5 straps left router markers in both. A grid dense only where
-  the drop is high, and sparse at the bank channels' south ends, is the
-  third attempt, not yet laid out.
-- The revision's layout of the mended RTL (run T9) has no views,
-  equivalence proof, gate-level runs, static drop or sign-off run yet.
-- Whole sign-off of either revision against the current limits has not
-  ended; `runs/signoff.csv` holds run 25's recorded figures under the
-  earlier limits.
+- Static drop above the block's 1.5% share on both revisions, after three
+  grids (run records, "Repairs of both revisions", Power grid). The dense
+  grid of b6c2019 read 1.23% on VDD on the base but cost 34.6 ps of setup
+  there and left the revision with 1,523 router markers; the same with
+  narrower M5 straps left markers in both; grid 4 (378f2e9), dense only
+  where the drop is high, read 1.62% on VDD and 1.46% on VSS on the base
+  with setup missed by 1.2 ps. The straps that remove the drop take the M5
+  and M6 tracks that the wires into the bank macros' pins need at the bank
+  channels' south ends. Grid 4 runs at 378f2e9 with `make final`, outside
+  the build and CI.
+- The revision's whole sign-off against the current limits has not ended:
+  of run T10 it has passed lock, size, placement, grid,
+  structure, design, frozen, crossings and equiv. Its bench check fails on
+  `timeout_bounds` in the sign-off command's simulator build: 12 writes
+  return SLVERR whose acknowledges the testbench counts as sent in time, and
+  the RX parser took no acknowledge for those tags before their expiry,
+  which falls inside the chapter's bounds. The same run passes in the
+  project's simulator build on seeds 1 to 20. Whether the testbench's fabric
+  model withholds those acknowledges under that simulator, or the block
+  loses them, is not yet known; the run stays in the bench as a listed miss.
 - `read_rate` picks its out-of-order beat at random: on the mended RTL it
   passes on 35 of seeds 1 to 40 and reads 93.96 to 93.99 GB/s on the other
-  five, where a model of an ideal releaser on the same arrivals also falls
-  below 94.0 GB/s; the registered run uses seed 1.
+  five. Its window opens 2,000 cycles after the traffic starts, while the
+  beats that the block holds still grow; in a scratch copy that opens it
+  after 20,000 cycles, those five seeds read 0.9997 to 1.0000 R beats a
+  cycle. The registered run uses seed 1 and the 2,000-cycle warm-up.
 - `timeout_wrap` alone judges none of its tags' reuses (about 32 error
   packets hold tags at any time there); the other timeout runs judge them.
-- Size: 134,387 synthesized cells at `STREAMS` = 16, the lowest legal value,
+  `timeout_bounds` sees an early expiry only where a packet with a missing
+  or held response expires, and judges its upper bound from the ports.
+- Size: 134,365 synthesized cells at `STREAMS` = 16, the lowest legal value,
   against about 83,000 planned. No function was cut to reduce it.
 - Both fixed latencies are at their bounds (8 and 10 cycles).
-- The mutants that survived on the mended RTL are answered, but the
-  sign-off command's mutant check has not been run since. Scratch copies
-  with a constant bit of the read releaser's context log forward changed
-  (`rtl/read_releaser.sv`, line 751) fail the new `quick_error` test on seeds
-  1 to 40. Slot 6's clock gate enable in the stream table stuck at 1 and the
-  inverted gate of arrival queue entry 4 are proved equivalent (`make
-  formal`, run records, "Function checks on the RTL").
+- The revision's route depends on its placement: trial placements with other
+  seeds of the placer overflowed more at global route (run records, run T9).
 
 ## Building and testing
 
@@ -156,7 +166,7 @@ bad-input case that must fail. Other targets:
 | `make synth`, `make floorplan`, `make place`, `make grt`, `make route`, `make final` | the base's flow at full size, stage by stage, into `build/flow/` |
 | `make timeout-place`, `make timeout-route`, `make timeout-final` | the revision's layout from the base's final database, into `build/flow_timeout/` |
 | `make check-floorplan`, `make check-route`, `make check-route-timing-bad` (and `-bad`), and their `timeout-` forms | the floorplan, scan and route targets |
-| `make clock-report` | insertion and skew per clock, at the port registers and the SRAMs, and the skew between the two clock pins that the crossings allow, at SS and FF |
+| `make clock-report`, `make timeout-clock-report` | insertion and skew per clock, at the port registers and the SRAMs, and the skew between the two clock pins that the crossings allow, at SS and FF (the revision's on its routed design only) |
 | `make early` | `signoff run --early` on the placed design |
 | `make equivalence`, `make timeout-equivalence`, `make scan-sim`, `make xsim` (and `-bad`) | the gate-level checks |
 | `make views`, `make views-timeout`, `make views-check`, `make views-interchange` (and `-bad`) | the hand-off views of both revisions, their check, and the check that the revision's abstract and timing models replace the base's |
