@@ -566,8 +566,7 @@ expiries printed, built by the sign-off command's own simulator line, shows
 the 12 writes expiring 2,080 to 2,945 cycles after issue at a
 ``TIMEOUT_TICK`` of 1,500, inside the chapter's bounds, with no acknowledge
 of their tags taken from the RX queue since the issue. The same run passes
-in the project's simulator build, with or without that simulator's random
-initial values and with the sign-off command's macro models, on seeds 1 to
-20. The cause, a testbench fabric model that withholds those acknowledges
+in the project's simulator build on seeds 1 to 20, and at seed 1 also with
+random initial values and with the sign-off command's macro models. The cause, a testbench fabric model that withholds those acknowledges
 under that simulator or a block that loses them, has not been found. The
 run stays in the bench, and ``signoff/pending`` lists it.
