@@ -120,6 +120,12 @@ else:
 for failure in failures:
     print(f"equivalence: FAIL, {failure}")
 if failures:
+    # what the report gives as the reason, and the room the run had
+    print(f"equivalence: reason given: {report.get('why') or 'none'}")
+    statvfs = os.statvfs(work)
+    print(f"equivalence: {statvfs.f_bavail * statvfs.f_frsize / 2**30:.1f} GB free in {work}, "
+          f"{os.statvfs('/tmp').f_bavail * os.statvfs('/tmp').f_frsize / 2**30:.1f} GB in /tmp")
+if failures:
     sys.exit(1)
 print("equivalence: PASS, " + ("proved equal to the RTL" if expect == "prove" else "the fault was found"))
 EOF
