@@ -15,7 +15,7 @@ include model/model.mk
 include tools/timeout.mk
 include tools/timeout_layout.mk
 
-.PHONY: ci ci-function ci-layout ci-base-gates ci-timeout-layout function timeout-function signoff formal
+.PHONY: ci ci-function ci-layout ci-base-gates ci-timeout-layout function timeout-function signoff formal null-and-case
 
 # The test command of the README and CI: the function checks beside the
 # layout, each of the two in order.
@@ -54,6 +54,16 @@ function:
 timeout-function:
 	$(MAKE) -j1 timeout-tree-bad timeout-growth-bad timeout-sim-all
 	signoff run $(TIMEOUT_SIGNOFF_CONFIG) --only lock,design,bench --out $(SIGNOFF_OUT)/timeout_function
+
+# The Verilator case of tests/cases/null_and.sv, outside CI: it fails while the
+# simulator reduces a one-bit variable ANDed with a handle's comparison to
+# null to the bit alone, which the revision's testbench avoids.
+null-and-case:
+	@mkdir -p build/null_and
+	@verilator --binary --timing -Wno-fatal --top-module null_and --Mdir build/null_and -o null_and \
+	  tests/cases/null_and.sv > build/null_and/build.log 2>&1 || { tail -20 build/null_and/build.log; exit 1; }
+	@build/null_and/null_and | tee build/null_and/run.log | grep -v '^-'
+	@grep -q '^null_and: PASS' build/null_and/run.log
 
 # Proofs, outside CI: the reassembly buffer's arrival queue never holds more
 # than three events, the releaser reads only a bank group that it named in the
