@@ -550,23 +550,42 @@ figures to ``runs/signoff.csv``.
 Sign-off on run T10
 -------------------
 
-The whole sign-off of T10 (``make signoff-run-timeout``, ``-j 4``) ran beside
-the base's and had passed lock, size, placement, grid, structure, design,
-frozen, crossings and equiv (6 of 6 items, after 1 h 52 min) when this
-record was written; its other checks had not ended. The bench check of a
-run of the sign-off command on the same tree (``--only lock,design,bench``,
-on a clean checkout of 12f57e3) failed one run::
+A first whole sign-off of T10 (``make signoff-run-timeout``, ``-j 4``) ran
+beside the base's and had passed lock, size, placement, grid, structure,
+design, frozen, crossings and equiv (6 of 6 items, after 1 h 52 min) when it
+was stopped. The bench check of a run of the sign-off command on the same
+tree (``--only lock,design,bench``, on a clean checkout of 12f57e3) failed
+one run::
 
   FAIL  bench        15 of 16 items passed
         fail run/test=rready,timeout_race,timeout_bounds: BENCH FAIL: timeout_bounds, 13 errors
   ERROR timeout_bounds: B of ID 1 for the write at 0x2000008d5c0 is SLVERR, and every acknowledge came in time
 
-A copy of the RTL with the RX parser's write issues, acknowledges and write
-expiries printed, built by the sign-off command's own simulator line, shows
-the 12 writes expiring 2,080 to 2,945 cycles after issue at a
-``TIMEOUT_TICK`` of 1,500, inside the chapter's bounds, with no acknowledge
-of their tags taken from the RX queue since the issue. The same run passes
-in the project's simulator build on seeds 1 to 20, and at seed 1 also with
-random initial values and with the sign-off command's macro models. The cause, a testbench fabric model that withholds those acknowledges
-under that simulator or a block that loses them, has not been found. The
-run stays in the bench, and ``signoff/pending`` lists it.
+The cause is the simulator's reading of the testbench's write expiry check.
+A copy of the bench, built by the sign-off command's own Verilator line with
+the testbench's acknowledges, bursts and write expiries printed, showed the
+burst of each such B holding a packet whose acknowledge the fabric model had
+held back (``held_index`` 0), so the check's ``late`` handle was set; yet the
+condition ``expired && late == null`` was taken. Verilator 5.046 reduces a
+one-bit variable ANDed with a handle's comparison to null, and with
+``!handle``, to the bit alone; the comparison on its own and with other
+operands reads right. ``tests/cases/null_and.sv`` shows it in 40 lines
+(``make null-and-case`` fails on it: ``found && handle == null`` gives 1
+with the handle set), and the project's simulator reads the same case right.
+No other condition of the testbench has that form. The revision's testbench
+now marks the late packet by a bit of its own, and the run passes in the
+sign-off command's build (``rready,timeout_race,timeout_bounds``, seed 1:
+BENCH PASS, 531 read and 21 write expiries checked, DROPPED 119 and 138 as
+expected). The block was not at fault, so T10's layout stands; the patch
+changes the testbench alone, and the revision's synthesis stamp, which
+hashes its RTL, is unchanged.
+
+In that build, with the check rewritten, ``timeout_bounds`` alone passes on
+the mended RTL at Verilator seeds 1 to 8 (``+verilator+seed+N``), and on the
+RX parser from before the mend of R6 it fails at 10 of seeds 1 to 14 (a beat
+returned as missing 1,462 to 1,496 cycles after its issue at a
+``TIMEOUT_TICK`` of 1,500) and passes at seeds 1, 5, 6 and 13 and at the
+simulator's default seed, which the sign-off command's bench check uses. The
+run that fails before the mend on every seed is the project's build (seeds 1
+to 20); in the sign-off command's build the test finds the unmended walk on
+most seeds but not on the one it runs.

@@ -110,14 +110,15 @@ Open:
   the build and CI.
 - The revision's whole sign-off against the current limits has not ended:
   of run T10 it has passed lock, size, placement, grid,
-  structure, design, frozen, crossings and equiv. Its bench check fails on
-  `timeout_bounds` in the sign-off command's simulator build: 12 writes
-  return SLVERR whose acknowledges the testbench counts as sent in time, and
-  the RX parser took no acknowledge for those tags before their expiry,
-  which falls inside the chapter's bounds. The same run passes in the
-  project's simulator build on seeds 1 to 20. Whether the testbench's fabric
-  model withholds those acknowledges under that simulator, or the block
-  loses them, is not yet known; the run stays in the bench as a listed miss.
+  structure, design, frozen, crossings and equiv.
+- In the sign-off command's build (Verilator 5.046), `timeout_bounds` finds
+  the expiry walk from before the mend of R6 at 10 of Verilator seeds 1 to
+  14, but not at the simulator's default seed, which that check runs; in the
+  project's build it fails before the mend on seeds 1 to 20 (run records,
+  "Repairs of both revisions", Sign-off on run T10). Its write expiry check
+  marks the late packet by a bit, since that release of Verilator reads a
+  one-bit variable ANDed with a handle's comparison to null as the bit alone
+  (`tests/cases/null_and.sv`, `make null-and-case`).
 - `read_rate` picks its out-of-order beat at random: on the mended RTL it
   passes on 35 of seeds 1 to 40 and reads 93.96 to 93.99 GB/s on the other
   five. Its window opens 2,000 cycles after the traffic starts, while the
