@@ -345,7 +345,7 @@ block alone. The block therefore keeps at least 6 ps of hold at the fast
 corner on its own: its route check fails below that, and the repair on the
 routed database aims at 8 ps (the revision's last repair at 10 ps). Run 26
 reads +6.1 ps in sign-off's slack check, and the revision's run T10 reads
-+7.7 ps in its route check, so you need no margin of your own for the
++7.7 ps in its route check and in sign-off's slack check, so you need no margin of your own for the
 block's inner paths with either revision's views. Paths across the block's pins are timed by your own constraints
 against the models.
 
@@ -457,11 +457,10 @@ and the block's own drop adds to the top's. The block's share is 1.5% per
 rail, measured from its M9 supply pins with every pin fed, which leaves the
 top 1.5% at the block's supply pins. The delivered grid does not meet that
 share: sign-off reads 2.22% on VDD and 2.53% on VSS on the base's run 26,
-and 2.76% and 2.40% on the revision's run T7, which has the same grid. The
-revision's delivered layout, run T10, has not been measured yet. Hold the
+and 2.20% and 1.97% on the revision's run T10, on the same grid. Hold the
 top's drop at the block's supply pins to 3% less the block's figure: 0.78%
-on VDD and 0.47% on VSS with run 26, and, until T10 is measured, 0.24% on
-VDD and 0.60% on VSS with the revision. The README gives the current figure of each
+on VDD and 0.47% on VSS with run 26, 0.80% and 1.03% with run T10, and so
+0.78% and 0.47% for a top that may take either revision. The README gives the current figure of each
 revision with its run. The block's analysis uses
 these macro powers:
 

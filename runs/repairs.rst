@@ -550,6 +550,58 @@ figures to ``runs/signoff.csv``.
 Sign-off on run T10
 -------------------
 
+The whole sign-off of T10 (``make signoff-run-timeout SIGNOFF_JOBS=5``, on
+42d2588 with the testbench's check rewritten, 3 h 31 min, the first 50 min
+beside a CI run on a clean clone) ended SIGNOFF FAIL, with 26 checks
+passed::
+
+  FAIL  electrical   11 of 13 items passed
+        fail slew/func/SS: 6 pins over; worst u_axi_slave_port.g_r_entry[2].beat[194]$_DFF_P_/SE 0.3296 ns (at most 0.32), ...
+        fail slew/shift/SS: 6 pins over; (the same pins)
+  PASS  slack        42 of 42 items passed
+  FAIL  bench        16 of 17 items passed
+        fail pending/run/test=rready,timeout_race,timeout_bounds: nothing fails under the pending row ...: remove the row
+  PASS  coverage     3 of 3 items passed
+  PASS  mutants      2 of 2 items passed
+  OPEN  ir           0 of 2 items passed
+        fail drop/VDD: 2.199 % (at most 1.5), 15.4 mV at u_read_releaser.u_link_ram.u_macro (69.61, 159.072)
+        fail drop/VSS: 1.967 % (at most 1.5), 13.8 mV at clkbuf_leaf_175_core_clk (246.294, 221.94)
+  PASS  drc          3 of 3 items passed
+  SIGNOFF FAIL rls_initiator_timeout (not signed off): 26 passed; failed: bench, electrical; open: ir
+
+The bench item failed only on the pending row: the command read
+``signoff/pending`` as it started, a minute before the row was removed, and
+all 16 runs passed. The revision's ``--only lock,design,bench`` run in CI
+on a clean clone of b484d64, which has no such row, passed 16 of 16 items.
+
+The electrical check finds six scan enable pins over the 0.32 ns transition
+limit at SS in both modes. The worst two, 0.3296 and 0.3292 ns in
+``u_axi_slave_port.g_r_entry[2]``, lie on ``net31190`` of the scan
+enable's tree, which the repair buffer ``max_cap31189`` drives to 11 scan
+enable pins spread over the AXI4 port and bank group 0. The project's route
+check judges slack and router markers but not transition, so the layout
+passed it. A run of ``--only lock,electrical`` (788 s) with the two items
+listed in ``signoff/pending`` reads OPEN. The mend, a buffer or a larger
+driver on that net by ECO on the routed database, has not been made.
+
+The other figures: setup +7.6 ps at SS and hold +7.7 ps at FF (func; slack
+check, 42 of 42 items); coverage 99.5% of lines and 98.2% of branches;
+mutants 30 of 30 over all modules and 19 of 20 in control logic; power
+209.8 mW at TT on ``workload`` (130.6 mW in the macros, an estimate);
+drc on 148 of the die's 736 windows, 129,899 markers, all in 16 rules that
+stock blocks break too; lvs 7 of 7, routing 6 of 6, equiv 6 of 6, gatesim
+24 of 24. The run wrote its figures to ``runs/signoff.csv``.
+
+The mutant that survived, 109, holds ``tick_enabled && !tick_restart`` at 1
+in ``timeout_tick <= tick_enabled && !tick_restart && tick_count >=
+tick_period`` (``rtl/cfg_registers.sv`` of the revision). With the timeout
+off, the gated tick counter stands at 1, so no tick follows; what the
+mutant changes is the cycle in which a write of ``TIMEOUT_TICK`` meets a due
+tick, where it lets that tick through before the count restarts. The tags
+then expire one tick sooner, still inside the chapter's bounds, so only a
+test that knows the cycle at which the write takes effect can see it. No
+such test has been written yet.
+
 A first whole sign-off of T10 (``make signoff-run-timeout``, ``-j 4``) ran
 beside the base's and had passed lock, size, placement, grid, structure,
 design, frozen, crossings and equiv (6 of 6 items, after 1 h 52 min) when it

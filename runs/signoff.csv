@@ -24,3 +24,28 @@ rls_initiator,setup_slack_ns,0.007977
 rls_initiator,synth_cells,134365
 rls_initiator,timed_endpoints,171792
 rls_initiator,wire_length_um,1.93304e+06
+rls_initiator_timeout,bench_cycles,6638
+rls_initiator_timeout,bench_rate_ordered_read_gbps,94.12
+rls_initiator_timeout,bench_rate_ordered_rx_credit_waits,0
+rls_initiator_timeout,bench_rate_read_gbps,94.07
+rls_initiator_timeout,bench_rate_rx_credit_waits,0
+rls_initiator_timeout,bench_read_gbps,94.12
+rls_initiator_timeout,bench_request_latency_cycles,8
+rls_initiator_timeout,bench_response_latency_cycles,10
+rls_initiator_timeout,bench_rready_read_gbps,94.12
+rls_initiator_timeout,bench_rx_credit_turnaround_cycles,2
+rls_initiator_timeout,bench_same_id_read_gbps,94.12
+rls_initiator_timeout,bench_write_gbps,94.12
+rls_initiator_timeout,cell_area_um2,28799.2
+rls_initiator_timeout,core_area_um2,67719.5
+rls_initiator_timeout,die_area_um2,70018.2
+rls_initiator_timeout,excepted_endpoints,72
+rls_initiator_timeout,exceptions,7
+rls_initiator_timeout,hold_slack_ns,0.007716
+rls_initiator_timeout,max_delays_ns,0.68
+rls_initiator_timeout,period_ns,0.68
+rls_initiator_timeout,power_mw,209.805
+rls_initiator_timeout,setup_slack_ns,0.007638
+rls_initiator_timeout,synth_cells,144714
+rls_initiator_timeout,timed_endpoints,178692
+rls_initiator_timeout,wire_length_um,2.4744e+06
