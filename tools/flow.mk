@@ -46,7 +46,7 @@ define stamp
 	  if cmp -s $$new $(1); then rm $$new; else mv $$new $(1); echo "stamp: $(notdir $(1)) changed"; fi
 endef
 
-.PHONY: synth floorplan place grt route final clock-report check-route check-route-bad check-route-timing-bad early check-floorplan check-floorplan-bad FORCE
+.PHONY: synth floorplan place grt route final clock-report check-route check-route-bad check-route-timing-bad check-route-slew-bad early check-floorplan check-floorplan-bad FORCE
 
 $(STAMPS)/synth.sum: FORCE
 	$(call stamp,$@,$(RTL_FILES) $(PROJECT_ROOT)/tools/synth.tcl $(FUNC_SDC))
@@ -149,6 +149,17 @@ check-route-timing-bad: $(ROUTED_DEF)
 	  RECORDS=$(FLOW_BUILD)/bad_records OPENROAD=$(OPENROAD) do-check-route > $(FLOW_BUILD)/check_route_timing_bad.log 2>&1 )
 	grep -q "^FAIL hold slack .* at the fast corner" $(FLOW_BUILD)/check_route_timing_bad.log
 	@echo "check-route-timing-bad: the check failed on hold with the faster hold buffers, as it must"
+
+# The slow session on a copy whose scan enable buffers of the BUFx2 size are
+# the delay cell of the same outline, a third of the drive, must fail on
+# transition.
+check-route-slew-bad: $(ROUTED_DEF)
+	python3 $(PROJECT_ROOT)/tests/cases/weaken_scan_enable.py $(ROUTED_DEF) $(FLOW_BUILD)/bad_slew.def
+	! ( $(ORFS) CHECK_CORNERS=slow CHECK_DEF=$(FLOW_BUILD)/bad_slew.def ROUTE_DRC_REPORT=$(ROUTE_DRC_REPORT) \
+	  ROUTE_TIMING_RECORD=$(RECORDS)/route_timing.txt CHECK_SPEF=$(FLOW_BUILD)/bad_slew.spef \
+	  RECORDS=$(FLOW_BUILD)/bad_records OPENROAD=$(OPENROAD) do-check-route > $(FLOW_BUILD)/check_route_slew_bad.log 2>&1 )
+	grep "^FAIL .* over their transition limit at the slow corner" $(FLOW_BUILD)/check_route_slew_bad.log
+	@echo "check-route-slew-bad: the check failed on transition with the weak scan enable buffers, as it must"
 
 # floorplan and scan targets on the placed design
 check-floorplan: $(PLACED_DEF)

@@ -11,7 +11,8 @@ TIMEOUT_FLOW_FILES = $(FLOW_FILES) $(PROJECT_ROOT)/scripts/base_floorplan.py \
   $(addprefix $(PROJECT_ROOT)/flow/,config_timeout.mk base_supply.tcl tracks_from_base.tcl macros_from_base.tcl \
   supply_from_base.tcl first_placement.tcl channel_screens.tcl channel_screens_off.tcl) \
   $(PROJECT_ROOT)/tools/timeout_steps.mk \
-  $(PROJECT_ROOT)/tools/hooks/eco_enables.tcl $(PROJECT_ROOT)/tools/hooks/eco_close.tcl
+  $(PROJECT_ROOT)/tools/hooks/eco_enables.tcl $(PROJECT_ROOT)/tools/hooks/eco_close.tcl \
+  $(PROJECT_ROOT)/tools/hooks/eco_scan_enable.tcl
 
 # The base's flow with the revision's settings, variant and build folder. The
 # cells barred are the base's.
@@ -65,9 +66,10 @@ $(TIMEOUT_GRT_DEF): $(TIMEOUT_PLACED_DEF)
 	$(TIMEOUT_ORFS) PLACED_DEF=$@ STAGE_DB=5_1_grt.odb do-write-def
 	$(TIMEOUT_ORFS) STAGE_DB=5_1_grt.odb STAGE=grt do-stage-report
 
-# Detailed route, the repair on the routed database and fill, with the
-# router's markers and those left on the filled database. The DEF is written
-# last, so that a failed report leaves the stage to run again.
+# Detailed route, the repairs on the routed database (timing, then the scan
+# enable's transition) and fill, with the router's markers and those left on
+# the filled database. The DEF is written last, so that a failed report leaves
+# the stage to run again.
 TIMEOUT_ROUTED_DEF = $(TIMEOUT_FLOW_BUILD)/rls_initiator_routed.def
 TIMEOUT_ROUTE_DRC = $(TIMEOUT_REPORTS)/5_route_drc.rpt
 TIMEOUT_ROUTE_MARKERS = $(TIMEOUT_REPORTS)/5_route_markers.rpt
@@ -79,6 +81,7 @@ $(TIMEOUT_ROUTED_DEF): $(TIMEOUT_GRT_DEF)
 	$(TIMEOUT_ORFS) do-eco-enables
 	$(TIMEOUT_ORFS) do-eco-close
 	$(TIMEOUT_ORFS) do-eco-close-hold
+	$(TIMEOUT_ORFS) do-eco-scan-enable
 	$(TIMEOUT_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 	@mkdir -p $(TIMEOUT_RECORDS)
 	@echo "route: $$(grep -c 'violation type' $(TIMEOUT_ROUTE_DRC)) router DRC violations" | tee $(TIMEOUT_RECORDS)/route_markers.txt

@@ -1,6 +1,6 @@
 # Further steps of the completion-timeout revision, run under the flow's variables
 
-.PHONY: do-base-floorplan do-2_4_floorplan_pdn_from_base do-compare-floorplan do-eco-enables do-eco-close do-eco-close-hold
+.PHONY: do-base-floorplan do-2_4_floorplan_pdn_from_base do-compare-floorplan do-eco-enables do-eco-close do-eco-close-hold do-eco-scan-enable
 
 # the base's floorplan from its final DEF, and its supply nets, shape by
 # shape, from its final database
@@ -36,3 +36,11 @@ do-eco-close-hold:
 	cp $(RECORDS)/route_timing.txt $(RECORDS)/route_timing_pre_hold.txt
 	ECO_HOLD_MARGIN=$(ECO_CLOSE_HOLD_MARGIN) $(OPENROAD_CMD) $(PROJECT_ROOT)/tools/hooks/eco_close.tcl 2>&1 \
 	  | tee $(LOG_DIR)/5_2_eco_close_hold.log; exit $${PIPESTATUS[0]}
+
+# Transition and load of the scan enable's tree, which the functional
+# constraints hold constant, judged and repaired with scan_en free on the
+# closed database
+do-eco-scan-enable:
+	cp $(RECORDS)/route_timing.txt $(RECORDS)/route_timing_pre_scan_enable.txt
+	$(OPENROAD_CMD) $(PROJECT_ROOT)/tools/hooks/eco_scan_enable.tcl 2>&1 | tee $(LOG_DIR)/5_2_eco_scan_enable.log; \
+	  exit $${PIPESTATUS[0]}
