@@ -34,7 +34,7 @@ ci-function:
 # would otherwise push CI past 90 minutes.
 ci-layout:
 	$(MAKE) -j1 place check-floorplan check-floorplan-bad early
-	$(MAKE) -j1 route check-route check-route-bad check-route-timing-bad final
+	$(MAKE) -j1 route check-route check-route-bad check-route-timing-bad check-route-slew-bad final
 	$(MAKE) -j2 ci-base-gates ci-timeout-layout
 
 ci-base-gates:

@@ -48,3 +48,10 @@ export ECO_CLOSE_ROUNDS = 3
 # 2.2 ps less hold at FF than the repair's own (+5.9 against +8.1 ps), below
 # the top's margin of 6 ps.
 export ECO_CLOSE_HOLD_MARGIN = 10
+
+# The scan enable's tree is repaired for transition and load on the closed
+# database with scan_en free, keeping this share of each limit, in percent, in
+# hand. The flow's exact extraction read the worst SE pin of run T10 at
+# 344.0 ps where sign-off read 329.6, so the flow's own reading is the
+# stricter one, and two percent covers the fill that follows.
+export ECO_SCAN_SLEW_MARGIN = 2

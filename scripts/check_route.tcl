@@ -181,6 +181,21 @@ if {$corner eq "fast"} {
     pass [format "hold slack at the fast corner keeps the top's margin of %s ps" $margin]
   }
 }
+
+# Transition and load against the libraries' limits at this corner, as
+# sign-off's electrical check judges them. This timer gives nets that the
+# case analysis holds constant, such as the scan enable's tree, their
+# transition too, where the layout tool's repairs give them none (run T10).
+set over [dict create transition [sta::max_slew_violation_count] load [sta::max_capacitance_violation_count]]
+dict for {kind count} $over {
+  if {$count} {
+    report_check_types -max_slew -max_capacitance -violators -digits 4
+    fail ${kind}_$corner "$count pins over their $kind limit at the $corner corner"
+  } else {
+    pass "no pin over its $kind limit at the $corner corner"
+  }
+}
+
 file mkdir [file dirname [setting ROUTE_CHECK_RECORD]]
 set out [open [setting ROUTE_CHECK_RECORD] w]
 puts $out [format "setup_slack_%s_ps %.1f" $corner $setup]

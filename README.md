@@ -182,7 +182,7 @@ bad-input case that must fail. Other targets:
 | `make formal` | the proofs that at most three arrival events wait in the reassembly buffer and that a full bank-group write queue takes a beat only in a cycle in which it writes, that the releaser reads only a bank group it named in the cycle before, and that the stream table's outputs do not change with every slot clock gate held open (outside CI) |
 | `make synth`, `make floorplan`, `make place`, `make grt`, `make route`, `make final` | the base's flow at full size, stage by stage, into `build/flow/` |
 | `make timeout-place`, `make timeout-route`, `make timeout-final` | the revision's layout from the base's final database, into `build/flow_timeout/` |
-| `make check-floorplan`, `make check-route`, `make check-route-timing-bad` (and `-bad`), and their `timeout-` forms | the floorplan, scan and route targets |
+| `make check-floorplan`, `make check-route`, `make check-route-timing-bad`, `make check-route-slew-bad` (and `-bad`), and their `timeout-` forms | the floorplan, scan and route targets |
 | `make clock-report`, `make timeout-clock-report` | insertion and skew per clock, at the port registers and the SRAMs, and the skew between the two clock pins that the crossings allow, at SS and FF (the revision's on its routed design only) |
 | `make early` | `signoff run --early` on the placed design |
 | `make equivalence`, `make timeout-equivalence`, `make scan-sim`, `make xsim` (and `-bad`) | the gate-level checks |
