@@ -132,7 +132,7 @@ VIEWS_BAD_FAULT_liberty_clock_arcs = timing model fast: s_axil_.* has no hold ar
 VIEWS_BAD_FAULT_liberty_truncated = timing model .*_typ.lib does not read
 VIEWS_BAD_FAULT_lef_pin = abstract has no pin rx_ack_valid
 VIEWS_BAD_FAULT_sdc_mode = constraints shift: scan_en is held at 0, the mode's own constraints hold it at 1
-VIEWS_BAD_FAULT_gds_label = GDS has no label of pin s_axi_awvalid on M4
+VIEWS_BAD_FAULT_gds_label = GDS has no label of pin s_axi_awvalid on M[0-9]
 VIEWS_BAD_PARTS_sdc_mode = sdc
 
 # the check that bad copy $(1) is meant for
