@@ -407,6 +407,16 @@ a typical corner only, are estimates.
      - 28,791 (routed)
      - 184,398 (routed)
      - 16
+   * - T11, T10 with the scan enable's transition repaired
+     - 976d4fe, patch of b5d4a6d, from run 26
+     - GDS, no router marker
+     - -122.9 (grt), +6.1 (routed; route check +7.6)
+     - -4,713 (grt), 0 (routed)
+     - +8.3 (grt), +10.1 (routed; route check +7.7 at FF)
+     - 482
+     - 28,791 (routed)
+     - 184,402 (routed)
+     - 16
 
 ``signoff.csv`` is written by the sign-off command's ``--record`` option
 (``make signoff-base``, ``make signoff-timeout``), not by hand: it holds the

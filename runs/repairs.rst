@@ -641,3 +641,59 @@ simulator's default seed, which the sign-off command's bench check uses. The
 run that fails before the mend on every seed is the project's build (seeds 1
 to 20); in the sign-off command's build the test finds the unmended walk on
 most seeds but not on the one it runs.
+
+Run T11: the scan enable's transition
+-------------------------------------
+
+The six SE pins that failed T10's electrical check lie behind repair buffers
+of the scan enable's tree. The functional constraints hold ``scan_en`` at 0
+by case analysis, and under it the layout tool's timer gives that tree no
+transition at all: on T10's final database it read 214.9 ps at
+``u_axi_slave_port.g_r_entry[2].beat[194]/SE`` with the driver
+``max_cap31189`` at 0 ps, so no repair of the flow saw the tree. With
+``scan_en`` freed in the same session, the flow's exact extraction reads
+nine pins over the limit, the worst at 344.0 ps where sign-off read
+329.6 ps. OpenROAD's timer, which the route check and sign-off use, gives
+constant nets their transition, and read the same six pins as sign-off on
+sign-off's extraction.
+
+The revision's route now ends with a stage (``do-eco-scan-enable``) that
+frees ``scan_en``, repairs transition and load with 2% of each limit in hand,
+routes the changed nets again and reads the constraints as they are. The
+base keeps its flow: its tree's worst pin reads 290 ps with ``scan_en`` free,
+and run 26 passes sign-off's electrical check. The route check now fails on
+a pin over the libraries' transition or load limit at either corner, and
+``check-route-slew-bad`` shows it failing on a copy of run 26 whose 11 BUFx2
+buffers of the scan enable's tree are the delay cell HB2xp67 of the same
+outline (36 pins over at SS).
+
+T11 is ``make timeout-final`` on 976d4fe, eight threads, from run 26's final
+database. Up to the closing repairs it repeats T10 exactly (setup +6.1 ps,
+hold +10.1 ps on the repair's extraction). The new stage resized 4 cells and
+inserted 4 buffers on 4 nets, with no router marker and no change of slack:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - T10
+     - T11
+   * - SE pins over 0.32 ns, flow's extraction, ``scan_en`` free
+     - 9 (worst 344.0 ps)
+     - 0
+   * - sign-off's ``electrical``, worst transition at SS
+     - 0.3296 ns, 6 pins over
+     - 0.3072 ns (``load_slew29562/A``), none over
+   * - route check, setup at SS and hold at FF
+     - +7.6 and +7.7 ps
+     - +7.6 and +7.7 ps
+   * - sign-off's ``slack``
+     - 42 of 42 items
+     - 42 of 42 items
+   * - cells (routed)
+     - 184,398
+     - 184,402
+
+The T11 column's sign-off figures come from ``signoff run ... --only
+lock,slack,electrical`` into its own folder (869 s for slack), which failed
+only on the two pending rows that the pass made stale; they were removed.
