@@ -272,3 +272,12 @@ and must pass unchanged. The revision adds these runs, all planned.
        applied, one that reaches it after the latest expiry is dropped and
        counted, and ``RD_TIMEOUTS``, ``WR_TIMEOUTS`` and ``DROPPED`` match
        the expiries and drops seen
+   * - ``timeout_restart``
+     - ``TIMEOUT_TICK`` 1,100 is written again a whole number of periods
+       after a first write, so that the restart falls in the cycle of a due
+       tick, and two cycles after and before one, with a read's last beat
+       lost just before the second write
+     - the restart takes the place of the due tick: the lost beat returns
+       SLVERR at least two periods after the second write (one where a tick
+       came between the read and the write) and within 512 cycles and the
+       release after that, and ``RD_TIMEOUTS`` counts each expiry
