@@ -114,7 +114,7 @@ included).
 
    * - Corner
      - Base, run 26
-     - Revision, run T10
+     - Revision, run T11
    * - slow
      - -92.6 to +50.5 ps
      - -87.5 to +28.7 ps
@@ -185,7 +185,7 @@ for each flop of the longest chain. The layouts have these chains:
 
    * - Chains
      - Base, run 26
-     - Revision, run T10
+     - Revision, run T11
    * - 0 (``cfg_clk``)
      - 113
      - 113
@@ -291,7 +291,7 @@ window given under Clocks. A top that reaches
 the block's pins together with its own registers misses hold at the block's
 inputs by about the tree's delay. The figures below are from the models of
 the base's run 26 (final database SHA-256 ``ac88066e1bbe``, ``make views``)
-and of the revision's run T10 (SHA-256 ``74c04477744e``, ``make
+and of the revision's run T11 (SHA-256 ``4b7ae4a6af9b``, ``make
 views-timeout``), rising edge, from ``min_clock_tree_path`` at the smallest
 clock pin transition of the models' tables to ``max_clock_tree_path`` at the
 largest.
@@ -344,7 +344,7 @@ Flat timing at a top reads a block's own hold paths 4 to 6 ps worse than the
 block alone. The block therefore keeps at least 6 ps of hold at the fast
 corner on its own: its route check fails below that, and the repair on the
 routed database aims at 8 ps (the revision's last repair at 10 ps). Run 26
-reads +6.1 ps in sign-off's slack check, and the revision's run T10 reads
+reads +6.1 ps in sign-off's slack check, and the revision's run T11 reads
 +7.7 ps in its route check and in sign-off's slack check, so you need no margin of your own for the
 block's inner paths with either revision's views. Paths across the block's pins are timed by your own constraints
 against the models.
@@ -380,8 +380,8 @@ Views of the final database
 views-timeout`` the revision's into ``build/views_timeout/``, each from its
 final database, one session a corner for the timing models. The views below
 are those of the base's run 26 (final database SHA-256 ``ac88066e1bbe``,
-whose views passed ``views-check``) and of the revision's run T10 (SHA-256
-``74c04477744e``). On T10 and run 26, ``views-interchange`` found that the revision's abstract and timing models
+whose views passed ``views-check``) and of the revision's run T11 (SHA-256
+``4b7ae4a6af9b``). On T11 and run 26, ``views-interchange`` found that the revision's abstract and timing models
 replace the base's with nothing else changed: the same class, size, site and origin, 2,679 pins with the same
 directions, uses, layers and shapes, the same 12 blockage shapes, and in each
 corner's model the same 40 bus types, 2,677 pins and 5,297 arcs with their
@@ -394,7 +394,7 @@ No top has read these views yet.
 
    * - File
      - Base, run 26
-     - Revision, run T10
+     - Revision, run T11
    * - ``rls_initiator.lef``
      - 0.4 MB
      - 0.43 MB
@@ -457,9 +457,9 @@ and the block's own drop adds to the top's. The block's share is 1.5% per
 rail, measured from its M9 supply pins with every pin fed, which leaves the
 top 1.5% at the block's supply pins. The delivered grid does not meet that
 share: sign-off reads 2.22% on VDD and 2.53% on VSS on the base's run 26,
-and 2.20% and 1.97% on the revision's run T10, on the same grid. Hold the
+and 2.20% and 1.97% on the revision's run T11, on the same grid. Hold the
 top's drop at the block's supply pins to 3% less the block's figure: 0.78%
-on VDD and 0.47% on VSS with run 26, 0.80% and 1.03% with run T10, and so
+on VDD and 0.47% on VSS with run 26, 0.80% and 1.03% with run T11, and so
 0.78% and 0.47% for a top that may take either revision. The README gives the current figure of each
 revision with its run. The block's analysis uses
 these macro powers:

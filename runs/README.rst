@@ -433,7 +433,7 @@ The records, by title:
 - "Routing the full design": runs 9 to 23
 - "Agreement of the flow's timing with sign-off, and the hold repair's size": runs 24 and 25
 - "Layout of the completion-timeout revision": runs T1 to T7 of the revision and the closing repair
-- "Repairs of both revisions": the RTL and testbench repairs with their runs, the power grid trials, runs 26 and T8 to T10, grid 4, the skew between the clock pins on run 26 and T10, and the whole sign-off of run 26 and of T10 (SIGNOFF FAIL on T10's electrical check, with ``ir`` open)
+- "Repairs of both revisions": the RTL and testbench repairs with their runs, the power grid trials, runs 26 and T8 to T10, grid 4, the skew between the clock pins on run 26 and T10, the whole sign-off of run 26 and of T10 (SIGNOFF FAIL on T10's electrical check, with ``ir`` open), run T11 with the scan enable's transition repaired and its whole sign-off (SIGNOFF OPEN, only ``ir`` open), and ``timeout_restart``, which catches mutant 109
 - "Whole sign-off": the sign-off command whole on the base (runs 23 and 25, SIGNOFF PASS, and run 25 again under the release bars, SIGNOFF PASS; runs 15, 18, 19 and 22, not ended) and twice on the revision's run T7 (killed for memory, and stopped before its constraint audits ended), with the measure of two whole runs side by side
 - "Function checks on the RTL": the sign-off command's function checks, and the answers to the mutants that survived them
 - "Trial synthesis of the completion-timeout revision": the revision's cell area against the base's

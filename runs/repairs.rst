@@ -697,3 +697,74 @@ inserted 4 buffers on 4 nets, with no router marker and no change of slack:
 The T11 column's sign-off figures come from ``signoff run ... --only
 lock,slack,electrical`` into its own folder (869 s for slack), which failed
 only on the two pending rows that the pass made stale; they were removed.
+
+Sign-off on run T11
+~~~~~~~~~~~~~~~~~~~
+
+The whole sign-off of T11 (``make signoff-run-timeout SIGNOFF_JOBS=5`` on
+f6aea9f, 3 h 21 min, beside the project's own checks of T11, a run of
+``--only lock,design,bench,mutants`` and a 52-minute CI run, each on a clean
+clone) ended SIGNOFF OPEN, with
+28 checks passed and only the static drop open, as listed::
+
+  PASS  electrical   13 of 13 items passed, 5250 s
+  PASS  slack        42 of 42 items passed, 5266 s
+  PASS  bench        16 of 16 items passed, 10241 s
+  PASS  coverage     3 of 3 items passed, 10614 s
+  OPEN  ir           0 of 2 items passed, 10701 s
+        fail drop/VDD: 2.199 % (at most 1.5), 15.4 mV at u_read_releaser.u_link_ram.u_macro (69.61, 159.072)
+        fail drop/VSS: 1.967 % (at most 1.5), 13.8 mV at clkbuf_leaf_175_core_clk (246.294, 221.94)
+  PASS  drc          3 of 3 items passed, 11833 s
+  PASS  mutants      2 of 2 items passed, 12100 s
+  SIGNOFF OPEN rls_initiator_timeout (not signed off): 28 passed; open: ir; not applicable: antenna, rebuilt, levels, faults, record
+
+The other figures equal T10's: setup +7.6 ps at SS and hold +7.7 ps at FF,
+coverage 99.5% of lines and 98.2% of branches, power 209.8 mW at TT on
+``workload`` (130.6 mW in the macros, an estimate), drc on 148 windows with
+129,899 markers in 16 rules that stock blocks break too, lvs 7 of 7, routing
+6 of 6, equiv 6 of 6 and gatesim 24 of 24. Its mutant draw left 13 (the
+arrival queue's entry 4 clock gate, proved equivalent) and 109 alive, 29 of
+30 and 19 of 20; the run started before ``timeout_restart`` was added.
+``make timeout-check-route``, ``views-timeout``, ``views-check``,
+``views-bad``, ``views-interchange`` (and its bad copy),
+``timeout-equivalence`` (proved in 33 s), ``timeout-gatesim`` and
+``timeout-clock-report`` passed on T11; the clock windows at the pins are
+T10's (-87.5 to +28.7 ps at SS, -17.4 to +23.5 ps at FF). The two views bad
+cases had looked for the AXI4 pins on M4, where they lay when the cases were
+written; they now accept the pin's layer, and each fails on its own fault.
+
+Mutant 109 and ``timeout_restart``
+----------------------------------
+
+``timeout_restart`` writes ``TIMEOUT_TICK`` 1,100 over itself and then
+again one or two whole periods after that handshake, so that both writes
+cross to ``core_clk`` in the same phase and the second restarts the count in
+the cycle in which a tick falls due. A four-beat read of ID 1, presented 60
+cycles before the second write, loses its last beat. Under the chapter's
+rule the restart takes the place of the due tick, so the lost beat must
+return SLVERR no sooner than two periods after the second write's
+handshake, and no later than its B plus two periods, 512 cycles and 20 of
+release. Two control rounds put the second write two cycles after a due
+tick (which then ages the read, one period) and two cycles before one. A
+round whose writes are not taken in the planned cycles fails as not testing
+the restart.
+
+In the sign-off command's build (``signoff run ... --only
+lock,design,bench,mutants`` on a clean clone of 1525882)::
+
+  timeout_restart: read tag 0, header at 14727, write B at 14787, missing beat on R at 17008: 2229 cycles after the write, expected 2200 to 2740
+  timeout_restart: read tag 1, header at 18079, write B at 18139, missing beat on R at 19313: 1182 cycles after the write, expected 1100 to 1640
+  timeout_restart: read tag 2, header at 20381, write B at 20441, missing beat on R at 22898: 2465 cycles after the write, expected 2200 to 2740
+  timeout_restart: read tag 0, header at 25067, write B at 25127, missing beat on R at 27504: 2385 cycles after the write, expected 2200 to 2740
+  PASS  bench        16 of 16 items passed, 4422 s
+  PASS  mutants      2 of 2 items passed, 5115 s
+        pass control 100 % (at least 70), 20 of 20 caught (0 others proved equivalent, 1 set aside)
+
+With the restart term held at 1 in a scratch copy of the RTL, the two rounds
+on a due tick fail (the beat returns 1,205 and 1,361 cycles after the
+write, expected 2,200 to 2,740) and the control rounds pass, in a plain
+Verilator build at the default seed and seed 1; the mutant was not run in
+the project's own simulator build.
+The fabric's latency is fixed at 30 cycles in this test, so the figures do
+not move with the seed. The test runs with ``stale``; that run takes 8 s in
+an unoptimised Verilator build.

@@ -36,7 +36,7 @@ rls_initiator_timeout,bench_rready_read_gbps,94.12
 rls_initiator_timeout,bench_rx_credit_turnaround_cycles,2
 rls_initiator_timeout,bench_same_id_read_gbps,94.12
 rls_initiator_timeout,bench_write_gbps,94.12
-rls_initiator_timeout,cell_area_um2,28799.2
+rls_initiator_timeout,cell_area_um2,28799.4
 rls_initiator_timeout,core_area_um2,67719.5
 rls_initiator_timeout,die_area_um2,70018.2
 rls_initiator_timeout,excepted_endpoints,72
@@ -44,8 +44,8 @@ rls_initiator_timeout,exceptions,7
 rls_initiator_timeout,hold_slack_ns,0.007716
 rls_initiator_timeout,max_delays_ns,0.68
 rls_initiator_timeout,period_ns,0.68
-rls_initiator_timeout,power_mw,209.805
+rls_initiator_timeout,power_mw,209.804
 rls_initiator_timeout,setup_slack_ns,0.007638
 rls_initiator_timeout,synth_cells,144714
 rls_initiator_timeout,timed_endpoints,178692
-rls_initiator_timeout,wire_length_um,2.4744e+06
+rls_initiator_timeout,wire_length_um,2.47441e+06

@@ -18,7 +18,7 @@ Cells of the routed layout of run 26, drawn by `scripts/placement_picture.py`:
 macros in grey, the AXI4 port in red, the splitters and stream table in
 yellow, issue in violet, the releaser in pink, the reassembly channels in
 green, the RX parser in cyan and the TX framer in blue. The revision's run
-T10 is drawn alike in
+T11 is drawn alike in
 [runs/layout_timeout_route.png](runs/layout_timeout_route.png).
 
 The specification is in [doc/](doc/): the plan (sizes, clocks, reset, test,
@@ -37,15 +37,10 @@ testbench run that fails before it and passes after it (run records,
 1.5% of static drop per rail, its share of the 3% that it shares with the
 GPU top.
 
-**Neither revision is signed off.** Run 26, the base, passes every check of
-its whole sign-off but the static drop (SIGNOFF OPEN, only `ir` open), and
-the revision's run T10 passes every check of its whole sign-off but two:
-the static drop (open) and the electrical check, where six scan enable pins
-reach 0.3296 ns of transition at SS against 0.32 ns (failed, listed in
-`signoff/pending`, mend not yet made); its bench item failed there only on
-a pending row that was removed as the run started, and the bench passes 16
-of 16 items in CI. Three power grids were laid out to
-meet the 1.5% share; each missed it, or missed timing or routing in one
+**Neither revision is signed off.** Run 26, the base, and run T11, the
+revision, each pass every check of their whole sign-off but the static drop
+(SIGNOFF OPEN, only `ir` open; T11's run on f6aea9f). Three power grids were
+laid out to meet the 1.5% share; each missed it, or missed timing or routing in one
 revision, so both revisions keep run 25's grid and the miss is listed in
 `signoff/pending` with its best figures (run records, "Repairs of both
 revisions", Power grid). Figures resting on the fakeram views, which have a
@@ -53,27 +48,27 @@ typical corner only, are estimates.
 
 | Target (requirements) | Limit | Base `rls_initiator` | Revision `rls_initiator_timeout` |
 |---|---|---|---|
-| Read and write throughput, sustained | 94.0 GB/s each | 94.12 GB/s each (bench `workload`); `read_rate` 94.07 and `read_rate_ordered` 94.12 GB/s (whole sign-off of run 26, bench check) | 94.12 GB/s each; `read_rate` 94.07 and `read_rate_ordered` 94.12 GB/s (whole sign-off of T10, bench check; 94.02 for `read_rate` in the project's simulator build, seed 1) |
+| Read and write throughput, sustained | 94.0 GB/s each | 94.12 GB/s each (bench `workload`); `read_rate` 94.07 and `read_rate_ordered` 94.12 GB/s (whole sign-off of run 26, bench check) | 94.12 GB/s each; `read_rate` 94.07 and `read_rate_ordered` 94.12 GB/s (whole sign-off of T11, bench check; 94.02 for `read_rate` in the project's simulator build, seed 1) |
 | Request accepted to flit out | within 8 cycles | 8 cycles (bench `latency`, same run) | 8 cycles (same) |
 | Head-of-stream beat to R data | within 10 cycles | 10 cycles (same run) | 10 cycles (same) |
-| Testbench runs | all pass | 17 tests in 12 runs, all pass (same run, 16 of 16 items) | 25 tests in 12 runs, all pass (the project's simulator build, seed 1, `make timeout-sim-all`; the sign-off command's build, 16 of 16 items, in CI on b484d64) |
-| Mutants, all modules / control | 85% / 70% | 30 of 30 / 19 of 20 (same run); the survivor, a stream slot's clock gate enable stuck at 1, is proved equivalent (`make formal`) | 30 of 30 / 19 of 20 (whole sign-off of T10); the survivor, the tick's enable term stuck at 1, has no test yet (Open) |
-| Coverage, lines / branches | 90% / 90% | 99.3% / 97.8% (same run) | 99.5% / 98.2% (whole sign-off of T10) |
-| Size | about 83,000 instances | 134,365 synthesized; 168,573 routed (run 26) | 144,714 synthesized; 184,398 routed (run T10) |
-| core_clk at SS, routed and extracted | setup slack >= 0 in every mode | +8.0 ps (run 26: route check, and sign-off's slack check, 42 of 42 items) | +7.6 ps (run T10: route check, and sign-off's slack check, 42 of 42 items) |
-| Hold uncertainty 8 ps, at SS and FF | slack >= 0; 6 ps kept at FF for the top | +6.1 ps at FF (run 26: route check and sign-off's slack check) | +7.7 ps at FF (run T10: route check and sign-off's slack check) |
-| SLVT share | at most 28% of cells | 10.2% (run 26, route check) | 13.8% (run T10, route check) |
-| Utilization | 61% of the free area at the RTL freeze; the revision at most 66% | 61.00% of the free area by the floorplan check (run 26), in the outline frozen at 2b90c05 | 64.72% by the floorplan check (run T10) |
+| Testbench runs | all pass | 17 tests in 12 runs, all pass (same run, 16 of 16 items) | 26 tests in 12 runs, all pass (the project's simulator build, seed 1, `make timeout-sim-all`, in CI; the sign-off command's build, 16 of 16 items, on 1525882) |
+| Mutants, all modules / control | 85% / 70% | 30 of 30 / 19 of 20 (same run); the survivor, a stream slot's clock gate enable stuck at 1, is proved equivalent (`make formal`) | 30 of 30 / 20 of 20 (sign-off's `mutants` on 1525882, with `timeout_restart`); 29 of 30 / 19 of 20 in the whole sign-off of T11 on f6aea9f, before that test, with mutant 13 (proved equivalent) and 109 alive |
+| Coverage, lines / branches | 90% / 90% | 99.3% / 97.8% (same run) | 99.5% / 98.2% (whole sign-off of T11) |
+| Size | about 83,000 instances | 134,365 synthesized; 168,573 routed (run 26) | 144,714 synthesized; 184,402 routed (run T11) |
+| core_clk at SS, routed and extracted | setup slack >= 0 in every mode | +8.0 ps (run 26: route check, and sign-off's slack check, 42 of 42 items) | +7.6 ps (run T11: route check, and sign-off's slack check, 42 of 42 items) |
+| Hold uncertainty 8 ps, at SS and FF | slack >= 0; 6 ps kept at FF for the top | +6.1 ps at FF (run 26: route check and sign-off's slack check) | +7.7 ps at FF (run T11: route check and sign-off's slack check) |
+| SLVT share | at most 28% of cells | 10.2% (run 26, route check) | 13.8% (run T11, route check) |
+| Utilization | 61% of the free area at the RTL freeze; the revision at most 66% | 61.00% of the free area by the floorplan check (run 26), in the outline frozen at 2b90c05 | 64.72% by the floorplan check (run T11) |
 | Outline | about 1.4:1; the revision in the base's | core 307.746 x 220.050 um (1.40), die 312.066 x 224.370 um | the base's (floorplan check) |
 | Pins | W AXI4, E flits, S AXI4-Lite, clocks, scan; N none | all 2,677 on their edges (floorplan check) | taken from the base (floorplan check) |
-| Layers | signals M1 to M7, M8 and M9 supply | as required (run 26, sign-off's routing check, 6 of 6 items) | as required (run T10, sign-off's routing check, 6 of 6 items) |
-| Router DRC | none | none (run 26, route check and sign-off's routing check) | none (run T10, route check) |
-| Transition and load | within the libraries' limits | met (run 26, sign-off's `electrical`) | not met: six scan enable pins at up to 0.3296 ns at SS against 0.32 ns (run T10, sign-off's `electrical`); capacitance met |
-| DRC and LVS | no class of error beyond a stock block's | LVS passes (run 26, sign-off's `lvs`, 7 of 7 items); DRC passes (run 26, sign-off's `drc` on 148 of the die's 736 windows: 110,801 markers, all in 15 rules that stock blocks break too) | LVS passes (run T10, 7 of 7 items); DRC passes (148 windows: 129,899 markers, all in 16 rules that stock blocks break too) |
-| Static IR drop, the block's share | at most 1.5% per rail | not met: 2.22% on VDD and 2.53% on VSS (run 26, sign-off's `ir`); best laid-out figures 1.23% on VDD with the grid of b6c2019 (setup missed by 34.6 ps, the revision unroutable) and 1.62% on VDD, 1.46% on VSS with grid 4 at 378f2e9 (setup missed by 1.2 ps) | not met: 2.20% on VDD and 1.97% on VSS (run T10, sign-off's `ir`) |
-| Skew of `cfg_clk` less `core_clk` at the pins | stated for the top | -92.6 to +50.5 ps at SS, -19.6 to +43.6 ps at FF (run 26, `make clock-report`; integration notes, Clocks) | -87.5 to +28.7 ps at SS, -17.4 to +23.5 ps at FF (run T10, `make timeout-clock-report`) |
-| Equivalence of the final netlist with the RTL | proved | proved on run 26 (sign-off's `equiv`, 6 of 6 items) | proved on run T10 (`make timeout-equivalence`, and sign-off's `equiv`, 6 of 6 items) |
-| Completion-timeout revision's growth | at most 8.1% more cell area | | +6.36% in synthesis of the layout's RTL (run T10) |
+| Layers | signals M1 to M7, M8 and M9 supply | as required (run 26, sign-off's routing check, 6 of 6 items) | as required (run T11, sign-off's routing check, 6 of 6 items) |
+| Router DRC | none | none (run 26, route check and sign-off's routing check) | none (run T11, route check and sign-off's routing check) |
+| Transition and load | within the libraries' limits | met (run 26, sign-off's `electrical`) | met: worst 0.3072 ns at SS against 0.32 ns (run T11, sign-off's `electrical` and the route check); run T10 had six scan enable pins at up to 0.3296 ns |
+| DRC and LVS | no class of error beyond a stock block's | LVS passes (run 26, sign-off's `lvs`, 7 of 7 items); DRC passes (run 26, sign-off's `drc` on 148 of the die's 736 windows: 110,801 markers, all in 15 rules that stock blocks break too) | LVS passes (run T11, 7 of 7 items); DRC passes (148 windows: 129,899 markers, all in 16 rules that stock blocks break too) |
+| Static IR drop, the block's share | at most 1.5% per rail | not met: 2.22% on VDD and 2.53% on VSS (run 26, sign-off's `ir`); best laid-out figures 1.23% on VDD with the grid of b6c2019 (setup missed by 34.6 ps, the revision unroutable) and 1.62% on VDD, 1.46% on VSS with grid 4 at 378f2e9 (setup missed by 1.2 ps) | not met: 2.20% on VDD and 1.97% on VSS (run T11, sign-off's `ir`) |
+| Skew of `cfg_clk` less `core_clk` at the pins | stated for the top | -92.6 to +50.5 ps at SS, -19.6 to +43.6 ps at FF (run 26, `make clock-report`; integration notes, Clocks) | -87.5 to +28.7 ps at SS, -17.4 to +23.5 ps at FF (run T11, `make timeout-clock-report`) |
+| Equivalence of the final netlist with the RTL | proved | proved on run 26 (sign-off's `equiv`, 6 of 6 items) | proved on run T11 (`make timeout-equivalence`, and sign-off's `equiv`, 6 of 6 items) |
+| Completion-timeout revision's growth | at most 8.1% more cell area | | +6.36% in synthesis of the layout's RTL (run T11) |
 
 ## Status
 
@@ -88,9 +83,16 @@ Closed:
   `timeout_race`, `timeout_bounds`. The revision's expiry walk is never
   held, so every tag expires between `TIMEOUT_TICK` and
   2 x `TIMEOUT_TICK` + 512 cycles after its issue.
-- The revision's route (run T10): soft screens keep the global placement out
+- The revision's route (run T11): soft screens keep the global placement out
   of the bank channels' south ends, where the read data of all four banks
-  had gathered (run T8: 59 router markers).
+  had gathered (run T8: 59 router markers), and a last stage repairs the
+  scan enable's tree for transition with `scan_en` free, since the
+  functional case analysis hid that tree from the flow's repairs (run T10:
+  six SE pins over 0.32 ns at SS). The route check judges transition and
+  load at both corners, and fails on its bad case.
+- The revision's mutant 109, the tick's restart term held at 1, is caught by
+  `timeout_restart`, which restarts the tick count in the cycle of a due
+  tick.
 - The mutants that survived on the mended RTL: one is caught by the new
   `quick_error` test, two are proved equivalent (run records, "Function
   checks on the RTL").
@@ -114,19 +116,6 @@ Open:
   and M6 tracks that the wires into the bank macros' pins need at the bank
   channels' south ends. Grid 4 runs at 378f2e9 with `make final`, outside
   the build and CI.
-- The revision's electrical check fails on run T10: six scan enable pins
-  reach 0.3296 ns of transition at SS against the limit of 0.32 ns, the
-  worst two on `net31190`, which the repair buffer `max_cap31189` drives to
-  11 scan enable pins over the AXI4 port and bank group 0. The project's
-  route check does not judge transition. The mend, a buffer or a larger
-  driver on that net by ECO on the routed database, has not been made; the
-  two items are listed in `signoff/pending` (run records, "Repairs of both
-  revisions", Sign-off on run T10).
-- The revision's mutant 109, the tick's `tick_enabled && !tick_restart`
-  stuck at 1 in `cfg_registers`, survives: it lets through a tick that is
-  due in the cycle in which a write of `TIMEOUT_TICK` restarts the count, so
-  tags expire one tick sooner, still inside the chapter's bounds. No test
-  yet knows the cycle at which such a write takes effect.
 - In the sign-off command's build (Verilator 5.046), `timeout_bounds` finds
   the expiry walk from before the mend of R6 at 10 of Verilator seeds 1 to
   14, but not at the simulator's default seed, which that check runs; in the
