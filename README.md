@@ -75,7 +75,7 @@ typical corner only, are estimates.
 Closed:
 
 - RTL of every unit at full size with all 22 macros behind wrappers; the
-  testbench (17 tests in 12 runs in the base, 25 in the revision), the
+  testbench (17 tests in 12 runs in the base, 26 in the revision), the
   reference model, the Murphi models and four proofs (`make formal`).
 - Repairs R1 to R4 and R6 of the design review, each with a run that fails
   before and passes after it on the base and, where it applies, on the
